@@ -1,0 +1,171 @@
+Interface
+=========
+
+Khanka-DVE is seen by the chip through five interfaces: the frame-store fill port on the north edge, the pixel output to the keyer on the east edge, the register port and the field-start input on the west edge, and the clock, reset and test pins. Every port except the clocks, the resets and the register port belongs to the core clock ``clk``. The register port belongs to the configuration clock ``cfg_clk``, which is asynchronous to ``clk``.
+
+All handshakes are valid/ready: a transfer takes place on a rising clock edge at which both valid and ready are 1. A valid that has been raised stays raised, with its data unchanged, until the transfer.
+
+Ports
+-----
+
+Frame-store fill port (north edge, ``clk``, 3.9 ns input and output delay)
+
+================== ===== ===== ===============================================================
+port               dir   bits  function
+================== ===== ===== ===============================================================
+``fs_req_valid``   out   1     a tile request is offered
+``fs_req_ready``   in    1     the frame store takes the request
+``fs_req_tile_x``  out   8     tile column of the request (source x divided by 8)
+``fs_req_tile_y``  out   8     tile row of the request (source y divided by 8)
+``fs_data_valid``  in    1     a return beat is offered
+``fs_data_ready``  out   1     the block takes return beats
+``fs_data``        in    64    return beat: bits 31:0 the even pixel, bits 63:32 the odd pixel
+================== ===== ===== ===============================================================
+
+Pixel output (east edge, ``clk``, 2.9 ns input and output delay)
+
+================== ===== ===== ===============================================================
+port               dir   bits  function
+================== ===== ===== ===============================================================
+``px_valid``       out   1     a filtered pixel is offered
+``px_ready``       in    1     the keyer takes the pixel
+``px_data``        out   30    pixel: bits 29:20, 19:10 and 9:0 are the three components
+``px_line_end``    out   1     the pixel is the last of its output line
+``px_field_end``   out   1     the pixel is the last of the output window
+================== ===== ===== ===============================================================
+
+Register port and field start (west edge)
+
+================== ===== ===== ========== ==============================================================
+port               dir   bits  clock      function
+================== ===== ===== ========== ==============================================================
+``cfg_req``        in    1     cfg_clk    request, four-phase
+``cfg_write``      in    1     cfg_clk    1 for a write, 0 for a read
+``cfg_addr``       in    12    cfg_clk    register address
+``cfg_wdata``      in    32    cfg_clk    write data
+``cfg_ack``        out   1     cfg_clk    acknowledge, four-phase
+``cfg_rdata``      out   32    cfg_clk    read data, valid while ``cfg_ack`` is 1 after a read
+``field_start``    in    1     clk        start of a video field, 2.9 ns input delay
+================== ===== ===== ========== ==============================================================
+
+Clocks, resets and test
+
+================== ===== ===== =================================================================
+port               dir   bits  function
+================== ===== ===== =================================================================
+``clk``            in    1     core clock, 140 MHz, south edge centre
+``rst_n``          in    1     reset of the ``clk`` domain, active low, asynchronous assertion
+``cfg_clk``        in    1     configuration clock, 50 MHz
+``cfg_rst_n``      in    1     reset of the ``cfg_clk`` domain, active low, asynchronous assertion
+``test_mode``      in    1     1 in every test mode: clock gates open, reset synchronizers bypassed
+``scan_en``        in    1     1 during scan shift
+``scan_in``        in    8     scan chain inputs, one for each chain
+``scan_out``       out   8     scan chain outputs
+================== ===== ===== =================================================================
+
+In functional operation ``test_mode`` and ``scan_en`` are 0. The scan chains are inserted during layout; in the RTL ``scan_out`` is 0 and ``scan_in`` is not read.
+
+Frame-store fill port
+---------------------
+
+A request names one 8x8 source tile. ``fs_req_valid`` rises with ``fs_req_tile_x`` and ``fs_req_tile_y`` and falls on the edge of the transfer. At most one request is outstanding. After the request transfer the frame store returns exactly 32 beats, in order, each taken when ``fs_data_valid`` and ``fs_data_ready`` are both 1. Beat k (0 to 31) carries row k / 4 of the tile, columns 2(k mod 4) in bits 31:0 and 2(k mod 4) + 1 in bits 63:32. Pixel words use bits 29:0; bits 31:30 are stored and never used.
+
+``fs_data_ready`` is 1 from the edge after the request transfer until the edge that takes the 32nd beat, and 0 at all other times, so a beat offered outside a fill is never taken. Any delay between beats is allowed. The next request is raised no earlier than the edge after the 32nd beat.
+
+While ``rst_n`` is low, ``fs_req_valid`` and ``fs_data_ready`` are 0. The port carries no request identifier: the frame store must abandon the returns of an outstanding request when ``rst_n`` falls (see the integration notes).
+
+Pixel output
+------------
+
+Pixels leave in raster order of the output window, left to right and top to bottom. ``px_line_end`` is 1 with the last pixel of each line and ``px_field_end`` with the last pixel of the window, which also has ``px_line_end``. ``px_ready`` may change in any cycle; it acts in its own cycle, so a pixel is never repeated or lost whatever the pattern of ``px_ready``. ``px_valid`` is 0 while ``rst_n`` is low.
+
+Register port
+-------------
+
+A transfer is four-phase. The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and, for a write, ``cfg_wdata``, and holds them until ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack`` is 1. The host then drops ``cfg_req``, and ``cfg_ack`` falls after it. The next request may be raised once ``cfg_ack`` is 0. A request is taken on a ``cfg_clk`` edge at which ``cfg_req`` is 1 and the port is idle; the block copies the address, direction and write data at that edge, so the host may change them once ``cfg_ack`` has risen. Every write is acknowledged, including a refused one.
+
+A transfer takes the request through a two-flop synchronizer into ``clk``, one ``clk`` cycle for the access, and the acknowledge through a two-flop synchronizer back into ``cfg_clk``: about 4 ``clk`` cycles plus 4 ``cfg_clk`` cycles from request to acknowledge.
+
+Registers
+---------
+
+Addresses are register numbers. Registers are 32 bits; bits that the table leaves out read as 0 and ignore writes. An address that the table leaves out reads as 0 and ignores writes. The shadow set is read and written by the register port. The active set, which the engine uses, is a copy of the shadow set and cannot be read. All registers reset to 0 on ``rst_n``.
+
+=============== ============ ========= ==========================================================================
+address         name         access    fields
+=============== ============ ========= ==========================================================================
+0x000           ``ID``       read      0x4B44_5601
+0x001           ``STATUS``   read      bit 0 ``COMMIT``, bit 1 ``REFUSED``, bit 2 ``START_PENDING``, bit 3 ``FIELD_ACTIVE``
+0x002           ``CONTROL``  write     bit 0 writes 1 to ``COMMIT``, bit 1 clears ``REFUSED``; reads as 0
+0x010           ``PROGRAM``  shadow    bits 3:0 ``LENGTH``; bits 2k+17:2k+16 mirror of step k (k = 0 to 7)
+0x020 + 4m      ``MIRROR_A`` shadow    bits 15:0 normal component a of mirror m (m = 0 to 3), signed Q1.14
+0x021 + 4m      ``MIRROR_B`` shadow    bits 15:0 normal component b of mirror m, signed Q1.14
+0x022 + 4m      ``MIRROR_C`` shadow    bits 31:0 offset c of mirror m, signed, 18 fraction bits
+0x030           ``OUT_SIZE`` shadow    bits 11:0 window width, bits 27:16 window height, in pixels
+0x031           ``SRC_LAST`` shadow    bits 10:0 last source column (W - 1), bits 26:16 last source row (H - 1)
+0x032           ``START_X``  shadow    source x of the first output pixel, signed, 16 fraction bits
+0x033           ``START_Y``  shadow    source y of the first output pixel
+0x034           ``STEP_XX``  shadow    source x step from one pixel to the next in a line
+0x035           ``STEP_YX``  shadow    source y step from one pixel to the next in a line
+0x036           ``STEP_XY``  shadow    source x step from one line start to the next
+0x037           ``STEP_YY``  shadow    source y step from one line start to the next
+=============== ============ ========= ==========================================================================
+
+``LENGTH`` values 9 to 15 act as 8. A window width or height of 0 gives an empty window.
+
+Status bits
+
+================== =================================================================================
+bit                meaning
+================== =================================================================================
+``COMMIT``         the shadow set is committed and waits to be copied at a field start
+``REFUSED``        sticky: a shadow write was discarded because ``COMMIT`` was 1
+``START_PENDING``  a field start has been registered and waits for the previous field to leave
+``FIELD_ACTIVE``   a field has started and its last pixel has not yet left the pixel port
+================== =================================================================================
+
+Coefficient sets and field start
+--------------------------------
+
+Software writes the shadow set, then writes 1 to ``CONTROL`` bit 0, which sets ``COMMIT``. While ``COMMIT`` is 1, every write to a shadow register is acknowledged and discarded, and sets ``REFUSED``. Software waits for the copy by polling ``STATUS`` until ``COMMIT`` is 0.
+
+``field_start`` is sampled on every rising edge of ``clk``. A start event is a sample of 1 after a sample of 0, so a level held for several cycles is one event. A start event sets ``START_PENDING`` and records the value that ``COMMIT`` has at that edge. The swap takes place in the first cycle in which ``START_PENDING`` is 1 and ``FIELD_ACTIVE`` is 0, that is once the last pixel of the previous field has been taken at the pixel port. At the swap:
+
+- if the recorded commit is 1, the active set takes the shadow set and ``COMMIT`` is cleared; otherwise the active set is unchanged, and ``COMMIT`` keeps its value;
+- every cache tag is made invalid;
+- ``START_PENDING`` is cleared, and ``FIELD_ACTIVE`` is set unless the active window is empty;
+- the address generator starts the window.
+
+A commit that is made after a start event and before its swap is not used by that swap; it waits for the next start event. A second start event before the swap merges with the first and records ``COMMIT`` again.
+
+Where requests meet
+-------------------
+
+============================================== =========================================================================================
+case                                           outcome
+============================================== =========================================================================================
+shadow write while ``COMMIT`` is 1             acknowledged, discarded, ``REFUSED`` set
+shadow write in the cycle of a copying swap    the copy takes the old value; the write is then accepted into the shadow set
+commit write in the cycle of a copying swap    the swap clears ``COMMIT`` and the write sets it again, so ``COMMIT`` ends 1
+commit write in the cycle of a start event     the event records ``COMMIT`` as it was before the write
+start event in the cycle of a swap             the swap takes the earlier event; the new one sets ``START_PENDING`` again
+start event while the previous field drains    the swap waits until the last pixel has been taken at the pixel port
+fill write against a tile read                 never meet: reads stop during a fill, and a lookup repeats only after the last beat is written
+output back-pressure against a miss stall      both stop the pipeline; the output stage goes on handing queued pixels to the keyer during a miss
+clear ``REFUSED`` and a refused write together the write comes second, so ``REFUSED`` ends 1
+============================================== =========================================================================================
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through a two-flop synchronizer in their own domain. Inputs of a domain are first sampled on the third rising edge of its clock after its reset rises. Both clocks run during a reset.
+
+============== ============================== =====================================================================================
+reset          minimum length                 what it does alone
+============== ============================== =====================================================================================
+``rst_n``      4 ``clk`` cycles               clears every ``clk`` register: shadow and active sets, ``STATUS``, tags, fill, pipeline, output FIFO, the ``clk`` side of the register port. SRAM contents stay but are unused, since every tag is invalid. A register transfer in flight is performed on the reset registers once the reset ends, and acknowledged.
+``cfg_rst_n``  3 ``cfg_clk`` cycles           clears the request, acknowledge and read-data registers of the register port, so ``cfg_ack`` is 0. The held address, data and direction registers have no reset and do not load while the reset is asserted. A write in flight is performed once with its own address and data, or not at all, and is not acknowledged. A request still held by the host after the reset is taken as a new transfer.
+both           the longer of the two          as both rows
+============== ============================== =====================================================================================
+
+The ``cfg_rst_n`` length covers the request's fall through the ``clk`` synchronizer (3 ``clk`` cycles, 21.4 ns) and the acknowledge's fall, so that the port is idle in both domains when the reset ends. No port accepts a transfer while the logic behind it is in reset: ``fs_data_ready``, ``fs_req_valid`` and ``px_valid`` are 0 while ``rst_n`` is low, start events are not registered, ``cfg_ack`` is 0 while ``cfg_rst_n`` is low, and no new transfer is acknowledged while ``rst_n`` is low.

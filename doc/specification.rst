@@ -1,0 +1,186 @@
+Khanka-DVE specification
+========================
+
+Khanka-DVE is the kaleidoscope fold-and-resample engine of a DVE channel. It walks an output window in raster order, maps each output pixel to a source position with an incremental affine transform, folds that position through a program of up to eight conditional mirror reflections, reads the 2x2 source footprint from a cache of sixteen 8x8 tiles, filters it bilinearly and hands the pixel to the keyer. The block is one flat level, ``khanka_dve``, in IHP SG13G2, with a core clock ``clk`` of 140 MHz (7.1428 ns) and a configuration clock ``cfg_clk`` of 50 MHz. It holds four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` two-port SRAMs.
+
+The ports, registers and the outcome of every meeting of requests are given in the interface document. The reference model in ``model/`` implements every rule of this document bit-exactly, and the testbench compares every pixel against it.
+
+Number formats
+--------------
+
+=================== ======================= ==================================================
+quantity            format                  raw range
+=================== ======================= ==================================================
+coordinate x, y     signed, 4 fraction bits -32768 to 32767 (-2048.0 to 2047.9375)
+mirror a, b         signed Q1.14            -32768 to 32767
+mirror c            signed, 18 fraction bits 32 bits
+affine registers    signed, 16 fraction bits 32 bits
+pixel component     unsigned                0 to 1023
+=================== ======================= ==================================================
+
+Below, X, Y, A, B and C stand for the raw integers, and ``>>`` is an arithmetic shift, which rounds towards minus infinity. ``sat16(v)`` limits v to -32768 to 32767.
+
+Address generator
+-----------------
+
+At the swap the generator loads the row accumulators (RX, RY) and the pixel accumulators (PX, PY) with ``START_X`` and ``START_Y``. For each output pixel, in raster order, it issues the coordinate
+
+    X = sat16((PX + 2048) >> 12), Y = sat16((PY + 2048) >> 12),
+
+with the sums taken in 33 bits, which is rounding to nearest with ties up. It then adds ``STEP_XX`` and ``STEP_YX`` to PX and PY. After the last pixel of a line it adds ``STEP_XY`` and ``STEP_YY`` to RX and RY and loads PX and PY from them. Every accumulator addition wraps modulo 2^32. The generator marks the last pixel of each line and of the window.
+
+Fold unit
+---------
+
+The program has ``LENGTH`` steps (values above 8 act as 8). Step k uses mirror m = ``PROGRAM`` bits 2k+17:2k+16. A step with mirror (A, B, C) computes
+
+    D = A*X + B*Y + C
+
+exactly (at most 34 bits signed, 18 fraction bits). If D is negative the point is reflected:
+
+    X' = sat16((X*2^28 - 2*D*A + 2^27) >> 28)
+    Y' = sat16((Y*2^28 - 2*D*B + 2^27) >> 28)
+
+otherwise X' = X and Y' = Y. This is x - 2da and y - 2db, each rounded once to 4 fraction bits, to nearest with ties up, and saturated. The normal need not have unit length; the rule is applied as written.
+
+The fold unit has ``FOLD_STAGES`` (S) identical fold stages in a ring. A pixel enters with pass count 0. In pass p, stage s executes step p*S + s if that step is below ``LENGTH``, and otherwise passes the point on. A pixel takes P = max(1, ceil(LENGTH / S)) passes. After its last stage a pixel with passes left returns to the fold input with its pass count incremented, and has priority over a new pixel from the address generator. No coefficient is derived from the active set ahead of use, so the first pixel of a field folds with the coefficients copied at its swap with no further latency.
+
+Tap generator
+-------------
+
+For a folded point (X, Y) and a source window of W columns and H rows (``SRC_LAST`` gives W - 1 and H - 1):
+
+    x0 = X >> 4, x1 = x0 + 1, fx = X mod 16 (bits 3:0)
+    y0 = Y >> 4, y1 = y0 + 1, fy = Y mod 16
+
+Each tap t is brought into the window by ``r(t) = clamp(t < 0 ? -t : (t > L ? 2L - t : t), 0, L)``, with L = W - 1 for columns and H - 1 for rows. The reflected horizontal taps either differ by exactly one, and so in column parity, or are equal; the same holds vertically.
+
+Resampler
+---------
+
+With p00 = S(x0', y0'), p01 = S(x1', y0'), p10 = S(x0', y1') and p11 = S(x1', y1'), each 10-bit component is filtered as
+
+    v = ((16-fx)(16-fy)*p00 + fx(16-fy)*p01 + (16-fx)fy*p10 + fx*fy*p11 + 128) >> 8
+
+which is one rounding to nearest with ties up. The hardware computes it as a horizontal pass h = (16-fx)*p0 + fx*p1 (14 bits) on each row and a vertical pass ((16-fy)*h0 + fy*h1 + 128) >> 8, which is the same sum. The result never exceeds 1023.
+
+Cache and tile memory
+---------------------
+
+Source pixel (x, y) lies in tile (tx, ty) = (x >> 3, y >> 3). The cache is direct-mapped with 16 lines, line = {ty[1:0], tx[1:0]}, and holds a tag {tx[7:2], ty[7:2]} and a valid bit for each line in flip-flops. An aligned 32x32 source region maps onto all 16 lines without conflict.
+
+Pixel (x, y) is stored in bank {y[0], x[0]} (bank 0 even rows and even columns, bank 1 even rows and odd columns, bank 2 odd rows and even columns, bank 3 odd rows and odd columns), at word {line, y[2:1], x[2:1]}. A footprint therefore reads each bank once. Each bank looks up the tag of the tile of its own tap, so a footprint across a tile corner makes four lookups in one cycle. A bank that no tap uses (equal taps after reflection) makes no lookup.
+
+A miss is a used bank whose line is invalid or holds another tag. On a miss the controller requests the tile of the first missing bank in bank order, marks its line invalid, writes the 32 returned beats through port A (each beat writes one word in each of the two banks of its row parity), and sets the tag after the last beat has been written. The lookup then repeats, and the next missing tile, if any, is requested. A footprint needs at most four fills. Every tag is made invalid at each swap and by ``rst_n``.
+
+Port A of each SRAM writes fills and port B reads footprints, both on ``clk``. The BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+Pipeline
+--------
+
+=================== ======= ================================================================================
+stage               cycles  registers loaded at its end
+=================== ======= ================================================================================
+address generator   2       accumulators, then the rounded coordinate with line and window flags
+fold input          1       fold input register: the recirculating pixel, else the new one, with stage 0's coefficients
+fold stage (x S)    4       products a*x and b*y; D; the four partial products of D*a and D*b; the folded point
+tap generator       1       reflected taps, fractions, bank words and tile numbers of the footprint
+lookup              1       tag compare; the SRAM addresses stand at the macro pins during this cycle
+SRAM read           1       capture registers beside the macro pins load ``B_DOUT``
+horizontal pass     1       bank swap and horizontal interpolation of both rows
+vertical pass       1       vertical interpolation and rounding, written into the output FIFO
+output register     1       ``px_data`` and flags
+=================== ======= ================================================================================
+
+Each fold stage selects the coefficients of the stage after it in its last cycle, from the pass count it carries, so no multiplier follows a coefficient multiplexer in the same cycle. The product D*A is split as D = Dh*2^17 + Dl, with Dl unsigned 17 bits, so that every cycle holds at most one product of about 16x16 bits.
+
+The hit latency, from the edge that loads the folded point into the last fold stage's output register to the edge that loads the pixel into the output port register, is 6 cycles (tap generator, lookup, SRAM read, horizontal pass, vertical pass, output register), against a limit of 7. It is measured by ``make latency``.
+
+Flow control
+------------
+
+All registers from the address generator to the output FIFO's write are loaded under one global enable, the inverse of the stall. The stall is the OR of a miss in the lookup cycle (including the cycles of a fill) and the registered almost-full flag of the output FIFO. The stall acts in the cycle of the tag compare: it reaches every pipeline enable and the ``B_MEN`` pins of all four SRAMs in that cycle, so the data of the previous read stays on ``B_DOUT`` until the capture registers take it. ``B_MEN`` is the global enable while the lookup stage holds a pixel. Clock gates carry the enable to register groups, so the stall drives clock-gate enables and SRAM pins rather than every flop enable.
+
+The address generator issues a pixel only in a cycle in which the global enable is 1 and no recirculating pixel takes the fold input. That recirculation flag is a register, loaded one cycle ahead from the pass count in the last stage, so it stays out of the stall tree. A pixel that recirculates keeps its place in order, since every pixel of a field takes the same number of passes.
+
+The output stage is outside the global enable. The output FIFO holds 8 pixels. Its almost-full flag is registered from the next occupancy, and is 1 when the FIFO would hold 7 or more, which leaves room for the one pixel that can be written before the stall acts. ``px_ready`` acts in its own cycle on the FIFO read and on the output port register beside the east pins. ``fs_req_ready`` in the same way clears ``fs_req_valid`` in its own cycle, in the request register beside the north pins. ``fs_data`` and ``fs_data_valid`` are registered at the north edge with no logic before them, and each beat is written into the SRAMs in the next cycle.
+
+Throughput
+----------
+
+On hits, a program of at most S steps gives one pixel per cycle. A longer program gives one pixel every P cycles. Each miss adds the fill: the request, the frame store's latency and 32 beats. The sustained workload of the testbench, a three-mirror kaleidoscope with a four-step program over a 128x128 window whose footprints stay in one aligned 32x32 source region, with a 40-cycle fill latency, must give at least 0.45 pixels per cycle (16 fills of about 75 cycles on 32,768 cycles of folding at P = 2, which is about 0.48). The testbench prints it as ``FIGURE pixels_per_cycle``. A separate run with a program of S steps whose footprints fall in one tile after its single miss prints ``FIGURE hit_pixels_per_cycle``, from the first to the last output pixel, which must be 1.0.
+
+Sizing
+------
+
+``FOLD_STAGES`` is 2 or 3. It is set from the cell count of the first full synthesis to come nearest the planned 30,000 cells, as long as placed timing allows; the count and the choice are recorded in ``runs/``.
+
+Clocks and resets
+-----------------
+
+============= ============= ========== ===================================================================
+clock         period        source     domain
+============= ============= ========== ===================================================================
+``clk``       7.1428 ns     ``clk``    everything except the request side of the register port
+``cfg_clk``   20 ns         ``cfg_clk`` the register port's request, acknowledge and read-data registers
+============= ============= ========== ===================================================================
+
+The clocks are asynchronous. The request crosses into ``clk`` and the acknowledge into ``cfg_clk`` through two-flop synchronizers. Address, direction and write data are held in ``cfg_clk`` registers without reset from the start of a transfer, and read data in a ``clk`` register, each stable from before the synchronized signal that qualifies it. Each reset is asserted asynchronously and released through a two-flop ``reset_sync`` in its own domain. The minimum lengths and the effect of each reset alone are given in the interface document.
+
+The two resets have independent effects, and neither domain's reset reaches the other domain's registers. A transfer that a reset of either domain interrupts ends in one of the outcomes listed there, never with a write to another address or with other data, because the held registers are neither reset nor loaded while ``cfg_rst_n`` is asserted.
+
+Modes
+-----
+
+======= =========== ==================================== ===================================
+mode    SDC         clocks                               case analysis
+======= =========== ==================================== ===================================
+func    functional  ``clk`` 7.1428 ns, ``cfg_clk`` 20 ns ``test_mode`` 0, ``scan_en`` 0
+shift   scan shift  ``clk`` and ``cfg_clk`` at 40 ns     ``test_mode`` 1, ``scan_en`` 1
+======= =========== ==================================== ===================================
+
+Every flip-flop is a scan flip-flop. There are eight chains; no chain mixes ``clk`` and ``cfg_clk``, and none ends on a synchronizer's first stage. ``test_mode`` forces every clock gate open and bypasses the reset synchronizers. Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns, with 5% OCV derates on cells and nets.
+
+Timing budgets
+--------------
+
+================================= =================================================================================================
+path                              budget at the slow corner
+================================= =================================================================================================
+SRAM read into capture register   7.14 - 0.21 uncertainty - 5.60 clock-to-output with derate - 0.30 scan-flop setup = about 1.0 ns, for wire only. B_CLK and its capture registers stay within 0.2 ns.
+tag compare to the stall          16:1 tag select and 12-bit compare from registers, then a buffer tree of about 1.5 mm to the farthest fold-stage clock gate and 0.55 mm to each ``B_MEN``
+fold products                     at most one 16x16 product in a cycle
+fill port inputs                  3.9 ns outside, so ``fs_data`` and ``fs_data_valid`` are registered at the pins; ``fs_req_ready`` has about 2.7 ns for one gate into the request register
+keyer and field start             2.9 ns outside, so ``field_start`` is registered before use; ``px_ready`` has about 3.7 ns for the FIFO read and the port register's load
+================================= =================================================================================================
+
+Port budgets count from the mean clock arrival at the block's registers. Minimum input and output delays are 0. Ports are driven by ``sg13g2_buf_4`` and loaded with 20 fF. ``A_DIN``, ``A_BM`` and the SRAM address pins need 0.7 to 1.0 ns of hold at the slow corner, so hold repair buffers them; ``B_MEN`` and the other stall-path enables get no delay cells.
+
+Floorplan
+---------
+
+The outline is 3:2, width to height, at 53% starting utilization counting cells and macros:
+
+    core area = (cell area + 4 x 96,267 um2) / 0.53
+
+With about 600,000 um2 of cells after scan this is near 1,670 x 1,113 um. The figure is set from the measured area at RTL freeze and recorded in ``runs/``.
+
+Each SRAM is 702.83 x 136.97 um, blocks Metal1 to Metal4, and has every signal pin on its long bottom edge: data bits 0 to 15 of both ports between x = 2 and 277 um, bits 16 to 31 between 425 and 701 um, address and control between 316 and 387 um. The floorplan script takes pin positions from the LEF. The four macros stand in one column near the east edge, with a vertical routing gutter of about 40 um to the core edge. From north to south:
+
+=============== ===========================================================================================
+place           contents
+=============== ===========================================================================================
+bank 0          R0, pins south: even rows, even columns
+channel A       bank 0 and 1 capture registers, fill write registers, even-row horizontal pass, bit-ordered under the data pins
+bank 1          MX, pins north: even rows, odd columns
+middle region   cache tags, compare and stall driver at its west end beside the column, vertical pass, output FIFO, keyer pins on the east edge
+bank 2          R0, pins south: odd rows, even columns
+channel B       bank 2 and 3 capture registers, fill write registers, odd-row horizontal pass
+bank 3          MX, pins north: odd rows, odd columns
+=============== ===========================================================================================
+
+The region west of the column holds the register port along the west edge, the address generator, the fold stages and the tap generator. Each fold stage's coordinate registers stand in bit-ordered columns, and the stages are ordered in a U so that the last stage's output ends beside the first stage's input. The resampler's component registers stand in bit-ordered columns in the channels. The slice plan ``flow/slice_plan.tcl`` gives every slice register its site; a script places them before global placement, and after routing each lies within two rows of its site. The fill-port pins sit on the north edge just west of the column, with their registers beside them.
+
+The clock enters at the centre of the south edge. Insertion delay to every flop and SRAM clock pin is at most 2.7 ns at the slow corner, with skew within 0.6 ns. A designed trunk on Metal4 and Metal5 feeds the tree builder's leaf clusters of at most 8.
+
+The power grid has Metal1 rails, horizontal Metal5 straps, which also cross the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps, which carry the block's supply pins. TopMetal2 is left to the chip. Signals route on Metal1 to Metal5. The static IR drop is at most 3% on each supply.
