@@ -70,7 +70,7 @@ Frame-store fill port
 
 A request names one 8x8 source tile. ``fs_req_valid`` rises with ``fs_req_tile_x`` and ``fs_req_tile_y`` and falls on the edge of the transfer. At most one request is outstanding. After the request transfer the frame store returns exactly 32 beats, in order, each taken when ``fs_data_valid`` and ``fs_data_ready`` are both 1. Beat k (0 to 31) carries row k / 4 of the tile, columns 2(k mod 4) in bits 31:0 and 2(k mod 4) + 1 in bits 63:32. Pixel words use bits 29:0; bits 31:30 are stored and never used.
 
-``fs_data_ready`` is 1 from the edge after the request transfer until the edge that takes the 32nd beat, and 0 at all other times, so a beat offered outside a fill is never taken. Any delay between beats is allowed. The next request is raised no earlier than the edge after the 32nd beat.
+``fs_data_ready`` rises on the first edge after the edge of the request transfer, so the first beat can be taken one edge later, and falls on the edge that takes the 32nd beat. It is 0 at all other times, so a beat offered outside a fill is never taken. Any delay between beats is allowed. The next request is raised no earlier than the edge after the 32nd beat.
 
 While ``rst_n`` is low, ``fs_req_valid`` and ``fs_data_ready`` are 0. The port carries no request identifier: the frame store must abandon the returns of an outstanding request when ``rst_n`` falls (see the integration notes).
 
@@ -82,7 +82,7 @@ Pixels leave in raster order of the output window, left to right and top to bott
 Register port
 -------------
 
-A transfer is four-phase. The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and, for a write, ``cfg_wdata``, and holds them until ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack`` is 1. The host then drops ``cfg_req``, and ``cfg_ack`` falls after it. The next request may be raised once ``cfg_ack`` is 0. A request is taken on a ``cfg_clk`` edge at which ``cfg_req`` is 1 and the port is idle; the block copies the address, direction and write data at that edge, so the host may change them once ``cfg_ack`` has risen. Every write is acknowledged, including a refused one.
+A transfer is four-phase. The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and, for a write, ``cfg_wdata``, and holds them until ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack`` is 1. The host then drops ``cfg_req``, and ``cfg_ack`` falls after it. ``cfg_ack`` never falls while ``cfg_req`` is 1, except on ``cfg_rst_n``. The next request may be raised once ``cfg_ack`` is 0. A request is taken on a ``cfg_clk`` edge at which ``cfg_req`` is 1 and the port is idle; the block copies the address, direction and write data at that edge, so the host may change them once ``cfg_ack`` has risen. Every write is acknowledged, including a refused one.
 
 A transfer takes the request through a two-flop synchronizer into ``clk``, one ``clk`` cycle for the access, and the acknowledge through a two-flop synchronizer back into ``cfg_clk``: about 4 ``clk`` cycles plus 4 ``cfg_clk`` cycles from request to acknowledge.
 
@@ -127,9 +127,9 @@ bit                meaning
 Coefficient sets and field start
 --------------------------------
 
-Software writes the shadow set, then writes 1 to ``CONTROL`` bit 0, which sets ``COMMIT``. While ``COMMIT`` is 1, every write to a shadow register is acknowledged and discarded, and sets ``REFUSED``. Software waits for the copy by polling ``STATUS`` until ``COMMIT`` is 0.
+Software writes the shadow set, then writes 1 to ``CONTROL`` bit 0, which sets ``COMMIT``. While ``COMMIT`` is 1, every write to a shadow register is acknowledged and discarded, and sets ``REFUSED``. Writes to ``ID``, ``STATUS`` or an unlisted address are ignored and never set ``REFUSED``. Software waits for the copy by polling ``STATUS`` until ``COMMIT`` is 0.
 
-``field_start`` is sampled on every rising edge of ``clk``. A start event is a sample of 1 after a sample of 0, so a level held for several cycles is one event. A start event sets ``START_PENDING`` and records the value that ``COMMIT`` has at that edge. The swap takes place in the first cycle in which ``START_PENDING`` is 1 and ``FIELD_ACTIVE`` is 0, that is once the last pixel of the previous field has been taken at the pixel port. At the swap:
+``field_start`` is sampled on every rising edge of ``clk``. A start event is a sample of 1 after a sample of 0, so a level held for several cycles is one event. The samples reset to 1, so a level held high through ``rst_n`` is not an event until it has been sampled low. A start event sets ``START_PENDING`` and records the value that ``COMMIT`` has at that edge. The swap takes place in the first cycle in which ``START_PENDING`` is 1 and ``FIELD_ACTIVE`` is 0, that is once the last pixel of the previous field has been taken at the pixel port. At the swap:
 
 - if the recorded commit is 1, the active set takes the shadow set and ``COMMIT`` is cleared; otherwise the active set is unchanged, and ``COMMIT`` keeps its value;
 - every cache tag is made invalid;
@@ -148,11 +148,10 @@ shadow write while ``COMMIT`` is 1             acknowledged, discarded, ``REFUSE
 shadow write in the cycle of a copying swap    the copy takes the old value; the write is then accepted into the shadow set
 commit write in the cycle of a copying swap    the swap clears ``COMMIT`` and the write sets it again, so ``COMMIT`` ends 1
 commit write in the cycle of a start event     the event records ``COMMIT`` as it was before the write
-start event in the cycle of a swap             the swap takes the earlier event; the new one sets ``START_PENDING`` again
+start event in the cycle of a swap             the swap takes the earlier event; the new one sets ``START_PENDING`` again and records ``COMMIT`` as the swap leaves it
 start event while the previous field drains    the swap waits until the last pixel has been taken at the pixel port
 fill write against a tile read                 never meet: reads stop during a fill, and a lookup repeats only after the last beat is written
 output back-pressure against a miss stall      both stop the pipeline; the output stage goes on handing queued pixels to the keyer during a miss
-clear ``REFUSED`` and a refused write together the write comes second, so ``REFUSED`` ends 1
 ============================================== =========================================================================================
 
 Resets
@@ -163,7 +162,7 @@ Resets
 ============== ============================== =====================================================================================
 reset          minimum length                 what it does alone
 ============== ============================== =====================================================================================
-``rst_n``      4 ``clk`` cycles               clears every ``clk`` register: shadow and active sets, ``STATUS``, tags, fill, pipeline, output FIFO, the ``clk`` side of the register port. SRAM contents stay but are unused, since every tag is invalid. A register transfer in flight is performed on the reset registers once the reset ends, and acknowledged.
+``rst_n``      4 ``clk`` cycles               clears every ``clk`` register: shadow and active sets, ``STATUS``, tags, fill, pipeline, output FIFO, the ``clk`` side of the register port. SRAM contents stay but are unused, since every tag is invalid. A register transfer in flight is acknowledged. It takes effect either before the reset, which then clears a write, or after the reset ends, on the reset registers; a read returns the value read at that time. The read-data register has no reset for this reason.
 ``cfg_rst_n``  3 ``cfg_clk`` cycles           clears the request, acknowledge and read-data registers of the register port, so ``cfg_ack`` is 0. The held address, data and direction registers have no reset and do not load while the reset is asserted. A write in flight is performed once with its own address and data, or not at all, and is not acknowledged. A request still held by the host after the reset is taken as a new transfer.
 both           the longer of the two          as both rows
 ============== ============================== =====================================================================================

@@ -108,7 +108,7 @@ The output stage is outside the global enable. The output FIFO holds 8 pixels. I
 Throughput
 ----------
 
-On hits, a program of at most S steps gives one pixel per cycle. A longer program gives one pixel every P cycles. Each miss adds the fill: the request, the frame store's latency and 32 beats. The sustained workload of the testbench, a three-mirror kaleidoscope with a four-step program over a 128x128 window whose footprints stay in one aligned 32x32 source region, with a 40-cycle fill latency, must give at least 0.45 pixels per cycle (16 fills of about 75 cycles on 32,768 cycles of folding at P = 2, which is about 0.48). The testbench prints it as ``FIGURE pixels_per_cycle``. A separate run with a program of S steps whose footprints fall in one tile after its single miss prints ``FIGURE hit_pixels_per_cycle``, from the first to the last output pixel, which must be 1.0.
+On hits, a program of at most S steps gives one pixel per cycle. A longer program gives one pixel every P cycles. Each miss adds the fill: the request, the frame store's latency and 32 beats. The sustained workload of the testbench, a three-mirror kaleidoscope with a four-step program over a 128x128 window whose footprints stay in one aligned 32x32 source region, with a 40-cycle fill latency, must give at least 0.45 pixels per cycle. With all 16 tiles of the region filled once, at about 75 cycles a fill, against 32,768 cycles of folding at P = 2, it would give about 0.48. The testbench prints it as ``FIGURE pixels_per_cycle``: output pixels over the cycles from the edge that samples ``field_start`` at 1 to the edge that transfers the last pixel. A separate run with a program of S steps whose footprints fall in one tile after its single miss prints ``FIGURE hit_pixels_per_cycle``: pixels over the cycles from the first to the last pixel transfer, both counted, which must be 1.0.
 
 Sizing
 ------
@@ -171,11 +171,11 @@ Each SRAM is 702.83 x 136.97 um, blocks Metal1 to Metal4, and has every signal p
 place           contents
 =============== ===========================================================================================
 bank 0          R0, pins south: even rows, even columns
-channel A       bank 0 and 1 capture registers, fill write registers, even-row horizontal pass, bit-ordered under the data pins
+channel A       bank 0 and 1 capture registers and the even-row horizontal pass, bit-ordered under the data pins
 bank 1          MX, pins north: even rows, odd columns
 middle region   cache tags, compare and stall driver at its west end beside the column, vertical pass, output FIFO, keyer pins on the east edge
 bank 2          R0, pins south: odd rows, even columns
-channel B       bank 2 and 3 capture registers, fill write registers, odd-row horizontal pass
+channel B       bank 2 and 3 capture registers and the odd-row horizontal pass
 bank 3          MX, pins north: odd rows, odd columns
 =============== ===========================================================================================
 

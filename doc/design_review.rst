@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - ``px_ready`` registered before use: the keyer drops ready while the port holds pixel A, the block advances on last cycle's ready, A is lost and B is taken twice
+     - serious
+     - ``px_ready`` acts in its own cycle on the FIFO read and the port register; the pipeline stall comes only from the registered almost-full flag; the output stage drains during a miss stall
+     - ``keyer``: random ``px_ready`` every cycle, every pixel once and in order
+   * - R2
+     - ``fs_req_ready`` registered: ready high at two edges requests the tile twice, 64 beats return, and the spare 32 land under the next miss's tag
+     - serious
+     - ``fs_req_ready`` clears ``fs_req_valid`` in its own cycle in the request register; ``fs_data_ready`` is 1 only during a fill
+     - ``fillready`` (ready toggling) and ``workload`` (ready held high): exactly one request per miss, in the model's order
+   * - R3
+     - recirculation has priority, but the address generator follows only the global enable: half the pixels of a four-step program are dropped
+     - serious
+     - the address generator advances only with the global enable and no recirculation slot; the flag is a register loaded one cycle ahead
+     - ``workload`` (16,384 pixels compared) and ``program8``
+   * - R4
+     - the swap copies a half-written coefficient set
+     - serious
+     - commit bit on the shadow set; the swap copies only a committed set and clears commit
+     - ``commit``: writes racing the field start, model applying only committed sets
+   * - R5
+     - tags in the middle region face only pinless macro edges, so the stall and ``B_MEN`` nets run round the macros (about 1.9 mm)
+     - serious
+     - tags, compare and stall driver at the west end of the middle region; stall budget restated at about 1.5 mm
+     - placed timing of the stall path, in the placement run record
+   * - R6
+     - a coefficient derivation with latency lets the first pixels of a field fold with the old set
+     - minor
+     - no coefficient is derived ahead of use; the first pixel folds with the copied set (stated latency 0)
+     - ``commit``: first pixels after a coefficient change
+   * - R7
+     - the SRAM read slack is about 1.0 ns, and the data pins lie in two halves
+     - minor
+     - capture registers at the pins with no logic; B_CLK to capture skew within 0.2 ns; pin positions from the LEF
+     - placed and routed timing of the SRAM read path; slice plan against the LEF
+   * - R8
+     - hold repair on every SRAM input puts a delay cell on ``B_MEN``, on the stall path
+     - minor
+     - hold repair on ``A_DIN``, ``A_BM`` and the address pins only
+     - post-tree hold report on the SRAM pins
+   * - R9
+     - 985,000 um2 in 1,700 x 1,130 um is 51.3%, not 53%
+     - minor
+     - core derived as (cell area + 385,066 um2) / 0.53 by the flow
+     - utilization of the placed design
+   * - R10
+     - a shadow write after commit, with no field start coming (lost video reference) or a field that never drains (keyer holding ``px_ready`` low), waits for the copy and holds the four-phase port for good; the host cannot read status or reach any register
+     - serious
+     - every write is acknowledged at once; while ``COMMIT`` is 1 a shadow write is discarded and sets the sticky ``REFUSED`` bit; ``COMMIT`` is readable in ``STATUS`` so that software polls for the copy
+     - ``commit``: writes while committed with no field start, ``REFUSED`` read back and cleared
+   * - R11
+     - a field start that waits for a draining field sees a commit made after it, and field N is drawn with the set meant for field N+1
+     - serious
+     - the start event records ``COMMIT`` at its own edge, and the delayed swap copies only if that record is 1; a later commit waits for the next start
+     - ``commit``: start during a drain held by ``px_ready``, commit after it, the field drawn with the old set
+   * - R12
+     - ``cfg_rst_n`` alone during a write clears the request, address and data while the ``clk`` side already has the request in its first synchronizer flop, so the ``clk`` side writes cleared or mixed bits to any register, commit included
+     - serious
+     - address, data and direction are held in ``cfg_clk`` registers without reset that do not load while ``cfg_rst_n`` is asserted; the minimum ``cfg_rst_n`` length lets the ``clk`` side see the request fall, and a new transfer starts only once the acknowledge is 0
+     - ``cdc``: ``cfg_rst_n`` in each cycle of a write, outcome the original write or none. The mixed-bit case is a property of the held registers' structure and is not shown by RTL simulation
+
+Specification
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - with the almost-full flag delayed one cycle after the occupancy, two pixels can follow the flag and an 8-entry FIFO at threshold 8 overflows
+     - serious
+     - the flag is registered from the next occupancy and rises at 7 entries, so at most one pixel follows it
+     - FIFO overflow assertion in ``out_buf``; ``keyer``
+   * - S2
+     - a ``cfg_rst_n`` shorter than the ``clk`` synchronizer leaves the ``clk`` side's acknowledge high; a new request after the reset is then acknowledged without being performed
+     - serious
+     - minimum ``cfg_rst_n`` of 3 ``cfg_clk`` cycles, and a new transfer only once the synchronized acknowledge is 0
+     - ``cdc`` and ``resets`` at the minimum length
+   * - S3
+     - ``rst_n`` alone during a register transfer: the plan left the outcome open
+     - minor
+     - the transfer is always acknowledged, and takes effect either before the reset (which clears a write) or after it; the read-data register has no reset, so a read whose acknowledge is already crossing returns what it read, not 0
+     - ``resets``
+   * - S4
+     - a source window one pixel wide gives equal horizontal taps, which read one bank; the plan's bank rule assumed two
+     - minor
+     - the bank of the equal taps' column parity serves both, the other column's banks make no lookup
+     - ``edges``
+   * - S5
+     - ``LENGTH`` values 9 to 15 and a window of width or height 0 were undefined
+     - minor
+     - ``LENGTH`` above 8 acts as 8; an empty window starts no pixels and leaves ``FIELD_ACTIVE`` at 0
+     - ``program8``, ``commit``
