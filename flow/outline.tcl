@@ -1,0 +1,54 @@
+# core outline from the netlist's area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Each plain flop is counted at the size of its scan twin, which replaces it
+# right after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    if {[regexp {^sg13g2_dfrbpq_(\d)$} $name -> drive]} {
+        set master [$db findMaster sg13g2_sdfrbpq_$drive]
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+}
+
+set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION_TARGET)}]
+foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+set margin [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin $margin \
+    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um (%.0f um2)" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}]]
+set file [open $::env(REPORTS_DIR)/outline.txt w]
+puts $file "cell_area_um2 [format %.1f $cell_area]"
+puts $file "macro_area_um2 [format %.1f $macro_area]"
+puts $file "core_width_um [format %.2f $core_width]"
+puts $file "core_height_um [format %.2f $core_height]"
+puts $file "die_area $::env(DIE_AREA)"
+puts $file "core_area $::env(CORE_AREA)"
+close $file
