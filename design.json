@@ -48,15 +48,24 @@
     "files": [
       "tb/khanka_dve_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tb/vectors"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hit",
+      "+test=keyer +seed=1",
+      "+test=keyer +seed=2",
+      "+test=fillready +seed=3",
+      "+test=fillready +seed=4 +ready_high",
+      "+test=program8",
+      "+test=commit +seed=5",
+      "+test=edges",
+      "+test=resets +seed=6",
+      "+test=resets +seed=8",
+      "+test=cdc +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
