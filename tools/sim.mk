@@ -5,14 +5,17 @@ SIM_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 .PHONY: latency xcheck xcheck-negative
 
-$(SIM_BUILD)/%.f: rtl/files.f tests/%/%_tb.sv
+$(SIM_BUILD)/latency.f: tests/latency/latency_tb.sv
+$(SIM_BUILD)/xcheck.f: tests/xcheck/xcheck_tb.sv
+
+$(SIM_BUILD)/%.f: rtl/files.f
 	mkdir -p $(SIM_BUILD)
 	{ echo +define+FUNCTIONAL; \
 	  echo $(SIM_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v; \
 	  echo $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
 	  echo $(SIM_CELLS)/sg13g2_udp.v; \
 	  echo -v $(SIM_CELLS)/sg13g2_stdcell.v; \
-	  cat rtl/files.f; \
+	  grep -v '^ *#' rtl/files.f; \
 	  echo tests/$*/$*_tb.sv; } > $@
 
 latency: $(SIM_BUILD)/latency.f
