@@ -1,28 +1,30 @@
-PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := build
-THREADS ?= 4
 CONFIG := signoff/khanka_dve.toml
+PLACED_DEF := $(BUILD)/flow/results/3_place.def
 
-.PHONY: all test model-test vectors bench signoff-ci early floorplan-check equivalence \
-        latency xcheck scan-sim own-checks signoff handoff clean
+.PHONY: all test signoff-ci early own-checks signoff clean
 
 all: place
 
 include tb/bench.mk
 include tools/flow.mk
 include tools/sim.mk
+include tools/verify.mk
 
 # continuous integration
-test: model-test signoff-ci place floorplan-check equivalence early
+test: model-test vectors-check signoff-ci place floorplan-check equivalence early
+
+vectors-check:
+	python3 tb/gen_vectors.py --check
 
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-early: $(FLOW_PLACED_DEF)
-	signoff run $(CONFIG) --early $(FLOW_PLACED_DEF) --out $(BUILD)/signoff/early
+early: place
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# own checks after routing
-own-checks: latency xcheck scan-sim slice-check clock-check utilization-check
+# own checks on the routed design
+own-checks: latency xcheck scan-sim-routed slice-check clock-check utilization-check
 
 # whole sign-off from a clean checkout
 signoff: final handoff own-checks
