@@ -77,7 +77,7 @@ While ``rst_n`` is low, ``fs_req_valid`` and ``fs_data_ready`` are 0. The port c
 Pixel output
 ------------
 
-Pixels leave in raster order of the output window, left to right and top to bottom. ``px_line_end`` is 1 with the last pixel of each line and ``px_field_end`` with the last pixel of the window, which also has ``px_line_end``. ``px_ready`` may change in any cycle; it acts in its own cycle, so a pixel is never repeated or lost whatever the pattern of ``px_ready``. ``px_valid`` is 0 while ``rst_n`` is low.
+Pixels leave in raster order of the output window, left to right and top to bottom. ``px_line_end`` is 1 with the last pixel of each line and ``px_field_end`` with the last pixel of the window, which also has ``px_line_end``. ``px_ready`` may change in any cycle; it acts in its own cycle, so a pixel is never repeated or lost whatever the pattern of ``px_ready``. While ``px_ready`` is held low the block stops after it holds 8 pixels at the port: one in the port register and 7 in the output FIFO. When ``px_ready`` rises again these 8 leave on consecutive edges. ``px_valid`` is 0 while ``rst_n`` is low.
 
 Register port
 -------------

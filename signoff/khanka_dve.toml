@@ -1,10 +1,14 @@
 include = "signoff/khanka_dve.limits.toml"
 design = "design.json"
 
+# the layout's results; a run on a copy gives -D layout=FOLDER
+[vars]
+layout = "build/flow/results"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -30,3 +34,31 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 2.9]
 output_ns = [0.0, 2.9]
+
+# register-port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_pending"]
+reason = "four-phase request into clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.access_ack"]
+reason = "four-phase acknowledge into cfg_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_write", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
+reason = "held from the start of a transfer, read in clk only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.read_data"]
+reason = "loaded in clk before the acknowledge rises, taken into cfg_rdata only under the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a two-flop reset synchronizer in each domain"
