@@ -1,22 +1,30 @@
 FLOW_BUILD ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_BUILD)/results
+FLOW_REPORTS = $(FLOW_BUILD)/reports
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LAYPNR = /usr/local/bin/laypnr
 PYTHON ?= python3
+HANDOFF = $(CURDIR)/build/handoff
 
 RTL_FILES = $(shell cat rtl/files.f)
 NETLIST = $(FLOW_BUILD)/synth/khanka_dve.v
+FLOW_PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+FLOW_FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 LAYPNR_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME)
+LAYPNR_RUN = $(LAYPNR_ENV) $(LAYPNR) -exit -threads 4
 
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_BUILD=$(FLOW_BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4 \
-	RESULTS_DIR=$(FLOW_RESULTS) LOG_DIR=$(FLOW_BUILD)/logs REPORTS_DIR=$(FLOW_BUILD)/reports \
+	RESULTS_DIR=$(FLOW_RESULTS) LOG_DIR=$(FLOW_BUILD)/logs REPORTS_DIR=$(FLOW_REPORTS) \
 	OBJECTS_DIR=$(FLOW_BUILD)/objects \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place place-check place-timing place-image place-repair floorplan-check cts slice-plan route final check-case checks-fail
+.PHONY: synth floorplan place place-check place-timing place-image place-repair floorplan-check cts slice-plan \
+	grt route final check-case checks-fail routed-checks-fail grid-check stall-check slice-check clock-check utilization-check \
+	handoff layout-image
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 
@@ -28,23 +36,90 @@ $(NETLIST): $(RTL_FILES) rtl/files.f constraints/khanka_dve_func.sdc tools/synth
 
 # a new netlist restarts the layout, since the flow is told never to remake it
 $(FLOW_RESULTS)/1_2_yosys.v: $(NETLIST)
-	mkdir -p $(FLOW_RESULTS) $(FLOW_BUILD)/reports
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
 	rm -f $(FLOW_RESULTS)/[1-6]_*
 	cp $(NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(NETLIST) $(FLOW_RESULTS)/1_synth.v
 	cp constraints/khanka_dve_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(PYTHON) flow/cell_counts.py $(NETLIST) $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-		> $(FLOW_BUILD)/reports/cell_counts.txt
-	cat $(FLOW_BUILD)/reports/cell_counts.txt
+		> $(FLOW_REPORTS)/cell_counts.txt
+	cat $(FLOW_REPORTS)/cell_counts.txt
 
-floorplan: synth
-	$(ORFS) floorplan
+# Layout stages rebuild by content. Make calls a stage's recipe when an input
+# is newer than its stamp; the recipe compares the inputs' sha256 digests with
+# the stamp, and where they are equal it only touches the stage's results, in
+# the order the flow made them, so that the flow's own date rules agree.
+# (1) stage, (2) inputs, (3) results to touch, (4) commands
+define stage
+	@if $(PYTHON) flow/stage.py same $@ $(2) && ls $(3) > /dev/null 2>&1; then \
+		echo "$(1): inputs unchanged, results touched"; \
+		touch $(3); touch $@; \
+	else \
+		echo "$(1): inputs changed, stage runs"; \
+		rm -f $(wildcard $(3)); \
+		$(4) && $(PYTHON) flow/stage.py write $@ $(2); \
+	fi
+endef
 
-place: synth
-	$(ORFS) place
-	$(LAYPNR_ENV) DEF_STAGE=2_floorplan $(LAYPNR) -exit -threads 4 flow/write_def.tcl
-	$(LAYPNR_ENV) DEF_STAGE=3_place $(LAYPNR) -exit -threads 4 flow/write_def.tcl
+FLOW_CONFIG = flow/config.mk constraints/khanka_dve_func.sdc
+FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_CONFIG) flow/outline.tcl flow/post_floorplan.tcl \
+	flow/floorplan.tcl flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/macros_fixed.tcl
+PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/place_slices.tcl flow/slice_plan.tcl \
+	flow/slice_index.tcl flow/scan_stitch.tcl flow/io_placement.tcl flow/release_slices.tcl
+CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) flow/clock_trunk.tcl flow/post_cts.tcl \
+	flow/clock_paths.tcl flow/stall_nets.tcl
+GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/pre_global_route.tcl flow/fastroute.tcl
+ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG)
+FINISH_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG)
+
+FLOORPLAN_RESULTS = $(addprefix $(FLOW_RESULTS)/,2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb \
+	2_2_floorplan_macro.tcl 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
+PLACE_RESULTS = $(addprefix $(FLOW_RESULTS)/,3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_2_place_iop.tcl \
+	3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc) \
+	$(FLOW_RESULTS)/2_floorplan.def $(FLOW_PLACED_DEF)
+CTS_RESULTS = $(addprefix $(FLOW_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
+GRT_RESULTS = $(addprefix $(FLOW_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
+ROUTE_RESULTS = $(addprefix $(FLOW_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
+FINISH_RESULTS = $(addprefix $(FLOW_RESULTS)/,6_1_fill.odb 6_1_fill.sdc) $(FLOW_BUILD)/logs/6_report.log \
+	$(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_1_merged.gds 6_final.gds)
+
+$(FLOW_STAMPS)/floorplan: $(FLOORPLAN_INPUTS)
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_RESULTS),$(ORFS) floorplan)
+
+$(FLOW_STAMPS)/place: $(FLOW_STAMPS)/floorplan $(PLACE_INPUTS)
+	$(call stage,place,$(PLACE_INPUTS),$(PLACE_RESULTS),$(ORFS) place \
+		&& $(LAYPNR_ENV) DEF_STAGE=2_floorplan $(LAYPNR) -exit -threads 4 flow/write_def.tcl \
+		&& $(LAYPNR_ENV) DEF_STAGE=3_place $(LAYPNR) -exit -threads 4 flow/write_def.tcl)
+
+$(FLOW_STAMPS)/cts: $(FLOW_STAMPS)/place $(CTS_INPUTS)
+	$(call stage,cts,$(CTS_INPUTS),$(CTS_RESULTS),$(ORFS) cts)
+
+$(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts $(GRT_INPUTS)
+	$(call stage,grt,$(GRT_INPUTS),$(GRT_RESULTS),$(ORFS) grt)
+
+$(FLOW_STAMPS)/route: $(FLOW_STAMPS)/grt $(ROUTE_INPUTS)
+	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_RESULTS),$(ORFS) route)
+
+$(FLOW_STAMPS)/finish: $(FLOW_STAMPS)/route $(FINISH_INPUTS)
+	$(call stage,finish,$(FINISH_INPUTS),$(FINISH_RESULTS),$(ORFS) finish)
+
+$(FLOW_PLACED_DEF): $(FLOW_STAMPS)/place ;
+
+floorplan: synth $(FLOW_STAMPS)/floorplan
+
+place: synth $(FLOW_STAMPS)/place
 	$(MAKE) -f tools/flow.mk place-check place-timing
+
+cts: place $(FLOW_STAMPS)/cts
+	grep "sram clock\|stall path" $(FLOW_BUILD)/logs/4_1_cts.log
+
+grt: cts $(FLOW_STAMPS)/grt
+
+route: grt $(FLOW_STAMPS)/route
+
+final: route $(FLOW_STAMPS)/finish
+	$(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --config flow/config.mk --def $(FLOW_RESULTS)/6_final.def
+	$(MAKE) -f tools/flow.mk stall-check
 
 # laypnr only warns where a constraint's query finds nothing, so its log is read for that
 define check_place
@@ -68,32 +143,103 @@ place-image:
 floorplan-check:
 	$(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --config flow/config.mk
 
-route: place
-	$(ORFS) route
-
-final: route
-	$(ORFS) finish
-	$(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --config flow/config.mk --def $(FLOW_RESULTS)/6_final.def
-
 # setup repair at placement with ideal clocks, for reading paths only; the flow repairs after the tree
 place-repair:
 	$(ORFS) place_repair_timing
 	$(LAYPNR_ENV) FLOW_SCAN_FREE=1 PROJECT_SDC=constraints/khanka_dve_func.sdc PLACE_STAGE=3_6_place_repair_timing \
 		PLACE_REPORT=place_repaired $(LAYPNR) -exit -threads 4 flow/place_timing.tcl
 
-cts: place
-	$(ORFS) cts
-
 # the committed slice plan, from the netlist's register names
 slice-plan: $(NETLIST)
 	$(PYTHON) flow/slice_plan.py $(NETLIST) $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 		$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef > flow/slice_plan.tcl
 
+# checks of the routed design
+CHECK_ODB ?= $(FLOW_FINAL_ODB)
+CHECK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CHECK_SPEF ?= $(HANDOFF)/khanka_dve.spef
+
+grid-check:
+	$(LAYPNR_ENV) GRID_ODB=$(CHECK_ODB) GRID_SPEF=$(FLOW_RESULTS)/6_final.spef PROJECT_SDC=constraints/khanka_dve_func.sdc \
+		$(LAYPNR) -exit -threads 4 flow/check_grid.tcl > $(FLOW_BUILD)/logs/grid_check.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/logs/grid_check.log; false)
+	cat $(FLOW_REPORTS)/grid.txt
+
+stall-check:
+	$(LAYPNR_ENV) CHECK_ODB=$(CHECK_ODB) $(LAYPNR) -exit -threads 4 flow/check_stall.tcl
+
+slice-check:
+	$(PYTHON) flow/check_slices.py --plan flow/slice_plan.tcl --sites $(FLOW_REPORTS)/slice_sites.txt --def $(CHECK_DEF)
+
+clock-check: $(CHECK_SPEF)
+	$(LAYPNR_ENV) CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) PROJECT_SDC=constraints/khanka_dve_func.sdc \
+		$(LAYPNR) -exit -threads 4 flow/check_clock.tcl
+
+UTILIZATION_CONFIG ?= flow/config.mk
+
+utilization-check:
+	$(PYTHON) flow/check_utilization.py --config $(UTILIZATION_CONFIG) --floorplan $(FLOW_RESULTS)/2_floorplan.def \
+		--placed $(FLOW_PLACED_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		--lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# hand-off views, each timing view from a session of its own corner
+# laypnr has no adjust_rc, so OpenROAD extracts the corners' parasitics from the DEF.
+SPEF_slow = $(HANDOFF)/khanka_dve.spef
+SPEF_fast = $(FLOW_RESULTS)/khanka_dve_fast.spef
+
+$(SPEF_slow) $(SPEF_fast): $(FLOW_STAMPS)/finish flow/write_spef.tcl
+	mkdir -p $(HANDOFF)
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) SPEF_CORNER=$(if $(findstring fast,$@),fast,slow) SPEF_FILE=$@ \
+		openroad -exit -threads 4 flow/write_spef.tcl > $(FLOW_BUILD)/logs/spef_$(if $(findstring fast,$@),fast,slow).log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/logs/spef_$(if $(findstring fast,$@),fast,slow).log; false)
+
+$(HANDOFF)/khanka_dve.lef: $(FLOW_STAMPS)/finish flow/write_abstract.tcl
+	mkdir -p $(HANDOFF)
+	$(LAYPNR_ENV) HANDOFF=$(HANDOFF) $(LAYPNR) -exit -threads 4 flow/write_abstract.tcl > $(FLOW_BUILD)/logs/abstract.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/logs/abstract.log; false)
+
+$(HANDOFF)/khanka_dve_%.lib: $(SPEF_slow) $(SPEF_fast) flow/write_timing_view.tcl constraints/khanka_dve_func.sdc
+	grep -v set_driving_cell constraints/khanka_dve_func.sdc > $(HANDOFF)/timing_view_$*.sdc
+	$(LAYPNR_ENV) HANDOFF=$(HANDOFF) VIEW_CORNER=$* VIEW_SDC=$(HANDOFF)/timing_view_$*.sdc VIEW_SPEF=$(SPEF_$*) \
+		$(LAYPNR) -exit -threads 4 flow/write_timing_view.tcl > $(FLOW_BUILD)/logs/timing_view_$*.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/logs/timing_view_$*.log; false)
+	rm $(HANDOFF)/timing_view_$*.sdc
+
+handoff: final $(HANDOFF)/khanka_dve.lef $(HANDOFF)/khanka_dve_slow.lib $(HANDOFF)/khanka_dve_fast.lib
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/khanka_dve.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/khanka_dve.v
+	cp constraints/khanka_dve_func.sdc constraints/khanka_dve_shift.sdc flow/slice_plan.tcl $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# picture of the routed design, committed as doc/layout.png
+layout-image:
+	IMAGE_DEF=$(FLOW_RESULTS)/6_final.def IMAGE_FILE=$(CURDIR)/doc/layout.png FLOW_HOME=$(FLOW_HOME) \
+		QT_QPA_PLATFORM=offscreen openroad -exit -threads 4 flow/layout_image.tcl
+
 # the checks must fail on the bad inputs in tests/cases
 check-case:
 	$(call check_place,0,tests/cases/khanka_dve_$(CASE).sdc,$(CASE))
+
+PERTURBED = /tmp/khanka_checks
 
 checks-fail:
 	! $(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --config tests/cases/floorplan_wrong_layer.mk
 	! $(MAKE) -f tools/flow.mk check-case CASE=unmatched
 	! $(MAKE) -f tools/flow.mk check-case CASE=unconstrained
+	$(MAKE) -f tools/flow.mk routed-checks-fail
+
+# the routed design's checks on perturbed copies: a slice register three rows
+# off, a loaded clock spine, a 6:5 outline, a delay cell on B_MEN and a third
+# of the rail stacks west of the column
+routed-checks-fail: $(HANDOFF)/khanka_dve.spef
+	mkdir -p $(PERTURBED)
+	$(PYTHON) flow/perturb.py slice $(FLOW_RESULTS)/6_final.def $(PERTURBED)/slice_shifted.def 'u_fold_unit.entry_x_q\[5\]' 3
+	$(PYTHON) flow/perturb.py spef $(HANDOFF)/khanka_dve.spef $(PERTURBED)/trunk_loaded.spef clk_trunk_root 8000
+	$(PYTHON) flow/perturb.py config flow/config.mk $(PERTURBED)/config.mk
+	$(LAYPNR_ENV) PERTURB_DIR=$(PERTURBED) $(LAYPNR) -exit -threads 4 flow/perturb_stall.tcl > $(FLOW_BUILD)/logs/perturb_stall.log 2>&1
+	$(LAYPNR_ENV) PERTURB_DIR=$(PERTURBED) $(LAYPNR) -exit -threads 4 flow/perturb_grid.tcl > $(FLOW_BUILD)/logs/perturb_grid.log 2>&1
+	! $(MAKE) -f tools/flow.mk slice-check CHECK_DEF=$(PERTURBED)/slice_shifted.def
+	! $(MAKE) -f tools/flow.mk clock-check CHECK_SPEF=$(PERTURBED)/trunk_loaded.spef
+	! $(MAKE) -f tools/flow.mk utilization-check UTILIZATION_CONFIG=$(PERTURBED)/config.mk
+	! $(MAKE) -f tools/flow.mk stall-check CHECK_ODB=$(PERTURBED)/stall_delay_cell.odb
+	! $(MAKE) -f tools/flow.mk grid-check CHECK_ODB=$(PERTURBED)/grid_sparse_stacks.odb
