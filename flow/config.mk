@@ -56,9 +56,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_slices.tcl
 export SCAN_CHAINS = 8
 
 # clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+# the flags stand in full, since CTS_ARGS replaces the flow's own
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 100 -max_skew 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # the SRAMs' data and address pins need this much hold margin

@@ -1,5 +1,10 @@
 # Metal2 carries most pins, so it gets the largest share held back for the detailed router.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
+# Metal4 gives the least: beside the column, in the middle region, 0.15 left
+# one gcell edge over by a track, and the detailed router stayed clean at 0.1.
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.15
+
+# clock trunk and the upper levels of the tree
+set_routing_layers -clock Metal4-Metal5

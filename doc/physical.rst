@@ -1,0 +1,134 @@
+Khanka-DVE physical design
+==========================
+
+``khanka_dve`` is laid out flat in IHP SG13G2 with four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs in a column near the east edge. Signals route on Metal1 to Metal5, the supply grid ends on TopMetal1, and TopMetal2 carries nothing. The tools and the make targets of every step are listed in *Tools*, section Steps. Figures below name the run record that measured them.
+
+Outline
+-------
+
+The core is sized from the netlist at the floorplan, with every flop counted at the size of its scan twin:
+
+    core area = (cell area + macro area) / 0.53, width : height = 3 : 2
+
+============================ ========================= ==============================
+quantity                     value                     source
+============================ ========================= ==============================
+cell area with scan twins    474,876 um2               netlist at FOLD_STAGES = 2
+macro area                   385,067 um2               4 x 702.83 x 136.97 um
+core                         1,560.48 x 1,039.50 um    275 rows of 3,251 sites
+core margin                  11.34 um                  3 rows
+die                          1,583.64 x 1,062.18 um
+============================ ========================= ==============================
+
+The derived core is 1,560.96 um wide, and the rows fill the 3,251 whole sites inside it. With that rounding the starting utilization is 52.9%. Scan-enable buffers, the clock tree and timing repair add cells after that. The utilization check holds the floorplan within 0.5 points of 53% and the placement between the floorplan's figure and 58%, since beyond 5 points of growth the outline no longer follows its derivation and must be set again.
+
+============================ ========== =====================================
+stage                        util.      run
+============================ ========== =====================================
+floorplan                    52.9%      *Sign-off of the routed block*
+placed                       55.1%      *Sign-off of the routed block*
+routed, without fill         56.0%      *Sign-off of the routed block*
+============================ ========== =====================================
+
+Macro column
+------------
+
+The column's west edge stands at x = 828.96 um, which leaves a 40 um gutter to the east core edge. Each macro has a 10 um keep-out on its sides, and the whole gutter is kept free of cells. The height beside the macros is shared as channel A, middle region and channel B in the ratio 1:2:1, each edge on a row.
+
+========== ============ =========== ======================================
+bank       y (um)       orient.     pins
+========== ============ =========== ======================================
+0          913.87       R0          south, into channel A
+1          653.94       MX          north, into channel A
+2          272.16       R0          south, into channel B
+3          11.34        MX          north, into channel B
+========== ============ =========== ======================================
+
+The slice registers of ``flow/slice_plan.tcl`` are fixed at their sites through global placement and released for legalization and repair. After routing each lies within two rows of its site.
+
+Power grid
+----------
+
+============ ================ ============ ================================================
+layer        width            pitch        use
+============ ================ ============ ================================================
+Metal1       0.44 um          every row    rails along the cell rows
+Metal5       2.0 um           30.24 um     horizontal straps, each centred on a rail of its net
+TopMetal1    2.2 um           37.8 um      vertical straps, the block's ``VDD`` and ``VSS`` pins
+============ ================ ============ ================================================
+
+The rails reach TopMetal1 through via stacks where a TopMetal1 strap crosses them. A Metal5 strap lies exactly over a rail of its own net (VDD straps over VDD rails, VSS over VSS, 3.78 um apart), so the stacks of that rail pass through the strap and join it. The Metal5 straps also join TopMetal1 at every crossing and cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` on VDD, ``VSS!`` on VSS), where Metal4 to Metal5 vias connect them. No stack stands between two crossings, so Metal2 to Metal4 stay free along the rails.
+
+The static drop is set by the rail current between two stacks of a net, and it grows with the square of their distance. A TopMetal1 pitch of 75.6 um dropped 3.3% on VDD and 4.0% on VSS at placement, over the 3% limit, and 37.8 um is the pitch used. The analysis is fed over the TopMetal1 straps, at the typical corner with the default activity.
+
+============================ =========== =========== =====================================
+layout                       VDD         VSS         run
+============================ =========== =========== =====================================
+placed, 75.6 um pitch        3.30%       4.01%       *Power grid over the cell rows*
+placed, 37.8 um pitch        1.29%       1.19%       *Power grid over the cell rows*
+routed, 37.8 um pitch        0.80%       0.80%       *Sign-off of the routed block*
+============================ =========== =========== =====================================
+
+Clock tree
+----------
+
+``clk`` enters at the centre of the south edge. A designed trunk carries it north to the core centre: a root buffer (``u_clk_trunk_root``, ``sg13g2_buf_8``) at the pin and a spine to a buffer at the centre (``u_clk_trunk_centre``, at 791.8, 531.1 um). Both trunk cells are placed by script and held, and every sink of ``clk`` hangs on the centre buffer. The tree builder repeats the spine with four inverters and builds the balanced tree from the centre, gated branches included, with leaf clusters of at most 8 sinks (IHP's fanout limit) and 60 um across. The trunk and every tree level that reaches no register or macro pin are routed on Metal4 and Metal5.
+
+Each SRAM's ``B_CLK`` hangs on the free tree, while its capture registers sit behind a clock gate. After the tree, ``sg13g2_buf_2`` cells are put before ``B_CLK`` until it is at most 0.1 ns ahead of its capture registers at nominal delay, which keeps the read path's 1 ns of wire.
+
+============================================= ===================== =====================================
+figure, slow corner, extracted parasitics     value                 limit
+============================================= ===================== =====================================
+``clk`` insertion delay, derated              1.755 to 2.293 ns     2.7 ns
+``clk`` skew, derated                         0.538 ns              0.6 ns
+``cfg_clk`` insertion delay, derated          0.394 to 0.442 ns     2.7 ns
+``B_CLK`` to capture registers, widest gap    0.162 ns (bank 3)     0.2 ns
+buffers before ``B_CLK``                      5
+============================================= ===================== =====================================
+
+The figures are from the run *Sign-off of the routed block*, with the slow SPEF of the hand-off views. The insertion delay and skew carry the 5% derates (early and late), and the ``B_CLK`` gaps are at nominal delay. The sign-off tool's own figures for the same layout are a mean arrival of 2.082 ns and a skew of 0.131 ns between registers that share a path. An H-tree of sixteen taps above the builder, tried first, left the gated branches unbalanced (*Clock trunk*).
+
+Repair after the tree
+---------------------
+
+The constraints are read again once the tree is built, so that the port budgets count from the tree. Setup is repaired first, with the stall path free to be sized and buffered. The nets of the stall path are then held: the fan-in of every ``B_MEN`` and of every clock-gate enable, back to registers and ports, which takes in the global enable ``u_cache_ctrl`` ``pipe_en`` and its tree. Hold repair then pads ``A_DIN``, ``A_BM`` and the SRAM address pins with a margin of 0.1 ns. The hold on the nets stays for the repair after global routing. A check after the tree and after routing fails if a delay cell or hold buffer drives any net of the stall path.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5. The global router keeps back a share of each layer for the detailed router.
+
+========= ========== =========================================================
+layer     held back  reason
+========= ========== =========================================================
+Metal2    0.55       most cell pins
+Metal3    0.45
+Metal4    0.10       0.15 left one gcell edge beside the column over by a track
+Metal5    0.15
+========= ========== =========================================================
+
+Antennas are repaired after detailed routing, and only ``sg13g2_fill_1`` and ``sg13g2_fill_2`` fill the rows, since the decap cells break Metal1 rules.
+
+Checks
+------
+
+===================== ===================================================================== ==============
+target                what fails                                                            limit
+===================== ===================================================================== ==============
+``grid-check``        a supply net not connected, or its static drop over the limit         3%
+``stall-check``       a delay cell or hold buffer on the stall path                          none
+``slice-check``       a slice register more rows from its site than the limit (both axes    2 rows
+                      reported)
+``clock-check``       insertion delay or skew of a clock, or a ``B_CLK`` against any of     2.7, 0.6,
+                      its capture registers                                                 0.2 ns
+``utilization-check`` the outline's ratio, the floorplan's or the placement's utilization   3:2, 53%
+===================== ===================================================================== ==============
+
+``routed-checks-fail`` runs each of these on a perturbed copy of the routed design and requires each to fail.
+
+Layout
+------
+
+.. image:: layout.png
+
+The picture shows the routed design of the run *Sign-off of the routed block* without its supply grid (``make layout-image``). The logic west of the column leaves the north-west and south-west corners to fill cells, since placement keeps it near the fold stages and the SRAM channels. The channels and the middle region carry dense Metal5, and the middle region's west end beside the column is the tightest spot of the global route.

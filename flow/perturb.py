@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Bad copies of the routed design's files for the own checks, which must fail on them."""
+import re
+import sys
+
+
+def shift_slice_register(def_in, def_out, register, rows):
+    text = open(def_in).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    pattern = re.compile(r"^(\s*- " + re.escape(register) + r"\S* \S+.*?\+ (?:PLACED|FIXED|FIRM) \( -?\d+ )(-?\d+)", re.M)
+    text, count = pattern.subn(lambda m: m.group(1) + str(int(m.group(2)) + round(rows * 3.78 * units)), text, count=1)
+    if count != 1:
+        raise SystemExit(f"perturb: {register} not found in {def_in}")
+    open(def_out, "w").write(text)
+
+
+def load_clock_trunk(spef_in, spef_out, net, factor):
+    names = {net}
+    for line in open(spef_in):
+        fields = line.split()
+        if len(fields) == 2 and fields[0].startswith("*") and fields[1] == net:
+            names.add(fields[0])
+        if line.startswith("*D_NET"):
+            break
+    out = open(spef_out, "w")
+    inside = False
+    section = ""
+    found = False
+    for line in open(spef_in):
+        if line.startswith("*D_NET "):
+            inside = line.split()[1] in names
+            found = found or inside
+        if inside and line.startswith("*"):
+            section = line.split()[0]
+        fields = line.split()
+        if inside and section == "*CAP" and len(fields) in (3, 4) and fields[0].isdigit():
+            fields[-1] = f"{float(fields[-1]) * factor:.6g}"
+            line = " ".join(fields) + "\n"
+        out.write(line)
+    out.close()
+    if not found:
+        raise SystemExit(f"perturb: net {net} not in {spef_in}")
+
+
+def bad_config(config_in, config_out):
+    text = open(config_in).read()
+    text, count = re.subn(r"^export CORE_ASPECT = .*$", "export CORE_ASPECT = 1.2", text, flags=re.M)
+    if count != 1:
+        raise SystemExit("perturb: no CORE_ASPECT line")
+    open(config_out, "w").write(text)
+
+
+def main():
+    action = sys.argv[1]
+    if action == "slice":
+        shift_slice_register(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]))
+    elif action == "spef":
+        load_clock_trunk(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]))
+    elif action == "config":
+        bad_config(sys.argv[2], sys.argv[3])
+    else:
+        raise SystemExit(f"perturb: unknown action {action}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,20 @@
+Layout runs
+===========
+
+Slacks are in ns, the worst of the corners timed. Area is the cell area without fill, in um2.
+
+=================================== =========== ========= ========= ========= ========== ===== =========
+run                                 stage       WNS       TNS       hold      overflow   DRC   area
+=================================== =========== ========= ========= ========= ========== ===== =========
+01 First synthesis, two stages      netlist     n/a       n/a       n/a       n/a        n/a   413,331
+02 Placement, before repair         placed      -2.211    -68.06    -0.665    n/a        n/a   474,876
+02 Placement, after repair          placed      0.598     0         0.115     n/a        n/a   n/a
+03 Power grid over the cell rows    placed      -2.273    -66.95    -0.664    n/a        n/a   508,571
+04 Clock trunk, H-tree of 16 taps   tree        -0.020    -0.1      0.040     n/a        n/a   n/a
+04 Clock trunk, spine               tree        0.184     0         0.101     n/a        n/a   n/a
+05 Global route overflow, before    routed      n/a       n/a       n/a       4          0     n/a
+05 Global route overflow, after     routed      n/a       n/a       n/a       0          0     n/a
+06 Sign-off of the routed block     final       0.386     0         0.046     0          0     523,692
+=================================== =========== ========= ========= ========= ========== ===== =========
+
+Runs 02 and 03 are at the slow corner with ideal clocks; 02's area is the netlist's with scan flops, 03's the placed cells'. The tree figures are the repair's own after the tree, with estimated wires, at the slow and fast corners together. The final row is the sign-off tool's, with extracted parasitics.
