@@ -39,7 +39,7 @@ Plan
      - tags in the middle region face only pinless macro edges, so the stall and ``B_MEN`` nets run round the macros (about 1.9 mm)
      - serious
      - tags, compare and stall driver at the west end of the middle region; stall budget restated at about 1.5 mm
-     - placed timing of the stall path, in the placement run record
+     - stall path at placement (run 02: +1.79 ns to ``B_MEN``, +2.72 ns to the farthest fold clock gate) and in sign-off's slack check (run 06)
    * - R6
      - a coefficient derivation with latency lets the first pixels of a field fold with the old set
      - minor
@@ -49,17 +49,17 @@ Plan
      - the SRAM read slack is about 1.0 ns, and the data pins lie in two halves
      - minor
      - capture registers at the pins with no logic; B_CLK to capture skew within 0.2 ns; pin positions from the LEF
-     - placed and routed timing of the SRAM read path; slice plan against the LEF
+     - SRAM read path at placement (run 02: +1.06 ns); ``clock-check`` holds each ``B_CLK`` within 0.2 ns of its capture registers (run 06: 0.162 ns)
    * - R8
      - hold repair on every SRAM input puts a delay cell on ``B_MEN``, on the stall path
      - minor
      - hold repair on ``A_DIN``, ``A_BM`` and the address pins only
-     - post-tree hold report on the SRAM pins
+     - ``stall-check`` fails on any delay cell on the stall path; post-tree hold repair pads ``A_DIN``, ``A_BM`` and the addresses (run 06)
    * - R9
      - 985,000 um2 in 1,700 x 1,130 um is 51.3%, not 53%
      - minor
      - core derived as (cell area + 385,066 um2) / 0.53 by the flow
-     - utilization of the placed design
+     - ``utilization-check``: 52.9% at the floorplan (run 06)
    * - R10
      - a shadow write after commit, with no field start coming (lost video reference) or a field that never drains (keyer holding ``px_ready`` low), waits for the copy and holds the four-phase port for good; the host cannot read status or reach any register
      - serious

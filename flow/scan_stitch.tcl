@@ -166,7 +166,7 @@ while {[llength $loads] > 8} {
     foreach cluster [split_cluster $loads] {
         set name "scan_en_tree_${level}_[incr buffers]"
         set net [odb::dbNet_create $block $name]
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer [odb::dbInst_create $block $buffer_master u_$name]
         set sum_x 0
         set sum_y 0
         foreach member $cluster {
