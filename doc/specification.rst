@@ -184,3 +184,8 @@ The region west of the column holds the register port along the west edge, the a
 The clock enters at the centre of the south edge. Insertion delay to every flop and SRAM clock pin is at most 2.7 ns at the slow corner, with skew within 0.6 ns. A designed trunk on Metal4 and Metal5 feeds the tree builder's leaf clusters of at most 8.
 
 The power grid has Metal1 rails, horizontal Metal5 straps, which also cross the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps, which carry the block's supply pins. TopMetal2 is left to the chip. Signals route on Metal1 to Metal5. The static IR drop is at most 3% on each supply.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a01a0e7``, after the first whole sign-off run on the routed design asked for no change to it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit message and in ``runs/``.
