@@ -157,7 +157,7 @@ almost-full threshold 7 changed to 6 (output FIFO)  caught by the burst check of
 Not checked
 -----------
 
-The open rows of ``tb/pending``:
+The open rows of the bench in ``signoff/pending`` (keys starting ``bench_``):
 
 - a rise of ``field_start`` at the first sampling edge after ``rst_n`` is not tested. No port can show its outcome, because after ``rst_n`` ``COMMIT`` is 0 and the active window is empty, so an event taken there swaps in nothing.
 - a start event is not placed in the exact cycle of a swap, because the interface document does not give the delay of the registered ``field_start``. The sweep of 16 offsets accepts either outcome in a window of 8 cycles and checks both ends.

@@ -33,7 +33,7 @@ The RTL is frozen at commit `a01a0e7` (see the specification's RTL freeze sectio
 
 Closed: the specification, reference model, full-size RTL and testbench; constraints for both modes; synthesis with `FOLD_STAGES` = 2 (29,373 cells, nearest the planned 30,000); floorplan, power grid, slice placement, scan insertion, clock tree, routing, fill and GDS; the hand-off views; the project's own checks.
 
-Open: `signoff/pending` lists one item, `planned_cells`: the locked limits give 60,000 cells as the planned size, twice the requirement's 30,000, so the size check's bar is looser than the requirement; the project's own count stands in. `tb/pending` lists two bench cases that no port can show or place exactly. The thinnest margins are fast-corner hold into the SRAMs' `A_DIN` (46 ps), the derated clock skew (0.538 against 0.6 ns) and the worst slice register at exactly 2.0 rows. Not judged anywhere: DRC density rules, the inside of the SRAMs, and scan capture (only shift is simulated).
+Open: `signoff/pending` lists `planned_cells`: the locked limits give 60,000 cells as the planned size, twice the requirement's 30,000, so the size check's bar is looser than the requirement; the project's own count stands in. Two more rows there, `bench_start_at_first_sample` and `bench_start_in_swap_cycle`, are bench cases that no port can show or place exactly. The thinnest margins are fast-corner hold into the SRAMs' `A_DIN` (46 ps), the derated clock skew (0.538 against 0.6 ns) and the worst slice register at exactly 2.0 rows. Not judged anywhere: DRC density rules, the inside of the SRAMs, and scan capture (only shift is simulated).
 
 ## Build and test
 
@@ -53,7 +53,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, `rtl/files.f` in compile order |
 | `model/` | bit-exact reference model and its tests |
-| `tb/` | self-checking top-level testbench, the vectors the model generates for it, and unchecked items in `tb/pending` |
+| `tb/` | self-checking top-level testbench, and the vectors the model generates for it |
 | `tests/` | own tests (hit latency, four-state reset, scan shift); test inputs in `tests/cases/` |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | flow settings and layout scripts: floorplan, grid, slice plan, scan, clock, checks, hand-off |
