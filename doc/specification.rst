@@ -113,7 +113,7 @@ On hits, a program of at most S steps gives one pixel per cycle. A longer progra
 Sizing
 ------
 
-``FOLD_STAGES`` is 2 or 3. It is set from the cell count of the first full synthesis to come nearest the planned 30,000 cells, as long as placed timing allows; the count and the choice are recorded in ``runs/``.
+``FOLD_STAGES`` is 2 or 3, set from the cell count of the first full synthesis to come nearest the planned 30,000 cells, as long as placed timing allows. The first synthesis counted 37,484 cells with three stages and 29,373 with two, so it is 2 (run 01 in ``runs/``).
 
 Clocks and resets
 -----------------
@@ -181,7 +181,7 @@ bank 3          MX, pins north: odd rows, odd columns
 
 The region west of the column holds the register port along the west edge, the address generator, the fold stages and the tap generator. Each fold stage's coordinate registers stand in bit-ordered columns, and the stages are ordered in a U so that the last stage's output ends beside the first stage's input. The resampler's component registers stand in bit-ordered columns in the channels. The slice plan ``flow/slice_plan.tcl`` gives every slice register its site; a script places them before global placement, and after routing each lies within two rows of its site. The fill-port pins sit on the north edge just west of the column, with their registers beside them.
 
-The clock enters at the centre of the south edge. Insertion delay to every flop and SRAM clock pin is at most 2.7 ns at the slow corner, with skew within 0.6 ns. A designed trunk on Metal4 and Metal5 feeds the tree builder's leaf clusters of at most 8.
+The clock enters at the centre of the south edge. Insertion delay to every flop and SRAM clock pin is at most 2.7 ns at the slow corner, with skew within 0.6 ns. A designed trunk, a held spine on Metal4 and Metal5 from the pin to a buffer at the core centre, feeds the tree builder, which balances every sink below it, gated or not, in leaf clusters of at most 8.
 
 The power grid has Metal1 rails, horizontal Metal5 straps, which also cross the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps, which carry the block's supply pins. TopMetal2 is left to the chip. Signals route on Metal1 to Metal5. The static IR drop is at most 3% on each supply.
 
