@@ -17,6 +17,7 @@ run                                 stage       WNS       TNS       hold      ov
 06 Sign-off of the routed block     final       0.386     0         0.046     0          0     523,692
 07 First whole sign-off             final       0.386     0         0.046     0          0     523,692
 08 Whole sign-off, passing          final       0.386     0         0.046     0          0     523,692
+09 Clean checkout, make signoff     final       0.386     0         0.046     0          0     523,692
 =================================== =========== ========= ========= ========= ========== ===== =========
 
 Runs 02 and 03 are at the slow corner with ideal clocks; 02's area is the netlist's with scan flops, 03's the placed cells'. The tree figures are the repair's own after the tree, with estimated wires, at the slow and fast corners together. The final row is the sign-off tool's, with extracted parasitics.

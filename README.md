@@ -6,7 +6,7 @@ Khanka-DVE is the kaleidoscope fold-and-resample engine of a broadcast DVE chann
 
 ## Status
 
-The block gives **SIGNOFF PASS** in the whole sign-off run 08 (`runs/08_whole_signoff_pass.rst`) on the layout built from commit `2be22c0`, and the project's own checks pass on the same layout. The figures below come from that run and from the own checks on that layout.
+The block gives **SIGNOFF PASS** in the whole sign-off run 08 (`runs/08_whole_signoff_pass.rst`) on the layout built from commit `2be22c0`, and the project's own checks pass on the same layout. `make signoff` from a clean checkout of commit `f88c7a5` rebuilt the same layout and gave SIGNOFF PASS with equal figures (`runs/09_clean_checkout_signoff.rst`). The figures below come from run 08 and from the own checks on its layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
