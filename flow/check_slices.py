@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Every slice register of the plan within two rows of its planned site, in a placed or routed DEF."""
+"""Every slice register of the plan within two row heights of its planned site, across and up, in a placed or routed DEF."""
 import argparse
 import re
 import sys
@@ -63,14 +63,15 @@ def main():
         dy = places[name][1] - sites[name][1]
         shifts_x.append(abs(dx))
         shifts_y.append(abs(dy))
-        if abs(dy) > ROWS * ROW_HEIGHT + 1e-6:
-            faults.append(f"{name} lies {dy:+.2f} um ({dy / ROW_HEIGHT:+.1f} rows) from its site, {dx:+.2f} um sideways")
+        if max(abs(dx), abs(dy)) > ROWS * ROW_HEIGHT + 1e-6:
+            faults.append(f"{name} lies {dx:+.2f} um across and {dy:+.2f} um up from its site "
+                          f"({dx / ROW_HEIGHT:+.1f} and {dy / ROW_HEIGHT:+.1f} row heights)")
     for fault in faults[:20]:
         print(f"slice check: FAIL {fault}")
     if shifts_y:
-        print(f"slice check: {len(names)} registers, rows off: largest {max(shifts_y) / ROW_HEIGHT:.1f}, "
-              f"mean {sum(shifts_y) / len(shifts_y) / ROW_HEIGHT:.2f}; sideways: largest {max(shifts_x):.1f} um, "
-              f"mean {sum(shifts_x) / len(shifts_x):.1f} um; limit {ROWS} rows")
+        print(f"slice check: {len(names)} registers, in row heights of {ROW_HEIGHT} um: across largest "
+              f"{max(shifts_x) / ROW_HEIGHT:.2f}, mean {sum(shifts_x) / len(shifts_x) / ROW_HEIGHT:.2f}; up largest "
+              f"{max(shifts_y) / ROW_HEIGHT:.2f}, mean {sum(shifts_y) / len(shifts_y) / ROW_HEIGHT:.2f}; limit {ROWS} both ways")
     if faults:
         print(f"slice check: FAIL {len(faults)} of {len(names)} registers")
         return 1

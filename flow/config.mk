@@ -52,7 +52,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_slices.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_slices.tcl
 export SCAN_CHAINS = 8
 
 # clock tree
@@ -68,3 +67,8 @@ export SETUP_SLACK_MARGIN = 0.0
 # route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# post-route ECO
+# Setup is repaired to this margin on extracted parasitics, so that a later
+# small change keeps a positive slack.
+export ECO_SETUP_MARGIN = 0.2

@@ -4,11 +4,17 @@ import re
 import sys
 
 
-def shift_slice_register(def_in, def_out, register, rows):
+def shift_slice_register(def_in, def_out, register, axis, rows):
     text = open(def_in).read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
-    pattern = re.compile(r"^(\s*- " + re.escape(register) + r"\S* \S+.*?\+ (?:PLACED|FIXED|FIRM) \( -?\d+ )(-?\d+)", re.M)
-    text, count = pattern.subn(lambda m: m.group(1) + str(int(m.group(2)) + round(rows * 3.78 * units)), text, count=1)
+    pattern = re.compile(r"^(\s*- " + re.escape(register) + r"\S* \S+.*?\+ (?:PLACED|FIXED|FIRM) \( )(-?\d+) (-?\d+)", re.M)
+    step = round(rows * 3.78 * units)
+
+    def shifted(match):
+        x, y = int(match.group(2)), int(match.group(3))
+        return match.group(1) + (f"{x + step} {y}" if axis == "x" else f"{x} {y + step}")
+
+    text, count = pattern.subn(shifted, text, count=1)
     if count != 1:
         raise SystemExit(f"perturb: {register} not found in {def_in}")
     open(def_out, "w").write(text)
@@ -53,7 +59,7 @@ def bad_config(config_in, config_out):
 def main():
     action = sys.argv[1]
     if action == "slice":
-        shift_slice_register(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]))
+        shift_slice_register(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], float(sys.argv[6]))
     elif action == "spef":
         load_clock_trunk(sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5]))
     elif action == "config":

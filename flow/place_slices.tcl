@@ -1,4 +1,4 @@
-# slice registers to their planned sites, held there through global placement
+# slice registers to their planned sites, held there for the rest of the flow
 source $::env(FLOW_DIR)/slice_plan.tcl
 source $::env(FLOW_DIR)/slice_index.tcl
 set block [ord::get_db_block]
@@ -60,6 +60,7 @@ foreach {name place dx dy} $slice_sites {
     dict lappend taken $y_dbu $x_dbu [expr {$x_dbu + $width}]
     $inst setOrient [[dict get $rows $y_dbu] getOrient]
     $inst setLocation $x_dbu $y_dbu
+    # FIRM keeps the register through legalization, the tree and repair, which still size it in place
     $inst setPlacementStatus FIRM
     puts $record [format "%s %.2f %.2f" $name [expr {$x_dbu / double($dbu)}] [expr {$y_dbu / double($dbu)}]]
     incr placed

@@ -1,6 +1,7 @@
 # port budgets now count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
+source $::env(FLOW_DIR)/fast_rc.tcl
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/clock_paths.tcl
 source $::env(FLOW_DIR)/stall_nets.tcl

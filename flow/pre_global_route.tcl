@@ -8,3 +8,6 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 # clock trunk and the upper levels of the tree
 set_routing_layers -clock Metal4-Metal5
+
+# the repair after global routing times hold with the fast corner's own estimates
+source $::env(FLOW_DIR)/fast_rc.tcl

@@ -52,7 +52,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_slices.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_slices.tcl
 export SCAN_CHAINS = 8
 
 # clock tree
