@@ -22,7 +22,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	OBJECTS_DIR=$(FLOW_BUILD)/objects \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place place-check place-timing place-image place-repair floorplan-check cts slice-plan \
+.PHONY: synth floorplan place eco eco-run place-check place-timing place-image place-repair floorplan-check cts slice-plan \
 	grt route final check-case checks-fail routed-checks-fail grid-check stall-check slice-check clock-check utilization-check \
 	handoff layout-image
 
@@ -65,12 +65,15 @@ FLOW_CONFIG = flow/config.mk constraints/khanka_dve_func.sdc
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_CONFIG) flow/outline.tcl flow/post_floorplan.tcl \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/macros_fixed.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/place_slices.tcl flow/slice_plan.tcl \
-	flow/slice_index.tcl flow/scan_stitch.tcl flow/io_placement.tcl flow/release_slices.tcl
+	flow/slice_index.tcl flow/scan_stitch.tcl flow/io_placement.tcl
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) flow/clock_trunk.tcl flow/post_cts.tcl \
 	flow/clock_paths.tcl flow/stall_nets.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/pre_global_route.tcl flow/fastroute.tcl
 ROUTE_INPUTS = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG)
-FINISH_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG)
+ECO_INPUTS = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG) flow/eco.tcl flow/eco_after.tcl \
+	flow/eco_timing.tcl flow/fast_rc.tcl flow/stall_nets.tcl flow/fastroute.tcl flow/pre_global_route.tcl \
+	flow/write_def.tcl flow/write_spef.tcl
+FINISH_INPUTS = $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_CONFIG)
 
 FLOORPLAN_RESULTS = $(addprefix $(FLOW_RESULTS)/,2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb \
 	2_2_floorplan_macro.tcl 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
@@ -80,7 +83,10 @@ PLACE_RESULTS = $(addprefix $(FLOW_RESULTS)/,3_1_place_gp_skip_io.odb 3_2_place_
 CTS_RESULTS = $(addprefix $(FLOW_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
 GRT_RESULTS = $(addprefix $(FLOW_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
 ROUTE_RESULTS = $(addprefix $(FLOW_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
-FINISH_RESULTS = $(addprefix $(FLOW_RESULTS)/,6_1_fill.odb 6_1_fill.sdc) $(FLOW_BUILD)/logs/6_report.log \
+ECO_RESULTS = $(addprefix $(FLOW_RESULTS)/,5_route.def 6_1_fill.odb 6_1_fill.sdc 6_1_fill.def) \
+	$(addprefix $(FLOW_BUILD)/objects/eco/,5_route_slow.spef 5_route_fast.spef 6_1_fill_slow.spef 6_1_fill_fast.spef) \
+	$(addprefix $(FLOW_REPORTS)/,eco_before.txt eco_after.txt)
+FINISH_RESULTS = $(FLOW_BUILD)/logs/6_report.log \
 	$(addprefix $(FLOW_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_1_merged.gds 6_final.gds)
 
 $(FLOW_STAMPS)/floorplan: $(FLOORPLAN_INPUTS)
@@ -100,8 +106,13 @@ $(FLOW_STAMPS)/grt: $(FLOW_STAMPS)/cts $(GRT_INPUTS)
 $(FLOW_STAMPS)/route: $(FLOW_STAMPS)/grt $(ROUTE_INPUTS)
 	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_RESULTS),$(ORFS) route)
 
-$(FLOW_STAMPS)/finish: $(FLOW_STAMPS)/route $(FINISH_INPUTS)
-	$(call stage,finish,$(FINISH_INPUTS),$(FINISH_RESULTS),$(ORFS) finish)
+$(FLOW_STAMPS)/eco: $(FLOW_STAMPS)/route $(ECO_INPUTS)
+	$(call stage,eco,$(ECO_INPUTS),$(ECO_RESULTS),$(MAKE) -f tools/flow.mk eco-run)
+
+# the ECO writes 6_1_fill.odb, which the flow's density-fill step would only copy
+# from 5_route.odb here, so the last steps are called by name
+$(FLOW_STAMPS)/finish: $(FLOW_STAMPS)/eco $(FINISH_INPUTS)
+	$(call stage,finish,$(FINISH_INPUTS),$(FINISH_RESULTS),$(ORFS) do-6_final.sdc do-6_report do-gds)
 
 $(FLOW_PLACED_DEF): $(FLOW_STAMPS)/place ;
 
@@ -117,9 +128,43 @@ grt: cts $(FLOW_STAMPS)/grt
 
 route: grt $(FLOW_STAMPS)/route
 
-final: route $(FLOW_STAMPS)/finish
+eco: route $(FLOW_STAMPS)/eco
+	grep -h "^eco:" $(FLOW_BUILD)/logs/eco.log
+	grep -h -A4 "^worst slack max" $(FLOW_REPORTS)/eco_before.txt $(FLOW_REPORTS)/eco_after.txt
+
+final: eco $(FLOW_STAMPS)/finish
 	$(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --config flow/config.mk --def $(FLOW_RESULTS)/6_final.def
 	$(MAKE) -f tools/flow.mk stall-check
+
+# post-route ECO on the extracted parasitics of both corners
+config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+ECO_SPEF = $(FLOW_BUILD)/objects/eco
+ECO_ENV = $(LAYPNR_ENV) FLOW_DIR=$(CURDIR)/flow PROJECT_SDC=$(CURDIR)/constraints/khanka_dve_func.sdc \
+	REPORTS_DIR=$(FLOW_REPORTS) FILL_CELLS="$(call config_value,FILL_CELLS)" \
+	HOLD_SLACK_MARGIN=$(call config_value,HOLD_SLACK_MARGIN) ECO_SETUP_MARGIN=$(call config_value,ECO_SETUP_MARGIN) \
+	MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER)
+
+# parasitics of database $(1) at both corners
+define eco_extract
+	$(LAYPNR_ENV) DEF_STAGE=$(1) $(LAYPNR) -exit -threads 4 flow/write_def.tcl > $(FLOW_BUILD)/logs/eco_def_$(1).log 2>&1
+	for corner in slow fast; do \
+		FLOW_HOME=$(FLOW_HOME) SPEF_DEF=$(FLOW_RESULTS)/$(1).def SPEF_CORNER=$$corner SPEF_FILE=$(ECO_SPEF)/$(1)_$$corner.spef \
+			openroad -exit -threads 4 flow/write_spef.tcl > $(FLOW_BUILD)/logs/eco_spef_$(1)_$$corner.log 2>&1 || exit 1; \
+	done
+endef
+
+eco-run:
+	mkdir -p $(ECO_SPEF)
+	$(call eco_extract,5_route)
+	$(ECO_ENV) ECO_INPUT_DB=$(FLOW_RESULTS)/5_route.odb ECO_OUTPUT_DB=$(FLOW_RESULTS)/6_1_fill.odb \
+		ECO_SLOW_SPEF=$(ECO_SPEF)/5_route_slow.spef ECO_FAST_SPEF=$(ECO_SPEF)/5_route_fast.spef \
+		$(LAYPNR) -exit -threads 4 flow/eco.tcl > $(FLOW_BUILD)/logs/eco.log 2>&1 || (tail -30 $(FLOW_BUILD)/logs/eco.log; false)
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	$(call eco_extract,6_1_fill)
+	$(ECO_ENV) ECO_OUTPUT_DB=$(FLOW_RESULTS)/6_1_fill.odb \
+		ECO_SLOW_SPEF=$(ECO_SPEF)/6_1_fill_slow.spef ECO_FAST_SPEF=$(ECO_SPEF)/6_1_fill_fast.spef \
+		$(LAYPNR) -exit -threads 4 flow/eco_after.tcl > $(FLOW_BUILD)/logs/eco_after.log 2>&1 \
+		|| (tail -30 $(FLOW_BUILD)/logs/eco_after.log; false)
 
 # laypnr only warns where a constraint's query finds nothing, so its log is read for that
 define check_place
@@ -189,23 +234,39 @@ SPEF_fast = $(FLOW_RESULTS)/khanka_dve_fast.spef
 
 $(SPEF_slow) $(SPEF_fast): $(FLOW_STAMPS)/finish flow/write_spef.tcl
 	mkdir -p $(HANDOFF)
-	FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) SPEF_CORNER=$(if $(findstring fast,$@),fast,slow) SPEF_FILE=$@ \
+	FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) SPEF_DEF=$(FLOW_RESULTS)/6_final.def SPEF_CORNER=$(if $(findstring fast,$@),fast,slow) SPEF_FILE=$@ \
 		openroad -exit -threads 4 flow/write_spef.tcl > $(FLOW_BUILD)/logs/spef_$(if $(findstring fast,$@),fast,slow).log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/logs/spef_$(if $(findstring fast,$@),fast,slow).log; false)
 
+# laypnr opens each view with a line naming itself and its build, which would
+# change the committed copies at every tool update, so the rule writes its own
+# (1) first line, (2) view
+define view_file
+	{ echo '$(1)'; sed '1{/^\(#\|\/\*\) generated-by: laypnr /d}' $(2).raw; } > $(2)
+	rm $(2).raw
+endef
+
 $(HANDOFF)/khanka_dve.lef: $(FLOW_STAMPS)/finish flow/write_abstract.tcl
 	mkdir -p $(HANDOFF)
-	$(LAYPNR_ENV) HANDOFF=$(HANDOFF) $(LAYPNR) -exit -threads 4 flow/write_abstract.tcl > $(FLOW_BUILD)/logs/abstract.log 2>&1 \
+	$(LAYPNR_ENV) VIEW_FILE=$@.raw $(LAYPNR) -exit -threads 4 flow/write_abstract.tcl > $(FLOW_BUILD)/logs/abstract.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/logs/abstract.log; false)
+	$(call view_file,# written by make handoff; do not edit,$@)
 
 $(HANDOFF)/khanka_dve_%.lib: $(SPEF_slow) $(SPEF_fast) flow/write_timing_view.tcl constraints/khanka_dve_func.sdc
 	grep -v set_driving_cell constraints/khanka_dve_func.sdc > $(HANDOFF)/timing_view_$*.sdc
-	$(LAYPNR_ENV) HANDOFF=$(HANDOFF) VIEW_CORNER=$* VIEW_SDC=$(HANDOFF)/timing_view_$*.sdc VIEW_SPEF=$(SPEF_$*) \
+	$(LAYPNR_ENV) VIEW_FILE=$@.raw VIEW_CORNER=$* VIEW_SDC=$(HANDOFF)/timing_view_$*.sdc VIEW_SPEF=$(SPEF_$*) \
 		$(LAYPNR) -exit -threads 4 flow/write_timing_view.tcl > $(FLOW_BUILD)/logs/timing_view_$*.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/logs/timing_view_$*.log; false)
 	rm $(HANDOFF)/timing_view_$*.sdc
+	$(call view_file,/* written by make handoff; do not edit */,$@)
 
-handoff: final $(HANDOFF)/khanka_dve.lef $(HANDOFF)/khanka_dve_slow.lib $(HANDOFF)/khanka_dve_fast.lib
+$(HANDOFF)/slice_plan.rst: $(FLOW_STAMPS)/finish flow/slice_plan.tcl flow/slice_table.py
+	mkdir -p $(HANDOFF)
+	$(PYTHON) flow/slice_table.py --plan flow/slice_plan.tcl --sites $(FLOW_REPORTS)/slice_sites.txt \
+		--def $(FLOW_RESULTS)/6_final.def > $@ || (rm -f $@; false)
+
+handoff: final $(HANDOFF)/khanka_dve.lef $(HANDOFF)/khanka_dve_slow.lib $(HANDOFF)/khanka_dve_fast.lib \
+		$(HANDOFF)/slice_plan.rst
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/khanka_dve.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/khanka_dve.v
 	cp constraints/khanka_dve_func.sdc constraints/khanka_dve_shift.sdc flow/slice_plan.tcl $(HANDOFF)/
@@ -228,17 +289,19 @@ checks-fail:
 	! $(MAKE) -f tools/flow.mk check-case CASE=unconstrained
 	$(MAKE) -f tools/flow.mk routed-checks-fail
 
-# the routed design's checks on perturbed copies: a slice register three rows
-# off, a loaded clock spine, a 6:5 outline, a delay cell on B_MEN and a third
+# the routed design's checks on perturbed copies: a slice register three row
+# heights up and another three across, a loaded clock spine, a 6:5 outline, a delay cell on B_MEN and a third
 # of the rail stacks west of the column
 routed-checks-fail: $(HANDOFF)/khanka_dve.spef
 	mkdir -p $(PERTURBED)
-	$(PYTHON) flow/perturb.py slice $(FLOW_RESULTS)/6_final.def $(PERTURBED)/slice_shifted.def 'u_fold_unit.entry_x_q\[5\]' 3
+	$(PYTHON) flow/perturb.py slice $(FLOW_RESULTS)/6_final.def $(PERTURBED)/slice_up.def 'u_fold_unit.entry_x_q\[5\]' y 3
+	$(PYTHON) flow/perturb.py slice $(FLOW_RESULTS)/6_final.def $(PERTURBED)/slice_across.def 'u_fold_unit.entry_x_q\[5\]' x 3
 	$(PYTHON) flow/perturb.py spef $(HANDOFF)/khanka_dve.spef $(PERTURBED)/trunk_loaded.spef clk_trunk_root 8000
 	$(PYTHON) flow/perturb.py config flow/config.mk $(PERTURBED)/config.mk
 	$(LAYPNR_ENV) PERTURB_DIR=$(PERTURBED) $(LAYPNR) -exit -threads 4 flow/perturb_stall.tcl > $(FLOW_BUILD)/logs/perturb_stall.log 2>&1
 	$(LAYPNR_ENV) PERTURB_DIR=$(PERTURBED) $(LAYPNR) -exit -threads 4 flow/perturb_grid.tcl > $(FLOW_BUILD)/logs/perturb_grid.log 2>&1
-	! $(MAKE) -f tools/flow.mk slice-check CHECK_DEF=$(PERTURBED)/slice_shifted.def
+	! $(MAKE) -f tools/flow.mk slice-check CHECK_DEF=$(PERTURBED)/slice_up.def
+	! $(MAKE) -f tools/flow.mk slice-check CHECK_DEF=$(PERTURBED)/slice_across.def
 	! $(MAKE) -f tools/flow.mk clock-check CHECK_SPEF=$(PERTURBED)/trunk_loaded.spef
 	! $(MAKE) -f tools/flow.mk utilization-check UTILIZATION_CONFIG=$(PERTURBED)/config.mk
 	! $(MAKE) -f tools/flow.mk stall-check CHECK_ODB=$(PERTURBED)/stall_delay_cell.odb
