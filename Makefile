@@ -10,6 +10,7 @@ include tb/bench.mk
 include tools/flow.mk
 include tools/sim.mk
 include tools/verify.mk
+include tools/views.mk
 
 # continuous integration
 test: model-test vectors-check signoff-ci place floorplan-check equivalence early
@@ -27,7 +28,7 @@ early: place
 own-checks: latency xcheck scan-sim-routed slice-check clock-check utilization-check
 
 # whole sign-off from a clean checkout
-signoff: final handoff own-checks
+signoff: final handoff own-checks view-check
 	signoff run $(CONFIG)
 
 clean:

@@ -1,3 +1,3 @@
 # abstract of the routed block for chip placement and routing
 read_db $::env(FLOW_BUILD)/results/6_final.odb
-write_abstract_lef $::env(HANDOFF)/khanka_dve.lef
+write_abstract_lef $::env(VIEW_FILE)

@@ -11,4 +11,4 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
-write_timing_model -library_name khanka_dve_$corner $::env(HANDOFF)/khanka_dve_$corner.lib
+write_timing_model -library_name khanka_dve_$corner $::env(VIEW_FILE)
