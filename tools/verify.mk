@@ -18,9 +18,15 @@ VERIFY_REAL = $(shell mkdir -p $(VERIFY_BUILD) && cd $(VERIFY_BUILD) && pwd -P)
 PLACED_DB ?= $(FLOW_BUILD)/results/3_place.odb
 PLACED_NETLIST = $(VERIFY_BUILD)/placed/3_place.v
 EQ_NETLIST ?= $(PLACED_NETLIST)
-EQ_RUN = $(VERIFY_REAL)/equivalence/$(notdir $(basename $(EQ_NETLIST)))
+EQ_NAME = $(notdir $(basename $(EQ_NETLIST)))
+EQ_RUN = $(VERIFY_REAL)/equivalence/$(EQ_NAME)
 
-.PHONY: equivalence equivalence-fail scan-sim scan-sim-routed scan-sim-fail
+# held inputs of the functional and capture configurations
+EQ_FUNCTIONAL = scan_en: 0, test_mode: 0
+EQ_TEST_MODE = scan_en: 0, test_mode: 1
+
+.PHONY: equivalence equivalence-fail equivalence-test-mode equivalence-test-mode-fail \
+	scan-sim scan-sim-routed scan-sim-fail
 
 # placed netlist, with the chain report of the same run
 $(PLACED_NETLIST): $(PLACED_DB) flow/write_netlist.tcl
@@ -30,7 +36,7 @@ $(PLACED_NETLIST): $(PLACED_DB) flow/write_netlist.tcl
 	NETLIST_DB=$(@D)/3_place.odb NETLIST_OUT=$@ $(LAYPNR) -exit -threads 4 flow/write_netlist.tcl \
 		> $(@D)/write_netlist.log 2>&1 || (tail -20 $(@D)/write_netlist.log; rm -f $@; false)
 
-# equivalence job for netlist $(1) in run folder $(2)
+# equivalence job for netlist $(1) in run folder $(2), with inputs $(3) held
 define eqcheck_job
 	rm -rf $(2)
 	mkdir -p $(2)/in
@@ -52,7 +58,7 @@ define eqcheck_job
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, cfg_clk]"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "constants: {$(3)}"; \
 	  echo "hints: [in/st]"; \
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: 1200"; \
@@ -66,7 +72,7 @@ space := $(empty) $(empty)
 # Only exit 0 is a pass: 1 is a difference, 2 no answer within the budget,
 # 3 to 5 a refused input or a tool that could not run.
 equivalence: $(EQ_NETLIST)
-	$(call eqcheck_job,$(EQ_NETLIST),$(EQ_RUN))
+	$(call eqcheck_job,$(EQ_NETLIST),$(EQ_RUN),$(EQ_FUNCTIONAL))
 	cd $(EQ_RUN) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 		grep -h "Verdict" $(EQ_RUN)/eqcheck.out; echo "eqcheck exit $$status"; exit $$status
 
@@ -78,9 +84,38 @@ $(VERIFY_BUILD)/mutant/3_place.v: $(PLACED_NETLIST)
 	diff $< $@ | grep '^>'
 
 equivalence-fail: $(VERIFY_BUILD)/mutant/3_place.v
-	$(call eqcheck_job,$<,$(VERIFY_REAL)/equivalence/mutant)
+	$(call eqcheck_job,$<,$(VERIFY_REAL)/equivalence/mutant,$(EQ_FUNCTIONAL))
 	cd $(VERIFY_REAL)/equivalence/mutant && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 		grep -h "Verdict\|suspect" $(VERIFY_REAL)/equivalence/mutant/eqcheck.out; echo "eqcheck exit $$status"; test $$status -eq 1
+
+# Capture configuration: clock gates open and both reset synchronizers bypassed,
+# so every clear comes straight from rst_n or cfg_rst_n. The resets stay free
+# inputs rather than a reset key, which would add a start from reset to the
+# claim, so the reset paths are compared at every tick.
+EQ_TEST_RUN = $(VERIFY_REAL)/equivalence_test_mode/$(EQ_NAME)
+
+equivalence-test-mode: $(EQ_NETLIST)
+	$(call eqcheck_job,$(EQ_NETLIST),$(EQ_TEST_RUN),$(EQ_TEST_MODE))
+	cd $(EQ_TEST_RUN) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep -h "Verdict" $(EQ_TEST_RUN)/eqcheck.out; echo "eqcheck exit $$status"; exit $$status
+
+# The bypass input of u_rst_sync's mux takes the synchronizer's output, which
+# only test mode can tell apart. eqcheck must end with exit 1 and name the mux.
+EQ_TEST_MUTANT = $(VERIFY_BUILD)/mutant/test_mode/$(EQ_NAME).v
+EQ_TEST_MUTANT_RUN = $(VERIFY_REAL)/equivalence_test_mode/mutant_$(EQ_NAME)
+
+$(EQ_TEST_MUTANT): $(EQ_NETLIST)
+	mkdir -p $(@D)
+	perl -0pe 's{(\\u_rst_sync\.u_bypass\s+\(.*?\);)}{my $$cell = $$1; my ($$bypass) = $$cell =~ /\.A0\((.*?)\)/s; $$cell =~ s/\.A1\(.*?\)/.A1($$bypass)/s; $$cell}se' \
+		$< > $@
+	test "$$(diff $< $@ | grep -c '^>')" = 1 || (echo "expected one changed pin in $@"; rm -f $@; false)
+	diff $< $@ | grep '^>'
+
+equivalence-test-mode-fail: $(EQ_TEST_MUTANT)
+	$(call eqcheck_job,$<,$(EQ_TEST_MUTANT_RUN),$(EQ_TEST_MODE))
+	cd $(EQ_TEST_MUTANT_RUN) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep -h "Verdict\|suspect" $(EQ_TEST_MUTANT_RUN)/eqcheck.out; echo "eqcheck exit $$status"; \
+		test $$status -eq 1 && grep -qF "suspect: u_rst_sync.u_bypass (" $(EQ_TEST_MUTANT_RUN)/eqcheck.out
 
 # simulator file list for netlist $(1) and chain lengths from report $(2), in folder $(3)
 define scan_files
