@@ -13,7 +13,7 @@ include tools/verify.mk
 include tools/views.mk
 
 # continuous integration
-test: model-test vectors-check signoff-ci place floorplan-check equivalence early
+test: model-test vectors-check signoff-ci place floorplan-check equivalence equivalence-test-mode early
 
 vectors-check:
 	python3 tb/gen_vectors.py --check
@@ -29,6 +29,7 @@ own-checks: latency xcheck scan-sim-routed slice-check clock-check utilization-c
 
 # whole sign-off from a clean checkout
 signoff: final handoff own-checks view-check
+	$(MAKE) -f tools/verify.mk equivalence-test-mode EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
 	signoff run $(CONFIG)
 
 clean:

@@ -71,4 +71,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # post-route ECO
 # Setup is repaired to this margin on extracted parasitics, so that a later
 # small change keeps a positive slack.
-export ECO_SETUP_MARGIN = 0.2
+export ECO_SETUP_MARGIN = 0.4
