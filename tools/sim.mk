@@ -30,3 +30,84 @@ xcheck: $(SIM_BUILD)/xcheck.f
 xcheck-negative: $(SIM_BUILD)/xcheck.f
 	! poppy sim -f $< --top xcheck_tb --seed 1 +undriven=fs_req_ready > $(SIM_BUILD)/xcheck-negative.log 2>&1
 	grep -m1 'unknown control output' $(SIM_BUILD)/xcheck-negative.log
+
+# the testbench on Poppy: every run of TB_RUNS (tb/bench.mk), read as bench-verilator reads it. Poppy
+# compiles and runs at once, so each run's time includes its compile.
+TB_POPPY = $(TB_BUILD)/poppy
+POPPY_SEED ?= 1
+POPPY_BENCH = poppy sim --threads $(TB_THREADS) --timescale 1ns/1ps --top khanka_dve_tb --seed $(POPPY_SEED)
+
+.PHONY: bench bench-negative
+
+$(TB_POPPY)/bench.f: rtl/files.f tb/bench.mk tools/sim.mk
+	mkdir -p $(TB_POPPY)/logs
+	for word in $(TB_DEFINES) $(TB_SRAM_MODELS) $(TB_SOURCES); do echo $$word; done > $@
+
+bench: $(TB_POPPY)/bench.f
+	@failed=0; total=0; \
+	for run in $(TB_RUNS); do \
+		log=$(TB_POPPY)/logs/$$run.log; \
+		args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+		begin=$$(date +%s.%N); \
+		$(POPPY_BENCH) -f $< $$args +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		end=$$(date +%s.%N); \
+		seconds=$$(echo "$$end - $$begin" | bc); \
+		total=$$(echo "$$total + $$seconds" | bc); \
+		verdict=$$(tail -n 1 $$log); \
+		if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			printf '%-36s pass %6.2f s\n' $$run $$seconds; \
+		else \
+			printf '%-36s FAIL %6.2f s  exit %d  %s\n' $$run $$seconds $$status "$$(grep -m1 'BENCH FAIL\|rror' $$log)"; \
+			failed=1; \
+		fi; \
+	done; \
+	printf 'all runs %.2f s\n' $$total; \
+	grep -h '^FIGURE' $(TB_POPPY)/logs/*.log; \
+	exit $$failed
+
+# Each new check of the field-start delays, the swap races, the first sample after rst_n and CONTROL while
+# COMMIT is 1 must fail on a bad input. Each case runs one run on a copy of the bench or of one RTL file with
+# one change (a delay shifted by one edge, a placement one edge off, or a design fault), with the state
+# checks or without them, and must fail with the message given. No switch in the bench does this.
+TB_NEGATIVE = $(TB_BUILD)/negative
+
+bench-negative: $(TB_POPPY)/bench.f
+	@failed=0; \
+	negative() { \
+		name=$$1; file=$$2; change=$$3; run=$$4; want=$$5; defines=$$6; \
+		dir=$(TB_NEGATIVE)/$$name; copy=$$dir/$$(basename $$file); mkdir -p $$dir; \
+		sed "$$change" $$file > $$copy; \
+		if cmp -s $$file $$copy; then echo "$$name: the change matched nothing"; failed=1; return; fi; \
+		sed "s|^$$file\$$|$$copy|" $< > $$dir/bench.f; \
+		[ "$$defines" = ports ] && sed -i '/KHANKA_STATE_CHECKS/d' $$dir/bench.f; \
+		$(POPPY_BENCH) -f $$dir/bench.f $$run +max_errors=50 +period_ns=$(TB_PERIOD_NS) > $$dir/run.log 2>&1; \
+		if [ "$$(tail -n 1 $$dir/run.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$dir/run.log; then \
+			echo "$$name: passed, but must fail"; failed=1; \
+		elif grep -qF -- "$$want" $$dir/run.log; then \
+			echo "$$name: fails as it should: $$(grep -m1 -F -- "$$want" $$dir/run.log | cut -c1-150)"; \
+		else \
+			echo "$$name: failed, but not with \"$$want\": $$(grep -m1 'BENCH FAIL' $$dir/run.log)"; failed=1; \
+		fi; \
+	}; \
+	negative start_to_swap tb/khanka_dve_tb.sv 's/START_TO_SWAP = 2;/START_TO_SWAP = 3;/' +test=hit \
+		"hit: swap 2 edges after field_start, not 3"; \
+	negative swap_to_valid tb/khanka_dve_tb.sv 's/SWAP_TO_VALID = 53;/SWAP_TO_VALID = 54;/' +test=hit \
+		"hit: px_valid rose 55 edges after field_start, not 56"; \
+	negative pass_edges tb/khanka_dve_tb.sv 's/PASS_EDGES = 4 \* FOLD_STAGES + 1;/PASS_EDGES = 4 * FOLD_STAGES + 2;/' +test=hit \
+		"hit length 3: px_valid rose 64 edges after field_start, not 65"; \
+	negative last_pixel_late tb/khanka_dve_tb.sv 's/LAST_PIXEL_TO_SWAP = 2;/LAST_PIXEL_TO_SWAP = 3;/' "+test=commit +seed=5" \
+		"2 after the last pixel, not 3"; \
+	negative last_pixel_early tb/khanka_dve_tb.sv 's/LAST_PIXEL_TO_SWAP = 2;/LAST_PIXEL_TO_SWAP = 1;/' "+test=commit +seed=5" \
+		"event at 0 from the swap cycle, during the second field: register 001 reads 00000008, expected 0000000c" ports; \
+	negative record_before_swap rtl/cfg_regs.sv 's/start_commit  <= commit_kept;/start_commit  <= commit;/' "+test=commit +seed=5" \
+		"event at 0 from the swap cycle, b kept by the second event pixel 0" ports; \
+	negative first_sample_late tb/khanka_dve_tb.sv 's/repeat (later) clk_edge();/repeat (later + 1) clk_edge();/' "+test=resets +seed=6" \
+		"field_start rising at sampling edge 1 after rst_n: START_PENDING 1"; \
+	negative sample_reset_0 rtl/cfg_regs.sv 's/\(start_sample <= 1.b\)1;/\10;/' "+test=resets +seed=6" \
+		"field_start rising at sampling edge 1 after rst_n: START_PENDING 1"; \
+	negative reset_sync_short rtl/reset_sync.sv 's/stage2 <= stage1;/stage2 <= 1;/' "+test=resets +seed=6" \
+		"first sample: the core reset ended on the first edge after rst_n rose"; \
+	negative control_refused rtl/cfg_regs.sv 's/= shadow_write && commit_kept;/= (shadow_write || control_write) \&\& commit_kept;/' \
+		"+test=commit +seed=5" "after a commit write while COMMIT is 1: register 001 reads 00000003, expected 00000001"; \
+	exit $$failed
