@@ -96,7 +96,7 @@ address         name         access    fields
 =============== ============ ========= ==========================================================================
 0x000           ``ID``       read      0x4B44_5601
 0x001           ``STATUS``   read      bit 0 ``COMMIT``, bit 1 ``REFUSED``, bit 2 ``START_PENDING``, bit 3 ``FIELD_ACTIVE``
-0x002           ``CONTROL``  write     bit 0 writes 1 to ``COMMIT``, bit 1 clears ``REFUSED``; reads as 0
+0x002           ``CONTROL``  write     bit 0 writes 1 to ``COMMIT``, bit 1 clears ``REFUSED``; reads as 0; never refused
 0x010           ``PROGRAM``  shadow    bits 3:0 ``LENGTH``; bits 2k+17:2k+16 mirror of step k (k = 0 to 7)
 0x020 + 4m      ``MIRROR_A`` shadow    bits 15:0 normal component a of mirror m (m = 0 to 3), signed Q1.14
 0x021 + 4m      ``MIRROR_B`` shadow    bits 15:0 normal component b of mirror m, signed Q1.14
@@ -112,6 +112,8 @@ address         name         access    fields
 =============== ============ ========= ==========================================================================
 
 ``LENGTH`` values 9 to 15 act as 8. A window width or height of 0 gives an empty window.
+
+A write to ``CONTROL`` is carried out whatever ``COMMIT`` is, and never sets ``REFUSED``. While ``COMMIT`` is 1, a 1 in bit 0 leaves it at 1 and a 0 leaves it unchanged, so only a copying swap or ``rst_n`` clears ``COMMIT``; a 1 in bit 1 clears ``REFUSED``.
 
 Status bits
 
@@ -138,6 +140,10 @@ Software writes the shadow set, then writes 1 to ``CONTROL`` bit 0, which sets `
 
 A commit that is made after a start event and before its swap is not used by that swap; it waits for the next start event. A second start event before the swap merges with the first and records ``COMMIT`` again.
 
+The delays count rising edges of ``clk`` from edge 0, the first edge that samples ``field_start`` at 1 after a 0; the start event is the cycle after edge 0. Edge 1 sets ``START_PENDING`` and records ``COMMIT``. If the previous field has already left (``FIELD_ACTIVE`` is 0), the swap is the cycle between edges 1 and 2, and the active set, ``COMMIT``, ``START_PENDING``, ``FIELD_ACTIVE`` and the tags change on edge 2: the swap lands 2 cycles after the edge that first samples ``field_start`` at 1. The first pixel drawn with the new set is offered at the pixel port on edge 55, 53 cycles after the swap, and can be taken on edge 56, at the earliest. The earliest needs a program of at most ``FOLD_STAGES`` steps, a first footprint within one tile, ``fs_req_ready`` at 1 when the tile request rises on edge 15, and ``fs_data_valid`` at 1 from edge 17, so that the 32 beats are taken on edges 18 to 49. Each further pass of the fold ring adds 4 x ``FOLD_STAGES`` + 1 cycles (9); each cycle that the frame store waits and each further fill of the first footprint add more.
+
+While a field is active, ``FIELD_ACTIVE`` falls on the edge after the one, t, that takes its last pixel at the pixel port. The swap of a pending start is then the cycle between edges t + 1 and t + 2, and lands on edge t + 2. A start event whose first 1 is sampled on edge t or earlier comes before that swap and merges with the pending start; one sampled on edge t + 1 is in the cycle of the swap; one sampled on edge t + 2 or later comes after it and waits for the new field to leave.
+
 Where requests meet
 -------------------
 
@@ -145,10 +151,11 @@ Where requests meet
 case                                           outcome
 ============================================== =========================================================================================
 shadow write while ``COMMIT`` is 1             acknowledged, discarded, ``REFUSED`` set
+``CONTROL`` write while ``COMMIT`` is 1        carried out, never refused: ``REFUSED`` is not set, ``COMMIT`` stays 1 whatever bit 0 is, and bit 1 clears ``REFUSED``
 shadow write in the cycle of a copying swap    the copy takes the old value; the write is then accepted into the shadow set
 commit write in the cycle of a copying swap    the swap clears ``COMMIT`` and the write sets it again, so ``COMMIT`` ends 1
 commit write in the cycle of a start event     the event records ``COMMIT`` as it was before the write
-start event in the cycle of a swap             the swap takes the earlier event; the new one sets ``START_PENDING`` again and records ``COMMIT`` as the swap leaves it
+start event in the cycle of a swap             the swap takes the earlier event; the new one sets ``START_PENDING`` again and records ``COMMIT`` as the swap leaves it. At the end of a field this is a first 1 of ``field_start`` sampled on the edge after the one that takes the last pixel; one edge earlier the event merges with the pending start, one edge later it follows the swap
 start event while the previous field drains    the swap waits until the last pixel has been taken at the pixel port
 fill write against a tile read                 never meet: reads stop during a fill, and a lookup repeats only after the last beat is written
 output back-pressure against a miss stall      both stop the pipeline; the output stage goes on handing queued pixels to the keyer during a miss

@@ -1,7 +1,7 @@
 Khanka-DVE verification
 =======================
 
-``khanka_dve`` is verified by one self-checking testbench, ``khanka_dve_tb``, which drives the block through its ports alone and compares every pixel, tile request and register value with a reference model. Own tests measure the hit latency, look for unknown control outputs and shift the scan chains of the laid-out netlist. The testbench is built with Verilator and runs from the project root. ``make bench`` runs its twelve runs standalone, and sign-off runs the same twelve from the plusargs in ``design.json``.
+``khanka_dve`` is verified by one self-checking testbench, ``khanka_dve_tb``, which drives the block through its ports and compares every pixel, tile request and register value with a reference model. Where no port shows an outcome, the project's own builds of the bench also check the design's own registers (section State checks). Own tests measure the hit latency, look for unknown control outputs and shift the scan chains of the laid-out netlist. The testbench runs from the project root. ``make bench`` runs its twelve runs on Poppy and ``make bench-verilator`` on a Verilator build, both with the state checks; sign-off runs the same twelve in Verilator from the plusargs in ``design.json``, without them.
 
 Testbench
 ---------
@@ -44,39 +44,63 @@ The following are checked in every cycle of every run:
 
 The RTL's own assertions (FIFO overflow and underflow, one access per request, held request stable) are compiled in with ``--assert``.
 
+State checks
+^^^^^^^^^^^^
+
+Sign-off's rules forbid a bench that reaches inside the design, and its gate-level runs of the same bench have none of the RTL's names. The checks on the design's own registers are therefore compiled only with the define ``KHANKA_STATE_CHECKS``, which ``make bench`` and ``make bench-verilator`` give (``TB_DEFINES`` in ``tb/bench.mk``) and sign-off does not. They read ``u_cfg_regs.swap``, ``start_pending`` and ``start_commit`` and the core reset ``core_rst_n`` by hierarchical name:
+
+- the swap lands 2 edges after the edge that first samples ``field_start`` at 1 when no field is active (hit run, 7 fields), and 2 edges after the edge that takes the last pixel of a field when a start is pending (commit run, 19 cases);
+- in each case of the swap races, ``START_PENDING`` and the recorded commit have the interface document's values just after both the swap and the second event have acted;
+- ``field_start`` rising at the first sampling edge after ``rst_n`` leaves ``START_PENDING`` at 0 for 6 edges, and rising one edge later sets it for exactly one edge, before the swap clears it (both reset runs). The core reset is required to end on the second rising edge after ``rst_n`` rises, which shows that the bench placed the rise on the first sampling edge.
+
 Before the first judged reset the bench pulses both resets once. From a random start a reset synchronizer can already hold 0, so the fall of its input makes no edge on its output, and in simulation the registers behind a clock gate that the stale state keeps closed are never reset. The first pulse sets the synchronizers to 1, and the ports are judged from the second. In hardware the asynchronous reset acts on its level, so this concerns simulation alone.
 
 Runs
 ----
 
-The cycles are simulated ``clk`` cycles and the seconds the wall-clock time of each run in a standalone ``make bench`` on the RTL (commit f49240a with uncommitted bench changes). All twelve take 1.7 s together.
+The cycles are simulated ``clk`` cycles. The seconds are the wall-clock time of each run in ``make bench`` on Poppy, compile included, and in ``make bench-verilator``, run alone, on commit 28f47c3, whose RTL is that of the freeze, with the bench changes of this document. All twelve take 2.0 s on Poppy and 1.2 s on Verilator (after a build of about 2 minutes).
 
-========================================= ======== ======= =====================================================================
-run                                       cycles   seconds checks
-========================================= ======== ======= =====================================================================
-``test=workload``                         33,792   0.15    the workload case with ``px_ready`` always 1 and a fill latency of 40, prints ``pixels_per_cycle``, which must be at least 0.45
-``test=hit``                              4,671    0.03    the hit case of ``FOLD_STAGES`` steps in one tile, prints ``hit_pixels_per_cycle``, which must be 1.0
-``test=keyer +seed=1``                    54,530   0.22    nine cases back to back with ``px_ready`` at 50, 15 and 90%, then the burst check on an eight-step case
-``test=keyer +seed=2``                    54,477   0.20    the same with another seed
-``test=fillready +seed=3``                17,853   0.05    four cases with random ``fs_req_ready``, random fill latency, gaps between beats and beats offered outside fills
-``test=fillready +seed=4 +ready_high``    17,414   0.05    the same with ``fs_req_ready`` always 1
-``test=program8``                         30,518   0.08    four programs of 5 to 11 steps, then lengths 0 to 3, 8 and 13 on one set
-``test=commit +seed=5``                   168,245  0.53    reset values, masks, ``COMMIT`` and ``REFUSED``, ignored writes, delayed and merged starts, empty windows and the races of the interface document
-``test=edges``                            3,583    0.01    taps outside every edge, saturating reflections, accumulators at the 32-bit limits, one-column and one-pixel sources
-``test=resets +seed=6``                   32,260   0.10    ``rst_n`` and ``cfg_rst_n`` alone and together in traffic, transfers over ``rst_n`` and ``field_start`` round ``rst_n``
-``test=resets +seed=8``                   32,036   0.13    the same with another seed
-``test=cdc +seed=7``                      30,975   0.11    ``cfg_rst_n`` in every ``cfg_clk`` cycle of a write, at several phases
-========================================= ======== ======= =====================================================================
+========================================= ======== ===== ========= =====================================================================
+run                                       cycles   Poppy Verilator checks
+========================================= ======== ===== ========= =====================================================================
+``test=workload``                         33,792   0.17  0.09      the workload case with ``px_ready`` always 1 and a fill latency of 40, prints ``pixels_per_cycle``, which must be at least 0.45
+``test=hit``                              5,480    0.09  0.02      the hit case of ``FOLD_STAGES`` steps in one tile with a fill latency of 1, prints ``hit_pixels_per_cycle``, which must be 1.0; the delays of a field start, then six short fields of 2 to 4 passes
+``test=keyer +seed=1``                    54,530   0.19  0.13      nine cases back to back with ``px_ready`` at 50, 15 and 90%, then the burst check on an eight-step case
+``test=keyer +seed=2``                    54,477   0.18  0.13      the same with another seed
+``test=fillready +seed=3``                17,853   0.14  0.04      four cases with random ``fs_req_ready``, random fill latency, gaps between beats and beats offered outside fills
+``test=fillready +seed=4 +ready_high``    17,414   0.13  0.04      the same with ``fs_req_ready`` always 1
+``test=program8``                         30,518   0.15  0.07      four programs of 5 to 11 steps, then lengths 0 to 3, 8 and 13 on one set
+``test=commit +seed=5``                   178,937  0.31  0.42      reset values, masks, ``COMMIT`` and ``REFUSED``, ignored writes, ``CONTROL`` while ``COMMIT`` is 1, delayed and merged starts, empty windows, the races of the interface document and start events on exact edges round the swap
+``test=edges``                            3,583    0.10  0.01      taps outside every edge, saturating reflections, accumulators at the 32-bit limits, one-column and one-pixel sources
+``test=resets +seed=6``                   31,525   0.19  0.08      ``rst_n`` and ``cfg_rst_n`` alone and together in traffic, transfers over ``rst_n`` and ``field_start`` round ``rst_n``, including its first sampling edge
+``test=resets +seed=8``                   31,346   0.17  0.08      the same with another seed
+``test=cdc +seed=7``                      30,975   0.15  0.08      ``cfg_rst_n`` in every ``cfg_clk`` cycle of a write, at several phases
+========================================= ======== ===== ========= =====================================================================
+
+Poppy and Verilator print the same lines in every run, figures included. Poppy's times are mostly its compile, which it repeats for each run.
 
 Register port and commit
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The commit run writes all ones to every address below 64 and checks the read-back masks, ID and the unlisted addresses. With ``COMMIT`` at 1 it writes ID, STATUS and six unlisted addresses and requires ``REFUSED`` to stay 0 (interface document, section Coefficient sets and field start), then checks that a shadow write is refused and that ``CONTROL`` bit 1 clears ``REFUSED``. It sweeps a commit write over 40 offsets round a start event, a shadow write over 30 offsets round a copying swap and a second start event over 16 offsets round the swap at the end of a field. Each sweep must see both outcomes.
+The commit run writes all ones to every address below 64 and checks the read-back masks, ID and the unlisted addresses. With ``COMMIT`` at 1 it writes ID, STATUS and six unlisted addresses and requires ``REFUSED`` to stay 0 (interface document, section Coefficient sets and field start), then checks that a shadow write is refused and that ``CONTROL`` bit 1 clears ``REFUSED``. With ``COMMIT`` at 1 and ``REFUSED`` at 0 it writes 1, 0 and every bit but bit 1 to ``CONTROL``, and after each requires ``STATUS`` to show ``COMMIT`` alone and the shadow set to be unchanged (interface document, section Registers). It sweeps a commit write over 40 offsets round a start event and a shadow write over 30 offsets round a copying swap; each sweep must see both outcomes. Then it places a second start event on exact edges round the swap at the end of a field.
+
+Delays of a field start
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench holds the interface document's delays as constants: ``START_TO_SWAP`` (2), ``LAST_PIXEL_TO_SWAP`` (2), ``SWAP_TO_VALID`` (53) and ``PASS_EDGES`` (4 x ``FOLD_STAGES`` + 1). The hit run takes its fill at the earliest, with a fill latency of 1 (request taken as it rises, beats on consecutive edges from the first that can take one), and asserts from the ports that ``px_valid`` rises with the first pixel 55 edges after the edge that first samples ``field_start`` at 1 and that the first pixel is taken one edge later. It repeats this on a four-pixel window with lengths ``FOLD_STAGES`` + 1 to 8, whose further steps use a mirror that keeps the window's points, so that the first footprint stays in the one tile (the bench model checks it): 64, 73 and 82 edges for 2, 3 and 4 passes.
+
+Start events round the swap
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The swap at the end of a field lands on edge t + 2, where edge t takes the field's last pixel. The commit run holds the last pixel of a field of 24 pixels until a chosen edge t, with a start pending, and raises ``field_start`` for a second event so that it is first sampled on edge t + 1 + rel: rel 0 is the cycle of the swap, -1 the cycle before and 1 the cycle after. The next field is held at the port while ``STATUS`` is read. Each case asserts one outcome, from the ports: ``STATUS`` during the next field (``FIELD_ACTIVE`` alone when the event merged; with ``START_PENDING``, and with ``COMMIT`` when it is still 1, when it did not), the register set of each following field by its pixels, with an uncommitted change written after the swap that only a wrongly recorded commit would copy, and ``STATUS`` 0 at the end. With the state checks it also asserts the swap's edge, ``START_PENDING`` and the recorded commit.
+
+- Copying swap, the first event having recorded ``COMMIT`` at 1, at rel -6 to 9: up to -1 the event merges and the swap copies set b once; from 0 on it sets ``START_PENDING`` again, records ``COMMIT`` at 0 as the swap leaves it, and the next field repeats b without the uncommitted change.
+- Late commit, written after the first event, which recorded 0, at rel -1, 0 and 1: at -1 the event merges and records ``COMMIT`` at 1 again, so the swap copies b; at 0 and 1 the swap keeps set a, the event records ``COMMIT`` at 1, and the field after copies b.
 
 Resets
 ^^^^^^
 
-The reset runs interrupt traffic with ``rst_n`` of minimum length at random phases and then require every register at its reset value. A sweep places a ``rst_n`` pulse of 4.1 cycles at 24 offsets from 0 to about 119 ns after the rise of ``cfg_req``, once for a write and once for a read, with the host holding ``cfg_req`` up to two cycles after ``cfg_ack``. Every transfer must be acknowledged, a write must end at 0 or at its new value, with both outcomes seen, and a read must return the old value or 0. The runs also check ``field_start`` held high through ``rst_n``, start events while ``rst_n`` is low, a commit in flight over ``rst_n``, ``cfg_rst_n`` alone in traffic and a transfer in the first ``cfg_clk`` cycle after it. The cdc run asserts ``cfg_rst_n`` in each of the first 12 cycles of a write at four phases, with the request held or dropped, and round the crossing at 26 finer phases. An interrupted write must be performed once with its own data or not at all, never on another register, and must not be acknowledged.
+The reset runs interrupt traffic with ``rst_n`` of minimum length at random phases and then require every register at its reset value. A sweep places a ``rst_n`` pulse of 4.1 cycles at 24 offsets from 0 to about 119 ns after the rise of ``cfg_req``, once for a write and once for a read, with the host holding ``cfg_req`` up to two cycles after ``cfg_ack``. Every transfer must be acknowledged, a write must end at 0 or at its new value, with both outcomes seen, and a read must return the old value or 0. The runs also check ``field_start`` held high through ``rst_n``, start events while ``rst_n`` is low, ``field_start`` rising at the first and at the second sampling edge after ``rst_n`` (on the design's registers, section State checks; ``STATUS`` must read 0 after each), a commit in flight over ``rst_n``, ``cfg_rst_n`` alone in traffic and a transfer in the first ``cfg_clk`` cycle after it. The cdc run asserts ``cfg_rst_n`` in each of the first 12 cycles of a write at four phases, with the request held or dropped, and round the crossing at 26 finer phases. An interrupted write must be performed once with its own data or not at all, never on another register, and must not be acknowledged.
 
 Pixel output bursts
 ^^^^^^^^^^^^^^^^^^^
@@ -121,6 +145,8 @@ command                          result
 
 The scan test needs a laid-out netlist and was not run for this document.
 
+The equivalence checker compares the laid-out netlist with the RTL in two configurations: the functional one, with ``test_mode`` and ``scan_en`` held at 0, and the capture one, with ``test_mode`` held at 1 and ``scan_en`` at 0. In the capture configuration every clock gate is open and both reset synchronizers are bypassed, so the asynchronous clears of the registers come straight from ``rst_n`` and ``cfg_rst_n``. Both resets are left free to change at any edge, not applied once at the start, so the reset paths are compared throughout the run and not only at start-up. The placed and routed netlists were found equivalent in the capture configuration (target ``equivalence-test-mode``, run on 23 December 2026 on the layout whose ``6_final.v`` has sha256 c010256c). A copy in which the bypass mux of ``u_rst_sync`` takes the synchronizer's output in place of ``rst_n`` was found not equivalent, with that mux named among the suspect cells, while the functional comparison passed the same copy.
+
 Random starts
 -------------
 
@@ -129,7 +155,7 @@ Sign-off's gate-level simulation starts from random register and memory values. 
 Coverage and mutants
 --------------------
 
-From a run of sign-off's function checks (design, bench, coverage and mutants, all passed) on commit f49240a with uncommitted bench changes. The twelve runs took 1.3 s of simulation there.
+From two runs of sign-off's function checks (design, bench, coverage and mutants, all passed) on commit 28f47c3 with the bench changes of this document. The twelve runs took 1.24 and 1.15 s of simulation there, and the bench's figures were those below.
 
 =============================== ===================== =======
 item                            result                limit
@@ -140,7 +166,7 @@ mutants, all                    29 of 30, 96.7%       85%
 mutants, control                20 of 20, 100%        70%
 =============================== ===================== =======
 
-The branch not reached is the ``else`` at ``rtl/out_buf.sv`` line 46, where the FIFO is full. The FIFO never holds 8 pixels, because the almost-full flag stops the pipeline at 7. One control mutant was proved to change no output and was replaced.
+The branch not reached is the ``else`` at ``rtl/out_buf.sv`` line 46, where the FIFO is full. The FIFO never holds 8 pixels, because the almost-full flag stops the pipeline at 7. One control mutant was proved to change no output and was replaced. The table gives the first run, in which ``read_fy`` of the resampler never reset (below) survived, undecided. In the second run sign-off proved that mutant to change no output and replaced it, which gave 30 of 30 and 20 of 20; whether the proof ends within its time depends on the machine's load.
 
 Survivors
 ^^^^^^^^^
@@ -154,18 +180,36 @@ almost-full threshold 7 changed to 6 (output FIFO)  caught by the burst check of
 ``read_fy`` of the resampler never reset            no test. The register is loaded on every enabled edge from the lookup stage, together with the valid bit that travels beside it, and that valid bit is reset. A pixel reaches the output FIFO only with a valid bit set, and it carries the ``read_fy`` loaded at the same edge as that bit, so no start value of ``read_fy`` can reach a port.
 =================================================== ========================================================================================================
 
+Checks seen to fail
+-------------------
+
+``make bench-negative`` (``tools/sim.mk``) runs one run on Poppy on a copy of the bench or of one RTL file, each with one change, in the build folder, and requires it to fail with a given message. The bench has no switch for this. Each case failed as required:
+
+====================== =============================================================== =================================================================================
+case                   change                                                          run, and the message that the target requires
+====================== =============================================================== =================================================================================
+``start_to_swap``      ``START_TO_SWAP`` 3                                             hit: swap 2 edges after ``field_start``, not 3 (state check; the port check fails first)
+``swap_to_valid``      ``SWAP_TO_VALID`` 54                                            hit: px_valid rose 55 edges after ``field_start``, not 56
+``pass_edges``         ``PASS_EDGES`` 4 x ``FOLD_STAGES`` + 2                          hit, length 3: px_valid rose 64 edges after ``field_start``, not 65
+``last_pixel_late``    ``LAST_PIXEL_TO_SWAP`` 3, every event one edge later            commit: swap ended 2 edges after the last pixel, not 3 (state check)
+``last_pixel_early``   ``LAST_PIXEL_TO_SWAP`` 1, without the state checks              commit, rel 0: ``STATUS`` 0x8 during the next field, expected 0xC
+``record_before_swap`` RTL: an event records ``COMMIT`` as before the swap, ports only commit, rel 0: first pixel of the field that must keep b
+``first_sample_late``  the rise one edge later, at the second sampling edge            resets: ``START_PENDING`` 1 after a rise at sampling edge 1
+``sample_reset_0``     RTL: the ``field_start`` samples reset to 0                     resets: ``START_PENDING`` 1 after a rise at sampling edge 1
+``reset_sync_short``   RTL: ``rst_n`` synchronizer of one stage                        resets: the core reset ended on the first edge after ``rst_n`` rose
+``control_refused``    RTL: a ``CONTROL`` write while ``COMMIT`` is 1 sets ``REFUSED`` commit: ``STATUS`` 0x3 after a commit write while ``COMMIT`` is 1, expected 0x1
+====================== =============================================================== =================================================================================
+
+The model's new tests were run once each on a copy of the model with one change, and failed: ``test_control_write_while_committed`` where a ``CONTROL`` write sets ``REFUSED`` while ``COMMIT`` is 1, and ``test_swap_edges`` where the swap takes place in the cycle in which ``FIELD_ACTIVE`` falls.
+
 Not checked
 -----------
 
-The open rows of the bench in ``signoff/pending`` (keys starting ``bench_``):
-
-- a rise of ``field_start`` at the first sampling edge after ``rst_n`` is not tested. No port can show its outcome, because after ``rst_n`` ``COMMIT`` is 0 and the active window is empty, so an event taken there swaps in nothing.
-- a start event is not placed in the exact cycle of a swap, because the interface document does not give the delay of the registered ``field_start``. The sweep of 16 offsets accepts either outcome in a window of 8 cycles and checks both ends.
+``signoff/pending`` holds no row of the bench. The outcome of ``field_start`` rising at the first sampling edge after ``rst_n``, and the swap's edge itself, are checked only on the design's registers, in ``make bench`` and ``make bench-verilator``; sign-off's runs of the bench check what the ports show. A copy of the RTL whose ``field_start`` samples reset to 0, so that a rise at the first sampling edge and a level held through ``rst_n`` are events, passes every check of the reset run but the state check, as it must: no port shows it.
 
 Known weaknesses:
 
 - the unknown-output test does not catch an unknown ``px_ready``. The output register loads under an ``if``, which keeps its old value in four-state simulation on an unknown condition, so ``px_valid`` stays known and the run fails only on its pixel count.
 - RTL simulation cannot show the mixed-bit case of a ``cfg_rst_n`` during a write, in which some held bits load and others do not. The cdc run sees each write performed whole or not at all.
-- equivalence checking holds ``scan_en`` and ``test_mode`` at 0, so the test-mode paths are compared only by the scan shift test, and capture is not exercised at all.
-- a ``CONTROL`` write while ``COMMIT`` is 1 is not checked for ``REFUSED``. The status table defines ``REFUSED`` by discarded shadow writes, but the rule on ignored writes names only ID, STATUS and unlisted addresses.
+- equivalence checking holds ``scan_en`` at 0, so the shift paths are compared only by the scan shift test, and no capture cycle is simulated. Glitches on clocks and resets and the crossings between the two clocks are not judged by the equivalence checker.
 - the hit latency test reads four signals inside the design (the last fold stage's valid bit, the pipeline enable, the port register's load and the FIFO's empty flag), so it depends on their names.

@@ -292,9 +292,14 @@ def run_field(cs, image=source_pixel):
 class RegisterFile:
     """Register behaviour of the clk domain, one call of cycle() per clk edge.
 
-    field_start is the registered sample of the input, so an event is a 1
-    after a 0; the sample resets to 1. last_pixel_taken marks the edge at
-    which the last pixel of the field leaves the pixel port.
+    field_start is the registered sample of the input, the value that the
+    port had at the edge before, so an event is a 1 after a 0; the sample
+    resets to 1. last_pixel_taken is the registered end of a field: it is
+    given on the edge after the one that transfers the field's last pixel at
+    the pixel port. A call's changes are those of its edge, so a start event
+    whose first 1 is sampled on edge e swaps on edge e + 2 if no field is
+    active, and a field whose last pixel is taken on edge t lets a pending
+    start swap on edge t + 2, as the interface document gives them.
     """
 
     def __init__(self):

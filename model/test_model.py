@@ -403,6 +403,49 @@ class Registers(unittest.TestCase):
         self.assertEqual(len(regs.swaps), 1)
         self.assertEqual(regs.start_pending, 0)
 
+    def test_control_write_while_committed(self):
+        regs = km.RegisterFile()
+        self.write(regs, km.ADDR_START_X, 5)
+        self.write(regs, km.ADDR_CONTROL, 1)
+        for data in (1, 0, 0xFFFFFFFD):
+            self.write(regs, km.ADDR_CONTROL, data)
+            self.assertEqual(regs.status(), 1, hex(data))
+        self.write(regs, km.ADDR_START_X, 6)
+        self.assertEqual(regs.status(), 3)
+        self.write(regs, km.ADDR_CONTROL, 2)
+        self.assertEqual(regs.status(), 1)
+        self.assertEqual(self.read(regs, km.ADDR_START_X), 5)
+
+    def port_edges(self, regs, port, last_pixel_edge=None):
+        """Run edges 0 to len(port) - 1, where port[e] is field_start as edge e samples it; return the
+        edges on which a swap took place."""
+        swaps = []
+        for edge in range(len(port)):
+            before = len(regs.swaps)
+            regs.cycle(field_start=port[edge - 1] if edge > 0 else 0,
+                       last_pixel_taken=last_pixel_edge is not None and edge == last_pixel_edge + 1)
+            if len(regs.swaps) > before:
+                swaps.append(edge)
+        return swaps
+
+    def test_swap_edges(self):
+        regs = km.RegisterFile()
+        self.write(regs, km.ADDR_OUT_SIZE, (2 << 16) | 2)
+        self.write(regs, km.ADDR_CONTROL, 1)
+        self.assertEqual(self.port_edges(regs, [0, 0, 0, 1, 1, 0, 0, 0, 0]), [5])
+        self.assertEqual(regs.status(), 8)
+        # pending start behind the field; the last pixel is taken on edge 10
+        for second, swaps, pending in ((9, [12], 0), (10, [12], 0), (11, [12], 1), (12, [12], 1)):
+            regs = km.RegisterFile()
+            self.write(regs, km.ADDR_OUT_SIZE, (2 << 16) | 2)
+            self.write(regs, km.ADDR_CONTROL, 1)
+            self.start(regs)
+            self.start(regs)
+            port = [0] * 16
+            port[second] = port[second + 1] = 1
+            self.assertEqual(self.port_edges(regs, port, last_pixel_edge=10), swaps, second)
+            self.assertEqual(regs.start_pending, pending, second)
+
     def test_commit_and_clear_together(self):
         regs = km.RegisterFile()
         self.write(regs, km.ADDR_CONTROL, 1)

@@ -7,13 +7,16 @@ TB_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 TB_CELL_MODELS := tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_1.v
 TB_SOURCES := $(shell grep -v '^ *#' rtl/files.f 2>/dev/null) $(TB_CELL_MODELS) tb/khanka_dve_tb.sv
+# KHANKA_STATE_CHECKS compiles the bench's checks on the design's own state, which sign-off's build leaves out
+TB_DEFINES := +define+FUNCTIONAL +define+KHANKA_STATE_CHECKS
 
 # one entry per run, plusargs joined by commas
 TB_RUNS ?= test=workload test=hit test=keyer,seed=1 test=keyer,seed=2 \
 	test=fillready,seed=3 test=fillready,seed=4,ready_high test=program8 \
 	test=commit,seed=5 test=edges test=resets,seed=6 test=resets,seed=8 test=cdc,seed=7
 
-.PHONY: model-test vectors bench bench-build
+# make bench (tools/sim.mk) runs TB_RUNS on Poppy; bench-verilator runs them on the Verilator build
+.PHONY: model-test vectors bench-verilator bench-build
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -24,13 +27,13 @@ vectors:
 
 bench-build: $(TB_BINARY)
 
-$(TB_BINARY): rtl/files.f $(TB_SOURCES) $(TB_SRAM_MODELS)
+$(TB_BINARY): rtl/files.f tb/bench.mk $(TB_SOURCES) $(TB_SRAM_MODELS)
 	mkdir -p $(TB_BUILD)/obj $(TB_BUILD)/logs
 	verilator --binary --timing --assert -j $(TB_THREADS) --top-module khanka_dve_tb --timescale 1ns/1ps \
 		-Wno-fatal -Wno-lint -Wno-style -Mdir $(TB_BUILD)/obj -o Vkhanka_dve_tb \
-		+define+FUNCTIONAL $(TB_SRAM_MODELS) $(TB_SOURCES) > $(TB_BUILD)/logs/build.log 2>&1 || (tail -40 $(TB_BUILD)/logs/build.log; false)
+		$(TB_DEFINES) $(TB_SRAM_MODELS) $(TB_SOURCES) > $(TB_BUILD)/logs/build.log 2>&1 || (tail -40 $(TB_BUILD)/logs/build.log; false)
 
-bench: $(TB_BINARY)
+bench-verilator: $(TB_BINARY)
 	@failed=0; total=0; \
 	for run in $(TB_RUNS); do \
 		log=$(TB_BUILD)/logs/$$run.log; \
