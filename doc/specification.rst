@@ -113,7 +113,7 @@ On hits, a program of at most S steps gives one pixel per cycle. A longer progra
 Sizing
 ------
 
-``FOLD_STAGES`` is 2 or 3, set from the cell count of the first full synthesis to come nearest the planned 30,000 cells, as long as placed timing allows. The first synthesis counted 37,484 cells with three stages and 29,373 with two, so it is 2 (run 01 in ``runs/``).
+The block is estimated at about 30,000 cells. ``FOLD_STAGES`` is 2 or 3, set from the cell count of the first full synthesis to come nearest that estimate, as long as placed timing allows. The first synthesis counted 37,484 cells with three stages and 29,373 with two, so it is 2 (run 01 in ``runs/``). The size check at sign-off allows at most 60,000 synthesized cells.
 
 Clocks and resets
 -----------------
@@ -128,6 +128,8 @@ clock         period        source     domain
 The clocks are asynchronous. The request crosses into ``clk`` and the acknowledge into ``cfg_clk`` through two-flop synchronizers. Address, direction and write data are held in ``cfg_clk`` registers without reset from the start of a transfer, and read data in a ``clk`` register, each stable from before the synchronized signal that qualifies it. Each reset is asserted asynchronously and released through a two-flop ``reset_sync`` in its own domain. The minimum lengths and the effect of each reset alone are given in the interface document.
 
 The two resets have independent effects, and neither domain's reset reaches the other domain's registers. A transfer that a reset of either domain interrupts ends in one of the outcomes listed there, never with a write to another address or with other data, because the held registers are neither reset nor loaded while ``cfg_rst_n`` is asserted.
+
+``field_start`` is first sampled on the third rising edge of ``clk`` after ``rst_n`` rises, the first after the core reset ends. Both samples of ``field_start`` reset to 1, so a rise of ``field_start`` at that first sampling edge is no start event, like a level held through the reset: ``START_PENDING`` stays 0, and nothing is recorded. The earliest start event is a 1 on the second sampling edge after a 0 on the first. No port shows the difference, because after ``rst_n`` ``COMMIT`` is 0 and the active window is empty, so even an event would swap in nothing; the testbench checks it on the design's registers.
 
 Modes
 -----
@@ -163,7 +165,7 @@ The outline is 3:2, width to height, at 53% starting utilization counting cells 
 
     core area = (cell area + 4 x 96,267 um2) / 0.53
 
-With about 600,000 um2 of cells after scan this is near 1,670 x 1,113 um. The figure is set from the measured area at RTL freeze and recorded in ``runs/``.
+The outline was set from the area measured at RTL freeze (run 02 in ``runs/``): 474,876 um2 of cells with scan flip-flops and 385,067 um2 of SRAM give a core of 1,560.48 x 1,039.50 um in whole rows and sites, 52.9% full at the floorplan, and a die of 1,583.64 x 1,062.18 um (1,682,111 um2) with a 10 um margin. The die area must stay at or below 1,682,200 um2.
 
 Each SRAM is 702.83 x 136.97 um, blocks Metal1 to Metal4, and has every signal pin on its long bottom edge: data bits 0 to 15 of both ports between x = 2 and 277 um, bits 16 to 31 between 425 and 701 um, address and control between 316 and 387 um. The floorplan script takes pin positions from the LEF. The four macros stand in one column near the east edge, with a vertical routing gutter of about 40 um to the core edge. From north to south:
 
@@ -179,7 +181,7 @@ channel B       bank 2 and 3 capture registers and the odd-row horizontal pass
 bank 3          MX, pins north: odd rows, odd columns
 =============== ===========================================================================================
 
-The region west of the column holds the register port along the west edge, the address generator, the fold stages and the tap generator. Each fold stage's coordinate registers stand in bit-ordered columns, and the stages are ordered in a U so that the last stage's output ends beside the first stage's input. The resampler's component registers stand in bit-ordered columns in the channels. The slice plan ``flow/slice_plan.tcl`` gives every slice register its site; a script places them before global placement, and after routing each lies within two rows of its site. The fill-port pins sit on the north edge just west of the column, with their registers beside them.
+The region west of the column holds the register port along the west edge, the address generator, the fold stages and the tap generator. Each fold stage's coordinate registers stand in bit-ordered columns, and the stages are ordered in a U so that the last stage's output ends beside the first stage's input. The resampler's component registers stand in bit-ordered columns in the channels. The slice plan ``flow/slice_plan.tcl`` gives every slice register its site; a script places them before global placement and holds them there to the end of the flow. After routing each must lie within two row heights (7.56 um) of its site, across and up. The fill-port pins sit on the north edge just west of the column, with their registers beside them.
 
 The clock enters at the centre of the south edge. Insertion delay to every flop and SRAM clock pin is at most 2.7 ns at the slow corner, with skew within 0.6 ns. A designed trunk, a held spine on Metal4 and Metal5 from the pin to a buffer at the core centre, feeds the tree builder, which balances every sink below it, gated or not, in leaf clusters of at most 8.
 

@@ -62,3 +62,16 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through a two-flop reset synchronizer in each domain"
+
+# hand-off views, committed and compared with the ones just built
+[[rebuilt]]
+committed = "views/khanka_dve.lef"
+built = "build/handoff/khanka_dve.lef"
+
+[[rebuilt]]
+committed = "views/khanka_dve_slow.lib"
+built = "build/handoff/khanka_dve_slow.lib"
+
+[[rebuilt]]
+committed = "views/khanka_dve_fast.lib"
+built = "build/handoff/khanka_dve_fast.lib"
