@@ -113,3 +113,18 @@ Specification
      - minor
      - ``LENGTH`` above 8 acts as 8; an empty window starts no pixels and leaves ``FIELD_ACTIVE`` at 0
      - ``program8``, ``commit``
+   * - S6
+     - the slice check bounded only the vertical offset, so a register 5.46 row heights across from its site passed; the registers were released for legalization
+     - serious
+     - the check bounds both axes to two row heights, and the registers stay FIRM at their sites to the end of the flow
+     - ``slice-check``, ``routed-checks-fail``
+   * - S7
+     - hold into the SRAMs' ``A_DIN`` fell from the repair's 0.1 ns to 46 ps at sign-off, because the wire estimates at the fast corner were about 30% above extraction
+     - serious
+     - fast-corner estimates scaled to 0.75 at repair, and a post-route ECO on extracted parasitics of both corners
+     - ``eco`` stage, sign-off ``slack``
+   * - S8
+     - a ``CONTROL`` write while ``COMMIT`` is 1, and a start event on the edges round a swap, had no stated outcome or delay
+     - minor
+     - the interface document gives both, from the RTL as frozen
+     - ``commit``, ``hit``

@@ -1,7 +1,7 @@
 Khanka-DVE physical design
 ==========================
 
-``khanka_dve`` is laid out flat in IHP SG13G2 with four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs in a column near the east edge. Signals route on Metal1 to Metal5, the supply grid ends on TopMetal1, and TopMetal2 carries nothing. The tools and the make targets of every step are listed in *Tools*, section Steps. Figures below name the run record that measured them.
+``khanka_dve`` is laid out flat in IHP SG13G2 with four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs in a column near the east edge. Signals route on Metal2 to Metal5, the supply grid ends on TopMetal1, and TopMetal2 carries nothing. The tools and the make targets of every step are listed in *Tools*, section Steps. Figures below name the run record that measured them.
 
 Outline
 -------
@@ -25,9 +25,9 @@ The derived core is 1,560.96 um wide, and the rows fill the 3,251 whole sites in
 ============================ ========== =====================================
 stage                        util.      run
 ============================ ========== =====================================
-floorplan                    52.9%      *Sign-off of the routed block*
-placed                       55.1%      *Sign-off of the routed block*
-routed, without fill         56.0%      *Sign-off of the routed block*
+floorplan                    52.9%      *Whole sign-off with the changed lock*
+placed                       55.2%      *Whole sign-off with the changed lock*
+routed, without fill         56.7%      *Whole sign-off with the changed lock*
 ============================ ========== =====================================
 
 Macro column
@@ -44,7 +44,7 @@ bank       y (um)       orient.     pins
 3          11.34        MX          north, into channel B
 ========== ============ =========== ======================================
 
-The slice registers of ``flow/slice_plan.tcl`` are fixed at their sites through global placement and released for legalization and repair. After routing each lies within two rows of its site.
+The slice registers of ``flow/slice_plan.tcl`` are placed FIRM at their sites before global placement and stay there to the end of the flow: legalization moves other cells round them, and repair sizes them in place. The plan leaves a free site between neighbouring capture registers, so that ``sg13g2_sdfrbpq_2`` fits. After routing every slice register is on its site (*Slice registers held, fast-corner estimates and the post-route ECO*). Released for legalization, as before that run, they moved up to 5.46 row heights across.
 
 Power grid
 ----------
@@ -66,7 +66,7 @@ layout                       VDD         VSS         run
 ============================ =========== =========== =====================================
 placed, 75.6 um pitch        3.30%       4.01%       *Power grid over the cell rows*
 placed, 37.8 um pitch        1.29%       1.19%       *Power grid over the cell rows*
-routed, 37.8 um pitch        0.80%       0.80%       *Sign-off of the routed block*
+routed, 37.8 um pitch        0.75%       0.92%       *Whole sign-off with the changed lock*
 ============================ =========== =========== =====================================
 
 Clock tree
@@ -79,19 +79,35 @@ Each SRAM's ``B_CLK`` hangs on the free tree, while its capture registers sit be
 ============================================= ===================== =====================================
 figure, slow corner, extracted parasitics     value                 limit
 ============================================= ===================== =====================================
-``clk`` insertion delay, derated              1.755 to 2.293 ns     2.7 ns
-``clk`` skew, derated                         0.538 ns              0.6 ns
-``cfg_clk`` insertion delay, derated          0.394 to 0.442 ns     2.7 ns
-``B_CLK`` to capture registers, widest gap    0.162 ns (bank 3)     0.2 ns
+``clk`` insertion delay, derated              1.813 to 2.332 ns     2.7 ns
+``clk`` skew, derated                         0.519 ns              0.6 ns
+``cfg_clk`` insertion delay, derated          0.372 to 0.419 ns     2.7 ns
+``B_CLK`` to capture registers, widest gap    0.151 ns (bank 1)     0.2 ns
 buffers before ``B_CLK``                      5
 ============================================= ===================== =====================================
 
-The figures are from the run *Sign-off of the routed block*, with the slow SPEF of the hand-off views. The insertion delay and skew carry the 5% derates (early and late), and the ``B_CLK`` gaps are at nominal delay. The sign-off tool's own figures for the same layout are a mean arrival of 2.082 ns and a skew of 0.131 ns between registers that share a path. An H-tree of sixteen taps above the builder, tried first, left the gated branches unbalanced (*Clock trunk*).
+The figures are from the run *Whole sign-off with the changed lock*, with the slow SPEF of the hand-off views. The insertion delay and skew carry the 5% derates (early and late), and the ``B_CLK`` gaps are at nominal delay. The sign-off tool's own figures for the same layout are a mean arrival of 2.123 ns and a skew of 0.136 ns between registers that share a path. An H-tree of sixteen taps above the builder, tried first, left the gated branches unbalanced (*Clock trunk*).
 
 Repair after the tree
 ---------------------
 
-The constraints are read again once the tree is built, so that the port budgets count from the tree. Setup is repaired first, with the stall path free to be sized and buffered. The nets of the stall path are then held: the fan-in of every ``B_MEN`` and of every clock-gate enable, back to registers and ports, which takes in the global enable ``u_cache_ctrl`` ``pipe_en`` and its tree. Hold repair then pads ``A_DIN``, ``A_BM`` and the SRAM address pins with a margin of 0.1 ns. The hold on the nets stays for the repair after global routing. A check after the tree and after routing fails if a delay cell or hold buffer drives any net of the stall path.
+The constraints are read again once the tree is built, so that the port budgets count from the tree. Setup is repaired first, with the stall path free to be sized and buffered. The nets of the stall path are then held: the fan-in of every ``B_MEN`` and of every clock-gate enable, back to registers and ports, which takes in the global enable ``u_cache_ctrl`` ``pipe_en`` and its tree. Hold repair then pads ``A_DIN``, ``A_BM`` and the SRAM address pins with a margin of 0.1 ns. The hold on the nets stays for the repair after global routing and for the ECO.
+
+The platform's wire estimates serve both corners, but extraction at the fast corner gives about three quarters of their wire capacitance, so the repair saw the data into the SRAMs later than sign-off does and the margin shrank to 46 ps after routing. The repairs after the tree and after global routing therefore time the fast corner with its estimates scaled to 0.75 (``flow/fast_rc.tcl``). A check after the tree and after routing fails if a delay cell or hold buffer drives any net of the stall path.
+
+Post-route ECO
+--------------
+
+The ``eco`` stage repairs the routed database on parasitics extracted from it at both corners (the kit's nominal rules scaled by 1.12 and 0.88, as sign-off scales its corners). It repairs slew and capacitance, then setup to a margin of 0.4 ns (``ECO_SETUP_MARGIN``) and hold to 0.1 ns, with the stall nets held. After legalization the wires of every net whose cells were added, sized or moved are removed, and those nets are routed again by incremental global and detailed routing. Antennas are repaired, the rows are filled again and ``6_1_fill.odb`` is written, which the final report and the GDS merge read. The stage then extracts its own result and reports both (``eco_before.txt`` and ``eco_after.txt`` in the reports). Every later ECO goes through the same script, which rebuilds by content like the other stages.
+
+================================ ============ ============ ============
+ECO's own timing, extracted      setup        hold         SRAM inputs
+================================ ============ ============ ============
+before                           0.103 ns     0.051 ns     0.051 ns
+after                            0.369 ns     0.112 ns     0.153 ns
+================================ ============ ============ ============
+
+The repair sized 44 cells for setup and added 771 hold buffers, most in front of scan inputs. The figures are from *Slice registers held, fast-corner estimates and the post-route ECO*.
 
 Routing
 -------
@@ -112,23 +128,22 @@ Antennas are repaired after detailed routing, and only ``sg13g2_fill_1`` and ``s
 Checks
 ------
 
-===================== ===================================================================== ==============
-target                what fails                                                            limit
-===================== ===================================================================== ==============
-``grid-check``        a supply net not connected, or its static drop over the limit         3%
-``stall-check``       a delay cell or hold buffer on the stall path                          none
-``slice-check``       a slice register more rows from its site than the limit (both axes    2 rows
-                      reported)
-``clock-check``       insertion delay or skew of a clock, or a ``B_CLK`` against any of     2.7, 0.6,
-                      its capture registers                                                 0.2 ns
-``utilization-check`` the outline's ratio, the floorplan's or the placement's utilization   3:2, 53%
-===================== ===================================================================== ==============
+===================== =================================================================================================================================================================== ================
+target                what fails                                                                                                                                                          limit
+===================== =================================================================================================================================================================== ================
+``grid-check``        a supply net not connected, or its static drop over the limit                                                                                                       3%
+``stall-check``       a delay cell or hold buffer on the stall path                                                                                                                       none
+``slice-check``       a slice register further from its site than the limit, across or up                                                                                                 7.56 um
+``clock-check``       insertion delay or skew of a clock, or a ``B_CLK`` against any of its capture registers                                                                             2.7, 0.6, 0.2 ns
+``utilization-check`` the outline's ratio, the floorplan's or the placement's utilization                                                                                                 3:2, 53%
+``view-check``        a port's setup, hold or clock-to-output, or a clock's latency, in a Liberty view against the routed timing; the LEF's outline, pins or obstructions against the DEF 0.5% or 5 ps
+===================== =================================================================================================================================================================== ================
 
-``routed-checks-fail`` runs each of these on a perturbed copy of the routed design and requires each to fail.
+``routed-checks-fail`` runs each of the first five on a perturbed copy of the routed design and requires each to fail, and ``view-check-fail`` does so for the view check.
 
 Layout
 ------
 
 .. image:: layout.png
 
-The picture shows the routed design of the run *Sign-off of the routed block* without its supply grid (``make layout-image``). The logic west of the column leaves the north-west and south-west corners to fill cells, since placement keeps it near the fold stages and the SRAM channels. The channels and the middle region carry dense Metal5, and the middle region's west end beside the column is the tightest spot of the global route.
+The picture shows the routed design of the run *Whole sign-off with the changed lock* without its supply grid (``make layout-image``). The logic west of the column leaves the north-west and south-west corners to fill cells, since placement keeps it near the fold stages and the SRAM channels. The channels and the middle region carry dense Metal5, and the middle region's west end beside the column is the tightest spot of the global route.

@@ -205,7 +205,7 @@ The model's new tests were run once each on a copy of the model with one change,
 Not checked
 -----------
 
-``signoff/pending`` holds no row of the bench. The outcome of ``field_start`` rising at the first sampling edge after ``rst_n``, and the swap's edge itself, are checked only on the design's registers, in ``make bench`` and ``make bench-verilator``; sign-off's runs of the bench check what the ports show. A copy of the RTL whose ``field_start`` samples reset to 0, so that a rise at the first sampling edge and a level held through ``rst_n`` are events, passes every check of the reset run but the state check, as it must: no port shows it.
+The project keeps no list of open items, since none is open. The outcome of ``field_start`` rising at the first sampling edge after ``rst_n``, and the swap's edge itself, are checked only on the design's registers, in ``make bench`` and ``make bench-verilator``; sign-off's runs of the bench check what the ports show. A copy of the RTL whose ``field_start`` samples reset to 0, so that a rise at the first sampling edge and a level held through ``rst_n`` are events, passes every check of the reset run but the state check, as it must: no port shows it.
 
 Known weaknesses:
 

@@ -1,0 +1,33 @@
+Khanka-DVE release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of ``khanka_dve`` to chip integration: the kaleidoscope fold-and-resample engine of one DVE channel, hardened as a flat block in IHP SG13G2 at 140 MHz, with four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs. The chip places two instances. The release is the commit tagged ``v1.0``. Its layout is the one judged by the whole sign-off run *Whole sign-off with the changed lock* (run 11 in ``runs/``), and the release run on a clean checkout of the tag is recorded in ``runs/`` as well.
+
+The release contains:
+
+- the RTL, frozen at commit ``a01a0e7``, with ``FOLD_STAGES`` = 2 (29,373 cells at synthesis), the bit-exact reference model and the self-checking testbench;
+- the functional and scan-shift constraints;
+- the layout flow from synthesis to GDS: floorplan, power grid, slice placement, scan insertion into eight chains, clock trunk and tree, routing, the post-route ECO stage and fill;
+- the project's own checks and the sign-off configuration;
+- the hand-off views and the integration notes.
+
+Hand-off views
+--------------
+
+``make handoff`` rebuilds every view into ``build/handoff`` from a clean checkout, running the whole flow first where its results are missing: the GDS, the LEF, the routed netlist, the slow-corner SPEF, a Liberty view at the slow and at the fast corner, the two SDC files and the slice plan with its table of planned and final sites. The LEF and the two Liberty files are also committed in ``views/``; each begins with a line naming ``make handoff``, and ``make views`` copies the built ones there. Every whole sign-off run compares the committed copies with the ones just built, and ``make view-check`` compares the Liberty arcs and the LEF with the routed layout. The GDS, netlist and SPEF are not committed. The integration notes give the outline, pins, supplies, clock insertion, port budgets, resets, test and what each instance needs.
+
+Known limitations
+-----------------
+
+- DRC density rules are not checked, and the SRAMs are black boxes to DRC and LVS. A release run of sign-off leaves the kit's extra DRC rules out, as it does for every block above 10,000 cells; the whole run 11 ran them and found nothing.
+- Scan capture is neither timed nor simulated. Scan shift is simulated through all eight chains of the routed netlist, and the capture configuration (``test_mode`` at 1) is proved equal to the RTL by the equivalence checker.
+- The equivalence runs do not look for glitches on clocks and resets, and compare nothing with ``scan_en`` at 1.
+- Power comes from a simulation without cell delays, so glitch power is left out.
+- The checks on the design's own registers (swap edge, first sample after ``rst_n``) run only in the project's builds of the testbench, not in sign-off's.
+- One mutant, ``read_fy`` of the resampler never reset, cannot be seen at any port; sign-off either replaces it as proved equal or lists it as a survivor, depending on whether its proof ends in time.
+- The timing views hold clock-to-output and latency without the block's 5% OCV derates, while setup and hold include them.
+- The clock trunk is a held spine from the south pin to the core centre, below which the tree builder balances every sink. It is not an H-tree.
+- The ECO stage repairs timing only. There are no spare cells, so a logic change needs a new layout.
