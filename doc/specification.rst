@@ -8,15 +8,15 @@ The ports, registers and the outcome of every meeting of requests are given in t
 Number formats
 --------------
 
-=================== ======================= ==================================================
-quantity            format                  raw range
-=================== ======================= ==================================================
-coordinate x, y     signed, 4 fraction bits -32768 to 32767 (-2048.0 to 2047.9375)
-mirror a, b         signed Q1.14            -32768 to 32767
-mirror c            signed, 18 fraction bits 32 bits
-affine registers    signed, 16 fraction bits 32 bits
-pixel component     unsigned                0 to 1023
-=================== ======================= ==================================================
+================ ======================== ======================================
+quantity         format                   raw range
+================ ======================== ======================================
+coordinate x, y  signed, 4 fraction bits  -32768 to 32767 (-2048.0 to 2047.9375)
+mirror a, b      signed Q1.14             -32768 to 32767
+mirror c         signed, 18 fraction bits 32 bits
+affine registers signed, 16 fraction bits 32 bits
+pixel component  unsigned                 0 to 1023
+================ ======================== ======================================
 
 Below, X, Y, A, B and C stand for the raw integers, and ``>>`` is an arithmetic shift, which rounds towards minus infinity. ``sat16(v)`` limits v to -32768 to 32767.
 
@@ -118,12 +118,12 @@ The block is estimated at about 30,000 cells. ``FOLD_STAGES`` is 2 or 3, set fro
 Clocks and resets
 -----------------
 
-============= ============= ========== ===================================================================
-clock         period        source     domain
-============= ============= ========== ===================================================================
-``clk``       7.1428 ns     ``clk``    everything except the request side of the register port
-``cfg_clk``   20 ns         ``cfg_clk`` the register port's request, acknowledge and read-data registers
-============= ============= ========== ===================================================================
+=========== ========= =========== ================================================================
+clock       period    source      domain
+=========== ========= =========== ================================================================
+``clk``     7.1428 ns ``clk``     everything except the request side of the register port
+``cfg_clk`` 20 ns     ``cfg_clk`` the register port's request, acknowledge and read-data registers
+=========== ========= =========== ================================================================
 
 The clocks are asynchronous. The request crosses into ``clk`` and the acknowledge into ``cfg_clk`` through two-flop synchronizers. Address, direction and write data are held in ``cfg_clk`` registers without reset from the start of a transfer, and read data in a ``clk`` register, each stable from before the synchronized signal that qualifies it. Each reset is asserted asynchronously and released through a two-flop ``reset_sync`` in its own domain. The minimum lengths and the effect of each reset alone are given in the interface document.
 

@@ -3,16 +3,16 @@
 
 The netlist of run 01 (two stages) was placed on the derived outline: cell area with scan flops 474,876 um2 plus 385,067 um2 of SRAM, over 0.53, gives a core of 1,560.96 x 1,039.50 um (3:2) in a die of 1,583.64 x 1,062.18 um. Scan flops were swapped in after the floorplan and eight chains stitched by location after global placement. Timing is at the slow corner with ideal clocks, 5% derates and 0.21 ns uncertainty.
 
-============================================== ================= ===================
-path                                           placed            after repair
-============================================== ================= ===================
-worst setup slack                              -2.211            +0.598
-total negative slack                           -68.06            0
-worst hold slack                               -0.665            +0.115
-stall, tag register to ``B_MEN`` (bank 0)     +1.160            +1.794
-stall, tag register to fold clock-gate enable  +2.209            +2.722
-SRAM read, ``B_DOUT`` to capture register      +1.062            +1.062
-============================================== ================= ===================
+============================================= ====== ============
+path                                          placed after repair
+============================================= ====== ============
+worst setup slack                             -2.211 +0.598
+total negative slack                          -68.06 0
+worst hold slack                              -0.665 +0.115
+stall, tag register to ``B_MEN`` (bank 0)     +1.160 +1.794
+stall, tag register to fold clock-gate enable +2.209 +2.722
+SRAM read, ``B_DOUT`` to capture register     +1.062 +1.062
+============================================= ====== ============
 
 Before repair the worst paths were in the last cycle of fold stage 1, where the 52-bit rounding sum was mapped as a slow chain with weak cells (a ``nor4_1`` driving 74 fF took 1.6 ns)::
 

@@ -12,17 +12,17 @@ The scan-stitching script named each of its 584 scan-enable buffers after the ne
 
 The script now prefixes each buffer's name with ``u_`` (commit ``2be22c0``). The rerun flow gave a routed netlist in which no cell shares a name with a net, with the same placement and timing as before, since only names changed.
 
-============================ ============== ===============
-figure                       run 07         limit
-============================ ============== ===============
-setup slack, slow            +0.386 ns      0
-hold slack, fast             +0.046 ns      0
-clock mean arrival, clk      2.094 ns
-clock skew, clk              0.131 ns
-DRC markers                  0              0
-router violations            0              0
-utilization                  56.0%
-die                          1,583.64 x 1,062.18 um
-============================ ============== ===============
+======================= ====================== =====
+figure                  run 07                 limit
+======================= ====================== =====
+setup slack, slow       +0.386 ns              0
+hold slack, fast        +0.046 ns              0
+clock mean arrival, clk 2.094 ns
+clock skew, clk         0.131 ns
+DRC markers             0                      0
+router violations       0                      0
+utilization             56.0%
+die                     1,583.64 x 1,062.18 um
+======================= ====================== =====
 
 Not judged in this run: structure, crossings, equivalence, the rtl comparison, power and IR drop from the workload, and the gate-level simulation of the routed netlist.

@@ -21,17 +21,17 @@ Hold into the SRAMs
 
 The flow repairs hold to a margin of 0.1 ns after the tree and after global routing, yet run 08 measured 46 ps into ``A_DIN`` at the fast corner. The worst path of run 08, timed on run 08's layout in one session with the flow's placement estimates and in another with sign-off's fast SPEF:
 
-===================================== ============ ============
-``beat_data[61]`` to bank 3 ``A_DIN[29]`` estimated    extracted
-===================================== ============ ============
-load of ``load_slew1871``             109.5 fF     78.1 fF
-delay of ``load_slew1871``            0.168 ns     0.145 ns
-delay of ``load_slew1872``            0.171 ns     0.113 ns
-wire to ``A_DIN[29]``                 0.022 ns     0.009 ns
-SRAM hold time                        0.315 ns     0.338 ns
-clock to ``A_CLK``                    0.816 ns     0.819 ns
-slack                                 0.164 ns     0.046 ns
-===================================== ============ ============
+========================================= ========= =========
+``beat_data[61]`` to bank 3 ``A_DIN[29]`` estimated extracted
+========================================= ========= =========
+load of ``load_slew1871``                 109.5 fF  78.1 fF
+delay of ``load_slew1871``                0.168 ns  0.145 ns
+delay of ``load_slew1872``                0.171 ns  0.113 ns
+wire to ``A_DIN[29]``                     0.022 ns  0.009 ns
+SRAM hold time                            0.315 ns  0.338 ns
+clock to ``A_CLK``                        0.816 ns  0.819 ns
+slack                                     0.164 ns  0.046 ns
+========================================= ========= =========
 
 The clock arrives alike in both; the data does not. Loading both corners in one session changed nothing (0.046 ns either way), so the corners and the clock model at repair are not the cause. The platform's wire estimates serve every corner, while sign-off extracts the fast corner at 0.88 of the nominal capacitance. Over every 25th signal net of the layout, the extracted fast-corner wire capacitance is 0.78 of the estimate (median of 433 nets above 5 fF) and 0.69 on nets above 30 fF. The data into the SRAMs runs on long nets and arrives earlier than the repair saw, and its faster edge raises the SRAM's hold time as well.
 

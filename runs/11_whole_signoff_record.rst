@@ -1,5 +1,5 @@
 11 Whole sign-off with the changed lock
-======================================
+=======================================
 
 The lock changed after run 09: the size check is now a ceiling of 60,000 synthesized cells at a ratio of 1, and a goal holds the die area to at most 1,682,200 um2. With the lock copied again, the whole sign-off command ran with ``--record`` on the layout built from the files of commit ``8da69f2`` (slice registers held, fast-corner estimates, the ECO stage and the 12% corner scaling of run 10), from a snapshot of ``build/flow/results`` (``-D layout=``). It took 28 minutes, 27 of them in DRC with the main and extra rules, while CI ran beside it. The verdict was SIGNOFF PASS with 30 checks passed, and frozen, levels, faults and record not applicable (record wrote ``runs/signoff.csv``).
 
