@@ -42,6 +42,6 @@ pixels_per_cycle                 0.4919              0.4919              0.45
 hit_pixels_per_cycle             1.0                 1.0                 1.0
 ================================ =================== =================== ======================
 
-The project's own checks ran on the same layout and passed: hit latency 6 cycles (limit 7); no unknown control output after reset; all eight chains shift intact; every slice register on its site (0.00 row heights across and up); ``clk`` insertion 1.813 to 2.332 ns with derates and skew 0.519 ns (limits 2.7 and 0.6); each ``B_CLK`` within 0.151 ns of its capture registers; 52.9% at the floorplan and 55.19% placed; the view check at both corners and on the LEF (widest difference 2.1 ps); equivalence of the routed netlist with the RTL with ``test_mode`` at 0 and at 1. ``routed-checks-fail`` and ``view-check-fail`` failed as required on their perturbed copies.
+The project's own checks ran on the same layout and passed: hit latency 6 cycles (limit 7); no unknown control output after reset; all eight chains shift intact; every slice register on its site (0.00 row heights across and up); ``clk`` insertion 1.813 to 2.332 ns with derates and skew 0.519 ns (limits 2.7 and 0.6); each ``B_CLK`` within 0.151 ns of its capture registers; 52.9% at the floorplan and 55.19% placed; the view check at both corners and on the LEF (widest difference 2.1 ps); equivalence of the routed netlist with the RTL with ``test_mode`` at 0 and at 1. With sign-off's fast SPEF of this run, the worst hold into the SRAMs' ``A_DIN`` is 0.154 ns (run 08: 0.046 ns). ``routed-checks-fail`` and ``view-check-fail`` failed as required on their perturbed copies.
 
 Not judged: DRC density rules, the inside of the SRAMs, scan capture (its configuration is compared by the test-mode equivalence, but no capture cycle is simulated or timed) and glitch power. The mutant ``read_fy`` survived as in run 08; in one of two runs of the function checks in the same session, sign-off proved it changes no output and replaced it.

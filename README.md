@@ -27,7 +27,7 @@ Khanka-DVE is the kaleidoscope fold-and-resample engine of a broadcast DVE chann
 
 ## Status
 
-Release 1.0 candidate. The block gives **SIGNOFF PASS** in the whole sign-off run 11 (`runs/11_whole_signoff_record.rst`), recorded with `--record` on the layout built from the files of commit `8da69f2`, and every figure above comes from that layout. The project's own checks pass on the same layout, and the hand-off views in `views/` are its views. The release run, `make signoff` and then the sign-off command's release bars on a clean checkout, is what makes a commit release 1.0.
+**Release 1.0** is commit `2b7d6a2`, tagged `v1.0`. On a clean checkout of it, `make signoff` rebuilt everything and gave **SIGNOFF PASS** with 31 checks passed, and `signoff run --release` then gave SIGNOFF PASS with nothing open (`runs/12_release.rst`). The figures above come from the whole sign-off run 11 (`runs/11_whole_signoff_record.rst`) on the layout built from the files of commit `8da69f2`, and the release run on the rebuilt layout gave the same figures. The project's own checks pass on that layout, and the hand-off views in `views/` are its views.
 
 Closed: the specification, reference model, full-size RTL (frozen at commit `a01a0e7`) and testbench, with the field-start delays, the swap races on exact edges, the first sample after `rst_n` and `CONTROL` writes while `COMMIT` is 1 tested; constraints for both modes; synthesis with `FOLD_STAGES` = 2; floorplan, power grid, slice placement with every slice register held on its site, scan insertion, clock tree, routing, a post-route ECO stage on extracted parasitics of both corners, fill and GDS; equivalence with the RTL with `test_mode` at 0 and at 1; the hand-off views, committed and compared by sign-off, and checked against the layout by `make view-check`; the integration notes. No item is pending, so the project keeps no pending list.
 
