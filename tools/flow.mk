@@ -22,7 +22,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	OBJECTS_DIR=$(FLOW_BUILD)/objects \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place eco eco-run place-check place-timing place-image place-repair floorplan-check cts slice-plan \
+.PHONY: synth floorplan place route-eco eco-run place-check place-timing place-image place-repair floorplan-check cts slice-plan \
 	grt route final check-case checks-fail routed-checks-fail grid-check stall-check slice-check clock-check utilization-check \
 	handoff layout-image
 
@@ -128,11 +128,11 @@ grt: cts $(FLOW_STAMPS)/grt
 
 route: grt $(FLOW_STAMPS)/route
 
-eco: route $(FLOW_STAMPS)/eco
+route-eco: route $(FLOW_STAMPS)/eco
 	grep -h "^eco:" $(FLOW_BUILD)/logs/eco.log
 	grep -h -A4 "^worst slack max" $(FLOW_REPORTS)/eco_before.txt $(FLOW_REPORTS)/eco_after.txt
 
-final: eco $(FLOW_STAMPS)/finish
+final: route-eco $(FLOW_STAMPS)/finish
 	$(PYTHON) flow/check_floorplan.py --build $(FLOW_BUILD) --config flow/config.mk --def $(FLOW_RESULTS)/6_final.def
 	$(MAKE) -f tools/flow.mk stall-check
 
@@ -306,3 +306,5 @@ routed-checks-fail: $(HANDOFF)/khanka_dve.spef
 	! $(MAKE) -f tools/flow.mk utilization-check UTILIZATION_CONFIG=$(PERTURBED)/config.mk
 	! $(MAKE) -f tools/flow.mk stall-check CHECK_ODB=$(PERTURBED)/stall_delay_cell.odb
 	! $(MAKE) -f tools/flow.mk grid-check CHECK_ODB=$(PERTURBED)/grid_sparse_stacks.odb
+
+include tools/eco.mk
