@@ -14,7 +14,7 @@ ECO_HANDOFF = $(ECO_BUILD)/handoff
 ECO_VIEWS = views/$(ECO_NAME)
 ECO_CONFIG = signoff/khanka_dve_$(ECO_NAME).toml
 ECO_PATCHES = $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/tb.patch
-ECO_COPIED = rtl constraints model tb design.json
+ECO_COPIED = rtl constraints model tb tests design.json
 ECO_NETLIST = $(ECO_BUILD)/synth/khanka_dve.v
 ECO_FINAL = $(ECO_RESULTS)/6_final.v
 ECO_PENDING_FLOP = u_cfg_regs.start_pending$$_DFFE_PN0P_
@@ -23,7 +23,7 @@ ECO_PENDING_FLOP = u_cfg_regs.start_pending$$_DFFE_PN0P_
 	eco-handoff eco-views eco-view-check eco-ci eco-signoff eco-bench
 
 # patched copy and its design description
-$(ECO_STAMPS)/copy: $(ECO_PATCHES) eco/copy_design.py $(shell find $(ECO_COPIED) -type f)
+$(ECO_STAMPS)/copy: $(ECO_PATCHES) eco/copy_design.py tools/eco.mk $(shell find $(ECO_COPIED) -type f)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC) $(ECO_STAMPS) $(ECO_LOGS)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
@@ -175,8 +175,7 @@ eco-scan-sim: $(ECO_STAMPS)/finish $(ECO_REPORTS)/scan_chains.txt
 
 # the four-state reset run on the patched RTL
 eco-xcheck: $(ECO_STAMPS)/copy
-	cd $(ECO_SRC) && mkdir -p tests && cp -r $(CURDIR)/tests/xcheck tests/ \
-		&& $(MAKE) -f $(CURDIR)/tools/sim.mk xcheck SIM_BUILD=$(ECO_BUILD)/sim
+	cd $(ECO_SRC) && $(MAKE) -f $(CURDIR)/tools/sim.mk xcheck SIM_BUILD=$(ECO_BUILD)/sim
 
 # own checks on the ECO layout
 eco-checks: eco-handoff eco-equivalence eco-equivalence-released eco-scan-sim eco-xcheck eco-view-check
