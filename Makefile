@@ -1,8 +1,9 @@
 BUILD := build
 CONFIG := signoff/khanka_dve.toml
+ECO_CONFIG := signoff/khanka_dve_field_overrun.toml
 PLACED_DEF := $(BUILD)/flow/results/3_place.def
 
-.PHONY: all test signoff-ci early own-checks signoff clean
+.PHONY: all test signoff-ci eco-model-test eco-signoff-ci early own-checks signoff clean
 
 all: place
 
@@ -13,7 +14,7 @@ include tools/verify.mk
 include tools/views.mk
 
 # continuous integration
-test: model-test vectors-check signoff-ci place floorplan-check equivalence equivalence-test-mode early
+test: model-test vectors-check signoff-ci eco-model-test eco-signoff-ci place floorplan-check equivalence equivalence-test-mode early
 
 vectors-check:
 	python3 tb/gen_vectors.py --check
@@ -21,16 +22,26 @@ vectors-check:
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
+# release 1.1 on its patched copy
+eco-model-test: eco-copy
+	cd $(BUILD)/eco/field_overrun/src && python3 -m unittest discover -s model -p 'test_*.py'
+
+eco-signoff-ci: eco-copy
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_ci
+
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # own checks on the routed design
 own-checks: latency xcheck scan-sim-routed slice-check clock-check utilization-check
 
-# whole sign-off from a clean checkout
+# whole sign-off from a clean checkout: release 1.0 as released, then the
+# field-overrun ECO on its routed database
 signoff: final handoff own-checks view-check
 	$(MAKE) -f tools/verify.mk equivalence-test-mode EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
 	signoff run $(CONFIG)
+	$(MAKE) eco-checks
+	signoff run $(ECO_CONFIG)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -24,18 +24,48 @@ The fill port is on the north edge west of the SRAM column, the pixel output on 
 Power
 -----
 
-The block's supply pins are 41 ``VDD`` and 41 ``VSS`` straps on TopMetal1, vertical, 2.2 um wide and alternating at a pitch of 37.8 um per net. The first ``VSS`` strap is centred at x = 25.12 um and the first ``VDD`` strap at x = 44.02 um, and the straps run from about y = 10.7 to 1,051.5 um. The chip's TopMetal2 grid must cross these straps and connect to every one of them.
+The block's supply pins are 41 ``VDD`` and 41 ``VSS`` straps on TopMetal1, vertical, 2.2 um wide and alternating at a pitch of 37.8 um per net. The first ``VSS`` strap is centred at x = 25.12 um and the first ``VDD`` strap at x = 44.02 um, and the straps run from about y = 10.7 to 1,051.5 um. The chip feeds them from a grid of horizontal TopMetal2 straps, which joins a TopMetal1 strap of its own net at every crossing, and nowhere else.
 
-Drops add, so the chip's grid down to the straps may take the 3% budget less the block's own static drop:
+The grid below is the one the block's drop was analysed with. Positions are in the block's coordinates.
 
-======= ================== ============== ==================================
-net     block's drop       chip's share   conditions
-======= ================== ============== ==================================
-``VDD`` 0.042% (0.509 mV)  2.95%          typical corner, 1.20 V, 44.22 mW
-``VSS`` 0.038% (0.457 mV)  2.96%          as above
-======= ================== ============== ==================================
+================================ ==============================================================
+item                             value
+================================ ==============================================================
+direction                        horizontal, across the TopMetal1 straps
+width                            5.0 um
+pitch                            37.8 um per net, ``VSS`` and ``VDD`` alternating 18.9 um apart
+first ``VSS`` strap              centred at y = 20.79 um, 28 straps up to y = 1,041.39 um
+first ``VDD`` strap              centred at y = 39.69 um, 27 straps up to y = 1,022.49 um
+vias at each crossing            two TopVia2 cuts, one above the other
+crossings                        1,107 on ``VDD``, 1,148 on ``VSS``
+TopMetal2 density over the block 26.5%
+================================ ==============================================================
 
-The power of 44.22 mW is that of the testbench's workload, with activity from a simulation without cell delays, which leaves out glitch power. The analysis holds every strap at the ideal supply along its whole length, so the drop along the straps themselves belongs to the chip's share.
+The width is the largest that keeps the normal TopMetal2 space of 2.0 um (TM2.b), since a line wider than 5.0 um must keep 5.0 um from a neighbour that runs beside it for more than 50 um (TM2.bR). A TopVia2 cut is 0.9 um square and needs 0.5 um of metal around it on both layers (TV2.a, TV2.c, TV2.d). The 2.2 um TopMetal1 strap therefore takes one cut across its width (1.9 um), and the 5.0 um TopMetal2 strap takes two along its width at the 1.06 um space (3.86 um, TV2.b). The pitch repeats that of the TopMetal1 straps, so each net's grid has square cells and no point of a strap lies more than 18.9 um from a crossing, except at the straps' ends (at most 29 um on ``VDD``). The 55 straps at 18.9 um fill the core height of 1,039.5 um exactly, so the lowest and highest lie 9.45 um inside the core. Together they cover 26.5% of TopMetal2 over the block, above the 25% minimum density (TM2.c) and well below the 70% maximum (TM2.d).
+
+Sign-off feeds each net at these crossings, on TopMetal1 at the strap's centre (``[power] sources`` in the sign-off configuration, written by ``flow/feed_points.py`` from the routed DEF). The drops below are from run 13 in ``runs/``, *Static drop at the chip's feed points*:
+
+======= ============================== ====================== ================================
+net     straps fed along their length  fed at the crossings   worst point at the crossings
+======= ============================== ====================== ================================
+``VDD`` 0.0424% (0.509 mV)             0.0424% (0.509 mV)     (391.7, 453.2) um
+``VSS`` 0.0381% (0.457 mV)             0.0385% (0.462 mV)     (391.7, 450.1) um
+======= ============================== ====================== ================================
+
+Both worst points are at the root inverter of a clock tree in fold stage 1 (``clkbuf_0_u_fold_unit_gen_stage_1__u_stage__00001_``), and were the same with the straps fed along their length, so their drop lies in the rails and stacks below TopMetal1. The straps between crossings add at most 5 uV to any pin. The power of 44.22 mW is that of the testbench's workload at the typical corner (1.20 V), with activity from a simulation without cell delays, which leaves out glitch power.
+
+Drops add, so the 3% budget is split between the block and the chip's grid:
+
+======= ====================== ======================== ==========================
+net     block's drop           block's share            chip's share
+======= ====================== ======================== ==========================
+``VDD`` 0.0424% (0.509 mV)     0.10% (1.2 mV)           2.90% (34.8 mV)
+``VSS`` 0.0385% (0.462 mV)     0.10% (1.2 mV)           2.90% (34.8 mV)
+======= ====================== ======================== ==========================
+
+The block's share is a little over twice its drop. A static drop scales with the current, so the share holds for up to 2.3 times the workload's current, which leaves room for glitch power and a heavier workload. The chip's share covers everything from the pads to the TopMetal1 straps, including the TopMetal2 straps over the block and the TopVia2 cuts at the crossings, which are not part of the block's figure.
+
+The chip may place its grid at another offset with the same pitch. The crossings then move along the straps by less than a pitch, which by the estimate in run 13 changes the block's drop by less than 0.01 mV.
 
 Clocks
 ------

@@ -94,9 +94,9 @@ Addresses are register numbers. Registers are 32 bits; bits that the table leave
 =============== ============ ========= ==========================================================================
 address         name         access    fields
 =============== ============ ========= ==========================================================================
-0x000           ``ID``       read      0x4B44_5601
-0x001           ``STATUS``   read      bit 0 ``COMMIT``, bit 1 ``REFUSED``, bit 2 ``START_PENDING``, bit 3 ``FIELD_ACTIVE``
-0x002           ``CONTROL``  write     bit 0 writes 1 to ``COMMIT``, bit 1 clears ``REFUSED``; reads as 0; never refused
+0x000           ``ID``       read      0x4B44_5602 (release 1.0: 0x4B44_5601)
+0x001           ``STATUS``   read      bit 0 ``COMMIT``, bit 1 ``REFUSED``, bit 2 ``START_PENDING``, bit 3 ``FIELD_ACTIVE``, bit 4 ``OVERRUN``
+0x002           ``CONTROL``  write     bit 0 writes 1 to ``COMMIT``, bit 1 clears ``REFUSED``, bit 2 clears ``OVERRUN``; reads as 0; never refused
 0x010           ``PROGRAM``  shadow    bits 3:0 ``LENGTH``; bits 2k+17:2k+16 mirror of step k (k = 0 to 7)
 0x020 + 4m      ``MIRROR_A`` shadow    bits 15:0 normal component a of mirror m (m = 0 to 3), signed Q1.14
 0x021 + 4m      ``MIRROR_B`` shadow    bits 15:0 normal component b of mirror m, signed Q1.14
@@ -113,7 +113,7 @@ address         name         access    fields
 
 ``LENGTH`` values 9 to 15 act as 8. A window width or height of 0 gives an empty window.
 
-A write to ``CONTROL`` is carried out whatever ``COMMIT`` is, and never sets ``REFUSED``. While ``COMMIT`` is 1, a 1 in bit 0 leaves it at 1 and a 0 leaves it unchanged, so only a copying swap or ``rst_n`` clears ``COMMIT``; a 1 in bit 1 clears ``REFUSED``.
+A write to ``CONTROL`` is carried out whatever ``COMMIT`` is, and never sets ``REFUSED``. While ``COMMIT`` is 1, a 1 in bit 0 leaves it at 1 and a 0 leaves it unchanged, so only a copying swap or ``rst_n`` clears ``COMMIT``. A 1 in bit 1 clears ``REFUSED`` and a 1 in bit 2 clears ``OVERRUN``, each leaving the other flags unchanged.
 
 Status bits
 
@@ -124,6 +124,7 @@ bit                meaning
 ``REFUSED``        sticky: a shadow write was discarded because ``COMMIT`` was 1
 ``START_PENDING``  a field start has been registered and waits for the previous field to leave
 ``FIELD_ACTIVE``   a field has started and its last pixel has not yet left the pixel port
+``OVERRUN``        sticky: a start event was registered while ``FIELD_ACTIVE`` was 1, so the next field leaves late. Cleared by a 1 in ``CONTROL`` bit 2 and by ``rst_n``
 ================== =================================================================================
 
 Coefficient sets and field start
@@ -144,6 +145,8 @@ The delays count rising edges of ``clk`` from edge 0, the first edge that sample
 
 While a field is active, ``FIELD_ACTIVE`` falls on the edge after the one, t, that takes its last pixel at the pixel port. The swap of a pending start is then the cycle between edges t + 1 and t + 2, and lands on edge t + 2. A start event whose first 1 is sampled on edge t or earlier comes before that swap and merges with the pending start; one sampled on edge t + 1 is in the cycle of the swap; one sampled on edge t + 2 or later comes after it and waits for the new field to leave.
 
+A start event sets ``OVERRUN`` on edge 1, the edge that sets ``START_PENDING``, when ``FIELD_ACTIVE`` is 1 in the cycle of the event. Round the end of a field with a start pending, an event whose first 1 is sampled on edge t or earlier therefore sets it. One sampled on edge t + 1 falls in the swap cycle, where ``FIELD_ACTIVE`` is 0, and does not set it. One sampled on edge t + 2 or later sets it, because the new field is then active. A start event while no field is active never sets it. Software that sees ``OVERRUN`` knows that at least one field reached the keyer late, and clears the bit by writing 1 to ``CONTROL`` bit 2.
+
 Where requests meet
 -------------------
 
@@ -151,11 +154,14 @@ Where requests meet
 case                                           outcome
 ============================================== =========================================================================================
 shadow write while ``COMMIT`` is 1             acknowledged, discarded, ``REFUSED`` set
-``CONTROL`` write while ``COMMIT`` is 1        carried out, never refused: ``REFUSED`` is not set, ``COMMIT`` stays 1 whatever bit 0 is, and bit 1 clears ``REFUSED``
+``CONTROL`` write while ``COMMIT`` is 1        carried out, never refused: ``REFUSED`` is not set, ``COMMIT`` stays 1 whatever bit 0 is, bit 1 clears ``REFUSED`` and bit 2 clears ``OVERRUN``
 shadow write in the cycle of a copying swap    the copy takes the old value; the write is then accepted into the shadow set
 commit write in the cycle of a copying swap    the swap clears ``COMMIT`` and the write sets it again, so ``COMMIT`` ends 1
 commit write in the cycle of a start event     the event records ``COMMIT`` as it was before the write
-start event in the cycle of a swap             the swap takes the earlier event; the new one sets ``START_PENDING`` again and records ``COMMIT`` as the swap leaves it. At the end of a field this is a first 1 of ``field_start`` sampled on the edge after the one that takes the last pixel; one edge earlier the event merges with the pending start, one edge later it follows the swap
+start event in the cycle of a swap             the swap takes the earlier event; the new one sets ``START_PENDING`` again and records ``COMMIT`` as the swap leaves it. ``OVERRUN`` is not set, since ``FIELD_ACTIVE`` is 0 in the swap cycle. At the end of a field this is a first 1 of ``field_start`` sampled on the edge after the one that takes the last pixel; one edge earlier the event merges with the pending start, one edge later it follows the swap
+start event one edge before a swap             the first 1 is sampled on the edge that takes the last pixel, with a start pending: the event merges with the pending start and sets ``OVERRUN``
+start event one edge after a swap              the event waits for the new field to leave and sets ``OVERRUN``, since the new field is active
+clearing write in the cycle of an overrun      ``OVERRUN`` stays 1: the set wins over the clear. A clearing write one cycle earlier also leaves it 1, and one cycle later clears it
 start event while the previous field drains    the swap waits until the last pixel has been taken at the pixel port
 fill write against a tile read                 never meet: reads stop during a fill, and a lookup repeats only after the last beat is written
 output back-pressure against a miss stall      both stop the pipeline; the output stage goes on handing queued pixels to the keyer during a miss
@@ -170,7 +176,7 @@ Resets
 reset          minimum length                 what it does alone
 ============== ============================== =====================================================================================
 ``rst_n``      4 ``clk`` cycles               clears every ``clk`` register: shadow and active sets, ``STATUS``, tags, fill, pipeline, output FIFO, the ``clk`` side of the register port. SRAM contents stay but are unused, since every tag is invalid. A register transfer in flight is acknowledged. It takes effect either before the reset, which then clears a write, or after the reset ends, on the reset registers; a read returns the value read at that time. The read-data register has no reset for this reason.
-``cfg_rst_n``  3 ``cfg_clk`` cycles           clears the request, acknowledge and read-data registers of the register port, so ``cfg_ack`` is 0. The held address, data and direction registers have no reset and do not load while the reset is asserted. A write in flight is performed once with its own address and data, or not at all, and is not acknowledged. A request still held by the host after the reset is taken as a new transfer.
+``cfg_rst_n``  3 ``cfg_clk`` cycles           clears the request, acknowledge and read-data registers of the register port, so ``cfg_ack`` is 0. The held address, data and direction registers have no reset and do not load while the reset is asserted. A write in flight is performed once with its own address and data, or not at all, and is not acknowledged. A request still held by the host after the reset is taken as a new transfer. ``STATUS``, ``OVERRUN`` included, keeps its value.
 both           the longer of the two          as both rows
 ============== ============================== =====================================================================================
 

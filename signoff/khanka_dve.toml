@@ -1,4 +1,4 @@
-include = "signoff/khanka_dve.limits.toml"
+include = ["signoff/khanka_dve.limits.toml", "signoff/khanka_dve.feed_points.toml"]
 design = "design.json"
 
 # the layout's results; a run on a copy gives -D layout=FOLDER

@@ -125,6 +125,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--cut", type=int, metavar="CHAIN")
     parser.add_argument("--output")
+    parser.add_argument("--member", metavar="FLOP", help="print the chain and position of this flop")
     args = parser.parse_args()
 
     text, instances, loads, drivers = read_netlist(args.netlist)
@@ -145,6 +146,15 @@ def main():
         for chain in sorted(set(expected) | set(traced)):
             if expected.get(chain) != traced.get(chain):
                 sys.exit(f"chain {chain}: traced {traced.get(chain)}, report {expected.get(chain)}")
+
+    if args.member:
+        for chain, members in enumerate(chains):
+            names = [member.lstrip("\\").replace("\\", "") for member in members]
+            if args.member in names:
+                print(f"member {args.member} chain {chain} position {names.index(args.member) + 1} of {len(names)}")
+                break
+        else:
+            sys.exit(f"{args.member} is in no chain")
 
     if args.cut is not None:
         members = chains[args.cut]
