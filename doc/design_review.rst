@@ -128,3 +128,13 @@ Specification
      - minor
      - the interface document gives both, from the RTL as frozen
      - ``commit``, ``hit``
+   * - S9
+     - release 1.1: a start event in the cycle of a swap waits a whole field behind the new one, as an event one edge later does, yet does not set ``OVERRUN``, because ``FIELD_ACTIVE`` is 0 in that cycle
+     - minor
+     - none, the bit follows its definition (an event registered while ``FIELD_ACTIVE`` is 1); the interface document states the outcome of each edge, so software can tell that one such field may be late with ``OVERRUN`` at 0
+     - ``commit`` (release 1.1 bench)
+   * - S10
+     - release 1.1: ``held_addr`` bits 0 and 1 already drive six loads each, so the ECO's decode on them would break the fanout limit of 8
+     - minor
+     - one buffer for each bit feeds the new gates
+     - sign-off ``electrical`` on the ECO layout

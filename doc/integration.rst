@@ -146,13 +146,16 @@ Test
 
 Shift runs both clocks at 25 MHz, and every scan port then has the 10 ns budget given under Port budgets. Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, and no chain mixes the two clocks.
 
-========= ================ ================= =========== ===========
-chain     input            output            clock       flip-flops
-========= ================ ================= =========== ===========
-0 to 5    ``scan_in[i]``   ``scan_out[i]``   ``clk``     485 each
-6         ``scan_in[6]``   ``scan_out[6]``   ``clk``     486
-7         ``scan_in[7]``   ``scan_out[7]``   ``cfg_clk`` 83
-========= ================ ================= =========== ===========
+========= ================ ================= =========== ============= =============
+chain     input            output            clock       release 1.0   release 1.1
+========= ================ ================= =========== ============= =============
+0 to 4    ``scan_in[i]``   ``scan_out[i]``   ``clk``     485 each      485 each
+5         ``scan_in[5]``   ``scan_out[5]``   ``clk``     485           486
+6         ``scan_in[6]``   ``scan_out[6]``   ``clk``     486           486
+7         ``scan_in[7]``   ``scan_out[7]``   ``cfg_clk`` 83            83
+========= ================ ================= =========== ============= =============
+
+Release 1.1 adds the ``OVERRUN`` flip-flop to chain 5, after ``START_PENDING``.
 
 The SRAMs' BIST and test pins are tied inside the block (in the RTL wrapper of each SRAM), and none reaches the block's edge:
 
@@ -203,6 +206,8 @@ view                            use
 Each timing view is written in a session with that corner alone, so the fast view carries the fast clock-to-output times. The SPEF is extracted with the kit's rules, with resistance and capacitance scaled up by 12% for the slow corner, as sign-off scales its slow corner.
 
 The LEF and the two Liberty files are also committed in ``views/``, with a first line that names ``make handoff``. Sign-off compares the committed copies with the ones just built, and ``make view-check`` checks them against the routed layout. In run 11 the committed copies equalled the ones built, and the view check passed.
+
+Release 1.1 has the same set of views, written by ``make eco-handoff`` into ``build/eco/field_overrun/handoff/`` from the ECO's layout. Its LEF and Liberty files are committed in ``views/field_overrun/`` and compared by the release 1.1 sign-off configuration, and ``make eco-view-check`` checks them against the ECO's layout. Pins, outline, supply straps and clock insertion are those of release 1.0, so a chip built for 1.0 takes 1.1 in its place. The LEF differs from 1.0's only in the obstructions round the new cells and wires, and the timing views are written again from the ECO's parasitics.
 
 Pins
 ----

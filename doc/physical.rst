@@ -98,7 +98,7 @@ The platform's wire estimates serve both corners, but extraction at the fast cor
 Post-route ECO
 --------------
 
-The ``eco`` stage repairs the routed database on parasitics extracted from it at both corners (the kit's nominal rules scaled by 1.12 and 0.88, as sign-off scales its corners). It repairs slew and capacitance, then setup to a margin of 0.4 ns (``ECO_SETUP_MARGIN``) and hold to 0.1 ns, with the stall nets held. After legalization the wires of every net whose cells were added, sized or moved are removed, and those nets are routed again by incremental global and detailed routing. Antennas are repaired, the rows are filled again and ``6_1_fill.odb`` is written, which the final report and the GDS merge read. The stage then extracts its own result and reports both (``eco_before.txt`` and ``eco_after.txt`` in the reports). Every later ECO goes through the same script, which rebuilds by content like the other stages.
+The ``eco`` stage (``make route-eco``) repairs the routed database on parasitics extracted from it at both corners (the kit's nominal rules scaled by 1.12 and 0.88, as sign-off scales its corners). It repairs slew and capacitance, then setup to a margin of 0.4 ns (``ECO_SETUP_MARGIN``) and hold to 0.1 ns, with the stall nets held. After legalization the wires of every net whose cells were added, sized or moved are removed, and those nets are routed again by incremental global and detailed routing. Antennas are repaired, the rows are filled again and ``6_1_fill.odb`` is written, which the final report and the GDS merge read. The stage then extracts its own result and reports both (``eco_before.txt`` and ``eco_after.txt`` in the reports). Every later ECO goes through the same script, which rebuilds by content like the other stages.
 
 ================================ ============ ============ ============
 ECO's own timing, extracted      setup        hold         SRAM inputs
@@ -108,6 +108,26 @@ after                            0.369 ns     0.112 ns     0.153 ns
 ================================ ============ ============ ============
 
 The repair sized 44 cells for setup and added 771 hold buffers, most in front of scan inputs. The figures are from *Slice registers held, fast-corner estimates and the post-route ECO*.
+
+Field-overrun ECO (release 1.1)
+-------------------------------
+
+Release 1.1 adds ``STATUS`` bit 4 ``OVERRUN`` and the new ``ID`` as an ECO on the routed database of release 1.0, which ``make`` still builds unchanged. The RTL, model and testbench changes are patches in ``eco/field_overrun`` that ``make eco`` applies to a copy under ``build/eco``; the copy is synthesized for the equivalence checks and sign-off, and ``eco/field_overrun/layout.tcl`` edits ``6_final.odb`` of 1.0 by name. It adds 19 cells and no existing cell moves:
+
+=================================== ======================================================= =====
+group                               cells                                                   count
+=================================== ======================================================= =====
+``OVERRUN`` flip-flop               ``sg13g2_sdfrbpq_1`` beside ``START_PENDING``, on its     1
+                                    clock leaf, reset net and scan enable
+set and clear                       start event and ``FIELD_ACTIVE``, clear kept unless set  3
+address decode and access strobe    ``held_addr`` 11 to 2 at zero, ``ID``, ``STATUS`` and      10
+                                    ``CONTROL`` bit 2 selects, ``reg_access``
+address buffers                     bits 0 and 1 already drive 6 loads each                  2
+read data                           ``ID`` bits 0 and 1, ``STATUS`` bit 4, in front of the   3
+                                    ``read_data`` flip-flops' D pins
+=================================== ======================================================= =====
+
+The start registers ``start_sample`` and ``start_last`` reset to 1 and their flip-flops hold the complement, which the set gate takes into account. Each new cell goes into the nearest run of fill cells in a row that is wide enough, beside the register it feeds or else at the centre of the cells its nets join; those fill cells are removed and the gaps filled again with new names. The new flip-flop is stitched into chain 5 after ``START_PENDING``, which makes that chain 486 long. Timing repair may then touch only the new cells and nets, since every other cell and net is held for it, with the stall nets among them; it found nothing to do. The 45 nets that the new cells join lose their wires and are routed again by incremental global and detailed routing, followed by antenna repair, fill, the final report and the GDS merge of the flow. The whole ECO takes about a minute after the 1.0 layout. Its figures are in *Field-overrun ECO on the release 1.0 layout* (run 14 in ``runs/``).
 
 Routing
 -------

@@ -4,7 +4,7 @@ Khanka-DVE release notes
 Release 1.0
 -----------
 
-Release 1.0 is the first hand-off of ``khanka_dve`` to chip integration: the kaleidoscope fold-and-resample engine of one DVE channel, hardened as a flat block in IHP SG13G2 at 140 MHz, with four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs. The chip places two instances. The release is commit ``2b7d6a2``, tagged ``v1.0``. Its layout is the one judged by the whole sign-off run *Whole sign-off with the changed lock* (run 11 in ``runs/``). On a clean checkout of the release, ``make signoff`` and the release run of sign-off both gave SIGNOFF PASS with nothing open and the figures of run 11 (*Release 1.0*, run 12).
+Release 1.0 is the first hand-off of ``khanka_dve`` to chip integration: the kaleidoscope fold-and-resample engine of one DVE channel, hardened as a flat block in IHP SG13G2 at 140 MHz, with four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs. The chip places two instances. The release is commit ``2b7d6a2``. Its layout is the one judged by the whole sign-off run *Whole sign-off with the changed lock* (run 11 in ``runs/``). On a clean checkout of the release, ``make signoff`` and the release run of sign-off both gave SIGNOFF PASS with nothing open and the figures of run 11 (*Release 1.0*, run 12).
 
 The release contains:
 

@@ -202,6 +202,22 @@ case                   change                                                   
 
 The model's new tests were run once each on a copy of the model with one change, and failed: ``test_control_write_while_committed`` where a ``CONTROL`` write sets ``REFUSED`` while ``COMMIT`` is 1, and ``test_swap_edges`` where the swap takes place in the cycle in which ``FIELD_ACTIVE`` falls.
 
+Release 1.1
+-----------
+
+Release 1.1 is verified with the testbench and model of ``eco/field_overrun``, applied as patches to a copy of the 1.0 sources (``make eco-copy``), and sign-off runs that bench on the copy through the release 1.1 configuration. The bench compares ``ID`` with its own constant 0x4B44_5602, where the 1.0 bench took the RTL package's value, and reads ``STATUS`` as five bits. Sign-off allows twelve runs, so the ``OVERRUN`` tests run at the end of the commit run, after a reset of both domains:
+
+- start events with an empty window and with no field active leave ``OVERRUN`` at 0;
+- a start event during a held field sets it; writes of 0, 3 and 0xFFFF_FFFB to ``CONTROL`` leave it set, and 0x4 clears it;
+- a clear while ``COMMIT`` is 1 is carried out, ``COMMIT`` stays 1 and ``REFUSED`` is not set;
+- the swap-edge cases with the first 1 of ``field_start`` on edges t, t + 1 and t + 2 each assert one outcome of ``OVERRUN`` as well;
+- nine clearing writes of 0x5 (commit and clear) placed in the cycle before, in the cycle of and in the cycle after a start event with a field active; the register set that the swap copies shows at the pixel port which came first, and ``OVERRUN`` must stay 1 in the first two cases and read 0 in the third. With the state checks the bench also compares the write's edge with the one it predicted;
+- ``cfg_rst_n`` alone leaves ``OVERRUN`` at 1, and ``rst_n`` clears it.
+
+The commit run also reads the unlisted addresses one bit away from ``ID`` and ``STATUS`` while neither is 0, and requires 0. A first mutant run on the copy let ``held_addr[9]`` stuck at 0 in the ``STATUS`` decode survive; a copy of the RTL that answers ``STATUS`` at 0x201 now fails with ``one bit away from STATUS: register 201 reads 00000001, expected 00000000``. The commit run fails on the 1.0 RTL at its first check (``after reset: register 000 reads 4b445601, expected 4b445602``), and on a copy whose clear wins over the set at the race in the event's cycle (``register 001 reads 0000000d, expected 0000001d``). The patched model passes its 59 tests, among them one for each race above.
+
+The ECO's own checks (``make eco-checks``) are the equivalence of the ECO's routed netlist with the patched RTL at ``test_mode`` 0 and 1, which must pass, and with the released RTL, which must end with a proved difference (exit 1); the scan shift through every chain of the ECO's netlist, against 1.0's chain report with chain 5 one flop longer; the four-state reset run on the patched RTL; and the view, slice, clock and utilization checks on the ECO's layout. Their figures are in run 14.
+
 Not checked
 -----------
 

@@ -16,7 +16,7 @@ Commit ``2b7d6a2`` was cloned beside the project with an empty ``HOME`` and a ne
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS khanka_dve: 31 passed; not applicable: frozen, levels, faults
 
-No item was pending. Commit ``2b7d6a2`` is therefore release 1.0, tagged ``v1.0``.
+No item was pending. Commit ``2b7d6a2`` is therefore release 1.0.
 
 The own checks in the same ``make signoff`` gave the figures of run 11: hit latency 6 cycles, no unknown control output, eight chains intact, every slice register on its site, ``clk`` insertion 1.813 to 2.332 ns and skew 0.519 ns, the view check passing at both corners and on the LEF, and both equivalence configurations proved.
 
