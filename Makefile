@@ -3,7 +3,7 @@ CONFIG := signoff/khanka_dve.toml
 ECO_CONFIG := signoff/khanka_dve_field_overrun.toml
 PLACED_DEF := $(BUILD)/flow/results/3_place.def
 
-.PHONY: all test signoff-ci eco-model-test eco-signoff-ci early own-checks signoff clean
+.PHONY: all test function-ci signoff-ci eco-model-test eco-signoff-ci early own-checks signoff clean
 
 all: place
 
@@ -14,10 +14,14 @@ include tools/verify.mk
 include tools/views.mk
 
 # continuous integration
-test: model-test vectors-check signoff-ci eco-model-test eco-signoff-ci place floorplan-check equivalence equivalence-test-mode early
+test: model-test vectors-check eco-model-test function-ci place floorplan-check equivalence equivalence-test-mode early
 
 vectors-check:
 	python3 tb/gen_vectors.py --check
+
+# the function checks of 1.0 and of 1.1's patched copy, side by side
+function-ci:
+	$(MAKE) -j2 signoff-ci eco-signoff-ci
 
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci

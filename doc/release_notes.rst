@@ -1,6 +1,27 @@
 Khanka-DVE release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS`` bit 4 ``OVERRUN``, sticky, set when a start event is registered while ``FIELD_ACTIVE`` is 1 and cleared by ``CONTROL`` bit 2 or ``rst_n``, and reads ``ID`` as 0x4B44_5602 (interface document, sections Registers and Where requests meet). It has no new port, pin or register address, and the same outline, pins, supply straps and clock insertion as release 1.0, so it takes 1.0's place in the chip.
+
+It is an ECO on the routed layout of release 1.0 and contains:
+
+- the patches of ``eco/field_overrun`` for the RTL, the reference model and the testbench, which ``make eco`` applies to a copy of the 1.0 sources;
+- the ECO script ``eco/field_overrun/layout.tcl``, which adds 19 cells into free sites of the 1.0 database, moves none of its cells, stitches the new flip-flop into chain 5 (now 486 flip-flops) and routes the 45 nets it touches;
+- its sign-off configuration ``signoff/khanka_dve_field_overrun.toml``, with the same limits, a ``[frozen]`` table that starts at the 1.0 routed database, and goals on the cells moved (0) and added (at most 21) and the nets rerouted (at most 60);
+- the 1.1 views in ``views/field_overrun/``, written by ``make eco-handoff``;
+- in both configurations, the supply fed at the crossings of the TopMetal2 chip grid proposed in the integration notes, with the 3% drop budget split as 0.10% for the block and 2.90% for the chip.
+
+The whole sign-off of the ECO configuration gave SIGNOFF PASS (*Field-overrun ECO on the release 1.0 layout*, run 14 in ``runs/``): 19 cells added, 0 moved, 51 nets rerouted, setup +0.373 ns and hold +0.113 ns, 0 DRC markers, LVS clean, drop 0.042%. The ECO's routed netlist is proved equal to the patched RTL at ``test_mode`` 0 and 1 and unequal to the released RTL.
+
+Release 1.1 leaves open what release 1.0 leaves open (section Known limitations), and also:
+
+- a start event in the cycle of a swap waits a whole field behind the new one without setting ``OVERRUN``, since ``FIELD_ACTIVE`` is 0 in that cycle, as the bit's definition gives;
+- the chip's TopMetal2 grid is proposed, not drawn, so its DRC, its TopVia2 cuts and current density are not analysed;
+- the ECO's 76 ps lower shift slack (+1.308 ns) was not traced to a path.
+
 Release 1.0
 -----------
 
@@ -30,4 +51,4 @@ Known limitations
 - One mutant, ``read_fy`` of the resampler never reset, cannot be seen at any port; sign-off either replaces it as proved equal or lists it as a survivor, depending on whether its proof ends in time.
 - The timing views hold clock-to-output and latency without the block's 5% OCV derates, while setup and hold include them.
 - The clock trunk is a held spine from the south pin to the core centre, below which the tree builder balances every sink. It is not an H-tree.
-- The ECO stage repairs timing only. There are no spare cells, so a logic change needs a new layout.
+- The ECO stage repairs timing only. There are no spare cells; a logic change takes free sites, as the field-overrun ECO of release 1.1 does.

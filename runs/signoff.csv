@@ -15,3 +15,19 @@ khanka_dve,setup_slack_ns,0.373449
 khanka_dve,synth_cells,30614
 khanka_dve,timed_endpoints,21332
 khanka_dve,wire_length_um,1.72743e+06
+khanka_dve_field_overrun,bench_cycles,33310
+khanka_dve_field_overrun,bench_hit_pixels_per_cycle,1
+khanka_dve_field_overrun,bench_pixels_per_cycle,0.4919
+khanka_dve_field_overrun,cell_area_um2,535226
+khanka_dve_field_overrun,core_area_um2,1.62212e+06
+khanka_dve_field_overrun,die_area_um2,1.68211e+06
+khanka_dve_field_overrun,excepted_endpoints,9242
+khanka_dve_field_overrun,exceptions,18
+khanka_dve_field_overrun,hold_slack_ns,0.112701
+khanka_dve_field_overrun,max_delays_ns,37.1428
+khanka_dve_field_overrun,period_ns,7.1428
+khanka_dve_field_overrun,power_mw,44.2325
+khanka_dve_field_overrun,setup_slack_ns,0.373448
+khanka_dve_field_overrun,synth_cells,30534
+khanka_dve_field_overrun,timed_endpoints,21338
+khanka_dve_field_overrun,wire_length_um,1.72971e+06

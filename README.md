@@ -1,37 +1,40 @@
 # Khanka-DVE
 
-Khanka-DVE is the kaleidoscope fold-and-resample engine of a broadcast DVE channel, hardened as one flat block, `khanka_dve`, in IHP SG13G2 at 140 MHz. It walks the output window in raster order, maps each pixel to a source position by an incremental affine transform, folds it through up to eight conditional mirror reflections on two pipelined fold stages, reads the 2x2 footprint from a 16-tile cache in four 256x32 two-port SRAMs, filters it bilinearly and hands 10-bit YCbCr 4:4:4 pixels to the keyer. The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, `doc/integration.rst` says what the chip must provide, and `doc/release_notes.rst` describes the release.
+Khanka-DVE is the kaleidoscope fold-and-resample engine of a broadcast DVE channel, hardened as one flat block, `khanka_dve`, in IHP SG13G2 at 140 MHz. It walks the output window in raster order, maps each pixel to a source position by an incremental affine transform, folds it through up to eight conditional mirror reflections on two pipelined fold stages, reads the 2x2 footprint from a 16-tile cache in four 256x32 two-port SRAMs, filters it bilinearly and hands 10-bit YCbCr 4:4:4 pixels to the keyer. The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, `doc/integration.rst` says what the chip must provide, and `doc/release_notes.rst` describes the releases.
 
 ![routed layout](doc/layout.png)
 
-| target | limit | measured | run |
+| target | limit | release 1.1 (run 14) | release 1.0 (run 11) |
 |---|---|---|---|
-| core clock, slow 1.08 V 125 C, 5% OCV, 0.21 ns setup uncertainty | 7.1428 ns | setup slack +0.373 ns | 11 |
-| hold at the fast corner, 0.05 ns uncertainty | slack >= 0 | +0.113 ns | 11 |
-| scan shift at 25 MHz | slack >= 0 | setup +1.384 ns | 11 |
-| clock insertion delay to every flop and SRAM clock pin | 2.7 ns | 1.813 to 2.332 ns, with derates | `clock-check`, 11 |
-| clock skew | 0.6 ns | 0.519 ns with derates (sign-off's own: 0.136 ns) | `clock-check`, 11 |
-| SRAM `B_CLK` to its capture registers | 0.2 ns | 0.151 ns | `clock-check`, 11 |
-| outline and starting utilization | 3:2, 53% | 1.5012, 52.9% | `utilization-check`, 11 |
-| die area | 1,682,200 um2 | 1,583.64 x 1,062.18 um, 1,682,111 um2 | 11 |
-| signal routing Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | | signals on Metal2 to Metal5; nothing on TopMetal2 | 11 |
-| static IR drop per rail | 3% | 0.042% with the workload's activity (44.2 mW); 0.92% with default activity | 11; `grid-check` |
-| slice registers from their planned sites after routing | 2 row heights, both axes | 0.00 | `slice-check`, 11 |
-| hit latency | 7 cycles | 6 cycles | `make latency` |
-| sustained workload | 0.45 pixels per cycle | 0.4919 | bench, 11 |
-| hit rate, program of 2 steps | 1.0 pixel per cycle | 1.0 | bench, 11 |
-| DRC and LVS | clean | 0 markers (main and extra rules), LVS clean | 11 |
-| size | about 30,000 cells; at most 60,000 | 29,373 cells at synthesis, 4 SRAMs | synthesis, 11 |
-| coverage | 90% lines and branches | 100%, 99.5% | 11 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 11 |
+| core clock, slow 1.08 V 125 C, 5% OCV, 0.21 ns setup uncertainty | 7.1428 ns | setup slack +0.373 ns | +0.373 ns |
+| hold at the fast corner, 0.05 ns uncertainty | slack >= 0 | +0.113 ns | +0.113 ns |
+| scan shift at 25 MHz | slack >= 0 | setup +1.308 ns | +1.384 ns |
+| clock insertion delay to every flop and SRAM clock pin (`clock-check`) | 2.7 ns | 1.813 to 2.333 ns, with derates | 1.813 to 2.332 ns |
+| clock skew (`clock-check`) | 0.6 ns | 0.520 ns with derates (sign-off's own: 0.13 ns) | 0.519 ns |
+| SRAM `B_CLK` to its capture registers (`clock-check`) | 0.2 ns | 0.150 ns | 0.151 ns |
+| outline and starting utilization (`utilization-check`) | 3:2, 53% | 1.5012, 52.9% | the same |
+| die area | 1,682,200 um2 | 1,583.64 x 1,062.18 um, 1,682,111 um2 | the same |
+| signal routing Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free | | signals on Metal2 to Metal5; nothing on TopMetal2 | the same |
+| static IR drop per rail, fed at the chip's TopMetal2 crossings | 3% | 0.0424% (block's share 0.10%) | 0.0424% (run 13) |
+| slice registers from their planned sites after routing (`slice-check`) | 2 row heights, both axes | 0.00 | 0.00 |
+| hit latency (`make latency`) | 7 cycles | 6 cycles | 6 cycles |
+| sustained workload | 0.45 pixels per cycle | 0.4919 | 0.4919 |
+| hit rate, program of 2 steps | 1.0 pixel per cycle | 1.0 | 1.0 |
+| DRC and LVS | clean | 0 markers (862 rules), LVS clean | 0 markers (main and extra rules), LVS clean |
+| size | about 30,000 cells; at most 60,000 | 29,448 logic cells, 4 SRAMs | 29,373 cells at synthesis |
+| coverage | 90% lines and branches | 100%, 99.5% | 100%, 99.5% |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| ECO: no cell of 1.0 moved; cells added; nets rerouted | 0; 21; 60 | 0; 19; 51 | |
 
 ## Status
 
-**Release 1.0** is commit `2b7d6a2`, tagged `v1.0`. On a clean checkout of it, `make signoff` rebuilt everything and gave **SIGNOFF PASS** with 31 checks passed, and `signoff run --release` then gave SIGNOFF PASS with nothing open (`runs/12_release.rst`). The figures above come from the whole sign-off run 11 (`runs/11_whole_signoff_record.rst`) on the layout built from the files of commit `8da69f2`, and the release run on the rebuilt layout gave the same figures. The project's own checks pass on that layout, and the hand-off views in `views/` are its views.
+**Release 1.1** adds `STATUS` bit 4 `OVERRUN`, which software reads to learn that a start event came while a field was still leaving the pixel port, and an `ID` of 0x4B44_5602. It is a field-overrun ECO on the routed layout of release 1.0: the RTL, model and testbench changes are patches in `eco/field_overrun`, applied by `make eco` to a copy under `build/`, and `eco/field_overrun/layout.tcl` adds 19 cells into free sites of the 1.0 database without moving any of its cells. It is judged by its own sign-off configuration, `signoff/khanka_dve_field_overrun.toml`, with the same limits, a `[frozen]` table that starts at the 1.0 routed database, and goals on the cells moved and added and the nets rerouted. The whole sign-off of that configuration gave **SIGNOFF PASS** with 31 checks passed (run 14, `runs/14_field_overrun_eco.rst`, on the layout built from the files of commit `5a57aad`), and the ECO's own checks pass. The release run of 1.1 from a clean checkout is recorded in `runs/15_release_1_1.rst` once made; until then release 1.1 is not named by a commit.
 
-Closed: the specification, reference model, full-size RTL (frozen at commit `a01a0e7`) and testbench, with the field-start delays, the swap races on exact edges, the first sample after `rst_n` and `CONTROL` writes while `COMMIT` is 1 tested; constraints for both modes; synthesis with `FOLD_STAGES` = 2; floorplan, power grid, slice placement with every slice register held on its site, scan insertion, clock tree, routing, a post-route ECO stage on extracted parasitics of both corners, fill and GDS; equivalence with the RTL with `test_mode` at 0 and at 1; the hand-off views, committed and compared by sign-off, and checked against the layout by `make view-check`; the integration notes. No item is pending, so the project keeps no pending list.
+**Release 1.0** is commit `2b7d6a2`. It stays buildable exactly as released: `make` rebuilds its database from the unchanged RTL and scripts, and `make signoff` signs it off before the ECO. On a clean checkout of it, `make signoff` and `signoff run --release` gave SIGNOFF PASS with nothing open (`runs/12_release.rst`). Since then both configurations feed the supply at the crossings of a proposed TopMetal2 chip grid (`runs/13_feed_points.rst`); the drop barely moved.
 
-Open and not judged: DRC density rules, the inside of the SRAMs, scan capture (its configuration is proved equal to the RTL, but no capture cycle is simulated or timed), glitch power, and glitches on clocks and resets in the equivalence runs. The mutant `read_fy` (never reset) cannot be seen at any port and survives in some runs. The checks on the design's own registers run only in the project's builds of the testbench. The known limitations are listed in `doc/release_notes.rst`.
+Closed: the specification, reference model, full-size RTL (frozen at commit `a01a0e7`) and testbench; constraints for both modes; synthesis, floorplan, power grid, slice placement, scan, clock tree, routing, the post-route timing ECO, fill and GDS; equivalence with the RTL at `test_mode` 0 and 1; the hand-off views of both releases, committed in `views/` and `views/field_overrun/` and compared by sign-off; the integration notes, with the TopMetal2 grid the block was analysed with and the split of the 3% drop budget; the field-overrun ECO with its patches, its equivalence proofs against the patched RTL and its seen difference from the released RTL, its scan shift with the longer chain, and its own checks. No item is pending, so the project keeps no pending list.
+
+Open and not judged: DRC density rules, the inside of the SRAMs, scan capture (its configuration is proved equal to the RTL, but no capture cycle is simulated or timed), glitch power, and glitches on clocks and resets in the equivalence runs. The chip's TopMetal2 grid is proposed, not drawn or checked. The mutant `read_fy` (never reset) cannot be seen at any port. The checks on the design's own registers run only in the project's builds of the testbench. A start event in the cycle of a swap waits a field behind the new one without setting `OVERRUN`, as the bit's definition gives. The known limitations are listed in `doc/release_notes.rst`.
 
 ## Build and test
 
