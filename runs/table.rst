@@ -22,7 +22,7 @@ run                                 stage       WNS       TNS       hold      ov
 10 Slices held, after the ECO       routed      0.369     0         0.112     0          0     n/a
 11 Whole sign-off, changed lock     final       0.373     0         0.113     0          0     534,999
 12 Release 1.0, clean checkout      final       0.373     0         0.113     0          0     534,999
-13 Feed points at the crossings    final       n/a       n/a       n/a       n/a        n/a   534,999
+13 Feed points at the crossings     final       n/a       n/a       n/a       n/a        n/a   534,999
 14 Field-overrun ECO, whole run     final       0.373     0         0.113     0          0     535,226
 =================================== =========== ========= ========= ========= ========== ===== =========
 
