@@ -20,7 +20,7 @@ Release 1.1 leaves open what release 1.0 leaves open (section Known limitations)
 
 - a start event in the cycle of a swap waits a whole field behind the new one without setting ``OVERRUN``, since ``FIELD_ACTIVE`` is 0 in that cycle, as the bit's definition gives;
 - the chip's TopMetal2 grid is proposed, not drawn, so its DRC, its TopVia2 cuts and current density are not analysed;
-- the ECO's 76 ps lower shift slack (+1.308 ns) was not traced to a path.
+- the shift slack is 76 ps lower (+1.308 ns), since a register-port address bit on the worst crossing path drives one more gate.
 
 Release 1.0
 -----------

@@ -53,4 +53,9 @@ The project's own checks on the ECO's layout (``make eco-checks``)::
     clock check: clk insertion 1.813 to 2.333 ns, skew 0.520 ns (limits 2.7 and 0.6)
     utilization check: placed ... 56.73 %, +3.73 points over the plan (limit +5)
 
-The first mutant run on the patched copy let ``held_addr[9]`` stuck at 0 in the ``STATUS`` decode survive. The commit run now reads the unlisted addresses one bit away from ``ID`` and ``STATUS``, and the run above caught every mutant but ``read_fy``. Not checked: the shift slack fell by 76 ps, which was not traced to a path, and the ECO was timed by sign-off alone, with no own flat timing of the block in a chip.
+The first mutant run on the patched copy let ``held_addr[9]`` stuck at 0 in the ``STATUS`` decode survive. The commit run now reads the unlisted addresses one bit away from ``ID`` and ``STATUS``, and the run above caught every mutant but ``read_fy``. The shift slack fell by 76 ps on the same worst path as in 1.0, ``held_addr[2]`` to ``shadow_mirror_c[61]``, a ``cfg_clk`` to ``clk`` crossing under its 7.1428 ns bound. ``held_addr[2]`` now also drives the new decode gate ``eco_overrun_addr_high_c``, so its load rose from 40.0 to 57.5 fF and its clock-to-output from 0.476 to 0.519 ns at the slow corner, with the buffer behind it slower too::
+
+    1.0:      3   39.9546    0.1490    0.4762    0.4762 v u_cfg_port.held_addr[2]$_DFFE_PP_/Q (sg13g2_sdfrbpq_2)
+    ECO:      4   57.4804    0.1788    0.5189    0.5189 v u_cfg_port.held_addr[2]$_DFFE_PP_/Q (sg13g2_sdfrbpq_2)
+
+Not checked: the ECO was timed by sign-off and by its own reports alone, with no flat timing of the block in a chip.
