@@ -14,7 +14,7 @@ It is an ECO on the routed layout of release 1.0 and contains:
 - the 1.1 views in ``views/field_overrun/``, written by ``make eco-handoff``;
 - in both configurations, the supply fed at the crossings of the TopMetal2 chip grid proposed in the integration notes, with the 3% drop budget split as 0.10% for the block and 2.90% for the chip.
 
-The whole sign-off of the ECO configuration gave SIGNOFF PASS (*Field-overrun ECO on the release 1.0 layout*, run 14 in ``runs/``): 19 cells added, 0 moved, 51 nets rerouted, setup +0.373 ns and hold +0.113 ns, 0 DRC markers, LVS clean, drop 0.042%. The ECO's routed netlist is proved equal to the patched RTL at ``test_mode`` 0 and 1 and unequal to the released RTL.
+The release is commit ``4304858``. On a clean checkout of it, ``make signoff`` gave SIGNOFF PASS for release 1.0 as released and for the ECO, and the release run of the ECO configuration gave SIGNOFF PASS with nothing open (*Release 1.1*, run 15 in ``runs/``). The whole sign-off of the ECO configuration gave SIGNOFF PASS (*Field-overrun ECO on the release 1.0 layout*, run 14): 19 cells added, 0 moved, 51 nets rerouted, setup +0.373 ns and hold +0.113 ns, 0 DRC markers, LVS clean, drop 0.042%. The ECO's routed netlist is proved equal to the patched RTL at ``test_mode`` 0 and 1 and unequal to the released RTL.
 
 Release 1.1 leaves open what release 1.0 leaves open (section Known limitations), and also:
 

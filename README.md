@@ -28,7 +28,7 @@ Khanka-DVE is the kaleidoscope fold-and-resample engine of a broadcast DVE chann
 
 ## Status
 
-**Release 1.1** adds `STATUS` bit 4 `OVERRUN`, which software reads to learn that a start event came while a field was still leaving the pixel port, and an `ID` of 0x4B44_5602. It is a field-overrun ECO on the routed layout of release 1.0: the RTL, model and testbench changes are patches in `eco/field_overrun`, applied by `make eco` to a copy under `build/`, and `eco/field_overrun/layout.tcl` adds 19 cells into free sites of the 1.0 database without moving any of its cells. It is judged by its own sign-off configuration, `signoff/khanka_dve_field_overrun.toml`, with the same limits, a `[frozen]` table that starts at the 1.0 routed database, and goals on the cells moved and added and the nets rerouted. The whole sign-off of that configuration gave **SIGNOFF PASS** with 31 checks passed (run 14, `runs/14_field_overrun_eco.rst`, on the layout built from the files of commit `5a57aad`), and the ECO's own checks pass. The release run of 1.1 from a clean checkout is recorded in `runs/15_release_1_1.rst` once made; until then release 1.1 is not named by a commit.
+**Release 1.1** adds `STATUS` bit 4 `OVERRUN`, which software reads to learn that a start event came while a field was still leaving the pixel port, and an `ID` of 0x4B44_5602. It is a field-overrun ECO on the routed layout of release 1.0: the RTL, model and testbench changes are patches in `eco/field_overrun`, applied by `make eco` to a copy under `build/`, and `eco/field_overrun/layout.tcl` adds 19 cells into free sites of the 1.0 database without moving any of its cells. It is judged by its own sign-off configuration, `signoff/khanka_dve_field_overrun.toml`, with the same limits, a `[frozen]` table that starts at the 1.0 routed database, and goals on the cells moved and added and the nets rerouted. It is commit `4304858`. On a clean checkout of it, `make signoff` rebuilt 1.0 as released and the ECO on it, and gave **SIGNOFF PASS** for both configurations (30 and 31 checks passed), and `signoff run signoff/khanka_dve_field_overrun.toml --release` then gave SIGNOFF PASS with nothing open (`runs/15_release_1_1.rst`). The figures of the 1.1 column come from the whole sign-off run 14 (`runs/14_field_overrun_eco.rst`) on the layout built from the files of commit `5a57aad`, which the clean checkout of `4304858` rebuilt with the same figures; the 1.0 column is run 11's, with the drop of run 13. The ECO's own checks pass on that layout.
 
 **Release 1.0** is commit `2b7d6a2`. It stays buildable exactly as released: `make` rebuilds its database from the unchanged RTL and scripts, and `make signoff` signs it off before the ECO. On a clean checkout of it, `make signoff` and `signoff run --release` gave SIGNOFF PASS with nothing open (`runs/12_release.rst`). Since then both configurations feed the supply at the crossings of a proposed TopMetal2 chip grid (`runs/13_feed_points.rst`); the drop barely moved.
 
@@ -42,9 +42,9 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's tests, the vector check, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement, the floorplan check, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1) and the early sign-off run on the placed DEF. It takes about 5 minutes on 15 cores.
+It runs the model's tests on 1.0 and on the patched copy of 1.1, the vector check, the sign-off command's lock, design, bench, coverage and mutant checks for both configurations side by side, the flow through global placement, the floorplan check, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1) and the early sign-off run on the placed DEF. It took 7 minutes on 15 cores in a fresh clone of commit `72ecf42`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, including the ECO stage, writes the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC and the slice plan with its table), runs the project's own checks, the view check and the test-mode equivalence of the routed netlist, and then the whole sign-off. The own checks are the hit latency (`make latency`), the four-state reset simulation (`make xcheck`), the scan shift through every chain of the routed netlist (`make scan-sim-routed`), the slice sites (`make slice-check`), insertion delay and skew (`make clock-check`) and the outline and utilization (`make utilization-check`). `make bench` runs the testbench on the team's simulator, and `make bench-verilator` on Verilator, as sign-off does.
+`make signoff` rebuilds everything from a clean checkout: release 1.0 to GDS with its post-route timing ECO, its hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC and the slice plan with its table), its own checks, the view check, the test-mode equivalence of the routed netlist and its whole sign-off; then the field-overrun ECO (`make eco`), the 1.1 views (`make eco-handoff`), the ECO's own checks (`make eco-checks`) and the whole sign-off of the ECO configuration. It took 72 minutes (run 15). The own checks are the hit latency (`make latency`), the four-state reset simulation (`make xcheck`), the scan shift through every chain of the routed netlist (`make scan-sim-routed`), the slice sites (`make slice-check`), insertion delay and skew (`make clock-check`) and the outline and utilization (`make utilization-check`); for the ECO also its equivalence with the patched and the released RTL. `make bench` runs the 1.0 testbench on the team's simulator, `make eco-bench` the patched one, and `make bench-verilator` runs on Verilator, as sign-off does.
 
 The project needs the installed `signoff` command, which is the project's sign-off (only its SIGNOFF PASS signs the block off); OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 kit in `$PDK_ROOT`; Verilator, Yosys, OpenROAD and KLayout; and the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`, which holds everything tool-specific. `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files, and a layout stage runs again only when the content of its inputs changes.
 
@@ -58,7 +58,8 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `tests/` | own tests (hit latency, four-state reset, scan shift); test inputs in `tests/cases/` |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | flow settings and layout scripts: floorplan, grid, slice plan, scan, clock, ECO, checks, hand-off |
-| `views/` | the hand-off LEF and Liberty views, as `make views` copies them from `build/handoff` |
+| `views/` | the hand-off LEF and Liberty views of 1.0, as `make views` copies them from `build/handoff`, and those of 1.1 in `views/field_overrun/` |
+| `eco/` | the field-overrun ECO of release 1.1: patches for a copy of the sources and the layout script |
 | `tools/` | tool-specific scripts and make includes |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | table of runs, a record of each run that decided something, and the sign-off record |
