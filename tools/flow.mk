@@ -308,3 +308,4 @@ routed-checks-fail: $(HANDOFF)/khanka_dve.spef
 	! $(MAKE) -f tools/flow.mk grid-check CHECK_ODB=$(PERTURBED)/grid_sparse_stacks.odb
 
 include tools/eco.mk
+include tools/spare.mk
