@@ -1,9 +1,11 @@
 BUILD := build
 CONFIG := signoff/khanka_dve.toml
 ECO_CONFIG := signoff/khanka_dve_field_overrun.toml
+SPARE_CONFIG := signoff/khanka_dve_spare_cells.toml
 PLACED_DEF := $(BUILD)/flow/results/3_place.def
 
-.PHONY: all test function-ci signoff-ci eco-model-test eco-signoff-ci early own-checks signoff clean
+.PHONY: all test function-ci signoff-ci eco-model-test eco-signoff-ci spare-signoff-ci early own-checks signoff \
+	signoff-runs clean
 
 all: place
 
@@ -19,9 +21,10 @@ test: model-test vectors-check eco-model-test function-ci place floorplan-check 
 vectors-check:
 	python3 tb/gen_vectors.py --check
 
-# the function checks of 1.0 and of 1.1's patched copy, side by side
+# the function checks of 1.0 and of 1.1's patched copy, side by side; 1.2
+# has the design of 1.1, so only its configuration and lock are checked
 function-ci:
-	$(MAKE) -j2 signoff-ci eco-signoff-ci
+	$(MAKE) -j3 signoff-ci eco-signoff-ci spare-signoff-ci
 
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
@@ -33,19 +36,32 @@ eco-model-test: eco-copy
 eco-signoff-ci: eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_ci
 
+spare-signoff-ci:
+	signoff validate $(SPARE_CONFIG)
+	signoff run $(SPARE_CONFIG) --only lock --out $(BUILD)/signoff/spare_ci
+
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # own checks on the routed design
 own-checks: latency xcheck scan-sim-routed slice-check clock-check utilization-check
 
-# whole sign-off from a clean checkout: release 1.0 as released, then the
-# field-overrun ECO on its routed database
+# whole sign-off from a clean checkout: release 1.0 as released, the
+# field-overrun ECO of 1.1 on its routed database, the spare-cell ECO of 1.2 on
+# that, the own checks of each, then the three sign-off runs side by side
 signoff: final handoff own-checks view-check
 	$(MAKE) -f tools/verify.mk equivalence-test-mode EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
-	signoff run $(CONFIG)
 	$(MAKE) eco-checks
-	signoff run $(ECO_CONFIG)
+	$(MAKE) spare-checks
+	$(MAKE) -j3 signoff-runs
+
+SIGNOFF_RUNS = $(addprefix signoff-run-,khanka_dve khanka_dve_field_overrun khanka_dve_spare_cells)
+signoff-runs: $(SIGNOFF_RUNS)
+
+signoff-run-%:
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; status=$$?; \
+		grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff/$*.log; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
