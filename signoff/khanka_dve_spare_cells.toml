@@ -111,14 +111,15 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# 110 clusters of 7 or 8 spares each (768) and a tie cell of each level (220)
+# 138 clusters of 8 (G) or 6 (R) spares, 966 in all, and a tie cell of each
+# level in each (276)
 [[goal]]
 figure = "cells_added"
-min = 988
-max = 988
+min = 1242
+max = 1242
 
-# the 220 tie nets, and up to one in three again for neighbours that the
-# router moves to make room
+# the 276 tie nets, and up to one neighbour for each that the detailed router
+# moves out of a new net's way (the first layout moved 259, 0.94 per tie net)
 [[goal]]
 figure = "nets_rerouted"
-max = 293
+max = 552

@@ -207,7 +207,7 @@ dict for {cluster levels} $tie_nets {
     dict for {level net} $levels { $net setDoNotTouch 1 }
 }
 
-# only the tie nets are new, and only they are routed
+# the tie nets are the only new nets; the router may move neighbouring wires to fit them
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/spare_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/spare_drc.rpt -verbose 0
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

@@ -19,23 +19,27 @@ DENSE_UNITS = (("cfg", ("u_cfg_regs.", "u_cfg_port.")), ("cache", ("u_cache_ctrl
 DENSE_QUANTILES = (0.1, 0.9)
 
 # cluster kinds: kit cell, count and the tie level of each input pin
+# Inputs sit at their non-controlling level (NAND inputs high, NOR inputs low,
+# the AND-OR and OR-AND side input so that the gate reduces to a NAND or NOR),
+# so a spare used with fewer inputs leaves the rest where they are. Each tie
+# cell then carries exactly 8, the fanout limit.
 MIX = {
     "G": [
         ("sg13g2_inv_1", 2, {"A": "lo"}),
         ("sg13g2_buf_2", 1, {"A": "lo"}),
-        ("sg13g2_nand2_1", 1, {"A": "lo", "B": "lo"}),
-        ("sg13g2_nor2_1", 1, {"A": "hi", "B": "hi"}),
+        ("sg13g2_nand2_1", 1, {"A": "hi", "B": "hi"}),
+        ("sg13g2_nor2_1", 1, {"A": "lo", "B": "lo"}),
         ("sg13g2_nand3_1", 1, {"A": "hi", "B": "hi", "C": "hi"}),
-        ("sg13g2_a21oi_1", 1, {"A1": "lo", "A2": "lo", "B1": "lo"}),
-        ("sg13g2_o21ai_1", 1, {"A1": "hi", "A2": "hi", "B1": "hi"}),
+        ("sg13g2_a21oi_1", 1, {"A1": "lo", "A2": "hi", "B1": "lo"}),
+        ("sg13g2_o21ai_1", 1, {"A1": "hi", "A2": "lo", "B1": "hi"}),
     ],
     "R": [
         ("sg13g2_sdfrbpq_1", 1, {"CLK": "lo", "D": "lo", "SCD": "lo", "SCE": "lo", "RESET_B": "hi"}),
-        ("sg13g2_mux2_1", 1, {"A0": "lo", "A1": "lo", "S": "lo"}),
-        ("sg13g2_buf_8", 1, {"A": "lo"}),
+        ("sg13g2_mux2_1", 1, {"A0": "hi", "A1": "lo", "S": "hi"}),
+        ("sg13g2_buf_8", 1, {"A": "hi"}),
         ("sg13g2_xor2_1", 1, {"A": "hi", "B": "hi"}),
         ("sg13g2_xnor2_1", 1, {"A": "hi", "B": "hi"}),
-        ("sg13g2_nor3_1", 1, {"A": "hi", "B": "hi", "C": "hi"}),
+        ("sg13g2_nor3_1", 1, {"A": "lo", "B": "lo", "C": "lo"}),
     ],
 }
 TIE_FANOUT = 8
