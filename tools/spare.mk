@@ -16,7 +16,7 @@ SPARE_FINAL = $(SPARE_RESULTS)/6_final.v
 SPARE_PERTURBED = /tmp/khanka_spare_checks
 
 .PHONY: spare-plan spare-layout spare spare-handoff spare-views spare-view-check spare-check spare-check-fail \
-	spare-equivalence spare-scan-sim spare-checks spare-slack
+	spare-equivalence spare-scan-sim spare-checks spare-slack spare-reach
 
 # the plan, generated from the 1.1 layout and committed; make compares the two
 $(SPARE_BUILD)/plan.txt: $(ECO_STAMPS)/finish $(SPARE_DIR)/plan.py
@@ -170,9 +170,23 @@ spare-checks: spare-handoff spare-check spare-check-fail spare-equivalence spare
 		--placed $(SPARE_RESULTS)/6_final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 		--lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-# setup slack by unit on the 1.1 layout, from which the plan's reach is derived
-spare-slack: $(ECO_STAMPS)/finish $(ECO_SPEF_slow)
+# setup slack by unit and register on the 1.1 layout, the delay that each kind
+# of spare adds with distance on the 1.2 layout, and the registers served
+$(SPARE_REPORTS)/register_slack.txt: $(ECO_STAMPS)/finish $(ECO_SPEF_slow) flow/spare_slack.tcl
+	mkdir -p $(SPARE_REPORTS) $(SPARE_LOGS)
 	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_SPEF_slow) PROJECT_SDC=constraints/khanka_dve_func.sdc \
-		SLACK_THRESHOLD=0.98 FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -threads 4 flow/spare_slack.tcl \
-		> $(SPARE_LOGS)/spare_slack.log 2>&1 || (tail -20 $(SPARE_LOGS)/spare_slack.log; false)
+		SLACK_THRESHOLD=1.28 SLACK_FILE=$@ FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -threads 4 flow/spare_slack.tcl \
+		> $(SPARE_LOGS)/spare_slack.log 2>&1 || (rm -f $@; tail -20 $(SPARE_LOGS)/spare_slack.log; false)
+
+spare-slack: $(SPARE_REPORTS)/register_slack.txt
 	grep "^unit\|^ports" $(SPARE_LOGS)/spare_slack.log
+
+$(SPARE_REPORTS)/whatif.txt: $(SPARE_STAMPS)/finish flow/spare_whatif.tcl
+	CHECK_ODB=$(SPARE_RESULTS)/6_final.odb PROJECT_SDC=constraints/khanka_dve_func.sdc SLACK_THRESHOLD=0.98 \
+		FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -threads 4 flow/spare_whatif.tcl > $(SPARE_LOGS)/spare_whatif.log 2>&1 \
+		|| (tail -20 $(SPARE_LOGS)/spare_whatif.log; false)
+	grep "^spare what-if" $(SPARE_LOGS)/spare_whatif.log > $@
+
+spare-reach: spare-slack $(SPARE_REPORTS)/whatif.txt
+	$(PYTHON) flow/spare_reach.py --slack $(SPARE_REPORTS)/register_slack.txt --def $(SPARE_RESULTS)/6_final.def \
+		--whatif $(SPARE_REPORTS)/whatif.txt
