@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
+The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
 
 Plan
 ----
@@ -138,3 +138,33 @@ Specification
      - minor
      - one buffer for each bit feeds the new gates
      - sign-off ``electrical`` on the ECO layout
+   * - S11
+     - release 1.2: the sign-off goals still held the counts of an earlier plan (988 cells added, 293 nets rerouted), while the layout adds 1,242 cells and the detailed router moves 258 neighbouring nets besides the 276 new tie nets, which the layout script said were the only ones routed
+     - serious
+     - goals of exactly 1,242 cells and at most 552 rerouted nets (the tie nets and up to one neighbour each), derived in the configuration, and the documents say that the router moves neighbours
+     - sign-off ``goals`` on the 1.2 layout (run 16)
+   * - S12
+     - release 1.2: the reach came from a linear delay slope of the Liberty tables (4.06 ps/um), which is optimistic: an ``o21ai_1`` spare 162 um from ``tag_valid[12]`` of the cache controller (1.006 ns of slack) left -0.036 ns in a timing what-if where the formula gave +0.046 ns, because the slower slew of the long net raises the gate's delay and the register's setup time
+     - serious
+     - the delay comes from a what-if of every gate kind at four distances in six units (0.11 ns + 6.5 ps/um), a spare at the reach of 165 um needs 1.28 ns, and the registers served are counted at their actual distance to the nearest spares
+     - ``make spare-reach`` (run 16)
+   * - S13
+     - release 1.2: the slack table counted only paths into each register, so the paths out of a ``CONTROL`` bit (worst 0.608 ns in ``u_cfg_regs``) were missed, ``u_tap_gen`` was left out, and the claim that paths with 0.4 to 0.98 ns take no spare at any distance was wrong (an ``xor2_1`` 102 um from a fold-stage register with 0.852 ns kept +0.135 ns)
+     - minor
+     - each register counts with the worse of its D and Q slack, every unit is listed, and the claim gave way to a count of the registers served
+     - ``make spare-slack``, ``make spare-reach``
+   * - S14
+     - release 1.2: every tie net carries 8 loads, the fanout limit, and using the ``o21ai_1`` as a two-input NAND needed its ``A2`` moved from the high to the low tie, a ninth load there
+     - minor
+     - every input is tied at its non-controlling level, so a spare used with fewer inputs leaves the others in place; a change that still moves an input to the other level must free a load on that net first
+     - ``spare-check`` (loads on each tie net)
+   * - S15
+     - release 1.2: the procedure for a spare flip-flop named no clock gate, yet for 37 of the 69 spare flip-flops the nearest leaf with room is behind a fold-stage clock gate while the configuration registers run on the free-running clock; a join 189 um away moved a leaf's latency by 95 ps against about 80 ps of skew margin; and the do-not-touch marks make the database refuse the reconnection
+     - minor
+     - the procedure asks for a leaf of the same clock and gate, gives the free-running leaves with room and their distance, clears the marks first, and runs the clock check again after a distant join
+     - the clock check of the change that uses one
+   * - S16
+     - release 1.2: the physical design cited a run record that did not exist
+     - minor
+     - run 16 records the plan, the ECO and its sign-off
+     - ``runs/``

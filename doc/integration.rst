@@ -146,16 +146,16 @@ Test
 
 Shift runs both clocks at 25 MHz, and every scan port then has the 10 ns budget given under Port budgets. Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, and no chain mixes the two clocks.
 
-========= ================ ================= =========== ============= =============
-chain     input            output            clock       release 1.0   release 1.1
-========= ================ ================= =========== ============= =============
+========= ================ ================= =========== ============= ====================
+chain     input            output            clock       release 1.0   releases 1.1 and 1.2
+========= ================ ================= =========== ============= ====================
 0 to 4    ``scan_in[i]``   ``scan_out[i]``   ``clk``     485 each      485 each
 5         ``scan_in[5]``   ``scan_out[5]``   ``clk``     485           486
 6         ``scan_in[6]``   ``scan_out[6]``   ``clk``     486           486
 7         ``scan_in[7]``   ``scan_out[7]``   ``cfg_clk`` 83            83
-========= ================ ================= =========== ============= =============
+========= ================ ================= =========== ============= ====================
 
-Release 1.1 adds the ``OVERRUN`` flip-flop to chain 5, after ``START_PENDING``.
+Release 1.1 adds the ``OVERRUN`` flip-flop to chain 5, after ``START_PENDING``. The spare flip-flops of release 1.2 are in no chain.
 
 The SRAMs' BIST and test pins are tied inside the block (in the RTL wrapper of each SRAM), and none reaches the block's edge:
 
@@ -171,6 +171,53 @@ SRAM pins, ports A and B alike                                         tied to
 ====================================================================== ============
 
 Port A only writes and port B only reads, so ``A_REN``, ``B_WEN``, ``B_DIN`` and ``B_BM`` are tied to 0, ``B_REN`` and every bit of ``A_BM`` to 1, and ``A_DOUT`` is left open.
+
+Spare cells
+-----------
+
+Release 1.2 adds 966 spare cells and 276 tie cells in 138 clusters to the routed layout of 1.1, so that a small logic change can be made in the metal and via masks alone. The spares are in free sites between the cells of 1.1, none of which moved, and their inputs are tied. The physical design document (section Spare cells) derives the mix, the grid and the reach.
+
+There are two cluster types, 69 of each, laid out as a checkerboard at a pitch of 125 um, with rows at half that pitch along the SRAM channels and extra clusters over the configuration registers and the cache controller. Every logic cell lies within 156 um (Manhattan) of a spare of every kit cell, inside the plan's reach of 165 um (run 16).
+
+============ ==============================================================================================
+type         spares
+============ ==============================================================================================
+G            2 ``inv_1``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``nand3_1``, ``a21oi_1``, ``o21ai_1``
+R            ``sdfrbpq_1``, ``mux2_1``, ``buf_8``, ``xor2_1``, ``xnor2_1``, ``nor3_1``
+============ ==============================================================================================
+
+The map shows the cluster points in 50 um squares, north up, with ``#`` for the SRAMs (``flow/spare_table.py --map 50``):
+
+.. code-block:: text
+
+   ................###############.
+   ...............R###############.
+   .........R.G....###############.
+   ...G..R.G..R.G..G##############.
+   ................GRG.RGRG.RGRG.R.
+   .G.R..G.R..G.R..R...............
+   R...............###############.
+   G...............###############.
+   .R.G..R.G..R.G..G##############.
+   ...............R.G..............
+   RG.R..G.R..G.R..RRGRG.RGRG.RGRG.
+   ...............G.R..............
+   ................GRG.RGRG.RGRG.R.
+   .R.G..R.G..R.G..G##############.
+   .....R.G..R.G...###############.
+   .G.R..G.R..G.R..R##############.
+   .....G.R..G.R...###############.
+   G...............GRG.RGRG.RGRG.R.
+   .R.G..R.G..R.G..G...............
+   .....R.G..R.G...###############.
+   ...R..G.R..R.R..R##############.
+   .......R.G...G..###############.
+
+Each spare is named ``spare_<cluster>_<index>`` and has its kit cell as master. Each cluster's ``tie_<cluster>_lo`` and ``tie_<cluster>_hi`` drive the nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``, which carry the spares' inputs, at most 8 each. Outputs are open. The spares, ties and tie nets are marked do-not-touch in the database, so a repair leaves them alone. ``views/spare_cells/khanka_dve_spares.txt`` lists every spare and tie with its kit cell, cluster, position (origin, um) and orientation, and is written by ``make spare-handoff``.
+
+A metal-only change may rewire any spare and its cluster's tie nets, using any metal and via layer up to Metal5 inside the block, after clearing the do-not-touch marks of what it uses. It may not add, move, resize or remove a cell, fill included, since it is judged with every base layer kept. Each spare input is tied at its non-controlling level, so an input that the change leaves unused stays on its tie net. Buffering for a longer net must come from the spares' ``buf_2`` and ``buf_8``. A spare gate adds up to 0.11 ns + 6.5 ps/um of its distance from the net at the slow corner, so a path needs 1.28 ns of slack to take one 165 um away (physical design document, section Spare cells).
+
+A spare flip-flop's clock is tied low, its reset inactive and its scan enable at 0, so it draws no clock power and holds an unknown value. Before it is used, a change must join its ``CLK`` to a clock leaf net of the same clock and clock gate as the registers it works with, with fewer than 8 sinks (on the free-running ``clk``, 237 of the 276 leaf nets have room, the nearest a median 55 um from an R cluster), its ``RESET_B`` to the reset net of those registers, and its ``SCE``, ``SCD`` and ``Q`` into a scan chain of the same clock beside it. That chain then grows by one, and the table under Test changes with it. The clock tree gains one sink, and a join to a distant leaf can move that leaf's latency by tens of picoseconds, so the change must check the skew again.
 
 Two instances
 -------------
@@ -208,6 +255,8 @@ Each timing view is written in a session with that corner alone, so the fast vie
 The LEF and the two Liberty files are also committed in ``views/``, with a first line that names ``make handoff``. Sign-off compares the committed copies with the ones just built, and ``make view-check`` checks them against the routed layout. In run 11 the committed copies equalled the ones built, and the view check passed.
 
 Release 1.1 has the same set of views, written by ``make eco-handoff`` into ``build/eco/field_overrun/handoff/`` from the ECO's layout. Its LEF and Liberty files are committed in ``views/field_overrun/`` and compared by the release 1.1 sign-off configuration, and ``make eco-view-check`` checks them against the ECO's layout. Pins, outline, supply straps and clock insertion are those of release 1.0, so a chip built for 1.0 takes 1.1 in its place. The LEF differs from 1.0's only in the obstructions round the new cells and wires, and the timing views are written again from the ECO's parasitics.
+
+Release 1.2 has the views of 1.1 and the spare table, written by ``make spare-handoff`` into ``build/eco/spare_cells/handoff/``. Its LEF, Liberty files and spare table are committed in ``views/spare_cells/`` and compared by the release 1.2 sign-off configuration, and ``make spare-view-check`` checks the LEF and Liberty against the layout. Pins, outline, supply straps and clock insertion are those of 1.1, so 1.2 takes the place of 1.1 in the chip.
 
 Pins
 ----

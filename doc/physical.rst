@@ -129,6 +129,120 @@ read data                           ``ID`` bits 0 and 1, ``STATUS`` bit 4, in fr
 
 The start registers ``start_sample`` and ``start_last`` reset to 1 and their flip-flops hold the complement, which the set gate takes into account. Each new cell goes into the nearest run of fill cells in a row that is wide enough, beside the register it feeds or else at the centre of the cells its nets join; those fill cells are removed and the gaps filled again with new names. The new flip-flop is stitched into chain 5 after ``START_PENDING``, which makes that chain 486 long. Timing repair may then touch only the new cells and nets, since every other cell and net is held for it, with the stall nets among them; it found nothing to do. The 45 nets that the new cells join lose their wires and are routed again by incremental global and detailed routing, followed by antenna repair, fill, the final report and the GDS merge of the flow. The whole ECO takes about a minute after the 1.0 layout. Its figures are in *Field-overrun ECO on the release 1.0 layout* (run 14 in ``runs/``).
 
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 places spare cells into free sites of the routed 1.1 layout, so that a later logic change can be made in the metal and via masks alone. The function is that of 1.1. ``eco/spare_cells/plan.py`` derives the cluster points from the 1.1 layout and writes ``eco/spare_cells/plan.txt``, which is committed, and ``eco/spare_cells/layout.tcl`` (``make spare``) places that plan into the 1.1 ``6_final.odb`` without moving any of its cells. The figures below are from *Spare cells on the release 1.1 layout* (run 16 in ``runs/``).
+
+Late changes and the cells they take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ =====================================================================
+late change                                  cells for one change
+============================================ =====================================================================
+``STATUS`` or ``CONTROL`` bit                a flip-flop, two NAND gates for set and clear, an AND-OR gate and an
+                                             inverter into ``read_data``, a ``buf_2`` where an address bit is at
+                                             its fanout limit
+control fix in the cache controller, the     one AND-OR or OR-AND gate for a missed condition, a NAND or NOR with
+address generator or the output stage        an inverter for an extra qualifier, a flip-flop and an XOR or NOR for
+                                             a wrong edge
+one-bit fix in a fold-stage or resampler     an XOR or XNOR for an inverted bit, a 2:1 multiplexer for a wrong
+slice                                        source
+flag on the pixel port                       a flip-flop to align it with ``px_valid``, one gate, a ``buf_8`` for
+                                             the run to the east edge
+============================================ =====================================================================
+
+The mix follows from these. Every input of a spare is tied, and a cluster has one ``sg13g2_tielo`` and one ``sg13g2_tiehi``, each within the kit's fanout limit of 8, so a cluster can hold at most 16 inputs. One of each kit cell needs 31. The cells are therefore split into two cluster types of 16 inputs each, G for the simple gates and R for the flip-flop and the wide cells, laid out as a checkerboard.
+
+===================== ===== ===== =========================================
+kit cell              G     R     inputs and tie level
+===================== ===== ===== =========================================
+``sg13g2_inv_1``      2           ``A`` low
+``sg13g2_buf_2``      1           ``A`` low
+``sg13g2_buf_8``            1     ``A`` high
+``sg13g2_nand2_1``    1           both high
+``sg13g2_nor2_1``     1           both low
+``sg13g2_nand3_1``    1           all high
+``sg13g2_nor3_1``           1     all low
+``sg13g2_a21oi_1``    1           ``A2`` high, ``A1`` and ``B1`` low
+``sg13g2_o21ai_1``    1           ``A2`` low, ``A1`` and ``B1`` high
+``sg13g2_xor2_1``           1     both high
+``sg13g2_xnor2_1``          1     both high
+``sg13g2_mux2_1``           1     ``S`` and ``A0`` high, ``A1`` low
+``sg13g2_sdfrbpq_1``        1     ``CLK``, ``D``, ``SCD``, ``SCE`` low, ``RESET_B`` high
+spares                8     6
+tied inputs           16    16    8 on each tie cell
+===================== ===== ===== =========================================
+
+Each input sits at its non-controlling level: NAND inputs high, NOR inputs low, and the side input of the AND-OR and OR-AND gates so that they reduce to a NOR and a NAND. A spare used with fewer inputs than it has therefore leaves the rest on their tie net, and every tie net can stay at its 8 loads. The flip-flop is the design's own scan flip-flop with asynchronous reset. Its clock is tied low, so it draws no clock power, its reset is inactive and its scan enable is 0.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A spare in a path adds its own delay and two wires, from the net's driver to the spare and from the spare to the load. ``flow/spare_whatif.tcl`` measures it on the 1.2 layout (``make spare-reach``). In each of six units it takes the register with the least D slack at or above 0.98 ns, puts a spare of each gate kind at about 40, 80, 120 and 165 um between the D net and the D pin, and times the path at the slow corner with placement estimates scaled by 1.12, as extraction scales that corner. Over the 288 cases the added delay stays within
+
+    delay = 0.11 ns + 6.5 ps/um x d
+
+where d is the larger of the spare's distances to the driver and to the load. The three-input gates and ``xor2_1`` are the slowest, since their output slew also raises the setup time of the register behind them (``nand3_1`` added 1.32 ns at 194 um). A further 0.1 ns is kept back for the derates on the new cells and for the difference between estimates and extraction, so a path with slack S can take a spare up to (S - 0.21 ns) / 6.5 ps/um away.
+
+The paths that a change touches run into and out of the registers that it changes, so each register counts with the worse of its D and Q slack (``make spare-slack`` on the 1.1 layout):
+
+========================= ========= =========== ======================= =====================
+unit                      registers worst slack at least 1.28 ns        served by the grid
+========================= ========= =========== ======================= =====================
+``u_cfg_regs``            1,037     0.608 ns    1,009                   1,031
+``u_cfg_port``            116       1.304 ns    116                     116
+``u_cache_ctrl``          300       0.327 ns    262                     295
+``u_addr_gen``            188       0.608 ns    162                     181
+``u_tap_gen``             115       0.510 ns    75                      101
+``u_tile_ram``            120       1.034 ns    0                       120
+``u_fold_unit``           1,181     0.401 ns    656                     844
+``u_resampler``           120       0.369 ns    27                      90
+``u_out_buf``             299       0.491 ns    85                      209
+``px_*`` outputs                    2.853 ns
+========================= ========= =========== ======================= =====================
+
+The reach is 165 um, so that a change in the configuration registers or the cache controller, the likeliest places for one, can take its spares from any cluster: 97% of the configuration registers and 87% of the cache controller's have the 1.28 ns that a spare at 165 um needs. A cluster spreads up to 40 um round its point, since free runs wide enough for a flip-flop are scarce in the fold stages. Each type alone stands on a square lattice turned by 45 degrees, whose farthest point lies one pitch away in Manhattan distance, so the pitch is 165 - 40 = 125 um.
+
+The last column counts the registers whose slack covers the delay of a spare gate of every kind from its actual nearest cluster (``flow/spare_reach.py``), which the extra points over the configuration registers and the cache controller bring closer. The registers left over, most of them in the fold stages, the resampler and the output stage, take a spare only if the change also removes logic from the path. The stall path out of the cache controller (0.327 ns) is one of them. A denser grid does not fit: the spares take 1.0 point of utilization, and the placed utilization is then 57.73% against the 58% that the utilization check allows.
+
+Grid
+~~~~
+
+=================== ======== ==============================================================================
+points              clusters rule
+=================== ======== ==============================================================================
+base                62       checkerboard at 125 um west of the column, outer points moved onto the edge
+channels            48       along each SRAM channel at 62.5 um, types alternating, two rows in the middle region
+configuration       12       half-offset points over the middle 80% of ``u_cfg_regs`` and ``u_cfg_port``
+cache controller    4        half-offset points over the middle 80% of ``u_cache_ctrl``
+edges               12       where a logic cell was still over one pitch from a type
+=================== ======== ==============================================================================
+
+A point with no logic cell within one pitch is dropped, which leaves the empty north-west and south-west corners without clusters. Two points moved by up to 30 um, because the fill within 40 um could not take the cluster. No spare stands on a planned slice site (with room for ``sdfrbpq_2`` and a site on either side), within 10 um of an SRAM or in the gutter, within 10 um of the trunk buffers, or within 10 um of the core edge, where the pins are reached.
+
+The plan has 138 clusters, 69 of each type, with 966 spares and 276 tie cells (1,242 cells). The spares are 2.7% of the 35,772 logic cells of the 1.1 layout (cells other than fill, ties, antenna diodes and SRAMs). All 1,242 cells take 16,150 um2, which is 2.65% of the 608,760 um2 of fill in 1.1. Their leakage is 0.22 uW at the typical corner and 0.92 uW at the slow one, from the Liberty tables.
+
+Placement, names and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO takes each cluster's tie cells first and then its spares, widest first, each into the nearest run of fill cells wide enough, as ``plan.py`` checked that they fit. The spares are named ``spare_<cluster>_<index>`` and the ties ``tie_<cluster>_lo`` and ``tie_<cluster>_hi``, which drive the nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``. The kit cell is the master, so ``get_cells spare_* -filter "ref_name == sg13g2_nand2_1"`` finds every spare NAND. Spares, ties and tie nets are marked do-not-touch, so a repair leaves them alone. The 276 tie nets are the only new nets, and they are routed by incremental global and detailed routing, followed by antenna repair and fill. The detailed router also moved the wires of 258 neighbouring nets out of their way, 7 of them clock leaf nets and 22 scan-enable nets.
+
+``make spare-check`` reads the routed layout and the plan. It fails when a planned cell is missing or farther than 40 um from its cluster point, when a spare input is not on its cluster's tie net of the planned level, when a spare output is connected, or when a logic cell lies beyond 165 um from every spare of some kit cell, and it prints the largest such distance for each kit cell. ``make spare-check-fail`` runs it on a bad copy for each of these faults. The spare table (``views/spare_cells/khanka_dve_spares.txt``) is a hand-off view.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only change first clears the do-not-touch mark of the spares it uses and of their tie nets, since the database refuses to reconnect a marked cell or net. An input that the change leaves unused stays on its tie net. Moving an input to the other tie level puts a ninth load on that net unless the same change frees one there, so the tie levels above are chosen to make that unnecessary.
+
+Spare flip-flops are outside the scan chains in 1.2, so the chains keep the lengths of 1.1. A change that uses one must
+
+- take its ``CLK`` off the tie net onto a clock leaf net of the same clock and clock gate as the registers it works with, with fewer than 8 sinks. The configuration registers, the cache controller and the output stage are on the free-running ``clk``, where 237 of the 276 leaf nets have room; the nearest is a median 55 um from an R cluster, and within 60 um of 38 of the 69. The other units are behind clock gates, whose leaves the change must search in the same way.
+- join ``RESET_B`` to the reset net of those registers, at a buffer below the fanout limit, and ``SCE`` to the local scan-enable net.
+- put ``SCD`` and ``Q`` between two neighbouring flip-flops of one chain of the same clock, which makes that chain one longer and adds one link to shift timing.
+
+The leaf gains one sink and its latency grows. In the review's what-ifs a join to a nearby leaf moved its latency by 10 ps, and one to a leaf 189 um away by 95 ps (design review, row S15), against the 0.074 ns left below the 0.6 ns skew limit, so such a change must run the clock check again. The next change is judged with ``[frozen]`` keeping ``base_layers``, and its ``clock_tree`` entry lists the flip-flop under ``except``, as release 1.1 listed ``OVERRUN``.
+
 Routing
 -------
 

@@ -1,6 +1,30 @@
 Khanka-DVE release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the routed layout of release 1.1, so that the chip can take a later logic change of the block in the metal and via masks alone. The function, ports, outline, pins, supply straps, scan chains and clock insertion are those of 1.1, so 1.2 takes 1.1's place in the chip, which then needs a tape-out of all layers once. The 966 spares stand in 138 clusters with 276 tie cells, and every logic cell lies within 165 um of a spare of every kit cell (integration notes, section Spare cells).
+
+It is an ECO on the routed layout of release 1.1 and contains:
+
+- the plan ``eco/spare_cells/plan.txt`` and its generator ``eco/spare_cells/plan.py``, which derives the clusters from the 1.1 layout;
+- the ECO script ``eco/spare_cells/layout.tcl``, which places the spares and ties into free sites of the 1.1 database, moves none of its cells and routes the 276 tie nets;
+- its sign-off configuration ``signoff/khanka_dve_spare_cells.toml``, with the same limits, a ``[frozen]`` table that starts at the 1.1 routed database, and goals on the cells moved (0), removed (0) and added (1,242) and the nets rerouted (at most 552);
+- the spare check (``make spare-check``), the timing what-ifs of the spares (``make spare-reach``), and the 1.2 views with the spare table in ``views/spare_cells/``, written by ``make spare-handoff``.
+
+The whole sign-off of the spare configuration gave SIGNOFF PASS (*Spare cells on the release 1.1 layout*, run 16 in ``runs/``): 1,242 cells added, 0 moved or removed, 534 nets rerouted, setup +0.367 ns and hold +0.113 ns, 0 DRC markers, LVS clean, drop 0.042%, and the spares' leakage 0.23 uW of the 44.24 mW. The routed netlist is proved equal to the patched RTL of 1.1 at ``test_mode`` 0 and 1, and the eight chains shift at the lengths of 1.1.
+
+Release 1.2 leaves open what releases 1.0 and 1.1 leave open, and also:
+
+- a spare serves a path only where the path's slack covers the spare's delay (0.21 ns + 6.5 ps/um of distance at the slow corner), which leaves 337 of the 1,181 fold-stage registers, 30 of the resampler's 120, 90 of the output stage's 299 and 5 of the cache controller's 300 (the stall path among them) without one;
+- the spares' delay comes from what-ifs with placement estimates, which time setup alone; hold after a change and the shift timing of a longer chain are not known;
+- every tie net carries 8 loads, the fanout limit, so a change that moves an unused input to the other tie level must first free a load there;
+- a spare flip-flop needs a clock leaf, a reset and a chain before use, and the clock tree gains a sink; a join to a distant leaf can use up the 74 ps left below the skew limit;
+- the setup slack fell 6 ps, because the router moved 258 neighbouring wires to fit the tie nets;
+- the placed utilization is 57.73%, so the block has no room for more spares under the 58% that the utilization check allows;
+- no metal-only change has yet been made with the spares, so ``[frozen]`` with ``base_layers`` has not been run.
+
 Release 1.1
 -----------
 
@@ -51,4 +75,4 @@ Known limitations
 - One mutant, ``read_fy`` of the resampler never reset, cannot be seen at any port; sign-off either replaces it as proved equal or lists it as a survivor, depending on whether its proof ends in time.
 - The timing views hold clock-to-output and latency without the block's 5% OCV derates, while setup and hold include them.
 - The clock trunk is a held spine from the south pin to the core centre, below which the tree builder balances every sink. It is not an H-tree.
-- The ECO stage repairs timing only. There are no spare cells; a logic change takes free sites, as the field-overrun ECO of release 1.1 does.
+- The ECO stage repairs timing only. Releases 1.0 and 1.1 have no spare cells, and a logic change on them takes free sites, as the field-overrun ECO of release 1.1 does; release 1.2 has spares (section Release 1.2).

@@ -31,3 +31,19 @@ khanka_dve_field_overrun,setup_slack_ns,0.373448
 khanka_dve_field_overrun,synth_cells,30534
 khanka_dve_field_overrun,timed_endpoints,21338
 khanka_dve_field_overrun,wire_length_um,1.72971e+06
+khanka_dve_spare_cells,bench_cycles,33310
+khanka_dve_spare_cells,bench_hit_pixels_per_cycle,1
+khanka_dve_spare_cells,bench_pixels_per_cycle,0.4919
+khanka_dve_spare_cells,cell_area_um2,551376
+khanka_dve_spare_cells,core_area_um2,1.62212e+06
+khanka_dve_spare_cells,die_area_um2,1.68211e+06
+khanka_dve_spare_cells,excepted_endpoints,9242
+khanka_dve_spare_cells,exceptions,18
+khanka_dve_spare_cells,hold_slack_ns,0.112701
+khanka_dve_spare_cells,max_delays_ns,37.1428
+khanka_dve_spare_cells,period_ns,7.1428
+khanka_dve_spare_cells,power_mw,44.2399
+khanka_dve_spare_cells,setup_slack_ns,0.366883
+khanka_dve_spare_cells,synth_cells,30534
+khanka_dve_spare_cells,timed_endpoints,21338
+khanka_dve_spare_cells,wire_length_um,1.74029e+06
