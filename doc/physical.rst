@@ -280,4 +280,4 @@ Layout
 
 .. image:: layout.png
 
-The picture shows the routed design of the run *Whole sign-off with the changed lock* without its supply grid (``make layout-image``). The logic west of the column leaves the north-west and south-west corners to fill cells, since placement keeps it near the fold stages and the SRAM channels. The channels and the middle region carry dense Metal5, and the middle region's west end beside the column is the tightest spot of the global route.
+The picture shows the routed design of release 1.2, *Spare cells on the release 1.1 layout* (run 16), without its supply grid, drawn by ``flow/layout_image.tcl`` from the 1.2 DEF as ``make layout-image`` draws the 1.0 layout. At this scale it looks as 1.0 does, since the spares and the 1.1 change take 3% of the cell area. The logic west of the column leaves the north-west and south-west corners to fill cells, since placement keeps it near the fold stages and the SRAM channels. The channels and the middle region carry dense Metal5, and the middle region's west end beside the column is the tightest spot of the global route.
