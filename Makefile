@@ -22,7 +22,7 @@ vectors-check:
 	python3 tb/gen_vectors.py --check
 
 # the function checks of 1.0 and of 1.1's patched copy, side by side; 1.2
-# has the design of 1.1, so only its configuration and lock are checked
+# has the design of 1.1, so only its configuration, lock and design are checked
 function-ci:
 	$(MAKE) -j3 signoff-ci eco-signoff-ci spare-signoff-ci
 
@@ -36,9 +36,9 @@ eco-model-test: eco-copy
 eco-signoff-ci: eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_ci
 
-spare-signoff-ci:
+spare-signoff-ci: eco-copy
 	signoff validate $(SPARE_CONFIG)
-	signoff run $(SPARE_CONFIG) --only lock --out $(BUILD)/signoff/spare_ci
+	signoff run $(SPARE_CONFIG) --only lock,design --out $(BUILD)/signoff/spare_ci
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

@@ -46,7 +46,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's tests on 1.0 and on the patched copy of 1.1, the vector check, the sign-off command's lock, design, bench, coverage and mutant checks for 1.0 and 1.1 side by side with the validation and lock check of the 1.2 configuration (whose design is that of 1.1), the flow through global placement, the floorplan check, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1) and the early sign-off run on the placed DEF. It took 7 minutes on 15 cores in a fresh clone of commit `72ecf42`.
+It runs the model's tests on 1.0 and on the patched copy of 1.1, the vector check, the sign-off command's lock, design, bench, coverage and mutant checks for 1.0 and 1.1 side by side with the validation, lock and design checks of the 1.2 configuration (whose design is that of 1.1), the flow through global placement, the floorplan check, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1) and the early sign-off run on the placed DEF. It took 7 minutes on 15 cores in a fresh clone of commit `72ecf42`.
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0 to GDS with its post-route timing ECO, its hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC and the slice plan with its table), its own checks, the view check and the test-mode equivalence of the routed netlist; the field-overrun ECO (`make eco`), the 1.1 views (`make eco-handoff`) and the ECO's own checks (`make eco-checks`); the spare-cell ECO on that (`make spare`), the 1.2 views with the spare table (`make spare-handoff`) and its own checks (`make spare-checks`); and then the whole sign-off of the three configurations side by side, each with its own folder under `build/signoff/`. The own checks are the hit latency (`make latency`), the four-state reset simulation (`make xcheck`), the scan shift through every chain of the routed netlist (`make scan-sim-routed`), the slice sites (`make slice-check`), insertion delay and skew (`make clock-check`) and the outline and utilization (`make utilization-check`); for 1.1 also its equivalence with the patched and the released RTL, and for 1.2 the spare check against the plan (`make spare-check`, with `make spare-check-fail` on bad copies) and the equivalence with the patched RTL of 1.1. `make spare-reach` runs the timing what-ifs of the spares. `make bench` runs the 1.0 testbench on the team's simulator, `make eco-bench` the patched one, and `make bench-verilator` runs on Verilator, as sign-off does.
 
