@@ -13,7 +13,7 @@ It is an ECO on the routed layout of release 1.1 and contains:
 - its sign-off configuration ``signoff/khanka_dve_spare_cells.toml``, with the same limits, a ``[frozen]`` table that starts at the 1.1 routed database, and goals on the cells moved (0), removed (0) and added (1,242) and the nets rerouted (at most 552);
 - the spare check (``make spare-check``), the timing what-ifs of the spares (``make spare-reach``), and the 1.2 views with the spare table in ``views/spare_cells/``, written by ``make spare-handoff``.
 
-The whole sign-off of the spare configuration gave SIGNOFF PASS (*Spare cells on the release 1.1 layout*, run 16 in ``runs/``): 1,242 cells added, 0 moved or removed, 534 nets rerouted, setup +0.367 ns and hold +0.113 ns, 0 DRC markers, LVS clean, drop 0.042%, and the spares' leakage 0.23 uW of the 44.24 mW. The routed netlist is proved equal to the patched RTL of 1.1 at ``test_mode`` 0 and 1, and the eight chains shift at the lengths of 1.1.
+The release is commit ``2537004``. On a clean checkout of it, ``make signoff`` gave SIGNOFF PASS for releases 1.0, 1.1 and 1.2, and the release run of the spare configuration gave SIGNOFF PASS with nothing open (*Release 1.2*, run 17 in ``runs/``). The whole sign-off of the spare configuration gave SIGNOFF PASS (*Spare cells on the release 1.1 layout*, run 16): 1,242 cells added, 0 moved or removed, 534 nets rerouted, setup +0.367 ns and hold +0.113 ns, 0 DRC markers, LVS clean, drop 0.042%, and the spares' leakage 0.23 uW of the 44.24 mW. The routed netlist is proved equal to the patched RTL of 1.1 at ``test_mode`` 0 and 1, and the eight chains shift at the lengths of 1.1.
 
 Release 1.2 leaves open what releases 1.0 and 1.1 leave open, and also:
 
