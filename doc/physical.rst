@@ -271,9 +271,10 @@ target                what fails                                                
 ``clock-check``       insertion delay or skew of a clock, or a ``B_CLK`` against any of its capture registers                                                                             2.7, 0.6, 0.2 ns
 ``utilization-check`` the outline's ratio, the floorplan's or the placement's utilization                                                                                                 3:2, 53%
 ``view-check``        a port's setup, hold or clock-to-output, or a clock's latency, in a Liberty view against the routed timing; the LEF's outline, pins or obstructions against the DEF 0.5% or 5 ps
+``spare-check``       a planned spare or tie missing or over 40 um from its cluster point, an input off its tie net, an output connected, a logic cell beyond reach of a kit cell         40, 165 um
 ===================== =================================================================================================================================================================== ================
 
-``routed-checks-fail`` runs each of the first five on a perturbed copy of the routed design and requires each to fail, and ``view-check-fail`` does so for the view check.
+``routed-checks-fail`` runs each of the first five on a perturbed copy of the routed design and requires each to fail, ``view-check-fail`` does so for the view check, and ``spare-check-fail`` for the spare check on the 1.2 layout.
 
 Layout
 ------
