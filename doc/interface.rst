@@ -94,7 +94,7 @@ Addresses are register numbers. Registers are 32 bits; bits that the table leave
 =============== ============ ========= ==========================================================================
 address         name         access    fields
 =============== ============ ========= ==========================================================================
-0x000           ``ID``       read      0x4B44_5602 (release 1.0: 0x4B44_5601)
+0x000           ``ID``       read      0x4B44_5603 (releases 1.1 and 1.2: 0x4B44_5602, release 1.0: 0x4B44_5601)
 0x001           ``STATUS``   read      bit 0 ``COMMIT``, bit 1 ``REFUSED``, bit 2 ``START_PENDING``, bit 3 ``FIELD_ACTIVE``, bit 4 ``OVERRUN``
 0x002           ``CONTROL``  write     bit 0 writes 1 to ``COMMIT``, bit 1 clears ``REFUSED``, bit 2 clears ``OVERRUN``; reads as 0; never refused
 0x010           ``PROGRAM``  shadow    bits 3:0 ``LENGTH``; bits 2k+17:2k+16 mirror of step k (k = 0 to 7)
@@ -124,7 +124,7 @@ bit                meaning
 ``REFUSED``        sticky: a shadow write was discarded because ``COMMIT`` was 1
 ``START_PENDING``  a field start has been registered and waits for the previous field to leave
 ``FIELD_ACTIVE``   a field has started and its last pixel has not yet left the pixel port
-``OVERRUN``        sticky: a start event was registered while ``FIELD_ACTIVE`` was 1, so the next field leaves late. Cleared by a 1 in ``CONTROL`` bit 2 and by ``rst_n``
+``OVERRUN``        sticky: a start event was registered while ``FIELD_ACTIVE`` or ``START_PENDING`` was 1, so a field leaves late. Cleared by a 1 in ``CONTROL`` bit 2 and by ``rst_n``
 ================== =================================================================================
 
 Coefficient sets and field start
@@ -145,7 +145,7 @@ The delays count rising edges of ``clk`` from edge 0, the first edge that sample
 
 While a field is active, ``FIELD_ACTIVE`` falls on the edge after the one, t, that takes its last pixel at the pixel port. The swap of a pending start is then the cycle between edges t + 1 and t + 2, and lands on edge t + 2. A start event whose first 1 is sampled on edge t or earlier comes before that swap and merges with the pending start; one sampled on edge t + 1 is in the cycle of the swap; one sampled on edge t + 2 or later comes after it and waits for the new field to leave.
 
-A start event sets ``OVERRUN`` on edge 1, the edge that sets ``START_PENDING``, when ``FIELD_ACTIVE`` is 1 in the cycle of the event. Round the end of a field with a start pending, an event whose first 1 is sampled on edge t or earlier therefore sets it. One sampled on edge t + 1 falls in the swap cycle, where ``FIELD_ACTIVE`` is 0, and does not set it. One sampled on edge t + 2 or later sets it, because the new field is then active. A start event while no field is active never sets it. Software that sees ``OVERRUN`` knows that at least one field reached the keyer late, and clears the bit by writing 1 to ``CONTROL`` bit 2.
+A start event sets ``OVERRUN`` on edge 1, the edge that sets ``START_PENDING``, when ``FIELD_ACTIVE`` or ``START_PENDING`` is 1 in the cycle of the event. Round the end of a field with a start pending, an event whose first 1 is sampled on edge t or earlier, on edge t + 1 (the swap cycle, where ``FIELD_ACTIVE`` is 0 and ``START_PENDING`` still 1) or on edge t + 2 or later therefore sets it. A start event while no field is active and no start is pending never sets it. A clearing write in the cycle of a setting event loses to the set. Software that sees ``OVERRUN`` knows that at least one field reached the keyer late, and clears the bit by writing 1 to ``CONTROL`` bit 2. In releases 1.1 and 1.2 only ``FIELD_ACTIVE`` set it, so an event in the swap cycle left it 0 although its field was late.
 
 Where requests meet
 -------------------
@@ -158,10 +158,10 @@ shadow write while ``COMMIT`` is 1             acknowledged, discarded, ``REFUSE
 shadow write in the cycle of a copying swap    the copy takes the old value; the write is then accepted into the shadow set
 commit write in the cycle of a copying swap    the swap clears ``COMMIT`` and the write sets it again, so ``COMMIT`` ends 1
 commit write in the cycle of a start event     the event records ``COMMIT`` as it was before the write
-start event in the cycle of a swap             the swap takes the earlier event; the new one sets ``START_PENDING`` again and records ``COMMIT`` as the swap leaves it. ``OVERRUN`` is not set, since ``FIELD_ACTIVE`` is 0 in the swap cycle. At the end of a field this is a first 1 of ``field_start`` sampled on the edge after the one that takes the last pixel; one edge earlier the event merges with the pending start, one edge later it follows the swap
+start event in the cycle of a swap             the swap takes the earlier event; the new one sets ``START_PENDING`` again, records ``COMMIT`` as the swap leaves it and sets ``OVERRUN``, since ``START_PENDING`` is 1 in the swap cycle. At the end of a field this is a first 1 of ``field_start`` sampled on the edge after the one that takes the last pixel; one edge earlier the event merges with the pending start, one edge later it follows the swap
 start event one edge before a swap             the first 1 is sampled on the edge that takes the last pixel, with a start pending: the event merges with the pending start and sets ``OVERRUN``
 start event one edge after a swap              the event waits for the new field to leave and sets ``OVERRUN``, since the new field is active
-clearing write in the cycle of an overrun      ``OVERRUN`` stays 1: the set wins over the clear. A clearing write one cycle earlier also leaves it 1, and one cycle later clears it
+clearing write in the cycle of an overrun      ``OVERRUN`` stays 1: the set wins over the clear, also for an event one edge before, in or one edge after a swap. A clearing write one cycle earlier also leaves it 1, and one cycle later clears it
 start event while the previous field drains    the swap waits until the last pixel has been taken at the pixel port
 fill write against a tile read                 never meet: reads stop during a fill, and a lookup repeats only after the last beat is written
 output back-pressure against a miss stall      both stop the pipeline; the output stage goes on handing queued pixels to the keyer during a miss
