@@ -243,6 +243,61 @@ Spare flip-flops are outside the scan chains in 1.2, so the chains keep the leng
 
 The leaf gains one sink and its latency grows. In the review's what-ifs a join to a nearby leaf moved its latency by 10 ps, and one to a leaf 189 um away by 95 ps (design review, row S15), against the 0.074 ns left below the 0.6 ns skew limit, so such a change must run the clock check again. The next change is judged with ``[frozen]`` keeping ``base_layers``, and its ``clock_tree`` entry lists the flip-flop under ``except``, as release 1.1 listed ``OVERRUN``.
 
+Metal-only change (release 1.3)
+-------------------------------
+
+Release 1.3 changes two things in the configuration registers, in the metal and via masks of the routed 1.2 layout alone: a start event in the cycle of a swap sets ``OVERRUN``, and ``ID`` reads 0x4B44_5603 (interface document, sections Registers and Coefficient sets and field start). No cell is added, removed, moved or resized, and the fill stays where it is. The RTL, model and testbench changes are patches in ``eco/overrun_swap``, applied after those of 1.1 to a copy under ``build/eco`` (``make metal-copy``), which is synthesized for the equivalence checks and sign-off.
+
+The gate-level change
+~~~~~~~~~~~~~~~~~~~~~
+
+The synthesized 1.3 copy builds ``OVERRUN``'s set term as an ``o21ai`` of ``FIELD_ACTIVE``, ``START_PENDING`` and the start event, and takes read data bit 0 from the 1.0 read multiplexer, in which ``ID`` bit 0 is 1. The equivalence run of the 1.2 routed netlist against the 1.3 RTL (``make metal-cones``) ends NOT-EQUIVALENT at ``cfg_rdata[0]`` and names the ``OVERRUN`` register and the 1.1 gates in front of it. In 1.2 the set term is the 1.1 ``nand3b`` of the two start samples and ``FIELD_ACTIVE``, which the 1.1 ``nand2`` joins with the keep term into ``OVERRUN``'s D, and read data bit 0 passes a 1.1 ``nor2b`` that forces it to 0 while ``ID`` is read.
+
+The swap is ``START_PENDING`` and not ``FIELD_ACTIVE``, so ``FIELD_ACTIVE`` or ``START_PENDING`` equals ``FIELD_ACTIVE`` or swap, and the new set term is the old one or a start event in the swap cycle. The change therefore keeps the 1.1 gates and adds that second term:
+
+=================================== ========================================================================
+cell                                change
+=================================== ========================================================================
+spare ``sg13g2_inv_1``              A from the start event's complement (``u_cfg_regs._2516_``, the
+                                    ``nand2b`` of the two start samples), Y the start event
+spare ``sg13g2_nand2_1``            A the start event, B the swap (``net133``), Y the new set term's
+                                    complement
+spare ``sg13g2_nand3_1``            A the 1.1 set term, B the 1.1 keep term, C the new term; Y into
+                                    ``OVERRUN``'s D, in place of the 1.1 ``nand2``
+``u_cfg_regs.overrun`` D            from ``eco_overrun_overrun_next`` to the ``nand3``
+``u_cfg_port.read_data[0]`` D       from the 1.1 ``nor2b`` to the 1.0 read data of bit 0 (``u_cfg_port._0200_``)
+=================================== ========================================================================
+
+The outputs of the two 1.1 gates that no longer feed anything, ``eco_overrun_overrun_next`` and ``eco_overrun_read_data_0``, are left open and their nets removed; the gates keep their inputs. The change reads four nets of 1.2 and moves two register pins and eight spare pins, all of them off their tie nets. Repair made three copies of the swap's last inverter, and the change takes the one nearest the 1.1 set gate (``rebuffer133``, which also drives ``FIELD_GO``), so that copy goes from six loads to seven, within the limit of 8.
+
+A single spare would have done: a ``nand2`` of ``FIELD_ACTIVE``'s complement and the swap's complement is ``FIELD_ACTIVE`` or ``START_PENDING``, and could take the 1.1 set gate's third input. That moves a pin off ``FIELD_ACTIVE``'s net and adds one to the swap complement's, and both nets have Metal5 wire (as has ``START_PENDING``'s), which would change the Metal5 and Via4 masks when they are routed again. The three-spare change touches only nets that lie on Metal1 to Metal4.
+
+Spares and their reach
+~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/overrun_swap/change.tcl`` finds every cell and net by query: the registers by name, the start samples' ``nand2b`` and the swap's inverters by their connections to those registers, the 1.1 gates by name, and the spares by their ``spare_*`` names and kit cell. The three spares come from one G cluster, the nearest to ``OVERRUN`` (whose keep term has the least slack) among those whose farthest distance to the cells that they join is within reach, and a spare whose pin lies under wire that the change must hold (see Routing of the change) is passed over. The changed paths have at least 2.42 ns of setup slack in 1.2 at placement estimates (the path through the swap), and the spare plan's envelope (0.11 ns + 6.5 ps/um, with its 0.1 ns reserve) allows 339 um for that, so the reach is set to 330 um (``METAL_REACH_UM``). Cluster c014, 52 um from ``OVERRUN``, is taken, and its first inverter, ``spare_c014_00``, is passed over for ``spare_c014_01``, because a Metal2 wire of ``u_addr_gen._1154_`` covers its output pin.
+
+The what-if (``make metal-whatif``, ``eco/overrun_swap/whatif.tcl``) makes the change on the 1.2 database and times the changed paths before and after it, at the slow corner with placement estimates scaled by 1.12, setup only:
+
+=================================== ============ ============ ===========================================
+path                                1.2          1.3          note
+=================================== ============ ============ ===========================================
+into ``OVERRUN`` (the keep term)    2.516 ns     2.096 ns     ``nand3`` 52 um from the register
+through the 1.1 set term            5.562 ns     5.313 ns
+through the start event             5.463 ns     5.353 ns     inverter 44 um from the ``nand2b``
+through the swap                    2.417 ns     2.322 ns     ``nand2`` 320 um from ``rebuffer133``
+into ``read_data[0]``               1.699 ns     1.888 ns     the 1.1 ``nor2b`` is left out of the path
+=================================== ============ ============ ===========================================
+
+Within the cluster the inverter lies 19 um from the ``nand2`` and that 5 um from the ``nand3``. The long wire is the swap's, on a path with 2.3 ns to spare. Hold is not timed by the what-if: every new path from a register passes at least two gates and 50 um of wire, and sign-off times it on the routed layout.
+
+Routing of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal fix costs one mask for each layer that it alters, so the changed nets are routed on the lowest layers that close. Three of the nets that the change touches (the start event's complement, the swap copy and the cluster's tie nets) already have Metal4 wire, so Metal4 changes in any case, and the changed nets are routed on Metal2 to Metal4 (``METAL_TOP_LAYER``), with Metal1 for pin access. ``eco/overrun_swap/layout.tcl`` destroys the wires of the changed nets and routes them by incremental global and detailed routing.
+
+The detailed router moves wires of neighbouring nets out of a new wire's way, also nets marked do-not-touch, and may take them to any layer of their guides: a first layout moved six neighbours, one of them onto Metal5. Every net near the changed nets' guides whose wire or guides reach above Metal4 therefore lends its wire to the database while the same shapes stand as special wiring, which the router never moves, and takes it back after routing; the script fails unless each wire comes back whole. The other neighbours may move, on Metal1 to Metal4, which change anyway. Antennas are checked after routing, and a violation stops the script, since a repair diode would be a new cell. Fill is neither removed nor placed again.
+
 Routing
 -------
 

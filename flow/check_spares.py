@@ -64,6 +64,32 @@ def read_plan(path):
     return {"limits": limits, "clusters": clusters, "spares": spares, "ties": ties}
 
 
+def read_used(path, plan):
+    """Spares that a metal change takes: {name: {"cell", "pins": {pin: net}}}."""
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        try:
+            if fields[0] != "used" or len(fields) < 4 or fields[1] in used:
+                raise ValueError(fields[0])
+            pins = dict(item.split("=", 1) for item in fields[3:])
+            if len(pins) != len(fields) - 3 or not all(pins.values()):
+                raise ValueError(fields[3])
+        except ValueError:
+            raise CheckError(f"unparsed line {number} of {path}: {line.strip()}")
+        name = fields[1]
+        if name not in plan["spares"]:
+            raise CheckError(f"{path} uses {name}, which is no spare of the plan")
+        if plan["spares"][name]["cell"] != fields[2]:
+            raise CheckError(f"{path} takes {name} as {fields[2]}, planned {plan['spares'][name]['cell']}")
+        used[name] = {"cell": fields[2], "pins": pins}
+    if not used:
+        raise CheckError(f"{path} lists no spares")
+    return used
+
+
 def read_lef_pins(path):
     pins = {}
     macro = pin = None
@@ -243,10 +269,12 @@ def logic_cells(components, plan):
     return cells
 
 
-def spare_points(components, plan):
+def spare_points(components, plan, used=()):
     kinds = {}
     for name, spare in plan["spares"].items():
         kinds.setdefault(spare["cell"], [])
+        if name in used:
+            continue
         cell, position = components.get(name, (None, None))
         if cell == spare["cell"] and position is not None:
             kinds[spare["cell"]].append((position[0], position[1], name))
@@ -271,7 +299,8 @@ def reach(kinds, logic, limit):
     return results
 
 
-def check(plan, components, connections, lef):
+def check(plan, components, connections, lef, used=None):
+    used = used or {}
     faults = []
     limits = plan["limits"]
     clusters = plan["clusters"]
@@ -323,12 +352,17 @@ def check(plan, components, connections, lef):
             elif (spare["cluster"], level) not in tie_of:
                 faults.append(f"{name} input {pin} is tied {level}, "
                               f"and cluster {spare['cluster']} has no {level} tie")
-            else:
+            elif pin not in used.get(name, {}).get("pins", {}):
                 planned_loads[tie_of[(spare["cluster"], level)]].add((name, pin))
+    moved_off = {name: 0 for name in plan["ties"]}
+    for name, spare in plan["spares"].items():
+        for pin, level in spare["pins"].items():
+            if pin in used.get(name, {}).get("pins", {}) and (spare["cluster"], level) in tie_of:
+                moved_off[tie_of[(spare["cluster"], level)]] += 1
     for name, tie in plan["ties"].items():
-        if len(planned_loads[name]) != tie["loads"]:
+        if len(planned_loads[name]) + moved_off[name] != tie["loads"]:
             faults.append(f"{name} is planned with {tie['loads']} loads, "
-                          f"the plan ties {len(planned_loads[name])} inputs to it")
+                          f"the plan ties {len(planned_loads[name]) + moved_off[name]} inputs to it")
         if len(planned_loads[name]) > TIE_FANOUT:
             faults.append(f"{name} is planned with {len(planned_loads[name])} loads, over {TIE_FANOUT}")
 
@@ -356,12 +390,23 @@ def check(plan, components, connections, lef):
         if len(loads) > TIE_FANOUT:
             faults.append(f"tie net {net} has {len(loads)} loads, over {TIE_FANOUT}")
 
-    # spare pins
+    # spare pins; a used spare's listed pins are on the listed nets
     for name, spare in plan["spares"].items():
         if name not in present:
             continue
         inputs, outputs = pin_roles(lef, spare["cell"])
+        listed = used.get(name, {}).get("pins", {})
+        for pin, wanted in listed.items():
+            if pin not in inputs and pin not in outputs:
+                faults.append(f"{name} pin {pin}, which the change lists, is no pin of {spare['cell']}")
+                continue
+            nets = on_nets.get((name, pin), [])
+            if nets != [wanted]:
+                where = ", ".join(nets) if nets else "no net"
+                faults.append(f"{name} {pin} is on {where}, the change lists {wanted}")
         for pin in inputs:
+            if pin in listed:
+                continue
             nets = on_nets.get((name, pin), [])
             level = spare["pins"].get(pin)
             tie = tie_of.get((spare["cluster"], level))
@@ -374,26 +419,32 @@ def check(plan, components, connections, lef):
                 where = ", ".join(nets) if nets else "no net"
                 faults.append(f"{name} input {pin} is on {where}, not on tie net {wanted} ({level})")
         for pin in outputs:
+            if pin in listed:
+                continue
             for net in on_nets.get((name, pin), []):
                 faults.append(f"{name} output {pin} is on net {net}, planned open")
 
-    # reach of each kind
+    # Reach of each kind, from the spares that are still free. Once a change has
+    # taken some, a cell beyond reach is the coverage that remains, not a fault.
     logic = logic_cells(components, plan)
-    kinds = spare_points(components, plan)
+    kinds = spare_points(components, plan, used)
     results = reach(kinds, logic, limits["reach_um"])
     lines = []
     for cell, (worst, where, beyond) in results.items():
         if where is None:
-            faults.append(f"{cell}: no spare of this kind in the layout")
-            lines.append(f"{cell}: no spares")
+            faults.append(f"{cell}: no free spare of this kind in the layout")
+            lines.append(f"{cell}: no free spares")
             continue
-        lines.append(f"{cell}: {len(kinds[cell])} spares, largest distance {worst:.2f} um at {where} "
-                     f"(reach {limits['reach_um']} um)")
-        if beyond:
+        lines.append(f"{cell}: {len(kinds[cell])} {'free ' if used else ''}spares, largest distance {worst:.2f} um "
+                     f"at {where} (reach {limits['reach_um']} um)")
+        if beyond and used:
+            lines.append(f"{cell}: {beyond} logic cells beyond {limits['reach_um']} um of every free spare of this "
+                         f"kind, farthest {where} at {worst:.2f} um")
+        elif beyond:
             faults.append(f"{cell}: {beyond} logic cells beyond {limits['reach_um']} um of every spare of this "
                           f"kind, farthest {where} at {worst:.2f} um")
     lines.append(f"{len(clusters)} clusters; {found['spares']} of {len(plan['spares'])} spares and "
-                 f"{found['ties']} of {len(plan['ties'])} ties found; {len(logic)} logic cells")
+                 f"{found['ties']} of {len(plan['ties'])} ties found, {len(used)} spares used; {len(logic)} logic cells")
     return lines, faults
 
 
@@ -402,13 +453,15 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--used", help="spares that a metal change takes, and the net of each of their pins")
     arguments = parser.parse_args()
 
     try:
         plan = read_plan(arguments.plan)
+        used = read_used(arguments.used, plan) if arguments.used else {}
         lef = read_lef_pins(arguments.lef)
         components, connections = read_def(arguments.def_file)
-        lines, faults = check(plan, components, connections, lef)
+        lines, faults = check(plan, components, connections, lef, used)
     except (CheckError, OSError) as error:
         print(f"spare check: FAIL {error}")
         return 1

@@ -154,20 +154,60 @@ def beyond_reach(layout, plan_in, plan_out):
           f"from a {kind}, over {layout.limit} um")
 
 
+def move_pin(layout, name, pin, net):
+    layout.edit("NETS", rf"\( {re.escape(name)} {re.escape(pin)} \) ?", "", 1)
+    if net in layout.connections:
+        layout.edit("NETS", rf"^(\s*- {re.escape(net)} )", rf"\g<1>( {name} {pin} ) ", 1)
+    else:
+        start, end = layout.section("NETS")
+        layout.text = layout.text[:end] + f"    - {net} ( {name} {pin} ) + USE SIGNAL ;\n" + layout.text[end:]
+        layout.recount("NETS", 1)
+
+
+def used_rewired(layout, used):
+    # the last input that the change lists goes back onto its planned tie net
+    name, item = next(iter(used.items()))
+    spare = layout.plan["spares"][name]
+    pin = [pin for pin in item["pins"] if pin in spare["pins"]][-1]
+    tie = f"spare_{spare['cluster']}_{spare['pins'][pin]}"
+    move_pin(layout, name, pin, tie)
+    print(f"perturb: used_rewired: {name} {pin} moved from {item['pins'][pin]} back onto {tie}")
+
+
+def unused_untied(layout, used):
+    # an input of a free spare of the same cluster is left open
+    cluster = layout.plan["spares"][next(iter(used))]["cluster"]
+    name = next(name for name, spare in layout.plan["spares"].items() if spare["cluster"] == cluster and name not in used)
+    pin, level = next(iter(layout.plan["spares"][name]["pins"].items()))
+    move_pin(layout, name, pin, f"{name}_{pin}_open")
+    print(f"perturb: unused_untied: {name} {pin} moved from its {level} tie net onto {name}_{pin}_open")
+
+
 CASES = {"missing": missing, "off_cluster": off_cluster, "untied": untied, "output_connected": output_connected}
+USED_CASES = {"used_rewired": used_rewired, "unused_untied": unused_untied}
 
 
 def main():
-    if len(sys.argv) != 6 or sys.argv[1] not in list(CASES) + ["beyond_reach"]:
-        names = "|".join(list(CASES) + ["beyond_reach"])
-        raise SystemExit(f"usage: perturb_spares.py {{{names}}} GOOD.def GOOD_PLAN OUT.def OUT_PLAN")
-    case, def_in, plan_in, def_out, plan_out = sys.argv[1:]
+    names = list(CASES) + ["beyond_reach"] + list(USED_CASES)
+    arguments = sys.argv[1:]
+    used_path = None
+    if len(arguments) == 7 and arguments[5] == "--used":
+        used_path = arguments.pop()
+        arguments.pop()
+    if len(arguments) != 5 or arguments[0] not in names or (arguments[0] in USED_CASES) != (used_path is not None):
+        raise SystemExit(f"usage: perturb_spares.py {{{'|'.join(names)}}} GOOD.def GOOD_PLAN OUT.def OUT_PLAN "
+                         f"[--used USED, for {', '.join(USED_CASES)}]")
+    case, def_in, plan_in, def_out, plan_out = arguments
     try:
         layout = Layout(def_in, plan_in)
+        used = spares.read_used(used_path, layout.plan) if used_path else None
     except spares.CheckError as error:
         raise SystemExit(f"perturb: {error}")
     if case == "beyond_reach":
         beyond_reach(layout, plan_in, plan_out)
+    elif case in USED_CASES:
+        USED_CASES[case](layout, used)
+        shutil.copyfile(plan_in, plan_out)
     else:
         CASES[case](layout)
         shutil.copyfile(plan_in, plan_out)

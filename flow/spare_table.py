@@ -24,11 +24,34 @@ def draw_map(arguments, text, units, placed):
         print("".join(row))
 
 
+def driven_pins(text, used):
+    """For each used spare: its output net and the pins on it, from the DEF's NETS."""
+    start = text.find("\nNETS ")
+    if start < 0:
+        sys.exit("spare table: no NETS in the DEF")
+    nets = text[start:text.index("END NETS", start)]
+    result = {}
+    for name, pins in used.items():
+        outputs = [(pin, net) for pin, net in pins.items() if pin in ("X", "Y", "Q")]
+        if len(outputs) != 1:
+            sys.exit(f"spare table: {name} lists {len(outputs)} outputs")
+        pin, net = outputs[0]
+        match = re.search(rf"^\s*- {re.escape(net)} ((?:\( \S+ \S+ \) ?)+)", nets, re.M)
+        if not match:
+            sys.exit(f"spare table: net {net} of {name} is not in the DEF")
+        loads = [f"{instance.replace(chr(92), '')}/{load}" for instance, load in re.findall(r"\( (\S+) (\S+) \)", match.group(1))
+                 if (instance, load) != (name, pin)]
+        result[name] = f"{pin} drives {net} into {', '.join(loads)}"
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plan", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--map", type=float, metavar="UM", help="print a map of the clusters at this scale instead")
+    parser.add_argument("--used", help="spares that a metal change takes; the table then gives what each drives")
+    parser.add_argument("--written-by", default="make spare-handoff from the routed DEF and eco/spare_cells/plan.txt")
     arguments = parser.parse_args()
 
     planned = []
@@ -54,8 +77,18 @@ def main():
         draw_map(arguments, text, units, placed)
         return
 
-    print("# written by make spare-handoff from the routed DEF and eco/spare_cells/plan.txt; do not edit")
-    print(f"# {'name':<16} {'cell':<18} {'cluster':<8} {'x_um':>9} {'y_um':>9}  orient")
+    used = {}
+    if arguments.used:
+        for line in open(arguments.used):
+            fields = line.split()
+            if fields[:1] == ["used"]:
+                used[fields[1]] = dict(item.split("=", 1) for item in fields[3:])
+        if not used:
+            sys.exit(f"spare table: no spares in {arguments.used}")
+        drives = driven_pins(text, used)
+
+    print(f"# written by {arguments.written_by}; do not edit")
+    print(f"# {'name':<16} {'cell':<18} {'cluster':<8} {'x_um':>9} {'y_um':>9}  orient" + ("  use" if used else ""))
     missing = []
     for name, master, cluster in planned:
         if name not in placed:
@@ -64,7 +97,12 @@ def main():
         cell, x, y, orient = placed[name]
         if cell != master:
             sys.exit(f"spare table: {name} is {cell}, planned {master}")
-        print(f"{name:<18} {cell:<18} {cluster:<8} {x:9.2f} {y:9.2f}  {orient}")
+        line = f"{name:<18} {cell:<18} {cluster:<8} {x:9.2f} {y:9.2f}  {orient}"
+        if name in used:
+            line += f"{'':<{3 - len(orient)}}  used: " + drives[name]
+        elif used:
+            line += f"{'':<{3 - len(orient)}}  {'tie' if master.startswith('sg13g2_tie') else 'free'}"
+        print(line)
     if missing:
         sys.exit(f"spare table: {len(missing)} planned cells not placed, {missing[0]} first")
 
