@@ -309,3 +309,4 @@ routed-checks-fail: $(HANDOFF)/khanka_dve.spef
 
 include tools/eco.mk
 include tools/spare.mk
+include tools/metal.mk

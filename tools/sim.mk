@@ -111,3 +111,30 @@ bench-negative: $(TB_POPPY)/bench.f
 	negative control_refused rtl/cfg_regs.sv 's/= shadow_write && commit_kept;/= (shadow_write || control_write) \&\& commit_kept;/' \
 		"+test=commit +seed=5" "after a commit write while COMMIT is 1: register 001 reads 00000003, expected 00000001"; \
 	exit $$failed
+
+# Mutants that a change's own checks must catch: each line of BENCH_MUTANTS is a name, a file, a sed
+# change, the run (plusargs joined by commas) and the message that must fail, separated by tabs. Each
+# runs on a copy of the file, with the state checks, and must fail with its message.
+.PHONY: bench-mutants
+bench-mutants: $(TB_POPPY)/bench.f
+	@test -s "$(BENCH_MUTANTS)" || (echo "bench-mutants: no cases in '$(BENCH_MUTANTS)'"; false)
+	@failed=0; count=0; \
+	while IFS='	' read -r name file change run want; do \
+		case "$$name" in ""|\#*) continue ;; esac; \
+		count=$$((count + 1)); \
+		dir=$(TB_BUILD)/mutants/$$name; copy=$$dir/$$(basename $$file); mkdir -p $$dir; \
+		sed "$$change" $$file > $$copy; \
+		if cmp -s $$file $$copy; then echo "$$name: the change matched nothing"; failed=1; continue; fi; \
+		sed "s|^$$file\$$|$$copy|" $< > $$dir/bench.f; \
+		args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+		$(POPPY_BENCH) -f $$dir/bench.f $$args +max_errors=50 +period_ns=$(TB_PERIOD_NS) > $$dir/run.log 2>&1; \
+		if [ "$$(tail -n 1 $$dir/run.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$dir/run.log; then \
+			echo "$$name: survives"; failed=1; \
+		elif grep -qF -- "$$want" $$dir/run.log; then \
+			echo "$$name: caught: $$(grep -m1 -F -- "$$want" $$dir/run.log | cut -c1-160)"; \
+		else \
+			echo "$$name: caught, but not with \"$$want\": $$(grep -m1 'BENCH FAIL' $$dir/run.log | cut -c1-160)"; failed=1; \
+		fi; \
+	done < $(BENCH_MUTANTS); \
+	test $$count -gt 0 || failed=1; \
+	exit $$failed
