@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
+The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. The metal-only change of release 1.3 was given to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan, and worked through the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks, which added rows S17 to S21. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
 
 Plan
 ----
@@ -168,3 +168,28 @@ Specification
      - minor
      - run 16 records the plan, the ECO and its sign-off
      - ``runs/``
+   * - S17
+     - release 1.3: the swap copies a set with an empty window (``OUT_SIZE`` 0) while a start is pending, last pixel taken on edge t = 10. An event first sampled on edge 12 (t + 2) leaves ``OVERRUN`` at 0, because ``FIELD_ACTIVE`` stays 0 and no start is pending, yet the interface document said an event on t + 2 or later sets it. An event first sampled on edge 11 (t + 1) sets it, although its own swap lands on edge 13, two edges after its first sample, so no field is late. RTL, model and gate change agree on both outcomes
+     - minor
+     - the interface document gives both outcomes for an empty window and defines ``OVERRUN`` by the state in the event's cycle, a late field being its usual cause and not a guarantee. No gate change, since the set term would need the copied window's compare
+     - ``commit``: ``swap_event_case`` with an empty second set on edges t, t + 1 and t + 2; the model's ``test_overrun_empty_window_round_end_of_field``
+   * - S18
+     - release 1.3: the first plan's reach of 330 um rested on the 2.42 ns of a path through the swap into the cache controller, which takes no spare, stretched the envelope fitted from 40 to 165 um (row S12) to twice its range, and was compared with a distance between cells that are not connected (325 um from the ``nand3`` to ``rebuffer133``), while the routed swap net already passed 50 um from the cluster
+     - minor
+     - each spare's distance is taken to the nearest shape of the wire of each net that it joins, and to the register it drives, within the plan's reach of 165 um; nets that gain a pin keep their wire and take a short branch; the what-if gives the slack through each spare
+     - ``make metal-whatif``; ``eco_after.txt`` on extracted parasitics
+   * - S19
+     - release 1.3: the plan said every new path from a register passes at least two gates and 50 um of wire, so hold was left to sign-off. The change also shortens a path: ``u_cfg_port.read_data[0]`` Q to its own D now passes only the ``a21o`` ``u_cfg_port._0877_``, since the 1.1 ``nor2b`` is bypassed; on the trial layout its hold slack at the fast corner fell from 0.338 to 0.296 ns
+     - minor
+     - hold is taken from the fast-corner timing of the routed change, with the shortened path and ``OVERRUN``'s D named with their figures
+     - sign-off ``slack``; the run record of release 1.3
+   * - S20
+     - release 1.3: the trial layout altered seven masks, Metal1 to Metal4 and Via1 to Via3, because the script destroyed the whole wire of every changed net (a tie net lost both its Metal4 segments) and let new nets climb to Metal4 (a 19 um net between two spares had a Metal4 segment and two Via3 cuts); three touched nets having Metal4 wire did not force it
+     - minor
+     - nets that only gain a pin keep their 1.2 wire and take a branch, only nets that lose a pin and the new nets are routed again, and the change is routed on Metal1 to Metal3: five masks, with Via3 and Metal4 added to the ``[frozen]`` layers. The one-spare variant still moves a pin off ``FIELD_ACTIVE``'s net, whose Metal5 wire must then go, so it stays out
+     - ``make metal-layers``; sign-off ``frozen``
+   * - S21
+     - release 1.3: the plan said the change reads four nets of 1.2 and moves eight spare pins; it reads five (``u_cfg_regs._2516_``, ``net133``, ``eco_overrun_overrun_set_n``, ``eco_overrun_overrun_keep_n``, ``u_cfg_port._0200_``) and moves nine spare pins, six inputs off their tie nets and three outputs that had no net. It also gave two neighbour counts for the first layout. The review also named ``u_cfg_port.eco_overrun_id_load`` as a third idle cell, but it still drives the ``or2`` that makes ``ID`` bit 1 read 1
+     - minor
+     - counts corrected, and one neighbour figure given with the run that measured it
+     - ``metal_changes.txt`` and the ``moved from`` lines of the layout log

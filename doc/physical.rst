@@ -268,35 +268,44 @@ spare ``sg13g2_nand3_1``            A the 1.1 set term, B the 1.1 keep term, C t
 ``u_cfg_port.read_data[0]`` D       from the 1.1 ``nor2b`` to the 1.0 read data of bit 0 (``u_cfg_port._0200_``)
 =================================== ========================================================================
 
-The outputs of the two 1.1 gates that no longer feed anything, ``eco_overrun_overrun_next`` and ``eco_overrun_read_data_0``, are left open and their nets removed; the gates keep their inputs. The change reads four nets of 1.2 and moves two register pins and eight spare pins, all of them off their tie nets. Repair made three copies of the swap's last inverter, and the change takes the one nearest the 1.1 set gate (``rebuffer133``, which also drives ``FIELD_GO``), so that copy goes from six loads to seven, within the limit of 8.
+The outputs of the two 1.1 gates that no longer feed anything, ``eco_overrun_overrun_next`` and ``eco_overrun_read_data_0``, are left open and their nets removed; the gates keep their inputs. The change reads five nets of 1.2 (``u_cfg_regs._2516_``, ``net133``, ``eco_overrun_overrun_set_n``, ``eco_overrun_overrun_keep_n`` and ``u_cfg_port._0200_``), and moves two register pins and nine spare pins: six inputs off their tie nets and three outputs that had no net. Repair made three copies of the swap's last inverter, and the change takes the one nearest the 1.1 set gate (``rebuffer133``, which also drives ``FIELD_GO``), so that copy goes from six loads to seven, within the limit of 8.
 
-A single spare would have done: a ``nand2`` of ``FIELD_ACTIVE``'s complement and the swap's complement is ``FIELD_ACTIVE`` or ``START_PENDING``, and could take the 1.1 set gate's third input. That moves a pin off ``FIELD_ACTIVE``'s net and adds one to the swap complement's, and both nets have Metal5 wire (as has ``START_PENDING``'s), which would change the Metal5 and Via4 masks when they are routed again. The three-spare change touches only nets that lie on Metal1 to Metal4.
+A single spare would have done: a ``nand2`` of ``FIELD_ACTIVE``'s complement and the swap's complement is ``FIELD_ACTIVE`` or ``START_PENDING``, and could take the 1.1 set gate's third input. That moves a pin off ``FIELD_ACTIVE``'s net, whose wire must then be routed again, and that wire has Metal5, as the swap complement's and ``START_PENDING``'s have. The three-spare change only adds pins to nets of 1.2, apart from the cluster's tie nets, so their wires can stay.
 
 Spares and their reach
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``eco/overrun_swap/change.tcl`` finds every cell and net by query: the registers by name, the start samples' ``nand2b`` and the swap's inverters by their connections to those registers, the 1.1 gates by name, and the spares by their ``spare_*`` names and kit cell. The three spares come from one G cluster, the nearest to ``OVERRUN`` (whose keep term has the least slack) among those whose farthest distance to the cells that they join is within reach, and a spare whose pin lies under wire that the change must hold (see Routing of the change) is passed over. The changed paths have at least 2.42 ns of setup slack in 1.2 at placement estimates (the path through the swap), and the spare plan's envelope (0.11 ns + 6.5 ps/um, with its 0.1 ns reserve) allows 339 um for that, so the reach is set to 330 um (``METAL_REACH_UM``). Cluster c014, 52 um from ``OVERRUN``, is taken, and its first inverter, ``spare_c014_00``, is passed over for ``spare_c014_01``, because a Metal2 wire of ``u_addr_gen._1154_`` covers its output pin.
+``eco/overrun_swap/change.tcl`` finds every cell and net by query: the registers by name, the start samples' ``nand2b`` and the swap's inverters by their connections to those registers, the 1.1 gates by name, and the spares by their ``spare_*`` names and kit cell. The three spares come from one G cluster, the nearest to ``OVERRUN``, whose keep term has the least slack, in which each spare lies within the plan's reach of 165 um (``METAL_REACH_UM``) of what it joins. The distance is taken to the nearest shape of the wire of each 1.2 net, since such a net keeps its wire and takes a branch, and to ``OVERRUN`` for the ``nand3``'s output. A spare whose pin lies under wire that the change must hold (see Routing of the change) is passed over. That rules out clusters c014 and c062, and cluster c064 is taken:
+
+========================= ===================================================================================
+spare                     distances
+========================= ===================================================================================
+``spare_c064_00`` inv     116.1 um to the wire of ``u_cfg_regs._2516_``, 12.1 um to the ``nand2``
+``spare_c064_03`` nand2   100.9 um to the wire of ``net133``, 9.7 um to the ``nand3``
+``spare_c064_05`` nand3   138.3 um and 139.3 um to the wires of the set and keep terms, 130.6 um to ``OVERRUN``
+========================= ===================================================================================
 
 The what-if (``make metal-whatif``, ``eco/overrun_swap/whatif.tcl``) makes the change on the 1.2 database and times the changed paths before and after it, at the slow corner with placement estimates scaled by 1.12, setup only:
 
 =================================== ============ ============ ===========================================
 path                                1.2          1.3          note
 =================================== ============ ============ ===========================================
-into ``OVERRUN`` (the keep term)    2.516 ns     2.096 ns     ``nand3`` 52 um from the register
-through the 1.1 set term            5.562 ns     5.313 ns
-through the start event             5.463 ns     5.353 ns     inverter 44 um from the ``nand2b``
-through the swap                    2.417 ns     2.322 ns     ``nand2`` 320 um from ``rebuffer133``
+into ``OVERRUN`` (the keep term)    2.516 ns     1.358 ns     through the ``nand3``, 139 um and 131 um
+through the 1.1 set term            5.562 ns     4.788 ns
+through the start event             5.463 ns     5.001 ns     through all three spares
+through the swap                    2.417 ns     2.287 ns     into the cache controller; 3.050 ns
+                                                              through the ``nand2``
 into ``read_data[0]``               1.699 ns     1.888 ns     the 1.1 ``nor2b`` is left out of the path
 =================================== ============ ============ ===========================================
 
-Within the cluster the inverter lies 19 um from the ``nand2`` and that 5 um from the ``nand3``. The long wire is the swap's, on a path with 2.3 ns to spare. Hold is not timed by the what-if: every new path from a register passes at least two gates and 50 um of wire, and sign-off times it on the routed layout.
+The spare plan's envelope of 0.11 ns + 6.5 ps/um for each spare, with its 0.1 ns reserve, asks 1.96 ns of the keep term for its 270 um of new wire, which the 2.516 ns cover. Hold is not timed by the what-if; the run record gives it from the routed change at the fast corner, including the path from ``read_data[0]`` to itself, which the change shortens (design review, row S19).
 
 Routing of the change
 ~~~~~~~~~~~~~~~~~~~~~
 
-A metal fix costs one mask for each layer that it alters, so the changed nets are routed on the lowest layers that close. Three of the nets that the change touches (the start event's complement, the swap copy and the cluster's tie nets) already have Metal4 wire, so Metal4 changes in any case, and the changed nets are routed on Metal2 to Metal4 (``METAL_TOP_LAYER``), with Metal1 for pin access. ``eco/overrun_swap/layout.tcl`` destroys the wires of the changed nets and routes them by incremental global and detailed routing.
+A metal fix costs one mask for each layer that it alters, so the change is routed on the lowest layers that close. ``eco/overrun_swap/layout.tcl`` keeps the wire of every net that only gains a pin and lets the router add a branch to it. Only the nets that lose a pin (the cluster's two tie nets) and the three new nets are routed again in full, by incremental global and detailed routing on Metal2 and Metal3 (``METAL_TOP_LAYER``), with Metal1 for pin access. The tie nets of c064 lie on Metal1 to Metal3, so Via3 and everything above keep every shape. A first layout, which routed every changed net again in full on Metal2 to Metal4, altered seven masks (design review, row S20).
 
-The detailed router moves wires of neighbouring nets out of a new wire's way, also nets marked do-not-touch, and may take them to any layer of their guides: a first layout moved six neighbours, one of them onto Metal5. Every net near the changed nets' guides whose wire or guides reach above Metal4 therefore lends its wire to the database while the same shapes stand as special wiring, which the router never moves, and takes it back after routing; the script fails unless each wire comes back whole. The other neighbours may move, on Metal1 to Metal4, which change anyway. Antennas are checked after routing, and a violation stops the script, since a repair diode would be a new cell. Fill is neither removed nor placed again.
+The detailed router moves wires of neighbouring nets out of a new wire's way, also nets marked do-not-touch, and may take them to any layer of their guides. Every net near the changed nets' guides whose wire or guides reach above Metal3 therefore lends its wire to the database while the same shapes stand as special wiring, which the router never moves, and takes it back after routing; the script fails unless each wire comes back whole. The other neighbours may move, on Metal1 to Metal3. Antennas are checked after routing, and a violation stops the script, since a repair diode would be a new cell. Fill is neither removed nor placed again.
 
 Routing
 -------

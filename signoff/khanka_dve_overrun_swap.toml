@@ -81,13 +81,12 @@ committed = "views/overrun_swap/khanka_dve_spares.txt"
 built = "build/eco/overrun_swap/handoff/khanka_dve_spares.txt"
 
 # A metal-only change: every cell of 1.2 stays as it is, fill included, and
-# the change takes three spares. It is routed on Metal1 to Metal4, so Via4,
-# Metal5 and the two top metals with their vias, where the supply grid is,
-# keep every shape.
+# the change takes three spares. It is routed on Metal1 to Metal3, so Via3,
+# Metal4 and all above, the supply grid among them, keep every shape.
 [frozen]
 start = "build/eco/spare_cells/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"
@@ -107,8 +106,8 @@ max = 0
 
 # The change has 12 nets: 3 new ones, 2 that go (the outputs of the two 1.1
 # gates that it bypasses) and 7 whose pins change. The router may move a
-# neighbour below Metal4 out of the way of each of the 10 that it routes
-# (the first layout moved 1), so 22 at most.
+# neighbour on Metal1 to Metal3 out of the way of each of the 10 that it
+# routes (the layout moved none), so 22 at most.
 [[goal]]
 figure = "nets_rerouted"
 max = 22

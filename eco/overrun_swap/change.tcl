@@ -55,6 +55,7 @@ proc metal_move {iterm net} {
         $old setDoNotTouch 0
         $iterm disconnect
         lappend ::metal_nets $old
+        lappend ::metal_lost $old
     }
     $net setDoNotTouch 0
     $iterm connect $net
@@ -186,12 +187,25 @@ proc metal_pins_free {inst} {
     return 1
 }
 
-# The three spares come from one G cluster: the nearest to OVERRUN, whose
-# keep term has the least slack, among those whose farthest distance to the
-# cells that they join is within reach.
-set joined [list [metal_centre $start_gate] [metal_centre $swap_gate] [metal_centre $set_gate] \
-    [metal_centre $keep_gate] [metal_centre $overrun]]
+# Distance from a spare to a net of 1.2: to the nearest shape of its wire,
+# since a net that only gains a pin keeps its wire and takes a branch from it
+proc metal_wire_distance {point net} {
+    lassign $point x y
+    set best Inf
+    $::metal_shapes begin [$net getWire]
+    while {[$::metal_shapes next $::metal_shape]} {
+        set dx [expr {max(0.0, [$::metal_shape xMin] / $::metal_dbu - $x, $x - [$::metal_shape xMax] / $::metal_dbu)}]
+        set dy [expr {max(0.0, [$::metal_shape yMin] / $::metal_dbu - $y, $y - [$::metal_shape yMax] / $::metal_dbu)}]
+        set best [expr {min($best, $dx + $dy)}]
+    }
+    return $best
+}
+
+# The three spares come from one G cluster: the nearest to OVERRUN, whose keep
+# term has the least slack, among those in which each spare lies within reach
+# of the nets and the register that it joins and has its pins free.
 set kinds {inverter sg13g2_inv_1 nand2 sg13g2_nand2_1 nand3 sg13g2_nand3_1}
+set joins [dict create inverter [list $start_event_n] nand2 [list $swap] nand3 [list $set_n $keep_n]]
 set clusters [dict create]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$metal_block getInsts]] {
     if {![regexp {^spare_(c\d+)_\d+$} [$inst getName] -> cluster]} continue
@@ -201,37 +215,44 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
 }
 set candidates {}
-dict for {cluster spares} $clusters {
-    if {[llength [lsort -unique [dict keys $spares]]] != [dict size $kinds]} continue
-    set far 0
-    set near 0
-    foreach {kind inst} $spares {
-        foreach point $joined { set far [expr {max($far, [metal_distance [metal_centre $inst] $point])}] }
-        set near [expr {max($near, [metal_distance [metal_centre $inst] [metal_centre $overrun]])}]
+dict for {cluster members} $clusters {
+    if {[llength [lsort -unique [dict keys $members]]] != [dict size $kinds]} continue
+    set near Inf
+    foreach {kind inst} $members {
+        if {$kind eq "nand3"} { set near [expr {min($near, [metal_distance [metal_centre $inst] [metal_centre $overrun]])}] }
     }
-    if {$far <= $metal_reach_um} { lappend candidates [list $cluster $near $far] }
+    lappend candidates [list $cluster $near]
 }
 set spares {}
 foreach candidate [lsort -real -index 1 $candidates] {
-    lassign $candidate cluster spare_near spare_far
+    lassign $candidate cluster
     set spares [dict create]
+    set spare_far 0
     foreach {kind inst} [dict get $clusters $cluster] {
-        if {![dict exists $spares $kind] && [metal_pins_free $inst]} { dict set spares $kind $inst }
+        if {[dict exists $spares $kind]} continue
+        set far [expr {$kind eq "nand3" ? [metal_distance [metal_centre $inst] [metal_centre $overrun]] : 0}]
+        foreach net [dict get $joins $kind] { set far [expr {max($far, [metal_wire_distance [metal_centre $inst] $net])}] }
+        if {$far <= $metal_reach_um && [metal_pins_free $inst]} {
+            dict set spares $kind $inst
+            set spare_far [expr {max($spare_far, $far)}]
+        }
     }
     if {[dict size $spares] == [dict size $kinds]} break
     set spares {}
 }
 if {![llength $spares]} { error "metal: no cluster with the three spares free and within $metal_reach_um um" }
+set spare_near [metal_distance [metal_centre [dict get $spares nand3]] [metal_centre $overrun]]
 set tie_lo [$metal_block findNet spare_${cluster}_lo]
 set tie_hi [$metal_block findNet spare_${cluster}_hi]
-puts [format "metal: cluster %s, spares %s, %.1f um from OVERRUN, farthest joined cell %.1f um" $cluster \
-    [join [lmap inst [dict values $spares] {$inst getName}] ", "] $spare_near $spare_far]
+puts [format "metal: cluster %s, spares %s, nand3 %.1f um from OVERRUN, each spare within %.1f um of what it joins" \
+    $cluster [join [lmap inst [dict values $spares] {$inst getName}] ", "] $spare_near $spare_far]
 
 # the what-if measures here first, before the edit
 if {[info exists metal_query_only] && $metal_query_only} { return }
 
-# the edit
+# the edit; a net that loses a pin loses its wire too
 set metal_nets {}
+set metal_lost {}
 set metal_marks [dict create]
 proc metal_new_net {name} {
     set net [odb::dbNet_create $::metal_block $name]
@@ -271,8 +292,10 @@ foreach {gate net} [list $next_gate $next_old $read_gate $read_gate_net] {
     puts "metal: [$gate getName]/Y left open, net [$net getName] removed"
     lappend metal_removed [$net getName]
     set metal_nets [lmap item $metal_nets { expr {$item eq $net ? [continue] : $item} }]
+    set metal_lost [lmap item $metal_lost { expr {$item eq $net ? [continue] : $item} }]
     dict unset metal_marks $net
     odb::dbNet_destroy $net
 }
 set metal_nets [lsort -unique $metal_nets]
+set metal_lost [lsort -unique $metal_lost]
 set metal_spares [dict values $spares]

@@ -20,8 +20,9 @@ set metal_reach_um $::env(METAL_REACH_UM)
 set metal_top_layer $::env(METAL_TOP_LAYER)
 source [file join [file dirname [info script]] change.tcl]
 
-# the changed nets are routed again from scratch, on the lower layers
-foreach net $metal_nets {
+# A net that only gains a pin keeps its wire and gets a branch to it; one that
+# loses a pin is routed again from scratch, on the lower layers.
+foreach net $metal_lost {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }

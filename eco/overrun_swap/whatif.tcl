@@ -58,18 +58,24 @@ foreach inst $metal_spares {
     puts [format "metal what-if: through %-16s %-16s setup slack %7.3f ns" [$inst getName] [[$inst getMaster] getName] \
         [worst_slack -through [get_pins [$inst getName]/Y]]]
 }
-puts [format "metal what-if: cluster %s, farthest joined cell %.1f um" $cluster $spare_far]
+puts [format "metal what-if: cluster %s, each spare within %.1f um of what it joins" $cluster $spare_far]
 
-# distance from each spare to the cells that drive its inputs and take its output
+# distance from each spare to the wire of each 1.2 net that it joins, or to
+# the other spare or register of a new net
 foreach inst $metal_spares {
     set far {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[$net getWire] ne "NULL"} {
+            lappend far [format "%s %.1f um from the wire of %s" $pin [metal_wire_distance [metal_centre $inst] $net] [$net getName]]
+            continue
+        }
         foreach other [$net getITerms] {
             if {[$other getInst] eq $inst || [$iterm isOutputSignal] == [$other isOutputSignal]} continue
-            lappend far [format "%s %s %.1f um" [expr {[$iterm isOutputSignal] ? "to" : "from"}] [[$other getInst] getName] \
-                [metal_distance [metal_centre $inst] [metal_centre [$other getInst]]]]
+            lappend far [format "%s %.1f um %s %s" $pin [metal_distance [metal_centre $inst] [metal_centre [$other getInst]]] \
+                [expr {[$iterm isOutputSignal] ? "to" : "from"}] [[$other getInst] getName]]
         }
     }
     puts "metal what-if: [$inst getName] [join $far {, }]"
