@@ -58,12 +58,11 @@ metal-cones: $(SPARE_STAMPS)/finish $(METAL_NETLIST)
 		--log $(METAL_LOGS)/cones.log --expect $(METAL_DIR)/changed_points.txt
 
 # Setup slack of the changed paths before and after the edit, with placement
-# estimates at the slow corner. METAL_REACH_UM bounds the distance from a
-# spare to the cells that it joins: the least slack of a changed path in 1.2
-# is 2.42 ns (through the swap), and the spare plan's envelope of 0.11 ns +
-# 6.5 ps/um with its 0.1 ns reserve allows 339 um for that.
-METAL_REACH_UM = 330
-METAL_TOP_LAYER = Metal4
+# estimates at the slow corner. A spare is taken within the spare plan's reach
+# of what it joins, measured to the nearest shape of each net's wire, and the
+# change is routed on Metal1 to Metal3.
+METAL_REACH_UM = 165
+METAL_TOP_LAYER = Metal3
 
 $(METAL_REPORTS)/whatif.txt: $(SPARE_STAMPS)/finish $(METAL_DIR)/whatif.tcl $(METAL_DIR)/change.tcl
 	mkdir -p $(METAL_REPORTS) $(METAL_LOGS)
