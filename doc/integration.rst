@@ -146,16 +146,16 @@ Test
 
 Shift runs both clocks at 25 MHz, and every scan port then has the 10 ns budget given under Port budgets. Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, and no chain mixes the two clocks.
 
-========= ================ ================= =========== ============= ====================
-chain     input            output            clock       release 1.0   releases 1.1 and 1.2
-========= ================ ================= =========== ============= ====================
+========= ================ ================= =========== ============= ==========================
+chain     input            output            clock       release 1.0   releases 1.1, 1.2 and 1.3
+========= ================ ================= =========== ============= ==========================
 0 to 4    ``scan_in[i]``   ``scan_out[i]``   ``clk``     485 each      485 each
 5         ``scan_in[5]``   ``scan_out[5]``   ``clk``     485           486
 6         ``scan_in[6]``   ``scan_out[6]``   ``clk``     486           486
 7         ``scan_in[7]``   ``scan_out[7]``   ``cfg_clk`` 83            83
-========= ================ ================= =========== ============= ====================
+========= ================ ================= =========== ============= ==========================
 
-Release 1.1 adds the ``OVERRUN`` flip-flop to chain 5, after ``START_PENDING``. The spare flip-flops of release 1.2 are in no chain.
+Release 1.1 adds the ``OVERRUN`` flip-flop to chain 5, after ``START_PENDING``. The spare flip-flops of release 1.2 are in no chain, and release 1.3 uses none.
 
 The SRAMs' BIST and test pins are tied inside the block (in the RTL wrapper of each SRAM), and none reaches the block's edge:
 
@@ -218,6 +218,15 @@ Each spare is named ``spare_<cluster>_<index>`` and has its kit cell as master. 
 A metal-only change may rewire any spare and its cluster's tie nets, using any metal and via layer up to Metal5 inside the block, after clearing the do-not-touch marks of what it uses. It may not add, move, resize or remove a cell, fill included, since it is judged with every base layer kept. Each spare input is tied at its non-controlling level, so an input that the change leaves unused stays on its tie net. Buffering for a longer net must come from the spares' ``buf_2`` and ``buf_8``. A spare gate adds up to 0.11 ns + 6.5 ps/um of its distance from the net at the slow corner, so a path needs 1.28 ns of slack to take one 165 um away (physical design document, section Spare cells).
 
 A spare flip-flop's clock is tied low, its reset inactive and its scan enable at 0, so it draws no clock power and holds an unknown value. Before it is used, a change must join its ``CLK`` to a clock leaf net of the same clock and clock gate as the registers it works with, with fewer than 8 sinks (on the free-running ``clk``, 237 of the 276 leaf nets have room, the nearest a median 55 um from an R cluster), its ``RESET_B`` to the reset net of those registers, and its ``SCE``, ``SCD`` and ``Q`` into a scan chain of the same clock beside it. That chain then grows by one, and the table under Test changes with it. The clock tree gains one sink, and a join to a distant leaf can move that leaf's latency by tens of picoseconds, so the change must check the skew again.
+
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 is the first change made with the spares. For software, a start event in the cycle of a swap now sets ``OVERRUN`` too, so a field that waits behind the new one always shows in ``STATUS``, and ``ID`` reads 0x4B44_5603 (interface document, sections Registers and Coefficient sets and field start). Nothing else that software sees changes.
+
+For the chip, 1.3 differs from 1.2 in five masks: Metal1, Via1, Metal2, Via2 and Metal3. Every base layer, Via3, Metal4, Via4, Metal5 and the top metals with their vias are those of 1.2, and so are the ports, pins, outline, supply straps, scan chains and clock insertion; the sign-off configuration of 1.3 holds all of these with ``[frozen]``. A chip that has taped out 1.2 takes 1.3 with new masks for those five layers alone.
+
+The change takes three spares of cluster c064, ``spare_c064_00`` (``inv_1``), ``spare_c064_03`` (``nand2_1``) and ``spare_c064_05`` (``nand3_1``), and leaves the other 963 spares as 1.2 placed them. ``views/overrun_swap/khanka_dve_spares.txt`` marks each used spare with the net that it drives and that net's loads, and every other spare as free. A later change takes its spares from the free ones. With these three gone, one logic cell lies beyond the plan's reach of 165 um from a free ``nand2_1`` (169.4 um) and four from a free ``nand3_1`` (the farthest 174.7 um), all capture registers of SRAM bank 3 beside c064; for every other kit cell the free spares still reach every logic cell within 156 um (``make metal-spare-check``, run 18 in ``runs/``).
 
 Two instances
 -------------
@@ -500,3 +509,5 @@ pin      use     layer      straps    count  width  pitch  first  last
 ``VDD``  power   TopMetal1  vertical  41     2.20   37.80  44.02  1556.02
 ``VSS``  ground  TopMetal1  vertical  41     2.20   37.80  25.12  1537.12
 =======  ======  =========  ========  =====  =====  =====  =====  =======
+
+Release 1.3 has the views of 1.2, written by ``make metal-handoff`` into ``build/eco/overrun_swap/handoff/``. Its LEF, Liberty files and spare table are committed in ``views/overrun_swap/`` and compared by the release 1.3 sign-off configuration, and ``make metal-view-check`` checks the LEF and Liberty against the layout. Pins, outline, supply straps and clock insertion are those of 1.2, so 1.3 takes the place of 1.2 in the chip.

@@ -3,7 +3,7 @@ Khanka-DVE specification
 
 Khanka-DVE is the kaleidoscope fold-and-resample engine of a DVE channel. It walks an output window in raster order, maps each output pixel to a source position with an incremental affine transform, folds that position through a program of up to eight conditional mirror reflections, reads the 2x2 source footprint from a cache of sixteen 8x8 tiles, filters it bilinearly and hands the pixel to the keyer. The block is one flat level, ``khanka_dve``, in IHP SG13G2, with a core clock ``clk`` of 140 MHz (7.1428 ns) and a configuration clock ``cfg_clk`` of 50 MHz. It holds four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` two-port SRAMs.
 
-The ports, registers and the outcome of every meeting of requests are given in the interface document. The reference model in ``model/`` implements every rule of this document bit-exactly, and the testbench compares every pixel against it.
+The ports, registers and the outcome of every meeting of requests are given in the interface document. Releases 1.1 to 1.3 change only the register block (``STATUS`` bit 4 ``OVERRUN`` and its rule, and the value of ``ID``), so every rule of this document holds for all of them. The reference model in ``model/`` implements every rule of this document bit-exactly, and the testbench compares every pixel against it.
 
 Number formats
 --------------

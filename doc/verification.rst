@@ -218,6 +218,15 @@ The commit run also reads the unlisted addresses one bit away from ``ID`` and ``
 
 The ECO's own checks (``make eco-checks``) are the equivalence of the ECO's routed netlist with the patched RTL at ``test_mode`` 0 and 1, which must pass, and with the released RTL, which must end with a proved difference (exit 1); the scan shift through every chain of the ECO's netlist, against 1.0's chain report with chain 5 one flop longer; the four-state reset run on the patched RTL; and the view, slice, clock and utilization checks on the ECO's layout. Their figures are in run 14.
 
+Release 1.3
+-----------
+
+Release 1.3 is verified with the testbench and model of ``eco/overrun_swap``, applied after the patches of 1.1 to a copy of the 1.0 sources (``make metal-copy``), and sign-off runs that bench on the copy through the release 1.3 configuration. The bench compares ``ID`` with 0x4B44_5603. Its swap-edge cases place the first 1 of ``field_start`` on edges t, t + 1 and t + 2 round the end of a field with a start pending, each alone and each with a clearing write of ``CONTROL`` bit 2 in the cycle of the event, and expect ``OVERRUN`` at 1 in every case; with the state checks the bench also compares the write's edge with the one it predicted. The same cases run with a swap that copies an empty window, where the event on t + 2 must leave ``OVERRUN`` at 0 (design review, row S17). Events with no field active and no start pending still expect 0.
+
+``make metal-bench-released`` runs the 1.3 bench on the 1.2 RTL, with every check reported, and requires exactly the failures listed in ``eco/overrun_swap/released_misses.txt``: the ``ID`` reads and the swap-cycle events, in the commit run and the two reset runs, and nothing else. It fails on a copy of that list one line short. ``make metal-bench-mutants`` runs five mutants of the new set term (the term dropped, ``START_PENDING`` stuck at 1 or inverted, the OR made an AND, the start event dropped), each of which must fail the commit run with a given message (``tests/cases/metal_mutants.txt``). The patched model adds tests of the clearing write against the event on the three edges and of the empty window.
+
+The layout's own checks (``make metal-checks``) are the equivalence of the routed netlist with the 1.3 RTL at ``test_mode`` 0 and 1; the comparison with the 1.2 RTL, which must end with a proved difference at points that ``eco/overrun_swap/changed_points.txt`` lists and fails on a list without ``OVERRUN``; the scan shift through every chain at the lengths of 1.1; the four-state reset run on the 1.3 RTL; the spare check with the used spares of ``eco/overrun_swap/spares_used.txt``, which fails on a copy with a used spare's input back on its tie net and on one with a free spare's input left open; and the view, slice, clock and utilization checks. The equivalence checker stops at the first difference that it proves, so the comparison with the 1.2 RTL names ``OVERRUN`` and ``cfg_rdata[0]`` but not ``read_data[0]``; the ``ID`` difference shows in the bench run on the 1.2 RTL.
+
 Not checked
 -----------
 

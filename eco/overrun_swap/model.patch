@@ -49,7 +49,7 @@
              regs = self.active_field()
              self.start(regs)
              self.write(regs, km.ADDR_CONTROL, 4)
-@@ -489,6 +490,22 @@
+@@ -489,6 +490,40 @@
              self.assertEqual(regs.overrun, overrun, second)
              self.assertEqual(regs.field_active, 1, second)
  
@@ -68,6 +68,24 @@
 +                           last_pixel_taken=edge == 11)
 +            self.assertEqual(regs.overrun, 1, second)
 +            self.assertEqual(regs.field_active, 1, second)
++
++    def test_overrun_empty_window_round_end_of_field(self):
++        # the pending start copies a set with an empty window, so FIELD_ACTIVE
++        # stays 0 after its swap on edge 12: an event in the swap cycle still
++        # sets OVERRUN, one on the edge after finds nothing active or pending
++        for second, overrun, swaps in ((10, 1, [12]), (11, 1, [12, 13]), (12, 0, [12, 14])):
++            regs = self.active_field()
++            self.write(regs, km.ADDR_OUT_SIZE, 0)
++            self.write(regs, km.ADDR_CONTROL, 1)
++            self.start(regs)
++            self.write(regs, km.ADDR_CONTROL, 4)
++            self.assertEqual(regs.status(), 0x0D)
++            port = [0] * 16
++            port[second] = port[second + 1] = 1
++            self.assertEqual(self.port_edges(regs, port, last_pixel_edge=10), swaps, second)
++            self.assertEqual(regs.overrun, overrun, second)
++            self.assertEqual(regs.field_active, 0, second)
++            self.assertTrue(regs.swaps[-1][1].empty, second)
 +
      def test_overrun_without_pending_start(self):
          # nothing is pending, so the field simply ends on edge 11
