@@ -23,7 +23,8 @@ METAL_VERIFY_RTL = $(addprefix $(METAL_SRC)/,$(shell grep -v '^ *\#' rtl/files.f
 
 .PHONY: metal-copy metal-synth metal-cones metal-whatif metal-layout metal metal-handoff metal-views metal-view-check \
 	metal-equivalence metal-equivalence-released metal-scan-sim metal-xcheck metal-spare-check metal-spare-check-fail \
-	metal-checks metal-bench metal-bench-released metal-bench-mutants metal-model-test metal-layers
+	metal-checks metal-bench metal-bench-released metal-bench-mutants metal-model-test metal-layers metal-paths \
+	metal-image
 
 # patched copy: the 1.0 sources with the patches of 1.1, then those of 1.3
 $(METAL_STAMPS)/copy: $(METAL_PATCHES) eco/copy_design.py tools/metal.mk $(shell find $(ECO_COPIED) -type f)
@@ -134,6 +135,15 @@ $(METAL_REPORTS)/route_diff.txt: $(METAL_STAMPS)/finish flow/route_diff.py
 metal-layers: $(METAL_REPORTS)/route_diff.txt
 	grep "differ" $<
 
+# picture of the OVERRUN change: its nets' wires alone over the cells
+METAL_IMAGE_NETS = eco_swap_start_event eco_swap_set_n eco_swap_overrun_next eco_overrun_overrun_set_n \
+	eco_overrun_overrun_keep_n
+
+metal-image: $(METAL_STAMPS)/finish flow/change_image.tcl
+	IMAGE_DEF=$(METAL_RESULTS)/6_final.def IMAGE_FILE=$(CURDIR)/doc/layout_1_3_change.png FLOW_HOME=$(FLOW_HOME) \
+		PDK_ROOT=$(PDK_ROOT) IMAGE_NETS="$(METAL_IMAGE_NETS)" QT_QPA_PLATFORM=offscreen \
+		openroad -exit -threads 4 flow/change_image.tcl > $(METAL_LOGS)/image.log 2>&1 || (tail -20 $(METAL_LOGS)/image.log; false)
+
 # hand-off views of 1.3, each timing view from a session of its own corner
 METAL_SPEF_slow = $(METAL_HANDOFF)/khanka_dve.spef
 METAL_SPEF_fast = $(METAL_RESULTS)/khanka_dve_fast.spef
@@ -143,6 +153,19 @@ $(METAL_SPEF_slow) $(METAL_SPEF_fast): $(METAL_STAMPS)/finish flow/write_spef.tc
 	FLOW_HOME=$(FLOW_HOME) SPEF_DEF=$(METAL_RESULTS)/6_final.def SPEF_CORNER=$(if $(findstring fast,$@),fast,slow) SPEF_FILE=$@ \
 		openroad -exit -threads 4 flow/write_spef.tcl > $(METAL_LOGS)/spef_$(if $(findstring fast,$@),fast,slow).log 2>&1 \
 		|| (tail -20 $(METAL_LOGS)/spef_$(if $(findstring fast,$@),fast,slow).log; false)
+
+# setup and hold of the changed paths on the extracted layouts of 1.2 and 1.3
+METAL_PATHS_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) FLOW_DIR=$(CURDIR)/flow \
+	PROJECT_SDC=$(CURDIR)/constraints/khanka_dve_func.sdc
+
+metal-paths: $(METAL_STAMPS)/finish $(METAL_SPEF_slow) $(METAL_SPEF_fast) $(SPARE_SPEF_slow) $(SPARE_SPEF_fast)
+	$(METAL_PATHS_ENV) CHECK_ODB=$(SPARE_RESULTS)/6_final.odb CHECK_SLOW_SPEF=$(SPARE_SPEF_slow) \
+		CHECK_FAST_SPEF=$(SPARE_SPEF_fast) $(LAYPNR) -exit -threads 4 $(METAL_DIR)/paths.tcl > $(METAL_LOGS)/paths_1_2.log 2>&1 \
+		|| (tail -20 $(METAL_LOGS)/paths_1_2.log; false)
+	$(METAL_PATHS_ENV) CHECK_ODB=$(METAL_RESULTS)/6_final.odb CHECK_SLOW_SPEF=$(METAL_SPEF_slow) \
+		CHECK_FAST_SPEF=$(METAL_SPEF_fast) $(LAYPNR) -exit -threads 4 $(METAL_DIR)/paths.tcl > $(METAL_LOGS)/paths_1_3.log 2>&1 \
+		|| (tail -20 $(METAL_LOGS)/paths_1_3.log; false)
+	for release in 1_2 1_3; do echo "release $$release"; grep "^metal paths" $(METAL_LOGS)/paths_$$release.log; done
 
 $(METAL_HANDOFF)/khanka_dve.lef: $(METAL_STAMPS)/finish flow/write_abstract.tcl
 	mkdir -p $(METAL_HANDOFF)
