@@ -1,6 +1,28 @@
 Khanka-DVE release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the first metal-only change of the block, made with the spare cells of release 1.2. A start event in the cycle of a swap now sets ``OVERRUN`` too, since such an event waits a whole field behind the new one, and ``ID`` reads 0x4B44_5603 (interface document, sections Registers, Coefficient sets and field start, and Where requests meet). Nothing else that software sees changes. The layout is that of 1.2 in every base layer and in Via3, Metal4 and everything above, so a chip that has taped out 1.2 takes 1.3 with new Metal1, Via1, Metal2, Via2 and Metal3 masks alone (integration notes, section Metal-only change of release 1.3).
+
+It is an ECO on the routed layout of release 1.2 and contains:
+
+- the patches of ``eco/overrun_swap`` for the RTL, the reference model and the testbench, which ``make metal-copy`` applies after those of 1.1;
+- the change on the 1.2 database, ``eco/overrun_swap/change.tcl``, which finds every cell and net by query and takes three spares of cluster c064, its what-if (``make metal-whatif``) and the layout script ``eco/overrun_swap/layout.tcl``, which routes only the changed nets on Metal1 to Metal3 and adds, removes, moves or resizes no cell;
+- its sign-off configuration ``signoff/khanka_dve_overrun_swap.toml``, with the same limits, the resynthesized 1.3 netlist, a ``[frozen]`` table that starts at the 1.2 routed database and keeps every base layer and Via3 and above, and goals of 0 cells added, removed, moved and resized and at most 22 nets rerouted;
+- the own checks of the change (``make metal-checks``): equivalence with the 1.3 RTL, a proved difference from the 1.2 RTL at the listed points only, the 1.3 testbench failing on the 1.2 RTL at exactly the listed checks, the set-term mutants, the spare check with the used spares, and the scan, reset, view, slice, clock and utilization checks;
+- the 1.3 views in ``views/overrun_swap/``, with a spare table that marks the used spares and what they drive.
+
+The whole sign-off of the 1.3 configuration gave SIGNOFF PASS (*Metal-only change on the release 1.2 layout*, run 18 in ``runs/``): 0 cells added, removed, moved or resized, 12 nets rerouted, no change in Via3 or above, setup +0.367 ns and hold +0.113 ns as in 1.2, 0 DRC markers, LVS clean, drop 0.042%. The changed paths keep at least 1.842 ns of setup and 0.296 ns of hold. The routed netlist is proved equal to the 1.3 RTL at ``test_mode`` 0 and 1, and differs from the 1.2 RTL at the listed points only.
+
+Release 1.3 leaves open what releases 1.0 to 1.2 leave open, apart from the swap-cycle event, which now sets ``OVERRUN``, and the metal-only change, which has now been made and judged with ``base_layers`` kept. It also leaves:
+
+- with an empty window, an event sampled on the edge after the last pixel sets ``OVERRUN`` although no field is late, since the bit follows the state in the event's cycle (design review, row S17);
+- with cluster c064's spares taken, one logic cell lies 169.4 um from the nearest free ``nand2_1`` and four lie up to 174.7 um from the nearest free ``nand3_1``, beyond the plan's reach of 165 um; all are capture registers of SRAM bank 3;
+- the equivalence checker names only the first difference it proves, so the comparison with the 1.2 RTL shows ``OVERRUN``, and the ``ID`` difference is shown by the bench on the 1.2 RTL;
+- the two 1.1 gates that the change bypasses (``u_cfg_regs.eco_overrun_overrun_next`` and ``u_cfg_port.eco_overrun_read_data_0``) stay in place with open outputs, and ``ID`` bit 1 is still set by the 1.1 ``or2``.
+
 Release 1.2
 -----------
 
@@ -23,7 +45,7 @@ Release 1.2 leaves open what releases 1.0 and 1.1 leave open, and also:
 - a spare flip-flop needs a clock leaf, a reset and a chain before use, and the clock tree gains a sink; a join to a distant leaf can use up the 74 ps left below the skew limit;
 - the setup slack fell 6 ps, because the router moved 258 neighbouring wires to fit the tie nets;
 - the placed utilization is 57.73%, so the block has no room for more spares under the 58% that the utilization check allows;
-- no metal-only change has yet been made with the spares, so ``[frozen]`` with ``base_layers`` has not been run.
+- no metal-only change has yet been made with the spares, so ``[frozen]`` with ``base_layers`` has not been run (release 1.3 has since made one).
 
 Release 1.1
 -----------
@@ -42,7 +64,7 @@ The release is commit ``4304858``. On a clean checkout of it, ``make signoff`` g
 
 Release 1.1 leaves open what release 1.0 leaves open (section Known limitations), and also:
 
-- a start event in the cycle of a swap waits a whole field behind the new one without setting ``OVERRUN``, since ``FIELD_ACTIVE`` is 0 in that cycle, as the bit's definition gives;
+- a start event in the cycle of a swap waits a whole field behind the new one without setting ``OVERRUN``, since ``FIELD_ACTIVE`` is 0 in that cycle, as the bit's definition gives (release 1.3 sets it);
 - the chip's TopMetal2 grid is proposed, not drawn, so its DRC, its TopVia2 cuts and current density are not analysed;
 - the shift slack is 76 ps lower (+1.308 ns), since a register-port address bit on the worst crossing path drives one more gate.
 
@@ -75,4 +97,4 @@ Known limitations
 - One mutant, ``read_fy`` of the resampler never reset, cannot be seen at any port; sign-off either replaces it as proved equal or lists it as a survivor, depending on whether its proof ends in time.
 - The timing views hold clock-to-output and latency without the block's 5% OCV derates, while setup and hold include them.
 - The clock trunk is a held spine from the south pin to the core centre, below which the tree builder balances every sink. It is not an H-tree.
-- The ECO stage repairs timing only. Releases 1.0 and 1.1 have no spare cells, and a logic change on them takes free sites, as the field-overrun ECO of release 1.1 does; release 1.2 has spares (section Release 1.2).
+- The ECO stage repairs timing only. Releases 1.0 and 1.1 have no spare cells, and a logic change on them takes free sites, as the field-overrun ECO of release 1.1 does; release 1.2 has spares (section Release 1.2), three of which release 1.3 uses.

@@ -31,6 +31,22 @@ khanka_dve_field_overrun,setup_slack_ns,0.373448
 khanka_dve_field_overrun,synth_cells,30534
 khanka_dve_field_overrun,timed_endpoints,21338
 khanka_dve_field_overrun,wire_length_um,1.72971e+06
+khanka_dve_overrun_swap,bench_cycles,33310
+khanka_dve_overrun_swap,bench_hit_pixels_per_cycle,1
+khanka_dve_overrun_swap,bench_pixels_per_cycle,0.4919
+khanka_dve_overrun_swap,cell_area_um2,551376
+khanka_dve_overrun_swap,core_area_um2,1.62212e+06
+khanka_dve_overrun_swap,die_area_um2,1.68211e+06
+khanka_dve_overrun_swap,excepted_endpoints,9242
+khanka_dve_overrun_swap,exceptions,18
+khanka_dve_overrun_swap,hold_slack_ns,0.112701
+khanka_dve_overrun_swap,max_delays_ns,37.1428
+khanka_dve_overrun_swap,period_ns,7.1428
+khanka_dve_overrun_swap,power_mw,44.2404
+khanka_dve_overrun_swap,setup_slack_ns,0.366883
+khanka_dve_overrun_swap,synth_cells,30616
+khanka_dve_overrun_swap,timed_endpoints,21338
+khanka_dve_overrun_swap,wire_length_um,1.74091e+06
 khanka_dve_spare_cells,bench_cycles,33310
 khanka_dve_spare_cells,bench_hit_pixels_per_cycle,1
 khanka_dve_spare_cells,bench_pixels_per_cycle,0.4919
