@@ -124,7 +124,7 @@ bit                meaning
 ``REFUSED``        sticky: a shadow write was discarded because ``COMMIT`` was 1
 ``START_PENDING``  a field start has been registered and waits for the previous field to leave
 ``FIELD_ACTIVE``   a field has started and its last pixel has not yet left the pixel port
-``OVERRUN``        sticky: a start event was registered while ``FIELD_ACTIVE`` or ``START_PENDING`` was 1, so a field leaves late. Cleared by a 1 in ``CONTROL`` bit 2 and by ``rst_n``
+``OVERRUN``        sticky: a start event was registered while ``FIELD_ACTIVE`` or ``START_PENDING`` was 1, so a field leaves late (but see an empty window, below). Cleared by a 1 in ``CONTROL`` bit 2 and by ``rst_n``
 ================== =================================================================================
 
 Coefficient sets and field start
@@ -145,7 +145,7 @@ The delays count rising edges of ``clk`` from edge 0, the first edge that sample
 
 While a field is active, ``FIELD_ACTIVE`` falls on the edge after the one, t, that takes its last pixel at the pixel port. The swap of a pending start is then the cycle between edges t + 1 and t + 2, and lands on edge t + 2. A start event whose first 1 is sampled on edge t or earlier comes before that swap and merges with the pending start; one sampled on edge t + 1 is in the cycle of the swap; one sampled on edge t + 2 or later comes after it and waits for the new field to leave.
 
-A start event sets ``OVERRUN`` on edge 1, the edge that sets ``START_PENDING``, when ``FIELD_ACTIVE`` or ``START_PENDING`` is 1 in the cycle of the event. Round the end of a field with a start pending, an event whose first 1 is sampled on edge t or earlier, on edge t + 1 (the swap cycle, where ``FIELD_ACTIVE`` is 0 and ``START_PENDING`` still 1) or on edge t + 2 or later therefore sets it. A start event while no field is active and no start is pending never sets it. A clearing write in the cycle of a setting event loses to the set. Software that sees ``OVERRUN`` knows that at least one field reached the keyer late, and clears the bit by writing 1 to ``CONTROL`` bit 2. In releases 1.1 and 1.2 only ``FIELD_ACTIVE`` set it, so an event in the swap cycle left it 0 although its field was late.
+A start event sets ``OVERRUN`` on edge 1, the edge that sets ``START_PENDING``, when ``FIELD_ACTIVE`` or ``START_PENDING`` is 1 in the cycle of the event. Round the end of a field with a start pending, an event whose first 1 is sampled on edge t or earlier, on edge t + 1 (the swap cycle, where ``FIELD_ACTIVE`` is 0 and ``START_PENDING`` still 1) or on edge t + 2 or later therefore sets it. A start event while no field is active and no start is pending never sets it. If the swap at the end of the field copies an empty window, ``FIELD_ACTIVE`` stays 0 after it: an event sampled on edge t + 1 then still sets ``OVERRUN``, although its own swap follows two edges after the event and no field is late, and one sampled on edge t + 2 or later does not set it. A clearing write in the cycle of a setting event loses to the set. Software that sees ``OVERRUN`` knows that at least one field reached the keyer late, and clears the bit by writing 1 to ``CONTROL`` bit 2. In releases 1.1 and 1.2 only ``FIELD_ACTIVE`` set it, so an event in the swap cycle left it 0 although its field was late.
 
 Where requests meet
 -------------------
@@ -161,6 +161,7 @@ commit write in the cycle of a start event     the event records ``COMMIT`` as i
 start event in the cycle of a swap             the swap takes the earlier event; the new one sets ``START_PENDING`` again, records ``COMMIT`` as the swap leaves it and sets ``OVERRUN``, since ``START_PENDING`` is 1 in the swap cycle. At the end of a field this is a first 1 of ``field_start`` sampled on the edge after the one that takes the last pixel; one edge earlier the event merges with the pending start, one edge later it follows the swap
 start event one edge before a swap             the first 1 is sampled on the edge that takes the last pixel, with a start pending: the event merges with the pending start and sets ``OVERRUN``
 start event one edge after a swap              the event waits for the new field to leave and sets ``OVERRUN``, since the new field is active
+start event round a swap to an empty window    ``FIELD_ACTIVE`` stays 0 after the swap, so an event in the swap cycle sets ``OVERRUN`` and swaps two edges after its first sample, and one an edge later neither sets ``OVERRUN`` nor waits
 clearing write in the cycle of an overrun      ``OVERRUN`` stays 1: the set wins over the clear, also for an event one edge before, in or one edge after a swap. A clearing write one cycle earlier also leaves it 1, and one cycle later clears it
 start event while the previous field drains    the swap waits until the last pixel has been taken at the pixel port
 fill write against a tile read                 never meet: reads stop during a fill, and a lookup repeats only after the last beat is written

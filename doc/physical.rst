@@ -307,6 +307,8 @@ A metal fix costs one mask for each layer that it alters, so the change is route
 
 The detailed router moves wires of neighbouring nets out of a new wire's way, also nets marked do-not-touch, and may take them to any layer of their guides. Every net near the changed nets' guides whose wire or guides reach above Metal3 therefore lends its wire to the database while the same shapes stand as special wiring, which the router never moves, and takes it back after routing; the script fails unless each wire comes back whole. The other neighbours may move, on Metal1 to Metal3. Antennas are checked after routing, and a violation stops the script, since a repair diode would be a new cell. Fill is neither removed nor placed again.
 
+The layout changed 12 nets, moved no neighbour and took about two minutes after the 1.2 layout; its figures and sign-off are in *Metal-only change on the release 1.2 layout* (run 18 in ``runs/``), and ``doc/layout_1_3_change.png`` (``make metal-image``) shows the wires of the ``OVERRUN`` change alone over the cells.
+
 Routing
 -------
 
@@ -336,9 +338,10 @@ target                what fails                                                
 ``utilization-check`` the outline's ratio, the floorplan's or the placement's utilization                                                                                                 3:2, 53%
 ``view-check``        a port's setup, hold or clock-to-output, or a clock's latency, in a Liberty view against the routed timing; the LEF's outline, pins or obstructions against the DEF 0.5% or 5 ps
 ``spare-check``       a planned spare or tie missing or over 40 um from its cluster point, an input off its tie net, an output connected, a logic cell beyond reach of a kit cell         40, 165 um
+``metal-spare-check`` as ``spare-check``, but a used spare's pin on another net than the change lists, and a logic cell beyond reach of a free spare is reported, not a fault        40, 165 um
 ===================== =================================================================================================================================================================== ================
 
-``routed-checks-fail`` runs each of the first five on a perturbed copy of the routed design and requires each to fail, ``view-check-fail`` does so for the view check, and ``spare-check-fail`` for the spare check on the 1.2 layout.
+``routed-checks-fail`` runs each of the first five on a perturbed copy of the routed design and requires each to fail, ``view-check-fail`` does so for the view check, ``spare-check-fail`` for the spare check on the 1.2 layout, and ``metal-spare-check-fail`` for the spare check on the 1.3 layout, with a used spare's input back on its tie net and a free spare's input left open.
 
 Layout
 ------
