@@ -226,7 +226,7 @@ Release 1.3 is the first change made with the spares. For software, a start even
 
 For the chip, 1.3 differs from 1.2 in five masks: Metal1, Via1, Metal2, Via2 and Metal3. Every base layer, Via3, Metal4, Via4, Metal5 and the top metals with their vias are those of 1.2, and so are the ports, pins, outline, supply straps, scan chains and clock insertion; the sign-off configuration of 1.3 holds all of these with ``[frozen]``. A chip that has taped out 1.2 takes 1.3 with new masks for those five layers alone.
 
-The change takes three spares of cluster c064, ``spare_c064_00`` (``inv_1``), ``spare_c064_03`` (``nand2_1``) and ``spare_c064_05`` (``nand3_1``), and leaves the other 963 spares as 1.2 placed them. ``views/overrun_swap/khanka_dve_spares.txt`` marks each used spare with the net that it drives and that net's loads, and every other spare as free. A later change takes its spares from the free ones. With these three gone, one logic cell lies beyond the plan's reach of 165 um from a free ``nand2_1`` (169.4 um) and four from a free ``nand3_1`` (the farthest 174.7 um), all capture registers of SRAM bank 3 beside c064; for every other kit cell the free spares still reach every logic cell within 156 um (``make metal-spare-check``, run 18 in ``runs/``).
+The change takes three spares of cluster c064, ``spare_c064_00`` (``inv_1``), ``spare_c064_03`` (``nand2_1``) and ``spare_c064_05`` (``nand3_1``), and leaves the other 963 spares as 1.2 placed them. ``views/overrun_swap/khanka_dve_spares.txt`` marks each used spare with the net that it drives and that net's loads, and every other spare as free. A later change takes its spares from the free ones. With these three gone, one logic cell lies beyond the plan's reach of 165 um from a free ``nand2_1`` (169.4 um) and four from a free ``nand3_1`` (the farthest 174.7 um): the capture register ``u_tile_ram.capture_bank3[7]`` for both, and for the ``nand3_1`` also a hold buffer, a repair buffer and a clock leaf buffer beside it, at the east end of SRAM bank 3. For every other kit cell the free spares still reach every logic cell within 156 um (``make metal-spare-check``, run 18 in ``runs/``).
 
 Two instances
 -------------

@@ -19,7 +19,7 @@ The whole sign-off of the 1.3 configuration gave SIGNOFF PASS (*Metal-only chang
 Release 1.3 leaves open what releases 1.0 to 1.2 leave open, apart from the swap-cycle event, which now sets ``OVERRUN``, and the metal-only change, which has now been made and judged with ``base_layers`` kept. It also leaves:
 
 - with an empty window, an event sampled on the edge after the last pixel sets ``OVERRUN`` although no field is late, since the bit follows the state in the event's cycle (design review, row S17);
-- with cluster c064's spares taken, one logic cell lies 169.4 um from the nearest free ``nand2_1`` and four lie up to 174.7 um from the nearest free ``nand3_1``, beyond the plan's reach of 165 um; all are capture registers of SRAM bank 3;
+- with cluster c064's spares taken, one logic cell lies 169.4 um from the nearest free ``nand2_1`` and four lie up to 174.7 um from the nearest free ``nand3_1``, beyond the plan's reach of 165 um, the farthest being the capture register ``u_tile_ram.capture_bank3[7]`` of SRAM bank 3;
 - the equivalence checker names only the first difference it proves, so the comparison with the 1.2 RTL shows ``OVERRUN``, and the ``ID`` difference is shown by the bench on the 1.2 RTL;
 - the two 1.1 gates that the change bypasses (``u_cfg_regs.eco_overrun_overrun_next`` and ``u_cfg_port.eco_overrun_read_data_0``) stay in place with open outputs, and ``ID`` bit 1 is still set by the 1.1 ``or2``.
 

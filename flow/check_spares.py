@@ -285,17 +285,17 @@ def reach(kinds, logic, limit):
     results = {}
     for cell, points in sorted(kinds.items()):
         if not points:
-            results[cell] = (math.inf, None, len(logic))
+            results[cell] = (math.inf, None, [(math.inf, name) for name, _, _ in logic])
             continue
         search = Nearest(points, limit)
-        worst, where, beyond = -1.0, None, 0
+        worst, where, beyond = -1.0, None, []
         for name, x, y in logic:
             distance, _ = search.find(x, y)
             if distance > worst:
                 worst, where = distance, name
             if distance > limit + SLACK_UM:
-                beyond += 1
-        results[cell] = (worst, where, beyond)
+                beyond.append((distance, name))
+        results[cell] = (worst, where, sorted(beyond, reverse=True))
     return results
 
 
@@ -438,10 +438,10 @@ def check(plan, components, connections, lef, used=None):
         lines.append(f"{cell}: {len(kinds[cell])} {'free ' if used else ''}spares, largest distance {worst:.2f} um "
                      f"at {where} (reach {limits['reach_um']} um)")
         if beyond and used:
-            lines.append(f"{cell}: {beyond} logic cells beyond {limits['reach_um']} um of every free spare of this "
-                         f"kind, farthest {where} at {worst:.2f} um")
+            lines.append(f"{cell}: {len(beyond)} logic cells beyond {limits['reach_um']} um of every free spare of "
+                         f"this kind: " + ", ".join(f"{name} {distance:.2f} um" for distance, name in beyond))
         elif beyond:
-            faults.append(f"{cell}: {beyond} logic cells beyond {limits['reach_um']} um of every spare of this "
+            faults.append(f"{cell}: {len(beyond)} logic cells beyond {limits['reach_um']} um of every spare of this "
                           f"kind, farthest {where} at {worst:.2f} um")
     lines.append(f"{len(clusters)} clusters; {found['spares']} of {len(plan['spares'])} spares and "
                  f"{found['ties']} of {len(plan['ties'])} ties found, {len(used)} spares used; {len(logic)} logic cells")

@@ -73,6 +73,6 @@ The change's own checks (``make metal-checks``) passed on the same layout: ``EQU
 
 The 1.3 testbench on the 1.2 RTL (``make metal-bench-released``) failed three runs with exactly the 31 checks of ``eco/overrun_swap/released_misses.txt``: the ``ID`` reads (``after reset: register 000 reads 4b445602, expected 4b445603``, 21 of them across the commit and reset runs), and the swap-cycle events in the commit run (``STATUS swap event race, copying swap, event at 0 from the swap cycle, during the second field: register 001 reads 0000000c, expected 0000001c``, 10 of them: alone, with the clearing write, with a late commit and with an empty window). The five mutants of the new set term (``make metal-bench-mutants``) were each caught by the commit run. Sign-off's own draw of 30 and 20 mutants took none from the new set term, so those five stand for it.
 
-With the three spares of c064 taken, the spare check reports one logic cell beyond 165 um of a free ``nand2_1`` (``u_tile_ram.capture_bank3[7]``, 169.38 um) and four beyond 165 um of a free ``nand3_1`` (the same register farthest, 174.66 um); every other kit cell still reaches every logic cell within 155.04 um.
+With the three spares of c064 taken, the spare check reports one logic cell beyond 165 um of a free ``nand2_1`` (``u_tile_ram.capture_bank3[7]``, 169.38 um) and four beyond 165 um of a free ``nand3_1`` (the same register at 174.66 um, then ``hold7400``, ``load_slew3110`` and ``clkbuf_leaf_5_u_tile_ram__122_`` at 166.62, 165.48 and 165.12 um); every other kit cell still reaches every logic cell within 155.04 um.
 
 Not run here: nothing of sign-off was left out. The release run's lock check and a clean checkout follow in run 19.

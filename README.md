@@ -42,7 +42,7 @@ The picture is the routed layout of release 1.2, which 1.3 leaves as it is in ev
 
 Closed: the specification, reference model, full-size RTL (frozen at commit `a01a0e7`) and testbench; constraints for both modes; synthesis, floorplan, power grid, slice placement, scan, clock tree, routing, the post-route timing ECO, fill and GDS; equivalence with the RTL at `test_mode` 0 and 1; the hand-off views of every release, committed in `views/`, `views/field_overrun/`, `views/spare_cells/` and `views/overrun_swap/` and compared by sign-off; the integration notes, with the TopMetal2 grid the block was analysed with and the split of the 3% drop budget; the field-overrun ECO with its patches, its equivalence proofs against the patched RTL and its seen difference from the released RTL, its scan shift with the longer chain, and its own checks; the spare-cell plan with its review, the spare ECO, its views and spare table in `views/spare_cells/`, the spare check with its bad copies, and its own checks. No item is pending, so the project keeps no pending list.
 
-Open and not judged: DRC density rules, the inside of the SRAMs, scan capture (its configuration is proved equal to the RTL, but no capture cycle is simulated or timed), glitch power, and glitches on clocks and resets in the equivalence runs. The chip's TopMetal2 grid is proposed, not drawn or checked. The mutant `read_fy` (never reset) cannot be seen at any port. The checks on the design's own registers run only in the project's builds of the testbench. With an empty window, a start event sampled on the edge after the last pixel sets `OVERRUN` although no field is late (review row S17). The spares serve a path only where its slack covers their delay, which leaves 337 of the 1,181 fold-stage registers and about a quarter of those of the resampler and the output stage without one (run 16); with the three spares that 1.3 took, five capture registers of SRAM bank 3 lie beyond 165 um of a free `nand2_1` or `nand3_1` (run 18). The equivalence checker names only the first difference from the 1.2 RTL that it proves (`OVERRUN`); the bench on the 1.2 RTL shows the `ID` difference. The known limitations are listed in `doc/release_notes.rst`.
+Open and not judged: DRC density rules, the inside of the SRAMs, scan capture (its configuration is proved equal to the RTL, but no capture cycle is simulated or timed), glitch power, and glitches on clocks and resets in the equivalence runs. The chip's TopMetal2 grid is proposed, not drawn or checked. The mutant `read_fy` (never reset) cannot be seen at any port. The checks on the design's own registers run only in the project's builds of the testbench. With an empty window, a start event sampled on the edge after the last pixel sets `OVERRUN` although no field is late (review row S17). The spares serve a path only where its slack covers their delay, which leaves 337 of the 1,181 fold-stage registers and about a quarter of those of the resampler and the output stage without one (run 16); with the three spares that 1.3 took, a capture register of SRAM bank 3 and three buffers beside it lie beyond 165 um of a free `nand2_1` or `nand3_1` (run 18). The equivalence checker names only the first difference from the 1.2 RTL that it proves (`OVERRUN`); the bench on the 1.2 RTL shows the `ID` difference. The known limitations are listed in `doc/release_notes.rst`.
 
 ## Build and test
 
