@@ -14,7 +14,7 @@ It is an ECO on the routed layout of release 1.2 and contains:
 - the own checks of the change (``make metal-checks``): equivalence with the 1.3 RTL, a proved difference from the 1.2 RTL at the listed points only, the 1.3 testbench failing on the 1.2 RTL at exactly the listed checks, the set-term mutants, the spare check with the used spares, and the scan, reset, view, slice, clock and utilization checks;
 - the 1.3 views in ``views/overrun_swap/``, with a spare table that marks the used spares and what they drive.
 
-The whole sign-off of the 1.3 configuration gave SIGNOFF PASS (*Metal-only change on the release 1.2 layout*, run 18 in ``runs/``): 0 cells added, removed, moved or resized, 12 nets rerouted, no change in Via3 or above, setup +0.367 ns and hold +0.113 ns as in 1.2, 0 DRC markers, LVS clean, drop 0.042%. The changed paths keep at least 1.842 ns of setup and 0.296 ns of hold. The routed netlist is proved equal to the 1.3 RTL at ``test_mode`` 0 and 1, and differs from the 1.2 RTL at the listed points only.
+The release is commit ``54b0a23``. On a clean checkout of it, ``make signoff`` gave SIGNOFF PASS for releases 1.0, 1.1, 1.2 and 1.3, and the release run of the 1.3 configuration gave SIGNOFF PASS with nothing open (*Release 1.3*, run 19 in ``runs/``). The whole sign-off of the 1.3 configuration gave SIGNOFF PASS (*Metal-only change on the release 1.2 layout*, run 18): 0 cells added, removed, moved or resized, 12 nets rerouted, no change in Via3 or above, setup +0.367 ns and hold +0.113 ns as in 1.2, 0 DRC markers, LVS clean, drop 0.042%. The changed paths keep at least 1.842 ns of setup and 0.296 ns of hold. The routed netlist is proved equal to the 1.3 RTL at ``test_mode`` 0 and 1, and differs from the 1.2 RTL at the listed points only.
 
 Release 1.3 leaves open what releases 1.0 to 1.2 leave open, apart from the swap-cycle event, which now sets ``OVERRUN``, and the metal-only change, which has now been made and judged with ``base_layers`` kept. It also leaves:
 
