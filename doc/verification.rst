@@ -234,6 +234,9 @@ The project keeps no list of open items, since none is open. The outcome of ``fi
 
 Known weaknesses:
 
+- release 1.3: a clearing write placed one cycle before a start event also leaves ``OVERRUN`` at 1, so ``STATUS`` alone cannot tell that the bench placed its write a cycle early. Only the state checks, which compare the write's edge with the predicted one, catch that, and sign-off's build of the bench leaves them out.
+- ``make bench-negative`` holds messages of the 1.0 bench: its ``last_pixel_early`` case looks for a four-bit ``STATUS`` (``reads 00000008, expected 0000000c``), so on the copies of 1.1 and 1.3, which read five bits, that case fails with another message. It runs on the 1.0 sources only.
+
 - the unknown-output test does not catch an unknown ``px_ready``. The output register loads under an ``if``, which keeps its old value in four-state simulation on an unknown condition, so ``px_valid`` stays known and the run fails only on its pixel count.
 - RTL simulation cannot show the mixed-bit case of a ``cfg_rst_n`` during a write, in which some held bits load and others do not. The cdc run sees each write performed whole or not at all.
 - equivalence checking holds ``scan_en`` at 0, so the shift paths are compared only by the scan shift test, and no capture cycle is simulated. Glitches on clocks and resets and the crossings between the two clocks are not judged by the equivalence checker.
