@@ -14,7 +14,7 @@ ADDR_STEP_YX = 0x035
 ADDR_STEP_XY = 0x036
 ADDR_STEP_YY = 0x037
 
-ID_VALUE = 0x4B445601
+ID_VALUE = 0x4B445603
 
 CACHE_LINES = 16
 TILE_BEATS = 32
@@ -312,13 +312,14 @@ class RegisterFile:
         self.refused = 0
         self.start_pending = 0
         self.field_active = 0
+        self.overrun = 0
         self.recorded_commit = 0
         self.last_sample = 1
         self.swaps = []
 
     def status(self):
         return (self.commit | (self.refused << 1) | (self.start_pending << 2)
-                | (self.field_active << 3))
+                | (self.field_active << 3) | (self.overrun << 4))
 
     def read(self, addr):
         if addr == ADDR_ID:
@@ -339,6 +340,7 @@ class RegisterFile:
         refused = self.refused
         start_pending = self.start_pending
         field_active = self.field_active
+        overrun = self.overrun
         recorded = self.recorded_commit
         shadow_before = dict(self.shadow)
         rdata = None
@@ -363,6 +365,8 @@ class RegisterFile:
             elif addr == ADDR_CONTROL:
                 if data & 2:
                     refused = 0
+                if data & 4:
+                    overrun = 0
                 if data & 1:
                     commit = 1
             elif addr in SHADOW_MASKS:
@@ -371,16 +375,21 @@ class RegisterFile:
                 else:
                     self.shadow[addr] = data & SHADOW_MASKS[addr]
 
-        # an event in a swap cycle records COMMIT as the swap leaves it
+        # an event in a swap cycle records COMMIT as the swap leaves it; an
+        # event while a field is active or a start is pending (the swap cycle
+        # included) sets OVERRUN, which wins over a clear in the same cycle
         if field_start and not self.last_sample:
             start_pending = 1
             recorded = 0 if copying else self.commit
+            if self.field_active or self.start_pending:
+                overrun = 1
         self.last_sample = field_start
 
         self.commit = commit
         self.refused = refused
         self.start_pending = start_pending
         self.field_active = field_active
+        self.overrun = overrun
         self.recorded_commit = recorded
         return rdata
 

@@ -248,7 +248,7 @@ class Registers(unittest.TestCase):
 
     def test_read_back(self):
         regs = km.RegisterFile()
-        self.assertEqual(self.read(regs, km.ADDR_ID), 0x4B445601)
+        self.assertEqual(self.read(regs, km.ADDR_ID), 0x4B445603)
         for addr in range(0x40):
             if addr != km.ADDR_CONTROL:
                 self.write(regs, addr, 0xFFFFFFFF)
@@ -300,18 +300,18 @@ class Registers(unittest.TestCase):
         self.start(regs)
         self.assertEqual(regs.status(), 8)
         self.start(regs)
-        self.assertEqual(regs.status(), 12)
+        self.assertEqual(regs.status(), 28)
         self.write(regs, km.ADDR_CONTROL, 1)
-        self.assertEqual(regs.status(), 13)
+        self.assertEqual(regs.status(), 29)
         regs.cycle(last_pixel_taken=True)
         regs.cycle()
         self.assertEqual(regs.swaps[-1][0], False)
-        self.assertEqual(regs.status(), 9)
+        self.assertEqual(regs.status(), 25)
         regs.cycle(last_pixel_taken=True)
         self.start(regs)
         regs.cycle()
         self.assertEqual(regs.swaps[-1][0], True)
-        self.assertEqual(regs.status(), 8)
+        self.assertEqual(regs.status(), 24)
 
     def test_second_event_records_again(self):
         regs = km.RegisterFile()
@@ -324,7 +324,7 @@ class Registers(unittest.TestCase):
         regs.cycle(last_pixel_taken=True)
         regs.cycle()
         self.assertEqual(regs.swaps[-1][0], True)
-        self.assertEqual(regs.status(), 8)
+        self.assertEqual(regs.status(), 24)
 
     def test_commit_in_cycle_of_start_event(self):
         regs = km.RegisterFile()
@@ -359,7 +359,7 @@ class Registers(unittest.TestCase):
         self.write(regs, km.ADDR_CONTROL, 1)
         self.start(regs)
         self.start(regs)
-        self.assertEqual(regs.status(), 12)
+        self.assertEqual(regs.status(), 28)
         regs.cycle(last_pixel_taken=True)
         regs.cycle(field_start=1)
         self.assertEqual(len(regs.swaps), 2)
@@ -374,7 +374,7 @@ class Registers(unittest.TestCase):
         self.write(regs, km.ADDR_START_X, 3)
         self.write(regs, km.ADDR_CONTROL, 1)
         self.start(regs)
-        self.assertEqual(regs.status(), 13)
+        self.assertEqual(regs.status(), 29)
         regs.cycle(last_pixel_taken=True)
         regs.cycle(field_start=1)
         self.assertEqual(regs.swaps[-1][0], True)
@@ -454,10 +454,112 @@ class Registers(unittest.TestCase):
         self.write(regs, km.ADDR_CONTROL, 3)
         self.assertEqual(regs.status(), 1)
 
-    def test_reset(self):
+    def active_field(self):
         regs = km.RegisterFile()
+        self.write(regs, km.ADDR_OUT_SIZE, (2 << 16) | 2)
+        self.write(regs, km.ADDR_CONTROL, 1)
+        self.start(regs)
+        self.assertEqual(regs.status(), 8)
+        return regs
+
+    def test_overrun(self):
+        regs = km.RegisterFile()
+        self.start(regs)
+        self.start(regs)
+        self.assertEqual(regs.overrun, 0)
+        regs = self.active_field()
+        self.start(regs)
+        self.assertEqual(regs.status(), 0x1C)
+        for data in (0, 3, 0xFFFFFFFB):
+            self.write(regs, km.ADDR_CONTROL, data)
+            self.assertEqual(regs.overrun, 1, hex(data))
+        self.write(regs, km.ADDR_CONTROL, 4)
+        self.assertEqual(regs.status(), 0x0D)
+
+    def test_overrun_round_end_of_field(self):
+        # the last pixel is taken on edge 10, so the swap cycle lies between
+        # edges 11 and 12; an event in it sets OVERRUN, since a start is pending
+        for second, overrun in ((8, 1), (9, 1), (10, 1), (11, 1), (12, 1), (13, 1)):
+            regs = self.active_field()
+            self.start(regs)
+            self.write(regs, km.ADDR_CONTROL, 4)
+            self.assertEqual(regs.status(), 0x0C)
+            port = [0] * 16
+            port[second] = port[second + 1] = 1
+            self.port_edges(regs, port, last_pixel_edge=10)
+            self.assertEqual(regs.overrun, overrun, second)
+            self.assertEqual(regs.field_active, 1, second)
+
+    def test_clear_against_event_round_end_of_field(self):
+        # a clearing write in the cycle of an event sampled on edge t, t + 1 or
+        # t + 2 (t = 10, the edge that takes the last pixel) loses to the set
+        for second in (10, 11, 12):
+            regs = self.active_field()
+            self.start(regs)
+            self.write(regs, km.ADDR_CONTROL, 4)
+            self.assertEqual(regs.status(), 0x0C)
+            # as port_edges: the cycle of edge e sees field_start as edge e - 1 sampled it
+            for edge in range(16):
+                access = (1, km.ADDR_CONTROL, 4) if edge == second + 1 else None
+                regs.cycle(access, field_start=int(edge in (second + 1, second + 2)),
+                           last_pixel_taken=edge == 11)
+            self.assertEqual(regs.overrun, 1, second)
+            self.assertEqual(regs.field_active, 1, second)
+
+    def test_overrun_empty_window_round_end_of_field(self):
+        # the pending start copies a set with an empty window, so FIELD_ACTIVE
+        # stays 0 after its swap on edge 12: an event in the swap cycle still
+        # sets OVERRUN, one on the edge after finds nothing active or pending
+        for second, overrun, swaps in ((10, 1, [12]), (11, 1, [12, 13]), (12, 0, [12, 14])):
+            regs = self.active_field()
+            self.write(regs, km.ADDR_OUT_SIZE, 0)
+            self.write(regs, km.ADDR_CONTROL, 1)
+            self.start(regs)
+            self.write(regs, km.ADDR_CONTROL, 4)
+            self.assertEqual(regs.status(), 0x0D)
+            port = [0] * 16
+            port[second] = port[second + 1] = 1
+            self.assertEqual(self.port_edges(regs, port, last_pixel_edge=10), swaps, second)
+            self.assertEqual(regs.overrun, overrun, second)
+            self.assertEqual(regs.field_active, 0, second)
+            self.assertTrue(regs.swaps[-1][1].empty, second)
+
+    def test_overrun_without_pending_start(self):
+        # nothing is pending, so the field simply ends on edge 11
+        for second, overrun in ((10, 1), (11, 0), (12, 0)):
+            regs = self.active_field()
+            port = [0] * 16
+            port[second] = port[second + 1] = 1
+            self.port_edges(regs, port, last_pixel_edge=10)
+            self.assertEqual(regs.overrun, overrun, second)
+
+    def test_clear_in_cycle_of_overrun(self):
+        for offset, overrun in ((-1, 1), (0, 1), (1, 0)):
+            regs = self.active_field()
+            regs.cycle(field_start=0)
+            for edge in range(-2, 3):
+                access = (1, km.ADDR_CONTROL, 4) if edge == offset else None
+                regs.cycle(access, field_start=int(edge >= 0))
+            self.assertEqual(regs.start_pending, 1, offset)
+            self.assertEqual(regs.overrun, overrun, offset)
+
+    def test_clear_while_committed(self):
+        regs = self.active_field()
+        self.start(regs)
+        self.write(regs, km.ADDR_CONTROL, 1)
+        self.write(regs, km.ADDR_STEP_XX, 1)
+        self.assertEqual(regs.status(), 0x1F)
+        self.write(regs, km.ADDR_CONTROL, 4)
+        self.assertEqual(regs.status(), 0x0F)
+        self.write(regs, km.ADDR_CONTROL, 2)
+        self.assertEqual(regs.status(), 0x0D)
+
+    def test_reset(self):
+        regs = self.active_field()
+        self.start(regs)
         self.write(regs, km.ADDR_START_Y, 12)
         self.write(regs, km.ADDR_CONTROL, 1)
+        self.assertEqual(regs.overrun, 1)
         regs.reset()
         self.assertEqual(self.read(regs, km.ADDR_START_Y), 0)
         self.assertEqual(regs.status(), 0)
