@@ -1,12 +1,8 @@
 BUILD := build
 CONFIG := signoff/khanka_dve.toml
-ECO_CONFIG := signoff/khanka_dve_field_overrun.toml
-SPARE_CONFIG := signoff/khanka_dve_spare_cells.toml
-METAL_CONFIG := signoff/khanka_dve_overrun_swap.toml
 PLACED_DEF := $(BUILD)/flow/results/3_place.def
 
-.PHONY: all test function-ci signoff-ci eco-model-test eco-signoff-ci spare-signoff-ci metal-signoff-ci early own-checks \
-	signoff signoff-runs clean
+.PHONY: all test function-ci signoff-ci early own-checks pin-check pin-check-fail signoff signoff-run release-1.3 clean
 
 all: place
 
@@ -17,60 +13,77 @@ include tools/verify.mk
 include tools/views.mk
 
 # continuous integration
-test: model-test vectors-check eco-model-test metal-model-test function-ci place floorplan-check equivalence \
-	equivalence-test-mode early
+test: model-test vectors-check function-ci place floorplan-check equivalence equivalence-test-mode \
+	equivalence-release equivalence-release-fail early
 
 vectors-check:
 	python3 tb/gen_vectors.py --check
 
-# the function checks of 1.0 and of the patched copies of 1.1 and 1.3, side by
-# side; 1.2 has the design of 1.1, so only its configuration, lock and design
-# are checked
-function-ci:
-	$(MAKE) -j4 signoff-ci eco-signoff-ci spare-signoff-ci metal-signoff-ci
+function-ci: signoff-ci
 
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-# release 1.1 on its patched copy
-eco-model-test: eco-copy
-	cd $(BUILD)/eco/field_overrun/src && python3 -m unittest discover -s model -p 'test_*.py'
-
-eco-signoff-ci: eco-copy
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_ci
-
-spare-signoff-ci: eco-copy
-	signoff validate $(SPARE_CONFIG)
-	signoff run $(SPARE_CONFIG) --only lock,design --out $(BUILD)/signoff/spare_ci
-
-# release 1.3 on its patched copy
-metal-signoff-ci: metal-copy
-	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/metal_ci
-
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+# pins of the new abstract against the hand-off of release 1.3: names, sides,
+# layers and the order along each side
+PIN_REFERENCE ?= views/release_1_3/khanka_dve.lef
+PIN_LEF ?= $(HANDOFF)/khanka_dve.lef
+PIN_BUILD = $(BUILD)/pins
+pin-check:
+	$(PYTHON) flow/check_pins.py --reference $(PIN_REFERENCE) --lef $(PIN_LEF)
+
+# the reference against itself and a shrunk copy must pass; every bad copy
+# must fail with the status and the kind of line given (name:status:kind)
+PIN_FAIL_CASES = swap:1:order side:1:side layer:1:layer rename:1:missing inset:1:edge stretch:1:edge bad_rect:2:error
+pin-check-fail:
+	mkdir -p $(PIN_BUILD)
+	$(PYTHON) flow/check_pins.py --reference $(PIN_REFERENCE) --lef $(PIN_REFERENCE)
+	$(PYTHON) flow/perturb_pins.py shrink $(PIN_REFERENCE) $(PIN_BUILD)/shrink.lef
+	$(PYTHON) flow/check_pins.py --reference $(PIN_REFERENCE) --lef $(PIN_BUILD)/shrink.lef
+	for entry in $(PIN_FAIL_CASES); do \
+		name=$${entry%%:*}; status=$$(echo $$entry | cut -d: -f2); kind=$${entry##*:}; \
+		$(PYTHON) flow/perturb_pins.py $$name $(PIN_REFERENCE) $(PIN_BUILD)/$$name.lef || exit 1; \
+		$(PYTHON) flow/check_pins.py --reference $(PIN_REFERENCE) --lef $(PIN_BUILD)/$$name.lef > $(PIN_BUILD)/$$name.log 2>&1; \
+		got=$$?; \
+		if [ $$got -ne $$status ] || ! grep -q "^$$kind: " $(PIN_BUILD)/$$name.log; then \
+			echo "pin-check-fail: the $$name case gave status $$got, wanted $$status and a \"$$kind:\" line"; \
+			cat $(PIN_BUILD)/$$name.log; exit 1; fi; \
+		grep "^$$kind: " $(PIN_BUILD)/$$name.log | head -2; \
+	done
+
 # own checks on the routed design
-own-checks: latency xcheck scan-sim-routed slice-check clock-check utilization-check
+own-checks: latency xcheck scan-sim-routed slice-check clock-check utilization-check spare-check spare-check-fail \
+	pin-check pin-check-fail
 
-# whole sign-off from a clean checkout: release 1.0 as released, the
-# field-overrun ECO of 1.1 on its routed database, the spare-cell ECO of 1.2 on
-# that, the metal-only ECO of 1.3 on that, the own checks of each, then the
-# four sign-off runs side by side
+# whole sign-off from a clean checkout: release 2.0 to GDS with its post-route
+# timing ECO and hand-off views, the own checks, the view check, equivalence of
+# the routed netlist with the RTL at test_mode 0 and 1 and of the RTL with that
+# of release 1.3, then the sign-off run
 signoff: final handoff own-checks view-check
+	$(MAKE) -f tools/verify.mk equivalence EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
 	$(MAKE) -f tools/verify.mk equivalence-test-mode EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
-	$(MAKE) eco-checks
-	$(MAKE) spare-checks
-	$(MAKE) metal-checks
-	$(MAKE) -j4 signoff-runs
+	$(MAKE) -f tools/verify.mk equivalence-release equivalence-release-fail
+	$(MAKE) signoff-run
 
-SIGNOFF_RUNS = $(addprefix signoff-run-,khanka_dve khanka_dve_field_overrun khanka_dve_spare_cells khanka_dve_overrun_swap)
-signoff-runs: $(SIGNOFF_RUNS)
-
-signoff-run-%:
+signoff-run:
 	mkdir -p $(BUILD)/signoff
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* > $(BUILD)/signoff/$*.log 2>&1; status=$$?; \
-		grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff/$*.log; exit $$status
+	signoff run $(CONFIG) --out $(BUILD)/signoff/khanka_dve > $(BUILD)/signoff/khanka_dve.log 2>&1; status=$$?; \
+		grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff/khanka_dve.log; exit $$status
+
+# Release 1.3 (with 1.0 to 1.2 under it), rebuilt and signed off from its own
+# commit in a git worktree under build/. No locked copy stands beside the
+# worktree, so its lock check has nothing to compare with there.
+RELEASE_1_3 := 54b0a23
+RELEASE_1_3_TREE := $(BUILD)/release_1_3
+release-1.3:
+	if [ ! -e $(RELEASE_1_3_TREE)/.git ]; then git worktree prune; \
+		git worktree add --detach $(RELEASE_1_3_TREE) $(RELEASE_1_3); fi
+	test "$$(git -C $(RELEASE_1_3_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_1_3)^{commit})"
+	test -z "$$(git -C $(RELEASE_1_3_TREE) status --porcelain)"
+	$(MAKE) -C $(RELEASE_1_3_TREE) signoff
 
 clean:
 	rm -rf $(BUILD)/*

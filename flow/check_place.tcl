@@ -18,6 +18,26 @@ check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $rep
 set file [open $report]
 set text [string trim [read $file]]
 close $file
+
+# Spare flip-flops have their clock pin on their cluster's low tie net, so
+# they are unclocked on purpose and leave the list.
+set tied 0
+set kept {}
+foreach line [split $text \n] {
+    if {[regexp {^\s+(spare_(c\d+)_\d+)/CLK$} $line -> name cluster]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+            set net [[$inst findITerm CLK] getNet]
+            if {$net ne "NULL" && [$net getName] eq "spare_${cluster}_lo"} {
+                incr tied
+                continue
+            }
+        }
+    }
+    lappend kept $line
+}
+set text [join [lsearch -all -inline -not -exact $kept "Warning: There are $tied unclocked register/latch pins."] \n]
+if {$tied} { puts "check_place: $tied spare flip-flops with their clock tied low" }
 if {$text ne ""} { lappend faults "constraints: check_setup reports gaps, see $report" }
 
 # macros fixed, on the grid, inside the core and apart

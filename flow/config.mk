@@ -51,6 +51,8 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_slices.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# spare cells from the globally placed design, held against repair
+export PRE_RESIZE_TCL = $(FLOW_DIR)/spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_placement.tcl
 export SCAN_CHAINS = 8
 

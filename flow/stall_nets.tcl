@@ -1,17 +1,10 @@
-# nets of the stall path: the fan-in of every SRAM read enable and clock-gate
-# enable, back to registers and ports
-proc stall_nets {} {
-    set block [ord::get_db_block]
-    set pending {}
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[[$inst getMaster] isBlock]} {
-            lappend pending [$inst findITerm B_MEN]
-        } elseif {$master eq "sg13g2_slgcp_1"} {
-            lappend pending [$inst findITerm GATE]
-        }
-    }
+# nets of the stall path: the fan-in of every SRAM read enable, back to
+# registers and ports, and that of every clock gate whose enable shares a
+# gate-driven net with it; gates that load on a write, a fill or a pointer
+# are not on the stall path
+proc stall_cone {iterms} {
     set nets [dict create]
+    set pending $iterms
     while {[llength $pending]} {
         set pending [lassign $pending iterm]
         set net [$iterm getNet]
@@ -24,6 +17,44 @@ proc stall_nets {} {
             if {[$master isBlock] || [$master isSequential] || [$master getName] eq "sg13g2_slgcp_1"} continue
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal]} { lappend pending $input }
+            }
+        }
+    }
+    return $nets
+}
+
+proc gate_driven {net} {
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set master [[$driver getInst] getMaster]
+        if {![$master isBlock] && ![$master isSequential] && [$master getName] ne "sg13g2_slgcp_1"} { return 1 }
+    }
+    return 0
+}
+
+proc stall_nets {} {
+    set block [ord::get_db_block]
+    set enables {}
+    set gates {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+            lappend enables [$inst findITerm B_MEN]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            lappend gates [$inst findITerm GATE]
+        }
+    }
+    set nets [stall_cone $enables]
+    set shared {}
+    dict for {name net} $nets {
+        if {[gate_driven $net]} { lappend shared $name }
+    }
+    foreach gate $gates {
+        set cone [stall_cone [list $gate]]
+        foreach name $shared {
+            if {[dict exists $cone $name]} {
+                set nets [dict merge $nets $cone]
+                break
             }
         }
     }

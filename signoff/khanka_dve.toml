@@ -75,3 +75,22 @@ built = "build/handoff/khanka_dve_slow.lib"
 [[rebuilt]]
 committed = "views/khanka_dve_fast.lib"
 built = "build/handoff/khanka_dve_fast.lib"
+
+# release 2.0: the power of the 1.3 function on the workload, with no saving
+# from a longer or slower run; 7,843 nJ is 32.5 mW over the 241,346.5 ns of the
+# 1.3 workload run, whose length and cycle count bound those of 2.0
+[[goal]]
+figure = "power_mw"
+max = 32.5
+
+[[goal]]
+figure = "workload_energy_nj"
+max = 7843
+
+[[goal]]
+figure = "workload_ns"
+max = 241347
+
+[[goal]]
+figure = "bench_cycles"
+max = 33310
