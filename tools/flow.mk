@@ -23,7 +23,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place route-eco eco-run place-check place-timing place-image place-repair floorplan-check cts slice-plan \
-	grt route final check-case checks-fail routed-checks-fail grid-check stall-check slice-check clock-check utilization-check \
+	grt route final check-case checks-fail routed-checks-fail grid-check stall-check slice-check clock-check utilization-check spare-check spare-check-fail \
 	handoff layout-image
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
@@ -65,7 +65,7 @@ FLOW_CONFIG = flow/config.mk constraints/khanka_dve_func.sdc
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_CONFIG) flow/outline.tcl flow/post_floorplan.tcl \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/macros_fixed.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/place_slices.tcl flow/slice_plan.tcl \
-	flow/slice_index.tcl flow/scan_stitch.tcl flow/io_placement.tcl
+	flow/slice_index.tcl flow/scan_stitch.tcl flow/io_placement.tcl flow/spares.tcl flow/spare_plan.py
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) flow/clock_trunk.tcl flow/post_cts.tcl \
 	flow/clock_paths.tcl flow/stall_nets.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/pre_global_route.tcl flow/fastroute.tcl
@@ -78,7 +78,7 @@ FINISH_INPUTS = $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW
 FLOORPLAN_RESULTS = $(addprefix $(FLOW_RESULTS)/,2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb \
 	2_2_floorplan_macro.tcl 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc)
 PLACE_RESULTS = $(addprefix $(FLOW_RESULTS)/,3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_2_place_iop.tcl \
-	3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc) \
+	3_3_place_gp.odb 3_3_place_gp.def spare_plan.txt 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc) \
 	$(FLOW_RESULTS)/2_floorplan.def $(FLOW_PLACED_DEF)
 CTS_RESULTS = $(addprefix $(FLOW_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
 GRT_RESULTS = $(addprefix $(FLOW_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
@@ -220,6 +220,26 @@ clock-check: $(CHECK_SPEF)
 	$(LAYPNR_ENV) CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) PROJECT_SDC=constraints/khanka_dve_func.sdc \
 		$(LAYPNR) -exit -threads 4 flow/check_clock.tcl
 
+# the spares against the plan that placement made; the plan is made again
+# from the globally placed DEF and must be the one the layout used
+SPARE_PLAN = $(FLOW_RESULTS)/spare_plan.txt
+SPARE_PERTURBED = $(FLOW_BUILD)/spare_checks
+spare-check:
+	$(PYTHON) flow/spare_plan.py --def $(FLOW_RESULTS)/3_3_place_gp.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		--lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef | diff -q $(SPARE_PLAN) -
+	$(PYTHON) flow/check_spares.py --plan $(SPARE_PLAN) --def $(CHECK_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+spare-check-fail:
+	mkdir -p $(SPARE_PERTURBED)
+	for case in missing off_cluster untied output_connected beyond_reach; do \
+		$(PYTHON) flow/perturb_spares.py $$case $(CHECK_DEF) $(SPARE_PLAN) \
+			$(SPARE_PERTURBED)/$$case.def $(SPARE_PERTURBED)/$$case.txt || exit 1; \
+		if $(PYTHON) flow/check_spares.py --plan $(SPARE_PERTURBED)/$$case.txt --def $(SPARE_PERTURBED)/$$case.def \
+			--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef > $(SPARE_PERTURBED)/$$case.log 2>&1; then \
+			echo "spare-check-fail: the check passed the $$case case"; exit 1; fi; \
+		grep "^spare check:" $(SPARE_PERTURBED)/$$case.log | grep -v "largest\|found" | head -3; \
+	done
+
 UTILIZATION_CONFIG ?= flow/config.mk
 
 utilization-check:
@@ -307,6 +327,3 @@ routed-checks-fail: $(HANDOFF)/khanka_dve.spef
 	! $(MAKE) -f tools/flow.mk stall-check CHECK_ODB=$(PERTURBED)/stall_delay_cell.odb
 	! $(MAKE) -f tools/flow.mk grid-check CHECK_ODB=$(PERTURBED)/grid_sparse_stacks.odb
 
-include tools/eco.mk
-include tools/spare.mk
-include tools/metal.mk

@@ -26,7 +26,7 @@ EQ_FUNCTIONAL = scan_en: 0, test_mode: 0
 EQ_TEST_MODE = scan_en: 0, test_mode: 1
 
 .PHONY: equivalence equivalence-fail equivalence-test-mode equivalence-test-mode-fail \
-	scan-sim scan-sim-routed scan-sim-fail
+	scan-sim scan-sim-routed scan-sim-fail equivalence-release equivalence-release-fail
 
 # placed netlist, with the chain report of the same run
 $(PLACED_NETLIST): $(PLACED_DB) flow/write_netlist.tcl
@@ -156,3 +156,59 @@ scan-sim-fail: $(SCAN_NETLIST)
 	$(call SCAN_SIM,$(SCAN_CUT)); status=$$?; grep -h "scan:" $(SCAN_CUT)/scan.log; \
 		test $$status -ne 0 && grep -q "scan: chain 3 expected" $(SCAN_CUT)/scan.log \
 		&& test "$$(grep -c 'arrived intact' $(SCAN_CUT)/scan.log)" = 7
+
+# The 2.0 RTL, through its synthesized netlist, against the RTL of release 1.3,
+# taken from the commit that folded the 1.1 and 1.3 patches into rtl/. Two
+# changes alter when a register or an SRAM pin loads, so the first run must end
+# in a proved difference whose points are exactly those listed in
+# tests/cases/release_points.txt. The second run writes those two changes into
+# the 1.3 RTL (tests/cases/release_aligned.patch) and must prove it equal, with
+# every gated register paired with its free-running original.
+RELEASE_RTL_COMMIT ?= c9834f6
+RELEASE_RUN = $(VERIFY_REAL)/equivalence_release
+RELEASE_POINTS ?= tests/cases/release_points.txt
+RELEASE_NETLIST ?= $(FLOW_BUILD)/synth/khanka_dve.v
+
+# release RTL job in folder $(1), with patch $(2) applied to the 1.3 sources, if any
+define release_job
+	rm -rf $(1)
+	mkdir -p $(1)/in $(1)/old
+	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(1)/old
+	$(if $(2),patch -p1 -s -d $(1)/old --no-backup-if-mismatch < $(2))
+	cd $(1)/old && gatesyn ref --top khanka_dve $(addprefix --lib ,$(VERIFY_LIBS)) --threads 4 \
+		--findings $(1)/in/ref.findings -o $(1)/in/ref.v $$(grep -v '^ *#' rtl/files.f) \
+		> $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; false)
+	cp $(RELEASE_NETLIST) $(1)/in/net.v
+	cp -r $(FLOW_BUILD)/synth/stages $(1)/in/st
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: khanka_dve"; \
+	  echo "verilog_design2_top: khanka_dve"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(VERIFY_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, cfg_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {$(EQ_FUNCTIONAL)}"; \
+	  echo "hints: [in/st]"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep -h "Verdict" $(1)/eqcheck.out; echo "eqcheck exit $$status" > $(1)/exit.log; cat $(1)/exit.log
+endef
+
+equivalence-release: $(RELEASE_NETLIST)
+	$(call release_job,$(RELEASE_RUN)/released)
+	$(PYTHON) tools/eq_points.py --run $(RELEASE_RUN)/released --log $(RELEASE_RUN)/released/exit.log --expect $(RELEASE_POINTS)
+	$(call release_job,$(RELEASE_RUN)/aligned,$(CURDIR)/tests/cases/release_aligned.patch)
+	grep -qx "eqcheck exit 0" $(RELEASE_RUN)/aligned/exit.log
+
+# a list that leaves out the SRAM read enables must be refused
+equivalence-release-fail:
+	test -f $(RELEASE_RUN)/released/report.json || $(MAKE) -f tools/verify.mk equivalence-release
+	! $(PYTHON) tools/eq_points.py --run $(RELEASE_RUN)/released --log $(RELEASE_RUN)/released/exit.log \
+		--expect tests/cases/release_points_missing.txt
