@@ -290,6 +290,16 @@ def main():
         return None
 
     flops = {name for name, master in masters.items() if master.startswith("sg13g2_sdfrbpq")}
+
+    # spare flops have their clock on a low tie, so no chain can use them
+    def clock_tied_low(inst):
+        net = net_of.get((inst, "CLK"))
+        return net in driver and masters.get(driver[net][0], "").startswith("sg13g2_tielo")
+
+    spare_flops = {name for name in flops if clock_tied_low(name)}
+    flops -= spare_flops
+    if spare_flops:
+        notes.append(f"{len(spare_flops)} spare flops with their clock tied low, left off the chains")
     if not flops:
         fault("no scan flops in the design")
     if any(re.match(r"sg13g2_dfrbp", master) for master in masters.values()):

@@ -54,6 +54,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # spare cells from the globally placed design, held against repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)/spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_placement.tcl
+export PIN_REFERENCE_LEF = $(PROJECT_ROOT)/views/release_1_3/khanka_dve.lef
 export SCAN_CHAINS = 8
 
 # clock tree

@@ -33,9 +33,27 @@ foreach net [stall_nets] {
     incr held
 }
 puts "eco: $held stall nets held"
+# delay cells serve hold alone; slew and setup repair could swap one in for a
+# buffer of the same footprint on the stall path
+set delay_cells [get_lib_cells sg13g2_dlygate*]
+set_dont_use $delay_cells
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint
+unset_dont_use $delay_cells
+
+# Hold repair may also size a stall net's driver into a delay cell of the same
+# footprint, so those drivers are held while it runs.
+set drivers {}
+foreach net [stall_nets] {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![$inst isDoNotTouch]} { $inst setDoNotTouch 1; lappend drivers $inst }
+    }
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+foreach inst $drivers { $inst setDoNotTouch 0 }
+puts "eco: [llength $drivers] stall-net drivers held during hold repair"
 detailed_placement
 check_placement -verbose
 

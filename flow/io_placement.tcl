@@ -1,23 +1,60 @@
-# pins by interface edge
+# Pins keep the names, sides, layers and order of the release 1.3 abstract.
+# Each edge's pins keep their 1.3 spacing, squeezed only where the interface's
+# window is shorter, and are centred in that window, which follows the macro
+# column and the outline by query.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
-proc ports {args} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [$bterm getName]
-        foreach pattern $args {
-            if {[string match $pattern $name]} { lappend names $name; break }
+# reference pins
+set file [open $::env(PIN_REFERENCE_LEF)]
+set pins {}
+set name ""
+set layer ""
+foreach line [split [read $file] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+        SIZE { set old_width [lindex $fields 1]; set old_height [lindex $fields 3] }
+        PIN { set name [lindex $fields 1]; set layer "" }
+        LAYER { set layer [lindex $fields 1] }
+        RECT {
+            if {$name ne "" && [$block findBTerm $name] ne "NULL"
+                    && [[$block findBTerm $name] getSigType] ni {POWER GROUND}} {
+                lappend pins [list $name $layer {*}[lrange $fields 1 4]]
+                set name ""
+            }
         }
+        END { if {[lindex $fields 1] eq $name} { set name "" } }
     }
-    if {![llength $names]} { utl::error FLW 910 "no port matches $args" }
-    return $names
+}
+close $file
+if {[llength $pins] != [llength [lsearch -all -inline -not -regexp \
+        [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]} {
+    utl::error FLW 911 "pins: the reference places [llength $pins] of the block's signal pins"
 }
 
-# macro column and the middle region between banks 1 and 2
+# side, position along it and size across and into the die
+set placed [dict create]
+foreach pin $pins {
+    lassign $pin name layer x1 y1 x2 y2
+    if {$y1 == 0} {
+        dict lappend placed bottom [list [expr {($x1 + $x2) / 2}] $name $layer [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    } elseif {$y2 == $old_height} {
+        dict lappend placed top [list [expr {($x1 + $x2) / 2}] $name $layer [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    } elseif {$x1 == 0} {
+        dict lappend placed left [list [expr {($y1 + $y2) / 2}] $name $layer [expr {$y2 - $y1}] [expr {$x2 - $x1}]]
+    } elseif {$x2 == $old_width} {
+        dict lappend placed right [list [expr {($y1 + $y2) / 2}] $name $layer [expr {$y2 - $y1}] [expr {$x2 - $x1}]]
+    } else {
+        utl::error FLW 912 "pins: $name touches no edge of the reference"
+    }
+}
+
+# interface windows: fill port on the north edge just west of the macro column,
+# keyer on the east edge beside the middle region, register port on the west
+# edge, core reset, test and scan on the south edge west of the clock
 set column_x $die_width
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -27,23 +64,47 @@ foreach inst [$block getInsts] {
     set bottom($bank) [expr {double([$box yMin]) / $dbu}]
     set top($bank) [expr {double([$box yMax]) / $dbu}]
 }
+set centre [expr {round($die_width / 2 / 0.48) * 0.48}]
+set window [dict create \
+    top [list [expr {$column_x - 300}] [expr {$column_x - 10}]] \
+    right [list [expr {$top(2) + 20}] [expr {$bottom(1) - 20}]] \
+    left [list [expr {0.2 * $die_height}] [expr {0.8 * $die_height}]] \
+    bottom [list [expr {$centre - 400}] [expr {$centre - 20}]]]
 
-# fill port on the north edge, just west of the column
-set_io_pin_constraint -pin_names [ports fs_*] \
-    -region [format "top:%.2f-%.2f" [expr {$column_x - 300}] [expr {$column_x - 10}]]
-
-# keyer on the east edge, beside the middle region
-set_io_pin_constraint -pin_names [ports px_*] \
-    -region [format "right:%.2f-%.2f" [expr {$top(2) + 20}] [expr {$bottom(1) - 20}]]
-
-# register port, its clock and reset, and field start on the west edge
-set_io_pin_constraint -pin_names [ports cfg_* field_start] \
-    -region [format "left:%.2f-%.2f" [expr {0.2 * $die_height}] [expr {0.8 * $die_height}]]
-
-# core reset, test and scan on the south edge, either side of the clock
-set centre [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [ports rst_n test_mode scan_en scan_in* scan_out*] \
-    -region [format "bottom:%.2f-%.2f" [expr {$centre - 400}] [expr {$centre - 20}]]
-
-# clock at the centre of the south edge
-place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $centre 0] -pin_size {0.3 0.6} -force_to_die_boundary
+set count 0
+dict for {side entries} $placed {
+    set horizontal [expr {$side in {bottom top}}]
+    set pitch [expr {$horizontal ? 0.48 : 0.42}]
+    set entries [lsort -real -index 0 $entries]
+    if {$side eq "bottom"} {
+        if {[lindex $entries end 1] ne "clk"} { utl::error FLW 913 "pins: clk is not the east end of the south pins" }
+        lassign [lindex $entries end] along name layer across depth
+        place_pin -pin_name clk -layer $layer -location [list $centre 0] -pin_size [list $across $depth] \
+            -force_to_die_boundary
+        incr count
+        set entries [lrange $entries 0 end-1]
+    }
+    lassign [dict get $window $side] low high
+    set first [lindex $entries 0 0]
+    set span [expr {[lindex $entries end 0] - $first}]
+    set room [expr {$high - $low}]
+    set scale [expr {$span > $room ? $room / $span : 1.0}]
+    set start [expr {$low + ($room - $span * $scale) / 2}]
+    set last -1e9
+    foreach entry $entries {
+        lassign $entry along name layer across depth
+        set position [expr {$start + ($along - $first) * $scale}]
+        set position [expr {max(round($position / $pitch), round($last / $pitch) + 1) * $pitch}]
+        set last $position
+        switch $side {
+            bottom { set location [list $position 0] ; set size [list $across $depth] }
+            top    { set location [list $position $die_height] ; set size [list $across $depth] }
+            left   { set location [list 0 $position] ; set size [list $depth $across] }
+            right  { set location [list $die_width $position] ; set size [list $depth $across] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        incr count
+    }
+    puts [format "pins: %s %d in %.2f to %.2f um, spacing scaled by %.3f" $side [llength $entries] $low $high $scale]
+}
+puts "pins: $count placed in the order of the reference"

@@ -11,3 +11,8 @@ set_routing_layers -clock Metal4-Metal5
 
 # the repair after global routing times hold with the fast corner's own estimates
 source $::env(FLOW_DIR)/fast_rc.tcl
+
+# Repair here may buffer a net of the stall path anew, and hold repair could then
+# size that buffer into a delay cell, so delay cells wait for the post-route ECO,
+# which holds the stall path's drivers.
+set_dont_use [get_lib_cells sg13g2_dlygate*]

@@ -51,7 +51,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--map", type=float, metavar="UM", help="print a map of the clusters at this scale instead")
     parser.add_argument("--used", help="spares that a metal change takes; the table then gives what each drives")
-    parser.add_argument("--written-by", default="make spare-handoff from the routed DEF and eco/spare_cells/plan.txt")
+    parser.add_argument("--written-by", default="make handoff from the routed DEF and the placement's spare plan")
     arguments = parser.parse_args()
 
     planned = []

@@ -1,14 +1,14 @@
 # nets of the stall path: the fan-in of every SRAM read enable, back to
-# registers and ports, and that of every clock gate whose enable shares a
-# gate-driven net with it; gates that load on a write, a fill or a pointer
-# are not on the stall path
+# registers, ports and the read addresses, and that of every clock gate whose
+# enable shares a gate-driven net with it; gates that load on a write, a fill
+# or a pointer are not on the stall path
 proc stall_cone {iterms} {
     set nets [dict create]
     set pending $iterms
     while {[llength $pending]} {
         set pending [lassign $pending iterm]
         set net [$iterm getNet]
-        if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+        if {$net eq "NULL" || [dict exists $nets [$net getName]] || [reads_address $net]} continue
         dict set nets [$net getName] $net
         foreach driver [$net getITerms] {
             if {![$driver isOutputSignal]} continue
@@ -21,6 +21,17 @@ proc stall_cone {iterms} {
         }
     }
     return $nets
+}
+
+# A net that also drives an SRAM read address is the lookup stage's word, which
+# reaches a read enable only through the held-word compare, a path that starts
+# at a register with most of the period to spare. It stays free for the hold
+# repair that the address pins need.
+proc reads_address {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && [string match B_ADDR* [[$iterm getMTerm] getName]]} { return 1 }
+    }
+    return 0
 }
 
 proc gate_driven {net} {

@@ -76,6 +76,10 @@ built = "build/handoff/khanka_dve_slow.lib"
 committed = "views/khanka_dve_fast.lib"
 built = "build/handoff/khanka_dve_fast.lib"
 
+[[rebuilt]]
+committed = "views/khanka_dve_spares.txt"
+built = "build/handoff/khanka_dve_spares.txt"
+
 # release 2.0: the power of the 1.3 function on the workload, with no saving
 # from a longer or slower run; 7,843 nJ is 32.5 mW over the 241,346.5 ns of the
 # 1.3 workload run, whose length and cycle count bound those of 2.0
