@@ -65,7 +65,8 @@ FLOW_CONFIG = flow/config.mk constraints/khanka_dve_func.sdc
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_CONFIG) flow/outline.tcl flow/post_floorplan.tcl \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/macros_fixed.tcl
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/place_slices.tcl flow/slice_plan.tcl \
-	flow/slice_index.tcl flow/scan_stitch.tcl flow/io_placement.tcl flow/spares.tcl flow/spare_plan.py
+	flow/slice_index.tcl flow/scan_stitch.tcl flow/io_placement.tcl flow/spares.tcl flow/spare_plan.py \
+	views/release_1_3/khanka_dve.lef
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) flow/clock_trunk.tcl flow/post_cts.tcl \
 	flow/clock_paths.tcl flow/stall_nets.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/pre_global_route.tcl flow/fastroute.tcl
@@ -285,8 +286,13 @@ $(HANDOFF)/slice_plan.rst: $(FLOW_STAMPS)/finish flow/slice_plan.tcl flow/slice_
 	$(PYTHON) flow/slice_table.py --plan flow/slice_plan.tcl --sites $(FLOW_REPORTS)/slice_sites.txt \
 		--def $(FLOW_RESULTS)/6_final.def > $@ || (rm -f $@; false)
 
+$(HANDOFF)/khanka_dve_spares.txt: $(FLOW_STAMPS)/finish flow/spare_table.py
+	mkdir -p $(HANDOFF)
+	$(PYTHON) flow/spare_table.py --plan $(FLOW_RESULTS)/spare_plan.txt --def $(FLOW_RESULTS)/6_final.def > $@ \
+		|| (rm -f $@; false)
+
 handoff: final $(HANDOFF)/khanka_dve.lef $(HANDOFF)/khanka_dve_slow.lib $(HANDOFF)/khanka_dve_fast.lib \
-		$(HANDOFF)/slice_plan.rst
+		$(HANDOFF)/slice_plan.rst $(HANDOFF)/khanka_dve_spares.txt
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/khanka_dve.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/khanka_dve.v
 	cp constraints/khanka_dve_func.sdc constraints/khanka_dve_shift.sdc flow/slice_plan.tcl $(HANDOFF)/

@@ -19,7 +19,7 @@ VIEW_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 .PHONY: views view-check view-check-slow view-check-fast view-check-lef view-check-fail
 
 # committed copies of the abstract and the timing views
-views: $(HANDOFF)/khanka_dve.lef $(HANDOFF)/khanka_dve_slow.lib $(HANDOFF)/khanka_dve_fast.lib
+views: $(HANDOFF)/khanka_dve.lef $(HANDOFF)/khanka_dve_slow.lib $(HANDOFF)/khanka_dve_fast.lib $(HANDOFF)/khanka_dve_spares.txt
 	mkdir -p $(VIEWS)
 	cp $^ $(VIEWS)/
 
