@@ -1,7 +1,7 @@
 Khanka-DVE verification
 =======================
 
-``khanka_dve`` is verified by one self-checking testbench, ``khanka_dve_tb``, which drives the block through its ports and compares every pixel, tile request and register value with a reference model. Where no port shows an outcome, the project's own builds of the bench also check the design's own registers (section State checks). Own tests measure the hit latency, look for unknown control outputs and shift the scan chains of the laid-out netlist. The testbench runs from the project root. ``make bench`` runs its twelve runs on Poppy and ``make bench-verilator`` on a Verilator build, both with the state checks; sign-off runs the same twelve in Verilator from the plusargs in ``design.json``, without them.
+``khanka_dve`` is verified by one self-checking testbench, ``khanka_dve_tb``, which drives the block through its ports and compares every pixel, tile request and register value with a reference model. Where no port shows an outcome, the project's own builds of the bench also check the design's own registers (section State checks). Own tests measure the hit latency, look for unknown control outputs and shift the scan chains of the laid-out netlist. The testbench runs from the project root. ``make bench`` runs its twelve runs in the simulator (``tools/sim.mk``) and ``make bench-verilator`` on a Verilator build, both with the state checks; sign-off runs the same twelve in Verilator from the plusargs in ``design.json``, without them.
 
 Testbench
 ---------
@@ -58,26 +58,26 @@ Before the first judged reset the bench pulses both resets once. From a random s
 Runs
 ----
 
-The cycles are simulated ``clk`` cycles. The seconds are the wall-clock time of each run in ``make bench`` on Poppy, compile included, and in ``make bench-verilator``, run alone, on commit 28f47c3, whose RTL is that of the freeze, with the bench changes of this document. All twelve take 2.0 s on Poppy and 1.2 s on Verilator (after a build of about 2 minutes).
+The cycles are simulated ``clk`` cycles. The seconds are the wall-clock time of each run in ``make bench`` in the simulator, compile included, and in ``make bench-verilator``, run alone, on commit 28f47c3, whose RTL is that of the freeze, with the bench changes of this document. All twelve take 2.0 s in the simulator and 1.2 s on Verilator (after a build of about 2 minutes).
 
-========================================= ======== ===== ========= =====================================================================
-run                                       cycles   Poppy Verilator checks
-========================================= ======== ===== ========= =====================================================================
-``test=workload``                         33,792   0.17  0.09      the workload case with ``px_ready`` always 1 and a fill latency of 40, prints ``pixels_per_cycle``, which must be at least 0.45
-``test=hit``                              5,480    0.09  0.02      the hit case of ``FOLD_STAGES`` steps in one tile with a fill latency of 1, prints ``hit_pixels_per_cycle``, which must be 1.0; the delays of a field start, then six short fields of 2 to 4 passes
-``test=keyer +seed=1``                    54,530   0.19  0.13      nine cases back to back with ``px_ready`` at 50, 15 and 90%, then the burst check on an eight-step case
-``test=keyer +seed=2``                    54,477   0.18  0.13      the same with another seed
-``test=fillready +seed=3``                17,853   0.14  0.04      four cases with random ``fs_req_ready``, random fill latency, gaps between beats and beats offered outside fills
-``test=fillready +seed=4 +ready_high``    17,414   0.13  0.04      the same with ``fs_req_ready`` always 1
-``test=program8``                         30,518   0.15  0.07      four programs of 5 to 11 steps, then lengths 0 to 3, 8 and 13 on one set
-``test=commit +seed=5``                   178,937  0.31  0.42      reset values, masks, ``COMMIT`` and ``REFUSED``, ignored writes, ``CONTROL`` while ``COMMIT`` is 1, delayed and merged starts, empty windows, the races of the interface document and start events on exact edges round the swap
-``test=edges``                            3,583    0.10  0.01      taps outside every edge, saturating reflections, accumulators at the 32-bit limits, one-column and one-pixel sources
-``test=resets +seed=6``                   31,525   0.19  0.08      ``rst_n`` and ``cfg_rst_n`` alone and together in traffic, transfers over ``rst_n`` and ``field_start`` round ``rst_n``, including its first sampling edge
-``test=resets +seed=8``                   31,346   0.17  0.08      the same with another seed
-``test=cdc +seed=7``                      30,975   0.15  0.08      ``cfg_rst_n`` in every ``cfg_clk`` cycle of a write, at several phases
-========================================= ======== ===== ========= =====================================================================
+========================================= ======== ========= ========= =====================================================================
+run                                       cycles   simulator Verilator checks
+========================================= ======== ========= ========= =====================================================================
+``test=workload``                         33,792   0.17      0.09      the workload case with ``px_ready`` always 1 and a fill latency of 40, prints ``pixels_per_cycle``, which must be at least 0.45
+``test=hit``                              5,480    0.09      0.02      the hit case of ``FOLD_STAGES`` steps in one tile with a fill latency of 1, prints ``hit_pixels_per_cycle``, which must be 1.0; the delays of a field start, then six short fields of 2 to 4 passes
+``test=keyer +seed=1``                    54,530   0.19      0.13      nine cases back to back with ``px_ready`` at 50, 15 and 90%, then the burst check on an eight-step case
+``test=keyer +seed=2``                    54,477   0.18      0.13      the same with another seed
+``test=fillready +seed=3``                17,853   0.14      0.04      four cases with random ``fs_req_ready``, random fill latency, gaps between beats and beats offered outside fills
+``test=fillready +seed=4 +ready_high``    17,414   0.13      0.04      the same with ``fs_req_ready`` always 1
+``test=program8``                         30,518   0.15      0.07      four programs of 5 to 11 steps, then lengths 0 to 3, 8 and 13 on one set
+``test=commit +seed=5``                   178,937  0.31      0.42      reset values, masks, ``COMMIT`` and ``REFUSED``, ignored writes, ``CONTROL`` while ``COMMIT`` is 1, delayed and merged starts, empty windows, the races of the interface document and start events on exact edges round the swap
+``test=edges``                            3,583    0.10      0.01      taps outside every edge, saturating reflections, accumulators at the 32-bit limits, one-column and one-pixel sources
+``test=resets +seed=6``                   31,525   0.19      0.08      ``rst_n`` and ``cfg_rst_n`` alone and together in traffic, transfers over ``rst_n`` and ``field_start`` round ``rst_n``, including its first sampling edge
+``test=resets +seed=8``                   31,346   0.17      0.08      the same with another seed
+``test=cdc +seed=7``                      30,975   0.15      0.08      ``cfg_rst_n`` in every ``cfg_clk`` cycle of a write, at several phases
+========================================= ======== ========= ========= =====================================================================
 
-Poppy and Verilator print the same lines in every run, figures included. Poppy's times are mostly its compile, which it repeats for each run.
+The simulator and Verilator print the same lines in every run, figures included. The simulator's times are mostly its compile, which it repeats for each run.
 
 Register port and commit
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -183,7 +183,7 @@ almost-full threshold 7 changed to 6 (output FIFO)  caught by the burst check of
 Checks seen to fail
 -------------------
 
-``make bench-negative`` (``tools/sim.mk``) runs one run on Poppy on a copy of the bench or of one RTL file, each with one change, in the build folder, and requires it to fail with a given message. The bench has no switch for this. Each case failed as required:
+``make bench-negative`` (``tools/sim.mk``) runs one run in the simulator on a copy of the bench or of one RTL file, each with one change, in the build folder, and requires it to fail with a given message. The bench has no switch for this. Each case failed as required:
 
 ====================== =============================================================== =================================================================================
 case                   change                                                          run, and the message that the target requires

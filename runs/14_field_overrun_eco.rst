@@ -41,11 +41,8 @@ mutants                         29 of 30, 20 of 20      29 of 30, 20 of 20
 
 Sign-off counts 51 rerouted nets where the script rips up 45: the detailed router also moved six neighbours (``net1802``, ``scan_en_tree_1_22``, ``scan_en_tree_1_257``, ``u_cfg_port._0125_``, ``u_cfg_regs._2516_``, ``u_fold_unit._0161_``), found by comparing the routed nets of both DEF files. The fill taken out is not counted by ``[frozen]`` placement, so only the new flip-flop, a new clock sink, stands under ``except``.
 
-The project's own checks on the ECO's layout (``make eco-checks``)::
+The project's own checks ran on the ECO's layout (``make eco-checks``). The equivalence checker proved the ECO's routed netlist equal to the patched RTL with ``scan_en`` at 0 and ``test_mode`` at 0 and at 1 (exit 0 in both), and found it different from the released RTL (exit 1). The checker's lines are in ``tools/logs/run14_equivalence.txt``. The other checks printed::
 
-    eqcheck ... Verdict: EQUIVALENT (exit 0) ... scan_en=0, test_mode=0      against the patched RTL
-    eqcheck ... Verdict: EQUIVALENT (exit 0) ... scan_en=0, test_mode=1      against the patched RTL
-    eqcheck ... Verdict: NOT-EQUIVALENT (exit 1)                             against the released RTL
     scan: PASS, 8 chains, 742 shift cycles                                   chain 5 at 486
     xcheck: 1743 clk and 622 cfg_clk samples, 0 unknown                      patched RTL
     view check: slow PASS, view check: fast PASS                             682 figures each, widest 2.1 ps

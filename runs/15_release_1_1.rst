@@ -11,7 +11,7 @@ Commit ``4304858`` was cloned into a new folder with an empty ``HOME`` and an em
     SIGNOFF PASS khanka_dve_field_overrun: 31 passed; not applicable: lock, levels, faults
     make signoff rc=0 seconds=4303
 
-The ECO reported what it did in run 14 (``eco: 19 cells added in all, 45 nets rerouted``, ``eco: repair added 0 cells``), and the 1.1 views it built equal the committed ones in ``views/field_overrun``. Its own checks passed: ``EQUIVALENT (exit 0)`` against the patched RTL with ``test_mode`` at 0 and at 1, ``NOT-EQUIVALENT (exit 1)`` against the released RTL, ``scan: PASS, 8 chains, 742 shift cycles``, ``xcheck: 1743 clk and 622 cfg_clk samples, 0 unknown``, and the view, slice, clock and utilization checks.
+The ECO reported what it did in run 14 (``eco: 19 cells added in all, 45 nets rerouted``, ``eco: repair added 0 cells``), and the 1.1 views it built equal the committed ones in ``views/field_overrun``. Its own checks passed: the equivalence checker's proof that the ECO's routed netlist equals the patched RTL with ``test_mode`` at 0 and at 1 (exit 0) and differs from the released RTL (exit 1), ``scan: PASS, 8 chains, 742 shift cycles``, ``xcheck: 1743 clk and 622 cfg_clk samples, 0 unknown``, and the view, slice, clock and utilization checks. The checker's lines are in ``tools/logs/run15_equivalence.txt``.
 
 Then ``signoff run signoff/khanka_dve_field_overrun.toml --release`` ran on the same checkout, in 10.5 minutes::
 

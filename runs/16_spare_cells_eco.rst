@@ -6,8 +6,8 @@ Release 1.2 adds spare cells to the routed 1.1 layout, so that later logic chang
     spares: 138 clusters, 966 spares, 276 tie cells planned
     spares: 163469 of 171701 fill cells usable
     spares: 1242 cells added, 4884 fill cells taken out
-    [INFO DRT-0199]   Number of violations = 0.
-    [INFO ANT-0002] Found 0 net violations.
+
+The detailed router ended with 0 violations, and the antenna check found 0 net violations. The router's lines are in ``tools/logs/run16_route.txt``.
 
 The first plan had a pitch of 150 um and a cluster radius of 15 um, and the script stopped at the flip-flop of cluster c024 (``no free span for spare_c024_00 within the radius``): near the fold stages the nearest run of fill 16.8 um wide lay 30.9 um from the point. Measured over every point, 18 of 110 clusters had no such run within 25 um and 2 none within 40 um. The radius became 40 um and the pitch 125 um, so that the reach stays at 165 um, and ``plan.py`` now fits each cluster into the fill runs as the script will; two points moved by up to 30 um to fit.
 
@@ -49,14 +49,12 @@ The 1.1 power, drop and slack are from ``signoff run signoff/khanka_dve_field_ov
 
 ``read_fy`` of the resampler, the mutant that no port can see, was caught in this run, as it is in some runs and not in others.
 
-The project's own checks on the 1.2 layout (``make spare-checks``)::
+The project's own checks ran on the 1.2 layout (``make spare-checks``). The equivalence checker proved the 1.2 routed netlist equal to the patched RTL of 1.1 with ``scan_en`` at 0 and ``test_mode`` at 0 and at 1 (exit 0 in both). The checker's lines are in ``tools/logs/run16_equivalence.txt``. The other checks printed::
 
     spare check: sg13g2_sdfrbpq_1: 69 spares, largest distance 155.04 um at u_fold_unit.gen_stage[0].u_stage._15111_ (reach 165.0 um)
     spare check: 138 clusters; 966 of 966 spares and 276 of 276 ties found; 35772 logic cells
     spare check: PASS
     spare check: FAIL sg13g2_xor2_1: 6 logic cells beyond 165.0 um of every spare of this kind, farthest hold6428 at 196.32 um
-    eqcheck ... Verdict: EQUIVALENT (exit 0) ... scan_en=0, test_mode=0      against the patched RTL of 1.1
-    eqcheck ... Verdict: EQUIVALENT (exit 0) ... scan_en=0, test_mode=1      against the patched RTL of 1.1
     scan: PASS, 8 chains, 742 shift cycles                                   the chain lengths of 1.1
     xcheck: 1743 clk and 622 cfg_clk samples, 0 unknown                      patched RTL of 1.1
     view check: slow PASS, view check: fast PASS, view check: lef PASS

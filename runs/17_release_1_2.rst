@@ -8,7 +8,7 @@ Commit ``2537004`` was cloned into a new folder with an empty ``HOME`` and an em
     SIGNOFF PASS khanka_dve_field_overrun: 31 passed; not applicable: lock, levels, faults
     make signoff rc=0 seconds=3037
 
-Each run's ``record`` check compared its figures with ``runs/signoff.csv`` and passed (18 of 18 items), so the three layouts came out with the figures of runs 11, 14 and 16. The spare ECO reported what it did in run 16 (``spares: 1242 cells added, 4884 fill cells taken out``), the plan rebuilt from the 1.1 layout equals the committed one, and the 1.2 views and spare table it built equal the committed ones in ``views/spare_cells``. Its own checks passed: ``spare check: PASS`` with each of the five bad copies failing, ``EQUIVALENT (exit 0)`` against the patched RTL of 1.1 with ``test_mode`` at 0 and at 1, ``scan: PASS, 8 chains, 742 shift cycles``, ``xcheck: 1743 clk and 622 cfg_clk samples, 0 unknown``, and the view, slice, clock and utilization checks. The own checks of 1.0 and 1.1 passed as in run 15.
+Each run's ``record`` check compared its figures with ``runs/signoff.csv`` and passed (18 of 18 items), so the three layouts came out with the figures of runs 11, 14 and 16. The spare ECO reported what it did in run 16 (``spares: 1242 cells added, 4884 fill cells taken out``), the plan rebuilt from the 1.1 layout equals the committed one, and the 1.2 views and spare table it built equal the committed ones in ``views/spare_cells``. Its own checks passed: ``spare check: PASS`` with each of the five bad copies failing, the equivalence checker's proof that the 1.2 routed netlist equals the patched RTL of 1.1 with ``test_mode`` at 0 and at 1 (exit 0), ``scan: PASS, 8 chains, 742 shift cycles``, ``xcheck: 1743 clk and 622 cfg_clk samples, 0 unknown``, and the view, slice, clock and utilization checks. The checker's lines are in ``tools/logs/run17_equivalence.txt``. The own checks of 1.0 and 1.1 passed as in run 15.
 
 Then ``signoff run signoff/khanka_dve_spare_cells.toml --release`` ran on the same checkout, in 9.6 minutes::
 

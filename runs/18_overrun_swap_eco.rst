@@ -1,7 +1,7 @@
 18 Metal-only change on the release 1.2 layout
 ==============================================
 
-Release 1.3 makes a start event in the swap cycle set ``OVERRUN`` and reads ``ID`` as 0x4B44_5603, in the metal masks of the routed 1.2 layout alone. The equivalence run of the 1.2 routed netlist against the 1.3 RTL (``make metal-cones``) ended NOT-EQUIVALENT at ``cfg_rdata[0]`` with ``OVERRUN`` as the differing register, as ``eco/overrun_swap/changed_points.txt`` allows. ``eco/overrun_swap/change.tcl`` adds the swap-cycle event as a second set term with three spares of one G cluster, and sends read data bit 0 back to the 1.0 read data.
+Release 1.3 makes a start event in the swap cycle set ``OVERRUN`` and reads ``ID`` as 0x4B44_5603, in the metal masks of the routed 1.2 layout alone. The equivalence run of the 1.2 routed netlist against the 1.3 RTL (``make metal-cones``) ended with a proved difference at ``cfg_rdata[0]``, with ``OVERRUN`` as the differing register, as ``eco/overrun_swap/changed_points.txt`` allows. ``eco/overrun_swap/change.tcl`` adds the swap-cycle event as a second set term with three spares of one G cluster, and sends read data bit 0 back to the 1.0 read data.
 
 The first layout routed every changed net again in full on Metal2 to Metal4. Without more, the detailed router moved six neighbouring nets, one of them onto Metal5 (``u_resampler._0117_``). With every neighbour whose wire or guides reach above Metal4 held as special wiring, it moved one, and the change altered Metal1 to Metal4 and Via1 to Via3 on 13 nets. Its 320 um swap wire ran beside ``clknet_6_2_0_clk_trunk_centre`` and put 5.2 fF on it, which made that branch 11 ps late and the worst path, launched there, 11 ps shorter of slack (0.362 to 0.351 ns on the ECO's own extraction). The design review of the change (rows S17 to S21) then found that Metal4 was not forced and that the reach of 330 um rested on a path that takes no spare.
 
@@ -69,7 +69,7 @@ through ``spare_c064_05`` (``nand3``)     n/a                   1.842, 0.391 ns
 
 The keep term into ``OVERRUN`` loses 1.1 ns to the 270 um to and from the ``nand3`` and stays the least setup of the change. Hold from ``read_data[0]`` to itself falls by 42 ps, since the bypassed ``nor2b`` no longer stands in that path (design review, row S19).
 
-The change's own checks (``make metal-checks``) passed on the same layout: ``EQUIVALENT (exit 0)`` against the 1.3 RTL with ``test_mode`` at 0 and at 1; against the 1.2 RTL a proved difference at ``cfg_rdata[0]`` and ``OVERRUN`` only (``equivalence points: PASS``), and a failure on a list without ``OVERRUN``; ``scan: PASS, 8 chains, 742 shift cycles`` at the lengths of 1.1; ``xcheck: 1743 clk and 622 cfg_clk samples, 0 unknown``; ``spare check: PASS`` with the used list, and a failure on each of the two bad copies (a used input back on its tie net, a free input left open); the view check (682 figures per corner, widest 2.1 ps), the slice check (0.00), the clock check (``clk`` insertion 1.813 to 2.339 ns, skew 0.526 ns) and the utilization check (57.73%).
+The change's own checks (``make metal-checks``) passed on the same layout: the equivalence checker's proof that the routed netlist equals the 1.3 RTL with ``test_mode`` at 0 and at 1 (exit 0); against the 1.2 RTL a proved difference at ``cfg_rdata[0]`` and ``OVERRUN`` only (``equivalence points: PASS``), and a failure on a list without ``OVERRUN``; ``scan: PASS, 8 chains, 742 shift cycles`` at the lengths of 1.1; ``xcheck: 1743 clk and 622 cfg_clk samples, 0 unknown``; ``spare check: PASS`` with the used list, and a failure on each of the two bad copies (a used input back on its tie net, a free input left open); the view check (682 figures per corner, widest 2.1 ps), the slice check (0.00), the clock check (``clk`` insertion 1.813 to 2.339 ns, skew 0.526 ns) and the utilization check (57.73%). The checker's lines are in ``tools/logs/run18_equivalence.txt``.
 
 The 1.3 testbench on the 1.2 RTL (``make metal-bench-released``) failed three runs with exactly the 31 checks of ``eco/overrun_swap/released_misses.txt``: the ``ID`` reads (``after reset: register 000 reads 4b445602, expected 4b445603``, 21 of them across the commit and reset runs), and the swap-cycle events in the commit run (``STATUS swap event race, copying swap, event at 0 from the swap cycle, during the second field: register 001 reads 0000000c, expected 0000001c``, 10 of them: alone, with the clearing write, with a late commit and with an empty window). The five mutants of the new set term (``make metal-bench-mutants``) were each caught by the commit run. Sign-off's own draw of 30 and 20 mutants took none from the new set term, so those five stand for it.
 

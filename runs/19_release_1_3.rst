@@ -15,7 +15,7 @@ Each run's ``record`` check compared its figures with ``runs/signoff.csv`` and p
     metal: 10 nets routed again, 912 neighbours held as special wiring, 882 free to move below Metal3
     route diff: 12 nets differ
 
-and the 1.3 views and spare table it built equal the committed ones in ``views/overrun_swap``. Its own checks passed: ``EQUIVALENT (exit 0)`` against the 1.3 RTL with ``test_mode`` at 0 and at 1; ``equivalence points: PASS`` against the 1.2 RTL, and a failure on the list without ``OVERRUN``; ``bench misses: PASS, 3 runs fail with exactly the 31 listed checks``, and a failure on the list one line short; the five set-term mutants caught; ``spare check: PASS`` with the used spares, and a failure on each of the two bad copies; ``scan: PASS, 8 chains, 742 shift cycles``; ``xcheck: 1743 clk and 622 cfg_clk samples, 0 unknown``; and the view, slice, clock (skew 0.526 ns) and utilization checks. The own checks of 1.0, 1.1 and 1.2 passed as in run 17.
+and the 1.3 views and spare table it built equal the committed ones in ``views/overrun_swap``. Its own checks passed: the equivalence checker's proof that the 1.3 routed netlist equals the 1.3 RTL with ``test_mode`` at 0 and at 1 (exit 0); ``equivalence points: PASS`` against the 1.2 RTL, and a failure on the list without ``OVERRUN``; ``bench misses: PASS, 3 runs fail with exactly the 31 listed checks``, and a failure on the list one line short; the five set-term mutants caught; ``spare check: PASS`` with the used spares, and a failure on each of the two bad copies; ``scan: PASS, 8 chains, 742 shift cycles``; ``xcheck: 1743 clk and 622 cfg_clk samples, 0 unknown``; and the view, slice, clock (skew 0.526 ns) and utilization checks. The checker's lines are in ``tools/logs/run19_equivalence.txt``. The own checks of 1.0, 1.1 and 1.2 passed as in run 17.
 
 Then ``signoff run signoff/khanka_dve_overrun_swap.toml --release`` ran on the same checkout, in 16.2 minutes::
 

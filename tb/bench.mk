@@ -15,7 +15,7 @@ TB_RUNS ?= test=workload test=hit test=keyer,seed=1 test=keyer,seed=2 \
 	test=fillready,seed=3 test=fillready,seed=4,ready_high test=program8 \
 	test=commit,seed=5 test=edges test=resets,seed=6 test=resets,seed=8 test=cdc,seed=7
 
-# make bench (tools/sim.mk) runs TB_RUNS on Poppy; bench-verilator runs them on the Verilator build
+# make bench (tools/sim.mk) runs TB_RUNS in the simulator, bench-verilator on the Verilator build
 .PHONY: model-test vectors bench-verilator bench-build
 
 model-test:
