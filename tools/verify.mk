@@ -207,7 +207,7 @@ equivalence-release: $(RELEASE_NETLIST)
 	$(call release_job,$(RELEASE_RUN)/aligned,$(CURDIR)/tests/cases/release_aligned.patch)
 	grep -qx "eqcheck exit 0" $(RELEASE_RUN)/aligned/exit.log
 
-# a list that leaves out the SRAM read enables must be refused
+# a list that leaves out the fill port's data register must be refused
 equivalence-release-fail:
 	test -f $(RELEASE_RUN)/released/report.json || $(MAKE) -f tools/verify.mk equivalence-release
 	! $(PYTHON) tools/eq_points.py --run $(RELEASE_RUN)/released --log $(RELEASE_RUN)/released/exit.log \
