@@ -68,9 +68,10 @@ signoff: final handoff own-checks view-check
 	$(MAKE) -f tools/verify.mk equivalence-release equivalence-release-fail
 	$(MAKE) signoff-run
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-run:
 	mkdir -p $(BUILD)/signoff
-	signoff run $(CONFIG) --out $(BUILD)/signoff/khanka_dve > $(BUILD)/signoff/khanka_dve.log 2>&1; status=$$?; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/khanka_dve > $(BUILD)/signoff/khanka_dve.log 2>&1; status=$$?; \
 		grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff/khanka_dve.log; exit $$status
 
 # Release 1.3 (with 1.0 to 1.2 under it), rebuilt and signed off from its own
