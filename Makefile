@@ -13,7 +13,7 @@ include tools/verify.mk
 include tools/views.mk
 
 # continuous integration
-test: model-test vectors-check function-ci place floorplan-check equivalence equivalence-test-mode \
+test: model-test vectors-check function-ci read-check place floorplan-check equivalence equivalence-test-mode \
 	equivalence-release equivalence-release-fail early
 
 vectors-check:
@@ -55,7 +55,7 @@ pin-check-fail:
 	done
 
 # own checks on the routed design
-own-checks: latency xcheck scan-sim-routed slice-check clock-check utilization-check spare-check spare-check-fail \
+own-checks: latency xcheck read-check scan-sim-routed slice-check clock-check utilization-check spare-check spare-check-fail \
 	pin-check pin-check-fail
 
 # whole sign-off from a clean checkout: release 2.0 to GDS with its post-route
