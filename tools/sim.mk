@@ -138,3 +138,62 @@ bench-mutants: $(TB_POPPY)/bench.f
 	done < $(BENCH_MUTANTS); \
 	test $$count -gt 0 || failed=1; \
 	exit $$failed
+
+# the read checker of tests/reads beside the testbench on Poppy, over the runs of design.json; each
+# run must end with the bench's and the checker's PASS lines
+READS_BUILD ?= $(TB_BUILD)/reads
+READS_POPPY = poppy sim --threads $(TB_THREADS) --timescale 1ns/1ps --top reads_tb --seed $(POPPY_SEED)
+READS_MUTANTS ?= tests/cases/read_mutants.txt
+
+.PHONY: read-check read-mutants
+
+$(READS_BUILD)/reads.f: rtl/files.f tb/bench.mk tools/sim.mk tests/reads/reads_check.sv tests/reads/reads_tb.sv
+	mkdir -p $(READS_BUILD)/logs
+	for word in $(TB_DEFINES) $(TB_SRAM_MODELS) $(TB_SOURCES) tests/reads/reads_check.sv tests/reads/reads_tb.sv; do \
+		echo $$word; done > $@
+
+# the bench's last line, then the checker's, are the verdicts
+read-check: $(READS_BUILD)/reads.f
+	@failed=0; count=0; \
+	runs=$$(python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))') || exit 1; \
+	for run in $$runs; do \
+		count=$$((count + 1)); \
+		name=$$(echo "$$run" | sed 's/^+//; s/,+/,/g'); \
+		log=$(READS_BUILD)/logs/$$name.log; \
+		$(READS_POPPY) -f $< $$(echo "$$run" | tr , ' ') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(grep -v '^reads: ' $$log | tail -n 1)" = "BENCH PASS" ] && \
+		   tail -n 1 $$log | grep -q '^reads: PASS, ' && ! grep -q 'BENCH FAIL\|^reads: FAIL' $$log; then \
+			printf '%-36s %s\n' $$name "$$(tail -n 1 $$log)"; \
+		else \
+			printf '%-36s FAIL exit %d  %s\n' $$name $$status \
+				"$$(grep -m1 '^reads: FAIL\|BENCH FAIL\|rror' $$log | cut -c1-160)"; \
+			failed=1; \
+		fi; \
+	done; \
+	test $$count -gt 0 || { echo "read-check: no runs in design.json"; failed=1; }; \
+	exit $$failed
+
+# each mutant of READS_MUTANTS (the format of BENCH_MUTANTS) on a copy of its file, with the checker
+read-mutants: $(READS_BUILD)/reads.f
+	@test -s "$(READS_MUTANTS)" || (echo "read-mutants: no cases in '$(READS_MUTANTS)'"; false)
+	@failed=0; count=0; \
+	while IFS='	' read -r name file change run want; do \
+		case "$$name" in ""|\#*) continue ;; esac; \
+		count=$$((count + 1)); \
+		dir=$(READS_BUILD)/mutants/$$name; copy=$$dir/$$(basename $$file); mkdir -p $$dir; \
+		sed "$$change" $$file > $$copy; \
+		if cmp -s $$file $$copy; then echo "$$name: the change matched nothing"; failed=1; continue; fi; \
+		sed "s|^$$file\$$|$$copy|" $< > $$dir/reads.f; \
+		args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+		$(READS_POPPY) -f $$dir/reads.f $$args +max_errors=50 +period_ns=$(TB_PERIOD_NS) > $$dir/run.log 2>&1; \
+		if grep '^reads: FAIL' $$dir/run.log | grep -qF -- "$$want"; then \
+			echo "$$name: caught: $$(grep '^reads: FAIL' $$dir/run.log | grep -m1 -F -- "$$want" | cut -c1-160)"; \
+		elif grep -q '^reads: FAIL' $$dir/run.log; then \
+			echo "$$name: caught, but not with \"$$want\": $$(grep -m1 '^reads: FAIL' $$dir/run.log | cut -c1-160)"; failed=1; \
+		else \
+			echo "$$name: survives the checker: $$(grep -m1 '^reads: PASS\|BENCH FAIL' $$dir/run.log | cut -c1-160)"; failed=1; \
+		fi; \
+	done < $(READS_MUTANTS); \
+	test $$count -gt 0 || failed=1; \
+	exit $$failed
