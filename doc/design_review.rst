@@ -193,3 +193,28 @@ Specification
      - minor
      - counts corrected, and one neighbour figure given with the run that measured it
      - ``metal_changes.txt`` and the ``moved from`` lines of the layout log
+   * - S22
+     - release 2.0: the first goal was 35.0 mW, which gating the configuration registers and the tags alone would meet (44.24 - 8.3 - 1.7 = 34.2 mW) while the workload still clocked the output entries, the beat register and the SRAMs on every pixel
+     - serious
+     - the goal is 32.5 mW, with every candidate in the plan estimated net of the others
+     - sign-off ``goals`` (``power_mw``); the power table by unit and kind of run 21
+   * - S23
+     - release 2.0: gating removes about 25,000 um2 of hold multiplexers, so in the 1.3 outline the core would start near 51.4%, and the 1.3 outline and the 53% starting utilization cannot both hold
+     - serious
+     - the outline is derived again from the 2.0 netlist at 3:2 and 53%, and the pins keep their names, sides, layers and order, placed by query from the 1.3 LEF into each interface's window
+     - ``make utilization-check``; ``make pin-check`` and ``make pin-check-fail``
+   * - S24
+     - release 2.0: ``power_mw`` averages over the whole workload run, which ``bench_cycles`` does not bound, so a longer or slower run would show less power for the same energy
+     - serious
+     - goals on ``workload_energy_nj`` (at most 7,843 nJ, 32.5 mW over the 1.3 run) and ``workload_ns`` (at most 241,347 ns), with ``bench_cycles`` at most 33,310
+     - sign-off ``goals``
+   * - S25
+     - release 2.0: gating the fold unit by its valid bits and moving the 11 existing gates were candidates, but the fold unit's clocks already run on 98.5% of the workload's edges and the gates already head their subtrees, so they would save nothing and put cells on the stall path
+     - minor
+     - neither is done; the analysis table gives the clock and change shares
+     - physical design document, section Power, *Where 1.3 spends it*
+   * - S26
+     - release 2.0: a worktree of the 1.3 commit that saw the 2.0 lock would judge 1.3 against the 2.0 testbench
+     - minor
+     - ``make release-1.3`` builds 1.3 in a worktree under ``build/``, beside which no locked copy stands, so its lock check is not applicable there, as in the clean-clone release runs
+     - run 22

@@ -5,6 +5,8 @@ Khanka-DVE is seen by the chip through five interfaces: the frame-store fill por
 
 All handshakes are valid/ready: a transfer takes place on a rising clock edge at which both valid and ready are 1. A valid that has been raised stays raised, with its data unchanged, until the transfer.
 
+Release 2.0 changes nothing in this document. Its ports, registers, values and timing at the ports are those of release 1.3, ``ID`` included (0x4B44_5603), cycle for cycle, so software sees no difference. The release notes and the hand-off views name the layout revision.
+
 Ports
 -----
 

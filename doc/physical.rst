@@ -10,41 +10,43 @@ The core is sized from the netlist at the floorplan, with every flop counted at 
 
     core area = (cell area + macro area) / 0.53, width : height = 3 : 2
 
-============================ ========================= ==============================
-quantity                     value                     source
-============================ ========================= ==============================
-cell area with scan twins    474,876 um2               netlist at FOLD_STAGES = 2
-macro area                   385,067 um2               4 x 702.83 x 136.97 um
-core                         1,560.48 x 1,039.50 um    275 rows of 3,251 sites
-core margin                  11.34 um                  3 rows
-die                          1,583.64 x 1,062.18 um
-============================ ========================= ==============================
+Release 2.0 derives it again from its own netlist, whose clock gates removed the hold multiplexers of about 1,100 registers.
 
-The derived core is 1,560.96 um wide, and the rows fill the 3,251 whole sites inside it. With that rounding the starting utilization is 52.9%. Scan-enable buffers, the clock tree and timing repair add cells after that. The utilization check holds the floorplan within 0.5 points of 53% and the placement between the floorplan's figure and 58%, since beyond 5 points of growth the outline no longer follows its derivation and must be set again.
+============================ ========================= ========================= ==============================
+quantity                     release 2.0               release 1.0 to 1.3        source
+============================ ========================= ========================= ==============================
+cell area with scan twins    449,514 um2               474,876 um2               netlist at FOLD_STAGES = 2
+macro area                   385,067 um2               385,067 um2               4 x 702.83 x 136.97 um
+core                         1,536.96 x 1,024.38 um    1,560.48 x 1,039.50 um    whole rows and sites
+core margin                  11.34 um                  11.34 um                  3 rows
+die                          1,560.12 x 1,047.06 um    1,583.64 x 1,062.18 um
+die area                     1,633,539 um2             1,682,111 um2             goal at most 1,682,200 um2
+============================ ========================= ========================= ==============================
 
-============================ ========== =====================================
-stage                        util.      run
-============================ ========== =====================================
-floorplan                    52.9%      *Whole sign-off with the changed lock*
-placed                       55.2%      *Whole sign-off with the changed lock*
-routed, without fill         56.7%      *Whole sign-off with the changed lock*
-============================ ========== =====================================
+Scan-enable buffers, the spare cells, the clock tree and timing repair add cells after the floorplan. The utilization check holds the floorplan within 0.5 points of 53% and the placement between the floorplan's figure and 58%, since beyond 5 points of growth the outline no longer follows its derivation and must be set again. The spares of release 2.0 join at placement within that margin.
+
+============================ ========== ========== =====================================
+stage                        2.0        1.0        run
+============================ ========== ========== =====================================
+floorplan                    52.93%     52.9%      2.0: run 20; 1.0: run 11
+placed, with the spares      56.29%     55.2%      2.0: run 20; 1.0: run 11
+============================ ========== ========== =====================================
 
 Macro column
 ------------
 
-The column's west edge stands at x = 828.96 um, which leaves a 40 um gutter to the east core edge. Each macro has a 10 um keep-out on its sides, and the whole gutter is kept free of cells. The height beside the macros is shared as channel A, middle region and channel B in the ratio 1:2:1, each edge on a row.
+The column's west edge stands at x = 805.44 um in 2.0 (828.96 um in 1.x), which leaves a 40 um gutter to the east core edge. Each macro has a 10 um keep-out on its sides, and the whole gutter is kept free of cells. The height beside the macros is shared as channel A, middle region and channel B in the ratio 1:2:1, each edge on a row. The floorplan script places the column and the banks from the core by query.
 
 ========== ============ =========== ======================================
-bank       y (um)       orient.     pins
+bank       y (um), 2.0  orient.     pins
 ========== ============ =========== ======================================
-0          913.87       R0          south, into channel A
-1          653.94       MX          north, into channel A
-2          272.16       R0          south, into channel B
+0          898.75       R0          south, into channel A
+1          642.60       MX          north, into channel A
+2          268.38       R0          south, into channel B
 3          11.34        MX          north, into channel B
 ========== ============ =========== ======================================
 
-The slice registers of ``flow/slice_plan.tcl`` are placed FIRM at their sites before global placement and stay there to the end of the flow: legalization moves other cells round them, and repair sizes them in place. The plan leaves a free site between neighbouring capture registers, so that ``sg13g2_sdfrbpq_2`` fits. After routing every slice register is on its site (*Slice registers held, fast-corner estimates and the post-route ECO*). Released for legalization, as before that run, they moved up to 5.46 row heights across.
+The slice registers of ``flow/slice_plan.tcl`` are placed FIRM at their sites before global placement and stay there to the end of the flow: legalization moves other cells round them, and repair sizes them in place. The plan leaves a free site between neighbouring capture registers, so that ``sg13g2_sdfrbpq_2`` fits. After routing every slice register is on its site (*Slice registers held, fast-corner estimates and the post-route ECO*, and run 21 for 2.0). Released for legalization, as before that run, they moved up to 5.46 row heights across.
 
 Power grid
 ----------
@@ -72,26 +74,30 @@ routed, 37.8 um pitch        0.75%       0.92%       *Whole sign-off with the ch
 Clock tree
 ----------
 
-``clk`` enters at the centre of the south edge. A designed trunk carries it north to the core centre: a root buffer (``u_clk_trunk_root``, ``sg13g2_buf_8``) at the pin and a spine to a buffer at the centre (``u_clk_trunk_centre``, at 791.8, 531.1 um). Both trunk cells are placed by script and held, and every sink of ``clk`` hangs on the centre buffer. The tree builder repeats the spine with four inverters and builds the balanced tree from the centre, gated branches included, with leaf clusters of at most 8 sinks (IHP's fanout limit) and 60 um across. The trunk and every tree level that reaches no register or macro pin are routed on Metal4 and Metal5.
+``clk`` enters at the centre of the south edge. A designed trunk carries it north to the core centre: a root buffer (``u_clk_trunk_root``, ``sg13g2_buf_8``) at the pin and a spine to a buffer at the centre (``u_clk_trunk_centre``, with its lower-left corner at 772.32, 521.64 um in 2.0). Both trunk cells are placed by script and held, and every sink of ``clk`` hangs on the centre buffer. The tree builder repeats the spine with four inverters and builds the balanced tree from the centre, gated branches included, with leaf clusters of at most 8 sinks (IHP's fanout limit) and 60 um across. The trunk and every tree level that reaches no register or macro pin are routed on Metal4 and Metal5.
+
+In 2.0 the centre buffer drives 235 sinks: the 58 clock gates, the four ``B_CLK`` pins and the registers that stay on the free-running clock. Every gated register hangs below its gate, and the builder gives each gate a subtree of its own, so the buffers behind a gate stop with it. The 47 gates of 2.0 that open only on a write, a fill or an entry load head 518 buffers and inverters (1,642 in the tree, against 1,124 in 1.3), which draw leakage alone while their gate is closed.
 
 Each SRAM's ``B_CLK`` hangs on the free tree, while its capture registers sit behind a clock gate. After the tree, ``sg13g2_buf_2`` cells are put before ``B_CLK`` until it is at most 0.1 ns ahead of its capture registers at nominal delay, which keeps the read path's 1 ns of wire.
 
-============================================= ===================== =====================================
-figure, slow corner, extracted parasitics     value                 limit
-============================================= ===================== =====================================
-``clk`` insertion delay, derated              1.813 to 2.332 ns     2.7 ns
-``clk`` skew, derated                         0.519 ns              0.6 ns
-``cfg_clk`` insertion delay, derated          0.372 to 0.419 ns     2.7 ns
-``B_CLK`` to capture registers, widest gap    0.151 ns (bank 1)     0.2 ns
-buffers before ``B_CLK``                      5
-============================================= ===================== =====================================
+============================================= ===================== ===================== =========
+figure, slow corner, extracted parasitics     2.0 (run 21)          1.0 (run 11)          limit
+============================================= ===================== ===================== =========
+``clk`` insertion delay, derated              1.578 to 2.126 ns     1.813 to 2.332 ns     2.7 ns
+``clk`` skew, derated                         0.548 ns              0.519 ns              0.6 ns
+``cfg_clk`` insertion delay, derated          0.439 to 0.499 ns     0.372 to 0.419 ns     2.7 ns
+``B_CLK`` to capture registers, widest gap    0.145 ns (bank 3)     0.151 ns (bank 1)     0.2 ns
+buffers before ``B_CLK``                      6                     5
+============================================= ===================== ===================== =========
 
-The figures are from the run *Whole sign-off with the changed lock*, with the slow SPEF of the hand-off views. The insertion delay and skew carry the 5% derates (early and late), and the ``B_CLK`` gaps are at nominal delay. The sign-off tool's own figures for the same layout are a mean arrival of 2.123 ns and a skew of 0.136 ns between registers that share a path. An H-tree of sixteen taps above the builder, tried first, left the gated branches unbalanced (*Clock trunk*).
+The figures are from ``make clock-check`` with the slow SPEF of the hand-off views. The insertion delay and skew carry the 5% derates (early and late), and the ``B_CLK`` gaps are at nominal delay. An H-tree of sixteen taps above the builder, tried first for 1.0, left the gated branches unbalanced (*Clock trunk*).
 
 Repair after the tree
 ---------------------
 
-The constraints are read again once the tree is built, so that the port budgets count from the tree. Setup is repaired first, with the stall path free to be sized and buffered. The nets of the stall path are then held: the fan-in of every ``B_MEN`` and of every clock-gate enable, back to registers and ports, which takes in the global enable ``u_cache_ctrl`` ``pipe_en`` and its tree. Hold repair then pads ``A_DIN``, ``A_BM`` and the SRAM address pins with a margin of 0.1 ns. The hold on the nets stays for the repair after global routing and for the ECO.
+The constraints are read again once the tree is built, so that the port budgets count from the tree. Setup is repaired first, with the stall path free to be sized and buffered. The nets of the stall path are then held: the fan-in of every ``B_MEN``, back to registers, ports and the read addresses, and that of every clock gate whose enable shares a gate-driven net with it. ``flow/stall_nets.tcl`` finds them by query. It takes in the global enable ``u_cache_ctrl`` ``pipe_en``, its tree and the 11 gates of the pipeline, and leaves out the 47 gates of 2.0, whose enables come from a write, a fill or a pointer. Hold repair then pads ``A_DIN``, ``A_BM`` and the SRAM address pins with a margin of 0.1 ns. The hold on the nets stays for the repair after global routing and for the ECO.
+
+In 2.0 the lookup word ``lk_word`` also reaches ``B_MEN``, through the compare of the held word. A net that drives an SRAM read address is therefore left off the stall path, since those pins need hold padding and the compare starts at a register with most of the period to spare. Repair after global routing may buffer a stall net anew, and hold repair could then size that buffer into a delay cell of the same footprint, so delay cells are kept out of that repair and wait for the post-route ECO, which holds the stall path's drivers while it repairs hold.
 
 The platform's wire estimates serve both corners, but extraction at the fast corner gives about three quarters of their wire capacitance, so the repair saw the data into the SRAMs later than sign-off does and the margin shrank to 46 ps after routing. The repairs after the tree and after global routing therefore time the fast corner with its estimates scaled to 0.75 (``flow/fast_rc.tcl``). A check after the tree and after routing fails if a delay cell or hold buffer drives any net of the stall path.
 
@@ -103,36 +109,116 @@ The ``eco`` stage (``make route-eco``) repairs the routed database on parasitics
 ================================ ============ ============ ============
 ECO's own timing, extracted      setup        hold         SRAM inputs
 ================================ ============ ============ ============
-before                           0.103 ns     0.051 ns     0.051 ns
-after                            0.369 ns     0.112 ns     0.153 ns
+1.0, before                      0.103 ns     0.051 ns     0.051 ns
+1.0, after                       0.369 ns     0.112 ns     0.153 ns
+2.0, before                      0.105 ns     0.063 ns     0.063 ns
+2.0, after                       0.410 ns     0.115 ns     0.146 ns
 ================================ ============ ============ ============
 
-The repair sized 44 cells for setup and added 771 hold buffers, most in front of scan inputs. The figures are from *Slice registers held, fast-corner estimates and the post-route ECO*.
+In 1.0 the repair sized 44 cells for setup and added 771 hold buffers, most in front of scan inputs (*Slice registers held, fast-corner estimates and the post-route ECO*). In 2.0 it added 767 cells and routed 1,429 nets again (run 21). Delay cells are kept out of its slew and setup repair and allowed for hold.
 
-Field-overrun ECO (release 1.1)
--------------------------------
+Power
+-----
 
-Release 1.1 adds ``STATUS`` bit 4 ``OVERRUN`` and the new ``ID`` as an ECO on the routed database of release 1.0, which ``make`` still builds unchanged. The RTL, model and testbench changes are patches in ``eco/field_overrun`` that ``make eco`` applies to a copy under ``build/eco``; the copy is synthesized for the equivalence checks and sign-off, and ``eco/field_overrun/layout.tcl`` edits ``6_final.odb`` of 1.0 by name. It adds 19 cells and no existing cell moves:
+Release 2.0 keeps the function of 1.3 and recovers the power that clocks registers holding their value. The figures are sign-off's power of the routed netlist with its parasitics, at the typical corner, on the testbench's workload at 140 MHz (33,755 ``clk`` edges after reset, 16,384 pixels). ``flow/power_table.py`` sums its per-instance table by unit and kind, finds the clock network by tracing ``clk`` and ``cfg_clk`` through buffers, inverters and gates, and gives each flip-flop its clock. ``flow/activity_groups.py`` takes a simulation of the workload on the RTL and gives, for every register, the share of edges on which its clock runs and the share on which any of its bits changes.
 
-=================================== ======================================================= =====
-group                               cells                                                   count
-=================================== ======================================================= =====
-``OVERRUN`` flip-flop               ``sg13g2_sdfrbpq_1`` beside ``START_PENDING``, on its     1
-                                    clock leaf, reset net and scan enable
-set and clear                       start event and ``FIELD_ACTIVE``, clear kept unless set  3
-address decode and access strobe    ``held_addr`` 11 to 2 at zero, ``ID``, ``STATUS`` and      10
-                                    ``CONTROL`` bit 2 selects, ``reg_access``
-address buffers                     bits 0 and 1 already drive 6 loads each                  2
-read data                           ``ID`` bits 0 and 1, ``STATUS`` bit 4, in front of the   3
-                                    ``read_data`` flip-flops' D pins
-=================================== ======================================================= =====
+Where 1.3 spends it
+~~~~~~~~~~~~~~~~~~~
 
-The start registers ``start_sample`` and ``start_last`` reset to 1 and their flip-flops hold the complement, which the set gate takes into account. Each new cell goes into the nearest run of fill cells in a row that is wide enough, beside the register it feeds or else at the centre of the cells its nets join; those fill cells are removed and the gaps filled again with new names. The new flip-flop is stitched into chain 5 after ``START_PENDING``, which makes that chain 486 long. Timing repair may then touch only the new cells and nets, since every other cell and net is held for it, with the stall nets among them; it found nothing to do. The 45 nets that the new cells join lose their wires and are routed again by incremental global and detailed routing, followed by antenna repair, fill, the final report and the GDS merge of the flow. The whole ECO takes about a minute after the 1.0 layout. Its figures are in *Field-overrun ECO on the release 1.0 layout* (run 14 in ``runs/``).
+=================================== ======== =============================================================
+kind, release 1.3 (run 18)          mW       notes
+=================================== ======== =============================================================
+flip-flops                          20.95    3,549, with the 69 spares that draw nothing; clock pins included
+clock buffers and inverters         8.99     1,124 cells
+SRAMs                               7.16     4.0 reads per pixel
+other logic                         7.07
+clock gates                         0.07     11
+total                               44.24
+=================================== ======== =============================================================
 
-Spare cells (release 1.2)
--------------------------
+=============================== ========= ========== ============ ============ ================================
+registers, release 1.3          flops     mW         clock runs   bits change  clock
+=============================== ========= ========== ============ ============ ================================
+``u_cfg_regs`` shadow and       1,028     6.24       100%         < 0.01%      free ``clk``
+active sets
+``u_cache_ctrl`` tags           192       1.16       100%         0.02%        free ``clk``
+``u_cache_ctrl`` beat register  64        0.32       100%         0.66%        free ``clk``
+``u_out_buf`` entries           256       1.34       100%         96.4%        free ``clk``, one entry loaded
+                                                                               a cycle
+fold unit                       1,181     7.90       98.5%        up to 98%    three gates on ``pipe_en``
+=============================== ========= ========== ============ ============ ================================
 
-Release 1.2 places spare cells into free sites of the routed 1.1 layout, so that a later logic change can be made in the metal and via masks alone. The function is that of 1.1. ``eco/spare_cells/plan.py`` derives the cluster points from the 1.1 layout and writes ``eco/spare_cells/plan.txt``, which is committed, and ``eco/spare_cells/layout.tcl`` (``make spare``) places that plan into the 1.1 ``6_final.odb`` without moving any of its cells. The figures below are from *Spare cells on the release 1.1 layout* (run 16 in ``runs/``).
+The configuration registers change only at a register write or a swap (about 22 writes and one swap in the workload), yet take about 6 uW each, and the free-running trunk spends another 1.93 mW in 185 buffers that feed only them. The tags load only at the workload's 7 fills, and 77 trunk buffers (0.71 mW) feed only the cache controller. An output entry is loaded on every edge on which the write pointer rests on it, although only one of the eight can be written, and 49 trunk buffers (0.53 mW) feed only the output stage. Every bank is read on every pixel, but only 3.76 of the 4 reads per pixel have a non-zero bilinear weight, and the lookup word changes on 24% of the edges while pixels pass on 49%, so most reads fetch the word that the bank's outputs already hold.
+
+The fold unit's gated clocks run on 98.5% of the edges, and the 11 existing gates already head their subtrees. Gating its registers by their valid bit, or moving those gates, would save nothing on this workload and would put a cell on the stall path, so neither is done.
+
+Changes
+~~~~~~~
+
+=========================================== ======================================== ============ ============================================
+change                                      cost                                     estimate     enable, its timing and test
+=========================================== ======================================== ============ ============================================
+a gate per shadow register (21) and one     22 gates                                 8.1 mW       ``shadow_load`` and the address, from the
+for the active set                                                                                port's registers; ``swap_copy``, from
+                                                                                                  registers
+a gate per tag line                         16 gates                                 1.6 mW       ``fill_done`` and the fill line, from
+                                                                                                  registers
+a gate for the beat register                1 gate                                   0.47 mW      ``fs_data_valid``, an input with 3.9 ns
+                                                                                                  outside
+a gate per output entry                     8 gates                                  1.6 mW       ``!full`` and the write pointer, from
+                                                                                                  registers
+SRAM read only where the weight is not      compare logic                            0.43 mW      from the lookup registers, in parallel
+zero                                                                                              with ``pipe_en``
+SRAM read only where the outputs do not     36 flip-flops, an 8-bit compare a bank   up to 3 mW   the same
+hold the word already
+=========================================== ======================================== ============ ============================================
+
+Each estimate is the power of the registers' clock pins and of the trunk buffers that feed only them, less that of the new gates, and counts each change after the others. Each gate is the hand-written ``clock_gate`` wrapper of ``sg13g2_slgcp_1``, whose test enable is ``test_mode``, so every gate is open in shift and capture as before. The registers behind the new gates keep their scan flip-flops and their places on the chains. A gated register loses its hold multiplexer, about 25,000 um2 in all (synthesis gave 388,345 um2 against 413,331), which is why the outline is derived again.
+
+The beat register is read only as the SRAMs' fill data, which is written only when the registered ``fs_data_valid`` and ``fs_data_ready`` are both 1, so loading valid beats alone changes no written word. A bank whose bilinear weight is zero is masked in the resampler, and an SRAM holds its outputs until its next read, so a read is skipped when the bank's weight is zero or when its outputs hold the word asked for. The last word read is kept for each bank and is cleared by the next fill beat into that bank. These two changes alter when the beat register and the ``B_MEN`` pins load, and nothing at the ports. The equivalence run against the 1.3 RTL names exactly these points, and with the two changes written into the 1.3 RTL it proves the 2.0 netlist equal, every gated register paired with its free-running original (``make -f tools/verify.mk equivalence-release``).
+
+None of the new enables is on the stall path. The gates' enables come from registers, or from ``fs_data_valid``, and are timed by the gates' clock-gating checks. ``pipe_en`` reaches the read enables as before, as the last input of the AND, and loads the held word's registers, which adds a D pin to its fanout.
+
+Result
+~~~~~~
+
+============================= ============ ============ ===========
+kind                          1.3 (run 18) 2.0 (run 21) change
+============================= ============ ============ ===========
+flip-flops                    20.95 mW     12.89 mW     -8.06 mW
+clock buffers and inverters   8.99 mW      5.90 mW      -3.09 mW
+SRAMs                         7.16 mW      0.86 mW      -6.30 mW
+other logic                   7.07 mW      7.14 mW      +0.07 mW
+clock gates                   0.07 mW      0.17 mW      +0.10 mW
+total                         44.24 mW     26.97 mW     -17.27 mW
+============================= ============ ============ ===========
+
+============================= ============ ============
+unit                          1.3 (run 18) 2.0 (run 21)
+============================= ============ ============
+``u_cfg_regs``                6.296 mW     0.150 mW
+``u_cache_ctrl``              1.744 mW     0.499 mW
+``u_out_buf``                 2.438 mW     1.738 mW
+``u_tile_ram`` with SRAMs     7.758 mW     1.454 mW
+``u_fold_unit``               12.269 mW    12.372 mW
+``u_resampler``               1.747 mW     1.722 mW
+``u_addr_gen``                0.700 mW     0.703 mW
+``u_tap_gen``                 0.691 mW     0.695 mW
+``u_cfg_port``                0.385 mW     0.385 mW
+clock tree                    8.988 mW     5.904 mW
+top-level cells               1.207 mW     1.333 mW
+============================= ============ ============
+
+The goal is 32.5 mW, with the workload's energy at most 7,843 nJ and its length and cycle count no larger than those of 1.3. The first 2.0 layout, with every change but the held-word read, drew 32.74 mW (run 20). The held word cut the reads from 3.76 to 0.39 per pixel and the SRAMs from 6.74 to 0.86 mW. The fold unit is now nearly half of the block's power.
+
+Spare cells
+-----------
+
+Spare cells let a later logic change be made in the metal and via masks alone. Release 1.2 added them to the routed 1.1 layout as an ECO. From 2.0 on they are part of the flow, with the plan of 1.2: two cluster types on a 125 um checkerboard, rows along the SRAM channels and extra points over the configuration registers and the cache controller, a reach of 165 um from every logic cell to a spare of every kit cell, the same tie levels and the same names.
+
+``flow/spares.tcl`` runs as the hook before the resize step of placement (``PRE_RESIZE_TCL``), on the globally placed design. It writes the DEF of global placement, derives the plan from it with ``flow/spare_plan.py`` (``results/spare_plan.txt``), creates the tie cells and spares, puts each in the nearest free span to its cluster point and sets them FIRM, so that legalization moves other cells round them. Gates, ties and tie nets are marked do-not-touch against repair. The spare flip-flops are left free, with their clock on the low tie, and the tree builder takes none of them as a sink. The tie nets route with the rest of the design.
+
+In 2.0 the plan has 138 clusters with 964 spares and 276 tie cells (run 21). The generator counts the cells that global placement leaves over a macro or a blockage at the nearest free point, and checks each cluster's fit against the free area within 40 um, since the cells are not yet legal. Scan stitching runs before the hook, so the spares stay off the chains.
 
 Late changes and the cells they take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,13 +265,13 @@ Each input sits at its non-controlling level: NAND inputs high, NOR inputs low, 
 Reach and pitch
 ~~~~~~~~~~~~~~~
 
-A spare in a path adds its own delay and two wires, from the net's driver to the spare and from the spare to the load. ``flow/spare_whatif.tcl`` measures it on the 1.2 layout (``make spare-reach``). In each of six units it takes the register with the least D slack at or above 0.98 ns, puts a spare of each gate kind at about 40, 80, 120 and 165 um between the D net and the D pin, and times the path at the slow corner with placement estimates scaled by 1.12, as extraction scales that corner. Over the 288 cases the added delay stays within
+A spare in a path adds its own delay and two wires, from the net's driver to the spare and from the spare to the load. It was measured on the 1.2 layout with the what-if script of that release (run 16). In each of six units it takes the register with the least D slack at or above 0.98 ns, puts a spare of each gate kind at about 40, 80, 120 and 165 um between the D net and the D pin, and times the path at the slow corner with placement estimates scaled by 1.12, as extraction scales that corner. Over the 288 cases the added delay stays within
 
     delay = 0.11 ns + 6.5 ps/um x d
 
 where d is the larger of the spare's distances to the driver and to the load. The three-input gates and ``xor2_1`` are the slowest, since their output slew also raises the setup time of the register behind them (``nand3_1`` added 1.32 ns at 194 um). A further 0.1 ns is kept back for the derates on the new cells and for the difference between estimates and extraction, so a path with slack S can take a spare up to (S - 0.21 ns) / 6.5 ps/um away.
 
-The paths that a change touches run into and out of the registers that it changes, so each register counts with the worse of its D and Q slack (``make spare-slack`` on the 1.1 layout):
+The paths that a change touches run into and out of the registers that it changes, so each register counts with the worse of its D and Q slack (on the 1.1 layout, run 16):
 
 ========================= ========= =========== ======================= =====================
 unit                      registers worst slack at least 1.28 ns        served by the grid
@@ -204,110 +290,32 @@ unit                      registers worst slack at least 1.28 ns        served b
 
 The reach is 165 um, so that a change in the configuration registers or the cache controller, the likeliest places for one, can take its spares from any cluster: 97% of the configuration registers and 87% of the cache controller's have the 1.28 ns that a spare at 165 um needs. A cluster spreads up to 40 um round its point, since free runs wide enough for a flip-flop are scarce in the fold stages. Each type alone stands on a square lattice turned by 45 degrees, whose farthest point lies one pitch away in Manhattan distance, so the pitch is 165 - 40 = 125 um.
 
-The last column counts the registers whose slack covers the delay of a spare gate of every kind from its actual nearest cluster (``flow/spare_reach.py``), which the extra points over the configuration registers and the cache controller bring closer. The registers left over, most of them in the fold stages, the resampler and the output stage, take a spare only if the change also removes logic from the path. The stall path out of the cache controller (0.327 ns) is one of them. A denser grid does not fit: the spares take 1.0 point of utilization, and the placed utilization is then 57.73% against the 58% that the utilization check allows.
-
-Grid
-~~~~
-
-=================== ======== ==============================================================================
-points              clusters rule
-=================== ======== ==============================================================================
-base                62       checkerboard at 125 um west of the column, outer points moved onto the edge
-channels            48       along each SRAM channel at 62.5 um, types alternating, two rows in the middle region
-configuration       12       half-offset points over the middle 80% of ``u_cfg_regs`` and ``u_cfg_port``
-cache controller    4        half-offset points over the middle 80% of ``u_cache_ctrl``
-edges               12       where a logic cell was still over one pitch from a type
-=================== ======== ==============================================================================
-
-A point with no logic cell within one pitch is dropped, which leaves the empty north-west and south-west corners without clusters. Two points moved by up to 30 um, because the fill within 40 um could not take the cluster. No spare stands on a planned slice site (with room for ``sdfrbpq_2`` and a site on either side), within 10 um of an SRAM or in the gutter, within 10 um of the trunk buffers, or within 10 um of the core edge, where the pins are reached.
-
-The plan has 138 clusters, 69 of each type, with 966 spares and 276 tie cells (1,242 cells). The spares are 2.7% of the 35,772 logic cells of the 1.1 layout (cells other than fill, ties, antenna diodes and SRAMs). All 1,242 cells take 16,150 um2, which is 2.65% of the 608,760 um2 of fill in 1.1. Their leakage is 0.22 uW at the typical corner and 0.92 uW at the slow one, from the Liberty tables.
+The last column counts the registers whose slack covers the delay of a spare gate of every kind from its actual nearest cluster (run 16), which the extra points over the configuration registers and the cache controller bring closer. The registers left over, most of them in the fold stages, the resampler and the output stage, take a spare only if the change also removes logic from the path. The stall path out of the cache controller (0.327 ns) is one of them. A denser grid did not fit 1.2: the spares took 1.0 point of utilization, and the placed utilization was then 57.73% against the 58% that the utilization check allows. In 2.0 they take about 1 point again, and the placement ends at 56.29%.
 
 Placement, names and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO takes each cluster's tie cells first and then its spares, widest first, each into the nearest run of fill cells wide enough, as ``plan.py`` checked that they fit. The spares are named ``spare_<cluster>_<index>`` and the ties ``tie_<cluster>_lo`` and ``tie_<cluster>_hi``, which drive the nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``. The kit cell is the master, so ``get_cells spare_* -filter "ref_name == sg13g2_nand2_1"`` finds every spare NAND. Spares, ties and tie nets are marked do-not-touch, so a repair leaves them alone. The 276 tie nets are the only new nets, and they are routed by incremental global and detailed routing, followed by antenna repair and fill. The detailed router also moved the wires of 258 neighbouring nets out of their way, 7 of them clock leaf nets and 22 scan-enable nets.
+The spares are named ``spare_<cluster>_<index>`` and the ties ``tie_<cluster>_lo`` and ``tie_<cluster>_hi``, which drive the nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``. The kit cell is the master, so ``get_cells spare_* -filter "ref_name == sg13g2_nand2_1"`` finds every spare NAND. No spare stands on a planned slice site, within 10 um of an SRAM or in the gutter, within 10 um of the trunk buffers, or within 10 um of the core edge.
 
-``make spare-check`` reads the routed layout and the plan. It fails when a planned cell is missing or farther than 40 um from its cluster point, when a spare input is not on its cluster's tie net of the planned level, when a spare output is connected, or when a logic cell lies beyond 165 um from every spare of some kit cell, and it prints the largest such distance for each kit cell. ``make spare-check-fail`` runs it on a bad copy for each of these faults. The spare table (``views/spare_cells/khanka_dve_spares.txt``) is a hand-off view.
+``make spare-check`` derives the plan again from the globally placed DEF and requires it to equal the one the layout used. It then reads the routed layout and fails when a planned cell is missing or farther than 40 um from its cluster point, when a spare input is not on its cluster's tie net of the planned level, when a spare output is connected, or when a logic cell lies beyond 165 um from every spare of some kit cell, and it prints the largest such distance for each kit cell. ``make spare-check-fail`` runs it on a bad copy for each of these faults. The spare table (``views/khanka_dve_spares.txt``) is a hand-off view.
 
 Using a spare
 ~~~~~~~~~~~~~
 
 A metal-only change first clears the do-not-touch mark of the spares it uses and of their tie nets, since the database refuses to reconnect a marked cell or net. An input that the change leaves unused stays on its tie net. Moving an input to the other tie level puts a ninth load on that net unless the same change frees one there, so the tie levels above are chosen to make that unnecessary.
 
-Spare flip-flops are outside the scan chains in 1.2, so the chains keep the lengths of 1.1. A change that uses one must
+Spare flip-flops are outside the scan chains, and the chain check leaves out every flip-flop whose clock is on a low tie. A change that uses one must
 
-- take its ``CLK`` off the tie net onto a clock leaf net of the same clock and clock gate as the registers it works with, with fewer than 8 sinks. The configuration registers, the cache controller and the output stage are on the free-running ``clk``, where 237 of the 276 leaf nets have room; the nearest is a median 55 um from an R cluster, and within 60 um of 38 of the 69. The other units are behind clock gates, whose leaves the change must search in the same way.
+- take its ``CLK`` off the tie net onto a clock leaf net of the same clock and clock gate as the registers it works with, with fewer than 8 sinks. In 2.0 most registers of the configuration registers, the cache controller and the output stage sit behind clock gates of their own, so the change must search the leaves of the right gate. The rest of those units stay on the free-running ``clk``.
 - join ``RESET_B`` to the reset net of those registers, at a buffer below the fanout limit, and ``SCE`` to the local scan-enable net.
 - put ``SCD`` and ``Q`` between two neighbouring flip-flops of one chain of the same clock, which makes that chain one longer and adds one link to shift timing.
 
-The leaf gains one sink and its latency grows. In the review's what-ifs a join to a nearby leaf moved its latency by 10 ps, and one to a leaf 189 um away by 95 ps (design review, row S15), against the 0.074 ns left below the 0.6 ns skew limit, so such a change must run the clock check again. The next change is judged with ``[frozen]`` keeping ``base_layers``, and its ``clock_tree`` entry lists the flip-flop under ``except``, as release 1.1 listed ``OVERRUN``.
+The leaf gains one sink and its latency grows. In the review's what-ifs a join to a nearby leaf moved its latency by 10 ps, and one to a leaf 189 um away by 95 ps (design review, row S15), against the 0.052 ns that 2.0 leaves below the 0.6 ns skew limit, so such a change must run the clock check again. The next change is judged with ``[frozen]`` keeping ``base_layers``, and its ``clock_tree`` entry lists the flip-flop under ``except``, as release 1.1 listed ``OVERRUN``.
 
-Metal-only change (release 1.3)
--------------------------------
+Earlier releases
+----------------
 
-Release 1.3 changes two things in the configuration registers, in the metal and via masks of the routed 1.2 layout alone: a start event in the cycle of a swap sets ``OVERRUN``, and ``ID`` reads 0x4B44_5603 (interface document, sections Registers and Coefficient sets and field start). No cell is added, removed, moved or resized, and the fill stays where it is. The RTL, model and testbench changes are patches in ``eco/overrun_swap``, applied after those of 1.1 to a copy under ``build/eco`` (``make metal-copy``), which is synthesized for the equivalence checks and sign-off.
-
-The gate-level change
-~~~~~~~~~~~~~~~~~~~~~
-
-The synthesized 1.3 copy builds ``OVERRUN``'s set term as an ``o21ai`` of ``FIELD_ACTIVE``, ``START_PENDING`` and the start event, and takes read data bit 0 from the 1.0 read multiplexer, in which ``ID`` bit 0 is 1. The equivalence run of the 1.2 routed netlist against the 1.3 RTL (``make metal-cones``) ends NOT-EQUIVALENT at ``cfg_rdata[0]`` and names the ``OVERRUN`` register and the 1.1 gates in front of it. In 1.2 the set term is the 1.1 ``nand3b`` of the two start samples and ``FIELD_ACTIVE``, which the 1.1 ``nand2`` joins with the keep term into ``OVERRUN``'s D, and read data bit 0 passes a 1.1 ``nor2b`` that forces it to 0 while ``ID`` is read.
-
-The swap is ``START_PENDING`` and not ``FIELD_ACTIVE``, so ``FIELD_ACTIVE`` or ``START_PENDING`` equals ``FIELD_ACTIVE`` or swap, and the new set term is the old one or a start event in the swap cycle. The change therefore keeps the 1.1 gates and adds that second term:
-
-=================================== ========================================================================
-cell                                change
-=================================== ========================================================================
-spare ``sg13g2_inv_1``              A from the start event's complement (``u_cfg_regs._2516_``, the
-                                    ``nand2b`` of the two start samples), Y the start event
-spare ``sg13g2_nand2_1``            A the start event, B the swap (``net133``), Y the new set term's
-                                    complement
-spare ``sg13g2_nand3_1``            A the 1.1 set term, B the 1.1 keep term, C the new term; Y into
-                                    ``OVERRUN``'s D, in place of the 1.1 ``nand2``
-``u_cfg_regs.overrun`` D            from ``eco_overrun_overrun_next`` to the ``nand3``
-``u_cfg_port.read_data[0]`` D       from the 1.1 ``nor2b`` to the 1.0 read data of bit 0 (``u_cfg_port._0200_``)
-=================================== ========================================================================
-
-The outputs of the two 1.1 gates that no longer feed anything, ``eco_overrun_overrun_next`` and ``eco_overrun_read_data_0``, are left open and their nets removed; the gates keep their inputs. The change reads five nets of 1.2 (``u_cfg_regs._2516_``, ``net133``, ``eco_overrun_overrun_set_n``, ``eco_overrun_overrun_keep_n`` and ``u_cfg_port._0200_``), and moves two register pins and nine spare pins: six inputs off their tie nets and three outputs that had no net. Repair made three copies of the swap's last inverter, and the change takes the one nearest the 1.1 set gate (``rebuffer133``, which also drives ``FIELD_GO``), so that copy goes from six loads to seven, within the limit of 8.
-
-A single spare would have done: a ``nand2`` of ``FIELD_ACTIVE``'s complement and the swap's complement is ``FIELD_ACTIVE`` or ``START_PENDING``, and could take the 1.1 set gate's third input. That moves a pin off ``FIELD_ACTIVE``'s net, whose wire must then be routed again, and that wire has Metal5, as the swap complement's and ``START_PENDING``'s have. The three-spare change only adds pins to nets of 1.2, apart from the cluster's tie nets, so their wires can stay.
-
-Spares and their reach
-~~~~~~~~~~~~~~~~~~~~~~
-
-``eco/overrun_swap/change.tcl`` finds every cell and net by query: the registers by name, the start samples' ``nand2b`` and the swap's inverters by their connections to those registers, the 1.1 gates by name, and the spares by their ``spare_*`` names and kit cell. The three spares come from one G cluster, the nearest to ``OVERRUN``, whose keep term has the least slack, in which each spare lies within the plan's reach of 165 um (``METAL_REACH_UM``) of what it joins. The distance is taken to the nearest shape of the wire of each 1.2 net, since such a net keeps its wire and takes a branch, and to ``OVERRUN`` for the ``nand3``'s output. A spare whose pin lies under wire that the change must hold (see Routing of the change) is passed over. That rules out clusters c014 and c062, and cluster c064 is taken:
-
-========================= ===================================================================================
-spare                     distances
-========================= ===================================================================================
-``spare_c064_00`` inv     116.1 um to the wire of ``u_cfg_regs._2516_``, 12.1 um to the ``nand2``
-``spare_c064_03`` nand2   100.9 um to the wire of ``net133``, 9.7 um to the ``nand3``
-``spare_c064_05`` nand3   138.3 um and 139.3 um to the wires of the set and keep terms, 130.6 um to ``OVERRUN``
-========================= ===================================================================================
-
-The what-if (``make metal-whatif``, ``eco/overrun_swap/whatif.tcl``) makes the change on the 1.2 database and times the changed paths before and after it, at the slow corner with placement estimates scaled by 1.12, setup only:
-
-=================================== ============ ============ ===========================================
-path                                1.2          1.3          note
-=================================== ============ ============ ===========================================
-into ``OVERRUN`` (the keep term)    2.516 ns     1.358 ns     through the ``nand3``, 139 um and 131 um
-through the 1.1 set term            5.562 ns     4.788 ns
-through the start event             5.463 ns     5.001 ns     through all three spares
-through the swap                    2.417 ns     2.287 ns     into the cache controller; 3.050 ns
-                                                              through the ``nand2``
-into ``read_data[0]``               1.699 ns     1.888 ns     the 1.1 ``nor2b`` is left out of the path
-=================================== ============ ============ ===========================================
-
-The spare plan's envelope of 0.11 ns + 6.5 ps/um for each spare, with its 0.1 ns reserve, asks 1.96 ns of the keep term for its 270 um of new wire, which the 2.516 ns cover. Hold is not timed by the what-if; the run record gives it from the routed change at the fast corner, including the path from ``read_data[0]`` to itself, which the change shortens (design review, row S19).
-
-Routing of the change
-~~~~~~~~~~~~~~~~~~~~~
-
-A metal fix costs one mask for each layer that it alters, so the change is routed on the lowest layers that close. ``eco/overrun_swap/layout.tcl`` keeps the wire of every net that only gains a pin and lets the router add a branch to it. Only the nets that lose a pin (the cluster's two tie nets) and the three new nets are routed again in full, by incremental global and detailed routing on Metal2 and Metal3 (``METAL_TOP_LAYER``), with Metal1 for pin access. The tie nets of c064 lie on Metal1 to Metal3, so Via3 and everything above keep every shape. A first layout, which routed every changed net again in full on Metal2 to Metal4, altered seven masks (design review, row S20).
-
-The detailed router moves wires of neighbouring nets out of a new wire's way, also nets marked do-not-touch, and may take them to any layer of their guides. Every net near the changed nets' guides whose wire or guides reach above Metal3 therefore lends its wire to the database while the same shapes stand as special wiring, which the router never moves, and takes it back after routing; the script fails unless each wire comes back whole. The other neighbours may move, on Metal1 to Metal3. Antennas are checked after routing, and a violation stops the script, since a repair diode would be a new cell. Fill is neither removed nor placed again.
-
-The layout changed 12 nets, moved no neighbour and took about two minutes after the 1.2 layout; its figures and sign-off are in *Metal-only change on the release 1.2 layout* (run 18 in ``runs/``), and ``doc/layout_1_3_change.png`` (``make metal-image``) shows the wires of the ``OVERRUN`` change alone over the cells.
+Releases 1.1 to 1.3 were changes on the routed layout of the release before. Their patches, scripts and views stay at their release commits, and the README says how to rebuild each. Release 1.1 (commit ``4304858``) added ``OVERRUN`` with 19 cells in free sites of the 1.0 layout (run 14). Release 1.2 (commit ``2537004``) added 966 spares and 276 tie cells into free sites of the 1.1 layout (run 16). Release 1.3 (commit ``54b0a23``) changed the ``OVERRUN`` set term and ``ID`` with three spares of cluster c064, in the Metal1 to Metal3 masks alone (run 18). Release 2.0 carries their function in a new layout: the 1.1 and 1.3 changes are in the RTL, and the flow places the spares.
 
 Routing
 -------
@@ -328,24 +336,27 @@ Antennas are repaired after detailed routing, and only ``sg13g2_fill_1`` and ``s
 Checks
 ------
 
-===================== =================================================================================================================================================================== ================
-target                what fails                                                                                                                                                          limit
-===================== =================================================================================================================================================================== ================
-``grid-check``        a supply net not connected, or its static drop over the limit                                                                                                       3%
-``stall-check``       a delay cell or hold buffer on the stall path                                                                                                                       none
-``slice-check``       a slice register further from its site than the limit, across or up                                                                                                 7.56 um
-``clock-check``       insertion delay or skew of a clock, or a ``B_CLK`` against any of its capture registers                                                                             2.7, 0.6, 0.2 ns
-``utilization-check`` the outline's ratio, the floorplan's or the placement's utilization                                                                                                 3:2, 53%
-``view-check``        a port's setup, hold or clock-to-output, or a clock's latency, in a Liberty view against the routed timing; the LEF's outline, pins or obstructions against the DEF 0.5% or 5 ps
-``spare-check``       a planned spare or tie missing or over 40 um from its cluster point, an input off its tie net, an output connected, a logic cell beyond reach of a kit cell         40, 165 um
-``metal-spare-check`` as ``spare-check``, but a used spare's pin on another net than the change lists, and a logic cell beyond reach of a free spare is reported, not a fault        40, 165 um
-===================== =================================================================================================================================================================== ================
+=========================== =================================================================================================== ==================
+target                      what fails                                                                                          limit
+=========================== =================================================================================================== ==================
+``grid-check``              a supply net not connected, or its static drop over the limit                                       3%
+``stall-check``             a delay cell or hold buffer on the stall path                                                       none
+``slice-check``             a slice register further from its site than the limit, across or up                                 7.56 um
+``clock-check``             insertion delay or skew of a clock, or a ``B_CLK`` against any of its capture registers             2.7, 0.6, 0.2 ns
+``utilization-check``       the outline's ratio, the floorplan's or the placement's utilization                                 3:2, 53%
+``view-check``              a port's setup, hold or clock-to-output, or a clock's latency, in a Liberty view against the
+                            routed timing; the LEF's outline, pins or obstructions against the DEF                              0.5% or 5 ps
+``spare-check``             a plan other than the layout's, a planned spare or tie missing or over 40 um from its cluster
+                            point, an input off its tie net, an output connected, a logic cell beyond reach of a kit cell       40, 165 um
+``pin-check``               a signal pin of the LEF missing or extra against the 1.3 LEF, on another side or layer, or out of
+                            order along its side; a supply pin of another name or layer                                         none
+=========================== =================================================================================================== ==================
 
-``routed-checks-fail`` runs each of the first five on a perturbed copy of the routed design and requires each to fail, ``view-check-fail`` does so for the view check, ``spare-check-fail`` for the spare check on the 1.2 layout, and ``metal-spare-check-fail`` for the spare check on the 1.3 layout, with a used spare's input back on its tie net and a free spare's input left open.
+``routed-checks-fail`` runs each of the first five on a perturbed copy of the routed design and requires each to fail, ``view-check-fail`` does so for the view check, ``spare-check-fail`` for the spare check, and ``pin-check-fail`` for the pin check, on copies of the 1.3 LEF with two pins swapped, a pin on another side or layer, a pin renamed, a pin off the edge or across a corner, and a line cut short, while a copy shrunk to a smaller outline must pass.
 
 Layout
 ------
 
 .. image:: layout.png
 
-The picture shows the routed design of release 1.2, *Spare cells on the release 1.1 layout* (run 16), without its supply grid, drawn by ``flow/layout_image.tcl`` from the 1.2 DEF as ``make layout-image`` draws the 1.0 layout. At this scale it looks as 1.0 does, since the spares and the 1.1 change take 3% of the cell area. The logic west of the column leaves the north-west and south-west corners to fill cells, since placement keeps it near the fold stages and the SRAM channels. The channels and the middle region carry dense Metal5, and the middle region's west end beside the column is the tightest spot of the global route.
+The picture shows the routed design of release 2.0 (run 21) without its supply grid, drawn by ``flow/layout_image.tcl`` from the final DEF (``make layout-image``). The logic west of the column leaves the north-west and south-west corners to fill cells, since placement keeps it near the fold stages and the SRAM channels. The channels and the middle region carry dense Metal5, and the middle region's west end beside the column is the tightest spot of the global route.

@@ -3,7 +3,7 @@ Khanka-DVE specification
 
 Khanka-DVE is the kaleidoscope fold-and-resample engine of a DVE channel. It walks an output window in raster order, maps each output pixel to a source position with an incremental affine transform, folds that position through a program of up to eight conditional mirror reflections, reads the 2x2 source footprint from a cache of sixteen 8x8 tiles, filters it bilinearly and hands the pixel to the keyer. The block is one flat level, ``khanka_dve``, in IHP SG13G2, with a core clock ``clk`` of 140 MHz (7.1428 ns) and a configuration clock ``cfg_clk`` of 50 MHz. It holds four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` two-port SRAMs.
 
-The ports, registers and the outcome of every meeting of requests are given in the interface document. Releases 1.1 to 1.3 change only the register block (``STATUS`` bit 4 ``OVERRUN`` and its rule, and the value of ``ID``), so every rule of this document holds for all of them. The reference model in ``model/`` implements every rule of this document bit-exactly, and the testbench compares every pixel against it.
+The ports, registers and the outcome of every meeting of requests are given in the interface document. Releases 1.1 to 1.3 change only the register block (``STATUS`` bit 4 ``OVERRUN`` and its rule, and the value of ``ID``), and release 2.0 keeps the function of 1.3 cycle for cycle, so every rule of this document holds for all of them. The reference model in ``model/`` implements every rule of this document bit-exactly, and the testbench compares every pixel against it.
 
 Number formats
 --------------
@@ -99,16 +99,37 @@ The hit latency, from the edge that loads the folded point into the last fold st
 Flow control
 ------------
 
-All registers from the address generator to the output FIFO's write are loaded under one global enable, the inverse of the stall. The stall is the OR of a miss in the lookup cycle (including the cycles of a fill) and the registered almost-full flag of the output FIFO. The stall acts in the cycle of the tag compare: it reaches every pipeline enable and the ``B_MEN`` pins of all four SRAMs in that cycle, so the data of the previous read stays on ``B_DOUT`` until the capture registers take it. ``B_MEN`` is the global enable while the lookup stage holds a pixel. Clock gates carry the enable to register groups, so the stall drives clock-gate enables and SRAM pins rather than every flop enable.
+All registers from the address generator to the output FIFO's write are loaded under one global enable, the inverse of the stall. The stall is the OR of a miss in the lookup cycle (including the cycles of a fill) and the registered almost-full flag of the output FIFO. The stall acts in the cycle of the tag compare: it reaches every pipeline enable and the ``B_MEN`` pins of all four SRAMs in that cycle, so the data of the previous read stays on ``B_DOUT`` until the capture registers take it. While the lookup stage holds a pixel, a bank's ``B_MEN`` is the global enable, qualified so that a bank is read only when it is needed: its bilinear weight is not zero, and its outputs do not already hold the word asked for. Clock gates carry the enable to register groups, so the stall drives clock-gate enables and SRAM pins rather than every flop enable.
 
 The address generator issues a pixel only in a cycle in which the global enable is 1 and no recirculating pixel takes the fold input. That recirculation flag is a register, loaded one cycle ahead from the pass count in the last stage, so it stays out of the stall tree. A pixel that recirculates keeps its place in order, since every pixel of a field takes the same number of passes.
 
-The output stage is outside the global enable. The output FIFO holds 8 pixels. Its almost-full flag is registered from the next occupancy, and is 1 when the FIFO would hold 7 or more, which leaves room for the one pixel that can be written before the stall acts. ``px_ready`` acts in its own cycle on the FIFO read and on the output port register beside the east pins. ``fs_req_ready`` in the same way clears ``fs_req_valid`` in its own cycle, in the request register beside the north pins. ``fs_data`` and ``fs_data_valid`` are registered at the north edge with no logic before them, and each beat is written into the SRAMs in the next cycle.
+The output stage is outside the global enable. The output FIFO holds 8 pixels. Its almost-full flag is registered from the next occupancy, and is 1 when the FIFO would hold 7 or more, which leaves room for the one pixel that can be written before the stall acts. ``px_ready`` acts in its own cycle on the FIFO read and on the output port register beside the east pins. ``fs_req_ready`` in the same way clears ``fs_req_valid`` in its own cycle, in the request register beside the north pins. ``fs_data`` and ``fs_data_valid`` are registered at the north edge with no logic before them, and each beat is written into the SRAMs in the next cycle. ``fs_data_valid`` also enables the clock gate of the beat's data register, which loads valid beats alone.
 
 Throughput
 ----------
 
 On hits, a program of at most S steps gives one pixel per cycle. A longer program gives one pixel every P cycles. Each miss adds the fill: the request, the frame store's latency and 32 beats. The sustained workload of the testbench, a three-mirror kaleidoscope with a four-step program over a 128x128 window whose footprints stay in one aligned 32x32 source region, with a 40-cycle fill latency, must give at least 0.45 pixels per cycle. With all 16 tiles of the region filled once, at about 75 cycles a fill, against 32,768 cycles of folding at P = 2, it would give about 0.48. The testbench prints it as ``FIGURE pixels_per_cycle``: output pixels over the cycles from the edge that samples ``field_start`` at 1 to the edge that transfers the last pixel. A separate run with a program of S steps whose footprints fall in one tile after its single miss prints ``FIGURE hit_pixels_per_cycle``: pixels over the cycles from the first to the last pixel transfer, both counted, which must be 1.0.
+
+Clock gating and power
+----------------------
+
+The workload draws at most 32.5 mW at the typical corner, counted over the testbench's workload run at 140 MHz, and its energy is at most 7,843 nJ. The run takes no more cycles (33,310 from the start event to the last pixel) and no more time than in release 1.3, so that no saving comes from a longer or slower run.
+
+A register that loads on a few events has a clock gate of its own, and keeps its value with its clock stopped rather than through a hold multiplexer:
+
+======================================== ================================================= =======
+registers                                gate enable                                       gates
+======================================== ================================================= =======
+each shadow register of the              a shadow write that is not refused, to the        21
+configuration set                        register's address
+the active configuration set             the swap that copies the shadow set               1
+each cache tag line                      the end of a fill of that line                    16
+the fill port's beat data register       ``fs_data_valid``                                 1
+each output FIFO entry                   not full, and the write pointer on the entry      8
+the pipeline stages (as in 1.0)          the global enable                                 11
+======================================== ================================================= =======
+
+The gates are hand-written instances of the ``clock_gate`` wrapper, and ``test_mode`` opens every one of them. No new enable comes from the stall: each comes from registers, or from ``fs_data_valid``. An SRAM bank is read only when its bilinear weight is not zero and its outputs do not already hold the word asked for. The last word read is kept for each bank until the next fill beat into that bank. The beat register and the read enables are the only points at which 2.0 loads differently from 1.3, and neither shows at a port.
 
 Sizing
 ------
@@ -152,7 +173,7 @@ path                              budget at the slow corner
 SRAM read into capture register   7.14 - 0.21 uncertainty - 5.60 clock-to-output with derate - 0.30 scan-flop setup = about 1.0 ns, for wire only. B_CLK and its capture registers stay within 0.2 ns.
 tag compare to the stall          16:1 tag select and 12-bit compare from registers, then a buffer tree of about 1.5 mm to the farthest fold-stage clock gate and 0.55 mm to each ``B_MEN``
 fold products                     at most one 16x16 product in a cycle
-fill port inputs                  3.9 ns outside, so ``fs_data`` and ``fs_data_valid`` are registered at the pins; ``fs_req_ready`` has about 2.7 ns for one gate into the request register
+fill port inputs                  3.9 ns outside, so ``fs_data`` and ``fs_data_valid`` are registered at the pins, and ``fs_data_valid`` has one gate's setup at the beat register's clock gate; ``fs_req_ready`` has about 2.7 ns for one gate into the request register
 keyer and field start             2.9 ns outside, so ``field_start`` is registered before use; ``px_ready`` has about 3.7 ns for the FIFO read and the port register's load
 ================================= =================================================================================================
 
@@ -165,7 +186,7 @@ The outline is 3:2, width to height, at 53% starting utilization counting cells 
 
     core area = (cell area + 4 x 96,267 um2) / 0.53
 
-The outline was set from the area measured at RTL freeze (run 02 in ``runs/``): 474,876 um2 of cells with scan flip-flops and 385,067 um2 of SRAM give a core of 1,560.48 x 1,039.50 um in whole rows and sites, 52.9% full at the floorplan, and a die of 1,583.64 x 1,062.18 um (1,682,111 um2) with a 10 um margin. The die area must stay at or below 1,682,200 um2.
+The floorplan derives the outline from the netlist it is given. For release 2.0, 449,514 um2 of cells with scan flip-flops and 385,067 um2 of SRAM give a core of 1,536.96 x 1,024.38 um in whole rows and sites, 52.9% full at the floorplan, and a die of 1,560.12 x 1,047.06 um (1,633,539 um2) with an 11.34 um margin (run 21). Releases 1.0 to 1.3 had the outline set at RTL freeze (run 02 in ``runs/``), 1,583.64 x 1,062.18 um (1,682,111 um2). The die area must stay at or below 1,682,200 um2. The pins keep the names, sides, layers and order along each side of release 1.3.
 
 Each SRAM is 702.83 x 136.97 um, blocks Metal1 to Metal4, and has every signal pin on its long bottom edge: data bits 0 to 15 of both ports between x = 2 and 277 um, bits 16 to 31 between 425 and 701 um, address and control between 316 and 387 um. The floorplan script takes pin positions from the LEF. The four macros stand in one column near the east edge, with a vertical routing gutter of about 40 um to the core edge. From north to south:
 
@@ -190,4 +211,4 @@ The power grid has Metal1 rails, horizontal Metal5 straps, which also cross the 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a01a0e7``, after the first whole sign-off run on the routed design asked for no change to it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit message and in ``runs/``.
+The RTL of 1.0 was frozen at commit ``a01a0e7``, after the first whole sign-off run on the routed design asked for no change to it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit message and in ``runs/``. The 1.1 and 1.3 changes were folded into ``rtl/`` at commit ``c9834f6``, and the clock gates and read enables of 2.0 follow from the power analysis of release 1.3 (runs 20 and 21).

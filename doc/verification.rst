@@ -227,6 +227,45 @@ Release 1.3 is verified with the testbench and model of ``eco/overrun_swap``, ap
 
 The layout's own checks (``make metal-checks``) are the equivalence of the routed netlist with the 1.3 RTL at ``test_mode`` 0 and 1; the comparison with the 1.2 RTL, which must end with a proved difference at points that ``eco/overrun_swap/changed_points.txt`` lists and fails on a list without ``OVERRUN``; the scan shift through every chain at the lengths of 1.1; the four-state reset run on the 1.3 RTL; the spare check with the used spares of ``eco/overrun_swap/spares_used.txt``, which fails on a copy with a used spare's input back on its tie net and on one with a free spare's input left open; and the view, slice, clock and utilization checks. The equivalence checker stops at the first difference that it proves, so the comparison with the 1.2 RTL names ``OVERRUN`` and ``cfg_rdata[0]`` but not ``read_data[0]``; the ``ID`` difference shows in the bench run on the 1.2 RTL.
 
+Release 2.0
+-----------
+
+Release 2.0 is verified with the testbench of 1.3, which is now locked: ``tb/`` holds the 1.0 bench with the 1.1 and 1.3 patches folded in (commit ``c9834f6``), and the RTL, model and ``design.json`` carry the 1.3 function. The bench does not change. Its twelve runs pass on the 2.0 RTL with the same figures as on 1.3 (``FIGURE cycles 33310``, 0.4919 pixels per cycle, hits at 1.0), in the simulator and on Verilator, and the model passes its 61 tests.
+
+Sign-off's function checks on the 2.0 RTL (``signoff run --only lock,design,bench,coverage,mutants``, run 21) passed:
+
+=============================== ===================== =======
+item                            result                limit
+=============================== ===================== =======
+lines                           100%                  90%
+branches                        100%                  90%
+mutants, all                    29 of 30, 96.7%       85%
+mutants, control                18 of 20, 90%         70%
+=============================== ===================== =======
+
+Three mutants survived, and since the mutant check passes, sign-off refuses a pending row for them (a row under which nothing fails must be removed), so they are listed here as misses of the locked bench:
+
+=========================================================== ========================================================================================================
+mutant                                                      outcome
+=========================================================== ========================================================================================================
+20: ``read_fy`` of the resampler never reset                no port can show it, as in 1.0 (section Survivors)
+94: ``lk_fy != 0`` stuck at 1 in the row's read enable      reads a row whose weight is zero. The resampler masks it, so no port shows it; only power does. Caught
+                                                            by the read checker below in every run with lookups
+103: ``lk_y0_odd`` stuck at 0 in the row's read enable      the mutant is a bit of the synthesized compare, and the bench catches the same change made in the RTL
+                                                            for both row parities or for the odd rows; the even-row form only adds reads and passes the bench.
+                                                            Caught by the read checker in every run with lookups
+=========================================================== ========================================================================================================
+
+The read checker (``make read-check``, ``tests/reads``) stands beside the locked bench. It was written from the read rule of the specification, not from the RTL: it watches the bench's design through hierarchical names, works out each bank's bilinear weight from the lookup stage, keeps its own record of the word on each bank's outputs (set at a read, unknown after any fill beat into that bank), and requires that a bank with a non-zero weight is read unless its outputs hold the word, and that no other read happens. All twelve runs pass; the workload run counts 16,384 lookups, 6,394 reads and 55,174 reads skipped. ``make read-mutants`` runs seven mutants of the read enables against it (``tests/cases/read_mutants.txt``). Six are caught, among them the two survivors above, a fill that no longer clears the held word, and the repeated column ignored. One is a listed miss: the held-word compare cut to 7 bits survives every run, since no run asks a bank for a word that differs from the one on its outputs in bit 7 alone, so ``make read-mutants`` fails on it.
+
+Equivalence:
+
+- the routed netlist is proved equal to the 2.0 RTL with ``test_mode`` at 0 and at 1 (``make -f tools/verify.mk equivalence`` and ``equivalence-test-mode`` on ``6_final.v``);
+- the 2.0 netlist against the 1.3 RTL (``make -f tools/verify.mk equivalence-release``) ends with a proved difference, and every point it names is on the list of ``tests/cases/release_points.txt``: the beat register and the SRAMs' fill data and read enables. The checker names at most 16 differing registers, so the list is checked on that subset, and it refuses a list without the beat register (``equivalence-release-fail``);
+- with the two changes written into the 1.3 RTL (``tests/cases/release_aligned.patch``), the same netlist is proved equal to it. The checker pairs every register behind the 47 new gates with its free-running original, and leaves only the gates' own latches unpaired.
+
+The own checks of 1.0 run on the 2.0 layout: the hit latency (6 cycles), the four-state reset run, the scan shift through the eight chains of the routed netlist (490 and 491 flops on ``clk``, 83 on ``cfg_clk``), and the slice, clock, utilization, view, spare and pin checks.
+
 Not checked
 -----------
 
@@ -235,7 +274,7 @@ The project keeps no list of open items, since none is open. The outcome of ``fi
 Known weaknesses:
 
 - release 1.3: a clearing write placed one cycle before a start event also leaves ``OVERRUN`` at 1, so ``STATUS`` alone cannot tell that the bench placed its write a cycle early. Only the state checks, which compare the write's edge with the predicted one, catch that, and sign-off's build of the bench leaves them out.
-- ``make bench-negative`` holds messages of the 1.0 bench: its ``last_pixel_early`` case looks for a four-bit ``STATUS`` (``reads 00000008, expected 0000000c``), so on the copies of 1.1 and 1.3, which read five bits, that case fails with another message. It runs on the 1.0 sources only.
+- ``make bench-negative`` holds messages of the 1.0 bench: its ``last_pixel_early`` case looks for a four-bit ``STATUS`` (``reads 00000008, expected 0000000c``). On the 1.3 bench that main now carries, the case fails with another message, a five-bit ``STATUS`` in the empty-window race, so the target fails on it; the other nine cases fail as required.
 
 - the unknown-output test does not catch an unknown ``px_ready``. The output register loads under an ``if``, which keeps its old value in four-state simulation on an unknown condition, so ``px_valid`` stays known and the run fails only on its pixel count.
 - RTL simulation cannot show the mixed-bit case of a ``cfg_rst_n`` during a write, in which some held bits load and others do not. The cdc run sees each write performed whole or not at all.
