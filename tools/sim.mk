@@ -197,3 +197,42 @@ read-mutants: $(READS_BUILD)/reads.f
 	done < $(READS_MUTANTS); \
 	test $$count -gt 0 || failed=1; \
 	exit $$failed
+
+# Power by unit, kind and clock from a sign-off run's power table, and the
+# activity of every register on the workload, simulated on the RTL with a dump.
+# The defaults read release 2.0's sign-off; power-analysis-1.3 reads release
+# 1.3 as make release-1.3 rebuilds it, the analysis that 2.0's plan rests on.
+POWER_RUN ?= build/signoff/khanka_dve
+POWER_RESULTS ?= build/flow/results
+POWER_SRC ?= .
+POWER_BUILD ?= build/power
+POWER_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+POWER_SOURCES = $(addprefix $(abspath $(POWER_SRC))/,$(shell grep -v '^ *\#' rtl/files.f) $(TB_CELL_MODELS) tb/khanka_dve_tb.sv)
+
+.PHONY: power-table power-activity power-analysis-1.3
+
+power-table:
+	mkdir -p $(POWER_BUILD)
+	python3 flow/power_table.py --instances $(POWER_RUN)/power/instances.tsv --netlist $(POWER_RESULTS)/6_final.v \
+		--def $(POWER_RESULTS)/6_final.def $(addprefix --liberty ,$(POWER_LIBS)) --rtl-top $(POWER_SRC)/rtl/khanka_dve.sv \
+		--activity $(POWER_RUN)/activity/activity.tcl --tsv $(POWER_BUILD)/power_table.tsv > $(POWER_BUILD)/power_table.rst
+	grep -A40 'Power by unit and kind' $(POWER_BUILD)/power_table.rst | grep -E '^ *\| (total|u_|clock)'
+
+power-activity: power-table
+	for word in $(TB_DEFINES) $(TB_SRAM_MODELS) $(POWER_SOURCES) $(CURDIR)/tests/cases/power_workload_dump.sv; do \
+		echo $$word; done > $(POWER_BUILD)/workload.f
+	cd $(POWER_SRC) && poppy sim --threads $(TB_THREADS) --timescale 1ns/1ps --top power_workload --seed $(POPPY_SEED) \
+		-f $(CURDIR)/$(POWER_BUILD)/workload.f +vcd_arrays +test=workload +period_ns=$(TB_PERIOD_NS) \
+		+vcd=$(CURDIR)/$(POWER_BUILD)/workload.vcd > $(CURDIR)/$(POWER_BUILD)/workload.log 2>&1 \
+		|| (tail -20 $(CURDIR)/$(POWER_BUILD)/workload.log; false)
+	python3 flow/activity_groups.py --vcd $(POWER_BUILD)/workload.vcd --rtl-list $(POWER_SRC)/rtl/files.f \
+		--root $(POWER_SRC) --expect-cycles 33792 --expect-pixels 16384 --power-tsv $(POWER_BUILD)/power_table.tsv \
+		--tsv $(POWER_BUILD)/activity_groups.tsv > $(POWER_BUILD)/activity_groups.rst
+	grep -A30 'Registers by clock' $(POWER_BUILD)/activity_groups.rst | grep -E '^ *\| (clk|cfg_clk|u_)'
+
+power-analysis-1.3:
+	$(MAKE) -f tools/sim.mk -f tb/bench.mk power-activity POWER_BUILD=build/power_1_3 \
+		POWER_RUN=build/release_1_3/build/signoff/khanka_dve_overrun_swap \
+		POWER_RESULTS=build/release_1_3/build/eco/overrun_swap/results \
+		POWER_SRC=build/release_1_3/build/eco/overrun_swap/src
