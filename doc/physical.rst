@@ -218,7 +218,7 @@ Spare cells let a later logic change be made in the metal and via masks alone. R
 
 ``flow/spares.tcl`` runs as the hook before the resize step of placement (``PRE_RESIZE_TCL``), on the globally placed design. It writes the DEF of global placement, derives the plan from it with ``flow/spare_plan.py`` (``results/spare_plan.txt``), creates the tie cells and spares, puts each in the nearest free span to its cluster point and sets them FIRM, so that legalization moves other cells round them. Gates, ties and tie nets are marked do-not-touch against repair. The spare flip-flops are left free, with their clock on the low tie, and the tree builder takes none of them as a sink. The tie nets route with the rest of the design.
 
-In 2.0 the plan has 138 clusters with 964 spares and 276 tie cells (run 21). The generator counts the cells that global placement leaves over a macro or a blockage at the nearest free point, and checks each cluster's fit against the free area within 40 um, since the cells are not yet legal. Scan stitching runs before the hook, so the spares stay off the chains.
+In 2.0 the plan has 140 clusters (71 of type G and 69 of type R) with 982 spares and 280 tie cells, and every logic cell lies within 138.1 um of a spare of every kit cell (run 21). The generator counts the cells that global placement leaves over a macro or a blockage at the nearest free point, and checks each cluster's fit against the free area within 40 um, since the cells are not yet legal. Scan stitching runs before the hook, so the spares stay off the chains.
 
 Late changes and the cells they take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
