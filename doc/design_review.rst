@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. The metal-only change of release 1.3 was given to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan, and worked through the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks, which added rows S17 to S21. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
+The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. The metal-only change of release 1.3 was given to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan, and worked through the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks, which added rows S17 to S21. The plan of release 2.0 came with five faults already found against the requirements (rows S22 to S26). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan and the RTL change, who worked through a register write and a swap in one cycle, a gate closed at reset release, scan shift and capture through the new gates, the stall reaching the new enables, hold on the enables, the area and the outline, the held word round fills, swaps, stalls and resets, a full output FIFO and a fill cut short, with simulations of the 2.0 RTL against the 1.3 RTL. Ten cases held; the rest are rows S27 to S31. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
 
 Plan
 ----
@@ -218,3 +218,28 @@ Specification
      - minor
      - ``make release-1.3`` builds 1.3 in a worktree under ``build/``, beside which no locked copy stands, so its lock check is not applicable there, as in the clean-clone release runs
      - run 22
+   * - S27
+     - release 2.0: the held-word compare reads the lookup word, so the nets from ``lk_word`` to each bank's ``B_ADDR`` joined the stall path and were held against hold repair; after the tree 13 ``B_ADDR`` pins of banks 0 and 1 missed hold by up to 0.485 ns, and the ECO stopped on a delay cell that slew repair had put on such a net
+     - serious
+     - a net that drives an SRAM read address is left off the stall path, since the compare starts at a register with most of the period to spare; delay cells are kept out of the repair after global routing, and the ECO holds the stall path's drivers while it repairs hold
+     - run 21: ECO hold +0.115 ns, ``stall-check`` with no delay cells, sign-off ``slack`` at both corners
+   * - S28
+     - release 2.0: a refill brings another tile into a line between two reads of one word, and the next lookup of that word skips its read; the RTL clears the held word at every fill beat into the bank, but a copy without that clear passes all twelve runs of the locked testbench
+     - serious
+     - the locked testbench cannot change; the read checker, written from the read rule, stands beside it and catches that copy
+     - ``make read-check`` in the own checks and in ``make test``; ``fill_keeps_word`` in ``make read-mutants``
+   * - S29
+     - release 2.0: each read enable also selects the load of the held word's 9 registers of its bank, so ``B_MEN`` took more load; after the tree its setup slack on bank 3 fell to 0.233 ns, against 1.086 ns and more for 1.0
+     - minor
+     - accepted: the block closes with positive setup at sign-off; a separate copy of the enable for those registers is the fix if a later change needs the margin
+     - run 21: sign-off ``slack``
+   * - S30
+     - release 2.0: ``test_mode`` keeps every new gate open in capture, so the enables of the 47 new gates, which were multiplexer selects that scan could observe in 1.3, can no longer be observed by scan, and their stuck-at faults go unseen
+     - minor
+     - stated in the specification's clock-gating section and in the release notes' limitations; scan capture is not judged in any release
+     - none
+   * - S31
+     - release 2.0: the utilization check judges placement only; after routing and the ECO's hold buffers the block stands at about 58%, the figure beyond which the outline no longer follows its derivation
+     - minor
+     - the routed figure is reported with the placed one, and the outline stays derived from the netlist
+     - run 21: sign-off ``utilisation_pct``

@@ -129,7 +129,7 @@ each output FIFO entry                   not full, and the write pointer on the 
 the pipeline stages (as in 1.0)          the global enable                                 11
 ======================================== ================================================= =======
 
-The gates are hand-written instances of the ``clock_gate`` wrapper, and ``test_mode`` opens every one of them. No new enable comes from the stall: each comes from registers, or from ``fs_data_valid``. An SRAM bank is read only when its bilinear weight is not zero and its outputs do not already hold the word asked for. The last word read is kept for each bank until the next fill beat into that bank. The beat register and the read enables are the only points at which 2.0 loads differently from 1.3, and neither shows at a port.
+The gates are hand-written instances of the ``clock_gate`` wrapper, and ``test_mode`` opens every one of them. In capture the new gates are therefore open too, and their enables, which were multiplexer selects in 1.3, are not observed by scan. No new enable comes from the stall: each comes from registers, or from ``fs_data_valid``. An SRAM bank is read only when its bilinear weight is not zero and its outputs do not already hold the word asked for. The last word read is kept for each bank until the next fill beat into that bank. The beat register and the read enables are the only points at which 2.0 loads differently from 1.3, and neither shows at a port.
 
 Sizing
 ------
