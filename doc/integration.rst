@@ -50,8 +50,8 @@ Sign-off feeds each net at these crossings, on TopMetal1 at the strap's centre (
 ======= ============================== ======================== ==========================
 net     block's drop at the crossings  block's share            chip's share
 ======= ============================== ======================== ==========================
-``VDD`` DROP_VDD                       0.10% (1.2 mV)           2.90% (34.8 mV)
-``VSS`` DROP_VSS                       0.10% (1.2 mV)           2.90% (34.8 mV)
+``VDD`` 0.0501% (0.601 mV)             0.10% (1.2 mV)           2.90% (34.8 mV)
+``VSS`` 0.0413% (0.496 mV)             0.10% (1.2 mV)           2.90% (34.8 mV)
 ======= ============================== ======================== ==========================
 
 The drop is that of the testbench's workload at the typical corner (1.20 V), at which the block draws 26.97 mW (44.24 mW in release 1.3, run 18), about 0.008 mW of it leakage. The activity comes from a simulation without cell delays, which leaves out glitch power. The physical design document, section Power, gives the breakdown.
@@ -70,12 +70,12 @@ The insertion delay from each clock pin to the block's registers and SRAM clock 
 =========== ========== ======================= ========================= ==================================
 clock       corner     sign-off, mean arrival  views, earliest to latest own check, with 5% derates
 =========== ========== ======================= ========================= ==================================
-``clk``     slow       CLOCK_MEAN              1.624 to 1.988 ns         1.578 to 2.126 ns, skew 0.548 ns
-``clk``     typical    CLOCK_MEAN
-``clk``     fast       CLOCK_MEAN              0.669 to 0.798 ns
-``cfg_clk`` slow       CLOCK_MEAN              0.393 to 0.407 ns         0.439 to 0.499 ns, skew 0.060 ns
-``cfg_clk`` typical    CLOCK_MEAN
-``cfg_clk`` fast       CLOCK_MEAN              0.179 to 0.185 ns
+``clk``     slow       1.890 ns                1.624 to 1.988 ns         1.578 to 2.126 ns, skew 0.548 ns
+``clk``     typical    1.173 ns  
+``clk``     fast       0.780 ns                0.669 to 0.798 ns
+``cfg_clk`` slow       0.466 ns                0.393 to 0.407 ns         0.439 to 0.499 ns, skew 0.060 ns
+``cfg_clk`` typical    0.298 ns
+``cfg_clk`` fast       0.207 ns                0.179 to 0.185 ns
 =========== ========== ======================= ========================= ==================================
 
 The sign-off figure is the mean arrival at the block's port registers, from which every port budget counts. Sign-off and the own check time the block with the functional constraints, which drive the clock pin with ``sg13g2_buf_4``, so their figures include that driver's delay and the transition it gives. The own check (``make clock-check``) reads the slow SPEF of the views with the 5% derates, against limits of 2.7 ns for insertion and 0.6 ns for skew. It also holds each SRAM's ``B_CLK`` within 0.2 ns of its capture registers at nominal delay, and the widest gap is 0.145 ns (bank 3). The views' figures are the latency arcs of the rising clock at an ideal input edge and without derates, which is why they lie earlier. No view and no own check exist for the typical corner.
