@@ -71,7 +71,7 @@ The insertion delay from each clock pin to the block's registers and SRAM clock 
 clock       corner     sign-off, mean arrival  views, earliest to latest own check, with 5% derates
 =========== ========== ======================= ========================= ==================================
 ``clk``     slow       1.890 ns                1.624 to 1.988 ns         1.578 to 2.126 ns, skew 0.548 ns
-``clk``     typical    1.173 ns  
+``clk``     typical    1.173 ns
 ``clk``     fast       0.780 ns                0.669 to 0.798 ns
 ``cfg_clk`` slow       0.466 ns                0.393 to 0.407 ns         0.439 to 0.499 ns, skew 0.060 ns
 ``cfg_clk`` typical    0.298 ns

@@ -1,6 +1,29 @@
 Khanka-DVE release notes
 ========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the block's first all-layer respin. It keeps the function and ports of release 1.3 cycle for cycle, ``ID`` 0x4B44_5603 included, so software sees no difference, and recovers the power that clocked registers holding their value. On the workload it draws 26.97 mW at the typical corner, against 44.24 mW for 1.3 and a goal of 32.5 mW (physical design document, section Power). The die is smaller, 1,560.12 x 1,047.06 um against 1,583.64 x 1,062.18 um, since the clock gates removed the registers' hold multiplexers, and its pins keep the names, sides, layers and order along each side of 1.3 (integration notes). The chip therefore needs a tape-out of all layers, a new placement of the block and the new views.
+
+It contains:
+
+- the RTL with the 1.1 and 1.3 changes folded in (commit ``c9834f6``), 47 new clock gates for the configuration registers, the cache tags, the fill port's beat register and the output entries, and SRAM reads only where the bank's weight is not zero and its outputs do not already hold the word;
+- the layout flow from synthesis to GDS with the outline derived again, the pins placed in the 1.3 order, the spare cells of the 1.2 plan placed by the flow after global placement, and the post-route ECO;
+- its own checks, with the pin check against the 1.3 LEF, the spare check and the equivalence with the 1.3 RTL; the sign-off configuration ``signoff/khanka_dve.toml`` with goals on power, energy, workload length and cycles;
+- the 2.0 views in ``views/``, with the spare table.
+
+The release is commit ``RELEASE_COMMIT``. SIGNOFF_SENTENCE
+
+Release 2.0 leaves open what releases 1.0 to 1.3 leave open (section Known limitations), and also:
+
+- the locked testbench does not catch two mutants of the new read enables, one that reads more banks than needed and one that can skip a needed read of the odd rows (verification document, section Release 2.0); an own checker of the read rule stands beside it;
+- the equivalence checker lists at most 16 of the registers that differ from the 1.3 RTL, so the listed differences are checked on that subset, and the proof with the two changes written into the 1.3 RTL stands for the rest;
+- the 47 new gates head 518 clock buffers that are idle while their gate is closed, which cost area and leakage only;
+- ``fs_data_valid`` now reaches a clock gate's enable as well as its register at the north edge.
+- scan cannot observe the enables of the 47 new gates, since ``test_mode`` holds them open in capture (design review, row S30);
+- after routing and the ECO the block stands at about 58% utilization, against 56.29% at placement, and only placement is judged (row S31).
+
 Release 1.3
 -----------
 
@@ -97,4 +120,4 @@ Known limitations
 - One mutant, ``read_fy`` of the resampler never reset, cannot be seen at any port; sign-off either replaces it as proved equal or lists it as a survivor, depending on whether its proof ends in time.
 - The timing views hold clock-to-output and latency without the block's 5% OCV derates, while setup and hold include them.
 - The clock trunk is a held spine from the south pin to the core centre, below which the tree builder balances every sink. It is not an H-tree.
-- The ECO stage repairs timing only. Releases 1.0 and 1.1 have no spare cells, and a logic change on them takes free sites, as the field-overrun ECO of release 1.1 does; release 1.2 has spares (section Release 1.2), three of which release 1.3 uses.
+- The ECO stage repairs timing only. Releases 1.0 and 1.1 have no spare cells, and a logic change on them takes free sites, as the field-overrun ECO of release 1.1 does; release 1.2 has spares (section Release 1.2), three of which release 1.3 uses, and release 2.0 places the same plan in its own flow.
