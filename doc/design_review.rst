@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. The metal-only change of release 1.3 was given to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan, and worked through the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks, which added rows S17 to S21. The plan of release 2.0 came with five faults already found against the requirements (rows S22 to S26). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan and the RTL change, who worked through a register write and a swap in one cycle, a gate closed at reset release, scan shift and capture through the new gates, the stall reaching the new enables, hold on the enables, the area and the outline, the held word round fills, swaps, stalls and resets, a full output FIFO and a fill cut short, with simulations of the 2.0 RTL against the 1.3 RTL. Ten cases held; the rest are rows S27 to S31. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
+The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. The metal-only change of release 1.3 was given to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan, and worked through the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks, which added rows S17 to S21. The plan of release 2.0 came with five faults already found against the requirements (rows S22 to S26). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan and the RTL change, who worked through a register write and a swap in one cycle, a gate closed at reset release, scan shift and capture through the new gates, the stall reaching the new enables, hold on the enables, the area and the outline, the held word round fills, swaps, stalls and resets, a full output FIFO and a fill cut short, with simulations of the 2.0 RTL against the 1.3 RTL. Ten cases held; the rest are rows S27 to S31. Rows of releases 1.1 to 1.3 name targets as they stand at those releases' commits. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
 
 Plan
 ----

@@ -27,6 +27,8 @@ Release 2.0 leaves open what releases 1.0 to 1.3 leave open (section Known limit
 Release 1.3
 -----------
 
+The sections of releases 1.0 to 1.3 describe each as it stands at its release commit, where the files and targets they name are found; since 2.0 they are not on the main line.
+
 Release 1.3 is the first metal-only change of the block, made with the spare cells of release 1.2. A start event in the cycle of a swap now sets ``OVERRUN`` too, since such an event waits a whole field behind the new one, and ``ID`` reads 0x4B44_5603 (interface document, sections Registers, Coefficient sets and field start, and Where requests meet). Nothing else that software sees changes. The layout is that of 1.2 in every base layer and in Via3, Metal4 and everything above, so a chip that has taped out 1.2 takes 1.3 with new Metal1, Via1, Metal2, Via2 and Metal3 masks alone (integration notes, section Metal-only change of release 1.3).
 
 It is an ECO on the routed layout of release 1.2 and contains:

@@ -205,6 +205,8 @@ The model's new tests were run once each on a copy of the model with one change,
 Release 1.1
 -----------
 
+This section and the next describe releases 1.1 and 1.3 as they stand at their release commits (``4304858`` and ``54b0a23``), where the patches and targets they name are found.
+
 Release 1.1 is verified with the testbench and model of ``eco/field_overrun``, applied as patches to a copy of the 1.0 sources (``make eco-copy``), and sign-off runs that bench on the copy through the release 1.1 configuration. The bench compares ``ID`` with its own constant 0x4B44_5602, where the 1.0 bench took the RTL package's value, and reads ``STATUS`` as five bits. Sign-off allows twelve runs, so the ``OVERRUN`` tests run at the end of the commit run, after a reset of both domains:
 
 - start events with an empty window and with no field active leave ``OVERRUN`` at 0;
