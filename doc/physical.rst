@@ -69,7 +69,10 @@ layout                       VDD         VSS         run
 placed, 75.6 um pitch        3.30%       4.01%       *Power grid over the cell rows*
 placed, 37.8 um pitch        1.29%       1.19%       *Power grid over the cell rows*
 routed, 37.8 um pitch        0.75%       0.92%       *Whole sign-off with the changed lock*
+2.0, fed at the crossings    0.050%      0.041%      run 21
 ============================ =========== =========== =====================================
+
+From run 13 on, sign-off feeds the grid at the crossings of the chip's proposed TopMetal2 straps with the block's TopMetal1 straps (integration notes, section Power), at the workload's power.
 
 Clock tree
 ----------
