@@ -76,15 +76,19 @@ signoff-run:
 
 # Release 1.3 (with 1.0 to 1.2 under it), rebuilt and signed off from its own
 # commit in a git worktree under build/. No locked copy stands beside the
-# worktree, so its lock check has nothing to compare with there.
+# worktree, so its lock check has nothing to compare with there. Its make
+# signoff runs four sign-offs side by side; where memory runs short, one of
+# them can be run again alone, for example with
+# RELEASE_1_3_GOALS=signoff-run-khanka_dve_overrun_swap.
 RELEASE_1_3 := 54b0a23
 RELEASE_1_3_TREE := $(BUILD)/release_1_3
+RELEASE_1_3_GOALS ?= signoff
 release-1.3:
 	if [ ! -e $(RELEASE_1_3_TREE)/.git ]; then git worktree prune; \
 		git worktree add --detach $(RELEASE_1_3_TREE) $(RELEASE_1_3); fi
 	test "$$(git -C $(RELEASE_1_3_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_1_3)^{commit})"
 	test -z "$$(git -C $(RELEASE_1_3_TREE) status --porcelain)"
-	$(MAKE) -C $(RELEASE_1_3_TREE) signoff
+	$(MAKE) -C $(RELEASE_1_3_TREE) $(RELEASE_1_3_GOALS)
 
 clean:
 	rm -rf $(BUILD)/*
