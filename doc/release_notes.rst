@@ -13,7 +13,7 @@ It contains:
 - its own checks, with the pin check against the 1.3 LEF, the spare check and the equivalence with the 1.3 RTL; the sign-off configuration ``signoff/khanka_dve.toml`` with goals on power, energy, workload length and cycles;
 - the 2.0 views in ``views/``, with the spare table.
 
-The whole sign-off of its layout gave SIGNOFF PASS with every goal met (*Release 2.0 layout, whole sign-off*, run 21 in ``runs/``): 26.97 mW and 6,509 nJ on the workload in 33,310 cycles and 241,346.5 ns, setup +0.416 ns, hold +0.114 ns, shift +0.786 ns, 0 DRC markers, LVS clean, drop 0.050%. The routed netlist is proved equal to the 2.0 RTL at ``test_mode`` 0 and 1, and the 2.0 netlist equal to the 1.3 RTL with the two listed changes written in. The release commit and its clean-checkout run are named in the README.
+The whole sign-off of its layout gave SIGNOFF PASS with every goal met (*Release 2.0 layout, whole sign-off*, run 21 in ``runs/``): 26.97 mW and 6,509 nJ on the workload in 33,310 cycles and 241,346.5 ns, setup +0.416 ns, hold +0.114 ns, shift +0.786 ns, 0 DRC markers, LVS clean, drop 0.050%. The routed netlist is proved equal to the 2.0 RTL at ``test_mode`` 0 and 1, and the 2.0 netlist equal to the 1.3 RTL with the two listed changes written in. The release is commit ``abc1d71``. On a clean checkout of it, ``make signoff`` gave SIGNOFF PASS with every own check passing, and the release run gave SIGNOFF PASS with nothing open (*Release 2.0*, run 23 in ``runs/``).
 
 Release 2.0 leaves open what releases 1.0 to 1.3 leave open (section Known limitations), and also:
 

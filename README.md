@@ -33,11 +33,11 @@ The picture is the routed layout of release 2.0 (run 21).
 
 ## Status
 
-**Release 2.0** is the block's first all-layer respin. It keeps the function, ports and registers of release 1.3 cycle for cycle, `ID` 0x4B44_5603 included, and recovers the power that clocked registers holding their value: 47 new clock gates for the configuration registers, the cache tags, the fill port's beat register and the output entries, and an SRAM read only where the bank's weight is not zero and its outputs do not already hold the word. The workload draws 26.97 mW at the typical corner against 44.24 mW for 1.3 and a goal of 32.5 mW. The outline is derived again from the 2.0 netlist at 3:2 and 53%, the pins keep the names, sides, layers and order of 1.3, and the spares of the 1.2 plan are placed by the flow after global placement. The analysis, the changes and their result are in `doc/physical.rst` (section Power), and the review of the plan in `doc/design_review.rst` (rows S22 to S31). The clean-checkout `make signoff` and the release run of 2.0 are not recorded yet.
+**Release 2.0** is the block's first all-layer respin. It keeps the function, ports and registers of release 1.3 cycle for cycle, `ID` 0x4B44_5603 included, and recovers the power that clocked registers holding their value: 47 new clock gates for the configuration registers, the cache tags, the fill port's beat register and the output entries, and an SRAM read only where the bank's weight is not zero and its outputs do not already hold the word. The workload draws 26.97 mW at the typical corner against 44.24 mW for 1.3 and a goal of 32.5 mW. The outline is derived again from the 2.0 netlist at 3:2 and 53%, the pins keep the names, sides, layers and order of 1.3, and the spares of the 1.2 plan are placed by the flow after global placement. The analysis, the changes and their result are in `doc/physical.rst` (section Power), and the review of the plan in `doc/design_review.rst` (rows S22 to S31). It is commit `abc1d71`. On a clean checkout of it, `make signoff` rebuilt 2.0 and gave **SIGNOFF PASS** with every own check passing and the figures of run 21, and `signoff run signoff/khanka_dve.toml --release` then gave SIGNOFF PASS with nothing open (`runs/23_release_2_0.rst`).
 
 The figures of the 2.0 column come from the whole sign-off run 21 (`runs/21_release_2_0_layout.rst`) with `--record`, on the layout built from the files of commit `3819a0d`, which gave **SIGNOFF PASS** (30 checks passed), and every own check passed on that layout. The 1.3 column is run 18's, the 1.0 column run 11's.
 
-**Releases 1.0 to 1.3** were changes on the routed layout of the release before, and their patches, scripts and views stay at their release commits: 1.0 is `2b7d6a2`, 1.1 `4304858`, 1.2 `2537004` and 1.3 `54b0a23`. `make release-1.3` checks out `54b0a23` in a git worktree under `build/release_1_3` and runs its own `make signoff` there, which rebuilds 1.0, 1.1, 1.2 and 1.3 and signs off all four; a clean clone of one of the earlier commits and its `make signoff` rebuilds that release and the ones under it. No locked copy stands beside the worktree, so its lock check is not applicable there. The rebuild of 1.3 in its worktree is not recorded yet.
+**Releases 1.0 to 1.3** were changes on the routed layout of the release before, and their patches, scripts and views stay at their release commits: 1.0 is `2b7d6a2`, 1.1 `4304858`, 1.2 `2537004` and 1.3 `54b0a23`. `make release-1.3` checks out `54b0a23` in a git worktree under `build/release_1_3` and runs its own `make signoff` there, which rebuilds 1.0, 1.1, 1.2 and 1.3 and signs off all four; a clean clone of one of the earlier commits and its `make signoff` rebuilds that release and the ones under it. No locked copy stands beside the worktree, so its lock check is not applicable there. `make release-1.3` ran once (`runs/22_release_1_3_rebuild.rst`): every build step and own check passed and 1.0, 1.1 and 1.2 gave SIGNOFF PASS, while the 1.3 run, one of four side by side, was ended for want of memory; run again alone (`RELEASE_1_3_GOALS=signoff-run-khanka_dve_overrun_swap`), it gave SIGNOFF PASS, and every run's record check matched the released figures.
 
 Closed: the specification, reference model, RTL and the locked testbench; constraints for both modes; synthesis, floorplan, power grid, slice placement, scan, spares, clock tree, routing, the post-route timing ECO, fill and GDS; equivalence of the routed netlist with the RTL at `test_mode` 0 and 1, and of the 2.0 RTL with that of 1.3 at the listed points and, with those changes written into the 1.3 RTL, as a proof; the hand-off views in `views/`, compared by sign-off; the pin check against the 1.3 LEF; the integration notes. No item is pending, so the project keeps no pending list.
 
@@ -49,7 +49,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's tests, the vector check, the sign-off command's lock, design, bench, coverage and mutant checks, the read checker beside the testbench, the flow through global placement, the floorplan check, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1), the equivalence of the 2.0 netlist with the 1.3 RTL and its bad list, and the early sign-off run on the placed DEF. It took 10.7 minutes on 15 cores in a fresh clone of commit `d5d81cd`, with an otherwise empty environment.
+It runs the model's tests, the vector check, the sign-off command's lock, design, bench, coverage and mutant checks, the read checker beside the testbench, the flow through global placement, the floorplan check, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1), the equivalence of the 2.0 netlist with the 1.3 RTL and its bad list, and the early sign-off run on the placed DEF. It took 9.6 minutes on 15 cores in a fresh clone of commit `abc1d71`, with an otherwise empty environment.
 
 `make signoff` rebuilds release 2.0 from a clean checkout: the layout to GDS with its post-route timing ECO, the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC, the slice plan with its table and the spare table), the own checks, the view check, the equivalence of the routed netlist at `test_mode` 0 and 1 and of the RTL with that of 1.3, and then the whole sign-off run in `build/signoff/khanka_dve`.The own checks are the hit latency (`make latency`), the four-state reset simulation (`make xcheck`), the read checker (`make read-check`), the scan shift through every chain of the routed netlist (`make scan-sim-routed`), the slice sites (`make slice-check`), insertion delay and skew (`make clock-check`), the outline and utilization (`make utilization-check`), the spare check against the flow's plan (`make spare-check`, with `make spare-check-fail` on bad copies) and the pin check against the 1.3 LEF (`make pin-check`, with `make pin-check-fail`). `make power-table` and `make power-activity` give the power by unit, kind and clock and the registers' activity, and `make power-analysis-1.3` the same for 1.3 after `make release-1.3`. `make bench` runs the testbench on the team's simulator and `make bench-verilator` on Verilator, as sign-off does.
 
