@@ -51,7 +51,7 @@ The test command, which CI runs, is
 
 It runs the model's tests, the vector check, the sign-off command's lock, design, bench, coverage and mutant checks, the read checker beside the testbench, the flow through global placement, the floorplan check, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1), the equivalence of the 2.0 netlist with the 1.3 RTL and its bad list, and the early sign-off run on the placed DEF. It took 9.6 minutes on 15 cores in a fresh clone of commit `abc1d71`, with an otherwise empty environment.
 
-`make signoff` rebuilds release 2.0 from a clean checkout: the layout to GDS with its post-route timing ECO, the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC, the slice plan with its table and the spare table), the own checks, the view check, the equivalence of the routed netlist at `test_mode` 0 and 1 and of the RTL with that of 1.3, and then the whole sign-off run in `build/signoff/khanka_dve`.The own checks are the hit latency (`make latency`), the four-state reset simulation (`make xcheck`), the read checker (`make read-check`), the scan shift through every chain of the routed netlist (`make scan-sim-routed`), the slice sites (`make slice-check`), insertion delay and skew (`make clock-check`), the outline and utilization (`make utilization-check`), the spare check against the flow's plan (`make spare-check`, with `make spare-check-fail` on bad copies) and the pin check against the 1.3 LEF (`make pin-check`, with `make pin-check-fail`). `make power-table` and `make power-activity` give the power by unit, kind and clock and the registers' activity, and `make power-analysis-1.3` the same for 1.3 after `make release-1.3`. `make bench` runs the testbench on the team's simulator and `make bench-verilator` on Verilator, as sign-off does.
+`make signoff` rebuilds release 2.0 from a clean checkout: the layout to GDS with its post-route timing ECO, the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC, the slice plan with its table and the spare table), the own checks, the view check, the equivalence of the routed netlist at `test_mode` 0 and 1 and of the RTL with that of 1.3, and then the whole sign-off run in `build/signoff/khanka_dve`. It took 42 minutes on 15 cores (run 23), most of it in the DRC. The own checks are the hit latency (`make latency`), the four-state reset simulation (`make xcheck`), the read checker (`make read-check`), the scan shift through every chain of the routed netlist (`make scan-sim-routed`), the slice sites (`make slice-check`), insertion delay and skew (`make clock-check`), the outline and utilization (`make utilization-check`), the spare check against the flow's plan (`make spare-check`, with `make spare-check-fail` on bad copies) and the pin check against the 1.3 LEF (`make pin-check`, with `make pin-check-fail`). `make power-table` and `make power-activity` give the power by unit, kind and clock and the registers' activity, and `make power-analysis-1.3` the same for 1.3 after `make release-1.3`. `make bench` runs the testbench on the team's simulator and `make bench-verilator` on Verilator, as sign-off does.
 
 The project needs the installed `signoff` command, which is the project's sign-off (only its SIGNOFF PASS signs the block off); OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 kit in `$PDK_ROOT`; Verilator, Yosys, OpenROAD and KLayout; and the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`, which holds everything tool-specific. `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files, and a layout stage runs again only when the content of its inputs changes.
 
