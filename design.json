@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.1428,
-      "target_ns": 7.1428
+      "period_ns": 6.734,
+      "target_ns": 6.734
     },
     {
       "port": "cfg_clk",

@@ -53,7 +53,7 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # The chains never mix the clocks, but the functional data pins stay timed
 # while shifting. The crossings keep their functional bound of one core period
 # and have no hold check, as in functional mode.
-set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 6.734 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay 6.734 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -63,7 +63,7 @@ The chip may place its grid at another offset with the same pitch. The crossings
 Clocks
 ------
 
-``clk`` enters at the centre of the south edge and must be 140 MHz (7.1428 ns). ``cfg_clk`` enters on the west edge, is 50 MHz (20 ns) and is asynchronous to ``clk``. In scan shift both run at 25 MHz (40 ns).
+``clk`` enters at the centre of the south edge and must be 148.5 MHz (6.734 ns). ``cfg_clk`` enters on the west edge, is 50 MHz (20 ns) and is asynchronous to ``clk``. In scan shift both run at 25 MHz (40 ns).
 
 The insertion delay from each clock pin to the block's registers and SRAM clock pins is:
 
@@ -96,10 +96,10 @@ pixel output (``px_*``)     ``clk``     2.9 ns                2.9 ns            
 register port (``cfg_*``)   ``cfg_clk`` 9 ns                  9 ns                  10 ns
 scan chains 0 to 6          ``clk``     2.9 ns                2.9 ns                10 ns
 scan chain 7                ``cfg_clk`` 9 ns                  9 ns                  10 ns
-``rst_n``                   ``clk``     7.1428 ns inside                            10 ns inside
+``rst_n``                   ``clk``     6.734 ns inside                             10 ns inside
 ``cfg_rst_n``               ``cfg_clk`` 20 ns inside                                10 ns inside
 ``test_mode``, ``scan_en``              held at 0                                   held at 1
-``clk``, ``cfg_clk``                    periods 7.1428, 20 ns                       periods 40 ns
+``clk``, ``cfg_clk``                    periods 6.734, 20 ns                        periods 40 ns
 =========================== =========== ===================== ===================== ===================
 
 The scan ports keep a budget in functional mode, although they carry nothing there, so that the chain ends are timed in every mode. A reset input is bounded by a maximum delay inside the block from its pin, without clock latency and without a hold check, because its assertion is asynchronous and its release passes a two-flop synchronizer.
@@ -222,7 +222,7 @@ Two instances
 
 Nothing inside the block is shared between the two instances. Each has its own ports, clocks, resets, scan chains and supply pins, and the chip provides for each instance:
 
-- ``clk`` at 140 MHz and ``cfg_clk`` at 50 MHz, each balanced against that instance's insertion delay (see Clocks);
+- ``clk`` at 148.5 MHz and ``cfg_clk`` at 50 MHz, each balanced against that instance's insertion delay (see Clocks);
 - ``rst_n`` and ``cfg_rst_n``;
 - a frame store on the fill port, a keyer on the pixel output, a host on the register port, and ``field_start``;
 - ``test_mode``, ``scan_en`` and the eight ``scan_in`` and ``scan_out`` pins;

@@ -55,7 +55,7 @@ Clocks, resets and test
 ================== ===== ===== =================================================================
 port               dir   bits  function
 ================== ===== ===== =================================================================
-``clk``            in    1     core clock, 140 MHz, south edge centre
+``clk``            in    1     core clock, 148.5 MHz, south edge centre
 ``rst_n``          in    1     reset of the ``clk`` domain, active low, asynchronous assertion
 ``cfg_clk``        in    1     configuration clock, 50 MHz
 ``cfg_rst_n``      in    1     reset of the ``cfg_clk`` domain, active low, asynchronous assertion

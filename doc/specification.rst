@@ -1,7 +1,7 @@
 Khanka-DVE specification
 ========================
 
-Khanka-DVE is the kaleidoscope fold-and-resample engine of a DVE channel. It walks an output window in raster order, maps each output pixel to a source position with an incremental affine transform, folds that position through a program of up to eight conditional mirror reflections, reads the 2x2 source footprint from a cache of sixteen 8x8 tiles, filters it bilinearly and hands the pixel to the keyer. The block is one flat level, ``khanka_dve``, in IHP SG13G2, with a core clock ``clk`` of 140 MHz (7.1428 ns) and a configuration clock ``cfg_clk`` of 50 MHz. It holds four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` two-port SRAMs.
+Khanka-DVE is the kaleidoscope fold-and-resample engine of a DVE channel. It walks an output window in raster order, maps each output pixel to a source position with an incremental affine transform, folds that position through a program of up to eight conditional mirror reflections, reads the 2x2 source footprint from a cache of sixteen 8x8 tiles, filters it bilinearly and hands the pixel to the keyer. The block is one flat level, ``khanka_dve``, in IHP SG13G2, with a core clock ``clk`` of 148.5 MHz (6.734 ns) and a configuration clock ``cfg_clk`` of 50 MHz. It holds four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` two-port SRAMs.
 
 The ports, registers and the outcome of every meeting of requests are given in the interface document. Releases 1.1 to 1.3 change only the register block (``STATUS`` bit 4 ``OVERRUN`` and its rule, and the value of ``ID``), and release 2.0 keeps the function of 1.3 cycle for cycle, so every rule of this document holds for all of them. The reference model in ``model/`` implements every rule of this document bit-exactly, and the testbench compares every pixel against it.
 
@@ -142,7 +142,7 @@ Clocks and resets
 =========== ========= =========== ================================================================
 clock       period    source      domain
 =========== ========= =========== ================================================================
-``clk``     7.1428 ns ``clk``     everything except the request side of the register port
+``clk``     6.734 ns  ``clk``     everything except the request side of the register port
 ``cfg_clk`` 20 ns     ``cfg_clk`` the register port's request, acknowledge and read-data registers
 =========== ========= =========== ================================================================
 
@@ -158,7 +158,7 @@ Modes
 ======= =========== ==================================== ===================================
 mode    SDC         clocks                               case analysis
 ======= =========== ==================================== ===================================
-func    functional  ``clk`` 7.1428 ns, ``cfg_clk`` 20 ns ``test_mode`` 0, ``scan_en`` 0
+func    functional  ``clk`` 6.734 ns,  ``cfg_clk`` 20 ns ``test_mode`` 0, ``scan_en`` 0
 shift   scan shift  ``clk`` and ``cfg_clk`` at 40 ns     ``test_mode`` 1, ``scan_en`` 1
 ======= =========== ==================================== ===================================
 
@@ -170,11 +170,11 @@ Timing budgets
 ================================= =================================================================================================
 path                              budget at the slow corner
 ================================= =================================================================================================
-SRAM read into capture register   7.14 - 0.21 uncertainty - 5.60 clock-to-output with derate - 0.30 scan-flop setup = about 1.0 ns, for wire only. B_CLK and its capture registers stay within 0.2 ns.
+SRAM read into capture register   6.734 - 0.21 uncertainty - 5.60 clock-to-output with derate - 0.30 scan-flop setup = about 0.6 ns, for wire only. B_CLK and its capture registers stay within 0.2 ns.
 tag compare to the stall          16:1 tag select and 12-bit compare from registers, then a buffer tree of about 1.5 mm to the farthest fold-stage clock gate and 0.55 mm to each ``B_MEN``
 fold products                     at most one 16x16 product in a cycle
-fill port inputs                  3.9 ns outside, so ``fs_data`` and ``fs_data_valid`` are registered at the pins, and ``fs_data_valid`` has one gate's setup at the beat register's clock gate; ``fs_req_ready`` has about 2.7 ns for one gate into the request register
-keyer and field start             2.9 ns outside, so ``field_start`` is registered before use; ``px_ready`` has about 3.7 ns for the FIFO read and the port register's load
+fill port inputs                  3.9 ns outside, so ``fs_data`` and ``fs_data_valid`` are registered at the pins, and ``fs_data_valid`` has one gate's setup at the beat register's clock gate; ``fs_req_ready`` has about 2.3 ns for one gate into the request register
+keyer and field start             2.9 ns outside, so ``field_start`` is registered before use; ``px_ready`` has about 3.3 ns for the FIFO read and the port register's load
 ================================= =================================================================================================
 
 Port budgets count from the mean clock arrival at the block's registers. Minimum input and output delays are 0. Ports are driven by ``sg13g2_buf_4`` and loaded with 20 fF. ``A_DIN``, ``A_BM`` and the SRAM address pins need 0.7 to 1.0 ns of hold at the slow corner, so hold repair buffers them; ``B_MEN`` and the other stall-path enables get no delay cells.

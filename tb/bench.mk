@@ -1,6 +1,9 @@
 TB_BUILD ?= build/tb
 TB_THREADS ?= 4
-TB_PERIOD_NS ?= 7.1428
+# the core clock period, taken from design.json so that it is stated once
+ifndef TB_PERIOD_NS
+TB_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c in json.load(open('design.json'))['clocks'] if c['port'] == 'clk'))")
+endif
 TB_BINARY := $(TB_BUILD)/obj/Vkhanka_dve_tb
 PDK_ROOT ?= /opt/pdk
 TB_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 7.1428 [get_ports clk]
+create_clock -name clk -period 6.734 [get_ports clk]
 create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -71,7 +71,7 @@ if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
 # resets
 # Assertion is asynchronous and release passes a two-flop synchronizer, so
 # each reset input is bounded to one period of its own clock and has no hold check.
-set_max_delay 7.1428 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 6.734 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
@@ -81,7 +81,7 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # data and read data are stable before the synchronized signal that qualifies
 # them. One core period bounds every crossing in both directions, which is
 # shorter than either synchronizer's two cycles, and hold is not checked.
-set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 6.734 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay 7.1428 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay 6.734 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
