@@ -63,10 +63,11 @@ endef
 
 FLOW_CONFIG = flow/config.mk constraints/khanka_dve_func.sdc
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_CONFIG) flow/outline.tcl flow/post_floorplan.tcl \
-	flow/floorplan.tcl flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/macros_fixed.tcl
+	flow/floorplan.tcl flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/macros_fixed.tcl \
+	views/release_2_0/khanka_dve.lef
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/place_slices.tcl flow/slice_plan.tcl \
 	flow/slice_index.tcl flow/scan_stitch.tcl flow/io_placement.tcl flow/spares.tcl flow/spare_plan.py \
-	views/release_1_3/khanka_dve.lef
+	views/release_2_0/khanka_dve.lef
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) flow/clock_trunk.tcl flow/post_cts.tcl \
 	flow/clock_paths.tcl flow/stall_nets.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/pre_global_route.tcl flow/fastroute.tcl

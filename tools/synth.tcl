@@ -37,7 +37,12 @@ link_design khanka_dve
 
 read_sdc -read_dir /opt/signoff constraints/khanka_dve_func.sdc
 
-synthesize -effort medium -stages $out/stages
+# At 6.734 ns the fold stages' products and the resampler's sums miss after
+# placement by logic depth alone, with almost no wire on them. Synthesis gets
+# 5% more late derate on cells than layout, and the high effort.
+set_timing_derate -late 1.10 -cell_delay
+
+synthesize -effort high -stages $out/stages
 write_netlist -flat -paths $out/khanka_dve.v
 
 # reports

@@ -157,19 +157,17 @@ scan-sim-fail: $(SCAN_NETLIST)
 		test $$status -ne 0 && grep -q "scan: chain 3 expected" $(SCAN_CUT)/scan.log \
 		&& test "$$(grep -c 'arrived intact' $(SCAN_CUT)/scan.log)" = 7
 
-# The 2.0 RTL, through its synthesized netlist, against the RTL of release 1.3,
-# taken from the commit that folded the 1.1 and 1.3 patches into rtl/. Two
-# changes alter when a register or an SRAM pin loads, so the first run must end
-# in a proved difference whose points are exactly those listed in
-# tests/cases/release_points.txt. The second run writes those two changes into
-# the 1.3 RTL (tests/cases/release_aligned.patch) and must prove it equal, with
-# every gated register paired with its free-running original.
-RELEASE_RTL_COMMIT ?= c9834f6
+# The 3.0 RTL, through its synthesized netlist, against the RTL of release 2.0.
+# 3.0 keeps every register's cycle behaviour, so the run must prove the two
+# equal (exit 0), registers paired one to one by name. A second run against a
+# copy of the 2.0 RTL with one register's next state changed
+# (tests/cases/release_broken.patch) must end in a proved difference at exactly
+# the points listed in tests/cases/release_broken_points.txt.
+RELEASE_RTL_COMMIT ?= abc1d71
 RELEASE_RUN = $(VERIFY_REAL)/equivalence_release
-RELEASE_POINTS ?= tests/cases/release_points.txt
 RELEASE_NETLIST ?= $(FLOW_BUILD)/synth/khanka_dve.v
 
-# release RTL job in folder $(1), with patch $(2) applied to the 1.3 sources, if any
+# release RTL job in folder $(1), with patch $(2) applied to the 2.0 sources, if any
 define release_job
 	rm -rf $(1)
 	mkdir -p $(1)/in $(1)/old
@@ -203,12 +201,10 @@ endef
 
 equivalence-release: $(RELEASE_NETLIST)
 	$(call release_job,$(RELEASE_RUN)/released)
-	$(PYTHON) tools/eq_points.py --run $(RELEASE_RUN)/released --log $(RELEASE_RUN)/released/exit.log --expect $(RELEASE_POINTS)
-	$(call release_job,$(RELEASE_RUN)/aligned,$(CURDIR)/tests/cases/release_aligned.patch)
-	grep -qx "eqcheck exit 0" $(RELEASE_RUN)/aligned/exit.log
+	grep -qx "eqcheck exit 0" $(RELEASE_RUN)/released/exit.log
 
-# a list that leaves out the fill port's data register must be refused
-equivalence-release-fail:
-	test -f $(RELEASE_RUN)/released/report.json || $(MAKE) -f tools/verify.mk equivalence-release
-	! $(PYTHON) tools/eq_points.py --run $(RELEASE_RUN)/released --log $(RELEASE_RUN)/released/exit.log \
-		--expect tests/cases/release_points_missing.txt
+# a 2.0 RTL whose almost-full flag loads one entry early must be told apart, at that flag
+equivalence-release-fail: $(RELEASE_NETLIST)
+	$(call release_job,$(RELEASE_RUN)/broken,$(CURDIR)/tests/cases/release_broken.patch)
+	$(PYTHON) tools/eq_points.py --run $(RELEASE_RUN)/broken --log $(RELEASE_RUN)/broken/exit.log \
+		--expect tests/cases/release_broken_points.txt
