@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a new abstract's pins to a released one: names, sides, layers and the order along each side.
+"""Holds a new abstract's pins to a released one: names, sides, layers and the order along each side,
+and with --positions every pin's shapes as well where the two outlines are the same.
 
 Exit status 1 on any difference or pin fault, 2 on a LEF with a line that cannot be parsed.
 """
@@ -287,10 +288,30 @@ def compare(reference, new):
     return differences
 
 
+def compare_positions(reference, new):
+    # a kept footprint keeps every signal pin where it was, shape for shape
+    if reference.size != new.size:
+        return [], f"positions not compared: the outline is {reference.outline()} in the reference, {new.outline()} in the new LEF"
+    differences = []
+    for name in sorted(set(reference.pins) & set(new.pins)):
+        old, now = reference.pins[name], new.pins[name]
+        if old.supply or now.supply:
+            continue
+        old_shapes = sorted(shape[:5] for shape in old.shapes)
+        new_shapes = sorted(shape[:5] for shape in now.shapes)
+        if old_shapes != new_shapes:
+            describe = lambda shapes: "; ".join(f"{layer} {x0} {y0} {x1} {y1}" for layer, x0, y0, x1, y1 in shapes)
+            differences.append(f"position: pin {name} is at {describe(old_shapes)} in the reference, "
+                               f"at {describe(new_shapes)} in the new LEF")
+    return differences, "positions compared: the outline is the same"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--positions", action="store_true",
+                        help="where the outlines are the same, every signal pin must keep its shapes")
     arguments = parser.parse_args()
 
     try:
@@ -304,8 +325,14 @@ def main():
     place_pins(reference)
     place_pins(new)
     faults = reference.faults + new.faults + compare(reference, new)
+    note = ""
+    if arguments.positions:
+        moved, note = compare_positions(reference, new)
+        faults += moved
     for text in faults:
         print(text)
+    if note:
+        print(note)
     print(f"pin check: {'FAIL' if faults else 'PASS'} ({len(faults)} difference{'' if len(faults) == 1 else 's'}); "
           f"reference {reference.outline()} ({reference.counts()}); new {new.outline()} ({new.counts()})")
     return 1 if faults else 0

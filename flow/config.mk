@@ -25,7 +25,11 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # floorplan
-# The outline is derived from the netlist's area in the floorplan's first hook.
+# The floorplan's first hook keeps the outline of the release 2.0 abstract
+# while the netlist fills its core to within OUTLINE_KEEP_WINDOW of the target
+# utilization, and derives a new one from the netlist's area otherwise.
+export OUTLINE_REFERENCE_LEF = $(PROJECT_ROOT)/views/release_2_0/khanka_dve.lef
+export OUTLINE_KEEP_WINDOW = 0.005
 export PLACE_SITE = CoreSite
 export CORE_MARGIN = 10
 export CORE_UTILIZATION_TARGET = 0.53
@@ -54,7 +58,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # spare cells from the globally placed design, held against repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)/spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_placement.tcl
-export PIN_REFERENCE_LEF = $(PROJECT_ROOT)/views/release_1_3/khanka_dve.lef
+export PIN_REFERENCE_LEF = $(PROJECT_ROOT)/views/release_2_0/khanka_dve.lef
 export SCAN_CHAINS = 8
 
 # clock tree

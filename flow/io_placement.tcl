@@ -1,7 +1,8 @@
-# Pins keep the names, sides, layers and order of the release 1.3 abstract.
-# Each edge's pins keep their 1.3 spacing, squeezed only where the interface's
-# window is shorter, and are centred in that window, which follows the macro
-# column and the outline by query.
+# Pins keep the names, sides, layers and order of the release 2.0 abstract,
+# and where the outline is kept, their places too. Otherwise each edge's pins
+# keep the reference's spacing, squeezed only where the interface's window is
+# shorter, and are centred in that window, which follows the macro column and
+# the outline by query.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -33,6 +34,17 @@ close $file
 if {[llength $pins] != [llength [lsearch -all -inline -not -regexp \
         [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]} {
     utl::error FLW 911 "pins: the reference places [llength $pins] of the block's signal pins"
+}
+
+# A kept outline keeps every pin at its released place, shape for shape.
+if {abs($old_width - $die_width) < 0.001 && abs($old_height - $die_height) < 0.001} {
+    foreach pin $pins {
+        lassign $pin name layer x1 y1 x2 y2
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+    }
+    puts "pins: [llength $pins] placed at their places in the reference, whose outline is kept"
+    return
 }
 
 # side, position along it and size across and into the die

@@ -32,23 +32,47 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
 set margin [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
+
+# the released outline, kept while the netlist fills its core to within the window
+set outline derived
+if {[info exists ::env(OUTLINE_REFERENCE_LEF)] && $::env(OUTLINE_REFERENCE_LEF) ne ""} {
+    set file [open $::env(OUTLINE_REFERENCE_LEF)]
+    set text [read $file]
+    close $file
+    if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> kept_width kept_height]} {
+        utl::error FLW 921 "outline: no SIZE in $::env(OUTLINE_REFERENCE_LEF)"
+    }
+    set kept_core [expr {($kept_width - 2 * $margin) * ($kept_height - 2 * $margin)}]
+    set kept_utilization [expr {($cell_area + $macro_area) / $kept_core}]
+    set off [expr {abs($kept_utilization - $::env(CORE_UTILIZATION_TARGET))}]
+    puts [format "outline: the released outline %.2f x %.2f um gives %.2f%% against %.2f%%" \
+        $kept_width $kept_height [expr {100 * $kept_utilization}] [expr {100 * $::env(CORE_UTILIZATION_TARGET)}]]
+    if {$off <= $::env(OUTLINE_KEEP_WINDOW)} {
+        set outline kept
+        set core_width [expr {$kept_width - 2 * $margin}]
+        set core_height [expr {$kept_height - 2 * $margin}]
+    }
+}
+if {$outline eq "derived"} {
+    set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
+    set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um (%.0f um2)" \
-    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}]]
+puts [format "outline: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um (%.0f um2), %s, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] $outline \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set file [open $::env(REPORTS_DIR)/outline.txt w]
 puts $file "cell_area_um2 [format %.1f $cell_area]"
 puts $file "macro_area_um2 [format %.1f $macro_area]"
 puts $file "core_width_um [format %.2f $core_width]"
 puts $file "core_height_um [format %.2f $core_height]"
+puts $file "outline $outline"
 puts $file "die_area $::env(DIE_AREA)"
 puts $file "core_area $::env(CORE_AREA)"
 close $file

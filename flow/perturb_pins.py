@@ -158,6 +158,24 @@ def bad_rect(copy, names):
     return 1
 
 
+def slide(copy, names):
+    # one pitch along its edge, onto a free place: side, layer and order stay, the position does not
+    for pin in copy.signal(names[0] if names else None):
+        x0, y0, x1, y1 = box(pin)
+        step = (Decimal("0.48"), 0) if pin.side in ("north", "south") else (0, Decimal("0.42"))
+        for sign in (1, -1):
+            target = [x0 + sign * step[0], y0 + sign * step[1], x1 + sign * step[0], y1 + sign * step[1]]
+            same_side = [other.position for other in copy.macro.pins.values()
+                         if other is not pin and not other.supply and other.side == pin.side]
+            along = (target[0] + target[2]) / 2 if pin.side in ("north", "south") else (target[1] + target[3]) / 2
+            between = any(min(pin.position, along) <= position <= max(pin.position, along) for position in same_side)
+            if not between and clear(copy, pin, target):
+                copy.rect(pin, target)
+                print(f"perturb_pins: slide: {pin.name} moves one pitch along {pin.side}")
+                return 1
+    raise SystemExit("perturb_pins: no pin can slide one pitch without passing or overlapping another")
+
+
 def plain(value):
     return format(value.normalize(), "f")
 
@@ -180,7 +198,7 @@ def shrink(copy, names):
 
 
 CASES = {"swap": swap, "side": side, "layer": layer, "rename": rename, "inset": inset, "stretch": stretch,
-         "bad_rect": bad_rect, "shrink": shrink}
+         "bad_rect": bad_rect, "shrink": shrink, "slide": slide}
 
 
 def main():
