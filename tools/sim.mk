@@ -99,7 +99,7 @@ bench-negative: $(TB_POPPY)/bench.f
 	negative last_pixel_late tb/khanka_dve_tb.sv 's/LAST_PIXEL_TO_SWAP = 2;/LAST_PIXEL_TO_SWAP = 3;/' "+test=commit +seed=5" \
 		"2 after the last pixel, not 3"; \
 	negative last_pixel_early tb/khanka_dve_tb.sv 's/LAST_PIXEL_TO_SWAP = 2;/LAST_PIXEL_TO_SWAP = 1;/' "+test=commit +seed=5" \
-		"event at 0 from the swap cycle, during the second field: register 001 reads 00000008, expected 0000000c" ports; \
+		"event at 0 from the swap cycle, during the second field: register 001 reads 00000018, expected 0000001c" ports; \
 	negative record_before_swap rtl/cfg_regs.sv 's/start_commit  <= commit_kept;/start_commit  <= commit;/' "+test=commit +seed=5" \
 		"event at 0 from the swap cycle, b kept by the second event pixel 0" ports; \
 	negative first_sample_late tb/khanka_dve_tb.sv 's/repeat (later) clk_edge();/repeat (later + 1) clk_edge();/' "+test=resets +seed=6" \
@@ -142,8 +142,15 @@ bench-mutants: $(TB_POPPY)/bench.f
 # the read checker of tests/reads beside the testbench on Poppy, over the runs of design.json; each
 # run must end with the bench's and the checker's PASS lines
 READS_BUILD ?= $(TB_BUILD)/reads
-READS_POPPY = poppy sim --threads $(TB_THREADS) --timescale 1ns/1ps --top reads_tb --seed $(POPPY_SEED)
+READS_SIM = poppy sim --threads $(TB_THREADS) --timescale 1ns/1ps --seed $(POPPY_SEED)
+READS_POPPY = $(READS_SIM) --top reads_tb
 READS_MUTANTS ?= tests/cases/read_mutants.txt
+
+# Directed runs of the checker, each a top module in tests/cases of the same name with the checker
+# inside it and the design alone, for read orders that no run of the bench makes. Each must end with
+# its own line "<module>: PASS", then the checker's PASS line.
+READS_DIRECTED ?= reads_top_bit
+READS_DIRECTED_LISTS = $(READS_DIRECTED:%=$(READS_BUILD)/directed/%.f)
 
 .PHONY: read-check read-mutants
 
@@ -152,8 +159,13 @@ $(READS_BUILD)/reads.f: rtl/files.f tb/bench.mk tools/sim.mk tests/reads/reads_c
 	for word in $(TB_DEFINES) $(TB_SRAM_MODELS) $(TB_SOURCES) tests/reads/reads_check.sv tests/reads/reads_tb.sv; do \
 		echo $$word; done > $@
 
-# the bench's last line, then the checker's, are the verdicts
-read-check: $(READS_BUILD)/reads.f
+$(READS_BUILD)/directed/%.f: tests/cases/%.sv rtl/files.f tb/bench.mk tools/sim.mk tests/reads/reads_check.sv
+	mkdir -p $(READS_BUILD)/logs $(@D)
+	for word in $(TB_DEFINES) +define+READS_BENCH=$* $(TB_SRAM_MODELS) $(filter-out tb/khanka_dve_tb.sv,$(TB_SOURCES)) \
+		tests/reads/reads_check.sv $<; do echo $$word; done > $@
+
+# the bench's (or the directed run's) last line, then the checker's, are the verdicts
+read-check: $(READS_BUILD)/reads.f $(READS_DIRECTED_LISTS)
 	@failed=0; count=0; \
 	runs=$$(python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))') || exit 1; \
 	for run in $$runs; do \
@@ -172,10 +184,24 @@ read-check: $(READS_BUILD)/reads.f
 		fi; \
 	done; \
 	test $$count -gt 0 || { echo "read-check: no runs in design.json"; failed=1; }; \
+	for top in $(READS_DIRECTED); do \
+		log=$(READS_BUILD)/logs/$$top.log; \
+		$(READS_SIM) --top $$top -f $(READS_BUILD)/directed/$$top.f +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(grep -v '^reads: ' $$log | tail -n 1)" = "$$top: PASS" ] && \
+		   tail -n 1 $$log | grep -q '^reads: PASS, ' && ! grep -q "^$$top: FAIL\|^reads: FAIL" $$log; then \
+			printf '%-36s %s\n' $$top "$$(tail -n 1 $$log)"; \
+		else \
+			printf '%-36s FAIL exit %d  %s\n' $$top $$status \
+				"$$(grep -m1 "^reads: FAIL\|^$$top: FAIL\|rror" $$log | cut -c1-160)"; \
+			failed=1; \
+		fi; \
+	done; \
 	exit $$failed
 
-# each mutant of READS_MUTANTS (the format of BENCH_MUTANTS) on a copy of its file, with the checker
-read-mutants: $(READS_BUILD)/reads.f
+# each mutant of READS_MUTANTS (the format of BENCH_MUTANTS) on a copy of its file, with the checker;
+# a run of top=<module> is the directed run of that name instead of the bench
+read-mutants: $(READS_BUILD)/reads.f $(READS_DIRECTED_LISTS)
 	@test -s "$(READS_MUTANTS)" || (echo "read-mutants: no cases in '$(READS_MUTANTS)'"; false)
 	@failed=0; count=0; \
 	while IFS='	' read -r name file change run want; do \
@@ -184,9 +210,13 @@ read-mutants: $(READS_BUILD)/reads.f
 		dir=$(READS_BUILD)/mutants/$$name; copy=$$dir/$$(basename $$file); mkdir -p $$dir; \
 		sed "$$change" $$file > $$copy; \
 		if cmp -s $$file $$copy; then echo "$$name: the change matched nothing"; failed=1; continue; fi; \
-		sed "s|^$$file\$$|$$copy|" $< > $$dir/reads.f; \
-		args=$$(echo "+$$run" | sed 's/,/ +/g'); \
-		$(READS_POPPY) -f $$dir/reads.f $$args +max_errors=50 +period_ns=$(TB_PERIOD_NS) > $$dir/run.log 2>&1; \
+		case "$$run" in \
+		top=*) top=$${run#top=}; list=$(READS_BUILD)/directed/$$top.f; args= ;; \
+		*) top=reads_tb; list=$<; args=$$(echo "+$$run" | sed 's/,/ +/g') ;; \
+		esac; \
+		test -s $$list || { echo "$$name: no file list $$list"; failed=1; continue; }; \
+		sed "s|^$$file\$$|$$copy|" $$list > $$dir/reads.f; \
+		$(READS_SIM) --top $$top -f $$dir/reads.f $$args +max_errors=50 +period_ns=$(TB_PERIOD_NS) > $$dir/run.log 2>&1; \
 		if grep '^reads: FAIL' $$dir/run.log | grep -qF -- "$$want"; then \
 			echo "$$name: caught: $$(grep '^reads: FAIL' $$dir/run.log | grep -m1 -F -- "$$want" | cut -c1-160)"; \
 		elif grep -q '^reads: FAIL' $$dir/run.log; then \
@@ -200,8 +230,8 @@ read-mutants: $(READS_BUILD)/reads.f
 
 # Power by unit, kind and clock from a sign-off run's power table, and the
 # activity of every register on the workload, simulated on the RTL with a dump.
-# The defaults read release 2.0's sign-off; power-analysis-1.3 reads release
-# 1.3 as make release-1.3 rebuilds it, the analysis that 2.0's plan rests on.
+# The defaults read this checkout's sign-off; power-analysis-2.0 reads release
+# 2.0 as make release-2.0 rebuilds it, for the comparison of the two grades.
 POWER_RUN ?= build/signoff/khanka_dve
 POWER_RESULTS ?= build/flow/results
 POWER_SRC ?= .
@@ -210,7 +240,7 @@ POWER_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_t
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 POWER_SOURCES = $(addprefix $(abspath $(POWER_SRC))/,$(shell grep -v '^ *\#' rtl/files.f) $(TB_CELL_MODELS) tb/khanka_dve_tb.sv)
 
-.PHONY: power-table power-activity power-analysis-1.3
+.PHONY: power-table power-activity power-analysis-2.0
 
 power-table:
 	mkdir -p $(POWER_BUILD)
@@ -231,8 +261,8 @@ power-activity: power-table
 		--tsv $(POWER_BUILD)/activity_groups.tsv > $(POWER_BUILD)/activity_groups.rst
 	grep -A30 'Registers by clock' $(POWER_BUILD)/activity_groups.rst | grep -E '^ *\| (clk|cfg_clk|u_)'
 
-power-analysis-1.3:
-	$(MAKE) -f tools/sim.mk -f tb/bench.mk power-activity POWER_BUILD=build/power_1_3 \
-		POWER_RUN=build/release_1_3/build/signoff/khanka_dve_overrun_swap \
-		POWER_RESULTS=build/release_1_3/build/eco/overrun_swap/results \
-		POWER_SRC=build/release_1_3/build/eco/overrun_swap/src
+power-analysis-2.0:
+	$(MAKE) -f tools/sim.mk -f tb/bench.mk power-activity POWER_BUILD=build/power_2_0 \
+		POWER_RUN=build/release_2_0/build/signoff/khanka_dve \
+		POWER_RESULTS=build/release_2_0/build/flow/results \
+		POWER_SRC=build/release_2_0 TB_PERIOD_NS=7.1428
