@@ -159,7 +159,8 @@ scan-sim-fail: $(SCAN_NETLIST)
 
 # The 3.0 RTL, through its synthesized netlist, against the RTL of release 2.0.
 # 3.0 keeps every register's cycle behaviour, so the run must prove the two
-# equal (exit 0), registers paired one to one by name. A second run against a
+# equal (exit 0). The checker proves it with the registers free, not paired one
+# to one, at the outputs and the SRAM pins. A second run against a
 # copy of the 2.0 RTL with one register's next state changed
 # (tests/cases/release_broken.patch) must end in a proved difference at exactly
 # the points listed in tests/cases/release_broken_points.txt.
