@@ -63,8 +63,11 @@ export SCAN_CHAINS = 8
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
-# the flags stand in full, since CTS_ARGS replaces the flow's own
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 100 -max_skew 0.3
+# The flags stand in full, since CTS_ARGS replaces the flow's own. The
+# builder's skew bound is nominal and from estimates: at 0.3 ns the fill beat
+# register's branch ended 0.64 ns after the SRAMs' A_CLK once derated and
+# extracted, over the clock check's 0.6 ns.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 100 -max_skew 0.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # the SRAMs' data and address pins need this much hold margin

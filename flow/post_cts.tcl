@@ -7,12 +7,14 @@ source $::env(FLOW_DIR)/clock_paths.tcl
 source $::env(FLOW_DIR)/stall_nets.tcl
 
 # Each SRAM's B_CLK hangs on the free tree, its capture registers behind a
-# clock gate, so B_CLK gets buffers until it is at most 0.1 ns early.
+# clock gate, so B_CLK gets buffers until it is at most 0.1 ns ahead of the
+# latest of them. Against the earliest, as in 2.0, routing left bank 0 at
+# 0.204 ns from its latest register, over the clock check's 0.2 ns.
 set buffer_count 0
 foreach bank {0 1 2 3} {
     set pin u_tile_ram.u_bank$bank.u_macro/B_CLK
     for {set step 0} {$step < 6} {incr step} {
-        lassign [read_clock_delays $bank] launch capture
+        lassign [read_clock_delays $bank] launch earliest capture
         if {$capture - $launch <= 0.1} break
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin] \
             -buffer_name sram_clock_delay_$bank -net_name sram_clock_delay_$bank
