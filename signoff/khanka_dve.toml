@@ -80,20 +80,22 @@ built = "build/handoff/khanka_dve_fast.lib"
 committed = "views/khanka_dve_spares.txt"
 built = "build/handoff/khanka_dve_spares.txt"
 
-# release 2.0: the power of the 1.3 function on the workload, with no saving
-# from a longer or slower run; 7,843 nJ is 32.5 mW over the 241,346.5 ns of the
-# 1.3 workload run, whose length and cycle count bound those of 2.0
+# release 3.0 at 6.734 ns: the same edges switch the same loads at either
+# clock, so the workload's energy is that of 2.0 (6,509 nJ, run 21) with 2%
+# for the repair at the faster clock. The run may not be longer than the 2.0
+# RTL's workload at 6.734 ns (227,444.717 ns, run 24), nor take more cycles
+# than 2.0, and 29.2 mW is that energy over that length.
 [[goal]]
 figure = "power_mw"
-max = 32.5
+max = 29.2
 
 [[goal]]
 figure = "workload_energy_nj"
-max = 7843
+max = 6640
 
 [[goal]]
 figure = "workload_ns"
-max = 241347
+max = 227445
 
 [[goal]]
 figure = "bench_cycles"
