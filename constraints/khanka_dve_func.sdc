@@ -65,10 +65,14 @@ set_output_delay {*}$cfg_outside -max 9.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # In the layout flow the test pins are free, so that shift paths are timed
-# there and get hold repair.
+# there and get hold repair. Their own paths get no setup check there: sign-off
+# holds both pins by case analysis in each of its modes, so no timed mode has
+# a path from them, while at the functional period setup repair would put
+# inverters on the scan_en port's net.
 if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
     set_input_delay {*}$core_outside -max 2.9 [get_ports {test_mode scan_en}]
     set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
+    set_false_path -setup -from [get_ports {test_mode scan_en}]
 }
 
 # resets

@@ -191,9 +191,6 @@ foreach {buffer net} $tree {
     $buffer setDoNotTouch 1
     $net setDoNotTouch 1
 }
-# Held at a level in each mode, scan_en still looks late in the layout's
-# timing, and repair would put inverters on the port's net.
-$scan_enable setDoNotTouch 1
 # the new buffers join the supply nets
 global_connect
 puts "scan: $chains chains stitched, scan_en tree of $buffers buffers in $level levels"

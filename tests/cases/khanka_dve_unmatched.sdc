@@ -66,6 +66,7 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
 if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
     set_input_delay {*}$core_outside -max 2.9 [get_ports {test_mode scan_en}]
     set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
+    set_false_path -setup -from [get_ports {test_mode scan_en}]
 }
 
 # resets
