@@ -19,17 +19,73 @@ $(SIM_BUILD)/%.f: rtl/files.f
 	  echo tests/$*/$*_tb.sv; } > $@
 
 latency: $(SIM_BUILD)/latency.f
-	poppy sim -f $< --top latency_tb --seed 1 > $(SIM_BUILD)/latency.log 2>&1; \
-	status=$$?; grep -h 'hit latency\|ERROR' $(SIM_BUILD)/latency.log; exit $$status
+	poppy sim -f $< --top latency_tb --seed 1 +period_ns=$(TB_PERIOD_NS) > $(SIM_BUILD)/latency.log 2>&1; \
+	status=$$?; grep -h '^latency: \|hit latency\|ERROR' $(SIM_BUILD)/latency.log; exit $$status
 
 xcheck: $(SIM_BUILD)/xcheck.f
-	poppy sim -f $< --top xcheck_tb --seed 1 > $(SIM_BUILD)/xcheck.log 2>&1; \
+	poppy sim -f $< --top xcheck_tb --seed 1 +period_ns=$(TB_PERIOD_NS) > $(SIM_BUILD)/xcheck.log 2>&1; \
 	status=$$?; grep -h 'xcheck' $(SIM_BUILD)/xcheck.log | head -20; exit $$status
 
 # the same run with fs_req_ready left unknown must fail
 xcheck-negative: $(SIM_BUILD)/xcheck.f
-	! poppy sim -f $< --top xcheck_tb --seed 1 +undriven=fs_req_ready > $(SIM_BUILD)/xcheck-negative.log 2>&1
+	! poppy sim -f $< --top xcheck_tb --seed 1 +period_ns=$(TB_PERIOD_NS) +undriven=fs_req_ready > $(SIM_BUILD)/xcheck-negative.log 2>&1
 	grep -m1 'unknown control output' $(SIM_BUILD)/xcheck-negative.log
+
+# Unknown words in banks that are never read: the first field after power-up takes integer points
+# of one bank's parity, so the other three banks keep the word from power-up at weight 0. One run
+# per bank, on the four-state list of xcheck, must end with "x_weight_top: PASS".
+XWEIGHT_BANKS = 0 1 2 3
+XWEIGHT_SIM = poppy sim --top x_weight_top --seed 1 +period_ns=$(TB_PERIOD_NS)
+
+.PHONY: xweight xweight-negative
+
+$(SIM_BUILD)/xweight/xweight.f: $(SIM_BUILD)/xcheck.f tests/cases/x_weight_top.sv
+	mkdir -p $(@D)
+	sed 's|^tests/xcheck/xcheck_tb.sv$$|tests/cases/x_weight_top.sv|' $< > $@
+	grep -qx tests/cases/x_weight_top.sv $@
+
+xweight: $(SIM_BUILD)/xweight/xweight.f
+	@failed=0; \
+	for bank in $(XWEIGHT_BANKS); do \
+		log=$(SIM_BUILD)/xweight/bank$$bank.log; \
+		$(XWEIGHT_SIM) -f $< +bank=$$bank > $$log 2>&1; \
+		status=$$?; \
+		grep -h '^x_weight_top: [0-9]' $$log; \
+		if [ $$status -eq 0 ] && tail -n 1 $$log | grep -q '^x_weight_top: PASS' && ! grep -q 'x_weight_top: FAIL' $$log; then \
+			tail -n 1 $$log; \
+		else \
+			echo "bank $$bank: FAIL exit $$status: $$(grep -m1 'x_weight_top: FAIL\|rror' $$log | cut -c1-160)"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
+# Copies of the resampler with one weight-0 guard taken out must fail on an unknown pixel in the
+# runs of the banks named: the weight 0 or 16 choice of row_sum, or the mask of either row.
+xweight-negative: $(SIM_BUILD)/xweight/xweight.f
+	@failed=0; \
+	negative() { \
+		name=$$1; change=$$2; banks=$$3; \
+		dir=$(SIM_BUILD)/xweight/$$name; mkdir -p $$dir; \
+		sed "$$change" rtl/resampler.sv > $$dir/resampler.sv; \
+		if cmp -s rtl/resampler.sv $$dir/resampler.sv; then echo "$$name: the change matched nothing"; failed=1; return; fi; \
+		sed "s|^rtl/resampler.sv\$$|$$dir/resampler.sv|" $< > $$dir/xweight.f; \
+		for bank in $$banks; do \
+			log=$$dir/bank$$bank.log; \
+			$(XWEIGHT_SIM) -f $$dir/xweight.f +bank=$$bank > $$log 2>&1; \
+			if grep -q '^x_weight_top: PASS' $$log; then \
+				echo "$$name, bank $$bank: passed, but must fail"; failed=1; \
+			elif grep -q 'x_weight_top: FAIL.*unknown pixel output' $$log; then \
+				echo "$$name, bank $$bank: fails as it should: $$(grep -m1 'unknown pixel output' $$log | cut -c1-150)"; \
+			else \
+				echo "$$name, bank $$bank: failed, but not on an unknown pixel: $$(grep -m1 'x_weight_top: FAIL\|rror' $$log | cut -c1-150)"; failed=1; \
+			fi; \
+		done; \
+	}; \
+	negative weight_0_not_last "s/if (weight == 5'd0) begin/if (1'b0) begin/" "1 3"; \
+	negative weight_16_not_last "s/end else if (weight == 5'd16) begin/end else if (1'b0) begin/" "0 2"; \
+	negative even_row_unmasked "s/horizontal_even & {42{weight_even_row != 5'd0}}/horizontal_even/" "2 3"; \
+	negative odd_row_unmasked "s/horizontal_odd & {42{weight_even_row != 5'd16}}/horizontal_odd/" "0 1"; \
+	exit $$failed
 
 # the testbench on Poppy: every run of TB_RUNS (tb/bench.mk), read as bench-verilator reads it. Poppy
 # compiles and runs at once, so each run's time includes its compile.
@@ -114,7 +170,13 @@ bench-negative: $(TB_POPPY)/bench.f
 
 # Mutants that a change's own checks must catch: each line of BENCH_MUTANTS is a name, a file, a sed
 # change, the run (plusargs joined by commas) and the message that must fail, separated by tabs. Each
-# runs on a copy of the file, with the state checks, and must fail with its message.
+# runs on a copy of the file, with the state checks, and must fail with its message. A message
+# "assertion <file>:<line>" stands for Poppy's report of a failed immediate assertion at that line.
+# Poppy exits 1 on a failed assertion while the bench still ends with BENCH PASS, so the exit
+# status counts as well.
+BENCH_MUTANTS ?= tests/cases/bench_mutants.txt
+POPPY_ASSERT_FAIL = [ProcAssertFail] immediate assertion failed
+
 .PHONY: bench-mutants
 bench-mutants: $(TB_POPPY)/bench.f
 	@test -s "$(BENCH_MUTANTS)" || (echo "bench-mutants: no cases in '$(BENCH_MUTANTS)'"; false)
@@ -127,13 +189,15 @@ bench-mutants: $(TB_POPPY)/bench.f
 		if cmp -s $$file $$copy; then echo "$$name: the change matched nothing"; failed=1; continue; fi; \
 		sed "s|^$$file\$$|$$copy|" $< > $$dir/bench.f; \
 		args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+		case "$$want" in "assertion "*) want="$${want#assertion }: $(POPPY_ASSERT_FAIL)" ;; esac; \
 		$(POPPY_BENCH) -f $$dir/bench.f $$args +max_errors=50 +period_ns=$(TB_PERIOD_NS) > $$dir/run.log 2>&1; \
-		if [ "$$(tail -n 1 $$dir/run.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$dir/run.log; then \
+		status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$dir/run.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$dir/run.log; then \
 			echo "$$name: survives"; failed=1; \
 		elif grep -qF -- "$$want" $$dir/run.log; then \
 			echo "$$name: caught: $$(grep -m1 -F -- "$$want" $$dir/run.log | cut -c1-160)"; \
 		else \
-			echo "$$name: caught, but not with \"$$want\": $$(grep -m1 'BENCH FAIL' $$dir/run.log | cut -c1-160)"; failed=1; \
+			echo "$$name: caught, but not with \"$$want\": exit $$status $$(grep -m1 'BENCH FAIL\|ERROR' $$dir/run.log | cut -c1-160)"; failed=1; \
 		fi; \
 	done < $(BENCH_MUTANTS); \
 	test $$count -gt 0 || failed=1; \
