@@ -30,7 +30,16 @@ module latency_tb;
   logic        px_field_end;
   logic [7:0]  scan_out;
 
-  always #3.5714 clk = ~clk;
+  // core clock from +period_ns
+  real period_ns = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "latency: no +period_ns");
+    $display("latency: clk period %.4f ns", period_ns);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
   always #10 cfg_clk = ~cfg_clk;
 
   khanka_dve dut (
@@ -207,6 +216,7 @@ module latency_tb;
     end
     if (measured < 64)
       $error("latency: only %0d pixels measured", measured);
+    $display("latency: %0d pixels by %.1f ns", pixels, $realtime);
     $display("hit latency %0d cycles over %0d pixels, limit %0d", worst, measured, limit);
     if (worst > limit)
       $error("latency: hit latency %0d cycles is above %0d", worst, limit);

@@ -29,7 +29,16 @@ module xcheck_tb;
   logic [7:0]  scan_out;
   logic        test_mode = 1'b0;
 
-  always #3.5714 clk = ~clk;
+  // core clock from +period_ns
+  real period_ns = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "xcheck: no +period_ns");
+    $display("xcheck: clk period %.4f ns", period_ns);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
   always #10 cfg_clk = ~cfg_clk;
 
   khanka_dve dut (
@@ -221,7 +230,7 @@ module xcheck_tb;
     repeat (300) @(posedge clk);
     #2.1;
     rst_n = 1'b0;
-    #28.6;
+    #(4.0 * period_ns);
     rst_n = 1'b1;
     repeat (200) @(posedge clk);
     reg_transfer(1'b0, ADDR_ID, 32'h0);
