@@ -57,8 +57,8 @@ pin-check-fail:
 	done
 
 # own checks on the routed design
-own-checks: latency xcheck read-check scan-sim-routed slice-check clock-check utilization-check spare-check spare-check-fail \
-	pin-check pin-check-fail
+own-checks: latency xcheck xweight read-check bench-mutants scan-sim-routed slice-check clock-check utilization-check \
+	spare-check spare-check-fail pin-check pin-check-fail
 
 # whole sign-off from a clean checkout: release 2.0 to GDS with its post-route
 # timing ECO and hand-off views, the own checks, the view check, equivalence of
