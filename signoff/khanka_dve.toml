@@ -81,17 +81,19 @@ committed = "views/khanka_dve_spares.txt"
 built = "build/handoff/khanka_dve_spares.txt"
 
 # release 3.0 at 6.734 ns: the same edges switch the same loads at either
-# clock, so the workload's energy is that of 2.0 (6,509 nJ, run 21) with 2%
-# for the repair at the faster clock. The run may not be longer than the 2.0
-# RTL's workload at 6.734 ns (227,444.717 ns, run 24), nor take more cycles
-# than 2.0, and 29.2 mW is that energy over that length.
+# clock, so the workload's energy is bounded from that of the 2.0 RTL laid out
+# at 6.734 ns (6,503 nJ, run 24), with 87 nJ for the repair at the faster
+# clock: less than the smallest saving of 2.0 that the goal must keep (the
+# reads skipped at weight 0, about 104 nJ; review row S37). The run may not be
+# longer than that of the 2.0 RTL at 6.734 ns (227,444.717 ns, run 24), nor
+# take more cycles than 2.0, and 28.98 mW is that energy over that length.
 [[goal]]
 figure = "power_mw"
-max = 29.2
+max = 28.98
 
 [[goal]]
 figure = "workload_energy_nj"
-max = 6640
+max = 6590
 
 [[goal]]
 figure = "workload_ns"
