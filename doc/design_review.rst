@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. The metal-only change of release 1.3 was given to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan, and worked through the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks, which added rows S17 to S21. The plan of release 2.0 came with five faults already found against the requirements (rows S22 to S26). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan and the RTL change, who worked through a register write and a swap in one cycle, a gate closed at reset release, scan shift and capture through the new gates, the stall reaching the new enables, hold on the enables, the area and the outline, the held word round fills, swaps, stalls and resets, a full output FIFO and a fill cut short, with simulations of the 2.0 RTL against the 1.3 RTL. Ten cases held; the rest are rows S27 to S31. Rows of releases 1.1 to 1.3 name targets as they stand at those releases' commits. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
+The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. The metal-only change of release 1.3 was given to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan, and worked through the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks, which added rows S17 to S21. The plan of release 2.0 came with five faults already found against the requirements (rows S22 to S26). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan and the RTL change, who worked through a register write and a swap in one cycle, a gate closed at reset release, scan shift and capture through the new gates, the stall reaching the new enables, hold on the enables, the area and the outline, the held word round fills, swaps, stalls and resets, a full output FIFO and a fill cut short, with simulations of the 2.0 RTL against the 1.3 RTL. Ten cases held; the rest are rows S27 to S31. The plan of release 3.0 came with five faults already found against the requirements (rows S32 to S36). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan, the RTL change and the first 3.0 layouts, who worked through a miss in the cycle after a hit, a stall released while a fill beat lands, the held word across a fill and a stall, reset release, scan shift and the shift-mode hold with the changed tree, the area and the outline, unknown values from the resampler change and the almost-full choice, with a simulation of the 3.0 and 2.0 RTL side by side through the twelve runs of the bench. Eleven cases held; the rest are rows S37 to S45. Rows of releases 1.1 to 1.3 name targets as they stand at those releases' commits. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
 
 Plan
 ----
@@ -243,3 +243,73 @@ Specification
      - minor
      - the routed figure is reported with the placed one, and the outline stays derived from the netlist
      - run 21: sign-off ``utilisation_pct``
+   * - S32
+     - release 3.0: energy and power goals scaled by the clock ratio (6,904 nJ and 30.3 mW) would pass a 3.0 that undid the output entries' gates (6,678 nJ, 29.35 mW), since the workload's energy does not scale with the clock
+     - serious
+     - the energy goal is taken from 2.0's energy, not scaled (first 6,640 nJ, 2% over run 21's 6,509 nJ, then 6,590 nJ by row S37), the length is bounded by the 2.0 RTL's workload at 6.734 ns (227,445 ns) and power by their ratio
+     - sign-off ``goals``; the power table by unit
+   * - S33
+     - release 3.0: ``B_CLK`` launches the read and captures ``B_MEN``. Moving it earlier to give the read back its 1.0 ns takes ``B_MEN`` of bank 3 to about -0.61 ns, and moving it later than about 0.3 ns leaves ``B_MEN`` hold at the fast corner below the 0.1 ns margin with no delay cell allowed
+     - serious
+     - ``B_CLK`` stays where 2.0 puts it, at most 0.1 ns ahead of its capture registers, and ``B_MEN`` is closed in logic by a copy of the hit for each bank
+     - ``make clock-check``; sign-off ``slack`` at the slow and fast corners (run 25: ``B_MEN`` setup +0.593 ns, hold +0.361 ns; row S41 corrects the figure of this row)
+   * - S34
+     - release 3.0: an almost-full flag built from the registered occupancy alone loads 1 at occupancy 7 with a read and no write, where 2.0 loads 0, and 0 at occupancy 6 with a write, where 2.0 loads 1, which changes the stall cycles
+     - serious
+     - the flag chooses by this cycle's write and read among compares of the registered occupancy made for each case, each equal to the four-bit sum's compare at every occupancy
+     - the equivalence run against the 2.0 RTL (``make equivalence-release``, proved equal) and its broken copy; ``keyer`` runs; the assertion in ``u_out_buf``
+   * - S35
+     - release 3.0: listing setup at 6.734 ns as pending would release a 148.5 MHz grade that misses 148.5 MHz, and ``--release`` allows nothing open
+     - serious
+     - setup, hold and the clock items of ``clk`` are closed, never pending; a grade that misses them after three attempts is not released
+     - the release run
+   * - S36
+     - release 3.0: ``TB_PERIOD_NS`` stated in the bench's make file would keep the own bench runs and the power-activity table at 140 MHz
+     - moderate
+     - the bench's make file takes the period from ``design.json``, which sign-off also reads
+     - the own bench runs and the power table of 3.0
+   * - S37
+     - release 3.0: the energy goal of 6,640 nJ adds 131 nJ to 2.0's 6,509 nJ for the repair at the faster clock, but the 2.0 RTL laid out at 6.734 ns drew 6,503 nJ (run 24), and the 131 nJ exceed the estimated savings of the beat register's gate (113 nJ) and of the reads skipped at weight 0 (104 nJ), so a 3.0 that lost either would pass
+     - moderate
+     - the goal starts from run 24's 6,503 nJ with 87 nJ for the repair, 6,590 nJ, and power is that energy over the 2.0 RTL's length at 6.734 ns, 28.98 mW
+     - sign-off ``goals``; no layout with a saving undone was run
+   * - S38
+     - release 3.0: the specification said that the equivalence run against the 2.0 RTL proves that every register keeps its cycle behaviour, but the checker's claim for that run is equality with the registers free, not paired one to one, at the 92 output bits, the 1,232 SRAM pins and the register inputs it compares, with the 2.0 side starting in whatever state serves. The verification document still described the 2.0 netlist against the 1.3 RTL
+     - moderate
+     - the specification and the verification document say what the run proves, quote the checker's claim, and name the review's side-by-side simulation of both RTLs, which is not part of the repository
+     - ``make equivalence-release`` (the claim line of its report) and ``equivalence-release-fail``
+   * - S39
+     - release 3.0: the documents said each bank's read enable has its own copy of the hit, held apart by kept wires, but no copy survives synthesis: one hit net drives the four ``B_MEN`` gates and the four gates of the held word's enables
+     - minor
+     - the documents and the RTL comment describe the structure as built: each ``B_MEN`` and each held-word enable has a gate of its own, apart from the ``pipe_en`` gate and its tree. ``B_MEN`` has +0.59 ns of setup, so no further copy is needed
+     - sign-off ``slack``; not covered by a netlist query
+   * - S40
+     - release 3.0: the locked bench's port checks do not see a one-entry error in the almost-full flag's three compares (a write alone compared at 5 or 7, a read alone at 7); only the assertion beside the flag fails on them, and sign-off's build of the bench has no assertions
+     - minor
+     - the three mutants stand in the project's own mutant list, each run on the simulator with assertions and required to fail on the assertion
+     - ``make bench-mutants`` (``tests/cases/bench_mutants.txt``)
+   * - S41
+     - release 3.0: row S33 says that moving ``B_CLK`` earlier would take ``B_MEN`` of bank 3 to about -0.61 ns, but on the 3.0 layout ``B_MEN`` has +0.59 to +0.69 ns and the read into the capture registers +0.65 ns, so such a move would leave ``B_MEN`` near +0.24 ns; what forbids it is the 0.2 ns window between ``B_CLK`` and its capture registers. The physical design document still gave the read path 1 ns of wire
+     - minor
+     - the physical design document gives the 3.0 figures, the window as the reason and the 0.6 ns budget of the specification
+     - ``make clock-check``; sign-off ``slack``
+   * - S42
+     - release 3.0: holding the ``scan_en`` port's net from repair left ``scan_en`` timed at 6.734 ns in the layout's constraints, with +0.001 ns to a ``cfg_clk`` scan enable on nets that repair may not touch, and the pin loaded with 0.249 pF in the hand-off view against 0.0197 pF in 2.0
+     - minor
+     - the layout's constraints give the free test pins no setup check, since sign-off holds both by case analysis in each mode it times, and the port's net is free again, so repair buffers it as in 2.0
+     - ``make floorplan-check`` (``scan_en`` feeds a buffer tree); the hand-off Liberty view
+   * - S43
+     - release 3.0: the four-state reset run and the hit latency run drove ``clk`` with a fixed half period of 3.5714 ns, so they still ran at 140 MHz
+     - minor
+     - both take ``+period_ns`` from the period in ``design.json``
+     - ``make xcheck`` and ``make latency``
+   * - S44
+     - release 3.0: the horizontal sum's choice of the weights 0 and 16 after the product is meant to keep a bank of weight 0, whose outputs may hold a word never read, out of the sum in simulation, but no run made that case: the first footprints of every field read all four banks
+     - minor
+     - a directed field after power-up with integer source coordinates, one for each bank, in which only that bank is read, runs in four states and must give exact pixels and no unknown output; a field of bank 0 alone would not do, since there the even column has weight 16, and the fields of banks 1 and 3 fail on a copy whose sum no longer chooses weight 0 last
+     - ``make xweight`` (``tests/cases/x_weight_top.sv``)
+   * - S45
+     - release 3.0: the specification's Floorplan section and the physical design document's Outline section still said the outline is derived from the netlist, and the plan called the clock trunk unchanged, though its centre buffer is placed by query and stands at 779.52, 521.64 um in 3.0 against 772.32, 521.64 um in 2.0
+     - minor
+     - both sections state the keep rule, its window and that the pins then keep their places; the trunk's 3.0 position is given
+     - ``make utilization-check``; ``make pin-check`` with positions

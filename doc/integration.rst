@@ -3,7 +3,7 @@ Integration notes
 
 ``khanka_dve`` is delivered as a hardened block, and the chip places two instances of it, one for each DVE channel. It is one flat level with four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs, its own power grid up to TopMetal1 and signal routing on Metal2 to Metal5. Metal1 and TopMetal1 carry only the supply grid, and TopMetal2 above the block is free for the chip.
 
-Release 2.0 is a new layout of all layers with the function, ports and registers of release 1.3 (``ID`` 0x4B44_5603), so software sees no difference. Its die is smaller, and its pins keep the names, sides, layers and order along each side of 1.3 at new positions, so the chip must place the block again and take the 2.0 views. The figures below are from run 21 in ``runs/``, the whole sign-off of the 2.0 layout, and from the hand-off views written from that layout, unless another run is named.
+Release 3.0 is the block's 148.5 MHz speed grade: the function, ports and registers of releases 2.0 and 1.3 (``ID`` 0x4B44_5603), so software sees no difference, closed with ``clk`` at 6.734 ns instead of 7.1428 ns. It is a new layout of all layers in the 2.0 footprint: the same die and core, and every pin at its 2.0 name, side, layer and position, so the block drops into the chip's 2.0 slot with new masks and the 3.0 views. The chip must clock it at 148.5 MHz and balance its port partners to the 3.0 arrivals (section Clocks). The figures below are from run 28 in ``runs/``, the whole sign-off of the 3.0 layout, and from the hand-off views written from that layout, unless another run is named.
 
 Outline
 -------
@@ -19,7 +19,7 @@ obstructed layers            Metal1 to TopMetal1
 free for the chip            TopMetal2
 ============================ ====================================================================
 
-The die of releases 1.0 to 1.3 was 1,583.64 x 1,062.18 um. ``make pin-check`` holds the 2.0 LEF to the 1.3 LEF kept in ``views/release_1_3/``, and fails on a signal pin that is missing or extra, on another side or layer, or out of order along its side.
+The die is that of 2.0; the die of releases 1.0 to 1.3 was 1,583.64 x 1,062.18 um. ``make pin-check`` holds the 3.0 LEF to the 2.0 LEF kept in ``views/release_2_0/``, and fails on a signal pin that is missing or extra, on another side or layer, out of order along its side, or, since the outline is the same, with any shape other than in 2.0.
 
 The fill port is on the north edge west of the SRAM column, the pixel output on the east edge, the register port and ``field_start`` on the west edge, and ``clk``, ``rst_n`` and the test pins on the south edge. Every pin, with its layer and position, is listed in the section Pins at the end.
 
@@ -45,18 +45,18 @@ TopMetal2 density                26.4% over the core, 25.8% over the die
 
 The width is the largest that keeps the normal TopMetal2 space of 2.0 um (TM2.b), since a line wider than 5.0 um must keep 5.0 um from a neighbour that runs beside it for more than 50 um (TM2.bR). A TopVia2 cut is 0.9 um square and needs 0.5 um of metal around it on both layers (TV2.a, TV2.c, TV2.d). The 2.2 um TopMetal1 strap therefore takes one cut across its width (1.9 um), and the 5.0 um TopMetal2 strap takes two along its width at the 1.06 um space (3.86 um, TV2.b). The pitch repeats that of the TopMetal1 straps, so each net's grid has square cells and no point of a strap lies more than 18.9 um from a crossing, except at the straps' ends (at most 28.57 um on ``VDD`` at the south end and 32.35 um on ``VSS`` at the north end). The lowest of the 54 straps lies 9.45 um above the core's south edge and the highest 13.23 um below its north edge. A further ``VSS`` strap, at y = 1,041.39 um, would lie beyond the ends of the TopMetal1 straps. Together the straps cover 26.4% of TopMetal2 over the core, above the 25% minimum density (TM2.c) and well below the 70% maximum (TM2.d).
 
-Sign-off feeds each net at these crossings, on TopMetal1 at the strap's centre (``[power] sources`` in ``signoff/khanka_dve.feed_points.toml``, written by ``flow/feed_points.py --pitch 37.8 --width 5.0 --first VDD=39.69 --first VSS=20.79`` from the routed DEF of 2.0). Drops add, so the 3% budget is split between the block and the chip's grid:
+Sign-off feeds each net at these crossings, on TopMetal1 at the strap's centre (``[power] sources`` in ``signoff/khanka_dve.feed_points.toml``, written by ``flow/feed_points.py --pitch 37.8 --width 5.0 --first VDD=39.69 --first VSS=20.79`` from the routed DEF of 2.0; the 3.0 DEF gives the same points, since die and straps are those of 2.0). Drops add, so the 3% budget is split between the block and the chip's grid:
 
 ======= ============================== ======================== ==========================
 net     block's drop at the crossings  block's share            chip's share
 ======= ============================== ======================== ==========================
-``VDD`` 0.0501% (0.601 mV)             0.10% (1.2 mV)           2.90% (34.8 mV)
-``VSS`` 0.0413% (0.496 mV)             0.10% (1.2 mV)           2.90% (34.8 mV)
+``VDD`` 0.0433% (0.520 mV)             0.10% (1.2 mV)           2.90% (34.8 mV)
+``VSS`` 0.0323% (0.388 mV)             0.10% (1.2 mV)           2.90% (34.8 mV)
 ======= ============================== ======================== ==========================
 
-The drop is that of the testbench's workload at the typical corner (1.20 V), at which the block draws 26.97 mW (44.24 mW in release 1.3, run 18), about 0.008 mW of it leakage. The activity comes from a simulation without cell delays, which leaves out glitch power. The physical design document, section Power, gives the breakdown.
+The drop is that of the testbench's workload at the typical corner (1.20 V) with ``clk`` at 148.5 MHz, at which the block draws 28.48 mW, 6,478 nJ over the workload (26.97 mW at 140 MHz in release 2.0, run 21, and 44.24 mW in release 1.3, run 18), about 0.007 mW of it leakage. The workload's energy is that of 2.0 within 0.5%, so the power grows with the clock. The activity comes from a simulation without cell delays, which leaves out glitch power. The physical design document, section Power, gives the breakdown.
 
-The split was set on the layout of releases 1.0 to 1.3, whose drop, fed at the crossings of its own grid of this kind, was 0.0424% (0.509 mV) on ``VDD`` and 0.0385% (0.462 mV) on ``VSS`` at 44.22 mW (run 13). The block's share was a little over twice that drop, and held for up to 2.3 times that workload's current, which left room for glitch power and a heavier workload. Release 2.0 keeps the same shares. The chip's share covers everything from the pads to the TopMetal1 straps, including the TopMetal2 straps over the block and the TopVia2 cuts at the crossings, which are not part of the block's figure.
+The split was set on the layout of releases 1.0 to 1.3, whose drop, fed at the crossings of its own grid of this kind, was 0.0424% (0.509 mV) on ``VDD`` and 0.0385% (0.462 mV) on ``VSS`` at 44.22 mW (run 13). The block's share was a little over twice that drop, and held for up to 2.3 times that workload's current, which left room for glitch power and a heavier workload. Releases 2.0 and 3.0 keep the same shares. The chip's share covers everything from the pads to the TopMetal1 straps, including the TopMetal2 straps over the block and the TopVia2 cuts at the crossings, which are not part of the block's figure.
 
 The chip may place its grid at another offset with the same pitch. The crossings then move along the straps by less than a pitch, which on the 1.x layout changed the block's drop by less than 0.01 mV (run 13).
 
@@ -70,15 +70,15 @@ The insertion delay from each clock pin to the block's registers and SRAM clock 
 =========== ========== ======================= ========================= ==================================
 clock       corner     sign-off, mean arrival  views, earliest to latest own check, with 5% derates
 =========== ========== ======================= ========================= ==================================
-``clk``     slow       1.890 ns                1.624 to 1.988 ns         1.578 to 2.126 ns, skew 0.548 ns
-``clk``     typical    1.173 ns
-``clk``     fast       0.780 ns                0.669 to 0.798 ns
-``cfg_clk`` slow       0.466 ns                0.393 to 0.407 ns         0.439 to 0.499 ns, skew 0.060 ns
-``cfg_clk`` typical    0.298 ns
-``cfg_clk`` fast       0.207 ns                0.179 to 0.185 ns
+``clk``     slow       1.909 ns                1.723 to 1.989 ns         1.672 to 2.127 ns, skew 0.455 ns
+``clk``     typical    1.207 ns
+``clk``     fast       0.820 ns                0.734 to 0.830 ns
+``cfg_clk`` slow       0.570 ns                0.530 to 0.539 ns         0.539 to 0.606 ns, skew 0.067 ns
+``cfg_clk`` typical    0.361 ns
+``cfg_clk`` fast       0.245 ns                0.226 to 0.232 ns
 =========== ========== ======================= ========================= ==================================
 
-The sign-off figure is the mean arrival at the block's port registers, from which every port budget counts. Sign-off and the own check time the block with the functional constraints, which drive the clock pin with ``sg13g2_buf_4``, so their figures include that driver's delay and the transition it gives. The own check (``make clock-check``) reads the slow SPEF of the views with the 5% derates, against limits of 2.7 ns for insertion and 0.6 ns for skew. It also holds each SRAM's ``B_CLK`` within 0.2 ns of its capture registers at nominal delay, and the widest gap is 0.145 ns (bank 3). The views' figures are the latency arcs of the rising clock at an ideal input edge and without derates, which is why they lie earlier. No view and no own check exist for the typical corner.
+The sign-off figure is the mean arrival at the block's port registers, from which every port budget counts. Sign-off and the own check time the block with the functional constraints, which drive the clock pin with ``sg13g2_buf_4``, so their figures include that driver's delay and the transition it gives. The own check (``make clock-check``) reads the slow SPEF of the views with the 5% derates, against limits of 2.7 ns for insertion and 0.6 ns for skew. It also holds each SRAM's ``B_CLK`` within 0.2 ns of its capture registers at nominal delay, and the widest gap is 0.146 ns (bank 3). The arrivals differ from those of 2.0 by up to 0.1 ns, so a chip that balanced its partners to the 2.0 views must balance them again to these. The views' figures are the latency arcs of the rising clock at an ideal input edge and without derates, which is why they lie earlier. No view and no own check exist for the typical corner.
 
 The frame store and the keyer exchange data with the block on ``clk``, and the register-port host on ``cfg_clk``. The budgets hold as given only when the chip's clock reaches the partner's port registers at the block's mean arrival. The chip therefore balances the partners to that arrival at every corner, and must at least keep them within the block's own window, from the earliest to the latest latency of the views, read at the chip's clock transition and derates, at the slow and at the fast corner. A partner clocked later than the mean by d loses d of setup on its paths into the block and d of hold on its paths out of it. One clocked earlier by d loses d of hold into the block and d of setup out of it. The chip's timing with the views counts these offsets itself, since the views' arcs start at the block's clock pins.
 
@@ -104,7 +104,7 @@ scan chain 7                ``cfg_clk`` 9 ns                  9 ns              
 
 The scan ports keep a budget in functional mode, although they carry nothing there, so that the chain ends are timed in every mode. A reset input is bounded by a maximum delay inside the block from its pin, without clock latency and without a hold check, because its assertion is asynchronous and its release passes a two-flop synchronizer.
 
-In 2.0 ``fs_data_valid`` also drives, inside the block, the enable of the clock gate in front of the fill port's beat data register, besides its own register. The gate's clock-gating check is timed against the same 3.9 ns budget.
+Since 2.0 ``fs_data_valid`` also drives, inside the block, the enable of the clock gate in front of the fill port's beat data register, besides its own register. The gate's clock-gating check is timed against the same 3.9 ns budget.
 
 The views' arcs are the authority for what the chip must meet at each port. The view check (``make view-check``) compares every setup, hold, clock-to-output and latency arc of both timing views with the routed block at the same port conditions, and passes a figure within the larger of 0.5% and 5 ps. Pulse-width and period arcs, and the clock-to-output arcs of the other bound (earliest at slow, latest at fast), are in the views but not compared.
 
@@ -137,7 +137,7 @@ A shadow write while ``COMMIT`` is 1 is discarded and sets ``REFUSED``. The dela
 Test
 ----
 
-``test_mode`` and ``scan_en`` must be held at 0 in functional operation. In scan shift both are 1: ``test_mode`` opens every clock gate (58 in 2.0) and bypasses the reset synchronizers, and ``scan_en`` makes every flip-flop load from its chain. The block's constraints cover functional operation and scan shift only, and scan capture is not timed.
+``test_mode`` and ``scan_en`` must be held at 0 in functional operation. In scan shift both are 1: ``test_mode`` opens every clock gate (58 since 2.0) and bypasses the reset synchronizers, and ``scan_en`` makes every flip-flop load from its chain. The block's constraints cover functional operation and scan shift only, and scan capture is not timed.
 
 Shift runs both clocks at 25 MHz, and every scan port then has the 10 ns budget given under Port budgets. Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, and no chain mixes the two clocks.
 
@@ -154,7 +154,7 @@ chain input            output            clock       length
 7     ``scan_in[7]``   ``scan_out[7]``   ``cfg_clk`` 83
 ===== ================ ================= =========== ======
 
-The chains hold every flip-flop of the block except the 69 spare flip-flops, which are in no chain. The lengths differ from those of 1.3, so the chip's scan patterns must be generated again for 2.0.
+The chains hold every flip-flop of the block except the 68 spare flip-flops of 3.0, which are in no chain. The lengths are those of 2.0, but the order of the flip-flops along each chain follows the new placement, so the chip's scan patterns must be generated again for 3.0.
 
 The SRAMs' BIST and test pins are tied inside the block (in the RTL wrapper of each SRAM), and none reaches the block's edge:
 
@@ -174,9 +174,9 @@ Port A only writes and port B only reads, so ``A_REN``, ``B_WEN``, ``B_DIN`` and
 Spare cells
 -----------
 
-The layout carries spare cells, so that a small logic change can be made in the metal and via masks alone. The flow places them after global placement with the plan rules of release 1.2, and the 2.0 layout has 982 spares and 280 tie cells in 140 clusters. Their inputs are tied and their outputs open. The physical design document (section Spare cells) derives the mix, the grid and the reach.
+The layout carries spare cells, so that a small logic change can be made in the metal and via masks alone. The flow places them after global placement with the plan rules of release 1.2, and the 3.0 layout has 936 spares and 268 tie cells in 134 clusters (2.0: 982 and 280 in 140). Their inputs are tied and their outputs open. The physical design document (section Spare cells) derives the mix, the grid and the reach.
 
-There are two cluster types, 71 of type G and 69 of type R, laid out as a checkerboard at a pitch of 125 um, with rows at half that pitch along the SRAM channels and extra clusters over the configuration registers and the cache controller. The plan's reach is 165 um, and ``make spare-check`` fails when a logic cell lies farther than that from every spare of some kit cell.
+There are two cluster types, 66 of type G and 68 of type R in 3.0, laid out as a checkerboard at a pitch of 125 um, with rows at half that pitch along the SRAM channels and extra clusters over the configuration registers and the cache controller. The plan's reach is 165 um, and ``make spare-check`` fails when a logic cell lies farther than that from every spare of some kit cell.
 
 ============ ==============================================================================================
 type         spares
@@ -185,37 +185,37 @@ G            2 ``inv_1``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``nand3_1``, ``a21
 R            ``sdfrbpq_1``, ``mux2_1``, ``buf_8``, ``xor2_1``, ``xnor2_1``, ``nor3_1``
 ============ ==============================================================================================
 
-The map shows the cluster points in 50 um squares, north up, with ``#`` for the SRAMs (``python3 flow/spare_table.py --plan build/flow/results/spare_plan.txt --def build/flow/results/6_final.def --map 50``). Where two points share a square the map shows one, so 131 of the 140 appear.
+The map shows the cluster points in 50 um squares, north up, with ``#`` for the SRAMs (``python3 flow/spare_table.py --plan build/flow/results/spare_plan.txt --def build/flow/results/6_final.def --map 50``). Where two points share a square the map shows one, so 126 of the 134 of 3.0 appear.
 
 .. code-block:: text
 
-   ............R...###############.
-   ................###############.
+   ............G...###############.
+   .............R..###############.
    ...G..R.G..R.G.G###############.
-   ............G..R###############.
+   .....R.G..R.G...###############.
    .G.R..G.R..G.R.RGRGR.GRGR.GRGR..
-   ............R..G###############.
+   .....G.R..G.R...###############.
    ................###############.
-   ...G..R.G..R.G.G###############.
-   ................##############G.
-   .G.R..G.R..G.R.RRG.RGRG.RGRG.R..
-   R......R..G.R..G................
+   GR.G..R.G..R.G.G###############.
+   .....R.G..R.G..R###############.
+   RG.R..G.R..G.R.RRG.RGRG.RGRG.RG.
+   ...............G.R..............
    ................GRGR.GRGR.GRGR..
    GR.G..R.G..R.G.G###############.
-   .......G..R.G..R###############.
+   ...............R###############.
    RG.R..G.R..G.R.R###############.
-   .......R..G.R..G###############.
+   ................###############.
    G...............GRGR.GRGR.GRGR..
    .R.G..R.G..R.G.G................
-   R......G..R.G..R###############.
-   .G.R..G.R..G.R.R###############.
-   ........G..R.G..###############.
+   ................###############.
+   ...R..G.R..G.R.R###############.
+   .......R........###############.
 
-Each spare is named ``spare_<cluster>_<index>`` and has its kit cell as master. Each cluster's ``tie_<cluster>_lo`` and ``tie_<cluster>_hi`` drive the nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``, which carry the spares' inputs, at most 8 each. The spares, ties and tie nets are marked do-not-touch in the database, so a repair leaves them alone. The spare table ``views/khanka_dve_spares.txt`` lists every spare and tie with its kit cell, cluster, position (origin, um) and orientation, and is written by ``make handoff`` from the routed DEF and the placement's spare plan. Every spare of 2.0 is free.
+Each spare is named ``spare_<cluster>_<index>`` and has its kit cell as master. Each cluster's ``tie_<cluster>_lo`` and ``tie_<cluster>_hi`` drive the nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``, which carry the spares' inputs, at most 8 each. The spares, ties and tie nets are marked do-not-touch in the database, so a repair leaves them alone. The spare table ``views/khanka_dve_spares.txt`` lists every spare and tie with its kit cell, cluster, position (origin, um) and orientation, and is written by ``make handoff`` from the routed DEF and the placement's spare plan. Every spare of 3.0 is free.
 
 A metal-only change may rewire any spare and its cluster's tie nets, using any metal and via layer up to Metal5 inside the block, after clearing the do-not-touch marks of what it uses. It may not add, move, resize or remove a cell, fill included, since it is judged with every base layer kept. Each spare input is tied at its non-controlling level, so an input that the change leaves unused stays on its tie net. Buffering for a longer net must come from the spares' ``buf_2`` and ``buf_8``. On the 1.2 layout (run 16) a spare gate added up to 0.11 ns + 6.5 ps/um of its distance from the net at the slow corner, so a path needs about 1.28 ns of slack to take one 165 um away (physical design document, section Spare cells).
 
-A spare flip-flop's clock is tied low, its reset inactive and its scan enable at 0, so it draws no clock power and holds an unknown value. Before it is used, a change must join its ``CLK`` to a clock leaf net of the same clock and clock gate as the registers it works with, with fewer than 8 sinks. In 2.0 most registers of the configuration registers, the cache controller and the output stage sit behind clock gates of their own, so the change must search the leaves of the right gate. It must also join ``RESET_B`` to the reset net of those registers, and ``SCE``, ``SCD`` and ``Q`` into a scan chain of the same clock beside it. That chain then grows by one, and the table under Test changes with it. The clock tree gains one sink, and a join to a distant leaf can move that leaf's latency by tens of picoseconds, so the change must check the skew again.
+A spare flip-flop's clock is tied low, its reset inactive and its scan enable at 0, so it draws no clock power and holds an unknown value. Before it is used, a change must join its ``CLK`` to a clock leaf net of the same clock and clock gate as the registers it works with, with fewer than 8 sinks. Since 2.0 most registers of the configuration registers, the cache controller and the output stage sit behind clock gates of their own, so the change must search the leaves of the right gate. It must also join ``RESET_B`` to the reset net of those registers, and ``SCE``, ``SCD`` and ``Q`` into a scan chain of the same clock beside it. That chain then grows by one, and the table under Test changes with it. The clock tree gains one sink, and a join to a distant leaf can move that leaf's latency by tens of picoseconds, so the change must check the skew again.
 
 Two instances
 -------------
@@ -251,12 +251,12 @@ view                            use
 
 Each timing view is written in a session with its corner alone, so the fast view carries the fast clock-to-output times. The SPEF is extracted with the kit's rules, with resistance and capacitance scaled up by 12% for the slow corner, as sign-off scales its slow corner.
 
-The LEF, the two Liberty files and the spare table are also committed in ``views/``, each with a first line that names ``make handoff``. Sign-off compares the committed copies with the ones just built, and ``make view-check`` checks the LEF and the Liberty files against the routed layout. ``views/release_1_3/khanka_dve.lef`` is the LEF of release 1.3, kept as the reference of the pin check.
+The LEF, the two Liberty files and the spare table are also committed in ``views/``, each with a first line that names ``make handoff``. Sign-off compares the committed copies with the ones just built, and ``make view-check`` checks the LEF and the Liberty files against the routed layout. ``views/release_2_0/khanka_dve.lef`` is the LEF of release 2.0, kept as the reference of the pin check and of the outline that the floorplan keeps.
 
 Earlier releases
 ----------------
 
-Releases 1.1 to 1.3 were changes to the routed layout of the release before, and their views and scripts stay at their release commits: 1.1 at ``4304858``, 1.2 at ``2537004`` and 1.3 at ``54b0a23``. Release 2.0 replaces them with a new layout that has the function of 1.3. A chip designed with any of them takes 2.0 with all masks new, the block placed again at its new outline and the 2.0 views.
+Releases 1.1 to 1.3 were changes to the routed layout of the release before, and their views and scripts stay at their release commits: 1.1 at ``4304858``, 1.2 at ``2537004`` and 1.3 at ``54b0a23``. Release 2.0 (``abc1d71``) replaced them with a new layout that has the function of 1.3, on a smaller die, and its views and scripts stay at its commit, where ``make release-1.3`` rebuilds the earlier ones. Release 3.0 keeps the 2.0 die and pins, so a chip designed with 2.0 takes it in the same slot with all masks new, the 3.0 views and ``clk`` at 148.5 MHz; a chip designed with 1.0 to 1.3 takes it as it would take 2.0.
 
 Pins
 ----

@@ -5,7 +5,7 @@ Khanka-DVE is seen by the chip through five interfaces: the frame-store fill por
 
 All handshakes are valid/ready: a transfer takes place on a rising clock edge at which both valid and ready are 1. A valid that has been raised stays raised, with its data unchanged, until the transfer.
 
-Release 2.0 changes nothing in this document. Its ports, registers, values and timing at the ports are those of release 1.3, ``ID`` included (0x4B44_5603), cycle for cycle, so software sees no difference. The release notes and the hand-off views name the layout revision.
+Release 3.0 changes only the core clock, to 148.5 MHz (6.734 ns). Its ports, registers, values and behaviour at the ports are those of releases 2.0 and 1.3, ``ID`` included (0x4B44_5603), cycle for cycle, so software sees no difference. The port budgets stay as they were in ns (fill port 3.9 ns, pixel output and ``field_start`` 2.9 ns, register port 9.0 ns outside the block), so the block's own share of each core-clock budget is 0.409 ns shorter than in 2.0. The release notes and the hand-off views name the layout revision.
 
 Ports
 -----

@@ -10,7 +10,7 @@ The core is sized from the netlist at the floorplan, with every flop counted at 
 
     core area = (cell area + macro area) / 0.53, width : height = 3 : 2
 
-Release 2.0 derives it again from its own netlist, whose clock gates removed the hold multiplexers of about 1,100 registers.
+Release 2.0 derives it again from its own netlist, whose clock gates removed the hold multiplexers of about 1,100 registers. Since 3.0 the floorplan's first hook (``flow/outline.tcl``) keeps the 2.0 outline from the committed 2.0 LEF while the netlist fills its core to within 0.5 points of 53% (``OUTLINE_KEEP_WINDOW``), and derives a new one otherwise. The 3.0 netlist, 450,167 um2 of cells with scan twins, fills it to 53.03%, where a derived outline would be two sites wider, so 3.0 keeps the die, the core and, through ``flow/io_placement.tcl``, every pin's shapes.
 
 ============================ ========================= ========================= ==============================
 quantity                     release 2.0               release 1.0 to 1.3        source
@@ -81,19 +81,19 @@ Clock tree
 
 In 2.0 the centre buffer drives 235 sinks: the 58 clock gates, the four ``B_CLK`` pins and the registers that stay on the free-running clock. Every gated register hangs below its gate, and the builder gives each gate a subtree of its own, so the buffers behind a gate stop with it. The 47 gates of 2.0 that open only on a write, a fill or an entry load head 518 buffers and inverters (1,642 in the tree, against 1,124 in 1.3), which draw leakage alone while their gate is closed.
 
-Each SRAM's ``B_CLK`` hangs on the free tree, while its capture registers sit behind a clock gate. After the tree, ``sg13g2_buf_2`` cells are put before ``B_CLK`` until it is at most 0.1 ns ahead of its capture registers at nominal delay, which keeps the read path's 1 ns of wire.
+Each SRAM's ``B_CLK`` hangs on the free tree, while its capture registers sit behind a clock gate. After the tree, ``sg13g2_buf_2`` cells are put before ``B_CLK`` until it is at most 0.1 ns ahead of the latest of its capture registers at nominal delay (of the earliest up to 2.0), which keeps the read path's wire budget, about 0.6 ns at 6.734 ns.
 
 ============================================= ===================== ===================== =========
-figure, slow corner, extracted parasitics     2.0 (run 21)          1.0 (run 11)          limit
+figure, slow corner, extracted parasitics     3.0 (run 28)          2.0 (run 21)          limit
 ============================================= ===================== ===================== =========
-``clk`` insertion delay, derated              1.578 to 2.126 ns     1.813 to 2.332 ns     2.7 ns
-``clk`` skew, derated                         0.548 ns              0.519 ns              0.6 ns
-``cfg_clk`` insertion delay, derated          0.439 to 0.499 ns     0.372 to 0.419 ns     2.7 ns
-``B_CLK`` to capture registers, widest gap    0.145 ns (bank 3)     0.151 ns (bank 1)     0.2 ns
-buffers before ``B_CLK``                      6                     5
+``clk`` insertion delay, derated              1.672 to 2.127 ns     1.578 to 2.126 ns     2.7 ns
+``clk`` skew, derated                         0.455 ns              0.548 ns              0.6 ns
+``cfg_clk`` insertion delay, derated          0.539 to 0.606 ns     0.439 to 0.499 ns     2.7 ns
+``B_CLK`` to capture registers, widest gap    0.146 ns (bank 3)     0.145 ns (bank 3)     0.2 ns
+buffers before ``B_CLK``                      4                     6
 ============================================= ===================== ===================== =========
 
-The figures are from ``make clock-check`` with the slow SPEF of the hand-off views. The insertion delay and skew carry the 5% derates (early and late), and the ``B_CLK`` gaps are at nominal delay. An H-tree of sixteen taps above the builder, tried first for 1.0, left the gated branches unbalanced (*Clock trunk*).
+The figures are from ``make clock-check`` with the slow SPEF of the hand-off views. The insertion delay and skew carry the 5% derates (early and late), and the ``B_CLK`` gaps are at nominal delay. An H-tree of sixteen taps above the builder, tried first for 1.0, left the gated branches unbalanced (*Clock trunk*). In 3.0 the builder's nominal skew bound is 0.2 ns (0.3 ns up to 2.0).
 
 Repair after the tree
 ---------------------
@@ -116,9 +116,50 @@ ECO's own timing, extracted      setup        hold         SRAM inputs
 1.0, after                       0.369 ns     0.112 ns     0.153 ns
 2.0, before                      0.105 ns     0.063 ns     0.063 ns
 2.0, after                       0.410 ns     0.115 ns     0.146 ns
+3.0, before                      0.476 ns     0.070 ns     0.074 ns
+3.0, after                       0.475 ns     0.114 ns     0.119 ns
 ================================ ============ ============ ============
 
-In 1.0 the repair sized 44 cells for setup and added 771 hold buffers, most in front of scan inputs (*Slice registers held, fast-corner estimates and the post-route ECO*). In 2.0 it added 767 cells and routed 1,429 nets again (run 21). Delay cells are kept out of its slew and setup repair and allowed for hold.
+In 1.0 the repair sized 44 cells for setup and added 771 hold buffers, most in front of scan inputs (*Slice registers held, fast-corner estimates and the post-route ECO*). In 2.0 it added 767 cells and routed 1,429 nets again (run 21), and in 3.0 775 cells and 1,430 nets (run 28). Delay cells are kept out of its slew and setup repair and allowed for hold.
+
+Timing at 148.5 MHz
+-------------------
+
+Release 3.0 is the 2.0 function at 6.734 ns. Every path of ``clk`` lost 0.409 ns against 2.0, and run 24 took the 2.0 RTL through the flow with only the period changed. ``flow/path_classes.tcl`` lists every functional setup endpoint of ``clk`` within 0.1 ns at the slow corner, one worst path each, after placement, after the tree, at global routing and on the routed SPEF, and ``flow/path_classes.py`` sorts them by start and end register group with their logic levels, their share of wire and their slowest cell. The families, failing endpoints and worst slack of the 2.0 RTL:
+
+================================ ============= ============= ============= ============
+family                           placed        tree          global route  routed
+================================ ============= ============= ============= ============
+resampler horizontal sum         45, -1.457    11, -0.367    8, -0.211     0
+fold products                    30, -0.678    21, -0.368    9, -0.118     3, -0.037
+resampler vertical sum           125, -0.616   12, -0.017    0             0
+fold distance and reflection     43, -0.457    29, -0.267    1, -0.002     0
+stall to ``B_MEN``               4, -0.396     1, -0.085     0             0
+lookup to cache registers        32, -0.231    0             0             0
+================================ ============= ============= ============= ============
+
+Causes and fixes, one family at a time:
+
+- Resampler horizontal sum. The weight register fanned out to the compares with 0 and 16, to 120 mask gates in front of the products and to six products, 29 levels with 3 to 5% wire. The sum is 16 x odd + w x (even - odd), which is 16 x odd at w = 0 and 16 x even at w = 16 for any data, so the RTL now chooses those two weights after the product by a compare made beside it (specification, section Resampler). The vertical sum keeps its masks in front: there the data arrive last, and choosing after the product read 0.25 ns worse in synthesis.
+- Stall to ``B_MEN``. Each bank's read enable hung on the global ``pipe_en``, whose tree reaches the eleven pipeline gates, and the held word's nine registers per bank loaded from the same net (review row S29). Each bank's read enable is now formed from the hit in a gate of its own that drives only ``B_MEN``, and the held word's registers load from a second gate. The RTL writes a copy of the hit for each bank on a kept wire, but synthesis joins them into one net, which drives the eight gates beside the separate ``pipe_en`` gate (review row S39). The stall still reaches every pipeline enable and every ``B_MEN`` in the cycle of the tag compare.
+- Lookup to cache registers. ``u_out_buf`` ``almost_full`` loaded from the next occupancy, which waits for ``push`` and thus for the stall. It now chooses by ``push`` and ``pop`` among three compares of the registered occupancy (specification, section Flow control), which load exactly what the old compare loaded at every occupancy.
+- Fold products, distance and reflection. One 16 x 16 product or a 33-bit sum a cycle, 25 to 31 levels with 0 to 2% wire and no cell that stands out: logic depth alone. Synthesis now runs at its high effort with a late cell derate 5% above the layout's, so that it builds these for less time than layout leaves them. No pipeline stage is added.
+- Resampler vertical sum. It closes after the tree without a change.
+
+After the changes no endpoint lies within 0.1 ns from the tree on, and the ECO ends at setup +0.475 ns and hold +0.114 ns by its own extraction (the final layout of runs 25 and 28):
+
+================================ ============= ============= ============= ============
+family, 3.0                      placed        tree          global route  routed
+================================ ============= ============= ============= ============
+resampler horizontal sum         46, -2.114    0             0             0
+fold distance and reflection     15, -0.290    0             0             0
+resampler vertical sum           82, -0.227    0             0             0
+fold products, stall, lookup     0             0             0             0
+================================ ============= ============= ============= ============
+
+The placed figure of the horizontal sum is one ``sg13g2_inv_1`` of about 1.5 ns on the weight's fan-out, which the repair after the tree buffers.
+
+The rest of the layout is that of 2.0, apart from the clock plan below. The floorplan keeps the 2.0 outline while the netlist fills its core to within 0.5 points of 53% (``OUTLINE_KEEP_WINDOW``), and the 3.0 netlist gives 53.03%, so the die, the core and every pin stay where they were. The slice plan and the spare plan are unchanged, and so is the clock trunk, whose centre buffer the script places by query: it stands at 779.52, 521.64 um in 3.0. ``B_CLK`` launches the read and captures ``B_MEN``. Moving it earlier would give the read more wire, but the clock check holds it within 0.2 ns of its capture registers (review row S41), and moving it later takes ``B_MEN`` hold at the fast corner, where no delay cell may go. It is now buffered until it is at most 0.1 ns ahead of the latest of its capture registers at nominal delay, rather than the earliest as in 2.0, since routing had left bank 0 0.204 ns from its latest register (run 25). That moves it later by at most the registers' spread, about 0.05 ns, well inside the 0.3 ns that ``B_MEN`` hold allows. The tree builder's nominal skew bound went from 0.3 to 0.2 ns, because at 0.3 the fill beat register's branch ended 0.641 ns after the SRAMs' ``A_CLK`` once derated and extracted. The repair settings are unchanged, with the ECO's setup margin at 0.4 ns. The layout's constraints now give the free test pins no setup check, since sign-off holds both by case analysis in every mode it times and at the functional period the repair had put inverters on the ``scan_en`` port's net (review row S42).
 
 Power
 -----

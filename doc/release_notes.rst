@@ -1,6 +1,28 @@
 Khanka-DVE release notes
 ========================
 
+Release 3.0
+-----------
+
+Release 3.0 is the block's 148.5 MHz speed grade. It keeps the function, ports, registers and power recovery of release 2.0 cycle for cycle, ``ID`` 0x4B44_5603 included, so software sees no difference, and closes ``clk`` at 6.734 ns instead of 7.1428 ns. At the locked floor of 0.45 pixels per cycle that is 66.8 Mpixel/s. The die, the core and every pin are those of 2.0, so the block drops into the chip's 2.0 slot, with all masks new and the 3.0 views (integration notes).
+
+It contains:
+
+- the RTL with three changes that keep every register's behaviour, from the path classes of the 2.0 RTL at 6.734 ns: the SRAM read enables formed from the hit apart from the global enable, the held word's registers on an enable of their own, the almost-full flag chosen by write and read among compares of the registered occupancy, and the horizontal sum choosing the weights 0 and 16 after its product (physical design document, section Timing at 148.5 MHz);
+- synthesis at its high effort with 5% more late derate than layout, the floorplan keeping the 2.0 outline and pins while the netlist fills it to within 0.5 points of 53%, ``B_CLK`` buffered against the latest of its capture registers, a tighter skew bound for the tree builder, and the free test pins without a setup check in the layout's constraints;
+- its own checks, with the pin check against the 2.0 LEF positions included, the equivalence with the 2.0 RTL and a broken copy of it, a directed test of the read checker for the top address bits, a four-state field per bank for unknown words at weight 0, mutants of the almost-full compares, and the reset and latency runs at the new period; the sign-off configuration with goals on energy (6,590 nJ), power (28.98 mW), workload length (227,445 ns) and cycles (33,310);
+- the 3.0 views in ``views/``, with the spare table; ``make release-2.0`` rebuilds 2.0 from its commit.
+
+The whole sign-off of its layout gave SIGNOFF PASS with every goal met (*Whole sign-off of the 3.0 layout*, run 28 in ``runs/``): 28.48 mW and 6,478 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.486 ns, hold +0.113 ns, shift +1.011 ns, 0 DRC markers, LVS clean, drop 0.043%. The routed netlist is proved equal to the 3.0 RTL at ``test_mode`` 0 and 1, and the 3.0 netlist equal to the 2.0 RTL at the outputs and SRAM pins. The release commit is named once a clean checkout of the candidate has given SIGNOFF PASS with ``make signoff`` and with the release run.
+
+Release 3.0 leaves open what release 2.0 leaves open (section Known limitations), and also:
+
+- the locked testbench misses two new mutants of the read enables, the held word's enable blind to a miss in one bank and a read term that ignores ``lk_valid``; both only add reads, and the own read checker catches them (verification document, section Release 3.0);
+- the equivalence run against the 2.0 RTL proves the outputs and SRAM pins equal with the registers free, not paired one to one; no register pairing is proved, and the side-by-side simulation of the design review that found no register differing is not part of the repository;
+- synthesis joins the per-bank copies of the hit that the RTL writes into one net with eight loads (design review, row S39);
+- the three compares of the almost-full flag are checked at the ports only through the assertion beside the flag, which sign-off's build of the bench leaves out;
+- the energy goal rests on the estimated savings of 2.0; no layout with a saving undone was run against it (row S37).
+
 Release 2.0
 -----------
 

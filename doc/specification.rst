@@ -64,6 +64,8 @@ With p00 = S(x0', y0'), p01 = S(x1', y0'), p10 = S(x0', y1') and p11 = S(x1', y1
 
 which is one rounding to nearest with ties up. The hardware computes it as a horizontal pass h = (16-fx)*p0 + fx*p1 (14 bits) on each row and a vertical pass ((16-fy)*h0 + fy*h1 + 128) >> 8, which is the same sum. The result never exceeds 1023.
 
+The horizontal pass is computed as 16*p1 + w*(p0 - p1), one product, with w the even column's weight. At w = 0 it is 16*p1 and at w = 16 it is 16*p0 for any data, so those two weights are chosen after the product, and the bank of weight 0 never reaches the sum. The vertical pass masks the row of weight 0 before its product instead, since there the data arrive after the weight.
+
 Cache and tile memory
 ---------------------
 
@@ -99,11 +101,11 @@ The hit latency, from the edge that loads the folded point into the last fold st
 Flow control
 ------------
 
-All registers from the address generator to the output FIFO's write are loaded under one global enable, the inverse of the stall. The stall is the OR of a miss in the lookup cycle (including the cycles of a fill) and the registered almost-full flag of the output FIFO. The stall acts in the cycle of the tag compare: it reaches every pipeline enable and the ``B_MEN`` pins of all four SRAMs in that cycle, so the data of the previous read stays on ``B_DOUT`` until the capture registers take it. While the lookup stage holds a pixel, a bank's ``B_MEN`` is the global enable, qualified so that a bank is read only when it is needed: its bilinear weight is not zero, and its outputs do not already hold the word asked for. Clock gates carry the enable to register groups, so the stall drives clock-gate enables and SRAM pins rather than every flop enable.
+All registers from the address generator to the output FIFO's write are loaded under one global enable, the inverse of the stall. The stall is the OR of a miss in the lookup cycle (including the cycles of a fill) and the registered almost-full flag of the output FIFO. The stall acts in the cycle of the tag compare: it reaches every pipeline enable and the ``B_MEN`` pins of all four SRAMs in that cycle, so the data of the previous read stays on ``B_DOUT`` until the capture registers take it. While the lookup stage holds a pixel, a bank's ``B_MEN`` is the global enable, qualified so that a bank is read only when it is needed: its bilinear weight is not zero, and its outputs do not already hold the word asked for. Each bank forms its read enable from the hit apart from the global enable's tree, in a gate that drives only its ``B_MEN``, and the registers of the held word load from a second gate of their own. The RTL writes a copy of the hit for each bank, which synthesis joins into one net that drives those eight gates. Both enables equal the global enable qualified as above in every cycle, which an assertion checks in simulation. Clock gates carry the enable to register groups, so the stall drives clock-gate enables and SRAM pins rather than every flop enable.
 
 The address generator issues a pixel only in a cycle in which the global enable is 1 and no recirculating pixel takes the fold input. That recirculation flag is a register, loaded one cycle ahead from the pass count in the last stage, so it stays out of the stall tree. A pixel that recirculates keeps its place in order, since every pixel of a field takes the same number of passes.
 
-The output stage is outside the global enable. The output FIFO holds 8 pixels. Its almost-full flag is registered from the next occupancy, and is 1 when the FIFO would hold 7 or more, which leaves room for the one pixel that can be written before the stall acts. ``px_ready`` acts in its own cycle on the FIFO read and on the output port register beside the east pins. ``fs_req_ready`` in the same way clears ``fs_req_valid`` in its own cycle, in the request register beside the north pins. ``fs_data`` and ``fs_data_valid`` are registered at the north edge with no logic before them, and each beat is written into the SRAMs in the next cycle. ``fs_data_valid`` also enables the clock gate of the beat's data register, which loads valid beats alone.
+The output stage is outside the global enable. The output FIFO holds 8 pixels. Its almost-full flag is registered from the next occupancy, and is 1 when the FIFO would hold 7 or more, which leaves room for the one pixel that can be written before the stall acts. The flag's next value is chosen by this cycle's write and read among three compares of the registered occupancy (at least 6 for a write alone, at least 8 for a read alone, at least 7 otherwise), so that the stall only selects. ``px_ready`` acts in its own cycle on the FIFO read and on the output port register beside the east pins. ``fs_req_ready`` in the same way clears ``fs_req_valid`` in its own cycle, in the request register beside the north pins. ``fs_data`` and ``fs_data_valid`` are registered at the north edge with no logic before them, and each beat is written into the SRAMs in the next cycle. ``fs_data_valid`` also enables the clock gate of the beat's data register, which loads valid beats alone.
 
 Throughput
 ----------
@@ -113,7 +115,7 @@ On hits, a program of at most S steps gives one pixel per cycle. A longer progra
 Clock gating and power
 ----------------------
 
-The workload draws at most 32.5 mW at the typical corner, counted over the testbench's workload run at 140 MHz, and its energy is at most 7,843 nJ. The run takes no more cycles (33,310 from the start event to the last pixel) and no more time than in release 1.3, so that no saving comes from a longer or slower run.
+The workload draws at most 28.98 mW at the typical corner, counted over the testbench's workload run at 148.5 MHz, and its energy is at most 6,590 nJ. The same edges switch the same loads at either clock, so the energy is bounded from that of the 2.0 RTL laid out at 6.734 ns (6,503 nJ), with 87 nJ for the faster clock's repair, less than the smallest saving of 2.0 as the physical design document estimates it (the reads skipped at weight 0, about 104 nJ). The run takes no more cycles (33,310 from the start event to the last pixel) than in release 2.0 and no more time than the 2.0 RTL's run at 6.734 ns (227,445 ns), so that no saving comes from a longer or slower run.
 
 A register that loads on a few events has a clock gate of its own, and keeps its value with its clock stopped rather than through a hold multiplexer:
 
@@ -186,7 +188,7 @@ The outline is 3:2, width to height, at 53% starting utilization counting cells 
 
     core area = (cell area + 4 x 96,267 um2) / 0.53
 
-The floorplan derives the outline from the netlist it is given. For release 2.0, 449,514 um2 of cells with scan flip-flops and 385,067 um2 of SRAM give a core of 1,536.96 x 1,024.38 um in whole rows and sites, 52.9% full at the floorplan, and a die of 1,560.12 x 1,047.06 um (1,633,539 um2) with an 11.34 um margin (run 21). Releases 1.0 to 1.3 had the outline set at RTL freeze (run 02 in ``runs/``), 1,583.64 x 1,062.18 um (1,682,111 um2). The die area must stay at or below 1,682,200 um2. The pins keep the names, sides, layers and order along each side of release 1.3.
+The floorplan derives the outline from the netlist it is given, unless the netlist fills the outline of release 2.0 to within 0.5 points of 53%, in which case it keeps that outline and every pin stays at its 2.0 place. The 3.0 netlist fills it to 53.03%, so 3.0 has the die, core and pins of 2.0. For release 2.0, 449,514 um2 of cells with scan flip-flops and 385,067 um2 of SRAM give a core of 1,536.96 x 1,024.38 um in whole rows and sites, 52.9% full at the floorplan, and a die of 1,560.12 x 1,047.06 um (1,633,539 um2) with an 11.34 um margin (run 21). Releases 1.0 to 1.3 had the outline set at RTL freeze (run 02 in ``runs/``), 1,583.64 x 1,062.18 um (1,682,111 um2). The die area must stay at or below 1,682,200 um2. The pins keep the names, sides, layers and order along each side of release 1.3, and in 3.0 the positions of 2.0.
 
 Each SRAM is 702.83 x 136.97 um, blocks Metal1 to Metal4, and has every signal pin on its long bottom edge: data bits 0 to 15 of both ports between x = 2 and 277 um, bits 16 to 31 between 425 and 701 um, address and control between 316 and 387 um. The floorplan script takes pin positions from the LEF. The four macros stand in one column near the east edge, with a vertical routing gutter of about 40 um to the core edge. From north to south:
 
@@ -211,4 +213,4 @@ The power grid has Metal1 rails, horizontal Metal5 straps, which also cross the 
 RTL freeze
 ----------
 
-The RTL of 1.0 was frozen at commit ``a01a0e7``, after the first whole sign-off run on the routed design asked for no change to it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit message and in ``runs/``. The 1.1 and 1.3 changes were folded into ``rtl/`` at commit ``c9834f6``, and the clock gates and read enables of 2.0 follow from the power analysis of release 1.3 (runs 20 and 21).
+The RTL of 1.0 was frozen at commit ``a01a0e7``, after the first whole sign-off run on the routed design asked for no change to it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit message and in ``runs/``. The 1.1 and 1.3 changes were folded into ``rtl/`` at commit ``c9834f6``, and the clock gates and read enables of 2.0 follow from the power analysis of release 1.3 (runs 20 and 21). The changes of 3.0, the read enables formed apart from the global enable, the almost-full choice and the horizontal sum's choice, follow from the path classes of the 2.0 RTL at 6.734 ns (run 24) and are meant to keep every register's cycle behaviour. The equivalence run against the 2.0 RTL proves the outputs and the SRAM pins equal with the registers free, not paired one to one. The design review of 3.0 simulated both RTLs side by side through the twelve runs of the bench, in two and in four states, and found no register that differed in a known bit; that simulation is not part of the repository.

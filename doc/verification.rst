@@ -232,6 +232,8 @@ The layout's own checks (``make metal-checks``) are the equivalence of the route
 Release 2.0
 -----------
 
+This section describes 2.0 at its release commit ``abc1d71``, where the files and targets it names are found.
+
 Release 2.0 is verified with the testbench of 1.3, which is now locked: ``tb/`` holds the 1.0 bench with the 1.1 and 1.3 patches folded in (commit ``c9834f6``), and the RTL, model and ``design.json`` carry the 1.3 function. The bench does not change. Its twelve runs pass on the 2.0 RTL with the same figures as on 1.3 (``FIGURE cycles 33310``, 0.4919 pixels per cycle, hits at 1.0), in the simulator and on Verilator, and the model passes its 61 tests.
 
 Sign-off's function checks on the 2.0 RTL (``signoff run --only lock,design,bench,coverage,mutants``, run 21) passed:
@@ -258,15 +260,45 @@ mutant                                                      outcome
                                                             Caught by the read checker in every run with lookups
 =========================================================== ========================================================================================================
 
-The read checker (``make read-check``, ``tests/reads``) stands beside the locked bench. It was written from the read rule of the specification, not from the RTL: it watches the bench's design through hierarchical names, works out each bank's bilinear weight from the lookup stage, keeps its own record of the word on each bank's outputs (set at a read, unknown after any fill beat into that bank), and requires that a bank with a non-zero weight is read unless its outputs hold the word, and that no other read happens. All twelve runs pass; the workload run counts 16,384 lookups, 6,394 reads and 55,174 reads skipped. ``make read-mutants`` runs seven mutants of the read enables against it (``tests/cases/read_mutants.txt``). Six are caught, among them the two survivors above, a fill that no longer clears the held word, and the repeated column ignored. One is a listed miss: the held-word compare cut to 7 bits survives every run, since no run asks a bank for a word that differs from the one on its outputs in bit 7 alone, so ``make read-mutants`` fails on it.
+The read checker (``make read-check``, ``tests/reads``) stands beside the locked bench. It was written from the read rule of the specification, not from the RTL: it watches the bench's design through hierarchical names, works out each bank's bilinear weight from the lookup stage, keeps its own record of the word on each bank's outputs (set at a read, unknown after any fill beat into that bank), and requires that a bank with a non-zero weight is read unless its outputs hold the word, and that no other read happens. All twelve runs pass; the workload run counts 16,384 lookups, 6,394 reads and 55,174 reads skipped. At 2.0, ``make read-mutants`` ran seven mutants of the read enables against it and caught six, among them the two survivors above, a fill that no longer clears the held word, and the repeated column ignored. The held-word compare cut to 7 bits survived every run, since no run asked a bank for a word that differs from the one on its outputs in bit 7 alone; the directed test of 3.0 catches it (section Release 3.0).
 
 Equivalence:
 
 - the routed netlist is proved equal to the 2.0 RTL with ``test_mode`` at 0 and at 1 (``make -f tools/verify.mk equivalence`` and ``equivalence-test-mode`` on ``6_final.v``);
 - the 2.0 netlist against the 1.3 RTL (``make -f tools/verify.mk equivalence-release``) ends with a proved difference, and every point it names is on the list of ``tests/cases/release_points.txt``: the beat register and the SRAMs' fill data and read enables. The checker names at most 16 differing registers, so the list is checked on that subset, and it refuses a list without the beat register (``equivalence-release-fail``);
-- with the two changes written into the 1.3 RTL (``tests/cases/release_aligned.patch``), the same netlist is proved equal to it. The checker pairs every register behind the 47 new gates with its free-running original, and leaves only the gates' own latches unpaired.
+- with the two changes written into the 1.3 RTL (``tests/cases/release_aligned.patch``), the same netlist is proved equal to it with the registers free, not paired. The checker's claim for this run reads "with registers free (not paired one to one)", with ``scan_en`` and ``test_mode`` held at 0 and the 1.3 side allowed to start in whatever state serves (run 21). Every register output is a free variable on both sides, and the report's 1,357 compare points are the 92 output bits, the 1,232 pins of the four SRAM macros, which are compared at their pins alone, and 33 register inputs. The report names no register pairs, so it does not show that each register behind the 47 new gates matches its free-running original.
 
 The own checks of 1.0 run on the 2.0 layout: the hit latency (6 cycles), the four-state reset run, the scan shift through the eight chains of the routed netlist (490 and 491 flops on ``clk``, 83 on ``cfg_clk``), and the slice, clock, utilization, view, spare and pin checks.
+
+Release 3.0
+-----------
+
+Release 3.0 runs the 2.0 function at 6.734 ns, so the bench, the model and the vectors do not change. The bench's period comes from ``design.json``, which sign-off also reads, and ``tb/bench.mk``, the read checker, the four-state reset run and the hit latency run take it from there (row S43); the last two stop at time 0 without it. At 6.734 ns the four-state reset run samples 1,724 ``clk`` and 580 ``cfg_clk`` edges with no unknown output, and the hit latency is 6 cycles. The twelve runs pass on the 3.0 RTL in 33,310 cycles at 0.4919 pixels per cycle, hits at 1.0.
+
+Sign-off's function checks on the 3.0 RTL (run 28) passed:
+
+=============================== ===================== =======
+item                            result                limit
+=============================== ===================== =======
+lines                           100%                  90%
+branches                        100%                  90%
+mutants, all                    28 of 30              85%
+mutants, control                17 of 20              70%
+=============================== ===================== =======
+
+Five mutants survive the locked bench. Two are those of 2.0 (``read_fy`` never reset, and ``lk_fy != 0`` stuck at 1 in the row's read enable), and one is 2.0's ``lk_y0_odd`` stuck at 0 in the even row's read enable. Two are new and come from the read enables formed apart from the global enable: ``bank_miss[1]`` stuck at 1 in the held word's enable, so the held word never loads and every lookup reads, and ``lk_valid`` stuck at 1 in a bank's read term, so banks are read outside a lookup. All four read-enable mutants only add reads, which no port shows, and the read checker catches each of them (``tests/cases/read_mutants.txt``). Sign-off refuses a pending row under its passing mutant check, so they are listed here.
+
+The read checker (``make read-check``) now also runs a directed test of its own, ``tests/cases/reads_top_bit.sv``: the design alone with the checker inside, two fields that read, in one bank and with no fill between, words that differ only in address bit 7 and then only in bit 5. It checks two tile requests per field, every pixel against the bilinear of the model's source, and at least 40 lookups each where the held word is one bit off. ``make read-mutants`` runs eleven mutants and catches all of them, among them the 7-bit held-word compare that survived every run of 2.0, a held-word compare blind to bit 5, and the two new survivors above.
+
+The output FIFO's almost-full flag is chosen among three compares of the registered occupancy, and an assertion beside it requires the choice to equal the compare of the sum. The locked bench's port checks do not see a one-entry error in those compares, so ``make bench-mutants`` runs three such mutants (``tests/cases/bench_mutants.txt``) on the simulator with assertions, and each must fail on the assertion (design review, row S40). ``make xweight`` (``tests/cases/x_weight_top.sv``) runs, for each bank, a field right after power-up in which only that bank is read, in four states, and requires exact pixels against a bilinear reference in the test, no unknown output, nine pixels, one tile request, and unknown words on the other three banks at every pixel (row S44). It needs a field per bank: with bank 0 alone the even column has weight 16, so a sum that no longer chooses weight 0 last passes it, while the fields of banks 1 and 3 fail on that copy. ``make xweight-negative`` runs it on four such copies, each of which fails.
+
+Equivalence:
+
+- the routed netlist is proved equal to the 3.0 RTL with ``test_mode`` at 0 and at 1 (``make -f tools/verify.mk equivalence`` and ``equivalence-test-mode`` on ``6_final.v``);
+- the 3.0 netlist is proved equal to the 2.0 RTL of commit ``abc1d71`` (``make -f tools/verify.mk equivalence-release``, exit 0). The checker's claim for the run reads "with registers free (not paired one to one)", with ``scan_en`` and ``test_mode`` held at 0 and the 2.0 side allowed to start in whatever state serves, at 1,498 compare points: the 92 output bits, the 1,232 pins of the four SRAMs and the register inputs it compares. So it shows the outputs and the SRAM pins equal, and names no register pair. The design review of 3.0 simulated both RTLs side by side through the twelve runs, in two and in four states, and no register differed in a known bit; that simulation is not part of the repository;
+- against a copy of the 2.0 RTL whose almost-full flag loads one entry early (``tests/cases/release_broken.patch``), the same netlist ends in a proved difference at the flag and at the pixel outputs alone (``equivalence-release-fail``).
+
+The own checks run on the 3.0 layout: the hit latency (6 cycles), the four-state reset run, the scan shift through the eight chains of the routed netlist, and the slice, clock, utilization, view, spare and pin checks, the pin check now with positions against the 2.0 LEF.
 
 Not checked
 -----------
@@ -276,7 +308,7 @@ The project keeps no list of open items, since none is open. The outcome of ``fi
 Known weaknesses:
 
 - release 1.3: a clearing write placed one cycle before a start event also leaves ``OVERRUN`` at 1, so ``STATUS`` alone cannot tell that the bench placed its write a cycle early. Only the state checks, which compare the write's edge with the predicted one, catch that, and sign-off's build of the bench leaves them out.
-- ``make bench-negative`` holds messages of the 1.0 bench: its ``last_pixel_early`` case looks for a four-bit ``STATUS`` (``reads 00000008, expected 0000000c``). On the 1.3 bench that main now carries, the case fails with another message, a five-bit ``STATUS`` in the empty-window race, so the target fails on it; the other nine cases fail as required.
+- ``make bench-negative``'s ``last_pixel_early`` case provokes the failure it was written for, ``START_PENDING`` missing from ``STATUS`` at the start event of the second field, but since the 1.3 bench reads ``STATUS`` with ``OVERRUN`` the same check prints ``reads 00000018, expected 0000001c`` rather than the four-bit ``reads 00000008, expected 0000000c`` of 1.0. The case now expects the five-bit message, and all ten cases fail as required. Its first error in the log is another effect of the same broken constant, the empty-window race at the first event.
 
 - the unknown-output test does not catch an unknown ``px_ready``. The output register loads under an ``if``, which keeps its old value in four-state simulation on an unknown condition, so ``px_valid`` stays known and the run fails only on its pixel count.
 - RTL simulation cannot show the mixed-bit case of a ``cfg_rst_n`` during a write, in which some held bits load and others do not. The cdc run sees each write performed whole or not at all.
