@@ -13,7 +13,7 @@ It contains:
 - its own checks, with the pin check against the 2.0 LEF positions included, the equivalence with the 2.0 RTL and a broken copy of it, a directed test of the read checker for the top address bits, a four-state field per bank for unknown words at weight 0, mutants of the almost-full compares, and the reset and latency runs at the new period; the sign-off configuration with goals on energy (6,590 nJ), power (28.98 mW), workload length (227,445 ns) and cycles (33,310);
 - the 3.0 views in ``views/``, with the spare table; ``make release-2.0`` rebuilds 2.0 from its commit.
 
-The whole sign-off of its layout gave SIGNOFF PASS with every goal met (*Whole sign-off of the 3.0 layout*, run 28 in ``runs/``): 28.48 mW and 6,478 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.486 ns, hold +0.113 ns, shift +1.011 ns, 0 DRC markers, LVS clean, drop 0.043%. The routed netlist is proved equal to the 3.0 RTL at ``test_mode`` 0 and 1, and the 3.0 netlist equal to the 2.0 RTL at the outputs and SRAM pins. The release commit is named once a clean checkout of the candidate has given SIGNOFF PASS with ``make signoff`` and with the release run.
+The whole sign-off of its layout gave SIGNOFF PASS with every goal met (*Whole sign-off of the 3.0 layout*, run 28 in ``runs/``): 28.48 mW and 6,478 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.486 ns, hold +0.113 ns, shift +1.011 ns, 0 DRC markers, LVS clean, drop 0.043%. The routed netlist is proved equal to the 3.0 RTL at ``test_mode`` 0 and 1, and the 3.0 netlist equal to the 2.0 RTL at the outputs and SRAM pins. The release is commit ``6a69e1f``. On a clean checkout of it, ``make signoff`` gave SIGNOFF PASS with every own check passing, and the release run gave SIGNOFF PASS with nothing open (*Release 3.0*, run 29 in ``runs/``).
 
 Release 3.0 leaves open what release 2.0 leaves open (section Known limitations), and also:
 

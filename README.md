@@ -35,7 +35,7 @@ The picture is the routed layout of release 3.0 (run 28).
 
 **Release 3.0** is the block's 148.5 MHz speed grade: the function, ports, registers and power recovery of release 2.0 cycle for cycle, `ID` 0x4B44_5603 included, with `clk` at 6.734 ns. The 2.0 RTL at 6.734 ns failed by logic depth in the resampler's horizontal sum and the fold stages, and by the stall's tree at `B_MEN` (run 24). The RTL now forms the SRAM read enables apart from the global enable, chooses the almost-full flag among compares of the registered occupancy and chooses the horizontal sum's weights 0 and 16 after its product, all proved equal to the 2.0 RTL at the outputs and SRAM pins; synthesis runs at its high effort with more late derate, and the clock plan and the layout's constraints changed as `doc/physical.rst` (section Timing at 148.5 MHz) explains. The floorplan keeps the 2.0 die and every pin at its 2.0 place. The workload draws 28.48 mW, 6,478 nJ, against goals of 28.98 mW and 6,590 nJ, tighter than first set (review row S37). The review of the plan is in `doc/design_review.rst` (rows S32 to S45).
 
-The figures of the 3.0 column come from the whole sign-off run 28 (`runs/28_release_3_0_layout.rst`) with `--record`, on the layout built from the files of commit `ca0b352`, which gave **SIGNOFF PASS** (30 checks passed), and every own check passed on that layout. The 2.0 column is run 21's, the 1.3 column run 18's. A clean checkout of the commit that carries these figures is the candidate for release 3.0; its `make signoff` and release run are recorded in the commit after it, which names the release.
+The figures of the 3.0 column come from the whole sign-off run 28 (`runs/28_release_3_0_layout.rst`) with `--record`, on the layout built from the files of commit `ca0b352`, which gave **SIGNOFF PASS** (30 checks passed), and every own check passed on that layout. The 2.0 column is run 21's, the 1.3 column run 18's. **Release 3.0 is commit `6a69e1f`** (recorded in the commit after it; the later commits are docs only). On a clean checkout of it, `make signoff` rebuilt 3.0 in 40.4 minutes and gave **SIGNOFF PASS** with every own check passing and the record check matching run 28, and `signoff run signoff/khanka_dve.toml --release` then gave SIGNOFF PASS with nothing open (`runs/29_release_3_0.rst`).
 
 **Release 2.0** (commit `abc1d71`) is the block's first all-layer respin, with the function of 1.3 at 140 MHz and the power recovered by 47 new clock gates and SRAM reads only where they are needed (26.97 mW against 44.24 mW). Its 2.0 column is run 21's. `make release-2.0` checks out `abc1d71` in a git worktree under `build/release_2_0` and runs its own `make signoff` there; it ran once (`runs/27_release_2_0_rebuild.rst`) and gave SIGNOFF PASS with every own check passing and the record check matching run 21. That commit's `make release-1.3` rebuilds **releases 1.0 to 1.3**, which were changes on the routed layout of the release before: 1.0 is `2b7d6a2`, 1.1 `4304858`, 1.2 `2537004` and 1.3 `54b0a23` (run 22). No locked copy stands beside a worktree, so its lock check is not applicable there.
 
@@ -49,9 +49,9 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's tests, the vector check, the sign-off command's lock, design, bench, coverage and mutant checks, the read checker beside the testbench with its directed test, the flow through global placement, the floorplan check, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1), the equivalence of the 3.0 netlist with the 2.0 RTL and with a broken copy of it, and the early sign-off run on the placed DEF. It took 9.6 minutes on 15 cores for 2.0; its time on 3.0 is given once measured.
+It runs the model's tests, the vector check, the sign-off command's lock, design, bench, coverage and mutant checks, the read checker beside the testbench with its directed test, the flow through global placement, the floorplan check, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1), the equivalence of the 3.0 netlist with the 2.0 RTL and with a broken copy of it, and the early sign-off run on the placed DEF. It took 10.2 minutes on 15 cores in a fresh clone of commit `6a69e1f`, with an otherwise empty environment.
 
-`make signoff` rebuilds release 3.0 from a clean checkout: the layout to GDS with its post-route timing ECO, the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC, the slice plan with its table and the spare table), the own checks, the view check, the equivalence of the routed netlist at `test_mode` 0 and 1 and of the RTL with that of 2.0 and its broken copy, and then the whole sign-off run in `build/signoff/khanka_dve`. It took 43 minutes on 15 cores in the work tree (run 28), most of it in the DRC. The own checks are the hit latency (`make latency`), the four-state reset simulation (`make xcheck`), a four-state field per bank with unknown words at weight 0 (`make xweight`), the read checker (`make read-check`), the mutants of the almost-full compares (`make bench-mutants`), the scan shift through every chain of the routed netlist (`make scan-sim-routed`), the slice sites (`make slice-check`), insertion delay and skew (`make clock-check`), the outline and utilization (`make utilization-check`), the spare check against the flow's plan (`make spare-check`, with `make spare-check-fail` on bad copies) and the pin check against the 2.0 LEF, positions included (`make pin-check`, with `make pin-check-fail`). `make read-mutants` runs the read checker's mutants. `make power-table` and `make power-activity` give the power by unit, kind and clock and the registers' activity, and `make power-analysis-2.0` the same for 2.0 after `make release-2.0`. `make bench` runs the testbench on the team's simulator and `make bench-verilator` on Verilator, as sign-off does.
+`make signoff` rebuilds release 3.0 from a clean checkout: the layout to GDS with its post-route timing ECO, the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC, the slice plan with its table and the spare table), the own checks, the view check, the equivalence of the routed netlist at `test_mode` 0 and 1 and of the RTL with that of 2.0 and its broken copy, and then the whole sign-off run in `build/signoff/khanka_dve`. It took 40.4 minutes on 15 cores in a clean clone (run 29), most of it in the DRC. The own checks are the hit latency (`make latency`), the four-state reset simulation (`make xcheck`), a four-state field per bank with unknown words at weight 0 (`make xweight`), the read checker (`make read-check`), the mutants of the almost-full compares (`make bench-mutants`), the scan shift through every chain of the routed netlist (`make scan-sim-routed`), the slice sites (`make slice-check`), insertion delay and skew (`make clock-check`), the outline and utilization (`make utilization-check`), the spare check against the flow's plan (`make spare-check`, with `make spare-check-fail` on bad copies) and the pin check against the 2.0 LEF, positions included (`make pin-check`, with `make pin-check-fail`). `make read-mutants` runs the read checker's mutants. `make power-table` and `make power-activity` give the power by unit, kind and clock and the registers' activity, and `make power-analysis-2.0` the same for 2.0 after `make release-2.0`. `make bench` runs the testbench on the team's simulator and `make bench-verilator` on Verilator, as sign-off does.
 
 The project needs the installed `signoff` command, which is the project's sign-off (only its SIGNOFF PASS signs the block off); OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 kit in `$PDK_ROOT`; Verilator, Yosys, OpenROAD and KLayout; and the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`, which holds everything tool-specific. `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files, and a layout stage runs again only when the content of its inputs changes.
 
