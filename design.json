@@ -5,7 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
-    "rtl/sram_2p_256x32.sv",
+    "rtl/sram_1p_256x32.sv",
     "rtl/cfg_port.sv",
     "rtl/cfg_regs.sv",
     "rtl/addr_gen.sv",
@@ -71,7 +71,7 @@
   "spec": "doc/specification.rst",
   "model": "model/khanka_model.py",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
