@@ -2,7 +2,7 @@ BUILD := build
 CONFIG := signoff/khanka_dve.toml
 PLACED_DEF := $(BUILD)/flow/results/3_place.def
 
-.PHONY: all test function-ci signoff-ci early own-checks pin-check pin-check-fail signoff signoff-run release-2.0 clean
+.PHONY: all test function-ci signoff-ci early own-checks pin-check pin-check-fail signoff signoff-run release-3.0 clean
 
 all: place
 
@@ -27,28 +27,27 @@ signoff-ci:
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# pins of the new abstract against the hand-off of release 2.0: names, sides,
-# layers and the order along each side, and every pin's shapes where the
-# outline is kept
-PIN_REFERENCE ?= views/release_2_0/khanka_dve.lef
+# pins of the new abstract against the hand-off of release 3.0: names, sides,
+# layers and the order along each side; the outline is derived again, so the
+# places move
+PIN_REFERENCE ?= views/release_3_0/khanka_dve.lef
 PIN_LEF ?= $(HANDOFF)/khanka_dve.lef
 PIN_BUILD = $(BUILD)/pins
 pin-check:
-	$(PYTHON) flow/check_pins.py --positions --reference $(PIN_REFERENCE) --lef $(PIN_LEF)
+	$(PYTHON) flow/check_pins.py --reference $(PIN_REFERENCE) --lef $(PIN_LEF)
 
 # the reference against itself and a shrunk copy must pass; every bad copy
 # must fail with the status and the kind of line given (name:status:kind)
-PIN_FAIL_CASES = swap:1:order side:1:side layer:1:layer rename:1:missing inset:1:edge stretch:1:edge bad_rect:2:error \
-	slide:1:position
+PIN_FAIL_CASES = swap:1:order side:1:side layer:1:layer rename:1:missing inset:1:edge stretch:1:edge bad_rect:2:error
 pin-check-fail:
 	mkdir -p $(PIN_BUILD)
-	$(PYTHON) flow/check_pins.py --positions --reference $(PIN_REFERENCE) --lef $(PIN_REFERENCE)
+	$(PYTHON) flow/check_pins.py --reference $(PIN_REFERENCE) --lef $(PIN_REFERENCE)
 	$(PYTHON) flow/perturb_pins.py shrink $(PIN_REFERENCE) $(PIN_BUILD)/shrink.lef
-	$(PYTHON) flow/check_pins.py --positions --reference $(PIN_REFERENCE) --lef $(PIN_BUILD)/shrink.lef
+	$(PYTHON) flow/check_pins.py --reference $(PIN_REFERENCE) --lef $(PIN_BUILD)/shrink.lef
 	for entry in $(PIN_FAIL_CASES); do \
 		name=$${entry%%:*}; status=$$(echo $$entry | cut -d: -f2); kind=$${entry##*:}; \
 		$(PYTHON) flow/perturb_pins.py $$name $(PIN_REFERENCE) $(PIN_BUILD)/$$name.lef || exit 1; \
-		$(PYTHON) flow/check_pins.py --positions --reference $(PIN_REFERENCE) --lef $(PIN_BUILD)/$$name.lef > $(PIN_BUILD)/$$name.log 2>&1; \
+		$(PYTHON) flow/check_pins.py --reference $(PIN_REFERENCE) --lef $(PIN_BUILD)/$$name.lef > $(PIN_BUILD)/$$name.log 2>&1; \
 		got=$$?; \
 		if [ $$got -ne $$status ] || ! grep -q "^$$kind: " $(PIN_BUILD)/$$name.log; then \
 			echo "pin-check-fail: the $$name case gave status $$got, wanted $$status and a \"$$kind:\" line"; \
@@ -60,10 +59,10 @@ pin-check-fail:
 own-checks: latency xcheck xweight read-check bench-mutants scan-sim-routed slice-check clock-check utilization-check \
 	spare-check spare-check-fail pin-check pin-check-fail
 
-# whole sign-off from a clean checkout: release 2.0 to GDS with its post-route
+# whole sign-off from a clean checkout: release 4.0 to GDS with its post-route
 # timing ECO and hand-off views, the own checks, the view check, equivalence of
 # the routed netlist with the RTL at test_mode 0 and 1 and of the RTL with that
-# of release 1.3, then the sign-off run
+# of release 3.0 outside the SRAM wrappers, then the sign-off run
 signoff: final handoff own-checks view-check
 	$(MAKE) -f tools/verify.mk equivalence EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
 	$(MAKE) -f tools/verify.mk equivalence-test-mode EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
@@ -76,20 +75,20 @@ signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/khanka_dve > $(BUILD)/signoff/khanka_dve.log 2>&1; status=$$?; \
 		grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff/khanka_dve.log; exit $$status
 
-# Release 2.0, rebuilt and signed off from its own commit in a git worktree
-# under build/. That commit's make release-1.3 rebuilds releases 1.0 to 1.3 in
-# the same way. No locked copy stands beside the worktree, so its lock check
-# has nothing to compare with there. RELEASE_2_0_GOALS picks other
-# goals of that commit's Makefile.
-RELEASE_2_0 := abc1d71
-RELEASE_2_0_TREE := $(BUILD)/release_2_0
-RELEASE_2_0_GOALS ?= signoff
-release-2.0:
-	if [ ! -e $(RELEASE_2_0_TREE)/.git ]; then git worktree prune; \
-		git worktree add --detach $(RELEASE_2_0_TREE) $(RELEASE_2_0); fi
-	test "$$(git -C $(RELEASE_2_0_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_2_0)^{commit})"
-	test -z "$$(git -C $(RELEASE_2_0_TREE) status --porcelain)"
-	$(MAKE) -C $(RELEASE_2_0_TREE) $(RELEASE_2_0_GOALS)
+# Release 3.0, rebuilt and signed off from its own commit in a git worktree
+# under build/. That commit's make release-2.0 rebuilds release 2.0 in the
+# same way, and 2.0's make release-1.3 releases 1.0 to 1.3. No locked copy
+# stands beside the worktree, so its lock check has nothing to compare with
+# there. RELEASE_3_0_GOALS picks other goals of that commit's Makefile.
+RELEASE_3_0 := 6a69e1f
+RELEASE_3_0_TREE := $(BUILD)/release_3_0
+RELEASE_3_0_GOALS ?= signoff
+release-3.0:
+	if [ ! -e $(RELEASE_3_0_TREE)/.git ]; then git worktree prune; \
+		git worktree add --detach $(RELEASE_3_0_TREE) $(RELEASE_3_0); fi
+	test "$$(git -C $(RELEASE_3_0_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_3_0)^{commit})"
+	test -z "$$(git -C $(RELEASE_3_0_TREE) status --porcelain)"
+	$(MAKE) -C $(RELEASE_3_0_TREE) $(RELEASE_3_0_GOALS)
 
 clean:
 	rm -rf $(BUILD)/*

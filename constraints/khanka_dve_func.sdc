@@ -65,14 +65,21 @@ set_output_delay {*}$cfg_outside -max 9.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # In the layout flow the test pins are free, so that shift paths are timed
-# there and get hold repair. Their own paths get no setup check there: sign-off
-# holds both pins by case analysis in each of its modes, so no timed mode has
-# a path from them, while at the functional period setup repair would put
-# inverters on the scan_en port's net.
+# there and get hold repair. Sign-off holds both pins by case analysis in each
+# of its modes, so no timed mode has a path from them, and these lines bound
+# them in the layout alone. test_mode is static for a whole test and gets no
+# setup check. scan_en changes between shift and capture at the tester's rate:
+# its tree to every scan flop's select is bounded by the shift period (40 ns)
+# less the 10 ns input budget that the shift constraints give the core inputs,
+# so it counts from an arrival of 0 at the pin. A bound of 30 ns, not the
+# functional period, keeps setup repair from putting inverters on its net.
 if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
-    set_input_delay {*}$core_outside -max 2.9 [get_ports {test_mode scan_en}]
-    set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
-    set_false_path -setup -from [get_ports {test_mode scan_en}]
+    set_input_delay {*}$core_outside -max 2.9 [get_ports test_mode]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports test_mode]
+    set_false_path -setup -from [get_ports test_mode]
+    set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+    set_max_delay 30.0 -from [get_ports scan_en]
 }
 
 # resets

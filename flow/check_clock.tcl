@@ -2,7 +2,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db $::env(CHECK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
@@ -37,13 +37,13 @@ foreach clock {clk cfg_clk} {
     if {$skew > $skew_limit} { lappend faults [format "%s skew %.3f ns" $clock $skew] }
 }
 
-# each B_CLK against its capture registers, at nominal delay
+# each A_CLK against its capture registers, at nominal delay
 foreach bank {0 1 2 3} {
     lassign [read_clock_delays $bank] launch earliest latest count
     set spread [expr {max(abs($launch - $earliest), abs($launch - $latest))}]
-    puts [format "clock check: bank %d B_CLK %.3f ns, %d capture registers %.3f to %.3f ns, widest gap %.3f ns (limit %.1f)" \
+    puts [format "clock check: bank %d A_CLK %.3f ns, %d capture registers %.3f to %.3f ns, widest gap %.3f ns (limit %.1f)" \
         $bank $launch $count $earliest $latest $spread $sram_limit]
-    if {$spread > $sram_limit} { lappend faults [format "bank %d B_CLK %.3f ns from a capture register" $bank $spread] }
+    if {$spread > $sram_limit} { lappend faults [format "bank %d A_CLK %.3f ns from a capture register" $bank $spread] }
 }
 
 foreach fault $faults { puts "clock check: FAIL $fault" }

@@ -121,7 +121,7 @@ def main():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     platform = os.path.join(flow_home, "platforms/ihp-sg13g2")
     sram_lef = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
-                            "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef")
+                            "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef")
     sizes, outputs = read_lef_sizes([os.path.join(platform, "lef/sg13g2_stdcell.lef"), sram_lef])
     plan = read_slice_plan(arguments.plan, os.path.join(arguments.build, "reports/slice_sites.txt"))
 

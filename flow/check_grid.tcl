@@ -3,7 +3,7 @@ set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 read_db $::env(GRID_ODB)
 read_sdc $::env(PROJECT_SDC)
 source $platform/setRC.tcl

@@ -4,8 +4,8 @@ set view_file $::env(VIEW_LIB)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set libraries [dict create \
-    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
-    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
 
 # A figure passes within 0.5% of the view's value or 5 ps, whichever is larger.
 # On the hand-off views the table lookup at the 20 fF load differed from the
@@ -175,7 +175,7 @@ set view_pins [dict get $view pins]
 foreach library [dict get $libraries $corner] { read_liberty $library }
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_lef $sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 read_verilog $::env(VIEW_NETLIST)
 link_design khanka_dve
 set ::clock_tree_built 1

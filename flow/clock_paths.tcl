@@ -1,4 +1,4 @@
-# clock network delays of an SRAM's B_CLK and of its capture registers, at
+# clock network delays of an SRAM's A_CLK and of its capture registers, at
 # nominal delay: the OCV derates are set to 1 until the constraints are read again
 proc read_clock_delays {bank} {
     set_timing_derate -early 1.0
@@ -6,7 +6,7 @@ proc read_clock_delays {bank} {
     set captures [get_cells u_tile_ram.capture_bank${bank}*]
     if {![llength $captures]} { error "no capture registers for bank $bank" }
     sta::redirect_string_begin
-    report_checks -path_delay max -from [get_pins u_tile_ram.u_bank$bank.u_macro/B_CLK] \
+    report_checks -path_delay max -from [get_pins u_tile_ram.u_bank$bank.u_macro/A_CLK] \
         -to [get_pins -of_objects $captures -filter "direction == input"] \
         -group_path_count [llength $captures] -endpoint_path_count 1 -digits 4
     set text [sta::redirect_string_end]

@@ -16,7 +16,7 @@ export FLOW_SCAN_FREE = 1
 
 # SRAM views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
@@ -25,10 +25,10 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # floorplan
-# The floorplan's first hook keeps the outline of the release 2.0 abstract
+# The floorplan's first hook keeps the outline of the release 3.0 abstract
 # while the netlist fills its core to within OUTLINE_KEEP_WINDOW of the target
 # utilization, and derives a new one from the netlist's area otherwise.
-export OUTLINE_REFERENCE_LEF = $(PROJECT_ROOT)/views/release_2_0/khanka_dve.lef
+export OUTLINE_REFERENCE_LEF = $(PROJECT_ROOT)/views/release_3_0/khanka_dve.lef
 export OUTLINE_KEEP_WINDOW = 0.005
 export PLACE_SITE = CoreSite
 export CORE_MARGIN = 10
@@ -58,7 +58,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # spare cells from the globally placed design, held against repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)/spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_placement.tcl
-export PIN_REFERENCE_LEF = $(PROJECT_ROOT)/views/release_2_0/khanka_dve.lef
+export PIN_REFERENCE_LEF = $(PROJECT_ROOT)/views/release_3_0/khanka_dve.lef
 export SCAN_CHAINS = 8
 
 # clock tree

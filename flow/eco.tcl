@@ -25,7 +25,7 @@ source $::env(FLOW_DIR)/pre_global_route.tcl
 global_route -start_incremental
 
 # repair
-# The stall nets keep the hold rule of the tree stage: no delay on B_MEN or a
+# The stall nets keep the hold rule of the tree stage: no delay on A_MEN or a
 # clock-gate enable, so they stay held here too.
 set held 0
 foreach net [stall_nets] {

@@ -1,7 +1,7 @@
 # both corners with the extracted parasitics of the database in hand
 proc eco_load_timing {slow_spef fast_spef} {
     set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-    set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+    set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
     define_corners slow fast
     read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     read_liberty -corner slow ${sram}_slow_1p08V_125C.lib

@@ -27,5 +27,5 @@ add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -spacing [expr {$row_height
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # SRAMs: the straps cross their upright Metal4 supply pins
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist -voltage_domains CORE -halo {2 2 2 2}
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_256x32_c2_bm_bist -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

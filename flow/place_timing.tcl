@@ -4,7 +4,7 @@ set reports $build/reports
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 set stage 3_place
 set prefix place
 if {[info exists ::env(PLACE_STAGE)]} {
@@ -24,9 +24,9 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
 
 # stall: tag registers to the SRAMs' read enables and to the fold-stage clock-gate enables
 set tags [get_cells {u_cache_ctrl.tag_value* u_cache_ctrl.tag_valid*}]
-report_checks -path_delay max -from $tags -to [get_pins -hierarchical */B_MEN] -group_path_count 4 -endpoint_path_count 1 \
+report_checks -path_delay max -from $tags -to [get_pins -hierarchical */A_MEN] -group_path_count 4 -endpoint_path_count 1 \
     -fields {fanout capacitance} -digits 3 > $reports/${prefix}_stall_b_men.txt
-report_checks -path_delay max -to [get_pins -hierarchical */B_MEN] -group_path_count 4 -endpoint_path_count 1 \
+report_checks -path_delay max -to [get_pins -hierarchical */A_MEN] -group_path_count 4 -endpoint_path_count 1 \
     -fields {fanout capacitance} -digits 3 >> $reports/${prefix}_stall_b_men.txt
 set gates [get_pins {u_fold_unit.gen_stage*.u_stage.u_cg_stage.u_cell/GATE u_fold_unit.u_cg_entry.u_cell/GATE}]
 report_checks -path_delay max -from $tags -to $gates -group_path_count 8 -endpoint_path_count 1 \
@@ -55,6 +55,6 @@ foreach pin $gates {
 }
 close $file
 
-# SRAM read: B_DOUT into the capture registers
-report_checks -path_delay max -through [get_pins -hierarchical */B_DOUT*] -group_path_count 8 -endpoint_path_count 1 \
+# SRAM read: A_DOUT into the capture registers
+report_checks -path_delay max -through [get_pins -hierarchical */A_DOUT*] -group_path_count 8 -endpoint_path_count 1 \
     -fields {capacitance slew} -digits 3 > $reports/${prefix}_sram_read.txt

@@ -63,21 +63,26 @@ def main():
             dy = ARM_GAP / 2 + bit * ROW if top else -ARM_GAP / 2 - (bit + 1) * ROW
             add(f"{word}[{bit}]", "fold", dx, dy)
 
-    # channels: capture registers in the row beside each bank's pins, under
-    # their B_DOUT pins, and the component columns midway between the banks
+    # channels: capture registers in the rows beside each bank's pins, under
+    # their A_DOUT pins, and the component columns midway between the banks.
+    # Where the 30 registers are wider than the macro's pin edge, the even bits
+    # take the row next to the macro and the odd bits the row beyond it.
+    layers = 1 if 30 * (flop_width + SITE) <= macro_width else 2
     for bank, below in ((0, True), (1, False), (2, True), (3, False)):
-        places = [pin_x(lef, f"B_DOUT[{bit}]") - flop_width / 2 for bit in range(30)]
-        for bit in range(1, 30):
-            places[bit] = max(places[bit], places[bit - 1] + flop_width + SITE)
-        places[-1] = min(places[-1], macro_width - flop_width - SITE)
-        for bit in range(28, -1, -1):
-            places[bit] = min(places[bit], places[bit + 1] - flop_width - SITE)
-        dy = -(HALO + 1.5 * ROW) if below else HALO + 0.6 * ROW
-        for bit in range(30):
-            add(f"u_tile_ram.capture_bank{bank}[{bit}]", f"bank{bank}", places[bit], dy)
+        for layer in range(layers):
+            bits = list(range(layer, 30, layers))
+            places = [pin_x(lef, f"A_DOUT[{bit}]") - flop_width / 2 for bit in bits]
+            for index in range(1, len(bits)):
+                places[index] = max(places[index], places[index - 1] + flop_width + SITE)
+            places[-1] = min(places[-1], macro_width - flop_width - SITE)
+            for index in range(len(bits) - 2, -1, -1):
+                places[index] = min(places[index], places[index + 1] - flop_width - SITE)
+            dy = -(HALO + (1.5 + layer) * ROW) if below else HALO + (0.6 + layer) * ROW
+            for index, bit in enumerate(bits):
+                add(f"u_tile_ram.capture_bank{bank}[{bit}]", f"bank{bank}", places[index], dy)
     for anchor, horizontal in (("channel_a", "u_resampler.horizontal_even"), ("channel_b", "u_resampler.horizontal_odd")):
         for component in range(3):
-            pins = [pin_x(lef, f"B_DOUT[{bit}]") for bit in range(10 * component, 10 * component + 10)]
+            pins = [pin_x(lef, f"A_DOUT[{bit}]") for bit in range(10 * component, 10 * component + 10)]
             dx = sum(pins) / len(pins) - flop_width / 2
             for bit in range(14):
                 add(f"{horizontal}[{14 * component + bit}]", anchor, dx, (bit - 7) * ROW)

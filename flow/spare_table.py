@@ -13,8 +13,12 @@ def draw_map(arguments, text, units, placed):
     grid = [["."] * columns for _ in range(lines)]
     for name, (master, x, y, orient) in placed.items():
         if master.startswith("RM_IHPSG13"):
-            for line in range(int(y / scale), min(lines, int((y + 136.97) / scale) + 1)):
-                for column in range(int(x / scale), min(columns, int((x + 702.83) / scale) + 1)):
+            if not arguments.macro_lef:
+                sys.exit("spare table: the map needs --macro-lef for the SRAM's size")
+            width, height = (float(value) for value in
+                             re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(arguments.macro_lef).read()).groups())
+            for line in range(int(y / scale), min(lines, int((y + height) / scale) + 1)):
+                for column in range(int(x / scale), min(columns, int((x + width) / scale) + 1)):
                     grid[line][column] = "#"
     for line in open(arguments.plan):
         fields = line.split()
@@ -50,6 +54,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--map", type=float, metavar="UM", help="print a map of the clusters at this scale instead")
+    parser.add_argument("--macro-lef", help="the SRAM's LEF, for its size on the map")
     parser.add_argument("--used", help="spares that a metal change takes; the table then gives what each drives")
     parser.add_argument("--written-by", default="make handoff from the routed DEF and the placement's spare plan")
     arguments = parser.parse_args()

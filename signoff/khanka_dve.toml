@@ -11,7 +11,7 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
@@ -80,20 +80,22 @@ built = "build/handoff/khanka_dve_fast.lib"
 committed = "views/khanka_dve_spares.txt"
 built = "build/handoff/khanka_dve_spares.txt"
 
-# release 3.0 at 6.734 ns: the same edges switch the same loads at either
-# clock, so the workload's energy is bounded from that of the 2.0 RTL laid out
-# at 6.734 ns (6,503 nJ, run 24), with 87 nJ for the repair at the faster
-# clock: less than the smallest saving of 2.0 that the goal must keep (the
-# reads skipped at weight 0, about 104 nJ; review row S37). The run may not be
-# longer than that of the 2.0 RTL at 6.734 ns (227,444.717 ns, run 24), nor
-# take more cycles than 2.0, and 28.98 mW is that energy over that length.
+# release 4.0: the 3.0 function on single-port SRAMs in a smaller die. The die
+# is at most 1,300,000 um2 (the 3.0 die is 1,633,539 um2), and the derivative
+# spends no more than release 3.0 did on the same workload at the same clock:
+# its power and energy (run 28, 28.48 mW and 6,478 nJ), its length and its
+# cycles.
+[[goal]]
+figure = "die_area_um2"
+max = 1300000
+
 [[goal]]
 figure = "power_mw"
-max = 28.98
+max = 28.48
 
 [[goal]]
 figure = "workload_energy_nj"
-max = 6590
+max = 6478
 
 [[goal]]
 figure = "workload_ns"

@@ -6,8 +6,8 @@ TB_PERIOD_NS := $(shell python3 -c "import json; print(next(c['period_ns'] for c
 endif
 TB_BINARY := $(TB_BUILD)/obj/Vkhanka_dve_tb
 PDK_ROOT ?= /opt/pdk
-TB_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+TB_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 TB_CELL_MODELS := tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_1.v
 TB_SOURCES := $(shell grep -v '^ *#' rtl/files.f 2>/dev/null) $(TB_CELL_MODELS) tb/khanka_dve_tb.sv
 # KHANKA_STATE_CHECKS compiles the bench's checks on the design's own state, which sign-off's build leaves out

@@ -16,7 +16,7 @@ export FLOW_SCAN_FREE = 1
 
 # SRAM views
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
