@@ -64,10 +64,10 @@ endef
 FLOW_CONFIG = flow/config.mk constraints/khanka_dve_func.sdc
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_CONFIG) flow/outline.tcl flow/post_floorplan.tcl \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/macros_fixed.tcl \
-	views/release_2_0/khanka_dve.lef
+	views/release_3_0/khanka_dve.lef
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/place_slices.tcl flow/slice_plan.tcl \
 	flow/slice_index.tcl flow/scan_stitch.tcl flow/io_placement.tcl flow/spares.tcl flow/spare_plan.py \
-	views/release_2_0/khanka_dve.lef
+	views/release_3_0/khanka_dve.lef
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) flow/clock_trunk.tcl flow/post_cts.tcl \
 	flow/clock_paths.tcl flow/stall_nets.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/pre_global_route.tcl flow/fastroute.tcl
@@ -196,9 +196,22 @@ place-repair:
 	$(LAYPNR_ENV) FLOW_SCAN_FREE=1 PROJECT_SDC=constraints/khanka_dve_func.sdc PLACE_STAGE=3_6_place_repair_timing \
 		PLACE_REPORT=place_repaired $(LAYPNR) -exit -threads 4 flow/place_timing.tcl
 
+# setup path classes of clk below 0.1 ns of slack at each stage that exists
+CLASS_STAGES = 3_place 4_cts 5_1_grt 6_final
+path-classes:
+	for stage in $(CLASS_STAGES); do \
+		test -e $(FLOW_RESULTS)/$$stage.odb || continue; \
+		$(LAYPNR_ENV) PDK_ROOT=$(PDK_ROOT) FLOW_SCAN_FREE=1 PROJECT_SDC=constraints/khanka_dve_func.sdc CLASS_STAGE=$$stage \
+			CLASS_MARGIN=0.1 CLASS_OUT=$(FLOW_REPORTS)/classes_$$stage.json \
+			$(LAYPNR) -exit -threads 4 flow/path_classes.tcl > $(FLOW_BUILD)/logs/classes_$$stage.log 2>&1 || exit 1; \
+		$(PYTHON) flow/path_classes.py $(FLOW_REPORTS)/classes_$$stage.json --title $$stage \
+			> $(FLOW_REPORTS)/classes_$$stage.txt || exit 1; \
+		cat $(FLOW_REPORTS)/classes_$$stage.txt; \
+	done
+
 # the committed slice plan, from the netlist's register names
 slice-plan: $(NETLIST)
-	$(PYTHON) flow/slice_plan.py $(NETLIST) $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	$(PYTHON) flow/slice_plan.py $(NETLIST) $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
 		$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef > flow/slice_plan.tcl
 
 # checks of the routed design
@@ -228,7 +241,7 @@ SPARE_PLAN = $(FLOW_RESULTS)/spare_plan.txt
 SPARE_PERTURBED = $(FLOW_BUILD)/spare_checks
 spare-check:
 	$(PYTHON) flow/spare_plan.py --def $(FLOW_RESULTS)/3_3_place_gp.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-		--lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef | diff -q $(SPARE_PLAN) -
+		--lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef | diff -q $(SPARE_PLAN) -
 	$(PYTHON) flow/check_spares.py --plan $(SPARE_PLAN) --def $(CHECK_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 spare-check-fail:
@@ -247,7 +260,7 @@ UTILIZATION_CONFIG ?= flow/config.mk
 utilization-check:
 	$(PYTHON) flow/check_utilization.py --config $(UTILIZATION_CONFIG) --floorplan $(FLOW_RESULTS)/2_floorplan.def \
 		--placed $(FLOW_PLACED_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-		--lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+		--lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 # hand-off views, each timing view from a session of its own corner
 # laypnr has no adjust_rc, so OpenROAD extracts the corners' parasitics from the DEF.
@@ -317,7 +330,7 @@ checks-fail:
 	$(MAKE) -f tools/flow.mk routed-checks-fail
 
 # the routed design's checks on perturbed copies: a slice register three row
-# heights up and another three across, a loaded clock spine, a 6:5 outline, a delay cell on B_MEN and a third
+# heights up and another three across, a loaded clock spine, a 6:5 outline, a delay cell on A_MEN and a third
 # of the rail stacks west of the column
 routed-checks-fail: $(HANDOFF)/khanka_dve.spef
 	mkdir -p $(PERTURBED)

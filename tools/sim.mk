@@ -11,8 +11,8 @@ $(SIM_BUILD)/xcheck.f: tests/xcheck/xcheck_tb.sv
 $(SIM_BUILD)/%.f: rtl/files.f
 	mkdir -p $(SIM_BUILD)
 	{ echo +define+FUNCTIONAL; \
-	  echo $(SIM_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v; \
-	  echo $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
+	  echo $(SIM_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v; \
+	  echo $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
 	  echo $(SIM_CELLS)/sg13g2_udp.v; \
 	  echo -v $(SIM_CELLS)/sg13g2_stdcell.v; \
 	  grep -v '^ *#' rtl/files.f; \
@@ -294,17 +294,19 @@ read-mutants: $(READS_BUILD)/reads.f $(READS_DIRECTED_LISTS)
 
 # Power by unit, kind and clock from a sign-off run's power table, and the
 # activity of every register on the workload, simulated on the RTL with a dump.
-# The defaults read this checkout's sign-off; power-analysis-2.0 reads release
-# 2.0 as make release-2.0 rebuilds it, for the comparison of the two grades.
+# The defaults read this checkout's sign-off; power-analysis-3.0 reads release
+# 3.0 as make release-3.0 rebuilds it, on its two-port SRAM, for the
+# comparison of the two releases.
 POWER_RUN ?= build/signoff/khanka_dve
 POWER_RESULTS ?= build/flow/results
 POWER_SRC ?= .
 POWER_BUILD ?= build/power
+POWER_SRAM ?= RM_IHPSG13_1P_256x32_c2_bm_bist
 POWER_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(POWER_SRAM)_typ_1p20V_25C.lib
 POWER_SOURCES = $(addprefix $(abspath $(POWER_SRC))/,$(shell grep -v '^ *\#' rtl/files.f) $(TB_CELL_MODELS) tb/khanka_dve_tb.sv)
 
-.PHONY: power-table power-activity power-analysis-2.0
+.PHONY: power-table power-activity power-analysis-3.0
 
 power-table:
 	mkdir -p $(POWER_BUILD)
@@ -325,8 +327,9 @@ power-activity: power-table
 		--tsv $(POWER_BUILD)/activity_groups.tsv > $(POWER_BUILD)/activity_groups.rst
 	grep -A30 'Registers by clock' $(POWER_BUILD)/activity_groups.rst | grep -E '^ *\| (clk|cfg_clk|u_)'
 
-power-analysis-2.0:
-	$(MAKE) -f tools/sim.mk -f tb/bench.mk power-activity POWER_BUILD=build/power_2_0 \
-		POWER_RUN=build/release_2_0/build/signoff/khanka_dve \
-		POWER_RESULTS=build/release_2_0/build/flow/results \
-		POWER_SRC=build/release_2_0 TB_PERIOD_NS=7.1428
+power-analysis-3.0:
+	$(MAKE) -f tools/sim.mk -f tb/bench.mk power-activity POWER_BUILD=build/power_3_0 \
+		POWER_RUN=build/release_3_0/build/signoff/khanka_dve \
+		POWER_RESULTS=build/release_3_0/build/flow/results \
+		POWER_SRC=build/release_3_0 POWER_SRAM=RM_IHPSG13_2P_256x32_c2_bm_bist \
+		TB_SRAM_MODELS="$(SIM_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"

@@ -8,10 +8,10 @@ set_thread_count 4
 
 # libraries, macros last
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_lef $sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 # Only the plain reset flops may be mapped, since layout swaps each for its
 # sg13g2_sdfrbpq twin. Clock gates come from the RTL alone.

@@ -6,7 +6,7 @@ LAYPNR ?= /usr/local/bin/laypnr
 PYTHON ?= python3
 
 VERIFY_RTL = $(shell grep -v '^ *\#' rtl/files.f)
-VERIFY_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+VERIFY_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
 VERIFY_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(VERIFY_SRAM)_slow_1p08V_125C.lib
 VERIFY_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -122,7 +122,7 @@ define scan_files
 	mkdir -p $(3)
 	{ echo +define+FUNCTIONAL; \
 	  echo $(VERIFY_SRAM_MODELS)/$(VERIFY_SRAM).v; \
-	  echo $(VERIFY_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
+	  echo $(VERIFY_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v; \
 	  echo $(VERIFY_CELLS)/sg13g2_udp.v; \
 	  echo -v $(VERIFY_CELLS)/sg13g2_stdcell.v; \
 	  echo $(1); \
@@ -157,34 +157,60 @@ scan-sim-fail: $(SCAN_NETLIST)
 		test $$status -ne 0 && grep -q "scan: chain 3 expected" $(SCAN_CUT)/scan.log \
 		&& test "$$(grep -c 'arrived intact' $(SCAN_CUT)/scan.log)" = 7
 
-# The 3.0 RTL, through its synthesized netlist, against the RTL of release 2.0.
-# 3.0 keeps every register's cycle behaviour, so the run must prove the two
-# equal (exit 0). The checker proves it with the registers free, not paired one
-# to one, at the outputs and the SRAM pins. A second run against a
-# copy of the 2.0 RTL with one register's next state changed
-# (tests/cases/release_broken.patch) must end in a proved difference at exactly
-# the points listed in tests/cases/release_broken_points.txt.
-RELEASE_RTL_COMMIT ?= abc1d71
+# The 4.0 RTL against the RTL of release 3.0, outside the SRAM wrappers. In
+# both, tile_ram's four wrappers become instances of one black box with the
+# wrapper's ports (tests/cases/sram_bank_box.sv); the 4.0 side is synthesized
+# with that box, the 3.0 side is the reference. Both wrappers are left out, so
+# the run proves only that nothing outside them changed: at the outputs and at
+# the box pins, with the registers free, not paired one to one. What the
+# wrapper does rests on simulation. The run must prove the two equal (exit 0).
+# A second run against a copy of the 3.0 RTL whose almost-full flag loads one
+# entry early (tests/cases/release_broken.patch) must end in a proved
+# difference at exactly the points in tests/cases/release_broken_points.txt.
+RELEASE_RTL_COMMIT ?= 6a69e1f
 RELEASE_RUN = $(VERIFY_REAL)/equivalence_release
-RELEASE_NETLIST ?= $(FLOW_BUILD)/synth/khanka_dve.v
+RELEASE_BOX = $(CURDIR)/tests/cases/sram_bank_box.sv
+RELEASE_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# release RTL job in folder $(1), with patch $(2) applied to the 2.0 sources, if any
+# RTL of folder $(1) with the wrappers of tile_ram boxed; prints the file list
+define boxed_sources
+	sed -i -E 's/^(\s*)sram_[12]p_256x32(\s+u_bank)/\1sram_bank_box\2/' $(1)/rtl/tile_ram.sv
+	test "$$(grep -c '^ *sram_bank_box u_bank' $(1)/rtl/tile_ram.sv)" = 4 || (echo "$(1): four wrappers not boxed"; false)
+	grep -v '^ *#' $(1)/rtl/files.f | grep -v 'rtl/sram_[12]p_256x32.sv' > $(1)/boxed.f
+	echo $(RELEASE_BOX) >> $(1)/boxed.f
+endef
+
+# the 4.0 side, synthesized with the box
+RELEASE_NEW = $(RELEASE_RUN)/new
+$(RELEASE_NEW)/net.v: $(VERIFY_RTL) rtl/files.f $(RELEASE_BOX)
+	rm -rf $(RELEASE_NEW)
+	mkdir -p $(RELEASE_NEW)/rtl
+	cp $(VERIFY_RTL) rtl/files.f $(RELEASE_NEW)/rtl/
+	$(call boxed_sources,$(RELEASE_NEW))
+	cd $(RELEASE_NEW) && gatesyn --top khanka_dve --lib $(RELEASE_PLATFORM_LIB) --blackbox sram_bank_box \
+		--same-polarity --threads 4 --stages st -o net.v $$(sed 's#^rtl/#$(RELEASE_NEW)/rtl/#' boxed.f) \
+		> synth.log 2>&1 || (tail -20 synth.log; false)
+	grep -c "sram_bank_box" $@ | grep -qx 4 || (echo "$@ does not keep the four boxes"; false)
+
+# release job in folder $(1), with patch $(2) applied to the 3.0 sources, if any
 define release_job
 	rm -rf $(1)
 	mkdir -p $(1)/in $(1)/old
 	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(1)/old
 	$(if $(2),patch -p1 -s -d $(1)/old --no-backup-if-mismatch < $(2))
-	cd $(1)/old && gatesyn ref --top khanka_dve $(addprefix --lib ,$(VERIFY_LIBS)) --threads 4 \
-		--findings $(1)/in/ref.findings -o $(1)/in/ref.v $$(grep -v '^ *#' rtl/files.f) \
+	$(call boxed_sources,$(1)/old)
+	cd $(1)/old && gatesyn ref --top khanka_dve --lib $(RELEASE_PLATFORM_LIB) --blackbox sram_bank_box --threads 4 \
+		--findings $(1)/in/ref.findings -o $(1)/in/ref.v $$(cat boxed.f) \
 		> $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; false)
-	cp $(RELEASE_NETLIST) $(1)/in/net.v
-	cp -r $(FLOW_BUILD)/synth/stages $(1)/in/st
+	grep -q "sram_bank_box" $(1)/in/ref.v.boxes || (echo "$(1): the reference has no box"; false)
+	cp $(RELEASE_NEW)/net.v $(1)/in/net.v
+	cp -r $(RELEASE_NEW)/st $(1)/in/st
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: khanka_dve"; \
 	  echo "verilog_design2_top: khanka_dve"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(VERIFY_LIBS)))]"; \
+	  echo "liberty_files: [$(RELEASE_PLATFORM_LIB)]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
@@ -200,12 +226,12 @@ define release_job
 		grep -h "Verdict" $(1)/eqcheck.out; echo "eqcheck exit $$status" > $(1)/exit.log; cat $(1)/exit.log
 endef
 
-equivalence-release: $(RELEASE_NETLIST)
+equivalence-release: $(RELEASE_NEW)/net.v
 	$(call release_job,$(RELEASE_RUN)/released)
 	grep -qx "eqcheck exit 0" $(RELEASE_RUN)/released/exit.log
 
-# a 2.0 RTL whose almost-full flag loads one entry early must be told apart, at that flag
-equivalence-release-fail: $(RELEASE_NETLIST)
+# a 3.0 RTL whose almost-full flag loads one entry early must be told apart, at that flag
+equivalence-release-fail: $(RELEASE_NEW)/net.v
 	$(call release_job,$(RELEASE_RUN)/broken,$(CURDIR)/tests/cases/release_broken.patch)
 	$(PYTHON) tools/eq_points.py --run $(RELEASE_RUN)/broken --log $(RELEASE_RUN)/broken/exit.log \
 		--expect tests/cases/release_broken_points.txt
