@@ -196,6 +196,19 @@ place-repair:
 	$(LAYPNR_ENV) FLOW_SCAN_FREE=1 PROJECT_SDC=constraints/khanka_dve_func.sdc PLACE_STAGE=3_6_place_repair_timing \
 		PLACE_REPORT=place_repaired $(LAYPNR) -exit -threads 4 flow/place_timing.tcl
 
+# the chip's feed points at its TopMetal2 strap pitch over the routed layout,
+# which sign-off's drop analysis reads; the check fails on a committed copy that
+# another layout would change
+FEED_POINTS = signoff/khanka_dve.feed_points.toml
+FEED_ARGS = --pitch 37.8 --width 5.0 --first VDD=39.69 --first VSS=20.79
+feed-points: $(FLOW_STAMPS)/finish
+	$(PYTHON) flow/feed_points.py $(FEED_ARGS) build/flow/results/6_final.def > $(FEED_POINTS)
+
+feed-points-check: $(FLOW_STAMPS)/finish
+	mkdir -p $(FLOW_REPORTS)
+	$(PYTHON) flow/feed_points.py $(FEED_ARGS) build/flow/results/6_final.def > $(FLOW_REPORTS)/feed_points.toml
+	diff -q $(FEED_POINTS) $(FLOW_REPORTS)/feed_points.toml
+
 # setup path classes of clk below 0.1 ns of slack at each stage that exists
 CLASS_STAGES = 3_place 4_cts 5_1_grt 6_final
 path-classes:
@@ -276,6 +289,9 @@ $(SPEF_slow) $(SPEF_fast): $(FLOW_STAMPS)/finish flow/write_spef.tcl
 # laypnr opens each view with a line naming itself and its build, which would
 # change the committed copies at every tool update, so the rule writes its own
 # (1) first line, (2) view
+# the layout revision that the hand-off views name; software sees the same ID
+LAYOUT_REVISION = 4.0, single-port SRAMs
+
 define view_file
 	{ echo '$(1)'; sed '1{/^\(#\|\/\*\) generated-by: laypnr /d}' $(2).raw; } > $(2)
 	rm $(2).raw
@@ -285,7 +301,7 @@ $(HANDOFF)/khanka_dve.lef: $(FLOW_STAMPS)/finish flow/write_abstract.tcl
 	mkdir -p $(HANDOFF)
 	$(LAYPNR_ENV) VIEW_FILE=$@.raw $(LAYPNR) -exit -threads 4 flow/write_abstract.tcl > $(FLOW_BUILD)/logs/abstract.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/logs/abstract.log; false)
-	$(call view_file,# written by make handoff; do not edit,$@)
+	$(call view_file,# khanka_dve layout revision $(LAYOUT_REVISION); written by make handoff; do not edit,$@)
 
 $(HANDOFF)/khanka_dve_%.lib: $(SPEF_slow) $(SPEF_fast) flow/write_timing_view.tcl constraints/khanka_dve_func.sdc
 	grep -v set_driving_cell constraints/khanka_dve_func.sdc > $(HANDOFF)/timing_view_$*.sdc
@@ -293,7 +309,7 @@ $(HANDOFF)/khanka_dve_%.lib: $(SPEF_slow) $(SPEF_fast) flow/write_timing_view.tc
 		$(LAYPNR) -exit -threads 4 flow/write_timing_view.tcl > $(FLOW_BUILD)/logs/timing_view_$*.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/logs/timing_view_$*.log; false)
 	rm $(HANDOFF)/timing_view_$*.sdc
-	$(call view_file,/* written by make handoff; do not edit */,$@)
+	$(call view_file,/* khanka_dve layout revision $(LAYOUT_REVISION); written by make handoff; do not edit */,$@)
 
 $(HANDOFF)/slice_plan.rst: $(FLOW_STAMPS)/finish flow/slice_plan.tcl flow/slice_table.py
 	mkdir -p $(HANDOFF)
@@ -302,7 +318,8 @@ $(HANDOFF)/slice_plan.rst: $(FLOW_STAMPS)/finish flow/slice_plan.tcl flow/slice_
 
 $(HANDOFF)/khanka_dve_spares.txt: $(FLOW_STAMPS)/finish flow/spare_table.py
 	mkdir -p $(HANDOFF)
-	$(PYTHON) flow/spare_table.py --plan $(FLOW_RESULTS)/spare_plan.txt --def $(FLOW_RESULTS)/6_final.def > $@ \
+	$(PYTHON) flow/spare_table.py --plan $(FLOW_RESULTS)/spare_plan.txt --def $(FLOW_RESULTS)/6_final.def \
+		--written-by "make handoff from the routed DEF of layout revision $(LAYOUT_REVISION) and the placement's spare plan" > $@ \
 		|| (rm -f $@; false)
 
 handoff: final $(HANDOFF)/khanka_dve.lef $(HANDOFF)/khanka_dve_slow.lib $(HANDOFF)/khanka_dve_fast.lib \
