@@ -57,7 +57,7 @@ pin-check-fail:
 
 # own checks on the routed design
 own-checks: latency xcheck xweight read-check bench-mutants scan-sim-routed slice-check clock-check utilization-check \
-	spare-check spare-check-fail pin-check pin-check-fail
+	spare-check spare-check-fail pin-check pin-check-fail feed-points-check
 
 # whole sign-off from a clean checkout: release 4.0 to GDS with its post-route
 # timing ECO and hand-off views, the own checks, the view check, equivalence of

@@ -31,6 +31,12 @@ proc eco_report {file title} {
     report_tns -min -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     report_checks -path_delay min -corner fast -to $sram_inputs -format end -group_path_count 5 -digits 3
+    # the one clock pin against the stall path, the fill's address and data, and the read address
+    foreach pins {A_MEN A_REN A_WEN A_ADDR* A_DIN*} {
+        puts "sram pins $pins"
+        report_checks -path_delay min -corner fast -to [get_pins -hierarchical */$pins] -format end -group_path_count 1 -digits 3
+        report_checks -path_delay max -corner slow -to [get_pins -hierarchical */$pins] -format end -group_path_count 1 -digits 3
+    }
     foreach corner {slow fast} {
         report_checks -path_delay max -corner $corner -format end -group_path_count 3 -digits 3
         report_checks -path_delay min -corner $corner -format end -group_path_count 3 -digits 3

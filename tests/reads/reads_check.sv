@@ -5,31 +5,35 @@
 
 module reads_check;
 
-  // macro pins
+  // macro pins: a read is A_MEN and A_REN without A_WEN, a write A_MEN and A_WEN
   logic [3:0] bank_clock;
   logic [3:0] bank_read;
   logic [3:0] bank_write;
   logic [7:0] bank_address [4];
 
-  assign bank_clock[0]   = `READS_DUT.u_tile_ram.u_bank0.u_macro.B_CLK;
-  assign bank_read[0]    = `READS_DUT.u_tile_ram.u_bank0.u_macro.B_MEN;
-  assign bank_address[0] = `READS_DUT.u_tile_ram.u_bank0.u_macro.B_ADDR;
-  assign bank_write[0]   = `READS_DUT.u_tile_ram.u_bank0.u_macro.A_MEN;
+  assign bank_clock[0]   = `READS_DUT.u_tile_ram.u_bank0.u_macro.A_CLK;
+  assign bank_read[0]    = `READS_DUT.u_tile_ram.u_bank0.u_macro.A_MEN & `READS_DUT.u_tile_ram.u_bank0.u_macro.A_REN
+                             & ~`READS_DUT.u_tile_ram.u_bank0.u_macro.A_WEN;
+  assign bank_address[0] = `READS_DUT.u_tile_ram.u_bank0.u_macro.A_ADDR;
+  assign bank_write[0]   = `READS_DUT.u_tile_ram.u_bank0.u_macro.A_MEN & `READS_DUT.u_tile_ram.u_bank0.u_macro.A_WEN;
 
-  assign bank_clock[1]   = `READS_DUT.u_tile_ram.u_bank1.u_macro.B_CLK;
-  assign bank_read[1]    = `READS_DUT.u_tile_ram.u_bank1.u_macro.B_MEN;
-  assign bank_address[1] = `READS_DUT.u_tile_ram.u_bank1.u_macro.B_ADDR;
-  assign bank_write[1]   = `READS_DUT.u_tile_ram.u_bank1.u_macro.A_MEN;
+  assign bank_clock[1]   = `READS_DUT.u_tile_ram.u_bank1.u_macro.A_CLK;
+  assign bank_read[1]    = `READS_DUT.u_tile_ram.u_bank1.u_macro.A_MEN & `READS_DUT.u_tile_ram.u_bank1.u_macro.A_REN
+                             & ~`READS_DUT.u_tile_ram.u_bank1.u_macro.A_WEN;
+  assign bank_address[1] = `READS_DUT.u_tile_ram.u_bank1.u_macro.A_ADDR;
+  assign bank_write[1]   = `READS_DUT.u_tile_ram.u_bank1.u_macro.A_MEN & `READS_DUT.u_tile_ram.u_bank1.u_macro.A_WEN;
 
-  assign bank_clock[2]   = `READS_DUT.u_tile_ram.u_bank2.u_macro.B_CLK;
-  assign bank_read[2]    = `READS_DUT.u_tile_ram.u_bank2.u_macro.B_MEN;
-  assign bank_address[2] = `READS_DUT.u_tile_ram.u_bank2.u_macro.B_ADDR;
-  assign bank_write[2]   = `READS_DUT.u_tile_ram.u_bank2.u_macro.A_MEN;
+  assign bank_clock[2]   = `READS_DUT.u_tile_ram.u_bank2.u_macro.A_CLK;
+  assign bank_read[2]    = `READS_DUT.u_tile_ram.u_bank2.u_macro.A_MEN & `READS_DUT.u_tile_ram.u_bank2.u_macro.A_REN
+                             & ~`READS_DUT.u_tile_ram.u_bank2.u_macro.A_WEN;
+  assign bank_address[2] = `READS_DUT.u_tile_ram.u_bank2.u_macro.A_ADDR;
+  assign bank_write[2]   = `READS_DUT.u_tile_ram.u_bank2.u_macro.A_MEN & `READS_DUT.u_tile_ram.u_bank2.u_macro.A_WEN;
 
-  assign bank_clock[3]   = `READS_DUT.u_tile_ram.u_bank3.u_macro.B_CLK;
-  assign bank_read[3]    = `READS_DUT.u_tile_ram.u_bank3.u_macro.B_MEN;
-  assign bank_address[3] = `READS_DUT.u_tile_ram.u_bank3.u_macro.B_ADDR;
-  assign bank_write[3]   = `READS_DUT.u_tile_ram.u_bank3.u_macro.A_MEN;
+  assign bank_clock[3]   = `READS_DUT.u_tile_ram.u_bank3.u_macro.A_CLK;
+  assign bank_read[3]    = `READS_DUT.u_tile_ram.u_bank3.u_macro.A_MEN & `READS_DUT.u_tile_ram.u_bank3.u_macro.A_REN
+                             & ~`READS_DUT.u_tile_ram.u_bank3.u_macro.A_WEN;
+  assign bank_address[3] = `READS_DUT.u_tile_ram.u_bank3.u_macro.A_ADDR;
+  assign bank_write[3]   = `READS_DUT.u_tile_ram.u_bank3.u_macro.A_MEN & `READS_DUT.u_tile_ram.u_bank3.u_macro.A_WEN;
 
   // lookup stage
   logic        pipe_en;
@@ -136,7 +140,7 @@ module reads_check;
         if (lookup !== 1'b0 && lookup !== 1'b1) begin
           fail(b, $sformatf("lookup unknown (pipe_en %b, lk_valid %b)", pipe_en, lk_valid));
         end else if (bank_read[b] !== 1'b0 && bank_read[b] !== 1'b1) begin
-          fail(b, "B_MEN unknown");
+          fail(b, "read access unknown");
         end else if (lookup) begin
           weight = bank_weight(b);
           if (weight != 0 && !held && !bank_read[b])
