@@ -13,7 +13,7 @@ include tools/verify.mk
 include tools/views.mk
 
 # continuous integration
-test: model-test vectors-check function-ci read-check place floorplan-check equivalence equivalence-test-mode \
+test: model-test vectors-check function-ci read-check wrapper-check wrapper-mutants place floorplan-check equivalence equivalence-test-mode \
 	equivalence-release equivalence-release-fail early
 
 vectors-check:
@@ -56,7 +56,7 @@ pin-check-fail:
 	done
 
 # own checks on the routed design
-own-checks: latency xcheck xweight read-check bench-mutants scan-sim-routed slice-check clock-check utilization-check \
+own-checks: latency xcheck xweight read-check bench-mutants wrapper-check wrapper-mutants scan-sim-routed slice-check clock-check utilization-check \
 	spare-check spare-check-fail pin-check pin-check-fail feed-points-check
 
 # whole sign-off from a clean checkout: release 4.0 to GDS with its post-route
