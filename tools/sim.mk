@@ -213,7 +213,7 @@ READS_MUTANTS ?= tests/cases/read_mutants.txt
 # Directed runs of the checker, each a top module in tests/cases of the same name with the checker
 # inside it and the design alone, for read orders that no run of the bench makes. Each must end with
 # its own line "<module>: PASS", then the checker's PASS line.
-READS_DIRECTED ?= reads_top_bit
+READS_DIRECTED ?= reads_top_bit single_port_top
 READS_DIRECTED_LISTS = $(READS_DIRECTED:%=$(READS_BUILD)/directed/%.f)
 
 .PHONY: read-check read-mutants
@@ -333,3 +333,69 @@ power-analysis-3.0:
 		POWER_RESULTS=build/release_3_0/build/flow/results \
 		POWER_SRC=build/release_3_0 POWER_SRAM=RM_IHPSG13_2P_256x32_c2_bm_bist \
 		TB_SRAM_MODELS="$(SIM_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+
+# Fill and read orders round the single-port SRAM wrapper, one run of tests/cases/single_port_top.sv
+# for each case of WRAPPER_CASES, with the wrapper's assertion live. Each run must exit 0 and end
+# with "single_port_top: PASS".
+WRAPPER_BUILD ?= $(TB_BUILD)/wrapper
+WRAPPER_CASES ?= hit_miss almost_full swap resets
+WRAPPER_MUTANTS ?= tests/cases/wrapper_mutants.txt
+WRAPPER_SIM = poppy sim --threads $(TB_THREADS) --timescale 1ns/1ps --seed $(POPPY_SEED) --top single_port_top
+
+.PHONY: wrapper-check wrapper-mutants
+
+$(WRAPPER_BUILD)/single_port_top.f: tests/cases/single_port_top.sv rtl/files.f tb/bench.mk tools/sim.mk
+	mkdir -p $(WRAPPER_BUILD)/logs
+	for word in $(TB_DEFINES) $(TB_SRAM_MODELS) $(filter-out tb/khanka_dve_tb.sv,$(TB_SOURCES)) $<; do \
+		echo $$word; done > $@
+
+wrapper-check: $(WRAPPER_BUILD)/single_port_top.f
+	@failed=0; count=0; \
+	for case in $(WRAPPER_CASES); do \
+		count=$$((count + 1)); \
+		log=$(WRAPPER_BUILD)/logs/$$case.log; \
+		$(WRAPPER_SIM) -f $< +case=$$case +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		grep -h "^single_port_top: $$case: " $$log; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "single_port_top: PASS" ] && \
+		   ! grep -q 'single_port_top: FAIL\|ProcAssertFail' $$log; then \
+			printf '%-14s PASS\n' $$case; \
+		else \
+			printf '%-14s FAIL exit %d  %s\n' $$case $$status \
+				"$$(grep -m1 'single_port_top: FAIL\|ProcAssertFail\|rror' $$log | cut -c1-160)"; \
+			failed=1; \
+		fi; \
+	done; \
+	test $$count -gt 0 || { echo "wrapper-check: no cases"; failed=1; }; \
+	exit $$failed
+
+# Each line of WRAPPER_MUTANTS (the format of BENCH_MUTANTS, the run a case=<name>) on a copy of its
+# file must fail its run with the message given, "assertion <file>:<line>" standing for a failed
+# immediate assertion there.
+wrapper-mutants: $(WRAPPER_BUILD)/single_port_top.f
+	@test -s "$(WRAPPER_MUTANTS)" || (echo "wrapper-mutants: no cases in '$(WRAPPER_MUTANTS)'"; false)
+	@failed=0; count=0; \
+	while IFS='	' read -r name file change run want; do \
+		case "$$name" in ""|\#*) continue ;; esac; \
+		count=$$((count + 1)); \
+		dir=$(WRAPPER_BUILD)/mutants/$$name; copy=$$dir/$$(basename $$file); mkdir -p $$dir; \
+		sed "$$change" $$file > $$copy; \
+		if cmp -s $$file $$copy; then echo "$$name: the change matched nothing"; failed=1; continue; fi; \
+		grep -qx "$$file" $< || { echo "$$name: $$file is not in the file list"; failed=1; continue; }; \
+		sed "s|^$$file\$$|$$copy|" $< > $$dir/single_port_top.f; \
+		args=$$(echo "+$$run" | sed 's/,/ +/g'); \
+		case "$$want" in "assertion "*) want="$${want#assertion }: $(POPPY_ASSERT_FAIL)" ;; esac; \
+		$(WRAPPER_SIM) -f $$dir/single_port_top.f $$args +period_ns=$(TB_PERIOD_NS) > $$dir/run.log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$dir/run.log)" = "single_port_top: PASS" ] && \
+		   ! grep -q 'single_port_top: FAIL\|ProcAssertFail' $$dir/run.log; then \
+			echo "$$name: survives $$run"; failed=1; \
+		elif grep -qF -- "$$want" $$dir/run.log; then \
+			echo "$$name: caught by $$run: $$(grep -m1 -F -- "$$want" $$dir/run.log | cut -c1-170)"; \
+		else \
+			echo "$$name: caught by $$run, but not with \"$$want\": exit $$status $$(grep -m1 'single_port_top: FAIL\|ProcAssertFail' $$dir/run.log | cut -c1-160)"; \
+			failed=1; \
+		fi; \
+	done < $(WRAPPER_MUTANTS); \
+	test $$count -gt 0 || failed=1; \
+	exit $$failed
