@@ -209,6 +209,15 @@ feed-points-check: $(FLOW_STAMPS)/finish
 	$(PYTHON) flow/feed_points.py $(FEED_ARGS) build/flow/results/6_final.def > $(FLOW_REPORTS)/feed_points.toml
 	diff -q $(FEED_POINTS) $(FLOW_REPORTS)/feed_points.toml
 
+# the SRAM paths of the routed layout by pin class, on the hand-off parasitics
+sram-paths: $(SPEF_slow) $(SPEF_fast)
+	$(LAYPNR_ENV) PDK_ROOT=$(PDK_ROOT) FLOW_DIR=$(CURDIR)/flow PROJECT_SDC=$(CURDIR)/constraints/khanka_dve_func.sdc \
+		SRAM_SLOW_SPEF=$(SPEF_slow) SRAM_FAST_SPEF=$(SPEF_fast) SRAM_PATHS_FILE=$(FLOW_REPORTS)/sram_paths.txt \
+		$(LAYPNR) -exit -threads 4 flow/sram_paths.tcl > $(FLOW_BUILD)/logs/sram_paths.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/logs/sram_paths.log; false)
+	awk '/^(read|pins|worst)/ {print; next} /group clk/ {kind = $$1; shown = 0; next} /\((MET|VIOLATED)\)/ && !shown {print "  " kind ": " $$0; shown = 1}' \
+		$(FLOW_REPORTS)/sram_paths.txt
+
 # setup path classes of clk below 0.1 ns of slack at each stage that exists
 CLASS_STAGES = 3_place 4_cts 5_1_grt 6_final
 path-classes:

@@ -304,7 +304,7 @@ POWER_BUILD ?= build/power
 POWER_SRAM ?= RM_IHPSG13_1P_256x32_c2_bm_bist
 POWER_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(POWER_SRAM)_typ_1p20V_25C.lib
-POWER_SOURCES = $(addprefix $(abspath $(POWER_SRC))/,$(shell grep -v '^ *\#' rtl/files.f) $(TB_CELL_MODELS) tb/khanka_dve_tb.sv)
+POWER_SOURCES = $(addprefix $(abspath $(POWER_SRC))/,$(shell grep -v '^ *\#' $(POWER_SRC)/rtl/files.f) $(TB_CELL_MODELS) tb/khanka_dve_tb.sv)
 
 .PHONY: power-table power-activity power-analysis-3.0
 
