@@ -18,4 +18,12 @@ puts "worst stall path to A_MEN"
 report_checks -path_delay max -corner slow -to [get_pins -hierarchical */A_MEN] -fields {fanout capacitance} -digits 3
 puts "worst fill data path to A_DIN"
 report_checks -path_delay max -corner slow -to [get_pins -hierarchical */A_DIN*] -fields {fanout capacitance} -digits 3
+
+# the test pins as the layout's constraints leave them
+unset_case_analysis [get_ports {test_mode scan_en}]
+set ::env(FLOW_SCAN_FREE) 1
+read_sdc $::env(PROJECT_SDC)
+puts "scan_en against its layout bound"
+report_checks -path_delay max -corner slow -from [get_ports scan_en] -format end -group_path_count 4 -digits 3
+report_checks -path_delay min -corner fast -from [get_ports scan_en] -format end -group_path_count 4 -digits 3
 sta::redirect_file_end
