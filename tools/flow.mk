@@ -215,7 +215,7 @@ sram-paths: $(SPEF_slow) $(SPEF_fast)
 		SRAM_SLOW_SPEF=$(SPEF_slow) SRAM_FAST_SPEF=$(SPEF_fast) SRAM_PATHS_FILE=$(FLOW_REPORTS)/sram_paths.txt \
 		$(LAYPNR) -exit -threads 4 flow/sram_paths.tcl > $(FLOW_BUILD)/logs/sram_paths.log 2>&1 \
 		|| (tail -20 $(FLOW_BUILD)/logs/sram_paths.log; false)
-	awk '/^(read|pins|worst)/ {print; next} /group clk/ {kind = $$1; shown = 0; next} /\((MET|VIOLATED)\)/ && !shown {print "  " kind ": " $$0; shown = 1}' \
+	awk '/^(read|pins|worst|scan_en)/ {print; next} /group / {kind = $$1; shown = 0; next} /\((MET|VIOLATED)\)/ && !shown {print "  " kind ": " $$0; shown = 1}' \
 		$(FLOW_REPORTS)/sram_paths.txt
 
 # setup path classes of clk below 0.1 ns of slack at each stage that exists
