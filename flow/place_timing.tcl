@@ -25,9 +25,9 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
 # stall: tag registers to the SRAMs' read enables and to the fold-stage clock-gate enables
 set tags [get_cells {u_cache_ctrl.tag_value* u_cache_ctrl.tag_valid*}]
 report_checks -path_delay max -from $tags -to [get_pins -hierarchical */A_MEN] -group_path_count 4 -endpoint_path_count 1 \
-    -fields {fanout capacitance} -digits 3 > $reports/${prefix}_stall_b_men.txt
+    -fields {fanout capacitance} -digits 3 > $reports/${prefix}_stall_a_men.txt
 report_checks -path_delay max -to [get_pins -hierarchical */A_MEN] -group_path_count 4 -endpoint_path_count 1 \
-    -fields {fanout capacitance} -digits 3 >> $reports/${prefix}_stall_b_men.txt
+    -fields {fanout capacitance} -digits 3 >> $reports/${prefix}_stall_a_men.txt
 set gates [get_pins {u_fold_unit.gen_stage*.u_stage.u_cg_stage.u_cell/GATE u_fold_unit.u_cg_entry.u_cell/GATE}]
 report_checks -path_delay max -from $tags -to $gates -group_path_count 8 -endpoint_path_count 1 \
     -fields {fanout capacitance} -digits 3 > $reports/${prefix}_stall_clock_gates.txt

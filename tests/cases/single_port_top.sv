@@ -781,8 +781,9 @@ module single_port_top;
     if (errors == 0) begin
       $display("single_port_top: PASS");
       $finish;
+    end else begin
+      $fatal(1, "single_port_top: %0d failure(s)", errors);
     end
-    $fatal(1, "single_port_top: %0d failure(s)", errors);
   end
 
   initial begin
