@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. The metal-only change of release 1.3 was given to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan, and worked through the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks, which added rows S17 to S21. The plan of release 2.0 came with five faults already found against the requirements (rows S22 to S26). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan and the RTL change, who worked through a register write and a swap in one cycle, a gate closed at reset release, scan shift and capture through the new gates, the stall reaching the new enables, hold on the enables, the area and the outline, the held word round fills, swaps, stalls and resets, a full output FIFO and a fill cut short, with simulations of the 2.0 RTL against the 1.3 RTL. Ten cases held; the rest are rows S27 to S31. The plan of release 3.0 came with five faults already found against the requirements (rows S32 to S36). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan, the RTL change and the first 3.0 layouts, who worked through a miss in the cycle after a hit, a stall released while a fill beat lands, the held word across a fill and a stall, reset release, scan shift and the shift-mode hold with the changed tree, the area and the outline, unknown values from the resampler change and the almost-full choice, with a simulation of the 3.0 and 2.0 RTL side by side through the twelve runs of the bench. Eleven cases held; the rest are rows S37 to S45. Rows of releases 1.1 to 1.3 name targets as they stand at those releases' commits. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
+The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. The metal-only change of release 1.3 was given to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan, and worked through the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks, which added rows S17 to S21. The plan of release 2.0 came with five faults already found against the requirements (rows S22 to S26). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan and the RTL change, who worked through a register write and a swap in one cycle, a gate closed at reset release, scan shift and capture through the new gates, the stall reaching the new enables, hold on the enables, the area and the outline, the held word round fills, swaps, stalls and resets, a full output FIFO and a fill cut short, with simulations of the 2.0 RTL against the 1.3 RTL. Ten cases held; the rest are rows S27 to S31. The plan of release 3.0 came with five faults already found against the requirements (rows S32 to S36). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan, the RTL change and the first 3.0 layouts, who worked through a miss in the cycle after a hit, a stall released while a fill beat lands, the held word across a fill and a stall, reset release, scan shift and the shift-mode hold with the changed tree, the area and the outline, unknown values from the resampler change and the almost-full choice, with a simulation of the 3.0 and 2.0 RTL side by side through the twelve runs of the bench. Eleven cases held; the rest are rows S37 to S45. The plan of release 4.0 came with six faults already found against the requirements (rows S46 to S51), and the review of 3.0 added row S52. It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan, the RTL change and the first 4.0 layout, who worked through a read and a fill write meeting on one bank in any cycle (the last beat included), the repeat of the lookup, a swap and each reset during a fill, the held word and the capture registers across a fill, scan shift with the new enables, hold on ``A_MEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN`` with the one clock pin, the area and the outline, the power goals and the new floorplan's paths, with a simulation of the 4.0 and 3.0 RTL side by side through the twelve runs of the bench (533,436 cycles, every port, enable, bank output and capture register equal, in two states). Six cases held, scan shift by reasoning alone; the power goals did not hold as the plan stated them, and the faults found are rows S53 to S56. Rows of releases 1.1 to 1.3 name targets as they stand at those releases' commits. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
 
 Plan
 ----
@@ -313,3 +313,58 @@ Specification
      - minor
      - both sections state the keep rule, its window and that the pins then keep their places; the trunk's 3.0 position is given
      - ``make utilization-check``; ``make pin-check`` with positions
+   * - S46
+     - release 4.0: hold repair at the fast corner may put a delay cell on ``A_MEN``, since its write branch comes straight from the beat registers, but ``A_MEN`` also carries the read enable from the tag compare, the stall path, where no delay cell may go
+     - serious
+     - hold on the write branch is repaired before the gate that joins it to the read enable, never on ``A_MEN``; the stall-path search starts from every pin that the read enable can reach (``A_MEN`` and ``A_REN``), leaves out the nets whose every source is a source of ``A_WEN``, and the read address is padded at the address select's output
+     - sign-off hold and setup of ``A_MEN`` and ``A_REN`` (run 31); ``make stall-check`` on the routed netlist; ``make sram-paths``
+   * - S47
+     - release 4.0: the 3.0 clock plan buffers ``B_CLK`` against its capture registers and leaves ``A_CLK`` on the free tree, but the single-port macro's one clock pin launches the read, captures the read enable and address (the stall path) and captures the fill's data and address from the beat registers behind their gate
+     - major
+     - ``A_CLK`` is buffered to within 0.1 ns ahead of its latest capture register and checked within 0.2 ns of every one, ``A_MEN`` and ``A_REN`` must hold without a delay cell, and ``A_DIN`` and ``A_ADDR`` with the 0.1 ns margin
+     - ``make clock-check`` (widest gap 0.109 ns); sign-off slack at both corners; ``make sram-paths`` (``A_MEN`` hold +0.179 ns, ``A_ADDR`` +0.183 ns, ``A_DIN`` +0.147 ns, run 31)
+   * - S48
+     - release 4.0: the floorplan's keep rule holds the 3.0 die only while the netlist fills it to within 0.5 points of 53%, and the 4.0 netlist fills it to 41.09%, so the outline must be derived again and the pin places move
+     - major
+     - the outline is derived from the 4.0 netlist (die 1,374.36 x 926.10 um); the pins keep the 3.0 LEF's names, sides, layers and order, and the pin check compares without places
+     - ``make utilization-check``; ``make pin-check`` against the 3.0 LEF, with ``make pin-check-fail`` failing on two pins swapped
+   * - S49
+     - release 4.0: the chip's feed points in the sign-off configuration belong to the 3.0 die, and 423 of its 2,187 points lie outside the 4.0 die, so the drop would be fed where the block has no strap
+     - serious
+     - the points are made again from the 4.0 layout at the chip's strap pitch (1,704 points), and the integration notes give the new crossings
+     - sign-off ``ir`` (run 31); ``make feed-points-check``, which failed on the 3.0 copy
+   * - S50
+     - release 4.0: an equivalence run of the 4.0 RTL against the 3.0 RTL with both wrappers as black boxes compares identical text, so it passes whatever the wrapper does; a wrapper that writes through on fills passes it
+     - major
+     - the run is described as proving only that nothing outside the wrapper changed; the wrapper's behaviour rests on simulation
+     - ``make equivalence-release`` and ``-fail``; the locked bench; ``make wrapper-check`` with the wrapper's assertion live; ``make wrapper-mutants``
+   * - S51
+     - release 4.0: the power figures were first taken to leave out the macros' own energy, but the kit's Liberty view gives ``A_CLK`` an energy per edge by enable, and the 3.0 figures include it
+     - minor
+     - the SRAM line of the 4.0 power table comes from sign-off's power with the kit's tables and stands beside that of 3.0
+     - physical design, section Power (run 31; ``make power-analysis-3.0`` after ``make release-3.0``)
+   * - S52
+     - release 3.0: the layout's constraints gave ``scan_en`` no setup check, so its tree was timed in no run, while sign-off holds it by case analysis in both modes and ``scan_en`` changes between shift and capture at the tester's rate
+     - minor
+     - from 4.0 the layout bounds ``scan_en`` by the shift period less its shift-mode input budget (30 ns); the physical design document says what the bound covers and what stays untimed
+     - ``make sram-paths`` (the tree ends 26.08 ns inside the bound, run 31)
+   * - S53
+     - release 4.0: the SRAM line of sign-off's power comes from the kit's energy per edge by enable, but the power run gets each pin's duty and toggle rate alone, so a state such as ``A_MEN`` and ``A_WEN`` high with ``A_REN`` low is priced as a product of separate duties. 3.0 drives ``B_MEN`` alone and ``A_MEN`` and ``A_WEN`` from one net, and its 448 fill writes (15.0 nJ) come out near zero; 4.0's duties price its macros at 0.9646 mW against 0.9156 mW for 3.0 (+11.1 nJ over the workload), while the workload's enable counts give 220.05 nJ for 4.0 and 220.19 nJ for 3.0
+     - minor
+     - the physical design document says what the SRAM line is computed from and gives the energy from the enable counts beside it for both releases; the 4.0 energy goal is judged on sign-off's figure, which carries the extra 11 nJ
+     - physical design, section Power (run 31 beside run 30)
+   * - S54
+     - release 4.0: the commit that moved ``tile_ram`` onto the single-port wrapper says the bench passes, but its bench make file and the simulator's make include still named the two-port model, so that commit alone does not build the bench; the pass came from a working tree in which both had changed. Sign-off's bench builds from ``design.json``, which names the new macro, so it does not show this
+     - minor
+     - the next two commits carry both changes; a commit is released only from a clean checkout that builds and passes
+     - run 32 (``make signoff`` on a clean checkout of the release commit)
+   * - S55
+     - release 4.0: two-port names outlived the change: the ``tile_ram`` comment on ``B_DOUT``, the placed report of the paths into ``A_MEN`` written as ``place_stall_b_men.txt`` and the tools README's ``B_CLK`` balancing
+     - minor
+     - the comment, the report's name and the README name ``A_DOUT``, ``A_MEN`` and ``A_CLK``
+     - a search for ``B_MEN``, ``B_CLK`` and ``B_DOUT`` outside the run records and the rows of earlier releases
+   * - S56
+     - release 4.0: the directed run ``single_port_top`` ended a passing run with ``$finish`` followed by ``$fatal`` in the same block; a simulator that completes the time step after ``$finish`` (Verilator 5.046) then also prints a failed assertion after PASS, though it exits 0
+     - minor
+     - the ``$fatal`` stands in the else branch of the error check, so a passing run ends with PASS alone
+     - ``make wrapper-check``, whose four cases report no failed assertion

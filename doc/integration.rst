@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-``khanka_dve`` is delivered as a hardened block, and the chip places two instances of it, one for each DVE channel. It is one flat level with four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs, its own power grid up to TopMetal1 and signal routing on Metal2 to Metal5. Metal1 and TopMetal1 carry only the supply grid, and TopMetal2 above the block is free for the chip.
+``khanka_dve`` is delivered as a hardened block, and the chip places two instances of it, one for each DVE channel. It is one flat level with four ``RM_IHPSG13_1P_256x32_c2_bm_bist`` single-port SRAMs, its own power grid up to TopMetal1 and signal routing on Metal2 to Metal5. Metal1 and TopMetal1 carry only the supply grid, and TopMetal2 above the block is free for the chip.
 
-Release 3.0 is the block's 148.5 MHz speed grade: the function, ports and registers of releases 2.0 and 1.3 (``ID`` 0x4B44_5603), so software sees no difference, closed with ``clk`` at 6.734 ns instead of 7.1428 ns. It is a new layout of all layers in the 2.0 footprint: the same die and core, and every pin at its 2.0 name, side, layer and position, so the block drops into the chip's 2.0 slot with new masks and the 3.0 views. The chip must clock it at 148.5 MHz and balance its port partners to the 3.0 arrivals (section Clocks). The figures below are from run 28 in ``runs/``, the whole sign-off of the 3.0 layout, and from the hand-off views written from that layout, unless another run is named.
+Release 4.0 is the block's cost-reduced derivative. It has the function, ports, registers, power recovery and clock of release 3.0 cycle for cycle, ``ID`` 0x4B44_5603 included, so the same software runs on it and sees no difference. Each tile bank is now a single-port SRAM, and the die is 1,374.36 x 926.10 um, 22.1% smaller than the 1,560.12 x 1,047.06 um of releases 2.0 and 3.0. Every pin keeps its name, side, layer and order along its side, but the pin positions, the supply straps and the crossings of the chip's grid move with the die (sections Outline, Power and Pins), and the clock arrivals change (section Clocks). The chip therefore needs a new placement of the block, all masks new and the 4.0 views, and must balance the port partners to the 4.0 arrivals. The figures below are those of the 4.0 layout: its committed hand-off views, the own checks on it, and run 31 in ``runs/``, its whole sign-off, where a figure names that run.
 
 Outline
 -------
@@ -11,22 +11,33 @@ Outline
 ============================ ====================================================================
 item                         value
 ============================ ====================================================================
-die                          1,560.12 x 1,047.06 um (1,633,539 um2), origin at the south-west corner
-core (cell rows)             1,536.96 x 1,024.38 um, from (11.52, 11.34) to (1,548.48, 1,035.72) um
+die                          1,374.36 x 926.10 um (1,272,795 um2), origin at the south-west corner
+core (cell rows)             1,351.68 x 903.42 um, from (11.34, 11.34) to (1,363.02, 914.76) um
 signal pins                  220 on the die edge: 84 north and 20 south on Metal2, 34 east and 82 west on Metal3
 supply pins                  ``VDD`` and ``VSS``, vertical straps on TopMetal1 (see Power)
 obstructed layers            Metal1 to TopMetal1
 free for the chip            TopMetal2
 ============================ ====================================================================
 
-The die is that of 2.0; the die of releases 1.0 to 1.3 was 1,583.64 x 1,062.18 um. ``make pin-check`` holds the 3.0 LEF to the 2.0 LEF kept in ``views/release_2_0/``, and fails on a signal pin that is missing or extra, on another side or layer, out of order along its side, or, since the outline is the same, with any shape other than in 2.0.
+The die is new in 4.0. Releases 2.0 and 3.0 had 1,560.12 x 1,047.06 um (1,633,539 um2) and releases 1.0 to 1.3 1,583.64 x 1,062.18 um. The pins keep the names, sides, layers and order along each side of 3.0, which are those of 1.3. Each side's pins keep their 3.0 spacing and are centred in the window of their interface, which follows the SRAM column and the outline. Only the east window is shorter than the 3.0 span of its pins, so there the spacing is scaled by 0.883. Positions are rounded to the track pitch (0.48 um on the north and south edges, 0.42 um on the east and west edges), which puts the first east pin 0.18 um below its window.
+
+====== ================================== ==================== ===================== ======================
+edge   interface                          window (um)          pins                  first to last (um)
+====== ================================== ==================== ===================== ======================
+north  fill port                          605.76 to 895.76     84                    710.88 to 790.56
+east   pixel output                       376.92 to 550.78     34                    376.74 to 550.62
+south  scan, ``test_mode`` and ``rst_n``  287.36 to 667.36     19, ``clk`` at 687.36 288.00 to 667.20
+west   register port and ``field_start``  185.22 to 740.88     82                    429.24 to 497.28
+====== ================================== ==================== ===================== ======================
+
+In 3.0 the same pins spanned 610.56 to 690.24 um on the north edge, 425.46 to 622.44 um on the east, 380.64 to 759.84 um on the south with ``clk`` at 780.00 um, and 489.72 to 557.76 um on the west. ``make pin-check`` holds the 4.0 LEF to the 3.0 LEF kept in ``views/release_3_0/``, and fails on a signal pin that is missing or extra, on another side or layer, or out of order along its side. Since the outline changed, it compares no positions. ``make pin-check-fail`` requires it to fail on a copy with two pins swapped and on six other bad copies.
 
 The fill port is on the north edge west of the SRAM column, the pixel output on the east edge, the register port and ``field_start`` on the west edge, and ``clk``, ``rst_n`` and the test pins on the south edge. Every pin, with its layer and position, is listed in the section Pins at the end.
 
 Power
 -----
 
-The block's supply pins are 40 ``VDD`` and 41 ``VSS`` straps on TopMetal1, vertical, 2.2 um wide and alternating at a pitch of 37.8 um per net. The ``VSS`` straps are centred from x = 25.12 to 1,537.12 um and the ``VDD`` straps from x = 44.02 to 1,518.22 um, and the straps run from about y = 10.7 to 1,036.4 um. The chip feeds them from a grid of horizontal TopMetal2 straps, which joins a TopMetal1 strap of its own net at every crossing, and nowhere else.
+The block's supply pins are 35 ``VDD`` and 36 ``VSS`` straps on TopMetal1, vertical, 2.2 um wide and alternating at a pitch of 37.8 um per net. The ``VSS`` straps are centred from x = 25.12 to 1,348.12 um and the ``VDD`` straps from x = 44.02 to 1,329.22 um, and the straps run from about y = 10.7 to 915.0 um. The chip feeds them from a grid of horizontal TopMetal2 straps, which joins a TopMetal1 strap of its own net at every crossing, and nowhere else.
 
 The grid below is the one the block's drop was analysed with. Positions are in the block's coordinates.
 
@@ -36,27 +47,27 @@ item                             value
 direction                        horizontal, across the TopMetal1 straps
 width                            5.0 um
 pitch                            37.8 um per net, ``VSS`` and ``VDD`` alternating 18.9 um apart
-first ``VSS`` strap              centred at y = 20.79 um, 27 straps up to y = 1,003.59 um
-first ``VDD`` strap              centred at y = 39.69 um, 27 straps up to y = 1,022.49 um
+first ``VSS`` strap              centred at y = 20.79 um, 24 straps up to y = 890.19 um
+first ``VDD`` strap              centred at y = 39.69 um, 24 straps up to y = 909.09 um
 vias at each crossing            two TopVia2 cuts, one above the other
-crossings                        1,080 on ``VDD``, 1,107 on ``VSS``
-TopMetal2 density                26.4% over the core, 25.8% over the die
+crossings                        840 on ``VDD``, 864 on ``VSS`` (1,704; 3.0 had 2,187)
+TopMetal2 density                26.6% over the core, 25.9% over the die
 ================================ ==============================================================
 
-The width is the largest that keeps the normal TopMetal2 space of 2.0 um (TM2.b), since a line wider than 5.0 um must keep 5.0 um from a neighbour that runs beside it for more than 50 um (TM2.bR). A TopVia2 cut is 0.9 um square and needs 0.5 um of metal around it on both layers (TV2.a, TV2.c, TV2.d). The 2.2 um TopMetal1 strap therefore takes one cut across its width (1.9 um), and the 5.0 um TopMetal2 strap takes two along its width at the 1.06 um space (3.86 um, TV2.b). The pitch repeats that of the TopMetal1 straps, so each net's grid has square cells and no point of a strap lies more than 18.9 um from a crossing, except at the straps' ends (at most 28.57 um on ``VDD`` at the south end and 32.35 um on ``VSS`` at the north end). The lowest of the 54 straps lies 9.45 um above the core's south edge and the highest 13.23 um below its north edge. A further ``VSS`` strap, at y = 1,041.39 um, would lie beyond the ends of the TopMetal1 straps. Together the straps cover 26.4% of TopMetal2 over the core, above the 25% minimum density (TM2.c) and well below the 70% maximum (TM2.d).
+The width is the largest that keeps the normal TopMetal2 space of 2.0 um (TM2.b), since a line wider than 5.0 um must keep 5.0 um from a neighbour that runs beside it for more than 50 um (TM2.bR). A TopVia2 cut is 0.9 um square and needs 0.5 um of metal around it on both layers (TV2.a, TV2.c, TV2.d). The 2.2 um TopMetal1 strap therefore takes one cut across its width (1.9 um), and the 5.0 um TopMetal2 strap takes two along its width at the 1.06 um space (3.86 um, TV2.b). The pitch repeats that of the TopMetal1 straps, so each net's grid has square cells and no point of a strap lies more than 18.9 um from a crossing, except at the straps' ends (at most 28.57 um on ``VDD`` at the south end and 24.79 um on ``VSS`` at the north end). The lowest of the 48 straps lies 9.45 um above the core's south edge and the highest 5.67 um below its north edge. A further ``VSS`` strap, at y = 927.99 um, would lie beyond the die. Together the straps cover 26.6% of TopMetal2 over the core, above the 25% minimum density (TM2.c) and well below the 70% maximum (TM2.d).
 
-Sign-off feeds each net at these crossings, on TopMetal1 at the strap's centre (``[power] sources`` in ``signoff/khanka_dve.feed_points.toml``, written by ``flow/feed_points.py --pitch 37.8 --width 5.0 --first VDD=39.69 --first VSS=20.79`` from the routed DEF of 2.0; the 3.0 DEF gives the same points, since die and straps are those of 2.0). Drops add, so the 3% budget is split between the block and the chip's grid:
+Sign-off feeds each net at these crossings, on TopMetal1 at the strap's centre (``[power] sources`` in ``signoff/khanka_dve.feed_points.toml``). ``make feed-points`` writes them from the routed DEF of 4.0 with ``flow/feed_points.py --pitch 37.8 --width 5.0 --first VDD=39.69 --first VSS=20.79``, the chip's pitch and offsets as before. The points of 2.0 and 3.0 no longer serve, since 423 of their 2,187 crossings lie outside the 4.0 die. ``make feed-points-check`` fails when the committed points differ from those that the layout gives, and it failed on the 3.0 copy. Drops add, so the 3% budget is split between the block and the chip's grid:
 
-======= ============================== ======================== ==========================
-net     block's drop at the crossings  block's share            chip's share
-======= ============================== ======================== ==========================
-``VDD`` 0.0433% (0.520 mV)             0.10% (1.2 mV)           2.90% (34.8 mV)
-``VSS`` 0.0323% (0.388 mV)             0.10% (1.2 mV)           2.90% (34.8 mV)
-======= ============================== ======================== ==========================
+======= ======================================================== ============== ===============
+net     block's drop at the crossings, run 31                    block's share  chip's share
+======= ======================================================== ============== ===============
+``VDD`` 0.040% (0.48 mV) 0.10% (1.2 mV) 2.90% (34.8 mV)
+``VSS`` 0.037% (0.45 mV) 0.10% (1.2 mV) 2.90% (34.8 mV)
+======= ======================================================== ============== ===============
 
-The drop is that of the testbench's workload at the typical corner (1.20 V) with ``clk`` at 148.5 MHz, at which the block draws 28.48 mW, 6,478 nJ over the workload (26.97 mW at 140 MHz in release 2.0, run 21, and 44.24 mW in release 1.3, run 18), about 0.007 mW of it leakage. The workload's energy is that of 2.0 within 0.5%, so the power grows with the clock. The activity comes from a simulation without cell delays, which leaves out glitch power. The physical design document, section Power, gives the breakdown.
+The drop is that of the testbench's workload at the typical corner (1.20 V) with ``clk`` at 148.5 MHz, at which the block draws 28.43 mW, 6,466 nJ over the workload, about 0.007 mW of it leakage (run 31). Release 3.0 drew 28.48 mW and 6,478 nJ (run 28), which are the goals of 4.0, release 2.0 26.97 mW at 140 MHz (run 21) and release 1.3 44.24 mW (run 18). The figures include the SRAMs' own energy, from the kit's Liberty tables by enable. An idle edge of a macro, with ``A_REN`` alone high, costs 0.30 pJ as it did in 3.0 with ``B_REN`` high, about 41 nJ of the workload for the four macros (specification, section Memory). The activity comes from a simulation without cell delays, which leaves out glitch power. The physical design document, section Power, gives the breakdown.
 
-The split was set on the layout of releases 1.0 to 1.3, whose drop, fed at the crossings of its own grid of this kind, was 0.0424% (0.509 mV) on ``VDD`` and 0.0385% (0.462 mV) on ``VSS`` at 44.22 mW (run 13). The block's share was a little over twice that drop, and held for up to 2.3 times that workload's current, which left room for glitch power and a heavier workload. Releases 2.0 and 3.0 keep the same shares. The chip's share covers everything from the pads to the TopMetal1 straps, including the TopMetal2 straps over the block and the TopVia2 cuts at the crossings, which are not part of the block's figure.
+The split was set on the layout of releases 1.0 to 1.3, whose drop, fed at the crossings of its own grid of this kind, was 0.0424% (0.509 mV) on ``VDD`` and 0.0385% (0.462 mV) on ``VSS`` at 44.22 mW (run 13). The block's share was a little over twice that drop, and held for up to 2.3 times that workload's current, which left room for glitch power and a heavier workload. Releases 2.0 to 4.0 keep the same shares. The chip's share covers everything from the pads to the TopMetal1 straps, including the TopMetal2 straps over the block and the TopVia2 cuts at the crossings, which are not part of the block's figure.
 
 The chip may place its grid at another offset with the same pitch. The crossings then move along the straps by less than a pitch, which on the 1.x layout changed the block's drop by less than 0.01 mV (run 13).
 
@@ -67,18 +78,18 @@ Clocks
 
 The insertion delay from each clock pin to the block's registers and SRAM clock pins is:
 
-=========== ========== ======================= ========================= ==================================
-clock       corner     sign-off, mean arrival  views, earliest to latest own check, with 5% derates
-=========== ========== ======================= ========================= ==================================
-``clk``     slow       1.909 ns                1.723 to 1.989 ns         1.672 to 2.127 ns, skew 0.455 ns
-``clk``     typical    1.207 ns
-``clk``     fast       0.820 ns                0.734 to 0.830 ns
-``cfg_clk`` slow       0.570 ns                0.530 to 0.539 ns         0.539 to 0.606 ns, skew 0.067 ns
-``cfg_clk`` typical    0.361 ns
-``cfg_clk`` fast       0.245 ns                0.226 to 0.232 ns
-=========== ========== ======================= ========================= ==================================
+=========== ======= ======================================= ========================= ================================
+clock       corner  sign-off, mean arrival, run 31          views, earliest to latest own check, with 5% derates
+=========== ======= ======================================= ========================= ================================
+``clk``     slow    1.797 ns        1.689 to 1.862 ns         1.640 to 1.995 ns, skew 0.355 ns
+``clk``     typical 1.131 ns
+``clk``     fast    0.768 ns        0.709 to 0.777 ns
+``cfg_clk`` slow    0.524 ns    0.468 to 0.478 ns         0.497 to 0.559 ns, skew 0.062 ns
+``cfg_clk`` typical 0.341 ns
+``cfg_clk`` fast    0.241 ns    0.211 to 0.220 ns
+=========== ======= ======================================= ========================= ================================
 
-The sign-off figure is the mean arrival at the block's port registers, from which every port budget counts. Sign-off and the own check time the block with the functional constraints, which drive the clock pin with ``sg13g2_buf_4``, so their figures include that driver's delay and the transition it gives. The own check (``make clock-check``) reads the slow SPEF of the views with the 5% derates, against limits of 2.7 ns for insertion and 0.6 ns for skew. It also holds each SRAM's ``B_CLK`` within 0.2 ns of its capture registers at nominal delay, and the widest gap is 0.146 ns (bank 3). The arrivals differ from those of 2.0 by up to 0.1 ns, so a chip that balanced its partners to the 2.0 views must balance them again to these. The views' figures are the latency arcs of the rising clock at an ideal input edge and without derates, which is why they lie earlier. No view and no own check exist for the typical corner.
+The sign-off figure is the mean arrival at the block's port registers, from which every port budget counts. Sign-off and the own check time the block with the functional constraints, which drive the clock pin with ``sg13g2_buf_4``, so their figures include that driver's delay and the transition it gives. The own check (``make clock-check``) reads the slow SPEF of the views with the 5% derates, against limits of 2.7 ns for insertion and 0.6 ns for skew. It also holds each SRAM's ``A_CLK`` within 0.2 ns of its capture registers at nominal delay, and the widest gap is 0.109 ns (bank 0). The own check's figures come from the layout of the committed views. The arrivals are up to 0.13 ns earlier than those of 3.0, so a chip that balanced its partners to the 3.0 views must balance them again to these. The views' figures are the latency arcs of the rising clock at an ideal input edge and without derates, which is why they lie earlier. No view and no own check exist for the typical corner.
 
 The frame store and the keyer exchange data with the block on ``clk``, and the register-port host on ``cfg_clk``. The budgets hold as given only when the chip's clock reaches the partner's port registers at the block's mean arrival. The chip therefore balances the partners to that arrival at every corner, and must at least keep them within the block's own window, from the earliest to the latest latency of the views, read at the chip's clock transition and derates, at the slow and at the fast corner. A partner clocked later than the mean by d loses d of setup on its paths into the block and d of hold on its paths out of it. One clocked earlier by d loses d of hold into the block and d of setup out of it. The chip's timing with the views counts these offsets itself, since the views' arcs start at the block's clock pins.
 
@@ -154,29 +165,29 @@ chain input            output            clock       length
 7     ``scan_in[7]``   ``scan_out[7]``   ``cfg_clk`` 83
 ===== ================ ================= =========== ======
 
-The chains hold every flip-flop of the block except the 68 spare flip-flops of 3.0, which are in no chain. The lengths are those of 2.0, but the order of the flip-flops along each chain follows the new placement, so the chip's scan patterns must be generated again for 3.0.
+The chains hold every flip-flop of the block except the 61 spare flip-flops of 4.0, which are in no chain. The lengths are those of 2.0 and 3.0, but the order of the flip-flops along each chain follows the 4.0 placement, so the chip's scan patterns must be generated again for 4.0.
 
 The SRAMs' BIST and test pins are tied inside the block (in the RTL wrapper of each SRAM), and none reaches the block's edge:
 
-====================================================================== ============
-SRAM pins, ports A and B alike                                         tied to
-====================================================================== ============
-``A_BIST_EN``, ``B_BIST_EN``                                           0
-``A_BIST_CLK``, ``B_BIST_CLK``                                         0
-``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, and the same on B      0
-``A_BIST_ADDR``, ``B_BIST_ADDR`` (8 bits)                              0
-``A_BIST_DIN``, ``B_BIST_DIN``, ``A_BIST_BM``, ``B_BIST_BM`` (32 bits) 0
-``A_DLY``, ``B_DLY``                                                   1
-====================================================================== ============
+====================================================== ============
+SRAM pins                                              tied to
+====================================================== ============
+``A_BIST_EN``, ``A_BIST_CLK``                          0
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``         0
+``A_BIST_ADDR`` (8 bits)                               0
+``A_BIST_DIN``, ``A_BIST_BM`` (32 bits)                0
+``A_DLY``                                              1
+``A_BM`` (32 bits)                                     1
+====================================================== ============
 
-Port A only writes and port B only reads, so ``A_REN``, ``B_WEN``, ``B_DIN`` and ``B_BM`` are tied to 0, ``B_REN`` and every bit of ``A_BM`` to 1, and ``A_DOUT`` is left open.
+Each SRAM has one port, which writes the fills and reads the footprints. ``A_MEN``, ``A_WEN``, ``A_REN`` and ``A_ADDR`` are driven from the write and read enables, and ``A_DOUT`` carries the read data (specification, section Memory). Releases 1.0 to 3.0 had two-port SRAMs whose port A only wrote and port B only read.
 
 Spare cells
 -----------
 
-The layout carries spare cells, so that a small logic change can be made in the metal and via masks alone. The flow places them after global placement with the plan rules of release 1.2, and the 3.0 layout has 936 spares and 268 tie cells in 134 clusters (2.0: 982 and 280 in 140). Their inputs are tied and their outputs open. The physical design document (section Spare cells) derives the mix, the grid and the reach.
+The layout carries spare cells, so that a small logic change can be made in the metal and via masks alone. The flow places them after global placement with the plan rules of release 1.2, and the 4.0 layout has 870 spares and 248 tie cells in 124 clusters (3.0: 936 and 268 in 134, 2.0: 982 and 280 in 140). Their inputs are tied and their outputs open. The physical design document (section Spare cells) derives the mix, the grid and the reach.
 
-There are two cluster types, 66 of type G and 68 of type R in 3.0, laid out as a checkerboard at a pitch of 125 um, with rows at half that pitch along the SRAM channels and extra clusters over the configuration registers and the cache controller. The plan's reach is 165 um, and ``make spare-check`` fails when a logic cell lies farther than that from every spare of some kit cell.
+There are two cluster types, 63 of type G and 61 of type R in 4.0, laid out as a checkerboard at a pitch of 125 um, with rows at half that pitch along the SRAM channels and extra clusters over the configuration registers and the cache controller. The plan's reach is 165 um, and ``make spare-check`` fails when a logic cell lies farther than that from every spare of some kit cell.
 
 ============ ==============================================================================================
 type         spares
@@ -185,33 +196,31 @@ G            2 ``inv_1``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``nand3_1``, ``a21
 R            ``sdfrbpq_1``, ``mux2_1``, ``buf_8``, ``xor2_1``, ``xnor2_1``, ``nor3_1``
 ============ ==============================================================================================
 
-The map shows the cluster points in 50 um squares, north up, with ``#`` for the SRAMs (``python3 flow/spare_table.py --plan build/flow/results/spare_plan.txt --def build/flow/results/6_final.def --map 50``). Where two points share a square the map shows one, so 126 of the 134 of 3.0 appear.
+The map shows the cluster points in 50 um squares, north up, with ``#`` for the SRAMs (``python3 flow/spare_table.py --plan build/flow/results/spare_plan.txt --def build/flow/results/6_final.def --map 50 --macro-lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef``). The map takes the SRAM's size from its LEF, and since 4.0 it stops without ``--macro-lef``. Where two points share a square the map shows one, so 116 of the 124 of 4.0 appear.
 
 .. code-block:: text
 
-   ............G...###############.
-   .............R..###############.
-   ...G..R.G..R.G.G###############.
-   .....R.G..R.G...###############.
-   .G.R..G.R..G.R.RGRGR.GRGR.GRGR..
-   .....G.R..G.R...###############.
-   ................###############.
-   GR.G..R.G..R.G.G###############.
-   .....R.G..R.G..R###############.
-   RG.R..G.R..G.R.RRG.RGRG.RGRG.RG.
-   ...............G.R..............
-   ................GRGR.GRGR.GRGR..
-   GR.G..R.G..R.G.G###############.
-   ...............R###############.
-   RG.R..G.R..G.R.R###############.
-   ................###############.
-   G...............GRGR.GRGR.GRGR..
-   .R.G..R.G..R.G.G................
-   ................###############.
-   ...R..G.R..G.R.R###############.
-   .......R........###############.
+   ..................#########.
+   ....G.R.......G...#########.
+   .G.R..G.RG.R.R..GG#########.
+   .......R..G.R..G..#########.
+   ..................GRGR.GRG..
+   GR.G..R.G..R.G..RR#########.
+   .......G..R.G..R..#########.
+   RG.R..G.R..G.R..GG#########.
+   .......R..G.R..G..RG.RGRG.R.
+   ............................
+   GR.G..R.G..R....RRGRGR.GRG..
+   ............G..R.G########R.
+   RG.R..G.R..G.R..GG#########.
+   ............R..G.R#########.
+   ..................#########.
+   .R.G..R.G..R.G..RRGRGR.GRG..
+   ............G..R.G#########.
+   ...R..G.R..G.R..GG#########.
+   ......R.G..R.G....#########.
 
-Each spare is named ``spare_<cluster>_<index>`` and has its kit cell as master. Each cluster's ``tie_<cluster>_lo`` and ``tie_<cluster>_hi`` drive the nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``, which carry the spares' inputs, at most 8 each. The spares, ties and tie nets are marked do-not-touch in the database, so a repair leaves them alone. The spare table ``views/khanka_dve_spares.txt`` lists every spare and tie with its kit cell, cluster, position (origin, um) and orientation, and is written by ``make handoff`` from the routed DEF and the placement's spare plan. Every spare of 3.0 is free.
+Each spare is named ``spare_<cluster>_<index>`` and has its kit cell as master. Each cluster's ``tie_<cluster>_lo`` and ``tie_<cluster>_hi`` drive the nets ``spare_<cluster>_lo`` and ``spare_<cluster>_hi``, which carry the spares' inputs, at most 8 each. The spares, ties and tie nets are marked do-not-touch in the database, so a repair leaves them alone. The spare table ``views/khanka_dve_spares.txt`` lists every spare and tie with its kit cell, cluster, position (origin, um) and orientation, and is written by ``make handoff`` from the routed DEF and the placement's spare plan. Every spare of 4.0 is free.
 
 A metal-only change may rewire any spare and its cluster's tie nets, using any metal and via layer up to Metal5 inside the block, after clearing the do-not-touch marks of what it uses. It may not add, move, resize or remove a cell, fill included, since it is judged with every base layer kept. Each spare input is tied at its non-controlling level, so an input that the change leaves unused stays on its tie net. Buffering for a longer net must come from the spares' ``buf_2`` and ``buf_8``. On the 1.2 layout (run 16) a spare gate added up to 0.11 ns + 6.5 ps/um of its distance from the net at the slow corner, so a path needs about 1.28 ns of slack to take one 165 um away (physical design document, section Spare cells).
 
@@ -226,7 +235,7 @@ Nothing inside the block is shared between the two instances. Each has its own p
 - ``rst_n`` and ``cfg_rst_n``;
 - a frame store on the fill port, a keyer on the pixel output, a host on the register port, and ``field_start``;
 - ``test_mode``, ``scan_en`` and the eight ``scan_in`` and ``scan_out`` pins;
-- a TopMetal2 grid over its 81 supply straps.
+- a TopMetal2 grid over its 71 supply straps.
 
 Views
 -----
@@ -251,245 +260,245 @@ view                            use
 
 Each timing view is written in a session with its corner alone, so the fast view carries the fast clock-to-output times. The SPEF is extracted with the kit's rules, with resistance and capacitance scaled up by 12% for the slow corner, as sign-off scales its slow corner.
 
-The LEF, the two Liberty files and the spare table are also committed in ``views/``, each with a first line that names ``make handoff``. Sign-off compares the committed copies with the ones just built, and ``make view-check`` checks the LEF and the Liberty files against the routed layout. ``views/release_2_0/khanka_dve.lef`` is the LEF of release 2.0, kept as the reference of the pin check and of the outline that the floorplan keeps.
+The LEF, the two Liberty files and the spare table are also committed in ``views/``. The first line of each names the layout revision, 4.0, single-port SRAMs, and ``make handoff``. Sign-off compares the committed copies with the ones just built, and ``make view-check`` checks the LEF and the Liberty files against the routed layout. ``views/release_3_0/khanka_dve.lef`` is the LEF of release 3.0, kept as the reference of the pin check and of the outline that the floorplan keeps while a netlist fills it to within 0.5 points of 53%.
 
 Earlier releases
 ----------------
 
-Releases 1.1 to 1.3 were changes to the routed layout of the release before, and their views and scripts stay at their release commits: 1.1 at ``4304858``, 1.2 at ``2537004`` and 1.3 at ``54b0a23``. Release 2.0 (``abc1d71``) replaced them with a new layout that has the function of 1.3, on a smaller die, and its views and scripts stay at its commit, where ``make release-1.3`` rebuilds the earlier ones. Release 3.0 keeps the 2.0 die and pins, so a chip designed with 2.0 takes it in the same slot with all masks new, the 3.0 views and ``clk`` at 148.5 MHz; a chip designed with 1.0 to 1.3 takes it as it would take 2.0.
+Releases 1.1 to 1.3 were changes to the routed layout of the release before, and their views and scripts stay at their release commits: 1.1 at ``4304858``, 1.2 at ``2537004`` and 1.3 at ``54b0a23``. Release 2.0 (``abc1d71``) replaced them with a new layout that has the function of 1.3, on a smaller die, and its views and scripts stay at its commit, where ``make release-1.3`` rebuilds the earlier ones. Release 3.0 (``6a69e1f``) keeps the 2.0 die and pins, so a chip designed with 2.0 takes it in the same slot with all masks new, the 3.0 views and ``clk`` at 148.5 MHz. Its views and scripts stay at its commit, where ``make release-2.0`` rebuilds 2.0, and ``make release-3.0`` rebuilds and signs off 3.0 from that commit in a git worktree under ``build/`` (run 30). Release 4.0 keeps the pin order but not the die or the pin positions, so a chip designed with 3.0 or earlier takes it with a new placement of the block, a new TopMetal2 grid over its straps, all masks new, the 4.0 views and ``clk`` at 148.5 MHz.
 
 Pins
 ----
 
-The tables below are generated by ``flow/pin_table.py`` from the routed DEF, with the LEF for the outline (``python3 flow/pin_table.py --def build/flow/results/6_final.def --lef build/handoff/khanka_dve.lef``), on the layout of run 21.
+The tables below are generated by ``flow/pin_table.py`` from the routed DEF, with the LEF for the outline (``python3 flow/pin_table.py --def build/flow/results/6_final.def --lef build/handoff/khanka_dve.lef``), on the layout of the committed 4.0 views.
 
 .. generated by flow/pin_table.py from the routed DEF and the LEF; do not edit
 
-The die is 1560.12 x 1047.06 um with its origin at the south-west corner. Its 220 signal pins lie on the edges (84 on the north, 34 on the east, 20 on the south, 82 on the west). The position is the pin centre in um, along x on the north and south edges and along y on the east and west edges.
+The die is 1374.36 x 926.10 um with its origin at the south-west corner. Its 220 signal pins lie on the edges (84 on the north, 34 on the east, 20 on the south, 82 on the west). The position is the pin centre in um, along x on the north and south edges and along y on the east and west edges.
 
 =====  ====================  =========  ======  ========
 edge   pin                   direction  layer   position
 =====  ====================  =========  ======  ========
-north  ``fs_req_valid``      output     Metal2  610.56
-north  ``fs_req_tile_y[7]``  output     Metal2  611.52
-north  ``fs_req_tile_y[6]``  output     Metal2  612.48
-north  ``fs_req_tile_y[5]``  output     Metal2  613.44
-north  ``fs_req_tile_y[4]``  output     Metal2  614.40
-north  ``fs_req_tile_y[3]``  output     Metal2  615.36
-north  ``fs_req_tile_y[2]``  output     Metal2  616.32
-north  ``fs_req_tile_y[1]``  output     Metal2  617.28
-north  ``fs_req_tile_y[0]``  output     Metal2  618.24
-north  ``fs_req_tile_x[7]``  output     Metal2  619.20
-north  ``fs_req_tile_x[6]``  output     Metal2  620.16
-north  ``fs_req_tile_x[5]``  output     Metal2  621.12
-north  ``fs_req_tile_x[4]``  output     Metal2  622.08
-north  ``fs_req_tile_x[3]``  output     Metal2  623.04
-north  ``fs_req_tile_x[2]``  output     Metal2  624.00
-north  ``fs_req_tile_x[1]``  output     Metal2  624.96
-north  ``fs_req_tile_x[0]``  output     Metal2  625.92
-north  ``fs_req_ready``      input      Metal2  626.88
-north  ``fs_data_valid``     input      Metal2  627.84
-north  ``fs_data_ready``     output     Metal2  628.80
-north  ``fs_data[9]``        input      Metal2  629.76
-north  ``fs_data[8]``        input      Metal2  630.72
-north  ``fs_data[7]``        input      Metal2  631.68
-north  ``fs_data[6]``        input      Metal2  632.64
-north  ``fs_data[63]``       input      Metal2  633.60
-north  ``fs_data[62]``       input      Metal2  634.56
-north  ``fs_data[61]``       input      Metal2  635.52
-north  ``fs_data[60]``       input      Metal2  636.48
-north  ``fs_data[5]``        input      Metal2  637.44
-north  ``fs_data[59]``       input      Metal2  638.40
-north  ``fs_data[58]``       input      Metal2  639.36
-north  ``fs_data[57]``       input      Metal2  640.32
-north  ``fs_data[56]``       input      Metal2  641.28
-north  ``fs_data[55]``       input      Metal2  642.24
-north  ``fs_data[54]``       input      Metal2  643.20
-north  ``fs_data[53]``       input      Metal2  644.16
-north  ``fs_data[52]``       input      Metal2  645.12
-north  ``fs_data[51]``       input      Metal2  646.08
-north  ``fs_data[50]``       input      Metal2  647.04
-north  ``fs_data[4]``        input      Metal2  648.00
-north  ``fs_data[49]``       input      Metal2  648.96
-north  ``fs_data[48]``       input      Metal2  649.92
-north  ``fs_data[47]``       input      Metal2  650.88
-north  ``fs_data[46]``       input      Metal2  651.84
-north  ``fs_data[45]``       input      Metal2  652.80
-north  ``fs_data[44]``       input      Metal2  653.76
-north  ``fs_data[43]``       input      Metal2  654.72
-north  ``fs_data[42]``       input      Metal2  655.68
-north  ``fs_data[41]``       input      Metal2  656.64
-north  ``fs_data[40]``       input      Metal2  657.60
-north  ``fs_data[3]``        input      Metal2  658.56
-north  ``fs_data[39]``       input      Metal2  659.52
-north  ``fs_data[38]``       input      Metal2  660.48
-north  ``fs_data[37]``       input      Metal2  661.44
-north  ``fs_data[36]``       input      Metal2  662.40
-north  ``fs_data[35]``       input      Metal2  663.36
-north  ``fs_data[34]``       input      Metal2  664.32
-north  ``fs_data[33]``       input      Metal2  665.28
-north  ``fs_data[32]``       input      Metal2  666.24
-north  ``fs_data[31]``       input      Metal2  667.20
-north  ``fs_data[30]``       input      Metal2  668.16
-north  ``fs_data[2]``        input      Metal2  669.12
-north  ``fs_data[29]``       input      Metal2  670.08
-north  ``fs_data[28]``       input      Metal2  671.04
-north  ``fs_data[27]``       input      Metal2  672.00
-north  ``fs_data[26]``       input      Metal2  672.96
-north  ``fs_data[25]``       input      Metal2  673.92
-north  ``fs_data[24]``       input      Metal2  674.88
-north  ``fs_data[23]``       input      Metal2  675.84
-north  ``fs_data[22]``       input      Metal2  676.80
-north  ``fs_data[21]``       input      Metal2  677.76
-north  ``fs_data[20]``       input      Metal2  678.72
-north  ``fs_data[1]``        input      Metal2  679.68
-north  ``fs_data[0]``        input      Metal2  680.64
-north  ``fs_data[19]``       input      Metal2  681.60
-north  ``fs_data[18]``       input      Metal2  682.56
-north  ``fs_data[17]``       input      Metal2  683.52
-north  ``fs_data[16]``       input      Metal2  684.48
-north  ``fs_data[15]``       input      Metal2  685.44
-north  ``fs_data[14]``       input      Metal2  686.40
-north  ``fs_data[13]``       input      Metal2  687.36
-north  ``fs_data[12]``       input      Metal2  688.32
-north  ``fs_data[11]``       input      Metal2  689.28
-north  ``fs_data[10]``       input      Metal2  690.24
-east   ``px_data[22]``       output     Metal3  425.46
-east   ``px_data[29]``       output     Metal3  430.50
-east   ``px_data[24]``       output     Metal3  437.22
-east   ``px_data[26]``       output     Metal3  438.06
-east   ``px_data[25]``       output     Metal3  445.62
-east   ``px_data[27]``       output     Metal3  453.18
-east   ``px_ready``          input      Metal3  463.26
-east   ``px_field_end``      output     Metal3  464.10
-east   ``px_valid``          output     Metal3  464.94
-east   ``px_data[28]``       output     Metal3  469.14
-east   ``px_data[23]``       output     Metal3  477.54
-east   ``px_data[7]``        output     Metal3  490.14
-east   ``px_line_end``       output     Metal3  491.82
-east   ``px_data[6]``        output     Metal3  499.38
-east   ``px_data[9]``        output     Metal3  507.78
-east   ``px_data[4]``        output     Metal3  515.34
-east   ``px_data[1]``        output     Metal3  517.86
-east   ``px_data[0]``        output     Metal3  522.90
-east   ``px_data[20]``       output     Metal3  530.46
-east   ``px_data[2]``        output     Metal3  540.54
-east   ``px_data[17]``       output     Metal3  544.74
-east   ``px_data[12]``       output     Metal3  552.30
-east   ``px_data[21]``       output     Metal3  558.60
-east   ``px_data[14]``       output     Metal3  564.48
-east   ``px_data[15]``       output     Metal3  570.36
-east   ``px_data[5]``        output     Metal3  575.40
-east   ``px_data[13]``       output     Metal3  581.28
-east   ``px_data[16]``       output     Metal3  591.36
-east   ``px_data[10]``       output     Metal3  594.72
-east   ``px_data[18]``       output     Metal3  604.80
-east   ``px_data[11]``       output     Metal3  606.48
-east   ``px_data[8]``        output     Metal3  614.88
-east   ``px_data[3]``        output     Metal3  616.56
-east   ``px_data[19]``       output     Metal3  622.44
-south  ``scan_in[0]``        input      Metal2  380.64
-south  ``scan_out[0]``       output     Metal2  381.60
-south  ``scan_in[1]``        input      Metal2  382.56
-south  ``scan_in[7]``        input      Metal2  383.52
-south  ``scan_out[1]``       output     Metal2  395.04
-south  ``scan_in[2]``        input      Metal2  486.24
-south  ``scan_out[2]``       output     Metal2  505.44
-south  ``scan_in[3]``        input      Metal2  585.12
-south  ``scan_out[3]``       output     Metal2  646.56
-south  ``scan_in[4]``        input      Metal2  668.64
-south  ``scan_out[7]``       output     Metal2  670.56
-south  ``scan_en``           input      Metal2  671.52
-south  ``scan_out[4]``       output     Metal2  728.16
-south  ``test_mode``         input      Metal2  755.04
-south  ``scan_out[5]``       output     Metal2  756.00
-south  ``scan_in[5]``        input      Metal2  756.96
-south  ``rst_n``             input      Metal2  757.92
-south  ``scan_in[6]``        input      Metal2  758.88
-south  ``scan_out[6]``       output     Metal2  759.84
-south  ``clk``               input      Metal2  780.00
-west   ``cfg_ack``           output     Metal3  489.72
-west   ``cfg_addr[0]``       input      Metal3  490.56
-west   ``cfg_addr[10]``      input      Metal3  491.40
-west   ``cfg_addr[11]``      input      Metal3  492.24
-west   ``cfg_addr[1]``       input      Metal3  493.08
-west   ``cfg_addr[2]``       input      Metal3  493.92
-west   ``cfg_addr[3]``       input      Metal3  494.76
-west   ``cfg_addr[4]``       input      Metal3  495.60
-west   ``cfg_addr[5]``       input      Metal3  496.44
-west   ``cfg_addr[6]``       input      Metal3  497.28
-west   ``cfg_addr[7]``       input      Metal3  498.12
-west   ``cfg_addr[8]``       input      Metal3  498.96
-west   ``cfg_addr[9]``       input      Metal3  499.80
-west   ``cfg_clk``           input      Metal3  500.64
-west   ``cfg_rdata[0]``      output     Metal3  501.48
-west   ``cfg_rdata[10]``     output     Metal3  502.32
-west   ``cfg_rdata[11]``     output     Metal3  503.16
-west   ``cfg_rdata[12]``     output     Metal3  504.00
-west   ``cfg_rdata[13]``     output     Metal3  504.84
-west   ``cfg_rdata[14]``     output     Metal3  505.68
-west   ``cfg_rdata[15]``     output     Metal3  506.52
-west   ``cfg_rdata[16]``     output     Metal3  507.36
-west   ``cfg_rdata[17]``     output     Metal3  508.20
-west   ``cfg_rdata[18]``     output     Metal3  509.04
-west   ``cfg_rdata[19]``     output     Metal3  509.88
-west   ``cfg_rdata[1]``      output     Metal3  510.72
-west   ``cfg_rdata[20]``     output     Metal3  511.56
-west   ``cfg_rdata[21]``     output     Metal3  512.40
-west   ``cfg_rdata[22]``     output     Metal3  513.24
-west   ``cfg_rdata[23]``     output     Metal3  514.08
-west   ``cfg_rdata[24]``     output     Metal3  514.92
-west   ``cfg_rdata[25]``     output     Metal3  515.76
-west   ``cfg_rdata[26]``     output     Metal3  516.60
-west   ``cfg_rdata[27]``     output     Metal3  517.44
-west   ``cfg_rdata[28]``     output     Metal3  518.28
-west   ``cfg_rdata[29]``     output     Metal3  519.12
-west   ``cfg_rdata[2]``      output     Metal3  519.96
-west   ``cfg_rdata[30]``     output     Metal3  520.38
-west   ``cfg_rdata[31]``     output     Metal3  521.64
-west   ``cfg_rdata[3]``      output     Metal3  522.48
-west   ``cfg_rdata[4]``      output     Metal3  523.32
-west   ``cfg_rdata[5]``      output     Metal3  524.16
-west   ``cfg_rdata[6]``      output     Metal3  525.00
-west   ``cfg_rdata[7]``      output     Metal3  525.84
-west   ``cfg_rdata[8]``      output     Metal3  526.68
-west   ``cfg_rdata[9]``      output     Metal3  527.52
-west   ``cfg_req``           input      Metal3  528.36
-west   ``cfg_rst_n``         input      Metal3  529.20
-west   ``cfg_wdata[0]``      input      Metal3  529.62
-west   ``cfg_wdata[10]``     input      Metal3  530.88
-west   ``cfg_wdata[11]``     input      Metal3  531.72
-west   ``cfg_wdata[12]``     input      Metal3  532.56
-west   ``cfg_wdata[13]``     input      Metal3  533.40
-west   ``cfg_wdata[14]``     input      Metal3  534.24
-west   ``cfg_wdata[15]``     input      Metal3  534.66
-west   ``cfg_wdata[16]``     input      Metal3  535.92
-west   ``cfg_wdata[17]``     input      Metal3  536.76
-west   ``cfg_wdata[18]``     input      Metal3  537.60
-west   ``cfg_wdata[19]``     input      Metal3  538.44
-west   ``cfg_wdata[1]``      input      Metal3  539.28
-west   ``cfg_wdata[20]``     input      Metal3  540.12
-west   ``cfg_wdata[21]``     input      Metal3  540.96
-west   ``cfg_wdata[22]``     input      Metal3  541.38
-west   ``cfg_wdata[23]``     input      Metal3  542.64
-west   ``cfg_wdata[24]``     input      Metal3  543.48
-west   ``cfg_wdata[25]``     input      Metal3  543.90
-west   ``cfg_wdata[26]``     input      Metal3  545.16
-west   ``cfg_wdata[27]``     input      Metal3  546.00
-west   ``cfg_wdata[28]``     input      Metal3  546.84
-west   ``cfg_wdata[29]``     input      Metal3  547.68
-west   ``cfg_wdata[2]``      input      Metal3  548.52
-west   ``cfg_wdata[30]``     input      Metal3  549.36
-west   ``cfg_wdata[31]``     input      Metal3  550.20
-west   ``cfg_wdata[3]``      input      Metal3  550.62
-west   ``cfg_wdata[4]``      input      Metal3  551.88
-west   ``cfg_wdata[5]``      input      Metal3  552.72
-west   ``cfg_wdata[6]``      input      Metal3  553.14
-west   ``cfg_wdata[7]``      input      Metal3  554.40
-west   ``cfg_wdata[8]``      input      Metal3  555.24
-west   ``cfg_wdata[9]``      input      Metal3  555.66
-west   ``cfg_write``         input      Metal3  556.92
-west   ``field_start``       input      Metal3  557.76
+north  ``fs_req_valid``      output     Metal2  710.88
+north  ``fs_req_tile_y[7]``  output     Metal2  711.84
+north  ``fs_req_tile_y[6]``  output     Metal2  712.80
+north  ``fs_req_tile_y[5]``  output     Metal2  713.76
+north  ``fs_req_tile_y[4]``  output     Metal2  714.72
+north  ``fs_req_tile_y[3]``  output     Metal2  715.68
+north  ``fs_req_tile_y[2]``  output     Metal2  716.64
+north  ``fs_req_tile_y[1]``  output     Metal2  717.60
+north  ``fs_req_tile_y[0]``  output     Metal2  718.56
+north  ``fs_req_tile_x[7]``  output     Metal2  719.52
+north  ``fs_req_tile_x[6]``  output     Metal2  720.48
+north  ``fs_req_tile_x[5]``  output     Metal2  721.44
+north  ``fs_req_tile_x[4]``  output     Metal2  722.40
+north  ``fs_req_tile_x[3]``  output     Metal2  723.36
+north  ``fs_req_tile_x[2]``  output     Metal2  724.32
+north  ``fs_req_tile_x[1]``  output     Metal2  725.28
+north  ``fs_req_tile_x[0]``  output     Metal2  726.24
+north  ``fs_req_ready``      input      Metal2  727.20
+north  ``fs_data_valid``     input      Metal2  728.16
+north  ``fs_data_ready``     output     Metal2  729.12
+north  ``fs_data[9]``        input      Metal2  730.08
+north  ``fs_data[8]``        input      Metal2  731.04
+north  ``fs_data[7]``        input      Metal2  732.00
+north  ``fs_data[6]``        input      Metal2  732.96
+north  ``fs_data[63]``       input      Metal2  733.92
+north  ``fs_data[62]``       input      Metal2  734.88
+north  ``fs_data[61]``       input      Metal2  735.84
+north  ``fs_data[60]``       input      Metal2  736.80
+north  ``fs_data[5]``        input      Metal2  737.76
+north  ``fs_data[59]``       input      Metal2  738.72
+north  ``fs_data[58]``       input      Metal2  739.68
+north  ``fs_data[57]``       input      Metal2  740.64
+north  ``fs_data[56]``       input      Metal2  741.60
+north  ``fs_data[55]``       input      Metal2  742.56
+north  ``fs_data[54]``       input      Metal2  743.52
+north  ``fs_data[53]``       input      Metal2  744.48
+north  ``fs_data[52]``       input      Metal2  745.44
+north  ``fs_data[51]``       input      Metal2  746.40
+north  ``fs_data[50]``       input      Metal2  747.36
+north  ``fs_data[4]``        input      Metal2  748.32
+north  ``fs_data[49]``       input      Metal2  749.28
+north  ``fs_data[48]``       input      Metal2  750.24
+north  ``fs_data[47]``       input      Metal2  751.20
+north  ``fs_data[46]``       input      Metal2  752.16
+north  ``fs_data[45]``       input      Metal2  753.12
+north  ``fs_data[44]``       input      Metal2  754.08
+north  ``fs_data[43]``       input      Metal2  755.04
+north  ``fs_data[42]``       input      Metal2  756.00
+north  ``fs_data[41]``       input      Metal2  756.96
+north  ``fs_data[40]``       input      Metal2  757.92
+north  ``fs_data[3]``        input      Metal2  758.88
+north  ``fs_data[39]``       input      Metal2  759.84
+north  ``fs_data[38]``       input      Metal2  760.80
+north  ``fs_data[37]``       input      Metal2  761.76
+north  ``fs_data[36]``       input      Metal2  762.72
+north  ``fs_data[35]``       input      Metal2  763.68
+north  ``fs_data[34]``       input      Metal2  764.64
+north  ``fs_data[33]``       input      Metal2  765.60
+north  ``fs_data[32]``       input      Metal2  766.56
+north  ``fs_data[31]``       input      Metal2  767.52
+north  ``fs_data[30]``       input      Metal2  768.48
+north  ``fs_data[2]``        input      Metal2  769.44
+north  ``fs_data[29]``       input      Metal2  770.40
+north  ``fs_data[28]``       input      Metal2  771.36
+north  ``fs_data[27]``       input      Metal2  772.32
+north  ``fs_data[26]``       input      Metal2  773.28
+north  ``fs_data[25]``       input      Metal2  774.24
+north  ``fs_data[24]``       input      Metal2  775.20
+north  ``fs_data[23]``       input      Metal2  776.16
+north  ``fs_data[22]``       input      Metal2  777.12
+north  ``fs_data[21]``       input      Metal2  778.08
+north  ``fs_data[20]``       input      Metal2  779.04
+north  ``fs_data[1]``        input      Metal2  780.00
+north  ``fs_data[0]``        input      Metal2  780.96
+north  ``fs_data[19]``       input      Metal2  781.92
+north  ``fs_data[18]``       input      Metal2  782.88
+north  ``fs_data[17]``       input      Metal2  783.84
+north  ``fs_data[16]``       input      Metal2  784.80
+north  ``fs_data[15]``       input      Metal2  785.76
+north  ``fs_data[14]``       input      Metal2  786.72
+north  ``fs_data[13]``       input      Metal2  787.68
+north  ``fs_data[12]``       input      Metal2  788.64
+north  ``fs_data[11]``       input      Metal2  789.60
+north  ``fs_data[10]``       input      Metal2  790.56
+east   ``px_data[22]``       output     Metal3  376.74
+east   ``px_data[29]``       output     Metal3  381.36
+east   ``px_data[24]``       output     Metal3  387.24
+east   ``px_data[26]``       output     Metal3  388.08
+east   ``px_data[25]``       output     Metal3  394.80
+east   ``px_data[27]``       output     Metal3  401.52
+east   ``px_ready``          input      Metal3  410.34
+east   ``px_field_end``      output     Metal3  411.18
+east   ``px_valid``          output     Metal3  411.60
+east   ``px_data[28]``       output     Metal3  415.38
+east   ``px_data[23]``       output     Metal3  422.94
+east   ``px_data[7]``        output     Metal3  433.86
+east   ``px_line_end``       output     Metal3  435.54
+east   ``px_data[6]``        output     Metal3  442.26
+east   ``px_data[9]``        output     Metal3  449.40
+east   ``px_data[4]``        output     Metal3  456.12
+east   ``px_data[1]``        output     Metal3  458.64
+east   ``px_data[0]``        output     Metal3  462.84
+east   ``px_data[20]``       output     Metal3  469.56
+east   ``px_data[2]``        output     Metal3  478.38
+east   ``px_data[17]``       output     Metal3  482.16
+east   ``px_data[12]``       output     Metal3  488.88
+east   ``px_data[21]``       output     Metal3  494.34
+east   ``px_data[14]``       output     Metal3  499.80
+east   ``px_data[15]``       output     Metal3  504.84
+east   ``px_data[5]``        output     Metal3  509.46
+east   ``px_data[13]``       output     Metal3  514.50
+east   ``px_data[16]``       output     Metal3  523.32
+east   ``px_data[10]``       output     Metal3  526.26
+east   ``px_data[18]``       output     Metal3  535.08
+east   ``px_data[11]``       output     Metal3  536.76
+east   ``px_data[8]``        output     Metal3  543.90
+east   ``px_data[3]``        output     Metal3  545.58
+east   ``px_data[19]``       output     Metal3  550.62
+south  ``scan_in[0]``        input      Metal2  288.00
+south  ``scan_out[0]``       output     Metal2  288.96
+south  ``scan_in[1]``        input      Metal2  289.92
+south  ``scan_in[7]``        input      Metal2  290.88
+south  ``scan_out[1]``       output     Metal2  302.40
+south  ``scan_in[2]``        input      Metal2  393.60
+south  ``scan_out[2]``       output     Metal2  412.80
+south  ``scan_in[3]``        input      Metal2  492.48
+south  ``scan_out[3]``       output     Metal2  553.92
+south  ``scan_in[4]``        input      Metal2  576.00
+south  ``scan_out[7]``       output     Metal2  577.92
+south  ``scan_en``           input      Metal2  578.88
+south  ``scan_out[4]``       output     Metal2  635.52
+south  ``test_mode``         input      Metal2  662.40
+south  ``scan_out[5]``       output     Metal2  663.36
+south  ``scan_in[5]``        input      Metal2  664.32
+south  ``rst_n``             input      Metal2  665.28
+south  ``scan_in[6]``        input      Metal2  666.24
+south  ``scan_out[6]``       output     Metal2  667.20
+south  ``clk``               input      Metal2  687.36
+west   ``cfg_ack``           output     Metal3  429.24
+west   ``cfg_addr[0]``       input      Metal3  430.08
+west   ``cfg_addr[10]``      input      Metal3  430.92
+west   ``cfg_addr[11]``      input      Metal3  431.76
+west   ``cfg_addr[1]``       input      Metal3  432.60
+west   ``cfg_addr[2]``       input      Metal3  433.44
+west   ``cfg_addr[3]``       input      Metal3  434.28
+west   ``cfg_addr[4]``       input      Metal3  435.12
+west   ``cfg_addr[5]``       input      Metal3  435.96
+west   ``cfg_addr[6]``       input      Metal3  436.80
+west   ``cfg_addr[7]``       input      Metal3  437.64
+west   ``cfg_addr[8]``       input      Metal3  438.48
+west   ``cfg_addr[9]``       input      Metal3  439.32
+west   ``cfg_clk``           input      Metal3  440.16
+west   ``cfg_rdata[0]``      output     Metal3  441.00
+west   ``cfg_rdata[10]``     output     Metal3  441.84
+west   ``cfg_rdata[11]``     output     Metal3  442.68
+west   ``cfg_rdata[12]``     output     Metal3  443.52
+west   ``cfg_rdata[13]``     output     Metal3  444.36
+west   ``cfg_rdata[14]``     output     Metal3  445.20
+west   ``cfg_rdata[15]``     output     Metal3  446.04
+west   ``cfg_rdata[16]``     output     Metal3  446.88
+west   ``cfg_rdata[17]``     output     Metal3  447.72
+west   ``cfg_rdata[18]``     output     Metal3  448.56
+west   ``cfg_rdata[19]``     output     Metal3  449.40
+west   ``cfg_rdata[1]``      output     Metal3  450.24
+west   ``cfg_rdata[20]``     output     Metal3  451.08
+west   ``cfg_rdata[21]``     output     Metal3  451.92
+west   ``cfg_rdata[22]``     output     Metal3  452.76
+west   ``cfg_rdata[23]``     output     Metal3  453.60
+west   ``cfg_rdata[24]``     output     Metal3  454.44
+west   ``cfg_rdata[25]``     output     Metal3  455.28
+west   ``cfg_rdata[26]``     output     Metal3  456.12
+west   ``cfg_rdata[27]``     output     Metal3  456.96
+west   ``cfg_rdata[28]``     output     Metal3  457.80
+west   ``cfg_rdata[29]``     output     Metal3  458.64
+west   ``cfg_rdata[2]``      output     Metal3  459.48
+west   ``cfg_rdata[30]``     output     Metal3  459.90
+west   ``cfg_rdata[31]``     output     Metal3  461.16
+west   ``cfg_rdata[3]``      output     Metal3  462.00
+west   ``cfg_rdata[4]``      output     Metal3  462.84
+west   ``cfg_rdata[5]``      output     Metal3  463.68
+west   ``cfg_rdata[6]``      output     Metal3  464.52
+west   ``cfg_rdata[7]``      output     Metal3  465.36
+west   ``cfg_rdata[8]``      output     Metal3  466.20
+west   ``cfg_rdata[9]``      output     Metal3  467.04
+west   ``cfg_req``           input      Metal3  467.88
+west   ``cfg_rst_n``         input      Metal3  468.72
+west   ``cfg_wdata[0]``      input      Metal3  469.14
+west   ``cfg_wdata[10]``     input      Metal3  470.40
+west   ``cfg_wdata[11]``     input      Metal3  471.24
+west   ``cfg_wdata[12]``     input      Metal3  472.08
+west   ``cfg_wdata[13]``     input      Metal3  472.92
+west   ``cfg_wdata[14]``     input      Metal3  473.76
+west   ``cfg_wdata[15]``     input      Metal3  474.18
+west   ``cfg_wdata[16]``     input      Metal3  475.44
+west   ``cfg_wdata[17]``     input      Metal3  476.28
+west   ``cfg_wdata[18]``     input      Metal3  477.12
+west   ``cfg_wdata[19]``     input      Metal3  477.96
+west   ``cfg_wdata[1]``      input      Metal3  478.80
+west   ``cfg_wdata[20]``     input      Metal3  479.64
+west   ``cfg_wdata[21]``     input      Metal3  480.48
+west   ``cfg_wdata[22]``     input      Metal3  480.90
+west   ``cfg_wdata[23]``     input      Metal3  482.16
+west   ``cfg_wdata[24]``     input      Metal3  483.00
+west   ``cfg_wdata[25]``     input      Metal3  483.42
+west   ``cfg_wdata[26]``     input      Metal3  484.68
+west   ``cfg_wdata[27]``     input      Metal3  485.52
+west   ``cfg_wdata[28]``     input      Metal3  486.36
+west   ``cfg_wdata[29]``     input      Metal3  487.20
+west   ``cfg_wdata[2]``      input      Metal3  488.04
+west   ``cfg_wdata[30]``     input      Metal3  488.88
+west   ``cfg_wdata[31]``     input      Metal3  489.72
+west   ``cfg_wdata[3]``      input      Metal3  490.14
+west   ``cfg_wdata[4]``      input      Metal3  491.40
+west   ``cfg_wdata[5]``      input      Metal3  492.24
+west   ``cfg_wdata[6]``      input      Metal3  492.66
+west   ``cfg_wdata[7]``      input      Metal3  493.92
+west   ``cfg_wdata[8]``      input      Metal3  494.76
+west   ``cfg_wdata[9]``      input      Metal3  495.18
+west   ``cfg_write``         input      Metal3  496.44
+west   ``field_start``       input      Metal3  497.28
 =====  ====================  =========  ======  ========
 
 The supply pins are straps across the block. The first and last give the centre of the outermost straps in um, along x for vertical straps and along y for horizontal ones.
@@ -497,6 +506,6 @@ The supply pins are straps across the block. The first and last give the centre 
 =======  ======  =========  ========  =====  =====  =====  =====  =======
 pin      use     layer      straps    count  width  pitch  first  last
 =======  ======  =========  ========  =====  =====  =====  =====  =======
-``VDD``  power   TopMetal1  vertical  40     2.20   37.80  44.02  1518.22
-``VSS``  ground  TopMetal1  vertical  41     2.20   37.80  25.12  1537.12
+``VDD``  power   TopMetal1  vertical  35     2.20   37.80  44.02  1329.22
+``VSS``  ground  TopMetal1  vertical  36     2.20   37.80  25.12  1348.12
 =======  ======  =========  ========  =====  =====  =====  =====  =======

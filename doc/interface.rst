@@ -7,6 +7,8 @@ All handshakes are valid/ready: a transfer takes place on a rising clock edge at
 
 Release 3.0 changes only the core clock, to 148.5 MHz (6.734 ns). Its ports, registers, values and behaviour at the ports are those of releases 2.0 and 1.3, ``ID`` included (0x4B44_5603), cycle for cycle, so software sees no difference. The port budgets stay as they were in ns (fill port 3.9 ns, pixel output and ``field_start`` 2.9 ns, register port 9.0 ns outside the block), so the block's own share of each core-clock budget is 0.409 ns shorter than in 2.0. The release notes and the hand-off views name the layout revision.
 
+Release 4.0 puts each tile bank on a single-port SRAM in a smaller die and changes nothing that this document describes. Its function, ports, registers, values and behaviour at the ports are those of release 3.0 cycle for cycle, ``ID`` included (still 0x4B44_5603), and so are the clocks and the port budgets, so software sees no difference. Every pin keeps its name, edge, layer and order along its edge. Only the die and the pins' positions along each edge change, and the integration notes give both (sections Outline and Pins). The first line of each hand-off view names the layout revision, 4.0, single-port SRAMs.
+
 Ports
 -----
 
@@ -166,7 +168,7 @@ start event one edge after a swap              the event waits for the new field
 start event round a swap to an empty window    ``FIELD_ACTIVE`` stays 0 after the swap, so an event in the swap cycle sets ``OVERRUN`` and swaps two edges after its first sample, and one an edge later neither sets ``OVERRUN`` nor waits
 clearing write in the cycle of an overrun      ``OVERRUN`` stays 1: the set wins over the clear, also for an event one edge before, in or one edge after a swap. A clearing write one cycle earlier also leaves it 1, and one cycle later clears it
 start event while the previous field drains    the swap waits until the last pixel has been taken at the pixel port
-fill write against a tile read                 never meet: reads stop during a fill, and a lookup repeats only after the last beat is written
+fill write against a tile read                 never meet: reads stop during a fill, and a lookup repeats only after the last beat is written. Since 4.0 both use the one port of each SRAM
 output back-pressure against a miss stall      both stop the pipeline; the output stage goes on handing queued pixels to the keyer during a miss
 ============================================== =========================================================================================
 

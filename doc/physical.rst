@@ -1,7 +1,7 @@
 Khanka-DVE physical design
 ==========================
 
-``khanka_dve`` is laid out flat in IHP SG13G2 with four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs in a column near the east edge. Signals route on Metal2 to Metal5, the supply grid ends on TopMetal1, and TopMetal2 carries nothing. The tools and the make targets of every step are listed in *Tools*, section Steps. Figures below name the run record that measured them.
+``khanka_dve`` is laid out flat in IHP SG13G2 with four ``RM_IHPSG13_1P_256x32_c2_bm_bist`` single-port SRAMs in a column near the east edge (two-port ``RM_IHPSG13_2P_256x32_c2_bm_bist`` up to release 3.0). Signals route on Metal2 to Metal5, the supply grid ends on TopMetal1, and TopMetal2 carries nothing. The tools and the make targets of every step are listed in *Tools*, section Steps. Figures below name the run record that measured them.
 
 Outline
 -------
@@ -10,43 +10,45 @@ The core is sized from the netlist at the floorplan, with every flop counted at 
 
     core area = (cell area + macro area) / 0.53, width : height = 3 : 2
 
-Release 2.0 derives it again from its own netlist, whose clock gates removed the hold multiplexers of about 1,100 registers. Since 3.0 the floorplan's first hook (``flow/outline.tcl``) keeps the 2.0 outline from the committed 2.0 LEF while the netlist fills its core to within 0.5 points of 53% (``OUTLINE_KEEP_WINDOW``), and derives a new one otherwise. The 3.0 netlist, 450,167 um2 of cells with scan twins, fills it to 53.03%, where a derived outline would be two sites wider, so 3.0 keeps the die, the core and, through ``flow/io_placement.tcl``, every pin's shapes.
+Release 2.0 derived it from its own netlist, and 3.0 kept the 2.0 outline. The floorplan's first hook (``flow/outline.tcl``) keeps the outline of the committed LEF of the release before while the netlist fills its core to within 0.5 points of 53% (``OUTLINE_KEEP_WINDOW``), and derives a new one otherwise. In 4.0 the single-port macros take 197,954 um2 instead of 385,067 um2, so the 4.0 netlist would fill the 3.0 core to 41.09%, and the outline is derived again: the die is 22.1% smaller than that of 3.0, against a goal of at most 1,300,000 um2.
 
-============================ ========================= ========================= ==============================
-quantity                     release 2.0               release 1.0 to 1.3        source
-============================ ========================= ========================= ==============================
-cell area with scan twins    449,514 um2               474,876 um2               netlist at FOLD_STAGES = 2
-macro area                   385,067 um2               385,067 um2               4 x 702.83 x 136.97 um
-core                         1,536.96 x 1,024.38 um    1,560.48 x 1,039.50 um    whole rows and sites
-core margin                  11.34 um                  11.34 um                  3 rows
-die                          1,560.12 x 1,047.06 um    1,583.64 x 1,062.18 um
-die area                     1,633,539 um2             1,682,111 um2             goal at most 1,682,200 um2
-============================ ========================= ========================= ==============================
+============================ ========================= ========================= ========================= ==============================
+quantity                     release 4.0               release 2.0 and 3.0       release 1.0 to 1.3        source
+============================ ========================= ========================= ========================= ==============================
+cell area with scan twins    449,211 um2               449,514 um2               474,876 um2               netlist at FOLD_STAGES = 2
+macro area                   197,954 um2               385,067 um2               385,067 um2               4 x 416.64 x 118.78 um in 4.0
+core                         1,351.68 x 903.42 um      1,536.96 x 1,024.38 um    1,560.48 x 1,039.50 um    whole rows and sites
+core margin                  11.34 um                  11.34 um                  11.34 um                  3 rows
+die                          1,374.36 x 926.10 um      1,560.12 x 1,047.06 um    1,583.64 x 1,062.18 um
+die area                     1,272,795 um2             1,633,539 um2             1,682,111 um2             4.0 goal at most 1,300,000 um2
+============================ ========================= ========================= ========================= ==============================
 
 Scan-enable buffers, the spare cells, the clock tree and timing repair add cells after the floorplan. The utilization check holds the floorplan within 0.5 points of 53% and the placement between the floorplan's figure and 58%, since beyond 5 points of growth the outline no longer follows its derivation and must be set again. The spares of release 2.0 join at placement within that margin.
 
-============================ ========== ========== =====================================
-stage                        2.0        1.0        run
-============================ ========== ========== =====================================
-floorplan                    52.93%     52.9%      2.0: run 20; 1.0: run 11
-placed, with the spares      56.29%     55.2%      2.0: run 20; 1.0: run 11
-============================ ========== ========== =====================================
+============================ ========== ========== ========== =====================================
+stage                        4.0        2.0        1.0        run
+============================ ========== ========== ========== =====================================
+floorplan                    52.93%     52.93%     52.9%      4.0: run 31; 2.0: run 20; 1.0: run 11
+placed, with the spares      56.74%     56.29%     55.2%      4.0: run 31; 2.0: run 20; 1.0: run 11
+============================ ========== ========== ========== =====================================
 
 Macro column
 ------------
 
-The column's west edge stands at x = 805.44 um in 2.0 (828.96 um in 1.x), which leaves a 40 um gutter to the east core edge. Each macro has a 10 um keep-out on its sides, and the whole gutter is kept free of cells. The height beside the macros is shared as channel A, middle region and channel B in the ratio 1:2:1, each edge on a row. The floorplan script places the column and the banks from the core by query.
+The column's west edge stands at x = 905.76 um in 4.0 (805.44 um in 2.0 and 3.0, 828.96 um in 1.x), which leaves a 40 um gutter to the east core edge. Each macro has a 10 um keep-out on its sides, and the whole gutter is kept free of cells. The height beside the macros is shared as channel A, middle region and channel B in the ratio 1:2:1, each edge on a row. The floorplan script places the column and the banks from the core by query.
 
-========== ============ =========== ======================================
-bank       y (um), 2.0  orient.     pins
-========== ============ =========== ======================================
-0          898.75       R0          south, into channel A
-1          642.60       MX          north, into channel A
-2          268.38       R0          south, into channel B
-3          11.34        MX          north, into channel B
-========== ============ =========== ======================================
+========== ============ ============ =========== ======================================
+bank       y (um), 4.0  y (um), 2.0  orient.     pins
+========== ============ ============ =========== ======================================
+0          795.98       898.75       R0          south, into channel A
+1          570.78       642.60       MX          north, into channel A
+2          238.14       268.38       R0          south, into channel B
+3          11.34        11.34        MX          north, into channel B
+========== ============ ============ =========== ======================================
 
-The slice registers of ``flow/slice_plan.tcl`` are placed FIRM at their sites before global placement and stay there to the end of the flow: legalization moves other cells round them, and repair sizes them in place. The plan leaves a free site between neighbouring capture registers, so that ``sg13g2_sdfrbpq_2`` fits. After routing every slice register is on its site (*Slice registers held, fast-corner estimates and the post-route ECO*, and run 21 for 2.0). Released for legalization, as before that run, they moved up to 5.46 row heights across.
+The section Single-port SRAMs and the smaller die below gives why 4.0 keeps the column and the pairs facing each other across two channels.
+
+The slice registers of ``flow/slice_plan.tcl`` are placed FIRM at their sites before global placement and stay there to the end of the flow: legalization moves other cells round them, and repair sizes them in place. The plan leaves a free site between neighbouring capture registers, so that ``sg13g2_sdfrbpq_2`` fits. The single-port macro's pin edge is 416.64 um long, shorter than the 30 capture registers of a bank with their free sites (518 um), so in 4.0 the even bits stand in the row next to the macro's pins and the odd bits in the row beyond, each under its ``A_DOUT`` pin where the row allows. After routing every slice register is on its site (*Slice registers held, fast-corner estimates and the post-route ECO*, and run 21 for 2.0). Released for legalization, as before that run, they moved up to 5.46 row heights across.
 
 Power grid
 ----------
@@ -79,28 +81,28 @@ Clock tree
 
 ``clk`` enters at the centre of the south edge. A designed trunk carries it north to the core centre: a root buffer (``u_clk_trunk_root``, ``sg13g2_buf_8``) at the pin and a spine to a buffer at the centre (``u_clk_trunk_centre``, with its lower-left corner at 772.32, 521.64 um in 2.0). Both trunk cells are placed by script and held, and every sink of ``clk`` hangs on the centre buffer. The tree builder repeats the spine with four inverters and builds the balanced tree from the centre, gated branches included, with leaf clusters of at most 8 sinks (IHP's fanout limit) and 60 um across. The trunk and every tree level that reaches no register or macro pin are routed on Metal4 and Metal5.
 
-In 2.0 the centre buffer drives 235 sinks: the 58 clock gates, the four ``B_CLK`` pins and the registers that stay on the free-running clock. Every gated register hangs below its gate, and the builder gives each gate a subtree of its own, so the buffers behind a gate stop with it. The 47 gates of 2.0 that open only on a write, a fill or an entry load head 518 buffers and inverters (1,642 in the tree, against 1,124 in 1.3), which draw leakage alone while their gate is closed.
+In 2.0 the centre buffer drives 235 sinks: the 58 clock gates, the four ``B_CLK`` pins (``A_CLK`` in 4.0) and the registers that stay on the free-running clock. Every gated register hangs below its gate, and the builder gives each gate a subtree of its own, so the buffers behind a gate stop with it. The 47 gates of 2.0 that open only on a write, a fill or an entry load head 518 buffers and inverters (1,642 in the tree, against 1,124 in 1.3), which draw leakage alone while their gate is closed.
 
-Each SRAM's ``B_CLK`` hangs on the free tree, while its capture registers sit behind a clock gate. After the tree, ``sg13g2_buf_2`` cells are put before ``B_CLK`` until it is at most 0.1 ns ahead of the latest of its capture registers at nominal delay (of the earliest up to 2.0), which keeps the read path's wire budget, about 0.6 ns at 6.734 ns.
+Each SRAM's clock pin hangs on the free tree, while its capture registers sit behind a clock gate. After the tree, ``sg13g2_buf_2`` cells are put before the pin until it is at most 0.1 ns ahead of the latest of its capture registers at nominal delay (of the earliest up to 2.0), which keeps the read path's wire budget, about 0.6 ns at 6.734 ns. Up to 3.0 that pin was ``B_CLK``, which only launched the read and captured ``B_MEN``. The single-port macro's ``A_CLK`` launches the read, captures the read enable and address (the stall path) and captures the fill's data and address from the beat registers behind their gate, so its place is set against all three: within 0.2 ns of its capture registers (clock check), ``A_MEN`` hold met without a delay cell, and ``A_DIN`` and ``A_ADDR`` hold met with the 0.1 ns margin (sign-off's slack at both corners, and ``make sram-paths``).
 
-============================================= ===================== ===================== =========
-figure, slow corner, extracted parasitics     3.0 (run 28)          2.0 (run 21)          limit
-============================================= ===================== ===================== =========
-``clk`` insertion delay, derated              1.672 to 2.127 ns     1.578 to 2.126 ns     2.7 ns
-``clk`` skew, derated                         0.455 ns              0.548 ns              0.6 ns
-``cfg_clk`` insertion delay, derated          0.539 to 0.606 ns     0.439 to 0.499 ns     2.7 ns
-``B_CLK`` to capture registers, widest gap    0.146 ns (bank 3)     0.145 ns (bank 3)     0.2 ns
-buffers before ``B_CLK``                      4                     6
-============================================= ===================== ===================== =========
+============================================= ===================== ===================== ===================== =========
+figure, slow corner, extracted parasitics     4.0 (run 31)          3.0 (run 28)          2.0 (run 21)          limit
+============================================= ===================== ===================== ===================== =========
+``clk`` insertion delay, derated              1.640 to 1.995 ns     1.672 to 2.127 ns     1.578 to 2.126 ns     2.7 ns
+``clk`` skew, derated                         0.355 ns              0.455 ns              0.548 ns              0.6 ns
+``cfg_clk`` insertion delay, derated          0.497 to 0.559 ns     0.539 to 0.606 ns     0.439 to 0.499 ns     2.7 ns
+SRAM clock pin to capture registers, widest   0.109 ns (bank 0)     0.146 ns (bank 3)     0.145 ns (bank 3)     0.2 ns
+buffers before the SRAM clock pin             4                     4                     6
+============================================= ===================== ===================== ===================== =========
 
-The figures are from ``make clock-check`` with the slow SPEF of the hand-off views. The insertion delay and skew carry the 5% derates (early and late), and the ``B_CLK`` gaps are at nominal delay. An H-tree of sixteen taps above the builder, tried first for 1.0, left the gated branches unbalanced (*Clock trunk*). In 3.0 the builder's nominal skew bound is 0.2 ns (0.3 ns up to 2.0).
+The figures are from ``make clock-check`` with the slow SPEF of the hand-off views. The insertion delay and skew carry the 5% derates (early and late), and the gaps of ``A_CLK`` (``B_CLK`` up to 3.0) are at nominal delay. An H-tree of sixteen taps above the builder, tried first for 1.0, left the gated branches unbalanced (*Clock trunk*). In 3.0 the builder's nominal skew bound is 0.2 ns (0.3 ns up to 2.0).
 
 Repair after the tree
 ---------------------
 
-The constraints are read again once the tree is built, so that the port budgets count from the tree. Setup is repaired first, with the stall path free to be sized and buffered. The nets of the stall path are then held: the fan-in of every ``B_MEN``, back to registers, ports and the read addresses, and that of every clock gate whose enable shares a gate-driven net with it. ``flow/stall_nets.tcl`` finds them by query. It takes in the global enable ``u_cache_ctrl`` ``pipe_en``, its tree and the 11 gates of the pipeline, and leaves out the 47 gates of 2.0, whose enables come from a write, a fill or a pointer. Hold repair then pads ``A_DIN``, ``A_BM`` and the SRAM address pins with a margin of 0.1 ns. The hold on the nets stays for the repair after global routing and for the ECO.
+The constraints are read again once the tree is built, so that the port budgets count from the tree. Setup is repaired first, with the stall path free to be sized and buffered. The nets of the stall path are then held: the fan-in of every SRAM enable pin that the read enable can reach, back to registers, ports and the read addresses, and that of every clock gate whose enable shares a gate-driven net with it. Up to 3.0 that pin was ``B_MEN``. In 4.0 the search starts at every ``A_MEN`` and ``A_REN``, and leaves out each net whose every source is a source of the macro's write enable ``A_WEN``: that is the write branch, from ``beat_valid``, ``beat_window`` and the beat count, which joins the read enable in the gate that drives ``A_MEN`` and is repaired for hold in front of that gate. ``A_REN``, the complement of the write enable, is therefore not on the stall path, and ``A_MEN`` and the read enable's nets are. ``flow/stall_nets.tcl`` finds them by query. It takes in the global enable ``u_cache_ctrl`` ``pipe_en``, its tree and the 11 gates of the pipeline, and leaves out the 47 gates of 2.0, whose enables come from a write, a fill or a pointer. Hold repair then pads ``A_DIN``, ``A_BM`` and the SRAM address pins with a margin of 0.1 ns. The hold on the nets stays for the repair after global routing and for the ECO.
 
-In 2.0 the lookup word ``lk_word`` also reaches ``B_MEN``, through the compare of the held word. A net that drives an SRAM read address is therefore left off the stall path, since those pins need hold padding and the compare starts at a register with most of the period to spare. Repair after global routing may buffer a stall net anew, and hold repair could then size that buffer into a delay cell of the same footprint, so delay cells are kept out of that repair and wait for the post-route ECO, which holds the stall path's drivers while it repairs hold.
+In 2.0 the lookup word ``lk_word`` also reaches ``B_MEN``, through the compare of the held word. A net that drives an SRAM read address is therefore left off the stall path, since those pins need hold padding and the compare starts at a register with most of the period to spare. In 4.0 the read address reaches ``A_ADDR`` through the select between fill and read address, so a net that drives the select's inputs is left off as well, and the repair pads the address at the select's output, the ``A_ADDR`` net. The ECO of 4.0 held 1,336 nets (1,317 in 3.0). Repair after global routing may buffer a stall net anew, and hold repair could then size that buffer into a delay cell of the same footprint, so delay cells are kept out of that repair and wait for the post-route ECO, which holds the stall path's drivers while it repairs hold.
 
 The platform's wire estimates serve both corners, but extraction at the fast corner gives about three quarters of their wire capacitance, so the repair saw the data into the SRAMs later than sign-off does and the margin shrank to 46 ps after routing. The repairs after the tree and after global routing therefore time the fast corner with its estimates scaled to 0.75 (``flow/fast_rc.tcl``). A check after the tree and after routing fails if a delay cell or hold buffer drives any net of the stall path.
 
@@ -118,9 +120,11 @@ ECO's own timing, extracted      setup        hold         SRAM inputs
 2.0, after                       0.410 ns     0.115 ns     0.146 ns
 3.0, before                      0.476 ns     0.070 ns     0.074 ns
 3.0, after                       0.475 ns     0.114 ns     0.119 ns
+4.0, before                      0.401 ns     0.070 ns     0.114 ns
+4.0, after                       0.389 ns     0.112 ns     0.147 ns
 ================================ ============ ============ ============
 
-In 1.0 the repair sized 44 cells for setup and added 771 hold buffers, most in front of scan inputs (*Slice registers held, fast-corner estimates and the post-route ECO*). In 2.0 it added 767 cells and routed 1,429 nets again (run 21), and in 3.0 775 cells and 1,430 nets (run 28). Delay cells are kept out of its slew and setup repair and allowed for hold.
+In 1.0 the repair sized 44 cells for setup and added 771 hold buffers, most in front of scan inputs (*Slice registers held, fast-corner estimates and the post-route ECO*). In 2.0 it added 767 cells and routed 1,429 nets again (run 21), in 3.0 775 cells and 1,430 nets (run 28), and in 4.0 619 cells and 1,148 nets (run 31). Delay cells are kept out of its slew and setup repair and allowed for hold.
 
 Timing at 148.5 MHz
 -------------------
@@ -160,6 +164,57 @@ fold products, stall, lookup     0             0             0             0
 The placed figure of the horizontal sum is one ``sg13g2_inv_1`` of about 1.5 ns on the weight's fan-out, which the repair after the tree buffers.
 
 The rest of the layout is that of 2.0, apart from the clock plan below. The floorplan keeps the 2.0 outline while the netlist fills its core to within 0.5 points of 53% (``OUTLINE_KEEP_WINDOW``), and the 3.0 netlist gives 53.03%, so the die, the core and every pin stay where they were. The slice plan and the spare plan are unchanged, and so is the clock trunk, whose centre buffer the script places by query: it stands at 779.52, 521.64 um in 3.0. ``B_CLK`` launches the read and captures ``B_MEN``. Moving it earlier would give the read more wire, but the clock check holds it within 0.2 ns of its capture registers (review row S41), and moving it later takes ``B_MEN`` hold at the fast corner, where no delay cell may go. It is now buffered until it is at most 0.1 ns ahead of the latest of its capture registers at nominal delay, rather than the earliest as in 2.0, since routing had left bank 0 0.204 ns from its latest register (run 25). That moves it later by at most the registers' spread, about 0.05 ns, well inside the 0.3 ns that ``B_MEN`` hold allows. The tree builder's nominal skew bound went from 0.3 to 0.2 ns, because at 0.3 the fill beat register's branch ended 0.641 ns after the SRAMs' ``A_CLK`` once derated and extracted. The repair settings are unchanged, with the ECO's setup margin at 0.4 ns. The layout's constraints now give the free test pins no setup check, since sign-off holds both by case analysis in every mode it times and at the functional period the repair had put inverters on the ``scan_en`` port's net (review row S42).
+
+Single-port SRAMs and the smaller die
+-------------------------------------
+
+Release 4.0 is the 3.0 function, cycle for cycle, with each tile bank on an ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind the wrapper described in the specification, section Memory. The macro is 416.64 x 118.78 um against 702.83 x 136.97 um, with its pins on the south edge and Metal1 to Metal4 blocked as before. Its slow-corner clock-to-output is 5.13 to 5.26 ns over the first row of its table (5.25 to 5.39 ns for the two-port macro), and its setup and hold tables for address and enables are those of the two-port macro.
+
+Floorplan
+~~~~~~~~~
+
+Each bank carries four streams: the fill's data and address from the beat registers, whose data come from the ``fs_data`` pins on the north edge; the read address and read enable from the lookup stage, the enable being the end of the stall path from the tags; and the read data into the capture registers, from which the resampler's two channels run to the output stage and the keyer's pins on the east edge. The resampler, the output stage and the capture registers therefore want the macros between them and the east pins, and the fold unit and the address generator, which feed the lookup, fill the west. That is the 3.0 arrangement, and 4.0 keeps it: a column of the four banks by the east edge, banks 0 and 1 facing each other across channel A and banks 2 and 3 across channel B, each channel holding its pair's capture registers and one half of the resampler's horizontal sums. Four macros in a row would need 1,667 um of the 1,352 um core width, and two by two would leave one of each pair facing a core edge, away from its channel.
+
+The column is 475.12 um of the 903.42 um core height, and the 428.30 um left are shared 1:2:1 as channel A (107.1 um), the middle region (214.2 um) and channel B (107.1 um), against 119.1, 238.2 and 119.1 um in 3.0. The fill's data cross at most the column's height from the north pins, with 3.9 ns to spare, so they take no part in the choice.
+
+============================================ ===================== ================== ===========================
+path, routed layout of 4.0                   setup, slow corner    hold, fast corner  wire it is given
+============================================ ===================== ================== ===========================
+read, ``A_CLK`` to the capture registers     +0.746 ns             n/a                two rows under the pins
+stall, tags to ``A_MEN``                     +0.983 ns             +0.179 ns          no delay cell, held nets
+read enable's complement, ``A_REN``          +4.274 ns             +0.249 ns          from registers
+write enable, ``A_WEN``                      +3.496 ns             +0.159 ns          padded before the OR gate
+address, ``A_ADDR``                          +3.436 ns             +0.183 ns          padded at the select
+fill data, north pins to ``A_DIN``           +3.923 ns             +0.147 ns          across the column
+============================================ ===================== ================== ===========================
+
+The figures are ``make sram-paths`` on the hand-off parasitics of the layout of run 31, the worst pin of each class. The read enable reaches ``A_MEN`` through one OR gate with the write enable, which comes from registers, and ``A_REN`` is the write enable's complement, so the stall path reaches ``A_MEN`` alone (specification, section Memory).
+
+The pins keep the names, sides, layers and order of the 3.0 LEF (``views/release_3_0/khanka_dve.lef``), and ``flow/io_placement.tcl`` centres each side's pins in that interface's window with the 3.0 spacing, squeezed only where the window is shorter. The east window between banks 2 and 1 is 174 um long, so its 34 keyer pins are spaced at 0.883 of their 3.0 pitch. The clock trunk's centre buffer stands at 685.44, 461.16 um (779.52, 521.64 um in 3.0), and the grid keeps its pitches. The chip's feed points are made again over the 4.0 die at its strap pitch (``make feed-points``): 1,704 crossings against 2,187, since 423 of the 3.0 points lie outside the smaller die (integration notes, section Power).
+
+Timing
+~~~~~~
+
+The 4.0 layout went through the whole flow once and met every target; no layout was tried before it. The path classes of ``flow/path_classes.tcl`` (``make path-classes``), beside those of 3.0:
+
+================================ ============= ============= ============= ============ =============
+family                           placed, 4.0   placed, 3.0   tree, 4.0     global route routed, 4.0
+================================ ============= ============= ============= ============ =============
+resampler horizontal sum         46, -2.628    46, -2.114    0             0            0
+address generator                7, -0.691     0             0             0            0
+fold products                    31, -0.526    0             0             0            0
+fold distance and reflection     49, -0.358    15, -0.290    0             0            0
+resampler vertical sum           38, -0.071    82, -0.227    0             0            0
+lookup to ``almost_full``        1, -0.044     0             0             0            0
+================================ ============= ============= ============= ============ =============
+
+The placed figures are before repair. The horizontal sum's worst is again the weight register's fan-out, now one ``sg13g2_o21ai_1`` of 1.44 ns driving 0.123 pF to a sum register in channel A, which the repair after the tree buffers. From the tree on no endpoint lies within 0.1 ns, and global routing leaves no edge short of tracks (the tightest area, 97%, lies west of bank 1's pin edge). The ECO ends at setup +0.389 ns and hold +0.112 ns by its own extraction, and sign-off gives +0.397 ns and +0.111 ns (run 31).
+
+Scan enable in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds ``test_mode`` and ``scan_en`` by case analysis in both of its modes (0 in ``func``, 1 in ``shift``), so it times no path from either pin. Up to 3.0 the layout's constraints gave both pins no setup check. ``test_mode`` is static for a whole test and keeps that. ``scan_en`` changes between shift and capture at the tester's rate, so from 4.0 the layout bounds it with ``set_max_delay 30.0`` from the pin at an input delay of 0: the shift period (40 ns) less the 10 ns input budget that the shift constraints give every core input. The bound covers the ``scan_en`` buffer tree to the select pin of every scan flip-flop, and the repair sizes that tree against it. On the layout of run 31 the tree reaches its last select pin 4.09 ns after the pin, 26.08 ns inside the bound, with 0.216 ns of hold at the fast corner (``make sram-paths``, which times the test pins as the layout leaves them). It does not cover capture: the launch and capture of a capture cycle at the functional period are neither timed nor simulated, as in 3.0, and ``scan_en``'s hold is timed in the layout only with an input delay of 0.
+
 
 Power
 -----
@@ -254,6 +309,40 @@ top-level cells               1.207 mW     1.333 mW
 ============================= ============ ============
 
 The goal is 32.5 mW, with the workload's energy at most 7,843 nJ and its length and cycle count no larger than those of 1.3. The first 2.0 layout, with every change but the held-word read, drew 32.74 mW (run 20). The held word cut the reads from 3.76 to 0.39 per pixel and the SRAMs from 6.74 to 0.86 mW. The fold unit is now nearly half of the block's power.
+
+Release 4.0
+~~~~~~~~~~~
+
+The goals of 4.0 are those of 3.0's layout: at most 28.48 mW and 6,478 nJ over a workload no longer than 227,445 ns (run 28). The 4.0 layout draws 28.430 mW on the same workload (run 31), and the 3.0 rebuild of run 30 gives the column beside it (``make power-analysis-3.0``).
+
+============================= ============ ============ ===========
+kind                          3.0 (run 30) 4.0 (run 31) change
+============================= ============ ============ ===========
+flip-flops                    13.599 mW    13.705 mW    +0.106 mW
+clock buffers and inverters   6.188 mW     6.030 mW     -0.158 mW
+SRAMs                         0.916 mW     0.965 mW     +0.049 mW
+other logic                   7.593 mW     7.546 mW     -0.047 mW
+clock gates                   0.187 mW     0.185 mW     -0.002 mW
+total                         28.482 mW    28.430 mW    -0.052 mW
+============================= ============ ============ ===========
+
+============================= ============ ============
+unit                          3.0 (run 30) 4.0 (run 31)
+============================= ============ ============
+``u_cfg_regs``                0.133 mW     0.162 mW
+``u_cache_ctrl``              0.532 mW     0.552 mW
+``u_out_buf``                 1.896 mW     1.958 mW
+``u_tile_ram`` with SRAMs     1.547 mW     1.607 mW
+``u_fold_unit``               12.991 mW    13.064 mW
+``u_resampler``               1.717 mW     1.836 mW
+``u_addr_gen``                0.740 mW     0.737 mW
+``u_tap_gen``                 0.738 mW     0.730 mW
+``u_cfg_port``                0.398 mW     0.400 mW
+clock tree                    6.188 mW     6.030 mW
+top-level cells               1.585 mW     1.335 mW
+============================= ============ ============
+
+The smaller die shortens the tree and the top-level nets, which draw 0.41 mW less, and the units spend 0.35 mW of that again, most of it in the resampler, the fold unit and the output stage, whose cells were placed anew, and 0.049 mW in the SRAM line. The SRAM line comes from the kit's typical Liberty view, which gives ``A_CLK`` an energy per edge by enables (read 26.0 pJ, write 33.4 pJ, write-through 37.7 pJ, 0.30 pJ with only ``A_REN`` high, none with all three low). Sign-off's power run, however, is given each pin's duty and toggle rate apart, so a state of several enables is priced as a product of separate duties (review row S53). In 3.0 ``A_MEN`` and ``A_WEN`` share one net and ``B_MEN`` reads alone, and the 448 fill writes of the workload (15.0 nJ) came out near zero; in 4.0 ``A_MEN`` carries both, and the macros show 0.049 mW more, about 11 nJ over the workload. Counted from the enables of the workload, edge by edge, the four macros spend 220.19 nJ in 3.0 and 220.05 nJ in 4.0, with ``A_REN`` (``B_REN`` in 3.0) high on every idle edge. Sign-off's figure, with the 11 nJ, is the one the goals judge: 28.430 mW and 6,466 nJ against 28.48 mW and 6,478 nJ.
 
 Spare cells
 -----------
@@ -386,14 +475,15 @@ target                      what fails                                          
 ``grid-check``              a supply net not connected, or its static drop over the limit                                       3%
 ``stall-check``             a delay cell or hold buffer on the stall path                                                       none
 ``slice-check``             a slice register further from its site than the limit, across or up                                 7.56 um
-``clock-check``             insertion delay or skew of a clock, or a ``B_CLK`` against any of its capture registers             2.7, 0.6, 0.2 ns
+``clock-check``             insertion delay or skew of a clock, or an ``A_CLK`` against any of its capture registers           2.7, 0.6, 0.2 ns
 ``utilization-check``       the outline's ratio, the floorplan's or the placement's utilization                                 3:2, 53%
 ``view-check``              a port's setup, hold or clock-to-output, or a clock's latency, in a Liberty view against the
                             routed timing; the LEF's outline, pins or obstructions against the DEF                              0.5% or 5 ps
 ``spare-check``             a plan other than the layout's, a planned spare or tie missing or over 40 um from its cluster
                             point, an input off its tie net, an output connected, a logic cell beyond reach of a kit cell       40, 165 um
-``pin-check``               a signal pin of the LEF missing or extra against the 1.3 LEF, on another side or layer, or out of
+``pin-check``               a signal pin of the LEF missing or extra against the 3.0 LEF, on another side or layer, or out of
                             order along its side; a supply pin of another name or layer                                         none
+``feed-points-check``       the committed feed points other than those made from the routed layout at the chip's strap pitch    none
 =========================== =================================================================================================== ==================
 
 ``routed-checks-fail`` runs each of the first five on a perturbed copy of the routed design and requires each to fail, ``view-check-fail`` does so for the view check, ``spare-check-fail`` for the spare check, and ``pin-check-fail`` for the pin check, on copies of the 1.3 LEF with two pins swapped, a pin on another side or layer, a pin renamed, a pin off the edge or across a corner, and a line cut short, while a copy shrunk to a smaller outline must pass.
@@ -403,4 +493,4 @@ Layout
 
 .. image:: layout.png
 
-The picture shows the routed design of release 2.0 (run 21) without its supply grid, drawn by ``flow/layout_image.tcl`` from the final DEF (``make layout-image``). The logic west of the column leaves the north-west and south-west corners to fill cells, since placement keeps it near the fold stages and the SRAM channels. The channels and the middle region carry dense Metal5, and the middle region's west end beside the column is the tightest spot of the global route.
+The picture shows the routed design of release 4.0 (run 31) without its supply grid, drawn by ``flow/layout_image.tcl`` from the final DEF (``make layout-image``). The four single-port macros stand in the column by the east edge, and the logic west of it leaves the south-west corner and a strip along the north edge to fill cells, since placement keeps it near the fold stages and the SRAM channels. The channels and the middle region carry dense Metal5 towards the east pins, and the tightest spot of the global route lies west of bank 1's pin edge, at the mouth of channel A.

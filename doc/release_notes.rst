@@ -1,8 +1,34 @@
 Khanka-DVE release notes
 ========================
 
+Release 4.0
+-----------
+
+Release 4.0 is the block's cost-reduced derivative. It keeps the function, ports, registers, power recovery and clock of release 3.0 cycle for cycle, ``ID`` 0x4B44_5603 included, so software sees no difference, and puts each tile bank on a single-port ``RM_IHPSG13_1P_256x32_c2_bm_bist`` in place of the two-port SRAM. The four macros take 197,954 um2 against 385,067 um2, and the die is 1,374.36 x 926.10 um against 1,560.12 x 1,047.06 um, 22.1% smaller. The pins keep their names, sides, layers and order along each side, but their positions move, so the chip needs a new placement of the block, all masks new and the 4.0 views, whose first line names the layout revision, 4.0, single-port SRAMs (integration notes).
+
+It contains:
+
+- the RTL with the single-port wrapper ``sram_1p_256x32`` behind the ports of the two-port wrapper: ``A_MEN`` the write or the read enable, ``A_WEN`` the write enable, ``A_REN`` its complement so that no fill writes through, the address selected by the write enable, and an assertion that the write and read enables never meet (specification, section Memory);
+- the layout with the outline derived again from the 4.0 netlist at 3:2 and 53%, the pins in the order of the 3.0 LEF (now in ``views/release_3_0/``) centred in each interface's window, the capture registers in two rows under their ``A_DOUT`` pins, ``A_CLK`` buffered against its capture registers, the stall-path search starting from every ``A_MEN`` and ``A_REN``, and ``scan_en`` bounded in the layout's constraints by the shift period less its input budget instead of freed (physical design document, section Single-port SRAMs and the smaller die);
+- its own checks, with the wrapper's directed run and its 27 mutants, the read checker on the single-port pins, the pin check against the 3.0 LEF without positions, the feed-point check, and the equivalence with the 3.0 RTL outside the wrappers and with a broken copy of it; the sign-off configuration with goals on die area (1,300,000 um2), power and energy at the figures that 3.0 reached (28.48 mW, 6,478 nJ), and workload length (227,445 ns) and cycles (33,310) as in 3.0;
+- the chip's feed points made again over the 4.0 die (1,704 crossings against 2,187), and the 4.0 views in ``views/``, with the spare table; ``make release-3.0`` rebuilds and signs off 3.0 from its commit, and gave SIGNOFF PASS with 30 checks in 37.2 minutes and the figures of run 28 (run 30).
+
+The whole sign-off of its layout gave SIGNOFF PASS with 30 checks passed (run 31 in ``runs/``): die 1,272,795 um2, 28.43 mW and 6,466 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.397 ns, hold +0.111 ns, shift +0.773 ns, 0 DRC markers, LVS clean, drop 0.040%. The routed netlist is compared with the 4.0 RTL at ``test_mode`` 0 and 1, and the 4.0 RTL with the 3.0 RTL outside the SRAM wrappers, which proves only that nothing outside the wrappers changed. A clean checkout of the release candidate is rebuilt and signed off in run 32, which names the release commit.
+
+Release 4.0 leaves open what release 3.0 leaves open, apart from the energy goal, which no longer rests on the estimated savings of 2.0 but is the figure that 3.0 measured. It also leaves:
+
+- the single-port macro's behaviour on a write comes from the kit's simulation model: with ``A_REN`` at 0 ``A_DOUT`` keeps the last word read, and with ``A_REN`` at 1 the write goes through to ``A_DOUT``. The datasheet does not say what the silicon does on a write with ``A_REN`` at 1, and the held word across a fill rests on the model (specification, section Memory);
+- every idle edge of a macro has ``A_REN`` at 1 and costs 0.30 pJ, about 41 nJ of the workload, as ``B_REN`` did in 3.0, since driving ``A_REN`` from the read enable would put a second pin on the stall path;
+- ``A_DLY`` tied to 0 is caught by no simulation, since the kit's model ignores the pin, so its value is unchecked (verification document, section Release 4.0);
+- a swap during a fill cannot be made from the ports, and the directed run reaches it only by forcing the cache controller's tag clear;
+- the locked testbench's hit and cdc runs pass with ``A_REN`` tied to 1; its other ten runs and the wrapper's directed run catch it;
+- the equivalence run against the 3.0 RTL leaves the wrappers out on both sides, so a wrapper that wrote through would pass it, and it pairs no registers; the wrapper's behaviour rests on simulation (design review, row S50);
+- sign-off holds ``scan_en`` by case analysis in both modes and times no path from it; the layout bounds its tree by 30 ns, and its hold is timed in the layout only with an input delay of 0.
+
 Release 3.0
 -----------
+
+The sections of releases 3.0 and 2.0 describe each as it stands at its release commit, where the files and targets they name are found.
 
 Release 3.0 is the block's 148.5 MHz speed grade. It keeps the function, ports, registers and power recovery of release 2.0 cycle for cycle, ``ID`` 0x4B44_5603 included, so software sees no difference, and closes ``clk`` at 6.734 ns instead of 7.1428 ns. At the locked floor of 0.45 pixels per cycle that is 66.8 Mpixel/s. The die, the core and every pin are those of 2.0, so the block drops into the chip's 2.0 slot, with all masks new and the 3.0 views (integration notes).
 
@@ -131,12 +157,12 @@ The release contains:
 Hand-off views
 --------------
 
-``make handoff`` rebuilds every view into ``build/handoff`` from a clean checkout, running the whole flow first where its results are missing: the GDS, the LEF, the routed netlist, the slow-corner SPEF, a Liberty view at the slow and at the fast corner, the two SDC files and the slice plan with its table of planned and final sites. The LEF and the two Liberty files are also committed in ``views/``; each begins with a line naming ``make handoff``, and ``make views`` copies the built ones there. Every whole sign-off run compares the committed copies with the ones just built, and ``make view-check`` compares the Liberty arcs and the LEF with the routed layout. The GDS, netlist and SPEF are not committed. The integration notes give the outline, pins, supplies, clock insertion, port budgets, resets, test and what each instance needs.
+``make handoff`` rebuilds every view into ``build/handoff`` from a clean checkout, running the whole flow first where its results are missing: the GDS, the LEF, the routed netlist, the slow-corner SPEF, a Liberty view at the slow and at the fast corner, the two SDC files, the slice plan with its table of planned and final sites, and the spare table. The LEF, the two Liberty files and the spare table are also committed in ``views/``. Each begins with a line that names the layout revision (since 4.0) and ``make handoff``, and ``make views`` copies the built ones there. Every whole sign-off run compares the committed copies with the ones just built, and ``make view-check`` compares the Liberty arcs and the LEF with the routed layout. The GDS, netlist and SPEF are not committed. The integration notes give the outline, pins, supplies, clock insertion, port budgets, resets, test and what each instance needs.
 
 Known limitations
 -----------------
 
-- DRC density rules are not checked, and the SRAMs are black boxes to DRC and LVS. A release run of sign-off leaves the kit's extra DRC rules out, as it does for every block above 10,000 cells; the whole run 11 ran them and found nothing.
+- DRC density rules are not checked, and the SRAMs are black boxes to DRC and LVS, the single-port SRAMs of 4.0 as the two-port ones before. A release run of sign-off leaves the kit's extra DRC rules out, as it does for every block above 10,000 cells; the whole run 11 ran them and found nothing.
 - Scan capture is neither timed nor simulated. Scan shift is simulated through all eight chains of the routed netlist, and the capture configuration (``test_mode`` at 1) is proved equal to the RTL by the equivalence checker.
 - The equivalence runs do not look for glitches on clocks and resets, and compare nothing with ``scan_en`` at 1.
 - Power comes from a simulation without cell delays, so glitch power is left out.

@@ -1,9 +1,9 @@
 Khanka-DVE specification
 ========================
 
-Khanka-DVE is the kaleidoscope fold-and-resample engine of a DVE channel. It walks an output window in raster order, maps each output pixel to a source position with an incremental affine transform, folds that position through a program of up to eight conditional mirror reflections, reads the 2x2 source footprint from a cache of sixteen 8x8 tiles, filters it bilinearly and hands the pixel to the keyer. The block is one flat level, ``khanka_dve``, in IHP SG13G2, with a core clock ``clk`` of 148.5 MHz (6.734 ns) and a configuration clock ``cfg_clk`` of 50 MHz. It holds four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` two-port SRAMs.
+Khanka-DVE is the kaleidoscope fold-and-resample engine of a DVE channel. It walks an output window in raster order, maps each output pixel to a source position with an incremental affine transform, folds that position through a program of up to eight conditional mirror reflections, reads the 2x2 source footprint from a cache of sixteen 8x8 tiles, filters it bilinearly and hands the pixel to the keyer. The block is one flat level, ``khanka_dve``, in IHP SG13G2, with a core clock ``clk`` of 148.5 MHz (6.734 ns) and a configuration clock ``cfg_clk`` of 50 MHz. It holds four ``RM_IHPSG13_1P_256x32_c2_bm_bist`` single-port SRAMs, one for each tile bank (releases 1.0 to 3.0 held the two-port ``RM_IHPSG13_2P_256x32_c2_bm_bist``).
 
-The ports, registers and the outcome of every meeting of requests are given in the interface document. Releases 1.1 to 1.3 change only the register block (``STATUS`` bit 4 ``OVERRUN`` and its rule, and the value of ``ID``), and release 2.0 keeps the function of 1.3 cycle for cycle, so every rule of this document holds for all of them. The reference model in ``model/`` implements every rule of this document bit-exactly, and the testbench compares every pixel against it.
+The ports, registers and the outcome of every meeting of requests are given in the interface document. Releases 1.1 to 1.3 change only the register block (``STATUS`` bit 4 ``OVERRUN`` and its rule, and the value of ``ID``). Release 2.0 keeps the function of 1.3 cycle for cycle, release 3.0 that of 2.0 at a faster clock, and release 4.0 that of 3.0 with each bank on a single-port SRAM, so every rule of this document holds for all of them. The reference model in ``model/`` implements every rule of this document bit-exactly, and the testbench compares every pixel against it.
 
 Number formats
 --------------
@@ -73,9 +73,35 @@ Source pixel (x, y) lies in tile (tx, ty) = (x >> 3, y >> 3). The cache is direc
 
 Pixel (x, y) is stored in bank {y[0], x[0]} (bank 0 even rows and even columns, bank 1 even rows and odd columns, bank 2 odd rows and even columns, bank 3 odd rows and odd columns), at word {line, y[2:1], x[2:1]}. A footprint therefore reads each bank once. Each bank looks up the tag of the tile of its own tap, so a footprint across a tile corner makes four lookups in one cycle. A bank that no tap uses (equal taps after reflection) makes no lookup.
 
-A miss is a used bank whose line is invalid or holds another tag. On a miss the controller requests the tile of the first missing bank in bank order, marks its line invalid, writes the 32 returned beats through port A (each beat writes one word in each of the two banks of its row parity), and sets the tag after the last beat has been written. The lookup then repeats, and the next missing tile, if any, is requested. A footprint needs at most four fills. Every tag is made invalid at each swap and by ``rst_n``.
+A miss is a used bank whose line is invalid or holds another tag. On a miss the controller requests the tile of the first missing bank in bank order, marks its line invalid, writes the 32 returned beats into the SRAMs (each beat writes one word in each of the two banks of its row parity), and sets the tag after the last beat has been written. The lookup then repeats, and the next missing tile, if any, is requested. A footprint needs at most four fills. Every tag is made invalid at each swap and by ``rst_n``.
 
-Port A of each SRAM writes fills and port B reads footprints, both on ``clk``. The BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1.
+Memory
+------
+
+Each bank is one ``RM_IHPSG13_1P_256x32_c2_bm_bist``, a single-port SRAM of 256 words of 32 bits clocked by ``clk`` at ``A_CLK``. One port serves both fills and reads because the cache never reads and fills a bank in the same cycle. A miss stalls the whole pipeline in the cycle of its tag compare, the missing line stays invalid until its last beat is written, and the lookup repeats only after that.
+
+The wrapper ``sram_1p_256x32`` keeps the ports of the two-port wrapper of release 3.0 (write enable, address and data, read enable and address, read data), so ``tile_ram`` and everything above it are those of 3.0. It drives the macro's pins as follows:
+
+================= ========================================================================
+pin               driven by
+================= ========================================================================
+``A_CLK``         ``clk``
+``A_MEN``         the write enable OR the read enable
+``A_WEN``         the write enable
+``A_REN``         the complement of the write enable
+``A_ADDR``        the fill address while the write enable is 1, the read address otherwise
+``A_DIN``         the fill data
+``A_BM``          all ones
+``A_DLY``         1
+``A_BIST_*``      0, so the BIST is inactive
+``A_DOUT``        the read data, taken by the bank's capture registers
+================= ========================================================================
+
+The write enable comes from registers (``beat_valid``, ``beat_window`` and the beat count), so the address select adds one multiplexer level and no stall logic in front of ``A_ADDR``. The read enable carries the stall and reaches ``A_MEN`` through one OR gate. An assertion in the wrapper requires that the write and read enables are never 1 in the same cycle.
+
+``A_REN`` must be 0 on every write. The capture registers load behind the global enable (``pipe_en``), so a word read in the cycle before a miss is taken from ``A_DOUT`` only after the fill, and a write that wrote through to ``A_DOUT`` would replace it with the fill's last word in that bank. ``A_REN`` is therefore the complement of the write enable. Because it comes from registers, the stall path reaches ``A_MEN`` alone. The alternative, ``A_REN`` driven by the read enable, would save the energy of idle edges but would make ``A_REN`` a second stall-path pin, with the larger hold requirement at the fast corner (0.189 ns against 0.177 ns for ``A_MEN``). The idle term stays as in 3.0, whose ``B_REN`` was tied to 1 (section Clock gating and power).
+
+The write-through rule comes from the kit's simulation model. With ``A_MEN`` and ``A_WEN`` at 1 and ``A_REN`` at 0, the model writes the word and ``A_DOUT`` keeps the last word read. With ``A_REN`` at 1 as well, it writes through to ``A_DOUT``. The datasheet does not say what the silicon does on a write with ``A_REN`` at 1. The block never makes that case, but its reliance on ``A_DOUT`` holding the last word read across a fill rests on the model, not on the datasheet.
 
 Pipeline
 --------
@@ -88,7 +114,7 @@ fold input          1       fold input register: the recirculating pixel, else t
 fold stage (x S)    4       products a*x and b*y; D; the four partial products of D*a and D*b; the folded point
 tap generator       1       reflected taps, fractions, bank words and tile numbers of the footprint
 lookup              1       tag compare; the SRAM addresses stand at the macro pins during this cycle
-SRAM read           1       capture registers beside the macro pins load ``B_DOUT``
+SRAM read           1       capture registers beside the macro pins load ``A_DOUT``
 horizontal pass     1       bank swap and horizontal interpolation of both rows
 vertical pass       1       vertical interpolation and rounding, written into the output FIFO
 output register     1       ``px_data`` and flags
@@ -101,7 +127,7 @@ The hit latency, from the edge that loads the folded point into the last fold st
 Flow control
 ------------
 
-All registers from the address generator to the output FIFO's write are loaded under one global enable, the inverse of the stall. The stall is the OR of a miss in the lookup cycle (including the cycles of a fill) and the registered almost-full flag of the output FIFO. The stall acts in the cycle of the tag compare: it reaches every pipeline enable and the ``B_MEN`` pins of all four SRAMs in that cycle, so the data of the previous read stays on ``B_DOUT`` until the capture registers take it. While the lookup stage holds a pixel, a bank's ``B_MEN`` is the global enable, qualified so that a bank is read only when it is needed: its bilinear weight is not zero, and its outputs do not already hold the word asked for. Each bank forms its read enable from the hit apart from the global enable's tree, in a gate that drives only its ``B_MEN``, and the registers of the held word load from a second gate of their own. The RTL writes a copy of the hit for each bank, which synthesis joins into one net that drives those eight gates. Both enables equal the global enable qualified as above in every cycle, which an assertion checks in simulation. Clock gates carry the enable to register groups, so the stall drives clock-gate enables and SRAM pins rather than every flop enable.
+All registers from the address generator to the output FIFO's write are loaded under one global enable, the inverse of the stall. The stall is the OR of a miss in the lookup cycle (including the cycles of a fill) and the registered almost-full flag of the output FIFO. The stall acts in the cycle of the tag compare. It reaches every pipeline enable and, through each bank's read enable and the wrapper's OR gate, the ``A_MEN`` pins of all four SRAMs in that cycle, so the data of the previous read stays on ``A_DOUT`` until the capture registers take it. While the lookup stage holds a pixel, a bank's read enable is the global enable, qualified so that a bank is read only when it is needed: its bilinear weight is not zero, and its outputs do not already hold the word asked for. Each bank forms its read enable from the hit apart from the global enable's tree, in a gate that drives only that read enable, and the registers of the held word load from a second gate of their own. The RTL writes a copy of the hit for each bank, which synthesis joins into one net that drives those eight gates. Both enables equal the global enable qualified as above in every cycle, which an assertion checks in simulation. Clock gates carry the enable to register groups, so the stall drives clock-gate enables and SRAM pins rather than every flop enable.
 
 The address generator issues a pixel only in a cycle in which the global enable is 1 and no recirculating pixel takes the fold input. That recirculation flag is a register, loaded one cycle ahead from the pass count in the last stage, so it stays out of the stall tree. A pixel that recirculates keeps its place in order, since every pixel of a field takes the same number of passes.
 
@@ -115,7 +141,21 @@ On hits, a program of at most S steps gives one pixel per cycle. A longer progra
 Clock gating and power
 ----------------------
 
-The workload draws at most 28.98 mW at the typical corner, counted over the testbench's workload run at 148.5 MHz, and its energy is at most 6,590 nJ. The same edges switch the same loads at either clock, so the energy is bounded from that of the 2.0 RTL laid out at 6.734 ns (6,503 nJ), with 87 nJ for the faster clock's repair, less than the smallest saving of 2.0 as the physical design document estimates it (the reads skipped at weight 0, about 104 nJ). The run takes no more cycles (33,310 from the start event to the last pixel) than in release 2.0 and no more time than the 2.0 RTL's run at 6.734 ns (227,445 ns), so that no saving comes from a longer or slower run.
+The workload draws at most 28.48 mW at the typical corner, counted over the testbench's workload run at 148.5 MHz, and its energy is at most 6,478 nJ. These are the figures of release 3.0 (run 28), so the single-port derivative spends no more than 3.0. The run takes no more cycles (33,310 from the start event to the last pixel) and no more time (227,445 ns) than in release 3.0, so that no saving comes from a longer or slower run. Release 3.0's own goals were 28.98 mW and 6,590 nJ, bounded from the 2.0 RTL laid out at 6.734 ns.
+
+The SRAMs' energy comes from the kit's typical Liberty view, which gives ``A_CLK`` an energy for each edge by the enables at that edge:
+
+=================================================== ===============
+enables at 1                                        energy per edge
+=================================================== ===============
+``A_MEN`` and ``A_REN`` (read)                      26.0 pJ
+``A_MEN`` and ``A_WEN`` (write)                     33.4 pJ
+``A_MEN``, ``A_WEN`` and ``A_REN`` (write through)  37.7 pJ
+``A_REN`` alone                                     0.30 pJ
+none                                                0
+=================================================== ===============
+
+Every idle edge of a macro has ``A_REN`` alone at 1, as every idle edge of 3.0 had ``B_REN``, and costs 0.30 pJ, about 41 nJ of the workload for the four macros.
 
 A register that loads on a few events has a clock gate of its own, and keeps its value with its clock stopped rather than through a hold multiplexer:
 
@@ -172,37 +212,52 @@ Timing budgets
 ================================= =================================================================================================
 path                              budget at the slow corner
 ================================= =================================================================================================
-SRAM read into capture register   6.734 - 0.21 uncertainty - 5.60 clock-to-output with derate - 0.30 scan-flop setup = about 0.6 ns, for wire only. B_CLK and its capture registers stay within 0.2 ns.
-tag compare to the stall          16:1 tag select and 12-bit compare from registers, then a buffer tree of about 1.5 mm to the farthest fold-stage clock gate and 0.55 mm to each ``B_MEN``
+SRAM read into capture register   6.734 - 0.21 uncertainty - 5.60 clock-to-output with derate - 0.30 scan-flop setup = about 0.6 ns, for wire only, on the two-port macro. The single-port macro's clock-to-output is 0.12 to 0.13 ns shorter (5.13 to 5.26 ns over the first row of its table at the slow corner, against 5.25 to 5.39 ns), which adds that much. ``A_CLK`` and its capture registers stay within 0.2 ns.
+tag compare to the stall          16:1 tag select and 12-bit compare from registers, then a buffer tree to the farthest fold-stage clock gate and, through one OR gate, to each ``A_MEN``
 fold products                     at most one 16x16 product in a cycle
 fill port inputs                  3.9 ns outside, so ``fs_data`` and ``fs_data_valid`` are registered at the pins, and ``fs_data_valid`` has one gate's setup at the beat register's clock gate; ``fs_req_ready`` has about 2.3 ns for one gate into the request register
 keyer and field start             2.9 ns outside, so ``field_start`` is registered before use; ``px_ready`` has about 3.3 ns for the FIFO read and the port register's load
 ================================= =================================================================================================
 
-Port budgets count from the mean clock arrival at the block's registers. Minimum input and output delays are 0. Ports are driven by ``sg13g2_buf_4`` and loaded with 20 fF. ``A_DIN``, ``A_BM`` and the SRAM address pins need 0.7 to 1.0 ns of hold at the slow corner, so hold repair buffers them; ``B_MEN`` and the other stall-path enables get no delay cells.
+Port budgets count from the mean clock arrival at the block's registers. Minimum input and output delays are 0. Ports are driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+The single-port macro has the address and enable setup and hold tables of the two-port macro, and its minimum pulse width is 0.4 ns. ``A_CLK`` launches the read, captures the read enable and address, which are the stall path, and captures the fill's data and address from the beat registers. Its clock is therefore placed against all three: within 0.2 ns of the capture registers, late enough that ``A_MEN`` and ``A_REN`` hold without a delay cell, and with 0.1 ns of hold margin on ``A_DIN`` and ``A_ADDR``. Hold repair may buffer ``A_DIN`` and the write branch before the OR gate, which come from registers, and pads the read address at the multiplexer's output. No delay cell goes on ``A_MEN`` or on any other net that the read enable reaches.
 
 Floorplan
 ---------
 
 The outline is 3:2, width to height, at 53% starting utilization counting cells and macros:
 
-    core area = (cell area + 4 x 96,267 um2) / 0.53
+    core area = (cell area + 4 x 49,488 um2) / 0.53
 
-The floorplan derives the outline from the netlist it is given, unless the netlist fills the outline of release 2.0 to within 0.5 points of 53%, in which case it keeps that outline and every pin stays at its 2.0 place. The 3.0 netlist fills it to 53.03%, so 3.0 has the die, core and pins of 2.0. For release 2.0, 449,514 um2 of cells with scan flip-flops and 385,067 um2 of SRAM give a core of 1,536.96 x 1,024.38 um in whole rows and sites, 52.9% full at the floorplan, and a die of 1,560.12 x 1,047.06 um (1,633,539 um2) with an 11.34 um margin (run 21). Releases 1.0 to 1.3 had the outline set at RTL freeze (run 02 in ``runs/``), 1,583.64 x 1,062.18 um (1,682,111 um2). The die area must stay at or below 1,682,200 um2. The pins keep the names, sides, layers and order along each side of release 1.3, and in 3.0 the positions of 2.0.
+The floorplan keeps the outline of the previous release (the LEF in ``views/release_3_0/``) while the netlist fills it to within 0.5 points of 53%, and then every pin stays at its place. Otherwise it derives the outline from the netlist. The 4.0 netlist would fill the 3.0 outline to 41.09%, so 4.0 derives it again. Its 449,211 um2 of cells, with every flop counted at the size of its scan twin, and 197,954 um2 of SRAM give a core of 1,351.68 x 903.42 um (1,221,135 um2, 53.00%) in whole rows and sites, and with the 11.34 um margin a die of 1,374.36 x 926.10 um (1,272,795 um2). That is 22.1% smaller than the 1,560.12 x 1,047.06 um (1,633,539 um2) of releases 2.0 and 3.0. Releases 1.0 to 1.3 had the outline set at RTL freeze (run 02 in ``runs/``), 1,583.64 x 1,062.18 um (1,682,111 um2). The die area must stay at or below 1,682,200 um2, and the goal of 4.0 is at most 1,300,000 um2.
 
-Each SRAM is 702.83 x 136.97 um, blocks Metal1 to Metal4, and has every signal pin on its long bottom edge: data bits 0 to 15 of both ports between x = 2 and 277 um, bits 16 to 31 between 425 and 701 um, address and control between 316 and 387 um. The floorplan script takes pin positions from the LEF. The four macros stand in one column near the east edge, with a vertical routing gutter of about 40 um to the core edge. From north to south:
+The pins keep the names, sides, layers and order along each side of release 3.0, which are those of 1.3, but their places move with the outline. Each side's pins keep the 3.0 spacing and are centred in a window of that side, which the floorplan finds from the macro column and the outline by query. The spacing is scaled down only where the window is shorter than the 3.0 span, which happens on the east edge alone:
 
-=============== ===========================================================================================
-place           contents
-=============== ===========================================================================================
-bank 0          R0, pins south: even rows, even columns
-channel A       bank 0 and 1 capture registers and the even-row horizontal pass, bit-ordered under the data pins
-bank 1          MX, pins north: even rows, odd columns
-middle region   cache tags, compare and stall driver at its west end beside the column, vertical pass, output FIFO, keyer pins on the east edge
-bank 2          R0, pins south: odd rows, even columns
-channel B       bank 2 and 3 capture registers and the odd-row horizontal pass
-bank 3          MX, pins north: odd rows, odd columns
-=============== ===========================================================================================
+====== ==================== ====== ========================================================================
+edge   window (um)          pins   placed against
+====== ==================== ====== ========================================================================
+north  605.76 to 895.76     84     300 to 10 um west of the macro column
+east   376.92 to 550.78     34     20 um above bank 2 to 20 um below bank 1, spacing scaled by 0.883
+south  287.36 to 667.36     19     400 to 20 um west of the edge's centre, with ``clk`` at the centre
+west   185.22 to 740.88     82     0.2 to 0.8 of the die height
+====== ==================== ====== ========================================================================
+
+Each SRAM is 416.64 x 118.78 um (49,488 um2, against 702.83 x 136.97 um for the two-port macro), blocks Metal1 to Metal4, and has all its 189 pins, 186 of them signal pins, on its long south edge. The floorplan script takes pin positions from the LEF. The four macros stand in one column near the east edge, with its west edge at x = 905.76 um and a vertical routing gutter of about 40 um to the core edge. From north to south:
+
+=============== ========== ===========================================================================================
+place           y (um)     contents
+=============== ========== ===========================================================================================
+bank 0          795.98     R0, pins south: even rows, even columns
+channel A                  bank 0 and 1 capture registers and the even-row horizontal pass
+bank 1          570.78     MX, pins north: even rows, odd columns
+middle region              cache tags, compare and stall driver at its west end beside the column, vertical pass, output FIFO, keyer pins on the east edge
+bank 2          238.14     R0, pins south: odd rows, even columns
+channel B                  bank 2 and 3 capture registers and the odd-row horizontal pass
+bank 3          11.34      MX, pins north: odd rows, odd columns
+=============== ========== ===========================================================================================
+
+The channels and the middle region share the height beside the macros in the ratio 1:2:1. Each bank has 30 capture registers, which at 17.28 um each with a free site are wider than the macro's 416.64 um pin edge. They therefore stand in two rows under their ``A_DOUT`` pins, the even bits next to the macro and the odd bits one row beyond.
 
 The region west of the column holds the register port along the west edge, the address generator, the fold stages and the tap generator. Each fold stage's coordinate registers stand in bit-ordered columns, and the stages are ordered in a U so that the last stage's output ends beside the first stage's input. The resampler's component registers stand in bit-ordered columns in the channels. The slice plan ``flow/slice_plan.tcl`` gives every slice register its site; a script places them before global placement and holds them there to the end of the flow. After routing each must lie within two row heights (7.56 um) of its site, across and up. The fill-port pins sit on the north edge just west of the column, with their registers beside them.
 
@@ -214,3 +269,5 @@ RTL freeze
 ----------
 
 The RTL of 1.0 was frozen at commit ``a01a0e7``, after the first whole sign-off run on the routed design asked for no change to it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit message and in ``runs/``. The 1.1 and 1.3 changes were folded into ``rtl/`` at commit ``c9834f6``, and the clock gates and read enables of 2.0 follow from the power analysis of release 1.3 (runs 20 and 21). The changes of 3.0, the read enables formed apart from the global enable, the almost-full choice and the horizontal sum's choice, follow from the path classes of the 2.0 RTL at 6.734 ns (run 24) and are meant to keep every register's cycle behaviour. The equivalence run against the 2.0 RTL proves the outputs and the SRAM pins equal with the registers free, not paired one to one. The design review of 3.0 simulated both RTLs side by side through the twelve runs of the bench, in two and in four states, and found no register that differed in a known bit; that simulation is not part of the repository.
+
+The change of 4.0 is the SRAM wrapper alone: ``sram_1p_256x32`` replaces the two-port wrapper, and ``tile_ram`` changes only in the wrapper's module name. It serves the smaller die. The equivalence run of the 4.0 RTL against the 3.0 RTL, with every wrapper replaced by one black box on both sides, shows that nothing outside the wrapper changed. It cannot show what the wrapper does, which rests on simulation (verification document, section Release 4.0).

@@ -273,6 +273,8 @@ The own checks of 1.0 run on the 2.0 layout: the hit latency (6 cycles), the fou
 Release 3.0
 -----------
 
+This section describes 3.0 at its release commit ``6a69e1f``, where the files and targets it names are found.
+
 Release 3.0 runs the 2.0 function at 6.734 ns, so the bench, the model and the vectors do not change. The bench's period comes from ``design.json``, which sign-off also reads, and ``tb/bench.mk``, the read checker, the four-state reset run and the hit latency run take it from there (row S43); the last two stop at time 0 without it. At 6.734 ns the four-state reset run samples 1,724 ``clk`` and 580 ``cfg_clk`` edges with no unknown output, and the hit latency is 6 cycles. The twelve runs pass on the 3.0 RTL in 33,310 cycles at 0.4919 pixels per cycle, hits at 1.0.
 
 Sign-off's function checks on the 3.0 RTL (run 28) passed:
@@ -300,6 +302,68 @@ Equivalence:
 
 The own checks run on the 3.0 layout: the hit latency (6 cycles), the four-state reset run, the scan shift through the eight chains of the routed netlist, and the slice, clock, utilization, view, spare and pin checks, the pin check now with positions against the 2.0 LEF.
 
+Release 4.0
+-----------
+
+Release 4.0 keeps the 3.0 function cycle for cycle and changes only the SRAM wrapper (specification, section Memory), so the locked testbench, the model and the vectors do not change. ``design.json`` names the single-port macro, so the bench that sign-off builds simulates the kit's model of it. The twelve runs pass on the 4.0 RTL in 33,310 cycles, as on 3.0.
+
+Sign-off's function checks on the 4.0 RTL (run 31):
+
+================ =========================== =====
+item             result                      limit
+================ =========================== =====
+lines            100% (665 of 665)    90%
+branches         100% (223 of 223) 90%
+mutants, all     28 of 30 (93.3%)       85%
+mutants, control 17 of 20 (85%)   70%
+================ =========================== =====
+
+The mutants that survive the locked bench in run 31 are the five of 3.0: ``read_fy`` never reset (number 21), which no port shows, and four mutants of the read enables (numbers 20, 94, 103 and 107: the held word's enable blind to a miss in bank 1, ``lk_fy != 0`` stuck at 1, ``lk_y0_odd`` stuck at 0 in the row choice, and ``lk_valid`` stuck at 1 in ``read_wanted``), which only add reads and which the read checker's own mutants catch (``make read-mutants``).
+
+Directed run round the wrapper
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make wrapper-check`` runs ``tests/cases/single_port_top.sv``, the design alone driven at its ports, in four cases. Every pixel is compared exactly with the bilinear of a hashed source image, the wrapper's assertion that its write and read enables never meet is live, and each case checks that the orders it was written for took place. The same run also goes under the read checker.
+
+=============== ========================================================================================================= ===========================================================================================
+case            what the run makes                                                                                        counted in the run
+=============== ========================================================================================================= ===========================================================================================
+``hit_miss``    a miss in the cycle after a hit that read one bank alone, for each bank                                   38, 37, 37 and 37 times for banks 0 to 3
+``almost_full`` the last beat of a fill written while the output FIFO is almost full, with ``px_ready`` released round it 14 last beats: in 4 the repeated lookup read in the next cycle, in 10 the full FIFO held it
+``swap``        a start event during a fill from the ports, and the tag clear of a swap forced during fills               1 start event, 4 forced clears of ``u_cache_ctrl`` ``tag_clear``
+``resets``      ``rst_n`` and ``cfg_rst_n`` asserted during fills                                                         ``rst_n`` during 5 fills, ``cfg_rst_n`` during 2
+=============== ========================================================================================================= ===========================================================================================
+
+A swap cannot meet a fill from the ports. A swap needs ``FIELD_ACTIVE`` at 0, which falls only after the field's last pixel has left, and that pixel's lookup waits for every fill it needs. A start event during a fill, which the ports can make, therefore waits for the field to end. The ``swap`` case reaches the swap's effect on a fill only by forcing ``u_cache_ctrl`` ``tag_clear`` during fills, and checks that the cleared fill's tile is asked for again. It shows what the design does in a state that no port can make, and sign-off's runs, which cannot force, never make it.
+
+``make wrapper-mutants`` runs the 27 mutants of ``tests/cases/wrapper_mutants.txt`` in the simulator with assertions. Each must fail its case with the message given there, and all 27 do:
+
+================= ====== ===================================================== ===========================================================================================================================================================================================================================================================
+group             number caught by                                             mutants
+================= ====== ===================================================== ===========================================================================================================================================================================================================================================================
+the wrapper       12     wrong or unknown pixels, in each of the four cases    ``A_REN`` tied to 1, so that fills write through; the address select inverted; ``A_MEN`` without its write branch
+round the wrapper 2      the wrapper's assertion, and the run's own copy of it the tag set one beat early, so that the repeated lookup reads while the last beat is written
+round the wrapper 4      the run's checks of tile requests and of the ports    a swap that keeps the tags, a tag clear that keeps its fill, a request kept through ``rst_n``, the cache controller reset by ``cfg_rst_n``
+the run itself    9      the run's checks that its orders took place           copies of the run that miss the order a case must make: no lone miss, no lone read, ``px_ready`` never low, no release or only a release at the last beat, and the start event, a tag clear, ``rst_n`` or ``cfg_rst_n`` after the fill instead of during it
+================= ====== ===================================================== ===========================================================================================================================================================================================================================================================
+
+On the locked bench the ``A_REN`` mutant fails ten of the twelve runs and passes ``test=hit`` and ``test=cdc``. The address-select and write-branch mutants fail it too. The bench therefore catches all three wrapper mutants, but its hit and cdc runs alone would not see a wrapper that writes through on fills.
+
+A copy with ``A_DLY`` tied to 0 passes every simulation, because the kit's model ignores ``A_DLY``, so it is not in the mutant list. The equivalence of the routed netlist with the RTL compares the macros at their pins, so the netlist keeps the RTL's tie to 1, but no run checks that value.
+
+The read checker (``make read-check``) now reads the single-port pins: a read is an edge with ``A_MEN`` and ``A_REN`` at 1 and ``A_WEN`` at 0. Its rule is unchanged, and it passes the twelve runs and its directed test on the 4.0 RTL.
+
+Equivalence
+^^^^^^^^^^^
+
+- The routed netlist is compared with the 4.0 RTL with ``test_mode`` at 0 and at 1 (``make -f tools/verify.mk equivalence`` and ``equivalence-test-mode`` on ``6_final.v``), with each macro a black box compared at its pins. The wrapper's OR gate, address select, inverter and ties are on the compared side, so the run proves that the layout built the wrapper as written. It says nothing about what the macro does with those pins. Run 31 gave EQUIVALENT (exit 0) at both values of ``test_mode``, with the registers free and the four macros compared at their pins.
+- The 4.0 RTL is compared with the 3.0 RTL of ``6a69e1f`` outside the wrappers (``make -f tools/verify.mk equivalence-release``). On both sides the four wrappers of ``tile_ram`` are replaced by one black box with the wrapper's ports (``tests/cases/sram_bank_box.sv``), and the 4.0 side is synthesized with the box. The run ends EQUIVALENT (exit 0) with the registers free, not paired one to one, and the four boxes compared at their pins. It proves only that nothing outside the wrapper changed: the outputs and every input of the boxes are equal. The wrappers themselves are left out on both sides, so a wrapper that wrote through on fills would pass it too (design review, row S50).
+- Against a copy of the 3.0 RTL whose almost-full flag loads one entry early, after a push from an occupancy of 5 (``tests/cases/release_broken.patch``), the same run must end in a proved difference at ``u_out_buf.almost_full`` and the ``px_*`` outputs alone (``equivalence-release-fail``).
+
+The wrapper's behaviour therefore rests on simulation: the locked bench, the directed run with the wrapper's assertion live, and the wrapper's mutants. The behaviour of the macro itself, that a write with ``A_REN`` at 0 leaves ``A_DOUT`` holding the last word read, rests on the kit's model.
+
+The own checks of 3.0 run on the 4.0 layout, with the wrapper's directed run and mutants added, the pin check against the 3.0 LEF without positions, and the feed-point check, which fails when the committed feed points differ from those of the layout. The flow's stall check (``make stall-check``) queries the routed netlist and finds no delay cell on the stall path, whose 1,336 nets the ECO held.
+
 Not checked
 -----------
 
@@ -314,3 +378,10 @@ Known weaknesses:
 - RTL simulation cannot show the mixed-bit case of a ``cfg_rst_n`` during a write, in which some held bits load and others do not. The cdc run sees each write performed whole or not at all.
 - equivalence checking holds ``scan_en`` at 0, so the shift paths are compared only by the scan shift test, and no capture cycle is simulated. Glitches on clocks and resets and the crossings between the two clocks are not judged by the equivalence checker.
 - the hit latency test reads four signals inside the design (the last fold stage's valid bit, the pipeline enable, the port register's load and the FIFO's empty flag), so it depends on their names.
+- release 4.0: the macro's behaviour on a write, ``A_DOUT`` holding the last word read with ``A_REN`` at 0 and writing through with ``A_REN`` at 1, comes from the kit's model. The datasheet does not say what the silicon does on a write with ``A_REN`` at 1.
+- release 4.0: ``A_DLY`` tied to 0 is seen by no simulation, since the model ignores the pin, so its value is unchecked.
+- release 4.0: a swap during a fill cannot be made from the ports, and the directed run reaches it only by forcing the tag clear.
+- release 4.0: the equivalence with the 3.0 RTL leaves the wrappers out, so it shows nothing about them.
+- release 4.0: sign-off's own comparison of the RTL with the synthesized netlist rests 651 of its 11,248 compare points on 20,000 random cycles rather than a proof (653 of 11,864 in 3.0, run 30). The own equivalence runs of the routed netlist against the RTL are whole proofs.
+- release 4.0: ``make power-activity`` stops on the output stage's entry registers, which it does not find in the dump, so the registers' activity is given for neither 3.0 nor 4.0.
+- release 4.0: sign-off's power prices each SRAM enable's duty apart, so the SRAM line of 4.0 is 0.049 mW above that of 3.0 although their enables spend the same energy (design review, row S53).
