@@ -61,8 +61,8 @@ Sign-off feeds each net at these crossings, on TopMetal1 at the strap's centre (
 ======= ======================================================== ============== ===============
 net     block's drop at the crossings, run 31                    block's share  chip's share
 ======= ======================================================== ============== ===============
-``VDD`` 0.040% (0.48 mV) 0.10% (1.2 mV) 2.90% (34.8 mV)
-``VSS`` 0.037% (0.45 mV) 0.10% (1.2 mV) 2.90% (34.8 mV)
+``VDD`` 0.040% (0.48 mV)                                         0.10% (1.2 mV) 2.90% (34.8 mV)
+``VSS`` 0.037% (0.45 mV)                                         0.10% (1.2 mV) 2.90% (34.8 mV)
 ======= ======================================================== ============== ===============
 
 The drop is that of the testbench's workload at the typical corner (1.20 V) with ``clk`` at 148.5 MHz, at which the block draws 28.43 mW, 6,466 nJ over the workload, about 0.007 mW of it leakage (run 31). Release 3.0 drew 28.48 mW and 6,478 nJ (run 28), which are the goals of 4.0, release 2.0 26.97 mW at 140 MHz (run 21) and release 1.3 44.24 mW (run 18). The figures include the SRAMs' own energy, from the kit's Liberty tables by enable. An idle edge of a macro, with ``A_REN`` alone high, costs 0.30 pJ as it did in 3.0 with ``B_REN`` high, about 41 nJ of the workload for the four macros (specification, section Memory). The activity comes from a simulation without cell delays, which leaves out glitch power. The physical design document, section Power, gives the breakdown.
@@ -81,12 +81,12 @@ The insertion delay from each clock pin to the block's registers and SRAM clock 
 =========== ======= ======================================= ========================= ================================
 clock       corner  sign-off, mean arrival, run 31          views, earliest to latest own check, with 5% derates
 =========== ======= ======================================= ========================= ================================
-``clk``     slow    1.797 ns        1.689 to 1.862 ns         1.640 to 1.995 ns, skew 0.355 ns
+``clk``     slow    1.797 ns                                1.689 to 1.862 ns         1.640 to 1.995 ns, skew 0.355 ns
 ``clk``     typical 1.131 ns
-``clk``     fast    0.768 ns        0.709 to 0.777 ns
-``cfg_clk`` slow    0.524 ns    0.468 to 0.478 ns         0.497 to 0.559 ns, skew 0.062 ns
+``clk``     fast    0.768 ns                                0.709 to 0.777 ns
+``cfg_clk`` slow    0.524 ns                                0.468 to 0.478 ns         0.497 to 0.559 ns, skew 0.062 ns
 ``cfg_clk`` typical 0.341 ns
-``cfg_clk`` fast    0.241 ns    0.211 to 0.220 ns
+``cfg_clk`` fast    0.241 ns                                0.211 to 0.220 ns
 =========== ======= ======================================= ========================= ================================
 
 The sign-off figure is the mean arrival at the block's port registers, from which every port budget counts. Sign-off and the own check time the block with the functional constraints, which drive the clock pin with ``sg13g2_buf_4``, so their figures include that driver's delay and the transition it gives. The own check (``make clock-check``) reads the slow SPEF of the views with the 5% derates, against limits of 2.7 ns for insertion and 0.6 ns for skew. It also holds each SRAM's ``A_CLK`` within 0.2 ns of its capture registers at nominal delay, and the widest gap is 0.109 ns (bank 0). The own check's figures come from the layout of the committed views. The arrivals are up to 0.13 ns earlier than those of 3.0, so a chip that balanced its partners to the 3.0 views must balance them again to these. The views' figures are the latency arcs of the rising clock at an ideal input edge and without derates, which is why they lie earlier. No view and no own check exist for the typical corner.

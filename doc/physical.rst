@@ -475,7 +475,7 @@ target                      what fails                                          
 ``grid-check``              a supply net not connected, or its static drop over the limit                                       3%
 ``stall-check``             a delay cell or hold buffer on the stall path                                                       none
 ``slice-check``             a slice register further from its site than the limit, across or up                                 7.56 um
-``clock-check``             insertion delay or skew of a clock, or an ``A_CLK`` against any of its capture registers           2.7, 0.6, 0.2 ns
+``clock-check``             insertion delay or skew of a clock, or an ``A_CLK`` against any of its capture registers            2.7, 0.6, 0.2 ns
 ``utilization-check``       the outline's ratio, the floorplan's or the placement's utilization                                 3:2, 53%
 ``view-check``              a port's setup, hold or clock-to-output, or a clock's latency, in a Liberty view against the
                             routed timing; the LEF's outline, pins or obstructions against the DEF                              0.5% or 5 ps
@@ -486,7 +486,7 @@ target                      what fails                                          
 ``feed-points-check``       the committed feed points other than those made from the routed layout at the chip's strap pitch    none
 =========================== =================================================================================================== ==================
 
-``routed-checks-fail`` runs each of the first five on a perturbed copy of the routed design and requires each to fail, ``view-check-fail`` does so for the view check, ``spare-check-fail`` for the spare check, and ``pin-check-fail`` for the pin check, on copies of the 1.3 LEF with two pins swapped, a pin on another side or layer, a pin renamed, a pin off the edge or across a corner, and a line cut short, while a copy shrunk to a smaller outline must pass.
+``routed-checks-fail`` runs each of the first five on a perturbed copy of the routed design and requires each to fail, ``view-check-fail`` does so for the view check, ``spare-check-fail`` for the spare check, and ``pin-check-fail`` for the pin check, on copies of the 3.0 LEF with two pins swapped, a pin on another side or layer, a pin renamed, a pin off the edge or across a corner, and a line cut short, while a copy shrunk to a smaller outline must pass.
 
 Layout
 ------
