@@ -13,7 +13,7 @@ It contains:
 - its own checks, with the wrapper's directed run and its 27 mutants, the read checker on the single-port pins, the pin check against the 3.0 LEF without positions, the feed-point check, and the equivalence with the 3.0 RTL outside the wrappers and with a broken copy of it; the sign-off configuration with goals on die area (1,300,000 um2), power and energy at the figures that 3.0 reached (28.48 mW, 6,478 nJ), and workload length (227,445 ns) and cycles (33,310) as in 3.0;
 - the chip's feed points made again over the 4.0 die (1,704 crossings against 2,187), and the 4.0 views in ``views/``, with the spare table; ``make release-3.0`` rebuilds and signs off 3.0 from its commit, and gave SIGNOFF PASS with 30 checks in 37.2 minutes and the figures of run 28 (run 30).
 
-The whole sign-off of its layout gave SIGNOFF PASS with 30 checks passed (run 31 in ``runs/``): die 1,272,795 um2, 28.43 mW and 6,466 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.397 ns, hold +0.111 ns, shift +0.773 ns, 0 DRC markers, LVS clean, drop 0.040%. The routed netlist is compared with the 4.0 RTL at ``test_mode`` 0 and 1, and the 4.0 RTL with the 3.0 RTL outside the SRAM wrappers, which proves only that nothing outside the wrappers changed. A clean checkout of the release candidate is rebuilt and signed off in run 32, which names the release commit.
+The whole sign-off of its layout gave SIGNOFF PASS with 30 checks passed (run 31 in ``runs/``): die 1,272,795 um2, 28.43 mW and 6,466 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.397 ns, hold +0.111 ns, shift +0.773 ns, 0 DRC markers, LVS clean, drop 0.040%. The routed netlist is compared with the 4.0 RTL at ``test_mode`` 0 and 1, and the 4.0 RTL with the 3.0 RTL outside the SRAM wrappers, which proves only that nothing outside the wrappers changed. The release is commit ``1611c1b``. On a clean checkout of it, ``make signoff`` gave SIGNOFF PASS with every own check passing and the record check matching run 31, and the release run gave SIGNOFF PASS with nothing open (run 32 in ``runs/``).
 
 Release 4.0 leaves open what release 3.0 leaves open, apart from the energy goal, which no longer rests on the estimated savings of 2.0 but is the figure that 3.0 measured. It also leaves:
 

@@ -36,7 +36,7 @@ The picture is the routed layout of release 4.0 (run 31).
 
 **Release 4.0** is the block's cost-reduced derivative: the 3.0 function, ports, registers, power recovery and clock cycle for cycle, `ID` 0x4B44_5603 included, with each tile bank on a single-port `RM_IHPSG13_1P_256x32_c2_bm_bist` instead of the two-port macro, in a die 22.1% smaller (1,272,795 um2 against 1,633,539 um2). The change stays behind the SRAM wrapper (`rtl/sram_1p_256x32.sv`): `A_MEN` is the write or the read enable, `A_WEN` the write enable, `A_REN` its complement so that a fill never writes through, and the address is selected by the write enable (specification, section Memory). The outline is derived again from the 4.0 netlist, the pins keep their 3.0 names, sides, layers and order, the chip's feed points are made again over the new die, the stall-path search starts at every pin the read enable can reach, and the layout bounds `scan_en` by 30 ns instead of freeing it (`doc/physical.rst`, section Single-port SRAMs and the smaller die). The review of the plan is in `doc/design_review.rst` (rows S46 to S56).
 
-The figures of the 4.0 column come from the whole sign-off run 31 (`runs/31_release_4_0_layout.rst`) with `--record`, on the layout built from the files of commit `8e1316e`, which gave **SIGNOFF PASS** (30 checks passed), and every own check passed on that layout. A clean checkout of the release candidate is rebuilt and signed off in run 32, which names the release commit.
+The figures of the 4.0 column come from the whole sign-off run 31 (`runs/31_release_4_0_layout.rst`) with `--record`, on the layout built from the files of commit `8e1316e`, which gave **SIGNOFF PASS** (30 checks passed), and every own check passed on that layout. **Release 4.0 is commit `1611c1b`** (recorded in the commit after it; the later commits are docs only). On a clean checkout of it, `make signoff` rebuilt 4.0 in 28.2 minutes and gave **SIGNOFF PASS** with every own check passing and the record check matching run 31, and `signoff run signoff/khanka_dve.toml --release` then gave SIGNOFF PASS with nothing open (`runs/32_release_4_0.rst`).
 
 **Release 3.0** (commit `6a69e1f`) is the block's 148.5 MHz speed grade on the two-port SRAMs; its column is run 28's. `make release-3.0` checks out `6a69e1f` in a git worktree under `build/release_3_0` and runs its own `make signoff` there; it ran once (`runs/30_release_3_0_rebuild.rst`) and gave SIGNOFF PASS with every own check passing and the record check matching run 28. That commit's `make release-2.0` rebuilds **release 2.0** (commit `abc1d71`, the 2.0 column is run 21's), whose `make release-1.3` rebuilds **releases 1.0 to 1.3**: 1.0 is `2b7d6a2`, 1.1 `4304858`, 1.2 `2537004` and 1.3 `54b0a23`. No locked copy stands beside a worktree, so its lock check is not applicable there.
 
@@ -50,9 +50,9 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's tests, the vector check, the sign-off command's lock, design, bench, coverage and mutant checks, the read checker beside the testbench with its directed runs, the single-port wrapper's directed run and its mutants, the flow through global placement, the floorplan check, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1), the equivalence of the 4.0 RTL with the 3.0 RTL outside the SRAM wrappers and with a broken copy of it, and the early sign-off run on the placed DEF.
+It runs the model's tests, the vector check, the sign-off command's lock, design, bench, coverage and mutant checks, the read checker beside the testbench with its directed runs, the single-port wrapper's directed run and its mutants, the flow through global placement, the floorplan check, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1), the equivalence of the 4.0 RTL with the 3.0 RTL outside the SRAM wrappers and with a broken copy of it, and the early sign-off run on the placed DEF. It took 9.6 minutes on 15 cores in a fresh clone of commit `1611c1b`, with an otherwise empty environment.
 
-`make signoff` rebuilds release 4.0 from a clean checkout: the layout to GDS with its post-route timing ECO, the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC, the slice plan with its table and the spare table, each naming the layout revision), the own checks, the view check, the equivalence of the routed netlist at `test_mode` 0 and 1 and of the RTL with that of 3.0 outside the SRAM wrappers and with its broken copy, and then the whole sign-off run in `build/signoff/khanka_dve`. In run 31, with the layout already built, it took 30 minutes on 15 cores, most of it in the DRC. The own checks are the hit latency (`make latency`), the four-state reset simulation (`make xcheck`), a four-state field per bank with unknown words at weight 0 (`make xweight`), the read checker (`make read-check`), the mutants of the almost-full compares (`make bench-mutants`), the single-port wrapper's directed run and its mutants (`make wrapper-check`, `make wrapper-mutants`), the scan shift through every chain of the routed netlist (`make scan-sim-routed`), the slice sites (`make slice-check`), insertion delay and skew (`make clock-check`), the outline and utilization (`make utilization-check`), the spare check against the flow's plan (`make spare-check`, with `make spare-check-fail` on bad copies), the pin check against the 3.0 LEF (`make pin-check`, with `make pin-check-fail`) and the feed points against the layout (`make feed-points-check`). `make read-mutants` runs the read checker's mutants, `make sram-paths` times the SRAM pins and `scan_en`, and `make path-classes` sorts the near-failing setup paths at each stage. `make power-table` gives the power by unit, kind and clock, and `make power-analysis-3.0` the same for 3.0 after `make release-3.0`. `make bench` runs the testbench on the team's simulator and `make bench-verilator` on Verilator, as sign-off does.
+`make signoff` rebuilds release 4.0 from a clean checkout: the layout to GDS with its post-route timing ECO, the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC, the slice plan with its table and the spare table, each naming the layout revision), the own checks, the view check, the equivalence of the routed netlist at `test_mode` 0 and 1 and of the RTL with that of 3.0 outside the SRAM wrappers and with its broken copy, and then the whole sign-off run in `build/signoff/khanka_dve`. It took 28.2 minutes on 15 cores in a clean clone (run 32), most of it in the DRC. The own checks are the hit latency (`make latency`), the four-state reset simulation (`make xcheck`), a four-state field per bank with unknown words at weight 0 (`make xweight`), the read checker (`make read-check`), the mutants of the almost-full compares (`make bench-mutants`), the single-port wrapper's directed run and its mutants (`make wrapper-check`, `make wrapper-mutants`), the scan shift through every chain of the routed netlist (`make scan-sim-routed`), the slice sites (`make slice-check`), insertion delay and skew (`make clock-check`), the outline and utilization (`make utilization-check`), the spare check against the flow's plan (`make spare-check`, with `make spare-check-fail` on bad copies), the pin check against the 3.0 LEF (`make pin-check`, with `make pin-check-fail`) and the feed points against the layout (`make feed-points-check`). `make read-mutants` runs the read checker's mutants, `make sram-paths` times the SRAM pins and `scan_en`, and `make path-classes` sorts the near-failing setup paths at each stage. `make power-table` gives the power by unit, kind and clock, and `make power-analysis-3.0` the same for 3.0 after `make release-3.0`. `make bench` runs the testbench on the team's simulator and `make bench-verilator` on Verilator, as sign-off does.
 
 The project needs the installed `signoff` command, which is the project's sign-off (only its SIGNOFF PASS signs the block off); OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 kit in `$PDK_ROOT`; Verilator, Yosys, OpenROAD and KLayout; and the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`, which holds everything tool-specific. `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files, and a layout stage runs again only when the content of its inputs changes.
 
