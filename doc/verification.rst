@@ -383,5 +383,5 @@ Known weaknesses:
 - release 4.0: a swap during a fill cannot be made from the ports, and the directed run reaches it only by forcing the tag clear.
 - release 4.0: the equivalence with the 3.0 RTL leaves the wrappers out, so it shows nothing about them.
 - release 4.0: sign-off's own comparison of the RTL with the synthesized netlist rests 651 of its 11,248 compare points on 20,000 random cycles rather than a proof (653 of 11,864 in 3.0, run 30). The own equivalence runs of the routed netlist against the RTL are whole proofs.
-- release 4.0: ``make power-activity`` stops on the output stage's entry registers, which it does not find in the dump, so the registers' activity is given for neither 3.0 nor 4.0.
+- release 4.0: ``make power-activity`` stops on registers that the RTL declares in a module and writes from generate blocks (the output stage's entries, the configuration registers' mirror words), which it looks for in the blocks' scopes of the dump, so the registers' activity is given for neither 3.0 nor 4.0.
 - release 4.0: sign-off's power prices each SRAM enable's duty apart, so the SRAM line of 4.0 is 0.049 mW above that of 3.0 although their enables spend the same energy (design review, row S53).

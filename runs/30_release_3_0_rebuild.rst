@@ -12,4 +12,4 @@ The sign-off run gave::
 
 with setup +0.486 ns, hold +0.113 ns, 28.482 mW, 33,310 cycles and a die of 1,633,539 um2, the figures of run 28, which the record check compared. No locked copy stands beside the worktree, so its lock check was not applicable. That commit's ``make release-2.0``, which rebuilds release 2.0 and through it releases 1.0 to 1.3, was not run here; run 27 ran it at the 3.0 commit.
 
-The power table of this rebuild (``make power-analysis-3.0``) gives the 3.0 column of the power comparison in the physical design document. The register activity that the same target simulates stopped: ``flow/activity_groups.py`` found no ``u_out_buf`` entry register in the dump (``gen_entry[0].entry``), so the activity of 3.0's registers is not given.
+The power table of this rebuild (``make power-analysis-3.0``) gives the 3.0 column of the power comparison in the physical design document. The register activity that the same target simulates stopped: ``flow/activity_groups.py`` looks for a register in the scope of the generate block that writes it, and found no ``u_out_buf`` entry there (``gen_entry[0].entry``), since the entries are an array of the module; the configuration registers' mirror words, slices of a module vector written from ``gen_mirror``, fail in the same way. The activity of 3.0's registers is therefore not given.

@@ -42,7 +42,7 @@ The figures of the 4.0 column come from the whole sign-off run 31 (`runs/31_rele
 
 Closed: the specification, reference model, RTL and the locked testbench; constraints for both modes; synthesis, floorplan, power grid, slice placement, scan, spares, clock tree, routing, the post-route timing ECO, fill and GDS, at 6.734 ns in the 4.0 die; equivalence of the routed netlist with the RTL at `test_mode` 0 and 1, and of the 4.0 RTL with that of 3.0 outside the SRAM wrappers; the wrapper's directed run and its 27 mutants; the hand-off views in `views/`, compared by sign-off; the pin check against the 3.0 LEF; the feed points; the integration notes. No item is pending, so the project keeps no pending list.
 
-Open and not judged: DRC density rules, the inside of the SRAMs, scan capture (its configuration is proved equal to the RTL, but no capture cycle is simulated or timed, and scan cannot observe the enables of the 47 gates of 2.0), glitch power, and glitches on clocks and resets in the equivalence runs. The chip's TopMetal2 grid is proposed, not drawn or checked. What the single-port macro does with `A_DOUT` on a write rests on the kit's simulation model; the datasheet does not say. The equivalence run against the 3.0 RTL boxes both wrappers, so it proves only that nothing outside them changed; the wrapper rests on simulation (the locked bench, `make wrapper-check`, its assertion and `make wrapper-mutants`). A swap during a fill cannot be made at the ports, so the directed run forces the tag clear to reach that case. `A_DLY` is checked by no simulation, since the kit's model ignores it. The locked testbench misses five mutants: `read_fy` never reset, which no port shows, and four of the read enables, which only add reads and which the own read checker catches; it also passes the wrapper's `A_REN` mutant in two of its twelve runs. Sign-off's power prices the SRAM enables' duties apart, which shows 4.0's macros 0.049 mW above 3.0's although their enables spend the same energy (review row S53); the goals are judged on sign-off's figure, which carries it. Sign-off's own RTL-to-netlist check rests 651 of its compare points on random simulation; the own equivalence runs are whole proofs. `make power-activity` stops on the output stage's entry registers, so the registers' activity is not given for 3.0 or 4.0. With an empty window, a start event sampled on the edge after the last pixel sets `OVERRUN` although no field is late (review row S17). The known limitations are listed in `doc/release_notes.rst`.
+Open and not judged: DRC density rules, the inside of the SRAMs, scan capture (its configuration is proved equal to the RTL, but no capture cycle is simulated or timed, and scan cannot observe the enables of the 47 gates of 2.0), glitch power, and glitches on clocks and resets in the equivalence runs. The chip's TopMetal2 grid is proposed, not drawn or checked. What the single-port macro does with `A_DOUT` on a write rests on the kit's simulation model; the datasheet does not say. The equivalence run against the 3.0 RTL boxes both wrappers, so it proves only that nothing outside them changed; the wrapper rests on simulation (the locked bench, `make wrapper-check`, its assertion and `make wrapper-mutants`). A swap during a fill cannot be made at the ports, so the directed run forces the tag clear to reach that case. `A_DLY` is checked by no simulation, since the kit's model ignores it. The locked testbench misses five mutants: `read_fy` never reset, which no port shows, and four of the read enables, which only add reads and which the own read checker catches; it also passes the wrapper's `A_REN` mutant in two of its twelve runs. Sign-off's power prices the SRAM enables' duties apart, which shows 4.0's macros 0.049 mW above 3.0's although their enables spend the same energy (review row S53); the goals are judged on sign-off's figure, which carries it. Sign-off's own RTL-to-netlist check rests 651 of its compare points on random simulation; the own equivalence runs are whole proofs. `make power-activity` stops on registers that the RTL declares in a module and writes from generate blocks (the output stage's entries, the configuration registers' mirror words), so the registers' activity is not given for 3.0 or 4.0. With an empty window, a start event sampled on the edge after the last pixel sets `OVERRUN` although no field is late (review row S17). The known limitations are listed in `doc/release_notes.rst`.
 
 ## Build and test
 
