@@ -21,6 +21,11 @@ sdc = ["constraints/khanka_dve_func.sdc"]
 name = "shift"
 sdc = ["constraints/khanka_dve_shift.sdc"]
 
+# scan capture, timed in 4.0 as the figures before the change of release 4.1
+[[mode]]
+name = "capture"
+sdc = ["constraints/khanka_dve_capture.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -62,6 +67,12 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["capture"]
+reason = "in capture test_mode bypasses both reset synchronizers, and the tester holds both resets inactive through a pattern"
 
 # hand-off views, committed and compared with the ones just built
 [[rebuilt]]
