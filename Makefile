@@ -2,7 +2,8 @@ BUILD := build
 CONFIG := signoff/khanka_dve.toml
 PLACED_DEF := $(BUILD)/flow/results/3_place.def
 
-.PHONY: all test function-ci signoff-ci early own-checks pin-check pin-check-fail signoff signoff-run release-3.0 clean
+.PHONY: all test function-ci signoff-ci gate-signoff-ci early own-checks pin-check pin-check-fail signoff signoff-run \
+	signoff-run-gate gate-checks release-3.0 clean
 
 all: place
 
@@ -11,6 +12,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/verify.mk
 include tools/views.mk
+include tools/gate_test_enable.mk
 
 # continuous integration
 test: model-test vectors-check function-ci read-check wrapper-check wrapper-mutants place floorplan-check equivalence equivalence-test-mode \
@@ -19,10 +21,16 @@ test: model-test vectors-check function-ci read-check wrapper-check wrapper-muta
 vectors-check:
 	python3 tb/gen_vectors.py --check
 
-function-ci: signoff-ci
+function-ci:
+	$(MAKE) -j2 signoff-ci gate-signoff-ci
 
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# release 4.1 on its patched copy
+GATE_CI_CHECKS = lock,design,bench,coverage,mutants
+gate-signoff-ci: gate-copy
+	signoff run $(GATE_CONFIG) --only $(GATE_CI_CHECKS) --out $(BUILD)/signoff/gate_ci
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -59,21 +67,38 @@ pin-check-fail:
 own-checks: latency xcheck xweight read-check bench-mutants wrapper-check wrapper-mutants scan-sim-routed slice-check clock-check utilization-check \
 	spare-check spare-check-fail pin-check pin-check-fail feed-points-check
 
+# own checks on the 4.1 layout
+gate-checks: gate-handoff gate-layers gate-view-check gate-pin-check gate-equivalence gate-equivalence-released \
+		gate-equivalence-capture gate-scan-sim gate-xcheck gate-spare-check gate-spare-check-fail gate-sce-paths
+	$(MAKE) -f tools/flow.mk slice-check CHECK_DEF=$(GATE_RESULTS)/6_final.def
+	$(MAKE) -f tools/flow.mk clock-check CHECK_ODB=$(GATE_RESULTS)/6_final.odb CHECK_SPEF=$(GATE_SPEF_slow)
+	$(MAKE) -f tools/flow.mk stall-check CHECK_ODB=$(GATE_RESULTS)/6_final.odb
+
 # whole sign-off from a clean checkout: release 4.0 to GDS with its post-route
 # timing ECO and hand-off views, the own checks, the view check, equivalence of
 # the routed netlist with the RTL at test_mode 0 and 1 and of the RTL with that
-# of release 3.0 outside the SRAM wrappers, then the sign-off run
+# of release 3.0 outside the SRAM wrappers, the 4.0 sign-off run; then the
+# metal-only change of 4.1 on the routed 4.0 database, its own checks and its
+# sign-off run
 signoff: final handoff own-checks view-check
 	$(MAKE) -f tools/verify.mk equivalence EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
 	$(MAKE) -f tools/verify.mk equivalence-test-mode EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
 	$(MAKE) -f tools/verify.mk equivalence-release equivalence-release-fail
 	$(MAKE) signoff-run
+	$(MAKE) gate-checks
+	$(MAKE) signoff-run-gate
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-run:
 	mkdir -p $(BUILD)/signoff
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/khanka_dve > $(BUILD)/signoff/khanka_dve.log 2>&1; status=$$?; \
 		grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff/khanka_dve.log; exit $$status
+
+signoff-run-gate:
+	mkdir -p $(BUILD)/signoff
+	signoff run $(GATE_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/khanka_dve_gate_test_enable \
+		> $(BUILD)/signoff/khanka_dve_gate_test_enable.log 2>&1; status=$$?; \
+		grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff/khanka_dve_gate_test_enable.log; exit $$status
 
 # Release 3.0, rebuilt and signed off from its own commit in a git worktree
 # under build/. That commit's make release-2.0 rebuilds release 2.0 in the
