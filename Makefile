@@ -13,6 +13,7 @@ include tools/sim.mk
 include tools/verify.mk
 include tools/views.mk
 include tools/gate_test_enable.mk
+include tools/capture.mk
 
 # continuous integration
 test: model-test vectors-check function-ci read-check wrapper-check wrapper-mutants place floorplan-check equivalence equivalence-test-mode \
@@ -69,7 +70,8 @@ own-checks: latency xcheck xweight read-check bench-mutants wrapper-check wrappe
 
 # own checks on the 4.1 layout
 gate-checks: gate-handoff gate-layers gate-view-check gate-pin-check gate-equivalence gate-equivalence-released \
-		gate-equivalence-capture gate-scan-sim gate-xcheck gate-spare-check gate-spare-check-fail gate-sce-paths
+		gate-equivalence-capture gate-scan-sim gate-xcheck gate-spare-check gate-spare-check-fail gate-sce-paths \
+		gate-sce-paths-fail capture-sim capture-sim-fail capture-sim-stuck
 	$(MAKE) -f tools/flow.mk slice-check CHECK_DEF=$(GATE_RESULTS)/6_final.def
 	$(MAKE) -f tools/flow.mk clock-check CHECK_ODB=$(GATE_RESULTS)/6_final.odb CHECK_SPEF=$(GATE_SPEF_slow)
 	$(MAKE) -f tools/flow.mk stall-check CHECK_ODB=$(GATE_RESULTS)/6_final.odb
