@@ -14,7 +14,7 @@ GATE_HANDOFF = $(GATE_BUILD)/handoff
 GATE_VIEWS = views/$(GATE_NAME)
 GATE_CONFIG = signoff/khanka_dve_$(GATE_NAME).toml
 GATE_PATCHES = $(GATE_DIR)/rtl.patch
-GATE_COPIED = rtl constraints model tb tests design.json
+GATE_COPIED = rtl constraints model tb design.json tests/xcheck
 GATE_NETLIST = $(GATE_BUILD)/synth/khanka_dve.v
 GATE_FINAL = $(GATE_RESULTS)/6_final.v
 GATE_VERIFY_RTL = $(addprefix $(GATE_SRC)/,$(shell grep -v '^ *\#' rtl/files.f))
@@ -25,7 +25,7 @@ GATE_VERIFY_RTL = $(addprefix $(GATE_SRC)/,$(shell grep -v '^ *\#' rtl/files.f))
 $(GATE_STAMPS)/copy: $(GATE_PATCHES) eco/copy_design.py $(shell find $(GATE_COPIED) -type f)
 	rm -rf $(GATE_SRC)
 	mkdir -p $(GATE_SRC) $(GATE_STAMPS) $(GATE_LOGS)
-	cp -r $(GATE_COPIED) $(GATE_SRC)/
+	cp -r --parents $(GATE_COPIED) $(GATE_SRC)/
 	for patch in $(GATE_PATCHES); do patch -p1 -s -d $(GATE_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	$(PYTHON) eco/copy_design.py $(GATE_SRC)/design.json build/eco/$(GATE_NAME)/src > $(GATE_BUILD)/design.json
 	touch $@
@@ -144,7 +144,7 @@ GATE_VIEW_FILES = $(addprefix $(GATE_HANDOFF)/,khanka_dve.lef khanka_dve_slow.li
 
 .PHONY: gate-layers gate-handoff gate-views gate-view-check gate-equivalence gate-equivalence-released \
 	gate-equivalence-capture gate-scan-sim gate-xcheck gate-spare-check gate-spare-check-fail gate-sce-paths \
-	gate-pin-check gate-checks
+	gate-pin-check gate-checks gate-sce-paths-fail
 
 gate-handoff: gate $(GATE_VIEW_FILES) $(GATE_HANDOFF)/slice_plan.rst
 	cp $(GATE_RESULTS)/6_final.gds $(GATE_HANDOFF)/khanka_dve.gds
@@ -232,3 +232,10 @@ gate-sce-paths: $(GATE_SPEF_slow) $(GATE_SPEF_fast) $(SPEF_slow) $(SPEF_fast)
 		$(LAYPNR) -exit -threads 4 $(GATE_DIR)/sce_paths.tcl > $(GATE_LOGS)/sce_paths_4_1.log 2>&1 \
 		|| (tail -20 $(GATE_LOGS)/sce_paths_4_1.log; false)
 	for release in 4_0 4_1; do echo "release $$release"; grep "^sce:" $(GATE_LOGS)/sce_paths_$$release.log; done
+
+# the same report with a bound of 1 ns from scan_en must fail
+gate-sce-paths-fail: $(GATE_SPEF_slow) $(GATE_SPEF_fast)
+	if $(GATE_PATHS_ENV) CHECK_ODB=$(GATE_RESULTS)/6_final.odb CHECK_SLOW_SPEF=$(GATE_SPEF_slow) \
+		CHECK_FAST_SPEF=$(GATE_SPEF_fast) SCE_MAX_DELAY=1.0 $(LAYPNR) -exit -threads 4 $(GATE_DIR)/sce_paths.tcl \
+		> $(GATE_LOGS)/sce_paths_tight.log 2>&1; then echo "gate-sce-paths-fail: a 1 ns bound passed"; false; fi
+	grep "^sce:\|sce: FAIL" $(GATE_LOGS)/sce_paths_tight.log
