@@ -101,6 +101,21 @@ $(GATE_REPORTS)/route_diff.txt: $(GATE_STAMPS)/finish flow/route_diff.py
 gate-layers: $(GATE_REPORTS)/route_diff.txt
 	grep "differ" $<
 
+# The masks that differ from 4.0, from the two GDS files layer by layer; a
+# list without Metal4 must fail.
+GATE_MASKS = Metal2,Via2,Metal3,Via3,Metal4
+GATE_LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+gate-masks: $(GATE_STAMPS)/finish flow/gds_diff.py
+	$(PYTHON) flow/gds_diff.py $(FLOW_RESULTS)/6_final.gds $(GATE_RESULTS)/6_final.gds --map $(GATE_LAYER_MAP) \
+		--expect $(GATE_MASKS) > $(GATE_REPORTS)/masks.txt; status=$$?; cat $(GATE_REPORTS)/masks.txt; exit $$status
+
+gate-masks-fail: $(GATE_STAMPS)/finish flow/gds_diff.py
+	if $(PYTHON) flow/gds_diff.py $(FLOW_RESULTS)/6_final.gds $(GATE_RESULTS)/6_final.gds --map $(GATE_LAYER_MAP) \
+		--expect $(subst $(comma)Metal4,,$(GATE_MASKS)) > $(GATE_REPORTS)/masks_fail.txt; then \
+		echo "gate-masks-fail: a list without Metal4 passed"; false; fi
+	grep FAIL $(GATE_REPORTS)/masks_fail.txt
+
 # hand-off views of 4.1, each timing view from a session of its own corner
 GATE_REVISION = 4.1, clock gate test enable from scan_en
 GATE_SPEF_slow = $(GATE_HANDOFF)/khanka_dve.spef
@@ -142,7 +157,7 @@ $(GATE_HANDOFF)/slice_plan.rst: $(GATE_STAMPS)/finish flow/slice_plan.tcl flow/s
 
 GATE_VIEW_FILES = $(addprefix $(GATE_HANDOFF)/,khanka_dve.lef khanka_dve_slow.lib khanka_dve_fast.lib khanka_dve_spares.txt)
 
-.PHONY: gate-layers gate-handoff gate-views gate-view-check gate-equivalence gate-equivalence-released \
+.PHONY: gate-layers gate-masks gate-masks-fail gate-handoff gate-views gate-view-check gate-equivalence gate-equivalence-released \
 	gate-equivalence-capture gate-scan-sim gate-xcheck gate-spare-check gate-spare-check-fail gate-sce-paths \
 	gate-pin-check gate-checks gate-sce-paths-fail
 
@@ -211,7 +226,7 @@ gate-scan-sim: $(GATE_STAMPS)/finish
 
 # the four-state reset run on the 4.1 RTL
 gate-xcheck: $(GATE_STAMPS)/copy
-	cd $(GATE_SRC) && $(MAKE) -f $(CURDIR)/tools/sim.mk -o tools/sim.mk xcheck SIM_BUILD=$(GATE_BUILD)/sim
+	cd $(GATE_SRC) && $(MAKE) -f tb/bench.mk -f $(CURDIR)/tools/sim.mk -o tools/sim.mk xcheck SIM_BUILD=$(GATE_BUILD)/sim
 
 # the spares against their plan on the 4.1 layout, and the same bad copies as for 4.0
 gate-spare-check: $(GATE_STAMPS)/finish
@@ -229,13 +244,14 @@ gate-sce-paths: $(GATE_SPEF_slow) $(GATE_SPEF_fast) $(SPEF_slow) $(SPEF_fast)
 		$(LAYPNR) -exit -threads 4 $(GATE_DIR)/sce_paths.tcl > $(GATE_LOGS)/sce_paths_4_0.log 2>&1 \
 		|| (tail -20 $(GATE_LOGS)/sce_paths_4_0.log; false)
 	$(GATE_PATHS_ENV) CHECK_ODB=$(GATE_RESULTS)/6_final.odb CHECK_SLOW_SPEF=$(GATE_SPEF_slow) CHECK_FAST_SPEF=$(GATE_SPEF_fast) \
-		$(LAYPNR) -exit -threads 4 $(GATE_DIR)/sce_paths.tcl > $(GATE_LOGS)/sce_paths_4_1.log 2>&1 \
+		SCE_TIMED=1 $(LAYPNR) -exit -threads 4 $(GATE_DIR)/sce_paths.tcl > $(GATE_LOGS)/sce_paths_4_1.log 2>&1 \
 		|| (tail -20 $(GATE_LOGS)/sce_paths_4_1.log; false)
 	for release in 4_0 4_1; do echo "release $$release"; grep "^sce:" $(GATE_LOGS)/sce_paths_$$release.log; done
 
 # the same report with a bound of 1 ns from scan_en must fail
 gate-sce-paths-fail: $(GATE_SPEF_slow) $(GATE_SPEF_fast)
 	if $(GATE_PATHS_ENV) CHECK_ODB=$(GATE_RESULTS)/6_final.odb CHECK_SLOW_SPEF=$(GATE_SPEF_slow) \
-		CHECK_FAST_SPEF=$(GATE_SPEF_fast) SCE_MAX_DELAY=1.0 $(LAYPNR) -exit -threads 4 $(GATE_DIR)/sce_paths.tcl \
+		CHECK_FAST_SPEF=$(GATE_SPEF_fast) SCE_TIMED=1 SCE_MAX_DELAY=1.0 $(LAYPNR) -exit -threads 4 $(GATE_DIR)/sce_paths.tcl \
 		> $(GATE_LOGS)/sce_paths_tight.log 2>&1; then echo "gate-sce-paths-fail: a 1 ns bound passed"; false; fi
-	grep "^sce:\|sce: FAIL" $(GATE_LOGS)/sce_paths_tight.log
+	grep "^sce: every endpoint" $(GATE_LOGS)/sce_paths_tight.log
+	grep "sce: FAIL, a path from scan_en misses its bound" $(GATE_LOGS)/sce_paths_tight.log
