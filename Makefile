@@ -69,7 +69,7 @@ own-checks: latency xcheck xweight read-check bench-mutants wrapper-check wrappe
 	spare-check spare-check-fail pin-check pin-check-fail feed-points-check
 
 # own checks on the 4.1 layout
-gate-checks: gate-handoff gate-layers gate-view-check gate-pin-check gate-equivalence gate-equivalence-released \
+gate-checks: gate-handoff gate-layers gate-masks gate-masks-fail gate-view-check gate-pin-check gate-equivalence gate-equivalence-released \
 		gate-equivalence-capture gate-scan-sim gate-xcheck gate-spare-check gate-spare-check-fail gate-sce-paths \
 		gate-sce-paths-fail capture-sim capture-sim-fail capture-sim-stuck
 	$(MAKE) -f tools/flow.mk slice-check CHECK_DEF=$(GATE_RESULTS)/6_final.def
