@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. The metal-only change of release 1.3 was given to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan, and worked through the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks, which added rows S17 to S21. The plan of release 2.0 came with five faults already found against the requirements (rows S22 to S26). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan and the RTL change, who worked through a register write and a swap in one cycle, a gate closed at reset release, scan shift and capture through the new gates, the stall reaching the new enables, hold on the enables, the area and the outline, the held word round fills, swaps, stalls and resets, a full output FIFO and a fill cut short, with simulations of the 2.0 RTL against the 1.3 RTL. Ten cases held; the rest are rows S27 to S31. The plan of release 3.0 came with five faults already found against the requirements (rows S32 to S36). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan, the RTL change and the first 3.0 layouts, who worked through a miss in the cycle after a hit, a stall released while a fill beat lands, the held word across a fill and a stall, reset release, scan shift and the shift-mode hold with the changed tree, the area and the outline, unknown values from the resampler change and the almost-full choice, with a simulation of the 3.0 and 2.0 RTL side by side through the twelve runs of the bench. Eleven cases held; the rest are rows S37 to S45. The plan of release 4.0 came with six faults already found against the requirements (rows S46 to S51), and the review of 3.0 added row S52. It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan, the RTL change and the first 4.0 layout, who worked through a read and a fill write meeting on one bank in any cycle (the last beat included), the repeat of the lookup, a swap and each reset during a fill, the held word and the capture registers across a fill, scan shift with the new enables, hold on ``A_MEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN`` with the one clock pin, the area and the outline, the power goals and the new floorplan's paths, with a simulation of the 4.0 and 3.0 RTL side by side through the twelve runs of the bench (533,436 cycles, every port, enable, bank output and capture register equal, in two states). Six cases held, scan shift by reasoning alone; the power goals did not hold as the plan stated them, and the faults found are rows S53 to S56. Rows of releases 1.1 to 1.3 name targets as they stand at those releases' commits. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
+The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. The metal-only change of release 1.3 was given to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan, and worked through the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks, which added rows S17 to S21. The plan of release 2.0 came with five faults already found against the requirements (rows S22 to S26). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan and the RTL change, who worked through a register write and a swap in one cycle, a gate closed at reset release, scan shift and capture through the new gates, the stall reaching the new enables, hold on the enables, the area and the outline, the held word round fills, swaps, stalls and resets, a full output FIFO and a fill cut short, with simulations of the 2.0 RTL against the 1.3 RTL. Ten cases held; the rest are rows S27 to S31. The plan of release 3.0 came with five faults already found against the requirements (rows S32 to S36). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan, the RTL change and the first 3.0 layouts, who worked through a miss in the cycle after a hit, a stall released while a fill beat lands, the held word across a fill and a stall, reset release, scan shift and the shift-mode hold with the changed tree, the area and the outline, unknown values from the resampler change and the almost-full choice, with a simulation of the 3.0 and 2.0 RTL side by side through the twelve runs of the bench. Eleven cases held; the rest are rows S37 to S45. The plan of release 4.0 came with six faults already found against the requirements (rows S46 to S51), and the review of 3.0 added row S52. It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan, the RTL change and the first 4.0 layout, who worked through a read and a fill write meeting on one bank in any cycle (the last beat included), the repeat of the lookup, a swap and each reset during a fill, the held word and the capture registers across a fill, scan shift with the new enables, hold on ``A_MEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN`` with the one clock pin, the area and the outline, the power goals and the new floorplan's paths, with a simulation of the 4.0 and 3.0 RTL side by side through the twelve runs of the bench (533,436 cycles, every port, enable, bank output and capture register equal, in two states). Six cases held, scan shift by reasoning alone; the power goals did not hold as the plan stated them, and the faults found are rows S53 to S56. The plan of release 4.1 came with seven faults already found against the requirements (rows S57 to S63). It was then given to one reviewer who had no part in it, with the requirements, the specification and the plan, who read the RTL, the constraints, the kit's views and the routed 4.0 netlist and worked through the shift-to-capture and capture-to-shift edges with ``scan_en`` changing, a gate whose enable is the stall, the SRAM pins in capture with random loads, both resets in capture, the clocking rule against the register-port crossings, the fanout and polarity of each re-driven net and the masks, without running a simulation or a flow. Five cases held (the latch gates at the edges, the SRAM pins once the reference takes ``A_DOUT`` as unknown, both resets, the clocking rule, and the fanout and parity of the eleven re-driven points); the review also found that the plan put the core reset bypass on net1095, where it is on net1101. The faults and risks found are rows S64 to S70. Rows of releases 1.1 to 1.3 name targets as they stand at those releases' commits. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
 
 Plan
 ----
@@ -368,3 +368,73 @@ Specification
      - minor
      - the ``$fatal`` stands in the else branch of the error check, so a passing run ends with PASS alone
      - ``make wrapper-check``, whose four cases report no failed assertion
+   * - S57
+     - release 4.1: with both clocks pulsed on one capture edge, the crossing from ``u_cfg_port.req_pending`` into the first synchronizer stage misses hold by about 0.43 ns at the fast corner (``cfg_clk`` reaches its registers at 0.211 to 0.220 ns and ``clk`` at 0.709 to 0.777 ns, with no cell between), and a metal-only change cannot add one
+     - serious
+     - one clock per capture cycle, never both; the capture constraints keep the crossings' functional bound without a hold check and say why, and the integration notes give the rule for the chip's patterns
+     - sign-off ``slack`` in capture at the fast corner, both configurations (run 33); integration notes, section Test
+   * - S58
+     - release 4.1: masking every register that captures an SRAM output leaves the two gates in front of the capture registers with no case that can fail
+     - major
+     - only bits whose reference value is unknown are masked (the capture registers with their gate open); the two gates are checked by their enable-0 loads, and the notes say so
+     - ``make capture-sim`` on 4.1 passing (11,640 masked bits) and ``make capture-sim-fail`` on 4.0 failing at those registers
+   * - S59
+     - release 4.1: a reference next state from the RTL stops on its functional assertions under random loads (the wrapper's enables, the cache controller's beat and fill checks, the field flags)
+     - major
+     - the reference is a three-valued evaluation of the synthesized 4.1 netlist; what the RTL does beyond it rests on the equivalence runs
+     - the capture simulation's record in the verification document
+   * - S60
+     - release 4.1: the 4.0 configuration cannot both stay unchanged and time capture
+     - minor
+     - it gains the capture mode and its reset crossing entry, recorded as such, and its capture figures are the before figures of the change
+     - the 4.0 sign-off with three modes (run 33)
+   * - S61
+     - release 4.1: capture fails the crossing check with the functional reset entry alone, since the synchronizers are bypassed
+     - minor
+     - a reset entry for capture with its reason (synchronizers bypassed, resets held inactive), in both configurations
+     - sign-off ``crossings`` in both configurations (run 33)
+   * - S62
+     - release 4.1: re-driving the second inverter of a ``test_mode`` pair (``rebuffer4269``, net4064) would give seven output entries' gates ``SCE`` = !``scan_en``, open in function and closed in shift
+     - serious
+     - the change counts the inversions from each re-driven point to every ``SCE`` pin below it and stops on an odd count; the pair is re-driven at ``rebuffer4268``
+     - ``make gate-equivalence`` at ``test_mode`` 0 and 1; ``make gate-scan-sim`` through every chain
+   * - S63
+     - release 4.1: layers derived from pin positions miss wires that leave a net's run on another layer (the branch of net1102 to ``u_cg_active`` leaves its Metal5 run on Metal4)
+     - major
+     - the layers come from the pieces of wire that the change removes, with nothing above Metal4 removed; the one dead branch on Metal5 (of ``u_cfg_regs._0113_``) stays as a stub
+     - sign-off ``frozen`` with Via4 and all above held (run 33); ``make gate-layers``
+   * - S64
+     - release 4.1: every sign-off mode holds ``scan_en`` by case analysis, so no sign-off run times the new ``SCE`` loads, and the layout's bound of 30 ns was only reported, never checked; a late or early ``SCE`` fails nothing, and at 40 ns a change made while the clocks are low cannot be followed by 30 ns in the same period
+     - major
+     - ``make gate-sce-paths`` reports setup at the slow corner and hold at the fast corner at every gate ``SCE`` pin and every endpoint of ``scan_en`` and fails on a negative slack; the integration notes give the tester's sequence with a period without a pulse at each change
+     - ``make gate-sce-paths`` and ``make gate-sce-paths-fail`` (a 1 ns bound must fail)
+   * - S65
+     - release 4.1: the gates in front of the SRAM capture registers rest on an unknown: their enable-0 failure on 4.0 holds only where the SRAM model's word differs from the held bit, and with the enable at 1 the good value is unknown, so a gate stuck closed cannot be seen by a one-clock capture
+     - major
+     - the capture simulation counts an unknown bit of the block against a known reference bit as a failure and reports the capture registers apart; the integration notes list the two gates' enable-1 case among what scan still cannot test
+     - ``make capture-sim-fail`` (14,638 of 28,920 such bits wrong on 4.0); the fault simulation's classes
+   * - S66
+     - release 4.1: a gate whose enable is the stall (``pipe_en``) is seen stuck closed only if a register behind it has Q different from D in its enable-1 load as well, and the plan asked that only of the enable-0 load
+     - minor
+     - the loads put a register with Q different from D behind each gate for both values of its enable
+     - ``make capture-sim-stuck`` (every ``GATE`` tied low: 56 of 56 gates fail in their enable-1 load)
+   * - S67
+     - release 4.1: incremental routing on a routed database moves neighbouring wires, also those under do-not-touch, and may take them to any layer of their guides
+     - major
+     - every pruned net and every net near the change with wire above Metal4 is held as special wiring while the router runs and given its wire back whole
+     - ``make gate-layers`` (12 nets differ, all of them changed nets); sign-off ``frozen`` (run 33)
+   * - S68
+     - release 4.1: the beat gate's enable is the ``fs_data_valid`` input, which no scan load sets, so it is tested only where the pattern drives that pin in capture
+     - minor
+     - the capture simulation drives every input from the load and gives the reference the same values; the integration notes say the chip's patterns must control the pin
+     - ``make capture-sim``; integration notes, section Test
+   * - S69
+     - release 4.1: ``ID`` stays 0x4B44_5603, so nothing in the block tells 4.0 from 4.1 silicon, while each fails the other's patterns
+     - minor
+     - none in the block, since software must see no difference; the integration notes say that the chip must know its mask revision before it picks a pattern set
+     - integration notes, section Test
+   * - S70
+     - release 4.1: a proved difference between two RTLs that differ proves nothing unless the points that differ are the expected ones
+     - minor
+     - the points that the checker names are compared with the gate latches and registers behind the 58 gates, taken from the synthesized netlist; a list without the gate latches must fail. Only the points the checker names can be compared (16 here)
+     - ``make gate-equivalence-capture``
