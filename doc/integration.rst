@@ -5,6 +5,8 @@ Integration notes
 
 Release 4.0 is the block's cost-reduced derivative. It has the function, ports, registers, power recovery and clock of release 3.0 cycle for cycle, ``ID`` 0x4B44_5603 included, so the same software runs on it and sees no difference. Each tile bank is now a single-port SRAM, and the die is 1,374.36 x 926.10 um, 22.1% smaller than the 1,560.12 x 1,047.06 um of releases 2.0 and 3.0. Every pin keeps its name, side, layer and order along its side, but the pin positions, the supply straps and the crossings of the chip's grid move with the die (sections Outline, Power and Pins), and the clock arrivals change (section Clocks). The chip therefore needs a new placement of the block, all masks new and the 4.0 views, and must balance the port partners to the 4.0 arrivals. The figures below are those of the 4.0 layout: its committed hand-off views, the own checks on it, and run 31 in ``runs/``, its whole sign-off, where a figure names that run.
 
+Release 4.1 changes the 4.0 layout in five metal and via masks so that the clock gates take their test enable from ``scan_en`` instead of ``test_mode``, which lets scan capture observe the gates' enables (section Test). Its function, ports, registers and ``ID`` are those of 4.0, and so are its pins, outline, clocks, supply pins and port budgets. A chip that has taped out 4.0 takes it with the masks and views of section Release 4.1 on a 4.0 chip and with new scan patterns. The figures of this document are those of the 4.0 layout. The few figures of 4.1, in those two sections, come from run 33, the 4.1 layout and its whole sign-off.
+
 Outline
 -------
 
@@ -74,7 +76,7 @@ The chip may place its grid at another offset with the same pitch. The crossings
 Clocks
 ------
 
-``clk`` enters at the centre of the south edge and must be 148.5 MHz (6.734 ns). ``cfg_clk`` enters on the west edge, is 50 MHz (20 ns) and is asynchronous to ``clk``. In scan shift both run at 25 MHz (40 ns).
+``clk`` enters at the centre of the south edge and must be 148.5 MHz (6.734 ns). ``cfg_clk`` enters on the west edge, is 50 MHz (20 ns) and is asynchronous to ``clk``. In scan shift and capture both run at 25 MHz (40 ns), and a capture cycle pulses one of them once (section Test).
 
 The insertion delay from each clock pin to the block's registers and SRAM clock pins is:
 
@@ -119,7 +121,7 @@ Since 2.0 ``fs_data_valid`` also drives, inside the block, the enable of the clo
 
 The views' arcs are the authority for what the chip must meet at each port. The view check (``make view-check``) compares every setup, hold, clock-to-output and latency arc of both timing views with the routed block at the same port conditions, and passes a figure within the larger of 0.5% and 5 ps. Pulse-width and period arcs, and the clock-to-output arcs of the other bound (earliest at slow, latest at fast), are in the views but not compared.
 
-Note that the views hold setup and hold with the block's 5% OCV derates, but clock-to-output and latency without them. The chip must therefore apply its own derates to the block's delay arcs, as it does to every cell, and add none to its setup and hold arcs. The views are of functional mode, so ``test_mode`` and ``scan_en`` have no arcs, and shift is covered by the budgets above alone.
+Note that the views hold setup and hold with the block's 5% OCV derates, but clock-to-output and latency without them. The chip must therefore apply its own derates to the block's delay arcs, as it does to every cell, and add none to its setup and hold arcs. The views are of functional mode, so ``test_mode`` and ``scan_en`` have no arcs, and shift and capture are covered by their budgets alone (section Test).
 
 Resets and start-up
 -------------------
@@ -148,7 +150,19 @@ A shadow write while ``COMMIT`` is 1 is discarded and sets ``REFUSED``. The dela
 Test
 ----
 
-``test_mode`` and ``scan_en`` must be held at 0 in functional operation. In scan shift both are 1: ``test_mode`` opens every clock gate (58 since 2.0) and bypasses the reset synchronizers, and ``scan_en`` makes every flip-flop load from its chain. The block's constraints cover functional operation and scan shift only, and scan capture is not timed.
+The block has three modes, function and the two scan test modes, shift and capture. ``test_mode`` and ``scan_en`` must be held at 0 in function, and the tester holds ``rst_n`` and ``cfg_rst_n`` at 1 in both test modes:
+
+========== ============= =========== ========================================== ==============================================
+mode       ``test_mode`` ``scan_en`` clocks                                     clock gates
+========== ============= =========== ========================================== ==============================================
+function   0             0           ``clk`` 148.5 MHz, ``cfg_clk`` 50 MHz      follow their enables
+shift      1             1           both at 25 MHz                             all open
+capture    1             0           one pulse of ``clk`` or of ``cfg_clk``     all open in 4.0, follow their enables in 4.1
+========== ============= =========== ========================================== ==============================================
+
+In both test modes ``test_mode`` bypasses the reset synchronizers, and in shift ``scan_en`` makes every flip-flop load from its chain. In 4.0 ``test_mode`` also opens every clock gate (58 since 2.0), in shift and in capture alike, so no scan test of 4.0 can observe a gate's enable or the logic that forms it. In 4.1 ``scan_en`` opens the gates instead, so in capture a register behind a gate loads only when the gate's enable is 1 and keeps its value otherwise (specification, section Clock gating and power).
+
+The constraints handed off with 4.0 cover function and shift only. Sign-off now times capture for both revisions as well, with both clocks at 40 ns, every port at the 10 ns budget of shift, and each reset bounded by 10 ns inside the block without a hold check, since the tester holds both inactive. The 4.1 hand-off carries these constraints (``khanka_dve_capture.sdc``) beside those of function and shift.
 
 Shift runs both clocks at 25 MHz, and every scan port then has the 10 ns budget given under Port budgets. Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, and no chain mixes the two clocks.
 
@@ -165,7 +179,20 @@ chain input            output            clock       length
 7     ``scan_in[7]``   ``scan_out[7]``   ``cfg_clk`` 83
 ===== ================ ================= =========== ======
 
-The chains hold every flip-flop of the block except the 61 spare flip-flops of 4.0, which are in no chain. The lengths are those of 2.0 and 3.0, but the order of the flip-flops along each chain follows the 4.0 placement, so the chip's scan patterns must be generated again for 4.0.
+The chains hold every flip-flop of the block except the 61 spare flip-flops of 4.0, which are in no chain. The lengths are those of 2.0 and 3.0, but the order of the flip-flops along each chain follows the 4.0 placement, so the chip's scan patterns must be generated again for 4.0. Release 4.1 keeps the 4.0 chains flop for flop.
+
+A capture cycle follows each load. After the last shift edge, with both clocks low, the tester drops ``scan_en``, pulses one clock once and raises ``scan_en`` again with both clocks low, and the next load's shift unloads the captured state. Each change of ``scan_en`` must come at least 30 ns before the next rising edge of either clock. That is the layout's bound from the pin to the select of every scan flip-flop and, in 4.1, to the ``SCE`` pin of every gate, whose latch takes it while the clock is low. At 40 ns a clock is low for 20 ns, so the tester leaves one period without a pulse at each change of ``scan_en``. The capture simulation (verification document, section Release 4.1) drops ``scan_en`` 10 ns after the last falling edge, pulses the capture clock high for 20 ns from 40 ns later, and raises ``scan_en`` 40 ns after that pulse ends.
+
+Each capture cycle pulses ``clk`` or ``cfg_clk``, never both. With both on one edge the crossing from ``u_cfg_port.req_pending`` into the first stage of its synchronizer would miss hold by about 0.43 ns at the fast corner, because ``cfg_clk`` reaches its registers at 0.211 to 0.220 ns and ``clk`` at 0.709 to 0.777 ns (section Clocks), and ``req_pending`` drives the first stage with no cell between. A metal-only change cannot add a cell there, so the capture constraints time the crossings with their functional bound of 6.734 ns and no hold check, and the rule holds for the patterns of both revisions.
+
+In 4.1 a capture observes each gate's enable, and the logic that forms it, through the registers behind the gate: the register-write decodes and the swap of the configuration registers, the ends of fills of the tag lines, the output entries' pointer decodes and ``pipe_en``. Scan still cannot test the following:
+
+- the enable at 1 of ``u_tile_ram.u_cg_even_rows`` and ``u_cg_odd_rows``, and a fault that keeps either gate closed. The 60 registers behind each take the SRAM outputs, which no scan load sets, so a one-clock capture cannot tell what they should load. Their enable at 0 is observed, since the registers must then keep their loaded values.
+- the beat gate ``u_cache_ctrl.u_cg_beat``, whose enable is the ``fs_data_valid`` input, unless the chip's patterns control that pin in capture.
+- the reset paths. Both resets are held inactive, so neither a reset through the bypass nor the synchronizers' release is exercised.
+- the insides of the SRAMs, whose BIST pins are tied inside the block (table below), and the SRAMs' input pins, which a one-clock capture does not observe.
+
+The project's own stuck-at fault simulation (verification document, section Release 4.1) grades 16,384 random patterns of one load, one capture and one unload over one list of 236,584 faults of the routed netlists. It gives 86.23% for 4.0 and 85.54% for 4.1. In 4.1, 97 of the 116 faults on the gates' ``GATE`` pins are detected, against none in 4.0. The total is lower in 4.1 because a gated register's data inputs are seen only in patterns that open its gate, and random loads seldom open the register-write decodes of the configuration registers. The chip's ATPG, which sets the enables, is expected to see those faults, and the simulation does not show what it reaches. Scan patterns must be made again for 4.1, from the 4.1 views. A 4.0 pattern set expects every gated register to load in capture, so it fails on 4.1 at the registers behind the gates that the pattern leaves closed, and a 4.1 set fails on 4.0 at the same registers. ``ID`` reads 0x4B44_5603 in both revisions and no register tells them apart, so the chip must know the mask revision of each part before it picks a pattern set.
 
 The SRAMs' BIST and test pins are tied inside the block (in the RTL wrapper of each SRAM), and none reaches the block's edge:
 
@@ -261,6 +288,26 @@ view                            use
 Each timing view is written in a session with its corner alone, so the fast view carries the fast clock-to-output times. The SPEF is extracted with the kit's rules, with resistance and capacitance scaled up by 12% for the slow corner, as sign-off scales its slow corner.
 
 The LEF, the two Liberty files and the spare table are also committed in ``views/``. The first line of each names the layout revision, 4.0, single-port SRAMs, and ``make handoff``. Sign-off compares the committed copies with the ones just built, and ``make view-check`` checks the LEF and the Liberty files against the routed layout. ``views/release_3_0/khanka_dve.lef`` is the LEF of release 3.0, kept as the reference of the pin check and of the outline that the floorplan keeps while a netlist fills it to within 0.5 points of 53%.
+
+Release 4.1 on a 4.0 chip
+-------------------------
+
+Release 4.1 is a change of the routed 4.0 layout in the metal and via masks alone, so a chip that has taped out 4.0 takes it with five new masks and keeps all the others. The list comes from the two GDS files compared layer by layer (``make gate-masks``, run 33):
+
+======= ==============================================================================
+masks   layers
+======= ==============================================================================
+new     Metal2, Via2, Metal3, Via3, Metal4
+kept    every base layer, Metal1, Via1, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+======= ==============================================================================
+
+Metal1 and Via1 keep every shape although their nets change at the re-driven pins, because each new branch reaches its pin through a via where the old one stood.
+
+No cell is added, removed, moved or resized, and no supply shape changes. The change reaches 12 nets in run 33, and the physical design document lists them with the shapes that change (section Clock gate test enable from scan_en). The block carries no metal fill of its own, so the chip's fill over the block must be made again on the changed metal layers, Metal2 to Metal4, and the fill of 4.0 on every other layer is kept.
+
+The pins, outline, clocks, supply pins and port budgets are those of 4.0, and so are the block's place in the chip, the TopMetal2 grid over its straps and the balance of the port partners. Every cell stands where 4.0 has it, and the change uses no spare cell, so the spares and their reach are those of 4.0. The scan chains are those of 4.0, but the scan patterns must be made again (section Test).
+
+The 4.1 views are committed in ``views/gate_test_enable/`` (the LEF, both Liberty files and the spare table), and the first line of each names the layout revision, 4.1, clock gate test enable from scan_en. ``make gate-handoff`` writes the whole set into ``build/eco/gate_test_enable/handoff/``, with the GDS, the routed netlist, the slow SPEF and the capture constraints beside those of function and shift. The sign-off of 4.1 compares the committed copies with the ones just built.
 
 Earlier releases
 ----------------

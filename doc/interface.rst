@@ -9,6 +9,8 @@ Release 3.0 changes only the core clock, to 148.5 MHz (6.734 ns). Its ports, reg
 
 Release 4.0 puts each tile bank on a single-port SRAM in a smaller die and changes nothing that this document describes. Its function, ports, registers, values and behaviour at the ports are those of release 3.0 cycle for cycle, ``ID`` included (still 0x4B44_5603), and so are the clocks and the port budgets, so software sees no difference. Every pin keeps its name, edge, layer and order along its edge. Only the die and the pins' positions along each edge change, and the integration notes give both (sections Outline and Pins). The first line of each hand-off view names the layout revision, 4.0, single-port SRAMs.
 
+Release 4.1 changes nothing that software sees. Its ports, registers, values and behaviour at the ports are those of release 4.0 cycle for cycle, ``ID`` included (still 0x4B44_5603), and so are the timing of the register port and every port budget. It changes only which test pin drives the test enable of the clock gates (integration notes, section Test).
+
 Ports
 -----
 
@@ -54,18 +56,18 @@ port               dir   bits  clock      function
 
 Clocks, resets and test
 
-================== ===== ===== =================================================================
+================== ===== ===== ====================================================================================
 port               dir   bits  function
-================== ===== ===== =================================================================
+================== ===== ===== ====================================================================================
 ``clk``            in    1     core clock, 148.5 MHz, south edge centre
 ``rst_n``          in    1     reset of the ``clk`` domain, active low, asynchronous assertion
 ``cfg_clk``        in    1     configuration clock, 50 MHz
 ``cfg_rst_n``      in    1     reset of the ``cfg_clk`` domain, active low, asynchronous assertion
-``test_mode``      in    1     1 in every test mode: clock gates open, reset synchronizers bypassed
-``scan_en``        in    1     1 during scan shift
+``test_mode``      in    1     1 in every test mode: reset synchronizers bypassed, and up to 4.0 clock gates open
+``scan_en``        in    1     1 during scan shift, and from 4.1 it opens the clock gates
 ``scan_in``        in    8     scan chain inputs, one for each chain
 ``scan_out``       out   8     scan chain outputs
-================== ===== ===== =================================================================
+================== ===== ===== ====================================================================================
 
 In functional operation ``test_mode`` and ``scan_en`` are 0. The scan chains are inserted during layout; in the RTL ``scan_out`` is 0 and ``scan_in`` is not read.
 

@@ -215,6 +215,108 @@ Scan enable in the layout
 
 Sign-off holds ``test_mode`` and ``scan_en`` by case analysis in both of its modes (0 in ``func``, 1 in ``shift``), so it times no path from either pin. Up to 3.0 the layout's constraints gave both pins no setup check. ``test_mode`` is static for a whole test and keeps that. ``scan_en`` changes between shift and capture at the tester's rate, so from 4.0 the layout bounds it with ``set_max_delay 30.0`` from the pin at an input delay of 0: the shift period (40 ns) less the 10 ns input budget that the shift constraints give every core input. The bound covers the ``scan_en`` buffer tree to the select pin of every scan flip-flop, and the repair sizes that tree against it. On the layout of run 31 the tree reaches its last select pin 4.09 ns after the pin, 26.08 ns inside the bound, with 0.216 ns of hold at the fast corner (``make sram-paths``, which times the test pins as the layout leaves them). It does not cover capture: the launch and capture of a capture cycle at the functional period are neither timed nor simulated, as in 3.0, and ``scan_en``'s hold is timed in the layout only with an input delay of 0.
 
+Clock gate test enable from scan_en
+-----------------------------------
+
+Release 4.1 is a change of the routed 4.0 layout (commit ``1611c1b``) in the metal and via masks alone. The ``SCE`` pin of every ``clock_gate`` instance, the 58 ``sg13g2_slgcp_1`` cells named ``u_cell`` in their wrappers, leaves the ``test_mode`` tree for the ``scan_en`` tree. ``test_mode`` keeps the bypass selects of the two reset synchronizers (``u_rst_sync.u_bypass/S`` and ``u_cfg_rst_sync.u_bypass/S``). ``make gate-layout`` runs the change on the 4.0 database with ``eco/gate_test_enable/layout.tcl``, which sources the edit in ``change.tcl``. The figures below are those of the 4.1 layout of run 33.
+
+Points and parity
+~~~~~~~~~~~~~~~~~
+
+The change finds everything by query on the routed database: the 58 gates, the ``test_mode`` buffer tree of 28 nets from the port buffer ``input526``, and the ``scan_en`` tree of 587 nets, which holds buffers alone and no inverter. It walks the ``test_mode`` tree from the root down. A tree input whose subtree drives ``SCE`` pins alone moves whole. A net that also leads to a bypass select is split, so that the path to the select stays on ``test_mode`` and every other pin of the net is re-driven. Three nets are split:
+
+======================= ================================= ===================================================================
+net                     driver                            stays on ``test_mode``
+======================= ================================= ===================================================================
+net1101                 ``fanout1109``, ``buf_2``         ``u_rst_sync.u_bypass/S``
+net1102                 ``fanout1110``, ``buf_8``         ``u_cfg_regs._0202_/A``, on the path to ``u_cfg_rst_sync.u_bypass/S``
+``u_cfg_regs._0113_``   ``u_cfg_regs._0202_``, ``buf_2``  ``_3867_/A``, on the same path
+======================= ================================= ===================================================================
+
+Their other pins are the 11 points that reach the 58 ``SCE`` pins. The core reset's bypass select hangs on net1101 itself, so net1101 is split, while net1095 below ``fanout1103`` moves whole with ``_3868_``, ``_3869_`` and the ``SCE`` pin of ``u_out_buf.gen_entry[7]``. Each of the buffers left on the ``test_mode`` side (``fanout1109``, ``fanout1110`` and ``u_cfg_regs._0202_``) keeps one load, so none is left without a load.
+
+The ``scan_en`` tree has no inverter, so each point must reach its ``SCE`` pins through an even number of inversions, and the script stops otherwise. The seven pins below ``rebuffer4268`` pass the inverter pair of ``rebuffer4268`` (``inv_2``) and ``rebuffer4269`` (``inv_1``), two inversions. Re-driving the second inverter, ``rebuffer4269`` on net4064, in its place would have given the gates of seven output entries an ``SCE`` of the complement of ``scan_en``, open in function and closed in shift.
+
+Joins
+~~~~~
+
+Each point joins the nearest ``scan_en`` net that stays within the kit's fanout limit of 8, by the distance from the point to the nearest shape of the net's wire. A net with wire above the change's top layer, Metal4, is passed over, because the router may drop a via onto its upper run. The joins, in the order in which the script makes them:
+
+=========================================================== ======================= ======================= ============== ==========
+point                                                       on net                  joins                   sinks after    distance
+=========================================================== ======================= ======================= ============== ==========
+``_3870_/A`` (6 ``SCE``)                                    net1101                 ``scan_en_tree_1_454``  8              3.2 um
+``fanout1103/A`` (23 ``SCE``)                               net1101                 ``scan_en_tree_1_344``  8              5.3 um
+``fanout1107/A`` (2 ``SCE``)                                net1101                 ``scan_en_tree_1_395``  8              8.9 um
+``fanout1108/A`` (7 ``SCE``)                                net1102                 ``scan_en_tree_1_241``  7              5.9 um
+``fanout1357/A`` (3 ``SCE``)                                ``u_cfg_regs._0113_``   ``scan_en_tree_1_241``  8              2.6 um
+``rebuffer4268/A`` (7 ``SCE``)                              net1101                 net1036                 3              8.3 um
+``u_cfg_regs._0201_/A`` (6 ``SCE``)                         net1102                 ``scan_en_tree_1_122``  8              3.2 um
+``SCE`` of ``u_cfg_regs.gen_mirror[1].u_cg_mirror_c``       ``u_cfg_regs._0113_``   ``scan_en_tree_1_121``  7              4.0 um
+``SCE`` of ``u_cfg_regs.gen_mirror[2].u_cg_mirror_c``       ``u_cfg_regs._0113_``   ``scan_en_tree_1_121``  8              0.3 um
+``SCE`` of ``u_cfg_regs.u_cg_active``                       net1102                 ``scan_en_tree_1_223``  8              8.2 um
+``SCE`` of ``u_cfg_regs.u_cg_out_size``                     ``u_cfg_regs._0113_``   ``scan_en_tree_1_246``  8              17.9 um
+=========================================================== ======================= ======================= ============== ==========
+
+Every join lies within the spare plan's reach of 165 um, so the change takes no spare cell. The 4.1 spare table marks none as used, and the reach of the spares left is that of 4.0. No cell is added, removed, moved or resized. The script records the master, place and orientation of every cell, fill included, before the change, and stops if any differs after routing.
+
+Wires and the top layer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A net that loses pins keeps its wire less the dead branches. A segment or via that meets the rest of the wire at one site only and touches no pin is removed, and this repeats until none is left. net1101 loses 18 wire items on Metal1 to Metal3, net1102 17 on Metal1 to Metal4, and ``u_cfg_regs._0113_`` 21 on Metal1 to Metal4. Nothing above Metal4 is removed. The one dead branch that leaves a run on Metal5, from ``u_cfg_regs._0113_`` to ``u_cg_out_size``, keeps its Metal5 piece and its Via4 east of the ``_3867_`` tap as a stub, with the Metal4 piece they stand on. A via that would be left with no wire on an intermediate metal keeps the shortest dead segment it stood on, so that the metal keeps its minimum area. A first 4.1 layout without that rule had one Min_Area marker on Metal3 of net1102 at (556.80, 617.82) in sign-off's routing check. In all, 3 dead pieces stay as stubs.
+
+The top layer of the change is derived from what the edit removes. It is Metal4, the layer on which the branch of net1102 to ``u_cg_active`` leaves its Metal5 run, which stays for the reset bypass. Two earlier tries of the change, whose layouts were not kept, took it otherwise. The first took the top of each changed net's whole wire, Metal5, since net1102, ``u_cfg_regs._0113_`` and two ``scan_en`` nets carry Metal5, and so changed the Metal5 and Via4 masks as well. The second pruned the dead branches but kept no stubs, and still changed Metal5 and Via4, on the branch of ``u_cfg_regs._0113_`` and on ``scan_en_tree_1_480``, whose Metal5 run a new Via4 tapped. The branch of ``u_cfg_regs._0113_`` gave the stub rule above, and the tap on ``scan_en_tree_1_480`` gave the rule that joins pass over nets with wire above Metal4.
+
+Routing
+~~~~~~~
+
+The new branches are routed by incremental global routing (``global_route -start_incremental`` before the edit and ``-end_incremental`` after it), on Metal2 to Metal4 (``set_routing_layers``), and then by ``detailed_route``. The detailed router moves routed neighbours out of a new wire's way, do-not-touch nets included, and may take them to any layer of their guides. Every pruned net, and every net near the changed nets' guides with wire above Metal4, therefore lends its wire to the block during detailed routing and stands as special wiring, which the router never moves, and takes it back afterwards. 1,060 nets were held in this way, and the script stops unless each gets its wire back whole. Detailed routing left 0 router DRC markers and 0 antenna violations.
+
+Result
+~~~~~~
+
+``make gate-layers`` compares the routed DEFs of 4.0 and 4.1 with ``flow/route_diff.py``. 12 nets differ: the 3 pruned ``test_mode`` nets and the 9 ``scan_en`` nets that gain pins (net1036 and ``scan_en_tree_1_121``, ``_122``, ``_223``, ``_241``, ``_246``, ``_344``, ``_395`` and ``_454``). No other net and no special net (supply) differs. The shapes that differ, by mask:
+
+========== ==========
+mask       shapes
+========== ==========
+Metal1     44
+Via1       22
+Metal2     117
+Via2       28
+Metal3     62
+Via3       5
+Metal4     13
+========== ==========
+
+Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are unchanged. The table counts the items of the DEF's wires, which name their net. On Metal1 and Via1 the items that differ only change net, since each new branch reaches its pin through a via where the old branch's stood, and the two GDS files compared layer by layer (``make gate-masks``, ``flow/gds_diff.py``) differ on Metal2 (9.747 um2), Via2 (0.866 um2), Metal3 (26.590 um2), Via3 (0.180 um2) and Metal4 (4.125 um2) alone. 4.1 therefore changes 5 masks: Metal2, Via2, Metal3, Via3 and Metal4. ``make gate-masks-fail`` requires the comparison to fail with a list short of Metal4. The block carries no metal fill of its own, so the chip's fill over the block is made again on the changed metal layers (integration notes, section Release 4.1 on a 4.0 chip).
+
+Timing
+~~~~~~
+
+The ECO's own timing after the change, on parasitics extracted at both corners, is setup +0.389 ns and hold +0.112 ns, as in 4.0.
+
+Sign-off times a third mode, capture, for both the 4.0 and the 4.1 configurations, at the slow, typical and fast corners. Its constraints (``constraints/khanka_dve_capture.sdc``) hold ``test_mode`` at 1 and ``scan_en`` at 0 by case analysis, run both clocks at 40 ns and give every port 10 ns. The resets are bounded by 10 ns inside the block without a hold check, since the tester holds them inactive. The crossings between ``cfg_clk`` and ``clk`` keep their functional bound of 6.734 ns without a hold check, since a capture cycle pulses one clock alone. Both clocks on one edge would miss hold on the register port's request crossing, which a metal-only change cannot mend (integration notes, section Test). The locked limits give the 40 ns clocks and the 10 ns budgets to shift and capture alike. The reset entry of the crossing check keeps ``modes = ["func"]``, and capture has an entry of its own (scheme ``other``, on ``rst_n`` and ``cfg_rst_n``), whose reason is that the synchronizers are bypassed and the resets held inactive.
+
+Sign-off runs limited to the timing checks (``--only``) gave the following worst slacks. Each is a run of its own and not a whole sign-off.
+
+====================================== ========= ===================== ==================
+layout                                 mode      setup, slow corner    hold, fast corner
+====================================== ========= ===================== ==================
+4.0 (run 31)                           capture   +0.773 ns             +0.111 ns
+4.1 (run 33)                           func      +0.397 ns             +0.111 ns
+4.1 (run 33)                           shift     +0.773 ns
+4.1 (run 33)                           capture   +0.773 ns             +0.111 ns
+====================================== ========= ===================== ==================
+
+In the 4.0 configuration capture gives the same figures as shift, and in 4.1 the two setup figures agree to the picosecond. No hold figure of the 4.1 shift mode is given here.
+
+Sign-off holds ``scan_en`` by case analysis in every mode, so it times no path from the pin. The layout's bound of 30 ns from ``scan_en`` (the functional constraints with ``FLOW_SCAN_FREE``, section Scan enable in the layout) covers the ``SCE`` pins of the gates in 4.1 as well as the selects of the scan flip-flops, since both hang on the same tree. ``make gate-sce-paths`` reports the latest ``SCE`` arrival and the worst hold, with each layout's extracted parasitics, on 4.0, where ``SCE`` comes from ``test_mode``, and on 4.1, where it comes from ``scan_en``. It fails on a negative slack at any ``SCE`` pin or at any endpoint of ``scan_en``, and ``make gate-sce-paths-fail`` requires it to fail with a bound of 1 ns. On 4.1 the latest ``SCE`` arrival is 5.984 ns, at ``u_tile_ram.u_cg_odd_rows``, 24.690 ns inside the bound at the slow corner, and the worst hold at a gate is +0.503 ns at the fast corner. Over every endpoint of ``scan_en`` the worst setup slack is 26.076 ns and the worst hold +0.216 ns, on both layouts. On 4.0 the gates' ``SCE`` pins have no setup check, since the layout's constraints give ``test_mode`` none, and their worst hold is +0.445 ns.
+
+Sign-off
+~~~~~~~~
+
+Sign-off judges 4.1 with its own configuration, ``signoff/khanka_dve_gate_test_enable.toml``. Its ``[frozen]`` section starts from the routed 4.0 DEF and keeps the ports, pins, pin order, outline, placement, base layers and clock tree, and the layers Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. Its goals allow 0 cells added, removed, moved or resized, and at most 24 nets rerouted, the 12 nets whose pins change with one neighbour each. A sign-off run of the frozen, routing and antenna checks alone (``--only``) passed on the 4.1 layout, with 13 frozen items. The whole sign-off of the 4.1 configuration is run 33.
 
 Power
 -----

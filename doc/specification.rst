@@ -3,7 +3,7 @@ Khanka-DVE specification
 
 Khanka-DVE is the kaleidoscope fold-and-resample engine of a DVE channel. It walks an output window in raster order, maps each output pixel to a source position with an incremental affine transform, folds that position through a program of up to eight conditional mirror reflections, reads the 2x2 source footprint from a cache of sixteen 8x8 tiles, filters it bilinearly and hands the pixel to the keyer. The block is one flat level, ``khanka_dve``, in IHP SG13G2, with a core clock ``clk`` of 148.5 MHz (6.734 ns) and a configuration clock ``cfg_clk`` of 50 MHz. It holds four ``RM_IHPSG13_1P_256x32_c2_bm_bist`` single-port SRAMs, one for each tile bank (releases 1.0 to 3.0 held the two-port ``RM_IHPSG13_2P_256x32_c2_bm_bist``).
 
-The ports, registers and the outcome of every meeting of requests are given in the interface document. Releases 1.1 to 1.3 change only the register block (``STATUS`` bit 4 ``OVERRUN`` and its rule, and the value of ``ID``). Release 2.0 keeps the function of 1.3 cycle for cycle, release 3.0 that of 2.0 at a faster clock, and release 4.0 that of 3.0 with each bank on a single-port SRAM, so every rule of this document holds for all of them. The reference model in ``model/`` implements every rule of this document bit-exactly, and the testbench compares every pixel against it.
+The ports, registers and the outcome of every meeting of requests are given in the interface document. Releases 1.1 to 1.3 change only the register block (``STATUS`` bit 4 ``OVERRUN`` and its rule, and the value of ``ID``). Release 2.0 keeps the function of 1.3 cycle for cycle, release 3.0 that of 2.0 at a faster clock, release 4.0 that of 3.0 with each bank on a single-port SRAM, and release 4.1 that of 4.0 with the clock gates' test enable taken from ``scan_en`` (section Clock gating and power), so every rule of this document holds for all of them. The reference model in ``model/`` implements every rule of this document bit-exactly, and the testbench compares every pixel against it.
 
 Number formats
 --------------
@@ -171,7 +171,29 @@ each output FIFO entry                   not full, and the write pointer on the 
 the pipeline stages (as in 1.0)          the global enable                                 11
 ======================================== ================================================= =======
 
-The gates are hand-written instances of the ``clock_gate`` wrapper, and ``test_mode`` opens every one of them. In capture the new gates are therefore open too, and their enables, which were multiplexer selects in 1.3, are not observed by scan. No new enable comes from the stall: each comes from registers, or from ``fs_data_valid``. An SRAM bank is read only when its bilinear weight is not zero and its outputs do not already hold the word asked for. The last word read is kept for each bank until the next fill beat into that bank. The beat register and the read enables are the only points at which 2.0 loads differently from 1.3, and neither shows at a port.
+The gates are hand-written instances of the ``clock_gate`` wrapper. Up to release 4.0 ``test_mode`` opens every one of them, so in capture the new gates are open too, and their enables, which were multiplexer selects in 1.3, are not observed by scan. Release 4.1 opens them with ``scan_en`` instead (below). No new enable comes from the stall: each comes from registers, or from ``fs_data_valid``. An SRAM bank is read only when its bilinear weight is not zero and its outputs do not already hold the word asked for. The last word read is kept for each bank until the next fill beat into that bank. The beat register and the read enables are the only points at which 2.0 loads differently from 1.3, and neither shows at a port.
+
+Clock gates in shift and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 58 gates is one ``sg13g2_slgcp_1`` cell, the instance ``u_cell`` of its wrapper. The cell's latch is transparent while ``CLK`` is low and holds ``GATE`` OR ``SCE``, and the next high phase of the clock passes only when the latch holds 1. ``GATE`` carries the gate's enable from the table above and ``SCE`` its test enable. Releases 2.0 to 4.0 drive every ``SCE`` from ``test_mode``, and release 4.1 drives every ``SCE`` from ``scan_en``. A register behind a gate therefore behaves as follows:
+
+========== ============= =========== ============================================ ============================================
+mode       ``test_mode`` ``scan_en`` release 4.0                                  release 4.1
+========== ============= =========== ============================================ ============================================
+function   0             0           loads on an edge at which its enable is 1    as in 4.0
+shift      1             1           gate open, shifts on every edge              gate open, shifts on every edge
+capture    1             0           gate open, loads its D whatever its enable   loads its D only if its enable is 1, and
+                                                                                  keeps its value otherwise
+========== ============= =========== ============================================ ============================================
+
+In function ``SCE`` is 0 in both releases, so 4.1 is 4.0 cycle for cycle. In shift every gate is open in both, through ``test_mode`` in 4.0 and through ``scan_en`` in 4.1. In capture the 4.0 gates stand open whatever their enables, so no scan test can observe an enable or the logic that forms it. In 4.1 the unload of the registers behind a gate shows whether its enable was 1 at the capture edge.
+
+``test_mode`` keeps its other duty in 4.1. It selects the bypass of both reset synchronizers (``u_rst_sync.u_bypass`` and ``u_cfg_rst_sync.u_bypass``), so that in shift and in capture ``rst_n`` and ``cfg_rst_n`` reach the registers of their domains straight from their pins.
+
+Because the latch follows ``SCE`` while the clock is low, ``scan_en`` must settle at every ``SCE`` pin between its change and the next rising edge of the gate's clock. A late fall would leave a gate open for the capture, and a late rise would leave it closed for the first shift edge. The integration notes give the tester's sequence (section Test).
+
+The 4.1 RTL is the 4.0 RTL with one change. Every unit that holds gates (``addr_gen``, ``cache_ctrl``, ``cfg_regs``, ``fold_stage``, ``fold_unit``, ``out_buf``, ``resampler``, ``tap_gen`` and ``tile_ram``) used ``test_mode`` for its gates alone and takes a ``scan_en`` input in its place, and ``khanka_dve`` passes ``scan_en`` to them. ``reset_sync`` keeps ``test_mode``, and the ``clock_gate`` wrapper is unchanged.
 
 Sizing
 ------
@@ -197,14 +219,15 @@ The two resets have independent effects, and neither domain's reset reaches the 
 Modes
 -----
 
-======= =========== ==================================== ===================================
-mode    SDC         clocks                               case analysis
-======= =========== ==================================== ===================================
-func    functional  ``clk`` 6.734 ns,  ``cfg_clk`` 20 ns ``test_mode`` 0, ``scan_en`` 0
-shift   scan shift  ``clk`` and ``cfg_clk`` at 40 ns     ``test_mode`` 1, ``scan_en`` 1
-======= =========== ==================================== ===================================
+======= ============ ==================================== ===================================
+mode    SDC          clocks                               case analysis
+======= ============ ==================================== ===================================
+func    functional   ``clk`` 6.734 ns,  ``cfg_clk`` 20 ns ``test_mode`` 0, ``scan_en`` 0
+shift   scan shift   ``clk`` and ``cfg_clk`` at 40 ns     ``test_mode`` 1, ``scan_en`` 1
+capture scan capture ``clk`` and ``cfg_clk`` at 40 ns     ``test_mode`` 1, ``scan_en`` 0
+======= ============ ==================================== ===================================
 
-Every flip-flop is a scan flip-flop. There are eight chains; no chain mixes ``clk`` and ``cfg_clk``, and none ends on a synchronizer's first stage. ``test_mode`` forces every clock gate open and bypasses the reset synchronizers. Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns, with 5% OCV derates on cells and nets.
+Every flip-flop is a scan flip-flop. There are eight chains; no chain mixes ``clk`` and ``cfg_clk``, and none ends on a synchronizer's first stage. ``test_mode`` bypasses the reset synchronizers. Up to release 4.0 it also forces every clock gate open, and in release 4.1 ``scan_en`` does (section Clock gating and power). A capture cycle pulses one of the two clocks, never both. Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns, with 5% OCV derates on cells and nets.
 
 Timing budgets
 --------------
@@ -271,3 +294,5 @@ RTL freeze
 The RTL of 1.0 was frozen at commit ``a01a0e7``, after the first whole sign-off run on the routed design asked for no change to it. A later change to ``rtl/`` needs a reason from a report, a review or a failing test, given in its commit message and in ``runs/``. The 1.1 and 1.3 changes were folded into ``rtl/`` at commit ``c9834f6``, and the clock gates and read enables of 2.0 follow from the power analysis of release 1.3 (runs 20 and 21). The changes of 3.0, the read enables formed apart from the global enable, the almost-full choice and the horizontal sum's choice, follow from the path classes of the 2.0 RTL at 6.734 ns (run 24) and are meant to keep every register's cycle behaviour. The equivalence run against the 2.0 RTL proves the outputs and the SRAM pins equal with the registers free, not paired one to one. The design review of 3.0 simulated both RTLs side by side through the twelve runs of the bench, in two and in four states, and found no register that differed in a known bit; that simulation is not part of the repository.
 
 The change of 4.0 is the SRAM wrapper alone: ``sram_1p_256x32`` replaces the two-port wrapper, and ``tile_ram`` changes only in the wrapper's module name. It serves the smaller die. The equivalence run of the 4.0 RTL against the 3.0 RTL, with every wrapper replaced by one black box on both sides, shows that nothing outside the wrapper changed. It cannot show what the wrapper does, which rests on simulation (verification document, section Release 4.0).
+
+The change of 4.1 is not in ``rtl/``. It is a patch that make applies to a copy of the 4.0 sources, and it changes where the clock gates take their test enable and nothing else (section Clock gating and power). It lets scan capture observe the gates' enables, which no scan test of 4.0 can (verification document, section Release 4.1).

@@ -364,6 +364,64 @@ The wrapper's behaviour therefore rests on simulation: the locked bench, the dir
 
 The own checks of 3.0 run on the 4.0 layout, with the wrapper's directed run and mutants added, the pin check against the 3.0 LEF without positions, and the feed-point check, which fails when the committed feed points differ from those of the layout. The flow's stall check (``make stall-check``) queries the routed netlist and finds no delay cell on the stall path, whose 1,336 nets the ECO held.
 
+Release 4.1
+-----------
+
+Release 4.1 takes the test enable of every clock gate from ``scan_en`` instead of ``test_mode`` (specification, section Clock gating and power) and keeps the 4.0 function cycle for cycle with both test pins at 0. make applies ``eco/gate_test_enable/rtl.patch`` to a copy of the 4.0 sources in ``build/eco/gate_test_enable/src``, and the checks below run on that copy, on its synthesized netlist and on the routed 4.1 netlist. ``make gate-checks`` runs the own checks, and ``make signoff`` runs them after those of 4.0 and before the sign-off of the 4.1 configuration.
+
+Scan capture simulation
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``make capture-sim`` (``tests/capture``) runs one capture cycle at a time on a routed netlist. A load is shifted into all eight chains, one clock (``clk`` or ``cfg_clk``) is pulsed once with ``test_mode`` at 1 and ``scan_en`` at 0 in the tester's sequence (integration notes, section Test), and the captured state is shifted out while the next load goes in. Every unloaded bit is compared with the next state that a reference computes from the same register values and the same held inputs. The test's own notes (*Scan capture*) give the sequence, the reference and the choice of loads in full.
+
+The reference is the synthesized 4.1 netlist, without scan and with its gates as ``sg13g2_slgcp_1`` cells, evaluated in three values from the functions of the kit's Liberty file. It is not the RTL, because random loads put the block into states that function never reaches, and the RTL's assertions stop on them. What the RTL does beyond that netlist is therefore left to the equivalence runs below. The reference takes the SRAM outputs (``A_DOUT``) and ``scan_in`` as unknown, since no scan load sets them, and it does not resolve an unknown that reconverges, which can only mask more bits than needed. The cells run without delays.
+
+There are 403 loads, all drawn from seed 1: 338 captured on ``clk``, 64 on ``cfg_clk``, and one shifted in and out without a capture pulse. 256 are random, 46 are chosen from a pool of 4,096 random loads, and 100 are searched. For each gate and each value of its enable the loads must include at least one, and should include four, in which the gate is at that value and a register behind it holds a value other than its known D, so that a gate stuck at the other value changes a compared bit. Every gate had at least four loads at each value, except the two SRAM capture gates at 1. A bit is masked only where the reference's value is unknown. These are the 11,640 bits of the SRAM capture registers ``u_tile_ram.capture_bank0`` to ``capture_bank3`` in the loads where their gate is open, so the two gates in front of them (``u_tile_ram.u_cg_even_rows`` and ``u_cg_odd_rows``) are checked by their enable-0 loads alone.
+
+The runs that the test's notes record (section Results) used the routed 4.1 netlist (sha256 ed564601), the routed 4.0 netlist (ed348b12), the synthesized 4.1 netlist (245a91ef) and the synthesized 4.0 netlist (950eae5a), each with the same 403 loads:
+
+================================ ======================= ============ ========== ========== ========== ==================
+target                           netlist                 reference    compared   masked     wrong      result
+================================ ======================= ============ ========== ========== ========== ==================
+``capture-sim``                  routed 4.1              synth. 4.1   1,405,308  11,640     0          PASS
+``capture-sim``                  routed 4.0              synth. 4.0   1,376,388  40,560     0          PASS
+``capture-sim-fail``             routed 4.0              synth. 4.1   1,405,308  11,640     430,032    failed as required
+``capture-sim-rewired``          4.0, ``SCE`` joined     synth. 4.1   1,405,308  11,640     0          PASS
+``capture-sim-stuck``            4.1, ``GATE`` low       synth. 4.1   1,405,308  11,640     105,286    failed as required
+================================ ======================= ============ ========== ========== ========== ==================
+
+In ``capture-sim-fail`` every wrong bit lies behind a gate that is closed in its load, and each of the 58 gates fails behind it in its enable-0 load. 14,638 of the wrong bits are among the 28,920 behind the closed SRAM capture gates, whose D is an SRAM output, so those two gates fail on 4.0 only where the SRAM model's word differs from the held bit. In ``capture-sim-stuck``, a copy of the routed 4.1 netlist with every ``GATE`` tied low, every wrong bit lies behind a gate that is open in the reference, and 56 of 56 gates fail in their enable-1 load, the two SRAM capture gates excepted. ``capture-sim-rewired``, the routed 4.0 netlist with every ``SCE`` joined to ``scan_en``, passes. The 4.0 reference masks more, because in 4.0 the SRAM capture registers load whenever ``clk`` is pulsed.
+
+A pass shows that the routed netlist, in one capture of either clock, loads every register with the next state of the synthesized netlist for each of the loads, bit for bit, apart from the masked bits. Through the registers behind each gate it shows the gate's enable, and the logic that forms it, at both values, except the two SRAM capture gates at 1. The two failing targets show that gates left open in capture (4.0) and gates held closed (the stuck copy) are both told apart from the 4.1 behaviour. The simulation does not show the RTL's own behaviour, functional sequences, timing, the SRAMs, the primary outputs, the resets asserted, or a single gate's enable stuck alone.
+
+Equivalence
+^^^^^^^^^^^
+
+============================= ============================ ============================== ============================================
+target                        compared                     pins held                      result
+============================= ============================ ============================== ============================================
+``gate-equivalence``          routed 4.1 netlist, 4.1 RTL  ``test_mode`` 0, ``scan_en`` 0 EQUIVALENT (exit 0)
+``gate-equivalence``          routed 4.1 netlist, 4.1 RTL  ``test_mode`` 1, ``scan_en`` 0 EQUIVALENT (exit 0)
+``gate-equivalence-released`` 4.1 RTL synthesized, 4.0 RTL ``test_mode`` 0, ``scan_en`` 0 EQUIVALENT (exit 0)
+``gate-equivalence-capture``  4.1 RTL synthesized, 4.0 RTL ``test_mode`` 1, ``scan_en`` 0 NOT-EQUIVALENT (exit 1), a proved difference
+============================= ============================ ============================== ============================================
+
+- The first run proves that the routed 4.1 layout, with the metal change, implements the 4.1 RTL in function.
+- The second compares the same two at ``test_mode`` 1 and ``scan_en`` 0, where every gate follows its enable and the reset synchronizers are bypassed, so that a pass proves capture of the routed netlist equal to that of the 4.1 RTL.
+- The third proves that the 4.1 RTL keeps the 4.0 function.
+- The fourth ends in a proved difference, as it must. The checker names 16 points, all of them latches of clock gates of ``u_cfg_regs`` (``u_cfg_regs.u_cg_program.u_cell:input`` and 15 more), and one output, ``u_tile_ram.u_bank0.u_macro.A_DIN[31]``, an SRAM input. ``eco/gate_test_enable/gated_points.py`` lists from the synthesized netlist the 58 gate latches and the 3,264 registers behind them, and the target fails unless every named point is on that list. A list without the gate latches must fail, and does. The checker names at most 16 differing registers, so the expected set is checked only at the points it names. The run shows that the differences it names are expected ones, and it does not show that every gate differs or that nothing else does. The registers behind all 58 gates are simulated by the capture simulation, against the synthesized netlist and with the exceptions given there, but not proved.
+
+Other checks
+^^^^^^^^^^^^
+
+Fault simulation. ``make -f tests/fault/fault.mk fault-sim`` grades random scan patterns, each one load, one capture of one clock and one unload, against single stuck-at faults on the routed 4.0 and 4.1 netlists, with the clock gate modelled from the state table of the kit's Liberty file. It is test work on the design for test and not part of sign-off. With 16,384 random patterns from seed 1 over one list of 236,584 uncollapsed faults, 4.0 covers 86.23% and 4.1 85.54%. Of the 116 faults on the gates' ``GATE`` pins none is detected in 4.0 and 97 are in 4.1, and the class of undetected faults in the gates' enables falls from 384 to 88. The total falls because in 4.1 the data inputs of a gated register are seen only in patterns that open its gate, and random loads seldom open the register-write decodes of ``u_cfg_regs`` (13 of its 22 gates were never open): 2,055 faults detected in 4.0 are missed in 4.1. Patterns that set the enables, as an ATPG tool makes them, would see those faults, and this simulation makes none. ``make -f tests/fault/fault.mk fault-sim-check`` requires a known detectable fault of a small netlist of kit cells to be found and two redundant ones not, and four bad inputs to fail. Method, classes and what the simulation leaves out are in its notes (Stuck-at fault simulation, section Results).
+
+Scan shift. ``make gate-scan-sim`` traces every chain of the routed 4.1 netlist against the 4.0 chain report, since 4.1 keeps the 4.0 chains, and shifts patterns through every chain. Every chain passed: 8 chains at the 4.0 lengths, 747 shift cycles, every bit arrived intact.
+
+Four-state reset run. ``make gate-xcheck`` runs the four-state reset run on the 4.1 RTL copy. It passed, with 1,724 ``clk`` and 580 ``cfg_clk`` samples and no unknown output.
+
+Bench, coverage and mutants. The sign-off of the 4.1 configuration (run 33) runs the locked bench, coverage and mutants on the 4.1 copy, with the limits of 4.0, and CI runs the same function checks of the copy beside those of 4.0 (``make function-ci``). Their results are those of run 33, and this document gives no figure of them.
+
 Not checked
 -----------
 
@@ -376,7 +434,7 @@ Known weaknesses:
 
 - the unknown-output test does not catch an unknown ``px_ready``. The output register loads under an ``if``, which keeps its old value in four-state simulation on an unknown condition, so ``px_valid`` stays known and the run fails only on its pixel count.
 - RTL simulation cannot show the mixed-bit case of a ``cfg_rst_n`` during a write, in which some held bits load and others do not. The cdc run sees each write performed whole or not at all.
-- equivalence checking holds ``scan_en`` at 0, so the shift paths are compared only by the scan shift test, and no capture cycle is simulated. Glitches on clocks and resets and the crossings between the two clocks are not judged by the equivalence checker.
+- equivalence checking holds ``scan_en`` at 0, so the shift paths are compared only by the scan shift test, and capture cycles are simulated only by the capture simulation of release 4.1, on the gate-level netlists. Glitches on clocks and resets and the crossings between the two clocks are not judged by the equivalence checker.
 - the hit latency test reads four signals inside the design (the last fold stage's valid bit, the pipeline enable, the port register's load and the FIFO's empty flag), so it depends on their names.
 - release 4.0: the macro's behaviour on a write, ``A_DOUT`` holding the last word read with ``A_REN`` at 0 and writing through with ``A_REN`` at 1, comes from the kit's model. The datasheet does not say what the silicon does on a write with ``A_REN`` at 1.
 - release 4.0: ``A_DLY`` tied to 0 is seen by no simulation, since the model ignores the pin, so its value is unchecked.
@@ -385,3 +443,9 @@ Known weaknesses:
 - release 4.0: sign-off's own comparison of the RTL with the synthesized netlist rests 651 of its 11,248 compare points on 20,000 random cycles rather than a proof (653 of 11,864 in 3.0, run 30). The own equivalence runs of the routed netlist against the RTL are whole proofs.
 - release 4.0: ``make power-activity`` stops on registers that the RTL declares in a module and writes from generate blocks (the output stage's entries, the configuration registers' mirror words), which it looks for in the blocks' scopes of the dump, so the registers' activity is given for neither 3.0 nor 4.0.
 - release 4.0: sign-off's power prices each SRAM enable's duty apart, so the SRAM line of 4.0 is 0.049 mW above that of 3.0 although their enables spend the same energy (design review, row S53).
+- release 4.1: the enable at 1 of ``u_tile_ram.u_cg_even_rows`` and ``u_cg_odd_rows``, and a fault that keeps either gate closed, cannot be seen by a one-clock capture, since the registers behind them take the SRAM outputs. Their enable-0 failure on 4.0 shows only where the SRAM model's word differs from the held bit.
+- release 4.1: the beat gate's enable is the ``fs_data_valid`` input. The capture simulation drives every input, but on the chip the gate is tested only where the patterns control that pin in capture.
+- release 4.1: the proved difference between the 4.1 and 4.0 RTL at ``test_mode`` 1 is checked against the expected set only at the 16 points and the one output that the checker names.
+- release 4.1: the capture simulation runs without delays and never pulses both clocks, so the settling of ``scan_en`` at the ``SCE`` pins rests on ``make gate-sce-paths`` (physical design document, section Clock gate test enable from scan_en) and the tester's sequence.
+- release 4.1: the stuck copy of the capture simulation ties all 58 enables low at once, and a single gate's enable stuck at one value is simulated only by the fault simulation, which is not part of sign-off.
+- release 4.1: ``ID`` is 0x4B44_5603 in 4.0 and 4.1, so no register tells the two revisions apart, while each fails the other's scan patterns.
