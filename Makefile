@@ -14,9 +14,10 @@ include tools/verify.mk
 include tools/views.mk
 include tools/gate_test_enable.mk
 include tools/capture.mk
+include tests/fault/fault.mk
 
 # continuous integration
-test: model-test vectors-check function-ci read-check wrapper-check wrapper-mutants place floorplan-check equivalence equivalence-test-mode \
+test: model-test vectors-check fault-sim-check function-ci read-check wrapper-check wrapper-mutants place floorplan-check equivalence equivalence-test-mode \
 	equivalence-release equivalence-release-fail early
 
 vectors-check:
@@ -71,7 +72,7 @@ own-checks: latency xcheck xweight read-check bench-mutants wrapper-check wrappe
 # own checks on the 4.1 layout
 gate-checks: gate-handoff gate-layers gate-masks gate-masks-fail gate-view-check gate-pin-check gate-equivalence gate-equivalence-released \
 		gate-equivalence-capture gate-scan-sim gate-xcheck gate-spare-check gate-spare-check-fail gate-sce-paths \
-		gate-sce-paths-fail capture-sim capture-sim-fail capture-sim-stuck
+		gate-sce-paths-fail capture-sim capture-sim-fail capture-sim-stuck fault-sim fault-sim-check
 	$(MAKE) -f tools/flow.mk slice-check CHECK_DEF=$(GATE_RESULTS)/6_final.def
 	$(MAKE) -f tools/flow.mk clock-check CHECK_ODB=$(GATE_RESULTS)/6_final.odb CHECK_SPEF=$(GATE_SPEF_slow)
 	$(MAKE) -f tools/flow.mk stall-check CHECK_ODB=$(GATE_RESULTS)/6_final.odb
