@@ -255,3 +255,13 @@ gate-sce-paths-fail: $(GATE_SPEF_slow) $(GATE_SPEF_fast)
 		> $(GATE_LOGS)/sce_paths_tight.log 2>&1; then echo "gate-sce-paths-fail: a 1 ns bound passed"; false; fi
 	grep "^sce: every endpoint" $(GATE_LOGS)/sce_paths_tight.log
 	grep "sce: FAIL, a path from scan_en misses its bound" $(GATE_LOGS)/sce_paths_tight.log
+
+# picture of the change: the changed nets' wires alone over the cells
+GATE_IMAGE_NETS = net1101 net1102 u_cfg_regs._0113_ net1036 scan_en_tree_1_121 scan_en_tree_1_122 scan_en_tree_1_223 \
+	scan_en_tree_1_241 scan_en_tree_1_246 scan_en_tree_1_344 scan_en_tree_1_395 scan_en_tree_1_454
+
+.PHONY: gate-image
+gate-image: $(GATE_STAMPS)/finish flow/change_image.tcl
+	IMAGE_DEF=$(GATE_RESULTS)/6_final.def IMAGE_FILE=$(CURDIR)/doc/layout_4_1_change.png IMAGE_RESOLUTION=0.6 FLOW_HOME=$(FLOW_HOME) \
+		PDK_ROOT=$(PDK_ROOT) IMAGE_NETS="$(GATE_IMAGE_NETS)" QT_QPA_PLATFORM=offscreen \
+		openroad -exit -threads 4 flow/change_image.tcl > $(GATE_LOGS)/image.log 2>&1 || (tail -20 $(GATE_LOGS)/image.log; false)
