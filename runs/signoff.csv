@@ -31,6 +31,22 @@ khanka_dve_field_overrun,setup_slack_ns,0.373448
 khanka_dve_field_overrun,synth_cells,30534
 khanka_dve_field_overrun,timed_endpoints,21338
 khanka_dve_field_overrun,wire_length_um,1.72971e+06
+khanka_dve_gate_test_enable,bench_cycles,33310
+khanka_dve_gate_test_enable,bench_hit_pixels_per_cycle,1
+khanka_dve_gate_test_enable,bench_pixels_per_cycle,0.4919
+khanka_dve_gate_test_enable,cell_area_um2,521170
+khanka_dve_gate_test_enable,core_area_um2,1.2207e+06
+khanka_dve_gate_test_enable,die_area_um2,1.27279e+06
+khanka_dve_gate_test_enable,excepted_endpoints,17576
+khanka_dve_gate_test_enable,exceptions,26
+khanka_dve_gate_test_enable,hold_slack_ns,0.1105
+khanka_dve_gate_test_enable,max_delays_ns,36.734
+khanka_dve_gate_test_enable,period_ns,6.734
+khanka_dve_gate_test_enable,power_mw,28.4294
+khanka_dve_gate_test_enable,setup_slack_ns,0.396606
+khanka_dve_gate_test_enable,synth_cells,26847
+khanka_dve_gate_test_enable,timed_endpoints,32375
+khanka_dve_gate_test_enable,wire_length_um,1.61907e+06
 khanka_dve_overrun_swap,bench_cycles,33310
 khanka_dve_overrun_swap,bench_hit_pixels_per_cycle,1
 khanka_dve_overrun_swap,bench_pixels_per_cycle,0.4919
