@@ -1,6 +1,30 @@
 Khanka-DVE release notes
 ========================
 
+Release 4.1
+-----------
+
+Release 4.1 is a metal-only change of the routed 4.0 layout, for chips that have taped out 4.0. Every clock gate takes its test enable from ``scan_en`` instead of ``test_mode``, so in scan capture each gated register loads only when its gate's enable is 1, and scan patterns observe the enables of the 58 gates and the logic that forms them, which no scan test of 4.0 can. Function, ports, registers, ``ID`` 0x4B44_5603, power and the twelve bench runs are those of 4.0 cycle for cycle, so software sees no difference, and ``test_mode`` keeps the bypass of the reset synchronizers. A chip takes it with five new masks (Metal2, Via2, Metal3, Via3 and Metal4), the 4.1 views and new scan patterns (integration notes, sections Test and Release 4.1 on a 4.0 chip).
+
+It contains:
+
+- the RTL change as a patch that make applies to a copy of the 4.0 sources: every ``clock_gate`` instance takes ``scan_en`` as its test enable, and the units that hold gates take ``scan_en`` in place of ``test_mode`` (specification, section Clock gating and power);
+- the change on the routed 4.0 database (``eco/gate_test_enable/``): eleven points of the ``test_mode`` tree re-driven from ``scan_en`` nets with room below the fanout limit, with an even number of inversions to every ``SCE`` pin, no spare taken, no buffer left without a load, the three ``test_mode`` nets pruned to the wire that the reset bypasses need with one stub on Metal5, and the new branches routed on Metal2 to Metal4 with every other net near them held (physical design, section Clock gate test enable from scan_en);
+- a third timing mode, ``capture``, in both configurations, with one clock per capture cycle and a reset crossing entry of its own, and the ``scan_en`` bound checked at every ``SCE`` pin;
+- its own checks: the layer comparisons with 4.0, the equivalence of the routed netlist with the 4.1 RTL at ``test_mode`` 0 and 1 and of the 4.1 RTL with the 4.0 RTL, the scan capture simulation with the 4.0 netlist and a stuck copy failing it, the project's own stuck-at fault simulation of 4.0 and 4.1, the scan shift, the four-state reset run and the spare, pin, view, slice, clock and stall checks; the sign-off configuration ``signoff/khanka_dve_gate_test_enable.toml`` with ``[frozen]`` from Via4 up and goals of no cell changed, at most 24 nets rerouted and the 4.0 goals;
+- the 4.1 views in ``views/gate_test_enable/``, naming layout revision 4.1.
+
+The whole sign-off of the 4.1 layout gave SIGNOFF PASS with 31 checks passed (run 33 in ``runs/``): 0 cells added, removed, moved or resized, 12 nets rerouted, die 1,272,795 um2, 28.43 mW and 6,466 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.397 ns, hold +0.111 ns, shift and capture +0.773 ns, 0 DRC markers, LVS clean, drop 0.040%. The capture simulation passes 403 loads on 4.1, and the fault simulation finds 97 of the 116 faults on the gates' ``GATE`` pins, against none in 4.0.
+
+Release 4.1 leaves open what release 4.0 leaves open, save scan capture, which is now timed and simulated, and the enables of the gates, which scan now observes. It also leaves:
+
+- a one-clock capture cannot test the enable at 1 of ``u_tile_ram.u_cg_even_rows`` and ``u_cg_odd_rows``, or a fault that keeps either closed, since their registers take the SRAM outputs; their enable at 0 fails on a bad gate only where the SRAM's word differs from the held bit (design review, row S65);
+- the beat gate's enable is the ``fs_data_valid`` input and is tested only where the chip's patterns drive that pin in capture;
+- the capture simulation's reference is the synthesized 4.1 netlist, so the RTL's own behaviour in capture rests on the equivalence runs, and the difference of the 4.1 RTL from 4.0 at ``test_mode`` 1 is checked only at the 16 points that the checker names;
+- the fault simulation uses random patterns alone, and its 4.1 coverage (85.54%) lies below that of 4.0 (86.23%), because random loads seldom open the register-write decodes; the chip's ATPG reach is not shown;
+- ``ID`` does not tell 4.0 from 4.1, so the chip must know each part's mask revision before it picks a pattern set;
+- the reset paths are not tested by scan, since both resets are held inactive in capture, and scan patterns of 4.0 fail on 4.1 and the other way round.
+
 Release 4.0
 -----------
 
@@ -23,7 +47,7 @@ Release 4.0 leaves open what release 3.0 leaves open, apart from the energy goal
 - a swap during a fill cannot be made from the ports, and the directed run reaches it only by forcing the cache controller's tag clear;
 - the locked testbench's hit and cdc runs pass with ``A_REN`` tied to 1; its other ten runs and the wrapper's directed run catch it;
 - the equivalence run against the 3.0 RTL leaves the wrappers out on both sides, so a wrapper that wrote through would pass it, and it pairs no registers; the wrapper's behaviour rests on simulation (design review, row S50);
-- sign-off holds ``scan_en`` by case analysis in both modes and times no path from it; the layout bounds its tree by 30 ns, and its hold is timed in the layout only with an input delay of 0.
+- sign-off holds ``scan_en`` by case analysis in both modes and times no path from it; the layout bounds its tree by 30 ns, and its hold is timed in the layout only with an input delay of 0. From 4.1 that bound is checked at every ``SCE`` pin.
 
 Release 3.0
 -----------
