@@ -147,7 +147,7 @@ $(GATE_HANDOFF)/khanka_dve_%.lib: $(GATE_SPEF_slow) $(GATE_SPEF_fast) flow/write
 $(GATE_HANDOFF)/khanka_dve_spares.txt: $(GATE_STAMPS)/finish flow/spare_table.py $(SPARE_PLAN)
 	mkdir -p $(GATE_HANDOFF)
 	$(PYTHON) flow/spare_table.py --plan $(SPARE_PLAN) --def $(GATE_RESULTS)/6_final.def \
-		--written-by "make gate-handoff from the routed DEF of layout revision $(GATE_REVISION) and the placement's spare plan" \
+		--written-by "make gate-handoff from the routed DEF of layout revision $(GATE_REVISION) and the placement's spare plan, which the change takes no spare of" \
 		> $@ || (rm -f $@; false)
 
 $(GATE_HANDOFF)/slice_plan.rst: $(GATE_STAMPS)/finish flow/slice_plan.tcl flow/slice_table.py
