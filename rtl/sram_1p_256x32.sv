@@ -8,15 +8,10 @@ module sram_1p_256x32 (
   output logic [31:0] read_data
 );
 
-  // One port for the fill's writes and the lookup's reads, which never meet in a cycle: a miss
-  // stalls the pipeline in the cycle of its tag compare, and the line stays invalid until its
-  // last beat is written. read_data holds while read_enable is 0 and across writes.
-  //
-  // A_WEN is the write enable and A_MEN the write enable or the read enable, so the read
-  // enable, on the stall path, passes one OR gate. A_REN is the complement of the write enable:
-  // it is low on every write, so a fill never writes through to A_DOUT, whose last read word the
-  // capture registers may still have to take after the fill, and it comes from registers, so the
-  // stall path reaches A_MEN alone. The address is the fill's while the write enable is high.
+  // Hazard: on its one port a read and a write in the same cycle would lose one of them. Action:
+  // the cache control never issues both (a miss stalls the lookup until its line is filled), and
+  // the assertion below stops a simulation that does. Pin ties and their reasons: specification,
+  // section Memory.
   logic [7:0] address;
 
   assign address = write_enable ? write_address : read_address;
