@@ -4,12 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 
-CAPTURE_ECO = $(CURDIR)/build/eco/gate_test_enable
-CAPTURE_NETLIST ?= $(CAPTURE_ECO)/results/6_final.v
-CAPTURE_REFERENCE ?= $(CAPTURE_ECO)/synth/khanka_dve.v
-CAPTURE_FAIL_NETLIST ?= $(FLOW_BUILD)/results/6_final.v
-# the ECO keeps every chain, so the 4.0 report serves where it writes none
-CAPTURE_REPORT ?= $(firstword $(wildcard $(CAPTURE_ECO)/reports/scan_chains.txt) $(FLOW_BUILD)/reports/scan_chains.txt)
+CAPTURE_NETLIST ?= $(FLOW_BUILD)/results/6_final.v
+CAPTURE_REFERENCE ?= $(FLOW_BUILD)/synth/khanka_dve.v
+CAPTURE_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.txt
 CAPTURE_SEED ?= 1
 CAPTURE_RANDOM ?= 256
 CAPTURE_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -23,7 +20,7 @@ CAPTURE_UNKNOWN = u_tile_ram.u_cg_even_rows.u_cell u_tile_ram.u_cg_odd_rows.u_ce
 # -B keeps bytecode out of tests/
 CAPTURE_SCRIPT = $(PYTHON) -B tests/capture/capture.py
 
-.PHONY: capture-sim capture-sim-fail capture-sim-rewired capture-sim-stuck
+.PHONY: capture-sim capture-sim-fail capture-sim-stuck
 
 # loads for netlist $(1) into folder $(2), then the testbench on that netlist
 define capture_run
@@ -53,26 +50,19 @@ capture-sim: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_REPORT)
 		--log $(CAPTURE_BUILD)/sim/sim.log --expect pass
 	test "$$(cat $(CAPTURE_BUILD)/sim/sim.status)" = 0 && grep -qx 'capture: PASS' $(CAPTURE_BUILD)/sim/sim.log
 
-# the 4.0 netlist, whose gates stand open in capture, must fail at the registers behind closed gates alone
-capture-sim-fail: $(CAPTURE_FAIL_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_REPORT)
-	$(call capture_run,$(CAPTURE_FAIL_NETLIST),$(CAPTURE_BUILD)/fail)
-	test "$$(cat $(CAPTURE_BUILD)/fail/sim.status)" != 0 && grep -q '^ERROR: .*capture: FAIL' $(CAPTURE_BUILD)/fail/sim.log
-	$(CAPTURE_SCRIPT) check --run $(CAPTURE_BUILD)/fail --unload $(CAPTURE_BUILD)/fail/unload.mem \
-		--log $(CAPTURE_BUILD)/fail/sim.log --expect closed
-
-# a copy of the 4.0 netlist with every gate's SCE joined to scan_en, the change made in text, must pass
-capture-sim-rewired: $(CAPTURE_FAIL_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_REPORT)
-	$(CAPTURE_SCRIPT) copy --netlist $(CAPTURE_FAIL_NETLIST) --liberty $(CAPTURE_LIB) --join SCE=scan_en \
-		--output $(CAPTURE_BUILD)/rewired/netlist/6_final.v
-	$(call capture_run,$(CAPTURE_BUILD)/rewired/netlist/6_final.v,$(CAPTURE_BUILD)/rewired/run)
-	$(CAPTURE_SCRIPT) check --run $(CAPTURE_BUILD)/rewired/run --unload $(CAPTURE_BUILD)/rewired/run/unload.mem \
-		--log $(CAPTURE_BUILD)/rewired/run/sim.log --expect pass
-	test "$$(cat $(CAPTURE_BUILD)/rewired/run/sim.status)" = 0 && grep -qx 'capture: PASS' $(CAPTURE_BUILD)/rewired/run/sim.log
+# a copy of the netlist with every gate's SCE joined to test_mode, as in 4.0,
+# whose gates stand open in capture, must fail at the registers behind closed gates alone
+capture-sim-fail: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_REPORT)
+	$(CAPTURE_SCRIPT) copy --netlist $(CAPTURE_NETLIST) --liberty $(CAPTURE_LIB) --join SCE=test_mode \
+		--output $(CAPTURE_BUILD)/test_mode/netlist/6_final.v
+	$(call capture_run,$(CAPTURE_BUILD)/test_mode/netlist/6_final.v,$(CAPTURE_BUILD)/test_mode/run)
+	test "$$(cat $(CAPTURE_BUILD)/test_mode/run/sim.status)" != 0 && grep -q '^ERROR: .*capture: FAIL' $(CAPTURE_BUILD)/test_mode/run/sim.log
+	$(CAPTURE_SCRIPT) check --run $(CAPTURE_BUILD)/test_mode/run --unload $(CAPTURE_BUILD)/test_mode/run/unload.mem \
+		--log $(CAPTURE_BUILD)/test_mode/run/sim.log --expect closed
 
 # a copy of the netlist with every gate's enable tied low must fail at the registers behind open gates alone
-CAPTURE_STUCK_FROM ?= $(CAPTURE_NETLIST)
-capture-sim-stuck: $(CAPTURE_STUCK_FROM) $(CAPTURE_REFERENCE) $(CAPTURE_REPORT)
-	$(CAPTURE_SCRIPT) copy --netlist $(CAPTURE_STUCK_FROM) --liberty $(CAPTURE_LIB) --join GATE=low \
+capture-sim-stuck: $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_REPORT)
+	$(CAPTURE_SCRIPT) copy --netlist $(CAPTURE_NETLIST) --liberty $(CAPTURE_LIB) --join GATE=low \
 		--output $(CAPTURE_BUILD)/stuck/netlist/6_final.v
 	$(call capture_run,$(CAPTURE_BUILD)/stuck/netlist/6_final.v,$(CAPTURE_BUILD)/stuck/run)
 	test "$$(cat $(CAPTURE_BUILD)/stuck/run/sim.status)" != 0 && grep -q '^ERROR: .*capture: FAIL' $(CAPTURE_BUILD)/stuck/run/sim.log

@@ -22,6 +22,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	OBJECTS_DIR=$(FLOW_BUILD)/objects \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
+.PHONY: utilization-check-fail sce-paths sce-paths-fail
 .PHONY: synth floorplan place route-eco eco-run place-check place-timing place-image place-repair floorplan-check cts slice-plan \
 	grt route final check-case checks-fail routed-checks-fail grid-check stall-check slice-check clock-check utilization-check spare-check spare-check-fail \
 	handoff layout-image
@@ -64,10 +65,10 @@ endef
 FLOW_CONFIG = flow/config.mk constraints/khanka_dve_func.sdc
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_CONFIG) flow/outline.tcl flow/post_floorplan.tcl \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/macros_fixed.tcl \
-	views/release_3_0/khanka_dve.lef
+	views/release_4_1/khanka_dve.lef
 PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) flow/place_slices.tcl flow/slice_plan.tcl \
 	flow/slice_index.tcl flow/scan_stitch.tcl flow/io_placement.tcl flow/spares.tcl flow/spare_plan.py \
-	views/release_3_0/khanka_dve.lef
+	views/release_4_1/khanka_dve.lef
 CTS_INPUTS = $(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) flow/clock_trunk.tcl flow/post_cts.tcl \
 	flow/clock_paths.tcl flow/stall_nets.tcl
 GRT_INPUTS = $(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) flow/pre_global_route.tcl flow/fastroute.tcl
@@ -278,11 +279,44 @@ spare-check-fail:
 	done
 
 UTILIZATION_CONFIG ?= flow/config.mk
+UTILIZATION_FLOORPLAN ?= $(FLOW_RESULTS)/2_floorplan.def
+UTILIZATION_CASES = $(FLOW_BUILD)/utilization_cases
+UTILIZATION_LEFS = --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 utilization-check:
-	$(PYTHON) flow/check_utilization.py --config $(UTILIZATION_CONFIG) --floorplan $(FLOW_RESULTS)/2_floorplan.def \
-		--placed $(FLOW_PLACED_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-		--lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+	$(PYTHON) flow/check_utilization.py --config $(UTILIZATION_CONFIG) --floorplan $(UTILIZATION_FLOORPLAN) \
+		--placed $(FLOW_PLACED_DEF) $(UTILIZATION_LEFS)
+
+# the die that a 2:1 core gives must fail on its ratio, and a setting of
+# another aspect on the release's target
+utilization-check-fail:
+	mkdir -p $(UTILIZATION_CASES)
+	$(PYTHON) flow/perturb.py core_first $(FLOW_RESULTS)/2_floorplan.def $(UTILIZATION_CASES)/core_first.def 2.0
+	if $(PYTHON) flow/check_utilization.py --config flow/config.mk --floorplan $(UTILIZATION_CASES)/core_first.def \
+		--placed $(FLOW_PLACED_DEF) $(UTILIZATION_LEFS) > $(UTILIZATION_CASES)/core_first.log; then \
+		echo "utilization-check-fail: the die of a 2:1 core passed"; false; fi
+	grep "FAIL die ratio" $(UTILIZATION_CASES)/core_first.log
+	$(PYTHON) flow/perturb.py config flow/config.mk $(UTILIZATION_CASES)/config.mk
+	if $(PYTHON) flow/check_utilization.py --config $(UTILIZATION_CASES)/config.mk --floorplan $(FLOW_RESULTS)/2_floorplan.def \
+		--placed $(FLOW_PLACED_DEF) $(UTILIZATION_LEFS) > $(UTILIZATION_CASES)/config.log; then \
+		echo "utilization-check-fail: a DIE_ASPECT of 1.2 passed"; false; fi
+	grep "FAIL DIE_ASPECT" $(UTILIZATION_CASES)/config.log
+
+# scan_en's latest arrival and hold at every clock gate's SCE and every scan
+# select against its 30 ns bound, and the same with a 1 ns bound, which must fail
+SCE_ENV = $(LAYPNR_ENV) PDK_ROOT=$(PDK_ROOT) FLOW_DIR=$(CURDIR)/flow PROJECT_SDC=$(CURDIR)/constraints/khanka_dve_func.sdc \
+	CHECK_ODB=$(FLOW_FINAL_ODB) CHECK_SLOW_SPEF=$(SPEF_slow) CHECK_FAST_SPEF=$(SPEF_fast)
+
+sce-paths: $(HANDOFF)/khanka_dve.spef $(FLOW_RESULTS)/khanka_dve_fast.spef
+	$(SCE_ENV) $(LAYPNR) -exit -threads 4 flow/sce_paths.tcl > $(FLOW_BUILD)/logs/sce_paths.log 2>&1 \
+		|| (tail -20 $(FLOW_BUILD)/logs/sce_paths.log; false)
+	grep "^sce:" $(FLOW_BUILD)/logs/sce_paths.log
+
+sce-paths-fail: $(HANDOFF)/khanka_dve.spef $(FLOW_RESULTS)/khanka_dve_fast.spef
+	if $(SCE_ENV) SCE_MAX_DELAY=1.0 $(LAYPNR) -exit -threads 4 flow/sce_paths.tcl > $(FLOW_BUILD)/logs/sce_paths_tight.log 2>&1; then \
+		echo "sce-paths-fail: a 1 ns bound passed"; false; fi
+	grep "^sce: every endpoint" $(FLOW_BUILD)/logs/sce_paths_tight.log
+	grep "sce: FAIL, a path from scan_en misses its bound" $(FLOW_BUILD)/logs/sce_paths_tight.log
 
 # hand-off views, each timing view from a session of its own corner
 # laypnr has no adjust_rc, so OpenROAD extracts the corners' parasitics from the DEF.
@@ -299,7 +333,7 @@ $(SPEF_slow) $(SPEF_fast): $(FLOW_STAMPS)/finish flow/write_spef.tcl
 # change the committed copies at every tool update, so the rule writes its own
 # (1) first line, (2) view
 # the layout revision that the hand-off views name; software sees the same ID
-LAYOUT_REVISION = 4.0, single-port SRAMs
+LAYOUT_REVISION = 5.0, 2:1 die for the second chip
 
 define view_file
 	{ echo '$(1)'; sed '1{/^\(#\|\/\*\) generated-by: laypnr /d}' $(2).raw; } > $(2)
@@ -335,7 +369,8 @@ handoff: final $(HANDOFF)/khanka_dve.lef $(HANDOFF)/khanka_dve_slow.lib $(HANDOF
 		$(HANDOFF)/slice_plan.rst $(HANDOFF)/khanka_dve_spares.txt
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/khanka_dve.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/khanka_dve.v
-	cp constraints/khanka_dve_func.sdc constraints/khanka_dve_shift.sdc flow/slice_plan.tcl $(HANDOFF)/
+	cp constraints/khanka_dve_func.sdc constraints/khanka_dve_shift.sdc constraints/khanka_dve_capture.sdc \
+		flow/slice_plan.tcl $(HANDOFF)/
 	ls -l $(HANDOFF)
 
 # picture of the routed design, committed as doc/layout.png

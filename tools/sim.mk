@@ -294,9 +294,8 @@ read-mutants: $(READS_BUILD)/reads.f $(READS_DIRECTED_LISTS)
 
 # Power by unit, kind and clock from a sign-off run's power table, and the
 # activity of every register on the workload, simulated on the RTL with a dump.
-# The defaults read this checkout's sign-off; power-analysis-3.0 reads release
-# 3.0 as make release-3.0 rebuilds it, on its two-port SRAM, for the
-# comparison of the two releases.
+# The defaults read this checkout's sign-off; power-table-4.1 reads release
+# 4.1 as make release-4.1 rebuilds it, for the comparison of the two releases.
 POWER_RUN ?= build/signoff/khanka_dve
 POWER_RESULTS ?= build/flow/results
 POWER_SRC ?= .
@@ -306,7 +305,7 @@ POWER_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_t
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(POWER_SRAM)_typ_1p20V_25C.lib
 POWER_SOURCES = $(addprefix $(abspath $(POWER_SRC))/,$(shell grep -v '^ *\#' $(POWER_SRC)/rtl/files.f) $(TB_CELL_MODELS) tb/khanka_dve_tb.sv)
 
-.PHONY: power-table power-activity power-analysis-3.0
+.PHONY: power-table power-activity power-table-4.1
 
 power-table:
 	mkdir -p $(POWER_BUILD)
@@ -327,12 +326,12 @@ power-activity: power-table
 		--tsv $(POWER_BUILD)/activity_groups.tsv > $(POWER_BUILD)/activity_groups.rst
 	grep -A30 'Registers by clock' $(POWER_BUILD)/activity_groups.rst | grep -E '^ *\| (clk|cfg_clk|u_)'
 
-power-analysis-3.0:
-	$(MAKE) -f tools/sim.mk -f tb/bench.mk power-activity POWER_BUILD=build/power_3_0 \
-		POWER_RUN=build/release_3_0/build/signoff/khanka_dve \
-		POWER_RESULTS=build/release_3_0/build/flow/results \
-		POWER_SRC=build/release_3_0 POWER_SRAM=RM_IHPSG13_2P_256x32_c2_bm_bist \
-		TB_SRAM_MODELS="$(SIM_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+RELEASE_4_1_BUILD = build/release_4_1/build
+power-table-4.1:
+	$(MAKE) -f tools/sim.mk -f tb/bench.mk power-table POWER_BUILD=build/power_4_1 \
+		POWER_RUN=$(RELEASE_4_1_BUILD)/signoff/khanka_dve_gate_test_enable \
+		POWER_RESULTS=$(RELEASE_4_1_BUILD)/eco/gate_test_enable/results \
+		POWER_SRC=$(RELEASE_4_1_BUILD)/eco/gate_test_enable/src
 
 # Fill and read orders round the single-port SRAM wrapper, one run of tests/cases/single_port_top.sv
 # for each case of WRAPPER_CASES, with the wrapper's assertion live. Each run must exit 0 and end

@@ -157,81 +157,51 @@ scan-sim-fail: $(SCAN_NETLIST)
 		test $$status -ne 0 && grep -q "scan: chain 3 expected" $(SCAN_CUT)/scan.log \
 		&& test "$$(grep -c 'arrived intact' $(SCAN_CUT)/scan.log)" = 7
 
-# The 4.0 RTL against the RTL of release 3.0, outside the SRAM wrappers. In
-# both, tile_ram's four wrappers become instances of one black box with the
-# wrapper's ports (tests/cases/sram_bank_box.sv); the 4.0 side is synthesized
-# with that box, the 3.0 side is the reference. Both wrappers are left out, so
-# the run proves only that nothing outside them changed: at the outputs and at
-# the box pins, with the registers free, not paired one to one. What the
-# wrapper does rests on simulation. The run must prove the two equal (exit 0).
-# A second run against a copy of the 3.0 RTL whose almost-full flag loads one
-# entry early (tests/cases/release_broken.patch) must end in a proved
-# difference at exactly the points in tests/cases/release_broken_points.txt.
-RELEASE_RTL_COMMIT ?= 6a69e1f
-RELEASE_RUN = $(VERIFY_REAL)/equivalence_release
-RELEASE_BOX = $(CURDIR)/tests/cases/sram_bank_box.sv
-RELEASE_PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The 5.0 RTL against the RTL of release 4.1, which is the 4.0 sources of the
+# release commit with that commit's patch applied: the synthesized 5.0
+# netlist must be proved equal to it at test_mode 0 and at test_mode 1
+# (scan_en 0 in both). Against the 4.0 sources alone, at test_mode 1, the run
+# must end in a proved difference at the clock gates' latches and the
+# registers behind them, and a list of points without the latches must fail.
+# The sources come from git, so a checkout without the release commit fails.
+RELEASE_COMMIT ?= 5f9f038
+RELEASE_PATCH = eco/gate_test_enable/rtl.patch
+RELEASE_BUILD = $(VERIFY_BUILD)/release_4_1
+RELEASE_SOURCES = $(RELEASE_BUILD)/sources
+RELEASE_NETLIST = $(FLOW_BUILD)/synth/khanka_dve.v
+RELEASE_FILES = $(shell grep -v '^ *\#' rtl/files.f)
+RELEASE_GATES = 58
 
-# RTL of folder $(1) with the wrappers of tile_ram boxed; prints the file list
-define boxed_sources
-	sed -i -E 's/^(\s*)sram_[12]p_256x32(\s+u_bank)/\1sram_bank_box\2/' $(1)/rtl/tile_ram.sv
-	test "$$(grep -c '^ *sram_bank_box u_bank' $(1)/rtl/tile_ram.sv)" = 4 || (echo "$(1): four wrappers not boxed"; false)
-	grep -v '^ *#' $(1)/rtl/files.f | grep -v 'rtl/sram_[12]p_256x32.sv' > $(1)/boxed.f
-	echo $(RELEASE_BOX) >> $(1)/boxed.f
-endef
+$(RELEASE_SOURCES)/stamp:
+	git cat-file -e $(RELEASE_COMMIT)^{commit} || (echo "release sources: this checkout lacks commit $(RELEASE_COMMIT)"; false)
+	rm -rf $(RELEASE_SOURCES)
+	mkdir -p $(RELEASE_SOURCES)/4_1 $(RELEASE_SOURCES)/4_0
+	git archive $(RELEASE_COMMIT) rtl $(RELEASE_PATCH) | tar -x -C $(RELEASE_SOURCES)/4_1
+	patch -p1 -s -d $(RELEASE_SOURCES)/4_1 --no-backup-if-mismatch < $(RELEASE_SOURCES)/4_1/$(RELEASE_PATCH)
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_SOURCES)/4_0
+	! diff -rq $(RELEASE_SOURCES)/4_0/rtl $(RELEASE_SOURCES)/4_1/rtl > /dev/null
+	touch $@
 
-# the 4.0 side, synthesized with the box
-RELEASE_NEW = $(RELEASE_RUN)/new
-$(RELEASE_NEW)/net.v: $(VERIFY_RTL) rtl/files.f $(RELEASE_BOX)
-	rm -rf $(RELEASE_NEW)
-	mkdir -p $(RELEASE_NEW)/rtl
-	cp $(VERIFY_RTL) rtl/files.f $(RELEASE_NEW)/rtl/
-	$(call boxed_sources,$(RELEASE_NEW))
-	cd $(RELEASE_NEW) && gatesyn --top khanka_dve --lib $(RELEASE_PLATFORM_LIB) --blackbox sram_bank_box \
-		--same-polarity --threads 4 --stages st -o net.v $$(sed 's#^rtl/#$(RELEASE_NEW)/rtl/#' boxed.f) \
-		> synth.log 2>&1 || (tail -20 synth.log; false)
-	grep -c "sram_bank_box" $@ | grep -qx 4 || (echo "$@ does not keep the four boxes"; false)
+equivalence-release: $(RELEASE_SOURCES)/stamp $(RELEASE_NETLIST)
+	$(MAKE) -f tools/verify.mk equivalence EQ_NETLIST=$(RELEASE_NETLIST) VERIFY_BUILD=$(RELEASE_BUILD)/verify \
+		VERIFY_RTL="$(addprefix $(RELEASE_SOURCES)/4_1/,$(RELEASE_FILES))"
+	$(MAKE) -f tools/verify.mk equivalence-test-mode EQ_NETLIST=$(RELEASE_NETLIST) VERIFY_BUILD=$(RELEASE_BUILD)/verify \
+		VERIFY_RTL="$(addprefix $(RELEASE_SOURCES)/4_1/,$(RELEASE_FILES))"
 
-# release job in folder $(1), with patch $(2) applied to the 3.0 sources, if any
-define release_job
-	rm -rf $(1)
-	mkdir -p $(1)/in $(1)/old
-	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(1)/old
-	$(if $(2),patch -p1 -s -d $(1)/old --no-backup-if-mismatch < $(2))
-	$(call boxed_sources,$(1)/old)
-	cd $(1)/old && gatesyn ref --top khanka_dve --lib $(RELEASE_PLATFORM_LIB) --blackbox sram_bank_box --threads 4 \
-		--findings $(1)/in/ref.findings -o $(1)/in/ref.v $$(cat boxed.f) \
-		> $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; false)
-	grep -q "sram_bank_box" $(1)/in/ref.v.boxes || (echo "$(1): the reference has no box"; false)
-	cp $(RELEASE_NEW)/net.v $(1)/in/net.v
-	cp -r $(RELEASE_NEW)/st $(1)/in/st
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: khanka_dve"; \
-	  echo "verilog_design2_top: khanka_dve"; \
-	  echo "liberty_files: [$(RELEASE_PLATFORM_LIB)]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [clk, cfg_clk]"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {$(EQ_FUNCTIONAL)}"; \
-	  echo "hints: [in/st]"; \
-	  echo "threads: 4"; \
-	  echo "budget_wall_s: 1200"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > $(1)/job.yaml
-	cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-		grep -h "Verdict" $(1)/eqcheck.out; echo "eqcheck exit $$status" > $(1)/exit.log; cat $(1)/exit.log
-endef
+RELEASE_POINTS = $(RELEASE_BUILD)/gated_points.txt
+RELEASE_FAIL_RUN = $(RELEASE_BUILD)/verify_4_0/equivalence_test_mode/khanka_dve
 
-equivalence-release: $(RELEASE_NEW)/net.v
-	$(call release_job,$(RELEASE_RUN)/released)
-	grep -qx "eqcheck exit 0" $(RELEASE_RUN)/released/exit.log
+$(RELEASE_POINTS): $(RELEASE_NETLIST) tests/capture/gated_points.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/capture/gated_points.py $(RELEASE_NETLIST) --gates $(RELEASE_GATES) > $@ || (rm -f $@; false)
 
-# a 3.0 RTL whose almost-full flag loads one entry early must be told apart, at that flag
-equivalence-release-fail: $(RELEASE_NEW)/net.v
-	$(call release_job,$(RELEASE_RUN)/broken,$(CURDIR)/tests/cases/release_broken.patch)
-	$(PYTHON) tools/eq_points.py --run $(RELEASE_RUN)/broken --log $(RELEASE_RUN)/broken/exit.log \
-		--expect tests/cases/release_broken_points.txt
+equivalence-release-fail: $(RELEASE_SOURCES)/stamp $(RELEASE_NETLIST) $(RELEASE_POINTS)
+	-$(MAKE) -f tools/verify.mk equivalence-test-mode EQ_NETLIST=$(RELEASE_NETLIST) VERIFY_BUILD=$(RELEASE_BUILD)/verify_4_0 \
+		VERIFY_RTL="$(addprefix $(RELEASE_SOURCES)/4_0/,$(RELEASE_FILES))" > $(RELEASE_BUILD)/equivalence_4_0.log 2>&1
+	$(PYTHON) tools/eq_points.py --run $(RELEASE_FAIL_RUN) --log $(RELEASE_BUILD)/equivalence_4_0.log \
+		--expect $(RELEASE_POINTS) | grep -v "^equivalence points: register "
+	grep -v ":input$$" $(RELEASE_POINTS) > $(RELEASE_BUILD)/gated_points_short.txt
+	if $(PYTHON) tools/eq_points.py --run $(RELEASE_FAIL_RUN) --log $(RELEASE_BUILD)/equivalence_4_0.log \
+		--expect $(RELEASE_BUILD)/gated_points_short.txt > $(RELEASE_BUILD)/equivalence_4_0_short.log; then \
+		echo "equivalence-release-fail: a list without the clock gates' latches passed"; false; fi
+	grep FAIL $(RELEASE_BUILD)/equivalence_4_0_short.log | head -3
