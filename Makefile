@@ -2,8 +2,7 @@ BUILD := build
 CONFIG := signoff/khanka_dve.toml
 PLACED_DEF := $(BUILD)/flow/results/3_place.def
 
-.PHONY: all test function-ci signoff-ci gate-signoff-ci early own-checks pin-check pin-check-fail signoff signoff-run \
-	signoff-run-gate gate-checks release-3.0 clean
+.PHONY: all test signoff-ci early own-checks pin-check pin-check-fail signoff signoff-run release-4.1 clean
 
 all: place
 
@@ -12,35 +11,25 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/verify.mk
 include tools/views.mk
-include tools/gate_test_enable.mk
 include tools/capture.mk
 include tests/fault/fault.mk
 
 # continuous integration
-test: model-test vectors-check fault-sim-check function-ci read-check wrapper-check wrapper-mutants place floorplan-check equivalence equivalence-test-mode \
-	equivalence-release equivalence-release-fail early
+test: model-test vectors-check fault-sim-check signoff-ci read-check wrapper-check wrapper-mutants place floorplan-check \
+	utilization-check utilization-check-fail equivalence equivalence-test-mode equivalence-release equivalence-release-fail early
 
 vectors-check:
 	python3 tb/gen_vectors.py --check
 
-function-ci:
-	$(MAKE) -j2 signoff-ci gate-signoff-ci
-
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-
-# release 4.1 on its patched copy
-GATE_CI_CHECKS = lock,design,bench,coverage,mutants
-gate-signoff-ci: gate-copy
-	signoff run $(GATE_CONFIG) --only $(GATE_CI_CHECKS) --out $(BUILD)/signoff/gate_ci
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# pins of the new abstract against the hand-off of release 3.0: names, sides,
-# layers and the order along each side; the outline is derived again, so the
-# places move
-PIN_REFERENCE ?= views/release_3_0/khanka_dve.lef
+# pins of the new abstract against the hand-off of release 4.1: names, sides,
+# layers and the order along each side; the outline is new, so the places move
+PIN_REFERENCE ?= views/release_4_1/khanka_dve.lef
 PIN_LEF ?= $(HANDOFF)/khanka_dve.lef
 PIN_BUILD = $(BUILD)/pins
 pin-check:
@@ -66,30 +55,19 @@ pin-check-fail:
 	done
 
 # own checks on the routed design
-own-checks: latency xcheck xweight read-check bench-mutants wrapper-check wrapper-mutants scan-sim-routed slice-check clock-check utilization-check \
-	spare-check spare-check-fail pin-check pin-check-fail feed-points-check
+own-checks: latency xcheck xweight read-check bench-mutants wrapper-check wrapper-mutants scan-sim-routed slice-check clock-check \
+	stall-check utilization-check utilization-check-fail spare-check spare-check-fail pin-check pin-check-fail feed-points-check \
+	sram-paths sce-paths sce-paths-fail capture-sim capture-sim-fail capture-sim-stuck fault-sim
 
-# own checks on the 4.1 layout
-gate-checks: gate-handoff gate-layers gate-masks gate-masks-fail gate-view-check gate-pin-check gate-equivalence gate-equivalence-released \
-		gate-equivalence-capture gate-scan-sim gate-xcheck gate-spare-check gate-spare-check-fail gate-sce-paths \
-		gate-sce-paths-fail capture-sim capture-sim-fail capture-sim-stuck fault-sim fault-sim-check
-	$(MAKE) -f tools/flow.mk slice-check CHECK_DEF=$(GATE_RESULTS)/6_final.def
-	$(MAKE) -f tools/flow.mk clock-check CHECK_ODB=$(GATE_RESULTS)/6_final.odb CHECK_SPEF=$(GATE_SPEF_slow)
-	$(MAKE) -f tools/flow.mk stall-check CHECK_ODB=$(GATE_RESULTS)/6_final.odb
-
-# whole sign-off from a clean checkout: release 4.0 to GDS with its post-route
+# whole sign-off from a clean checkout: release 5.0 to GDS with its post-route
 # timing ECO and hand-off views, the own checks, the view check, equivalence of
 # the routed netlist with the RTL at test_mode 0 and 1 and of the RTL with that
-# of release 3.0 outside the SRAM wrappers, the 4.0 sign-off run; then the
-# metal-only change of 4.1 on the routed 4.0 database, its own checks and its
-# sign-off run
+# of release 4.1, and the sign-off run
 signoff: final handoff own-checks view-check
 	$(MAKE) -f tools/verify.mk equivalence EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
 	$(MAKE) -f tools/verify.mk equivalence-test-mode EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
 	$(MAKE) -f tools/verify.mk equivalence-release equivalence-release-fail
 	$(MAKE) signoff-run
-	$(MAKE) gate-checks
-	$(MAKE) signoff-run-gate
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff-run:
@@ -97,26 +75,22 @@ signoff-run:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/khanka_dve > $(BUILD)/signoff/khanka_dve.log 2>&1; status=$$?; \
 		grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff/khanka_dve.log; exit $$status
 
-signoff-run-gate:
-	mkdir -p $(BUILD)/signoff
-	signoff run $(GATE_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/khanka_dve_gate_test_enable \
-		> $(BUILD)/signoff/khanka_dve_gate_test_enable.log 2>&1; status=$$?; \
-		grep -E "^(FAIL|SIGNOFF)" $(BUILD)/signoff/khanka_dve_gate_test_enable.log; exit $$status
-
-# Release 3.0, rebuilt and signed off from its own commit in a git worktree
-# under build/. That commit's make release-2.0 rebuilds release 2.0 in the
-# same way, and 2.0's make release-1.3 releases 1.0 to 1.3. No locked copy
-# stands beside the worktree, so its lock check has nothing to compare with
-# there. RELEASE_3_0_GOALS picks other goals of that commit's Makefile.
-RELEASE_3_0 := 6a69e1f
-RELEASE_3_0_TREE := $(BUILD)/release_3_0
-RELEASE_3_0_GOALS ?= signoff
-release-3.0:
-	if [ ! -e $(RELEASE_3_0_TREE)/.git ]; then git worktree prune; \
-		git worktree add --detach $(RELEASE_3_0_TREE) $(RELEASE_3_0); fi
-	test "$$(git -C $(RELEASE_3_0_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_3_0)^{commit})"
-	test -z "$$(git -C $(RELEASE_3_0_TREE) status --porcelain)"
-	$(MAKE) -C $(RELEASE_3_0_TREE) $(RELEASE_3_0_GOALS)
+# Release 4.1, rebuilt and signed off from its own commit in a git worktree
+# under build/. That commit's make signoff rebuilds 4.0 and then 4.1 on it,
+# and its make release-3.0 reaches 3.0 and, through it, every release before.
+# A checkout without that history stops here. No locked copy stands beside
+# the worktree, so its lock check has nothing to compare with there.
+# RELEASE_4_1_GOALS picks other goals of that commit's Makefile.
+RELEASE_4_1 := 5f9f038
+RELEASE_4_1_TREE := $(BUILD)/release_4_1
+RELEASE_4_1_GOALS ?= signoff
+release-4.1:
+	git cat-file -e $(RELEASE_4_1)^{commit} || (echo "release-4.1: this checkout lacks commit $(RELEASE_4_1)"; false)
+	if [ ! -e $(RELEASE_4_1_TREE)/.git ]; then git worktree prune; \
+		git worktree add --detach $(RELEASE_4_1_TREE) $(RELEASE_4_1); fi
+	test "$$(git -C $(RELEASE_4_1_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_4_1)^{commit})"
+	test -z "$$(git -C $(RELEASE_4_1_TREE) status --porcelain)"
+	$(MAKE) -C $(RELEASE_4_1_TREE) $(RELEASE_4_1_GOALS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -12,7 +12,9 @@ from collections import defaultdict
 
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.015
-ASPECT = 1.5
+# outline target of each release: the specification's 3:2 core, or the
+# second chip's 2:1 slot, which fixes the die
+OUTLINES = {"4.1": ("core", 1.5), "5.0": ("die", 2.0)}
 HALO = 10.0
 GUTTER = (35.0, 45.0)
 ORIENTATIONS = {0: "N", 1: "FS", 2: "N", 3: "FS"}
@@ -151,9 +153,14 @@ def main():
     core_x1 = core_x0 + max(int(count) for count in re.findall(
         r"^ROW \S+ \S+ \d+ \d+ \S+ DO (\d+)", open(arguments.floorplan_def or os.path.join(results, "2_floorplan.def")).read(), re.M)) * 0.48
     core_w, core_h = core_x1 - core_x0, core_y1 - core_y0
-    aspect = core_w / core_h
-    if abs(aspect - ASPECT) > 0.01 * ASPECT:
-        fault(f"core outline {core_w:.1f} x {core_h:.1f} um is {aspect:.3f}:1, not 3:2")
+    release = settings.get("OUTLINE_RELEASE")
+    if release not in OUTLINES:
+        fault(f"OUTLINE_RELEASE {release} has no outline target")
+    else:
+        basis, target = OUTLINES[release]
+        width, height = (die_x1, die_y1) if basis == "die" else (core_w, core_h)
+        if abs(width / height - target) > 0.01 * target:
+            fault(f"{basis} outline {width:.1f} x {height:.1f} um is {width / height:.3f}:1, not {target}:1")
     cell_area = macro_area = 0.0
     for master, *_ in floorplan["components"].values():
         if master not in sizes:
@@ -180,27 +187,49 @@ def main():
                 continue
             width, height = sizes[master]
             macros[int(match.group(1))] = (name, x, y, x + width, y + height, orient, status)
+    arrangement = settings.get("MACRO_ARRANGEMENT")
     if sorted(macros) != [0, 1, 2, 3]:
         fault(f"banks found: {sorted(macros)}")
+    elif arrangement not in {"column", "adjacent", "apart"}:
+        fault(f"MACRO_ARRANGEMENT {arrangement} is not known")
     else:
         for bank, (name, x0, y0, x1, y1, orient, status) in macros.items():
             if orient != ORIENTATIONS[bank]:
                 fault(f"bank {bank} is placed {orient}, not {ORIENTATIONS[bank]}")
             if status not in {"FIXED", "FIRM"}:
                 fault(f"bank {bank} is {status}")
-            gutter = core_x1 - x1
+        east = [0, 1, 2, 3] if arrangement == "column" else [0, 1]
+        for bank in east:
+            gutter = core_x1 - macros[bank][3]
             if not GUTTER[0] <= gutter <= GUTTER[1]:
                 fault(f"bank {bank} leaves a gutter of {gutter:.1f} um to the east core edge")
-        if len({round(m[1], 2) for m in macros.values()}) != 1:
-            fault("the banks do not stand in one column")
-        if not macros[0][2] > macros[1][2] > macros[2][2] > macros[3][2]:
-            fault("the banks are not ordered 0 to 3 from north to south")
+        if arrangement == "apart":
+            for bank in (2, 3):
+                gutter = macros[bank][1] - core_x0
+                if not GUTTER[0] <= gutter <= GUTTER[1]:
+                    fault(f"bank {bank} leaves a gutter of {gutter:.1f} um to the west core edge")
+        if arrangement == "column":
+            if len({round(m[1], 2) for m in macros.values()}) != 1:
+                fault("the banks do not stand in one column")
+            if not macros[0][2] > macros[1][2] > macros[2][2] > macros[3][2]:
+                fault("the banks are not ordered 0 to 3 from north to south")
+        else:
+            if round(macros[0][1], 2) != round(macros[1][1], 2) or round(macros[2][1], 2) != round(macros[3][1], 2):
+                fault("a pair does not stand in one column")
+            if not macros[2][1] < macros[0][1]:
+                fault("banks 2 and 3 do not stand west of banks 0 and 1")
+            if round(macros[0][2], 2) != round(macros[2][2], 2) or round(macros[1][2], 2) != round(macros[3][2], 2):
+                fault("the pairs do not stand at one height")
+            if not macros[0][2] > macros[1][2]:
+                fault("bank 0 does not stand north of bank 1")
 
     # keep-outs: no cell within the halo of a macro or in the east gutter
     if macros:
         column_x1 = max(m[3] for m in macros.values())
         keepouts = [(m[1] - HALO, m[2] - HALO, m[3] + HALO, m[4] + HALO) for m in macros.values()]
         keepouts.append((column_x1, core_y0, core_x1, core_y1))
+        if settings.get("MACRO_ARRANGEMENT") == "apart":
+            keepouts.append((core_x0, core_y0, min(m[1] for m in macros.values()), core_y1))
         intruders = 0
         for name, (master, x, y, orient, status) in placed["components"].items():
             if master.startswith("RM_") or master not in sizes:
@@ -214,8 +243,23 @@ def main():
             fault(f"{intruders} cells in all lie in keep-outs")
 
     # pins by edge
+    # fill port west of bank 0 (of the westmost macro where the pairs stand side
+    # by side), keyer by the window of KEYER_WINDOW
     column_x0 = min(m[1] for m in macros.values()) if macros else 0
-    middle = (macros[2][4], macros[1][2]) if len(macros) == 4 else (0, die_y1)
+    if settings.get("MACRO_ARRANGEMENT") == "apart" and 0 in macros:
+        column_x0 = macros[0][1]
+    windows = {"middle": (2, 4, 1, 2), "channel": (1, 4, 0, 2)}
+    keyer = settings.get("KEYER_WINDOW")
+    if len(macros) != 4:
+        middle = (0, die_y1)
+    elif keyer in windows:
+        low_bank, low_edge, high_bank, high_edge = windows[keyer]
+        middle = (macros[low_bank][low_edge], macros[high_bank][high_edge])
+    elif keyer == "south":
+        middle = (core_y0, macros[1][2])
+    else:
+        fault(f"KEYER_WINDOW {keyer} is not known")
+        middle = (0, 0)
     for name, (net, layer, x, y) in placed["pins"].items():
         if layer is None:
             continue
@@ -227,7 +271,10 @@ def main():
         elif name.startswith("cfg_") or name == "field_start":
             good = west
         elif name == "clk":
-            good = south and abs(x - die_x1 / 2) <= 2
+            clock_x = die_x1 / 2
+            if settings.get("MACRO_ARRANGEMENT") == "adjacent" and len(macros) == 4:
+                clock_x = (macros[2][3] + macros[0][1]) / 2
+            good = south and abs(x - clock_x) <= 2
         elif name in {"rst_n", "test_mode", "scan_en"} or name.startswith("scan_"):
             good = south or west
         else:

@@ -1,5 +1,5 @@
 # clk trunk: a root buffer at the south pin and a spine to a buffer at the
-# core centre, from which the tree builder balances every sink, gated or not
+# core's mid-height, from which the tree builder balances every sink, gated or not
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -9,6 +9,12 @@ set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# Where the pairs stand side by side, the core's centre falls in channel B, so
+# the centre buffer moves east into the middle region, over the clock pin.
+if {$::env(MACRO_ARRANGEMENT) eq "adjacent"} {
+    set centre_x $pin_x
+}
 
 set sinks [$clock_net getITerms]
 

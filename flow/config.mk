@@ -25,21 +25,35 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # floorplan
-# The floorplan's first hook keeps the outline of the release 3.0 abstract
-# while the netlist fills its core to within OUTLINE_KEEP_WINDOW of the target
-# utilization, and derives a new one from the netlist's area otherwise.
-export OUTLINE_REFERENCE_LEF = $(PROJECT_ROOT)/views/release_3_0/khanka_dve.lef
+# The floorplan's first hook keeps the outline of the release 4.1 abstract
+# while its die has the aspect of DIE_ASPECT and the netlist fills its core to
+# within OUTLINE_KEEP_WINDOW of the target utilization, and derives a new one
+# from the netlist's area otherwise. Release 5.0 fills the second chip's 2:1
+# slot, so the die, not the core, has the aspect.
+export OUTLINE_RELEASE = 5.0
+export OUTLINE_REFERENCE_LEF = $(PROJECT_ROOT)/views/release_4_1/khanka_dve.lef
 export OUTLINE_KEEP_WINDOW = 0.005
 export PLACE_SITE = CoreSite
 export CORE_MARGIN = 10
 export CORE_UTILIZATION_TARGET = 0.53
-export CORE_ASPECT = 1.5
+export DIE_ASPECT = 2.0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_fixed.tcl
+# Macros: two pairs side by side by the east edge (adjacent), each facing
+# across a 130 um channel, with a 160 um middle region between them; the
+# keyer's pins beside channel A. The 4.0 column (column) and the pairs by
+# opposite edges (apart) were tried and left (physical design, section
+# Floorplan of release 5.0). FOLD_CLEARANCE applies to apart alone.
+export MACRO_ARRANGEMENT = adjacent
+export MACRO_CHANNEL = 130
+export MACRO_MIDDLE = 160
+export KEYER_WINDOW = channel
+export FOLD_CLEARANCE = 100
+export CHANNEL_SOFT_BLOCKAGE = 1
 # keep-outs are the floorplan's own, so the macro placer adds none
 export MACRO_PLACE_HALO = 0 0
 export MIN_ROUTING_LAYER = Metal2
@@ -58,7 +72,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # spare cells from the globally placed design, held against repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)/spares.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/io_placement.tcl
-export PIN_REFERENCE_LEF = $(PROJECT_ROOT)/views/release_3_0/khanka_dve.lef
+export PIN_REFERENCE_LEF = $(PROJECT_ROOT)/views/release_4_1/khanka_dve.lef
 export SCAN_CHAINS = 8
 
 # clock tree

@@ -1,4 +1,4 @@
-# Pins keep the names, sides, layers and order of the release 2.0 abstract,
+# Pins keep the names, sides, layers and order of the reference abstract,
 # and where the outline is kept, their places too. Otherwise each edge's pins
 # keep the reference's spacing, squeezed only where the interface's window is
 # shorter, and are centred in that window, which follows the macro column and
@@ -64,9 +64,10 @@ foreach pin $pins {
     }
 }
 
-# interface windows: fill port on the north edge just west of the macro column,
-# keyer on the east edge beside the middle region, register port on the west
-# edge, core reset, test and scan on the south edge west of the clock
+# interface windows: fill port on the north edge just west of the macros,
+# keyer on the east edge beside the middle region of the column or beside a
+# pair, register port on the west edge, core reset, test and scan on the south
+# edge west of the clock
 set column_x $die_width
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -76,12 +77,43 @@ foreach inst [$block getInsts] {
     set bottom($bank) [expr {double([$box yMin]) / $dbu}]
     set top($bank) [expr {double([$box yMax]) / $dbu}]
 }
+set core_y0 [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+switch $::env(KEYER_WINDOW) {
+    middle { set keyer [list [expr {$top(2) + 20}] [expr {$bottom(1) - 20}]] }
+    channel { set keyer [list [expr {$top(1) + 20}] [expr {$bottom(0) - 20}]] }
+    south { set keyer [list [expr {$core_y0 + 20}] [expr {$bottom(1) - 20}]] }
+    default { utl::error FLW 914 "unknown KEYER_WINDOW $::env(KEYER_WINDOW)" }
+}
+if {$::env(MACRO_ARRANGEMENT) eq "apart"} {
+    set column_x [expr {double([[[$block findInst u_tile_ram.u_bank0.u_macro] getBBox] xMin]) / $dbu}]
+}
+# Where a pair stands by the west edge, the register port moves north of it,
+# so that its wires need not pass through channel B.
+set register [list [expr {0.2 * $die_height}] [expr {0.8 * $die_height}]]
+if {$::env(MACRO_ARRANGEMENT) eq "apart"} {
+    set register [list [expr {$top(2) + 20}] [expr {$die_height - 20}]]
+}
 set centre [expr {round($die_width / 2 / 0.48) * 0.48}]
+if {$::env(MACRO_ARRANGEMENT) eq "adjacent"} {
+    # the clock pin under the middle region between the pairs
+    set middle_x0 [expr {double([[[$block findInst u_tile_ram.u_bank2.u_macro] getBBox] xMax]) / $dbu}]
+    set middle_x1 [expr {double([[[$block findInst u_tile_ram.u_bank0.u_macro] getBBox] xMin]) / $dbu}]
+    set centre [expr {round(($middle_x0 + $middle_x1) / 2 / 0.48) * 0.48}]
+}
 set window [dict create \
     top [list [expr {$column_x - 300}] [expr {$column_x - 10}]] \
-    right [list [expr {$top(2) + 20}] [expr {$bottom(1) - 20}]] \
-    left [list [expr {0.2 * $die_height}] [expr {0.8 * $die_height}]] \
+    right $keyer \
+    left $register \
     bottom [list [expr {$centre - 400}] [expr {$centre - 20}]]]
+
+# a window must run upwards and hold the side's pins at the pin pitch
+dict for {side entries} $placed {
+    lassign [dict get $window $side] low high
+    set pitch [expr {$side in {bottom top} ? 0.48 : 0.42}]
+    if {$high - $low < [llength $entries] * $pitch} {
+        utl::error FLW 915 [format "pins: the %s window %.2f to %.2f um cannot hold %d pins" $side $low $high [llength $entries]]
+    }
+}
 
 set count 0
 dict for {side entries} $placed {

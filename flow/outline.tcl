@@ -34,7 +34,8 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set margin [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
 
-# the released outline, kept while the netlist fills its core to within the window
+# The released outline is kept only while its die has the configured aspect
+# and the netlist fills its core to within the window.
 set outline derived
 if {[info exists ::env(OUTLINE_REFERENCE_LEF)] && $::env(OUTLINE_REFERENCE_LEF) ne ""} {
     set file [open $::env(OUTLINE_REFERENCE_LEF)]
@@ -46,17 +47,27 @@ if {[info exists ::env(OUTLINE_REFERENCE_LEF)] && $::env(OUTLINE_REFERENCE_LEF) 
     set kept_core [expr {($kept_width - 2 * $margin) * ($kept_height - 2 * $margin)}]
     set kept_utilization [expr {($cell_area + $macro_area) / $kept_core}]
     set off [expr {abs($kept_utilization - $::env(CORE_UTILIZATION_TARGET))}]
-    puts [format "outline: the released outline %.2f x %.2f um gives %.2f%% against %.2f%%" \
-        $kept_width $kept_height [expr {100 * $kept_utilization}] [expr {100 * $::env(CORE_UTILIZATION_TARGET)}]]
-    if {$off <= $::env(OUTLINE_KEEP_WINDOW)} {
+    set aspect_off [expr {abs($kept_width - $::env(DIE_ASPECT) * $kept_height)}]
+    puts [format "outline: the released outline %.2f x %.2f um (%.3f:1) gives %.2f%% against %.2f%%" \
+        $kept_width $kept_height [expr {$kept_width / $kept_height}] [expr {100 * $kept_utilization}] \
+        [expr {100 * $::env(CORE_UTILIZATION_TARGET)}]]
+    if {$off <= $::env(OUTLINE_KEEP_WINDOW) && $aspect_off <= $row_height + $site_width} {
         set outline kept
         set core_width [expr {$kept_width - 2 * $margin}]
         set core_height [expr {$kept_height - 2 * $margin}]
     }
 }
+
+# The slot fixes the die, so the die is solved at the aspect, the core height
+# rounded to rows, and the core width to sites from the die's width:
+# (aspect * H - 2 margin) * (H - 2 margin) = core area.
 if {$outline eq "derived"} {
-    set core_height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height) * $row_height}]
-    set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+    set aspect $::env(DIE_ASPECT)
+    set b [expr {2.0 * $margin * ($aspect + 1)}]
+    set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * (4.0 * $margin * $margin - $core_area))) / (2.0 * $aspect)}]
+    set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+    set die_width [expr {$aspect * ($core_height + 2 * $margin)}]
+    set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
 }
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -12,19 +12,27 @@ foreach inst [$block getInsts] {
         set macro($bank) [$inst getBBox]
     }
 }
-set column_x [$macro(0) xMin]
-set anchor(fold) [list $column_x [expr {([$core yMin] + [$core yMax]) / 2}]]
-set anchor(bank0) [list $column_x [$macro(0) yMin]]
-set anchor(bank1) [list $column_x [$macro(1) yMax]]
-set anchor(bank2) [list $column_x [$macro(2) yMin]]
-set anchor(bank3) [list $column_x [$macro(3) yMax]]
-set anchor(channel_a) [list $column_x [expr {([$macro(1) yMax] + [$macro(0) yMin]) / 2}]]
-set anchor(channel_b) [list $column_x [expr {([$macro(3) yMax] + [$macro(2) yMin]) / 2}]]
+# The fold stages face the west edge of bank 0, FOLD_CLEARANCE away, or the
+# west edge of the westmost macro where the pairs stand side by side.
+if {$::env(MACRO_ARRANGEMENT) eq "adjacent"} {
+    set fold_x [tcl::mathfunc::min {*}[lmap bank {0 1 2 3} {$macro($bank) xMin}]]
+} else {
+    set fold_x [expr {[$macro(0) xMin] - round($::env(FOLD_CLEARANCE) * $dbu)}]
+}
+set anchor(fold) [list $fold_x [expr {([$core yMin] + [$core yMax]) / 2}]]
+set anchor(bank0) [list [$macro(0) xMin] [$macro(0) yMin]]
+set anchor(bank1) [list [$macro(1) xMin] [$macro(1) yMax]]
+set anchor(bank2) [list [$macro(2) xMin] [$macro(2) yMin]]
+set anchor(bank3) [list [$macro(3) xMin] [$macro(3) yMax]]
+set anchor(channel_a) [list [$macro(0) xMin] [expr {([$macro(1) yMax] + [$macro(0) yMin]) / 2}]]
+set anchor(channel_b) [list [$macro(2) xMin] [expr {([$macro(3) yMax] + [$macro(2) yMin]) / 2}]]
 
 set rows [dict create]
+set spans [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
     dict set rows [$box yMin] $row
+    dict lappend spans [$box yMin] $box
     set row_x [$box xMin]
     set site_width [[$row getSite] getWidth]
     set row_height [[$row getSite] getHeight]
@@ -45,6 +53,11 @@ foreach {name place dx dy} $slice_sites {
     set x_dbu [expr {$row_x + round(($x0 + $dx * $dbu - $row_x) / double($site_width)) * $site_width}]
     set y_dbu [expr {$row_y0 + round(($y0 + $dy * $dbu - $row_y0) / double($row_height)) * $row_height}]
     if {![dict exists $rows $y_dbu]} { utl::error FLW 931 "site of $name at [expr {$y_dbu / double($dbu)}] um starts no row" }
+    set inside 0
+    foreach row_box [dict get $spans $y_dbu] {
+        if {$x_dbu >= [$row_box xMin] && $x_dbu + [[$inst getMaster] getWidth] <= [$row_box xMax]} { set inside 1 }
+    }
+    if {!$inside} { utl::error FLW 934 "site of $name at [expr {$x_dbu / double($dbu)}] um lies in no row" }
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
     foreach box $blockages {

@@ -6,10 +6,10 @@ and the LEFs.
 usage: slice_plan.py NETLIST SRAM_LEF CELL_LEF > flow/slice_plan.tcl
 
 Anchors, resolved by flow/place_slices.tcl on the placed macros:
-  fold       west edge of the macro column, at the core's mid-height
-  bankN      west edge of the column, at the edge of bank N that holds its pins
-  channel_a  west edge of the column, midway between banks 1 and 0
-  channel_b  west edge of the column, midway between banks 3 and 2
+  fold       west edge of the westmost macro, at the core's mid-height
+  bankN      west edge of bank N, at its edge that holds the pins
+  channel_a  west edge of bank 0, midway between banks 1 and 0
+  channel_b  west edge of bank 2, midway between banks 3 and 2
 """
 import math
 import re

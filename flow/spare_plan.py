@@ -215,14 +215,15 @@ def main():
             logic.append((name, *legal(x, y)))
             moved += logic[-1][1:] != (x, y)
 
-    # base checkerboard west of the column: each kind alone is a square
-    # lattice turned by 45 degrees, whose farthest point is one pitch away
+    # base checkerboard over the core outside the macros and keep-outs: each
+    # kind alone is a square lattice turned by 45 degrees, whose farthest point
+    # is one pitch away
     column_x = min(box[0] for box in macros)
     clusters = []
-    columns = int((column_x - core_x0) / PITCH_UM) + 1
+    columns = int((core_x1 - core_x0) / PITCH_UM) + 1
     lines = int((core_y1 - core_y0) / PITCH_UM) + 1
     # points one step outside the region are moved onto its edge
-    low_x, high_x = core_x0 + EDGE_KEEP_UM + 5.0, column_x - 5.0
+    low_x, high_x = core_x0 + EDGE_KEEP_UM + 5.0, core_x1 - EDGE_KEEP_UM - 5.0
     low_y, high_y = core_y0 + EDGE_KEEP_UM + 5.0, core_y1 - EDGE_KEEP_UM - 5.0
     for j in range(-1, lines + 1):
         for i in range(-1, columns + 1):
@@ -233,12 +234,13 @@ def main():
             if allowed(x, y) and not twin:
                 clusters.append(["base", kind, x, y])
 
-    # channels beside the column: rows along each channel at half the pitch,
-    # kinds alternating, two rows where the channel is taller than the pitch
+    # channels between facing macros: rows along each channel at half the
+    # pitch, kinds alternating, two rows where the channel is taller than the
+    # pitch; the lattice serves the bands by the core edges
     edges = sorted([core_y0 - HALO_UM] + [box[1] for box in macros] + [box[3] for box in macros] + [core_y1 + HALO_UM])
     for bottom, top in zip(edges[0::2], edges[1::2]):
         height = top - bottom
-        if height < 20.0:
+        if height < 20.0 or bottom == core_y0 - HALO_UM or top == core_y1 + HALO_UM:
             continue
         centres = [bottom + height / 2] if height <= PITCH_UM else [bottom + height / 4, top - height / 4]
         for line, y in enumerate(centres):

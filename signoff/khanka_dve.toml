@@ -21,7 +21,7 @@ sdc = ["constraints/khanka_dve_func.sdc"]
 name = "shift"
 sdc = ["constraints/khanka_dve_shift.sdc"]
 
-# scan capture, timed in 4.0 as the figures before the change of release 4.1
+# scan capture, with each clock gate following its enable
 [[mode]]
 name = "capture"
 sdc = ["constraints/khanka_dve_capture.sdc"]
@@ -91,23 +91,27 @@ built = "build/handoff/khanka_dve_fast.lib"
 committed = "views/khanka_dve_spares.txt"
 built = "build/handoff/khanka_dve_spares.txt"
 
-# release 4.0: the 3.0 function on single-port SRAMs in a smaller die. The die
-# is at most 1,300,000 um2 (the 3.0 die is 1,633,539 um2), and the derivative
-# spends no more than release 3.0 did on the same workload at the same clock:
-# its power and energy (run 28, 28.48 mW and 6,478 nJ), its length and its
-# cycles.
+# Release 5.0 is the 4.1 block in the second chip's 2:1 slot. The die stays
+# within the 4.0 bound of 1,300,000 um2 (the slot is sized from the same
+# netlist at 53%).
 [[goal]]
 figure = "die_area_um2"
 max = 1300000
 
+# Power and energy follow the budget in the physical design document: 4.1's
+# 28.43 mW (run 33), 0.12 mW more in the clock tree and top-level nets for a
+# half-perimeter 92.3 um longer, at the 0.41 mW per 306.72 um that 3.0 to 4.0
+# showed, and 0.15 mW for re-placing the units. 28.70 mW over the 227,444.7 ns
+# workload is 6,527.7 nJ.
 [[goal]]
 figure = "power_mw"
-max = 28.48
+max = 28.70
 
 [[goal]]
 figure = "workload_energy_nj"
-max = 6478
+max = 6528
 
+# the function, clock and workload of 4.1 are unchanged
 [[goal]]
 figure = "workload_ns"
 max = 227445

@@ -3,10 +3,12 @@ PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 
 FAULT_BUILD ?= build/fault
-FAULT_NETLIST_40 ?= build/flow/results/6_final.v
-FAULT_NETLIST_41 ?= build/eco/gate_test_enable/results/6_final.v
-FAULT_REPORT_40 ?= build/flow/reports/scan_chains.txt
-FAULT_REPORT_41 ?= build/flow/reports/scan_chains.txt
+# release 5.0 from this checkout; 4.1 from the tree of make release-4.1
+FAULT_RELEASES ?= 50
+FAULT_NETLIST_50 ?= build/flow/results/6_final.v
+FAULT_REPORT_50 ?= build/flow/reports/scan_chains.txt
+FAULT_NETLIST_41 ?= build/release_4_1/build/eco/gate_test_enable/results/6_final.v
+FAULT_REPORT_41 ?= build/release_4_1/build/flow/reports/scan_chains.txt
 FAULT_PATTERNS ?= 16384
 FAULT_SEED ?= 1
 FAULT_THREADS ?= 4
@@ -28,29 +30,27 @@ $(FAULT_SIM): $(FAULT_SOURCES) $(FAULT_HEADERS)
 	mkdir -p $(@D)
 	g++ -O2 -std=c++17 -pthread -Wall -Wextra -o $@ $(FAULT_SOURCES)
 
-# both netlists over one fault list, each with the reference's check of 16
-# patterns and the sampled faults, then the classes side by side
+# each release's netlist with the reference's check of 16 patterns and the
+# sampled faults; the fault lists differ between layouts, so only the
+# coverage figures stand side by side
+# (1) release, (2) netlist, (3) chain report
+define fault_release
+	for file in $(2) $(3); do \
+		[ -f "$$file" ] || { echo "fault-sim: $$file of release $(1) is missing"; exit 1; }; \
+	done; \
+	echo "== $(1)"; \
+	begin=$$(date +%s.%N); \
+	$(FAULT_RUN) --netlist $(2) --report $(3) --patterns $(FAULT_PATTERNS) --out $(FAULT_BUILD)/$(1) || exit 1; \
+	end=$$(date +%s.%N); \
+	printf 'wall time %.1f s\n' $$(echo "$$end - $$begin" | bc) | tee -a $(FAULT_BUILD)/$(1)/summary.txt; \
+	$(FAULT_GOOD) --netlist $(2) --chains $$(grep -c . $(3)) --dump $(FAULT_BUILD)/$(1)/good_patterns.txt \
+		--samples $(FAULT_BUILD)/$(1)/sample_faults.txt | tee $(FAULT_BUILD)/$(1)/good_check.txt; \
+	[ "$$(tail -n 1 $(FAULT_BUILD)/$(1)/good_check.txt)" = "good_check: PASS" ] || exit 1;
+endef
+
 fault-sim: $(FAULT_SIM)
-	@for release in 40 41; do \
-		if [ $$release = 40 ]; then netlist=$(FAULT_NETLIST_40); report=$(FAULT_REPORT_40); \
-		else netlist=$(FAULT_NETLIST_41); report=$(FAULT_REPORT_41); fi; \
-		out=$(FAULT_BUILD)/$$release; \
-		for file in $$netlist $$report; do \
-			[ -f $$file ] || { echo "fault-sim: $$file is missing"; exit 1; }; \
-		done; \
-		echo "== $$release"; \
-		begin=$$(date +%s.%N); \
-		$(FAULT_RUN) --netlist $$netlist --report $$report --patterns $(FAULT_PATTERNS) --out $$out || exit 1; \
-		end=$$(date +%s.%N); \
-		printf 'wall time %.1f s\n' $$(echo "$$end - $$begin" | bc) | tee -a $$out/summary.txt; \
-		chains=$$(grep -c . $$report); \
-		$(FAULT_GOOD) --netlist $$netlist --chains $$chains --dump $$out/good_patterns.txt \
-			--samples $$out/sample_faults.txt | tee $$out/good_check.txt; \
-		[ "$$(tail -n 1 $$out/good_check.txt)" = "good_check: PASS" ] || exit 1; \
-	done
-	@$(PYTHON) tests/fault/results.py compare $(FAULT_BUILD)/40/faults.txt $(FAULT_BUILD)/41/faults.txt \
-		> $(FAULT_BUILD)/compare.txt || { cat $(FAULT_BUILD)/compare.txt; exit 1; }
-	@cat $(FAULT_BUILD)/compare.txt
+	@$(foreach release,$(FAULT_RELEASES),$(call fault_release,$(release),$(FAULT_NETLIST_$(release)),$(FAULT_REPORT_$(release))))
+	@for release in $(FAULT_RELEASES); do printf '%s: ' $$release; grep -m1 '^coverage\|^detected' $(FAULT_BUILD)/$$release/summary.txt; done
 
 # the cases of tests/cases with their expected verdicts, then bad inputs that must fail
 FAULT_CASE = $(FAULT_BUILD)/cases

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Points at which a run at test_mode 1 may tell release 4.1 from 4.0: the
-clock gates' latches, every register clocked from a gate's output in a
-synthesized netlist, and any output. Prints a list for tools/eq_points.py."""
+"""Points at which a run at test_mode 1 may tell clock gates whose test enable
+is scan_en from gates whose test enable is test_mode: the gates' latches,
+every register clocked from a gate's output in a synthesized netlist, and any
+output. Prints a list for tools/eq_points.py."""
 import argparse
 import collections
 import re

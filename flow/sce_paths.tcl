@@ -39,10 +39,9 @@ foreach corner {slow fast} delay {max min} {
         }
         if {$worst eq "" || $slack < $worst} { set worst $slack; set worst_pin [get_full_name $pin] }
     }
-    # 4.0 takes SCE from test_mode, which has no setup check
     if {$untimed} {
         puts "sce: gates, $corner corner, $delay delay: $untimed of [llength $gates] SCE pins untimed"
-        if {[info exists ::env(SCE_TIMED)] || $untimed < [llength $gates]} { set failed 1 }
+        set failed 1
     } else {
         puts [format "sce: gates, %s corner, %s delay: latest arrival %.3f ns at %s from %s, worst slack %.3f ns at %s" \
             $corner $delay $latest $latest_pin $latest_start $worst $worst_pin]
