@@ -291,7 +291,8 @@ utilization-check:
 # another aspect on the release's target
 utilization-check-fail:
 	mkdir -p $(UTILIZATION_CASES)
-	$(PYTHON) flow/perturb.py core_first $(FLOW_RESULTS)/2_floorplan.def $(UTILIZATION_CASES)/core_first.def 2.0
+	$(PYTHON) flow/perturb.py core_first $(FLOW_RESULTS)/2_floorplan.def $(UTILIZATION_CASES)/core_first.def 2.0 \
+		$(FLOW_REPORTS)/outline.txt
 	if $(PYTHON) flow/check_utilization.py --config flow/config.mk --floorplan $(UTILIZATION_CASES)/core_first.def \
 		--placed $(FLOW_PLACED_DEF) $(UTILIZATION_LEFS) > $(UTILIZATION_CASES)/core_first.log; then \
 		echo "utilization-check-fail: the die of a 2:1 core passed"; false; fi
