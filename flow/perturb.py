@@ -3,6 +3,10 @@
 import re
 import sys
 
+ROW = 3.78
+SITE = 0.48
+TARGET = 0.53
+
 
 def shift_slice_register(def_in, def_out, register, axis, rows):
     text = open(def_in).read()
@@ -56,28 +60,24 @@ def bad_config(config_in, config_out):
     open(config_out, "w").write(text)
 
 
-def core_first(def_in, def_out, aspect):
-    """The die that a core derived at the aspect gives, for the same core area
-    and margin: the floorplan's DIEAREA is replaced, rows and cells stay."""
+def core_first(def_in, def_out, aspect, outline):
+    """The die that a core derived at the aspect from the netlist's area at the
+    target utilization gives, as the floorplan derived it before 5.0: the
+    floorplan's DIEAREA is replaced, rows and cells stay."""
     text = open(def_in).read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
-    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
-    x0 = min(int(row[0]) for row in rows)
-    y0 = min(int(row[1]) for row in rows)
-    x1 = max(int(row[0]) + int(row[2]) * int(row[4]) for row in rows)
-    ys = sorted({int(row[1]) for row in rows})
-    row_height = ys[1] - ys[0]
-    site = int(rows[0][4])
-    y1 = ys[-1] + row_height
-    area = (x1 - x0) * (y1 - y0)
-    height = round((area / aspect) ** 0.5 / row_height) * row_height
-    width = round(area / height / site) * site
-    die = f"DIEAREA ( 0 0 ) ( {width + 2 * x0} {height + 2 * y0} ) ;"
-    text, count = re.subn(r"^DIEAREA .*;$", die, text, count=1, flags=re.M)
+    report = dict(line.split(None, 1) for line in open(outline) if line.strip())
+    area = (float(report["cell_area_um2"]) + float(report["macro_area_um2"])) / TARGET
+    margin = float(report["core_area"].split()[0])
+    height = round((area / aspect) ** 0.5 / ROW) * ROW
+    width = round(area / height / SITE) * SITE
+    die = (width + 2 * margin, height + 2 * margin)
+    line = f"DIEAREA ( 0 0 ) ( {round(die[0] * units)} {round(die[1] * units)} ) ;"
+    text, count = re.subn(r"^DIEAREA .*;$", line, text, count=1, flags=re.M)
     if count != 1:
         raise SystemExit(f"perturb: no DIEAREA in {def_in}")
     open(def_out, "w").write(text)
-    print(f"perturb: die of a {aspect}:1 core, {(width + 2 * x0) / units:.2f} x {(height + 2 * y0) / units:.2f} um")
+    print(f"perturb: die of a {aspect}:1 core, {die[0]:.2f} x {die[1]:.2f} um")
 
 
 def main():
@@ -89,7 +89,7 @@ def main():
     elif action == "config":
         bad_config(sys.argv[2], sys.argv[3])
     elif action == "core_first":
-        core_first(sys.argv[2], sys.argv[3], float(sys.argv[4]))
+        core_first(sys.argv[2], sys.argv[3], float(sys.argv[4]), sys.argv[5])
     else:
         raise SystemExit(f"perturb: unknown action {action}")
 
