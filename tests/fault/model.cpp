@@ -635,10 +635,11 @@ struct Builder {
                     next_flop = targets[0].first;
                     end_net = targets[0].second;
                 } else {
-                    if (ports.size() != 1 || ports[0] != m.net_index.at(out_port))
+                    // the last flop may also drive a functional output through repeaters
+                    end_net = m.net_index.at(out_port);
+                    if (std::find(ports.begin(), ports.end(), end_net) == ports.end())
                         fail("chain " + std::to_string(c) + " ends after " + std::to_string(members.size()) +
                              " flops away from " + out_port);
-                    end_net = ports[0];
                 }
                 if (parity[end_net])
                     fail("chain " + std::to_string(c) + ": inverted link after flop " + std::to_string(position));
