@@ -271,10 +271,15 @@ def main():
         elif name.startswith("cfg_") or name == "field_start":
             good = west
         elif name == "clk":
-            clock_x = die_x1 / 2
-            if settings.get("MACRO_ARRANGEMENT") == "adjacent" and len(macros) == 4:
-                clock_x = (macros[2][3] + macros[0][1]) / 2
-            good = south and abs(x - clock_x) <= 2
+            rule = settings.get("CLOCK_PIN", "centre")
+            if rule == "sinks":
+                # clear of every macro column with its keep-out
+                good = south and not any(m[1] - HALO < x < m[3] + HALO for m in macros.values())
+            else:
+                clock_x = die_x1 / 2
+                if rule == "middle" and len(macros) == 4:
+                    clock_x = (macros[2][3] + macros[0][1]) / 2
+                good = south and abs(x - clock_x) <= 2
         elif name in {"rst_n", "test_mode", "scan_en"} or name.startswith("scan_"):
             good = south or west
         else:
@@ -398,9 +403,10 @@ def main():
     missed = flops - stitched
     if missed:
         fault(f"{len(missed)} scan flops are on no chain, such as {sorted(missed)[0]}")
+    # an antenna diode on the port net is no load of the tree
     scan_enable = port_net.get("scan_en")
-    if scan_enable is None or len(loads[scan_enable]) > 8 or not all(
-            masters[inst].startswith("sg13g2_buf") for inst, _ in loads[scan_enable]):
+    scan_loads = [inst for inst, _ in loads.get(scan_enable, []) if not masters[inst].startswith("sg13g2_antenna")]
+    if scan_enable is None or len(scan_loads) > 8 or not all(masters[inst].startswith("sg13g2_buf") for inst in scan_loads):
         fault("scan_en does not feed a buffer tree")
 
     # slice registers within two rows of their sites; the sideways shift is reported

@@ -10,10 +10,23 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
-# Where the pairs stand side by side, the core's centre falls in channel B, so
-# the centre buffer moves east into the middle region, over the clock pin.
-if {$::env(MACRO_ARRANGEMENT) eq "adjacent"} {
+# Where the clock pin stands apart from the die's centre, the centre buffer
+# stands over it, at the middle region's mid-height or at the sinks' centroid.
+if {$::env(CLOCK_PIN) ne "centre"} {
     set centre_x $pin_x
+}
+if {$::env(CLOCK_PIN) eq "sinks"} {
+    set sum 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(s?dfrbp|slgcp)} [$master getName]]} {
+            set box [$inst getBBox]
+            set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    set centre_y [expr {round($sum / $count)}]
 }
 
 set sinks [$clock_net getITerms]

@@ -60,13 +60,19 @@ switch $::env(MACRO_ARRANGEMENT) {
     }
     adjacent - apart {
         # two pairs, each facing across its own channel, both centred on the
-        # core's height: banks 0 and 1 by the east edge, banks 2 and 3 either
-        # west of them beyond a middle region or by the west edge, with a
-        # gutter as wide as the east one
+        # core's height or flush with its north edge: banks 0 and 1 by the east
+        # edge, banks 2 and 3 either west of them beyond a middle region or by
+        # the west edge, with a gutter as wide as the east one
         set channel $::env(MACRO_CHANNEL)
         set pair_height [expr {2 * $macro_height + $channel}]
-        set low_y [snap_row [expr {($core_y0 + $core_y1 - $pair_height) / 2}]]
-        set high_y [snap_row [expr {$low_y + $macro_height + $channel}]]
+        if {$::env(MACRO_ROW) eq "north"} {
+            # the upper banks flush with the core's north edge
+            set high_y [expr {$core_y0 + floor(($core_y1 - $macro_height - $core_y0) / 0.005) * 0.005}]
+            set low_y [snap_row [expr {$high_y - $channel - $macro_height}]]
+        } else {
+            set low_y [snap_row [expr {($core_y0 + $core_y1 - $pair_height) / 2}]]
+            set high_y [snap_row [expr {$low_y + $macro_height + $channel}]]
+        }
         if {$::env(MACRO_ARRANGEMENT) eq "adjacent"} {
             set west_x [snap_site [expr {$east_x - $::env(MACRO_MIDDLE) - $macro_width}]]
         } else {

@@ -94,11 +94,44 @@ if {$::env(MACRO_ARRANGEMENT) eq "apart"} {
     set register [list [expr {$top(2) + 20}] [expr {$die_height - 20}]]
 }
 set centre [expr {round($die_width / 2 / 0.48) * 0.48}]
-if {$::env(MACRO_ARRANGEMENT) eq "adjacent"} {
-    # the clock pin under the middle region between the pairs
-    set middle_x0 [expr {double([[[$block findInst u_tile_ram.u_bank2.u_macro] getBBox] xMax]) / $dbu}]
-    set middle_x1 [expr {double([[[$block findInst u_tile_ram.u_bank0.u_macro] getBBox] xMin]) / $dbu}]
-    set centre [expr {round(($middle_x0 + $middle_x1) / 2 / 0.48) * 0.48}]
+switch $::env(CLOCK_PIN) {
+    centre {}
+    middle {
+        # under the middle region between the pairs
+        set middle_x0 [expr {double([[[$block findInst u_tile_ram.u_bank2.u_macro] getBBox] xMax]) / $dbu}]
+        set middle_x1 [expr {double([[[$block findInst u_tile_ram.u_bank0.u_macro] getBBox] xMin]) / $dbu}]
+        set centre [expr {round(($middle_x0 + $middle_x1) / 2 / 0.48) * 0.48}]
+    }
+    sinks {
+        # Under the clock sinks' centroid of the global placement, moved clear
+        # of the macro columns with their keep-outs, so that the trunk's spine
+        # runs straight north to its centre buffer.
+        set sum 0.0
+        set count 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^sg13g2_(s?dfrbp|slgcp)} [$master getName]]} {
+                set box [$inst getBBox]
+                set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                incr count
+            }
+        }
+        set sink_x [expr {$sum / $count}]
+        set clear 10.0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            set low [expr {double([$box xMin]) / $dbu - 10 - $clear}]
+            set high [expr {double([$box xMax]) / $dbu + 10 + $clear}]
+            if {$sink_x > $low && $sink_x < $high} {
+                set sink_x [expr {$sink_x - $low < $high - $sink_x ? $low : $high}]
+            }
+        }
+        set centre [expr {round($sink_x / 0.48) * 0.48}]
+        puts [format "pins: clock sinks' centroid at x = %.2f um over %d sinks, clock pin at %.2f um" \
+            [expr {$sum / $count}] $count $centre]
+    }
+    default { utl::error FLW 916 "unknown CLOCK_PIN $::env(CLOCK_PIN)" }
 }
 set window [dict create \
     top [list [expr {$column_x - 300}] [expr {$column_x - 10}]] \

@@ -19,7 +19,13 @@ if {$::env(MACRO_ARRANGEMENT) eq "adjacent"} {
 } else {
     set fold_x [expr {[$macro(0) xMin] - round($::env(FOLD_CLEARANCE) * $dbu)}]
 }
-set anchor(fold) [list $fold_x [expr {([$core yMin] + [$core yMax]) / 2}]]
+# at the core's mid-height, or at that of the band under the pairs where they
+# stand by the north edge
+set fold_y [expr {([$core yMin] + [$core yMax]) / 2}]
+if {$::env(MACRO_ROW) eq "north"} {
+    set fold_y [expr {([$core yMin] + [$macro(1) yMin] - round(10 * $dbu)) / 2}]
+}
+set anchor(fold) [list $fold_x $fold_y]
 set anchor(bank0) [list [$macro(0) xMin] [$macro(0) yMin]]
 set anchor(bank1) [list [$macro(1) xMin] [$macro(1) yMax]]
 set anchor(bank2) [list [$macro(2) xMin] [$macro(2) yMin]]

@@ -44,14 +44,19 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_fixed.tcl
 # Macros: two pairs side by side by the east edge (adjacent), each facing
-# across a 130 um channel, with a 160 um middle region between them; the
-# keyer's pins beside channel A. The 4.0 column (column) and the pairs by
-# opposite edges (apart) were tried and left (physical design, section
-# Floorplan of release 5.0). FOLD_CLEARANCE applies to apart alone.
+# across a 130 um channel, flush with the north edge, with a 160 um middle
+# region between them; the keyer's pins beside channel A; the clock pin and
+# the trunk's centre buffer at the clock sinks' centroid, clear of the macro
+# columns. The 4.0 column (column), the pairs by opposite edges (apart), the
+# pairs at mid-height and the clock pin under the middle region were tried
+# and left (physical design, section Release 5.0). FOLD_CLEARANCE applies to
+# apart alone.
 export MACRO_ARRANGEMENT = adjacent
 export MACRO_CHANNEL = 130
+export MACRO_ROW = north
 export MACRO_MIDDLE = 160
 export KEYER_WINDOW = channel
+export CLOCK_PIN = sinks
 export FOLD_CLEARANCE = 100
 export CHANNEL_SOFT_BLOCKAGE = 1
 # keep-outs are the floorplan's own, so the macro placer adds none
