@@ -45,7 +45,7 @@ def main():
     if empty:
         raise SystemExit(f"gated points: no register behind {', '.join(empty)}")
 
-    print(f"# written by eco/gate_test_enable/gated_points.py from {arguments.netlist}")
+    print(f"# written by tests/capture/gated_points.py from {arguments.netlist}")
     print(f"# the latches of {len(behind)} clock gates and the {sum(len(items) for items in behind.values())} registers"
           " behind them; any output may show their difference")
     print("output *")
