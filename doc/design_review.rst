@@ -1,7 +1,51 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it, before any RTL was written; the specification carries every fix. A later pass reread the plan for mode changes and resets and added rows R10 to R12. The project's own reading of its specification added rows S1 to S5. The spare-cell plan of release 1.2 was reviewed in the same way, by working named changes onto their nearest spares in timing what-ifs and counting ties, keep-outs and leakage on the layout, which added rows S11 to S16. The metal-only change of release 1.3 was given to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan, and worked through the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks, which added rows S17 to S21. The plan of release 2.0 came with five faults already found against the requirements (rows S22 to S26). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan and the RTL change, who worked through a register write and a swap in one cycle, a gate closed at reset release, scan shift and capture through the new gates, the stall reaching the new enables, hold on the enables, the area and the outline, the held word round fills, swaps, stalls and resets, a full output FIFO and a fill cut short, with simulations of the 2.0 RTL against the 1.3 RTL. Ten cases held; the rest are rows S27 to S31. The plan of release 3.0 came with five faults already found against the requirements (rows S32 to S36). It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan, the RTL change and the first 3.0 layouts, who worked through a miss in the cycle after a hit, a stall released while a fill beat lands, the held word across a fill and a stall, reset release, scan shift and the shift-mode hold with the changed tree, the area and the outline, unknown values from the resampler change and the almost-full choice, with a simulation of the 3.0 and 2.0 RTL side by side through the twelve runs of the bench. Eleven cases held; the rest are rows S37 to S45. The plan of release 4.0 came with six faults already found against the requirements (rows S46 to S51), and the review of 3.0 added row S52. It was then given to one reviewer who had no part in it, with the requirements, the specification, the plan, the RTL change and the first 4.0 layout, who worked through a read and a fill write meeting on one bank in any cycle (the last beat included), the repeat of the lookup, a swap and each reset during a fill, the held word and the capture registers across a fill, scan shift with the new enables, hold on ``A_MEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN`` with the one clock pin, the area and the outline, the power goals and the new floorplan's paths, with a simulation of the 4.0 and 3.0 RTL side by side through the twelve runs of the bench (533,436 cycles, every port, enable, bank output and capture register equal, in two states). Six cases held, scan shift by reasoning alone; the power goals did not hold as the plan stated them, and the faults found are rows S53 to S56. The plan of release 4.1 came with seven faults already found against the requirements (rows S57 to S63). It was then given to one reviewer who had no part in it, with the requirements, the specification and the plan, who read the RTL, the constraints, the kit's views and the routed 4.0 netlist and worked through the shift-to-capture and capture-to-shift edges with ``scan_en`` changing, a gate whose enable is the stall, the SRAM pins in capture with random loads, both resets in capture, the clocking rule against the register-port crossings, the fanout and polarity of each re-driven net and the masks, without running a simulation or a flow. Five cases held (the latch gates at the edges, the SRAM pins once the reference takes ``A_DOUT`` as unknown, both resets, the clocking rule, and the fanout and parity of the eleven re-driven points); the review also found that the plan put the core reset bypass on net1095, where it is on net1101. The faults and risks found are rows S64 to S70. Rows of releases 1.1 to 1.3 name targets as they stand at those releases' commits. Each row names the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``) or the layout run in ``runs/`` that covers it.
+A plan is reviewed before the design work on it starts, and so is each later plan that changes the architecture or the layout. From release 1.3 on, each plan goes to one reviewer who had no part in it, with the requirements, the specification and the plan, and with the RTL change or the first layouts where a round had them. The reviewer works concrete cases through it and reports the faults that can be shown, each with a failing case. Faults that the project finds in a plan beforehand are rows of the same table. The plan is then fixed. Each row of the tables below gives the failing case, its severity, the fix or the reason for none, and the testbench run (``+test=NAME`` of ``tb/khanka_dve_tb.sv``), make target or layout run in ``runs/`` that covers it. Rows of releases 1.1 to 1.3 and 4.1 name targets as they stood at those releases' commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 76 16
+
+   * - release
+     - review and cases worked through
+     - rows
+   * - 1.0
+     - The plan was read against the requirements before any RTL was written, by working concrete cases through it. The specification carries every fix.
+     - R1 to R9
+   * - 1.0
+     - A later pass reread the plan for mode changes and resets.
+     - R10 to R12
+   * - 1.0
+     - The project read its own specification.
+     - S1 to S5
+   * - 1.0
+     - No review round is recorded. The rows are faults of the 1.0 layout flow and documents: the slice check's bound, hold into the SRAMs' ``A_DIN`` at sign-off, and outcomes missing from the interface document.
+     - S6 to S8
+   * - 1.1
+     - No review round is recorded. The rows are faults in the field-overrun ECO: the ``OVERRUN`` outcome of a start event in the cycle of a swap, and the fanout of ``held_addr``.
+     - S9 and S10
+   * - 1.2
+     - The spare-cell plan was reviewed in the same way as the first plan. Named changes were worked onto their nearest spares in timing what-ifs, and ties, keep-outs and leakage were counted on the layout.
+     - S11 to S16
+   * - 1.3
+     - The metal-only change went to one reviewer who had no part in it, with the requirements, the changed rule and the ECO plan. The cases were the three edges round a swap with and without a clearing write, both resets round a swap, the gate change against the 1.2 netlist, hold on the new paths, tie loads and the masks.
+     - S17 to S21
+   * - 2.0
+     - The plan came with five faults already found against the requirements (S22 to S26). One reviewer who had no part in it was then given the requirements, the specification, the plan and the RTL change. The cases were a register write and a swap in one cycle, a gate closed at reset release, scan shift and capture through the new gates, the stall reaching the new enables, hold on the enables, the area and the outline, the held word round fills, swaps, stalls and resets, a full output FIFO and a fill cut short, with simulations of the 2.0 RTL against the 1.3 RTL. Ten cases held, and the others are S27 to S31.
+     - S22 to S26, S27 to S31
+   * - 3.0
+     - The plan came with five faults already found against the requirements (S32 to S36). One reviewer who had no part in it was then given the requirements, the specification, the plan, the RTL change and the first 3.0 layouts. The cases were a miss in the cycle after a hit, a stall released while a fill beat lands, the held word across a fill and a stall, reset release, scan shift and the shift-mode hold with the changed tree, the area and the outline, unknown values from the resampler change and the almost-full choice, with the 3.0 and 2.0 RTL simulated side by side through the twelve runs of the bench. Eleven cases held, and the others are S37 to S45.
+     - S32 to S36, S37 to S45
+   * - 4.0
+     - The plan came with six faults already found against the requirements (S46 to S51), and the review of 3.0 added S52. One reviewer who had no part in it was then given the requirements, the specification, the plan, the RTL change and the first 4.0 layout. The cases were a read and a fill write meeting on one bank in any cycle (the last beat included), the repeat of the lookup, a swap and each reset during a fill, the held word and the capture registers across a fill, scan shift with the new enables, hold on ``A_MEN``, ``A_REN``, ``A_ADDR`` and ``A_DIN`` with the one clock pin, the area and the outline, the power goals and the new floorplan's paths. The 4.0 and 3.0 RTL were simulated side by side through the twelve runs of the bench in two states, and every port, enable, bank output and capture register was equal over 533,436 cycles. Six cases held, scan shift by reasoning alone. The power goals did not hold as the plan stated them, and the faults found are S53 to S56.
+     - S46 to S51, S52, S53 to S56
+   * - 4.1
+     - The plan came with seven faults already found against the requirements (S57 to S63). One reviewer who had no part in it was then given the requirements, the specification and the plan, and read the RTL, the constraints, the kit's views and the routed 4.0 netlist. The cases were the shift-to-capture and capture-to-shift edges with ``scan_en`` changing, a gate whose enable is the stall, the SRAM pins in capture with random loads, both resets in capture, the clocking rule against the register-port crossings, the fanout and polarity of each re-driven net and the masks. No simulation or flow was run. Five cases held: the latch gates at the edges, the SRAM pins once the reference takes ``A_DOUT`` as unknown, both resets, the clocking rule, and the fanout and parity of the eleven re-driven points. The review also found that the plan put the core reset bypass on net1095, where it is on net1101. The faults and risks found are S64 to S70.
+     - S57 to S63, S64 to S70
+   * - 5.0
+     - The plan came with ten faults already found against the requirements (S71 to S80). One reviewer who had no part in it was then given the requirements, the specification and the plan, and read the floorplan scripts, the kit's views and the 4.0 and 4.1 records. The cases were the macro arrangement against channel and routing capacity (the 4.0 column, pairs side by side and macros turned R90), the read, stall and fill paths, the keyer's pins on the shorter east edge, the clock trunk across the wider die, the ``scan_en`` tree, the feed points and the drop, the slice plan, the spares' reach, the power goals and the keep rule with the 4.1 LEF. No flow was run. The outline arithmetic, the read and fill paths, the ``scan_en`` tree, the drop at the same pitches and the edge pin density held. The faults and risks found are S81 to S90.
+     - S71 to S80, S81 to S90
 
 Plan
 ----
@@ -438,3 +482,103 @@ Specification
      - minor
      - the points that the checker names are compared with the gate latches and registers behind the 58 gates, taken from the synthesized netlist; a list without the gate latches must fail. Only the points the checker names can be compared (16 here)
      - ``make gate-equivalence-capture``
+   * - S71
+     - release 5.0: the floorplan's keep rule keeps a reference outline whenever the netlist fills its core to within 0.5 points of 53%; the 5.0 netlist fills the 4.1 core to 52.95%, so the 3:2 die would be kept and the 2:1 outline never derived
+     - serious
+     - the rule also requires the reference's die to have the configured aspect (``DIE_ASPECT``) within one row and one site; the floorplan log names the reference's aspect
+     - run 35 (the 4.1 outline refused at 1.484:1); ``make utilization-check``
+   * - S72
+     - release 5.0: the pin check compares with the 3.0 LEF, whose order 4.1 kept but which is not the block 5.0 derives from
+     - minor
+     - the reference is the 4.1 LEF in ``views/release_4_1/`` (names, sides, layers and order; places move), for the floorplan's pins and for the check
+     - ``make pin-check`` and ``make pin-check-fail`` (every bad copy fails)
+   * - S73
+     - release 5.0: the chip's feed points belong to the 4.0 die; rows of points lie above a die 797.58 um tall and columns short of its width, so the drop would be fed where the block has no strap
+     - serious
+     - the points are made again over the 5.0 die at the chip's strap pitch (1,702 crossings) and the integration notes give them
+     - ``make feed-points-check``; sign-off ``ir`` (run 36)
+   * - S74
+     - release 5.0: the slice plan's offsets were taken from the 4.0 floorplan, and with another arrangement a site may fall over a macro, a keep-out or outside the core
+     - serious
+     - each anchor is the edge of its own bank; slice placement stops on a site in a blockage (FLW-932), on no row (FLW-931) or outside its row (FLW-934)
+     - run 35 (A: FLW-933; B first: 32 sites beyond the core, now FLW-934); ``make slice-check`` (492 of 492 on their sites)
+   * - S75
+     - release 5.0: the 4.1 RTL exists only as a patch applied to a copy, so 5.0 built from ``rtl/`` would lose the test enable from ``scan_en``
+     - serious
+     - the patch is in ``rtl/``; capture is timed and simulated on the layout built from it
+     - ``make equivalence`` and ``make equivalence-test-mode`` on the routed netlist; sign-off ``capture`` mode; ``make capture-sim`` (run 36)
+   * - S76
+     - release 5.0: with the patch in ``rtl/`` the rule that copies ``rtl/`` and applies it fails, and CI's 4.1 checks break
+     - serious
+     - the 4.1 reference is the release commit's sources with its patch, from git (a checkout without that history fails plainly); the 4.1 checks leave CI; ``make release-4.1`` rebuilds 4.0 and 4.1 in a worktree
+     - ``make equivalence-release`` (equal at ``test_mode`` 0 and 1), ``make equivalence-release-fail`` (the 4.0 sources differ at one output and 16 registers, all gate points; a list without the latches fails); run 37
+   * - S77
+     - release 5.0: a core derived at 2:1 gives a die of 1.966:1 that does not fit a 2:1 slot
+     - serious
+     - the die is solved at 2:1 and the core taken from it; the utilization check fails a die more than one row and one site off the release's aspect
+     - ``make utilization-check-fail`` (the die of a 2:1 core, 1,581.72 x 805.14 um, fails at 1.9645:1)
+   * - S78
+     - release 5.0: the 4.0 column leaves channels of 74.9 um in a core 774.9 um tall, where 4.0's channel contents need about 88 um
+     - serious
+     - the column is left for two pairs side by side with 130 um channels
+     - run 35 (A: slice sites overlap, FLW-933)
+   * - S79
+     - release 5.0: the specification fixes a 3:2 outline, so own checks changed to 2:1 would pass a 5.0 without that outline, and checks left at 3:2 would fail it
+     - major
+     - the utilization and floorplan checks take the outline target of the release named in ``OUTLINE_RELEASE`` (4.1: 3:2 core; 5.0: 2:1 die); the specification and README name each release's target and say that 5.0 has no 3:2 outline
+     - ``make utilization-check``; specification, section Floorplan
+   * - S80
+     - release 5.0: the 2:1 die's half-perimeter is 92.3 um longer than 4.0's, which at the 3.0 to 4.0 rate draws about 0.12 mW more in the tree and top-level nets, so the 4.0 goals would be missed by the outline alone
+     - serious
+     - the 5.0 goals come from a budget on 4.0's figures (28.70 mW and 6,528 nJ); its split by unit and kind was written down after the first 5.0 layout, from the plan's figures alone (physical design, section Release 5.0)
+     - sign-off ``power`` (run 36), compared with the budget
+   * - S81
+     - release 5.0: the die follows the netlist: 1,780 um2 more cell area would round the core to 206 rows and a die of 1,602.84 x 801.36 um, outside a slot drawn for 1,595.16 x 797.58 um, and every check would still pass
+     - serious
+     - the committed 5.0 LEF is compared with the built one by ``[[rebuilt]]`` in every sign-off, so a die that moves fails it; a later build for the slot keeps the outline through the keep rule with the 5.0 LEF as reference; the integration notes ask the chip to confirm the slot's size
+     - sign-off ``rebuilt`` (run 36)
+   * - S82
+     - release 5.0: the fold stages' U needs about 540 um west of the macro it faces; pairs side by side with a 200 um middle leave 498.7 um, and slice placement did not check a site against its row's x extent
+     - serious
+     - FLW-934 stops a site outside its row; the middle region is 160 um, which leaves 538.9 um
+     - run 35 (B first); ``make slice-check``
+   * - S83
+     - release 5.0: macros turned R90 put their Metal4 supply stripes parallel to the Metal5 straps, their Metal2 pins on a vertical edge under a full Metal3 obstruction, and the capture registers of the slice plan along the short edge, up to 400 um from their pins
+     - major
+     - R90 was not tried; the reasons are recorded beside the arrangements that were
+     - run 35
+   * - S84
+     - release 5.0: in an arrangement that splits the macros, the stall from the tags reaches ``A_MEN`` of pins up to 900 um apart, with no delay cell or hold buffer allowed on it
+     - moderate
+     - judged after the tree by the stall class and on the routed layout
+     - ``make sram-paths`` (run 36): stall to ``A_MEN`` setup +0.638 ns, hold +0.236 ns (4.0: +0.983 ns, +0.179 ns)
+   * - S85
+     - release 5.0: the keyer window between the top of bank 2 and the bottom of bank 1 runs downwards when the pairs stand side by side, and the pins come out packed at 0.42 um, passing the pin check
+     - moderate
+     - the pin placement stops on a window that cannot hold its side's pins at the pin pitch (FLW-915); the keyer window of 5.0 is beside channel A
+     - run 35 (H: ``KEYER_WINDOW = middle`` stops with FLW-915)
+   * - S86
+     - release 5.0: the trunk's centre buffer stands at the core's centre, which lies in channel B when the pairs stand side by side, and the spine from the south pin would cross bank 3
+     - moderate
+     - the clock pin and the centre buffer stand at the clock sinks' centroid, moved clear of the macro columns, so the spine runs straight north
+     - run 35 (G and J: ``A_CLK`` 1.729 to 1.738 ns after the tree, against 2.070 to 2.158 ns with the trunk in channel B); ``make clock-check`` (run 36)
+   * - S87
+     - release 5.0: the spare plan lays its lattice and its dense points only west of the westmost macro, which leaves the middle region and the east of a split arrangement to the edge fill
+     - minor
+     - the lattice and the dense points cover the whole core less macros and keep-outs; the channel rows stay
+     - ``make spare-check`` (run 36: 142 clusters, every logic cell within 134.7 um of every spare kind)
+   * - S88
+     - release 5.0: the budget's 0.15 mW for re-placing the units is less than half of the 0.35 mW that 3.0 to 4.0 spent with the column kept
+     - serious
+     - the measured power by unit and kind is compared with the budget line by line
+     - sign-off ``power`` (run 36); physical design, section Release 5.0
+   * - S89
+     - release 5.0: the specification limits the workload to 28.48 mW and 6,478 nJ, and the 5.0 goals of 28.70 mW and 6,528 nJ would break it without saying so
+     - serious
+     - the specification names the power and energy limit of each release: 28.48 mW and 6,478 nJ for 4.0 and 4.1, 28.70 mW and 6,528 nJ for 5.0 from its budget
+     - specification, section Clock gating and power; sign-off ``power`` (run 36)
+   * - S90
+     - release 5.0: the feed points' pitch, width and offsets and the block's share of the drop were set with the first chip, and the second chip's TopMetal2 plan is not given
+     - moderate
+     - the points keep the first chip's grid; the integration notes state the assumption and ask the second chip to confirm it before tape-out
+     - integration notes, section Power; sign-off ``ir`` (run 36)

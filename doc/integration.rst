@@ -3,12 +3,16 @@ Integration notes
 
 ``khanka_dve`` is delivered as a hardened block, and the chip places two instances of it, one for each DVE channel. It is one flat level with four ``RM_IHPSG13_1P_256x32_c2_bm_bist`` single-port SRAMs, its own power grid up to TopMetal1 and signal routing on Metal2 to Metal5. Metal1 and TopMetal1 carry only the supply grid, and TopMetal2 above the block is free for the chip.
 
-Release 4.0 is the block's cost-reduced derivative. It has the function, ports, registers, power recovery and clock of release 3.0 cycle for cycle, ``ID`` 0x4B44_5603 included, so the same software runs on it and sees no difference. Each tile bank is now a single-port SRAM, and the die is 1,374.36 x 926.10 um, 22.1% smaller than the 1,560.12 x 1,047.06 um of releases 2.0 and 3.0. Every pin keeps its name, side, layer and order along its side, but the pin positions, the supply straps and the crossings of the chip's grid move with the die (sections Outline, Power and Pins), and the clock arrivals change (section Clocks). The chip therefore needs a new placement of the block, all masks new and the 4.0 views, and must balance the port partners to the 4.0 arrivals. The figures below are those of the 4.0 layout: its committed hand-off views, the own checks on it, and run 31 in ``runs/``, its whole sign-off, where a figure names that run.
+Release 4.0 is the block's cost-reduced derivative. It has the function, ports, registers, power recovery and clock of release 3.0 cycle for cycle, ``ID`` 0x4B44_5603 included, so the same software runs on it and sees no difference. Each tile bank is now a single-port SRAM, and the die is 1,374.36 x 926.10 um, 22.1% smaller than the 1,560.12 x 1,047.06 um of releases 2.0 and 3.0. Every pin keeps its name, side, layer and order along its side, but the pin positions, the supply straps and the crossings of the chip's grid move with the die (sections Outline, Power and Pins), and the clock arrivals change (section Clocks). The chip therefore needs a new placement of the block, all masks new and the 4.0 views, and must balance the port partners to the 4.0 arrivals. Where a section names no other release, its figures are those of the 4.0 layout: its hand-off views, committed at ``5f9f038``, the own checks on it, and run 31 in ``runs/``, its whole sign-off, where a figure names that run.
 
-Release 4.1 changes the 4.0 layout in five metal and via masks so that the clock gates take their test enable from ``scan_en`` instead of ``test_mode``, which lets scan capture observe the gates' enables (section Test). Its function, ports, registers and ``ID`` are those of 4.0, and so are its pins, outline, clocks, supply pins and port budgets. A chip that has taped out 4.0 takes it with the masks and views of section Release 4.1 on a 4.0 chip and with new scan patterns. The figures of this document are those of the 4.0 layout. The few figures of 4.1, in those two sections, come from run 33, the 4.1 layout and its whole sign-off.
+Release 4.1 changes the 4.0 layout in five metal and via masks so that the clock gates take their test enable from ``scan_en`` instead of ``test_mode``, which lets scan capture observe the gates' enables (section Test). Its function, ports, registers and ``ID`` are those of 4.0, and so are its pins, outline, clocks, supply pins and port budgets. A chip that has taped out 4.0 takes it with the masks and views of section Release 4.1 on a 4.0 chip and with new scan patterns. The few figures of 4.1, in those two sections, come from run 33, the 4.1 layout and its whole sign-off.
+
+Release 5.0 is the 4.1 block laid out again in a 2:1 die for the slot of a second chip, with all masks new. Its function, ports, registers, ``ID``, clocks, port budgets and test modes are those of 4.1, and so is every pin's name, side, layer and order along its side. The die, the pin positions, the clock pin, the supply straps and their feed points, the clock arrivals and the scan patterns change, and section Release 5.0 in the 2:1 slot gives them. Release 4.1 stays the 3:2 block of the first chip at commit ``5f9f038``, and ``make release-4.1`` rebuilds and signs off 4.0 and 4.1 from that commit in a git worktree under ``build/release_4_1``.
 
 Outline
 -------
+
+This section and the section Pins give the outline and pins of 4.0 and 4.1. Those of 5.0 are in section Release 5.0 in the 2:1 slot.
 
 ============================ ====================================================================
 item                         value
@@ -32,16 +36,16 @@ south  scan, ``test_mode`` and ``rst_n``  287.36 to 667.36     19, ``clk`` at 68
 west   register port and ``field_start``  185.22 to 740.88     82                    429.24 to 497.28
 ====== ================================== ==================== ===================== ======================
 
-In 3.0 the same pins spanned 610.56 to 690.24 um on the north edge, 425.46 to 622.44 um on the east, 380.64 to 759.84 um on the south with ``clk`` at 780.00 um, and 489.72 to 557.76 um on the west. ``make pin-check`` holds the 4.0 LEF to the 3.0 LEF kept in ``views/release_3_0/``, and fails on a signal pin that is missing or extra, on another side or layer, or out of order along its side. Since the outline changed, it compares no positions. ``make pin-check-fail`` requires it to fail on a copy with two pins swapped and on six other bad copies.
+In 3.0 the same pins spanned 610.56 to 690.24 um on the north edge, 425.46 to 622.44 um on the east, 380.64 to 759.84 um on the south with ``clk`` at 780.00 um, and 489.72 to 557.76 um on the west. In 4.0, ``make pin-check`` holds the 4.0 LEF to the 3.0 LEF kept in ``views/release_3_0/`` at ``5f9f038``, and fails on a signal pin that is missing or extra, on another side or layer, or out of order along its side. Since the outline changed, it compares no positions. ``make pin-check-fail`` requires it to fail on a copy with two pins swapped and on six other bad copies.
 
-The fill port is on the north edge west of the SRAM column, the pixel output on the east edge, the register port and ``field_start`` on the west edge, and ``clk``, ``rst_n`` and the test pins on the south edge. Every pin, with its layer and position, is listed in the section Pins at the end.
+The fill port is on the north edge west of the SRAMs, the pixel output on the east edge, the register port and ``field_start`` on the west edge, and ``clk``, ``rst_n`` and the test pins on the south edge. Every 4.0 and 4.1 pin, with its layer and position, is listed in the section Pins at the end, and every 5.0 pin in ``views/khanka_dve.lef``.
 
 Power
 -----
 
-The block's supply pins are 35 ``VDD`` and 36 ``VSS`` straps on TopMetal1, vertical, 2.2 um wide and alternating at a pitch of 37.8 um per net. The ``VSS`` straps are centred from x = 25.12 to 1,348.12 um and the ``VDD`` straps from x = 44.02 to 1,329.22 um, and the straps run from about y = 10.7 to 915.0 um. The chip feeds them from a grid of horizontal TopMetal2 straps, which joins a TopMetal1 strap of its own net at every crossing, and nowhere else.
+In 4.0 and 4.1 the block's supply pins are 35 ``VDD`` and 36 ``VSS`` straps on TopMetal1, vertical, 2.2 um wide and alternating at a pitch of 37.8 um per net. The ``VSS`` straps are centred from x = 25.12 to 1,348.12 um and the ``VDD`` straps from x = 44.02 to 1,329.22 um, and the straps run from about y = 10.7 to 915.0 um. The chip feeds them from a grid of horizontal TopMetal2 straps, which joins a TopMetal1 strap of its own net at every crossing, and nowhere else.
 
-The grid below is the one the block's drop was analysed with. Positions are in the block's coordinates.
+The grid below is the one the drop of 4.0 was analysed with. Positions are in the block's coordinates.
 
 ================================ ==============================================================
 item                             value
@@ -58,7 +62,7 @@ TopMetal2 density                26.6% over the core, 25.9% over the die
 
 The width is the largest that keeps the normal TopMetal2 space of 2.0 um (TM2.b), since a line wider than 5.0 um must keep 5.0 um from a neighbour that runs beside it for more than 50 um (TM2.bR). A TopVia2 cut is 0.9 um square and needs 0.5 um of metal around it on both layers (TV2.a, TV2.c, TV2.d). The 2.2 um TopMetal1 strap therefore takes one cut across its width (1.9 um), and the 5.0 um TopMetal2 strap takes two along its width at the 1.06 um space (3.86 um, TV2.b). The pitch repeats that of the TopMetal1 straps, so each net's grid has square cells and no point of a strap lies more than 18.9 um from a crossing, except at the straps' ends (at most 28.57 um on ``VDD`` at the south end and 24.79 um on ``VSS`` at the north end). The lowest of the 48 straps lies 9.45 um above the core's south edge and the highest 5.67 um below its north edge. A further ``VSS`` strap, at y = 927.99 um, would lie beyond the die. Together the straps cover 26.6% of TopMetal2 over the core, above the 25% minimum density (TM2.c) and well below the 70% maximum (TM2.d).
 
-Sign-off feeds each net at these crossings, on TopMetal1 at the strap's centre (``[power] sources`` in ``signoff/khanka_dve.feed_points.toml``). ``make feed-points`` writes them from the routed DEF of 4.0 with ``flow/feed_points.py --pitch 37.8 --width 5.0 --first VDD=39.69 --first VSS=20.79``, the chip's pitch and offsets as before. The points of 2.0 and 3.0 no longer serve, since 423 of their 2,187 crossings lie outside the 4.0 die. ``make feed-points-check`` fails when the committed points differ from those that the layout gives, and it failed on the 3.0 copy. Drops add, so the 3% budget is split between the block and the chip's grid:
+Sign-off feeds each net at these crossings, on TopMetal1 at the strap's centre (``[power] sources`` in ``signoff/khanka_dve.feed_points.toml``). For 4.0, ``make feed-points`` wrote them from the routed DEF of 4.0 with ``flow/feed_points.py --pitch 37.8 --width 5.0 --first VDD=39.69 --first VSS=20.79``, the chip's pitch and offsets as before. The points of 2.0 and 3.0 no longer serve, since 423 of their 2,187 crossings lie outside the 4.0 die. ``make feed-points-check`` fails when the committed points differ from those that the layout gives, and it failed on the 3.0 copy. Drops add, so the 3% budget is split between the block and the chip's grid:
 
 ======= ======================================================== ============== ===============
 net     block's drop at the crossings, run 31                    block's share  chip's share
@@ -69,14 +73,14 @@ net     block's drop at the crossings, run 31                    block's share  
 
 The drop is that of the testbench's workload at the typical corner (1.20 V) with ``clk`` at 148.5 MHz, at which the block draws 28.43 mW, 6,466 nJ over the workload, about 0.007 mW of it leakage (run 31). Release 3.0 drew 28.48 mW and 6,478 nJ (run 28), which are the goals of 4.0, release 2.0 26.97 mW at 140 MHz (run 21) and release 1.3 44.24 mW (run 18). The figures include the SRAMs' own energy, from the kit's Liberty tables by enable. An idle edge of a macro, with ``A_REN`` alone high, costs 0.30 pJ as it did in 3.0 with ``B_REN`` high, about 41 nJ of the workload for the four macros (specification, section Memory). The activity comes from a simulation without cell delays, which leaves out glitch power. The physical design document, section Power, gives the breakdown.
 
-The split was set on the layout of releases 1.0 to 1.3, whose drop, fed at the crossings of its own grid of this kind, was 0.0424% (0.509 mV) on ``VDD`` and 0.0385% (0.462 mV) on ``VSS`` at 44.22 mW (run 13). The block's share was a little over twice that drop, and held for up to 2.3 times that workload's current, which left room for glitch power and a heavier workload. Releases 2.0 to 4.0 keep the same shares. The chip's share covers everything from the pads to the TopMetal1 straps, including the TopMetal2 straps over the block and the TopVia2 cuts at the crossings, which are not part of the block's figure.
+The split was set on the layout of releases 1.0 to 1.3, whose drop, fed at the crossings of its own grid of this kind, was 0.0424% (0.509 mV) on ``VDD`` and 0.0385% (0.462 mV) on ``VSS`` at 44.22 mW (run 13). The block's share was a little over twice that drop, and held for up to 2.3 times that workload's current, which left room for glitch power and a heavier workload. Releases 2.0 to 4.1 keep the same shares, and 5.0 assumes them (section Release 5.0 in the 2:1 slot). The chip's share covers everything from the pads to the TopMetal1 straps, including the TopMetal2 straps over the block and the TopVia2 cuts at the crossings, which are not part of the block's figure.
 
 The chip may place its grid at another offset with the same pitch. The crossings then move along the straps by less than a pitch, which on the 1.x layout changed the block's drop by less than 0.01 mV (run 13).
 
 Clocks
 ------
 
-``clk`` enters at the centre of the south edge and must be 148.5 MHz (6.734 ns). ``cfg_clk`` enters on the west edge, is 50 MHz (20 ns) and is asynchronous to ``clk``. In scan shift and capture both run at 25 MHz (40 ns), and a capture cycle pulses one of them once (section Test).
+In 4.0 and 4.1 ``clk`` enters at the centre of the south edge, and in 5.0 at x = 986.40 um on the south edge (section Release 5.0 in the 2:1 slot). It must be 148.5 MHz (6.734 ns). ``cfg_clk`` enters on the west edge, is 50 MHz (20 ns) and is asynchronous to ``clk``. In scan shift and capture both run at 25 MHz (40 ns), and a capture cycle pulses one of them once (section Test).
 
 The insertion delay from each clock pin to the block's registers and SRAM clock pins is:
 
@@ -91,7 +95,7 @@ clock       corner  sign-off, mean arrival, run 31          views, earliest to l
 ``cfg_clk`` fast    0.241 ns                                0.211 to 0.220 ns
 =========== ======= ======================================= ========================= ================================
 
-The sign-off figure is the mean arrival at the block's port registers, from which every port budget counts. Sign-off and the own check time the block with the functional constraints, which drive the clock pin with ``sg13g2_buf_4``, so their figures include that driver's delay and the transition it gives. The own check (``make clock-check``) reads the slow SPEF of the views with the 5% derates, against limits of 2.7 ns for insertion and 0.6 ns for skew. It also holds each SRAM's ``A_CLK`` within 0.2 ns of its capture registers at nominal delay, and the widest gap is 0.109 ns (bank 0). The own check's figures come from the layout of the committed views. The arrivals are up to 0.13 ns earlier than those of 3.0, so a chip that balanced its partners to the 3.0 views must balance them again to these. The views' figures are the latency arcs of the rising clock at an ideal input edge and without derates, which is why they lie earlier. No view and no own check exist for the typical corner.
+The sign-off figure is the mean arrival at the block's port registers, from which every port budget counts. Sign-off and the own check time the block with the functional constraints, which drive the clock pin with ``sg13g2_buf_4``, so their figures include that driver's delay and the transition it gives. The own check (``make clock-check``) reads the slow SPEF of the views with the 5% derates, against limits of 2.7 ns for insertion and 0.6 ns for skew. It also holds each SRAM's ``A_CLK`` within 0.2 ns of its capture registers at nominal delay, and the widest gap is 0.109 ns (bank 0). The own check's figures come from the layout of the 4.0 views. The arrivals are up to 0.13 ns earlier than those of 3.0, so a chip that balanced its partners to the 3.0 views must balance them again to these. The views' figures are the latency arcs of the rising clock at an ideal input edge and without derates, which is why they lie earlier. No view and no own check exist for the typical corner.
 
 The frame store and the keyer exchange data with the block on ``clk``, and the register-port host on ``cfg_clk``. The budgets hold as given only when the chip's clock reaches the partner's port registers at the block's mean arrival. The chip therefore balances the partners to that arrival at every corner, and must at least keep them within the block's own window, from the earliest to the latest latency of the views, read at the chip's clock transition and derates, at the slow and at the fast corner. A partner clocked later than the mean by d loses d of setup on its paths into the block and d of hold on its paths out of it. One clocked earlier by d loses d of hold into the block and d of setup out of it. The chip's timing with the views counts these offsets itself, since the views' arcs start at the block's clock pins.
 
@@ -157,12 +161,12 @@ mode       ``test_mode`` ``scan_en`` clocks                                     
 ========== ============= =========== ========================================== ==============================================
 function   0             0           ``clk`` 148.5 MHz, ``cfg_clk`` 50 MHz      follow their enables
 shift      1             1           both at 25 MHz                             all open
-capture    1             0           one pulse of ``clk`` or of ``cfg_clk``     all open in 4.0, follow their enables in 4.1
+capture    1             0           one pulse of ``clk`` or of ``cfg_clk``     all open in 4.0, follow their enables from 4.1
 ========== ============= =========== ========================================== ==============================================
 
-In both test modes ``test_mode`` bypasses the reset synchronizers, and in shift ``scan_en`` makes every flip-flop load from its chain. In 4.0 ``test_mode`` also opens every clock gate (58 since 2.0), in shift and in capture alike, so no scan test of 4.0 can observe a gate's enable or the logic that forms it. In 4.1 ``scan_en`` opens the gates instead, so in capture a register behind a gate loads only when the gate's enable is 1 and keeps its value otherwise (specification, section Clock gating and power).
+In both test modes ``test_mode`` bypasses the reset synchronizers, and in shift ``scan_en`` makes every flip-flop load from its chain. In 4.0 ``test_mode`` also opens every clock gate (58 since 2.0), in shift and in capture alike, so no scan test of 4.0 can observe a gate's enable or the logic that forms it. In 4.1 and 5.0 ``scan_en`` opens the gates instead, so in capture a register behind a gate loads only when the gate's enable is 1 and keeps its value otherwise (specification, section Clock gating and power).
 
-The constraints handed off with 4.0 cover function and shift only. Sign-off now times capture for both revisions as well, with both clocks at 40 ns, every port at the 10 ns budget of shift, and each reset bounded by 10 ns inside the block without a hold check, since the tester holds both inactive. The 4.1 hand-off carries these constraints (``khanka_dve_capture.sdc``) beside those of function and shift.
+The constraints handed off with 4.0 cover function and shift only. Sign-off now times capture for both revisions as well, with both clocks at 40 ns, every port at the 10 ns budget of shift, and each reset bounded by 10 ns inside the block without a hold check, since the tester holds both inactive. The 4.1 and 5.0 hand-offs carry these constraints (``khanka_dve_capture.sdc``) beside those of function and shift.
 
 Shift runs both clocks at 25 MHz, and every scan port then has the 10 ns budget given under Port budgets. Chain i enters at ``scan_in[i]`` and leaves at ``scan_out[i]``, and no chain mixes the two clocks.
 
@@ -179,13 +183,13 @@ chain input            output            clock       length
 7     ``scan_in[7]``   ``scan_out[7]``   ``cfg_clk`` 83
 ===== ================ ================= =========== ======
 
-The chains hold every flip-flop of the block except the 61 spare flip-flops of 4.0, which are in no chain. The lengths are those of 2.0 and 3.0, but the order of the flip-flops along each chain follows the 4.0 placement, so the chip's scan patterns must be generated again for 4.0. Release 4.1 keeps the 4.0 chains flop for flop.
+The chains hold every flip-flop of the block except the 61 spare flip-flops of 4.0, which are in no chain. The lengths are those of 2.0 and 3.0, but the order of the flip-flops along each chain follows the 4.0 placement, so the chip's scan patterns must be generated again for 4.0. Release 4.1 keeps the 4.0 chains flop for flop. Release 5.0 has chains of the same lengths in its own layout, and its patterns are its own (section Release 5.0 in the 2:1 slot).
 
-A capture cycle follows each load. After the last shift edge, with both clocks low, the tester drops ``scan_en``, pulses one clock once and raises ``scan_en`` again with both clocks low, and the next load's shift unloads the captured state. Each change of ``scan_en`` must come at least 30 ns before the next rising edge of either clock. That is the layout's bound from the pin to the select of every scan flip-flop and, in 4.1, to the ``SCE`` pin of every gate, whose latch takes it while the clock is low. At 40 ns a clock is low for 20 ns, so the tester leaves one period without a pulse at each change of ``scan_en``. The capture simulation (verification document, section Release 4.1) drops ``scan_en`` 10 ns after the last falling edge, pulses the capture clock high for 20 ns from 40 ns later, and raises ``scan_en`` 40 ns after that pulse ends.
+A capture cycle follows each load. After the last shift edge, with both clocks low, the tester drops ``scan_en``, pulses one clock once and raises ``scan_en`` again with both clocks low, and the next load's shift unloads the captured state. Each change of ``scan_en`` must come at least 30 ns before the next rising edge of either clock. That is the layout's bound from the pin to the select of every scan flip-flop and, in 4.1 and 5.0, to the ``SCE`` pin of every gate, whose latch takes it while the clock is low. At 40 ns a clock is low for 20 ns, so the tester leaves one period without a pulse at each change of ``scan_en``. The capture simulation (verification document, section Release 4.1) drops ``scan_en`` 10 ns after the last falling edge, pulses the capture clock high for 20 ns from 40 ns later, and raises ``scan_en`` 40 ns after that pulse ends.
 
-Each capture cycle pulses ``clk`` or ``cfg_clk``, never both. With both on one edge the crossing from ``u_cfg_port.req_pending`` into the first stage of its synchronizer would miss hold by about 0.43 ns at the fast corner, because ``cfg_clk`` reaches its registers at 0.211 to 0.220 ns and ``clk`` at 0.709 to 0.777 ns (section Clocks), and ``req_pending`` drives the first stage with no cell between. A metal-only change cannot add a cell there, so the capture constraints time the crossings with their functional bound of 6.734 ns and no hold check, and the rule holds for the patterns of both revisions.
+Each capture cycle pulses ``clk`` or ``cfg_clk``, never both. With both on one edge the crossing from ``u_cfg_port.req_pending`` into the first stage of its synchronizer would miss hold by about 0.43 ns at the fast corner, because in 4.0 ``cfg_clk`` reaches its registers at 0.211 to 0.220 ns and ``clk`` at 0.709 to 0.777 ns (section Clocks), and ``req_pending`` drives the first stage with no cell between. A metal-only change cannot add a cell there, so the capture constraints time the crossings with their functional bound of 6.734 ns and no hold check, and the rule holds for the patterns of both revisions.
 
-In 4.1 a capture observes each gate's enable, and the logic that forms it, through the registers behind the gate: the register-write decodes and the swap of the configuration registers, the ends of fills of the tag lines, the output entries' pointer decodes and ``pipe_en``. Scan still cannot test the following:
+From 4.1 on a capture observes each gate's enable, and the logic that forms it, through the registers behind the gate: the register-write decodes and the swap of the configuration registers, the ends of fills of the tag lines, the output entries' pointer decodes and ``pipe_en``. Scan still cannot test the following:
 
 - the enable at 1 of ``u_tile_ram.u_cg_even_rows`` and ``u_cg_odd_rows``, and a fault that keeps either gate closed. The 60 registers behind each take the SRAM outputs, which no scan load sets, so a one-clock capture cannot tell what they should load. Their enable at 0 is observed, since the registers must then keep their loaded values.
 - the beat gate ``u_cache_ctrl.u_cg_beat``, whose enable is the ``fs_data_valid`` input, unless the chip's patterns control that pin in capture.
@@ -262,7 +266,7 @@ Nothing inside the block is shared between the two instances. Each has its own p
 - ``rst_n`` and ``cfg_rst_n``;
 - a frame store on the fill port, a keyer on the pixel output, a host on the register port, and ``field_start``;
 - ``test_mode``, ``scan_en`` and the eight ``scan_in`` and ``scan_out`` pins;
-- a TopMetal2 grid over its 71 supply straps.
+- a TopMetal2 grid over its supply straps (71 in 4.0 and 4.1, 83 in 5.0).
 
 Views
 -----
@@ -280,6 +284,7 @@ view                            use
 ``khanka_dve.spef``             parasitics of the routed block at the slow corner
 ``khanka_dve_func.sdc``         block constraints, functional mode
 ``khanka_dve_shift.sdc``        block constraints, scan shift
+``khanka_dve_capture.sdc``      block constraints, scan capture
 ``slice_plan.tcl``              the sites of the fold-stage and resampler slice registers
 ``slice_plan.rst``              each slice register at its planned site and after routing
 ``khanka_dve_spares.txt``       every spare and tie cell with its kit cell, cluster and position
@@ -287,12 +292,73 @@ view                            use
 
 Each timing view is written in a session with its corner alone, so the fast view carries the fast clock-to-output times. The SPEF is extracted with the kit's rules, with resistance and capacitance scaled up by 12% for the slow corner, as sign-off scales its slow corner.
 
-The LEF, the two Liberty files and the spare table are also committed in ``views/``. The first line of each names the layout revision, 4.0, single-port SRAMs, and ``make handoff``. Sign-off compares the committed copies with the ones just built, and ``make view-check`` checks the LEF and the Liberty files against the routed layout. ``views/release_3_0/khanka_dve.lef`` is the LEF of release 3.0, kept as the reference of the pin check and of the outline that the floorplan keeps while a netlist fills it to within 0.5 points of 53%.
+The LEF, the two Liberty files and the spare table are also committed in ``views/``. The first line of each names ``make handoff`` and the layout revision, on this checkout 5.0, 2:1 die for the second chip, and at ``5f9f038`` 4.0, single-port SRAMs. Sign-off compares the committed copies with the ones just built, and ``make view-check`` checks the LEF and the Liberty files against the routed layout. ``views/release_4_1/`` holds the LEF, both Liberty files and the spare table of release 4.1. Its LEF is the reference of the pin check and of the outline that the floorplan keeps only under its keep rule (specification, section Floorplan), and at 4.0 the 3.0 LEF in ``views/release_3_0/`` was.
+
+Release 5.0 in the 2:1 slot
+---------------------------
+
+Release 5.0 is the 4.1 block laid out again for the slot of a second chip, a 2:1 die, with all masks new. The chip places it with the 5.0 views, a TopMetal2 grid over its straps and the port partners balanced to the 5.0 arrivals. The figures of this section come from the 5.0 layout, its committed views and the own checks on it, and from run 36, its whole sign-off (SIGNOFF PASS, 30 checks, 0 DRC markers of 862 rules, LVS clean).
+
+============================ ====================================================================
+item                         value
+============================ ====================================================================
+die                          1,595.16 x 797.58 um (1,272,268 um2, 2:1), origin at the south-west corner
+core (cell rows)             1,572.48 x 774.90 um, from (11.34, 11.34) to (1,583.82, 786.24) um
+signal pins                  220 on the die edge: 84 north and 20 south on Metal2, 34 east and 82 west on Metal3
+supply pins                  41 ``VDD`` and 42 ``VSS`` vertical straps on TopMetal1, 2.2 um wide at 37.8 um per net
+obstructed layers            Metal1 to TopMetal1
+free for the chip            TopMetal2
+============================ ====================================================================
+
+The die is solved at 2:1 from the netlist (specification, section Floorplan), and the slot size is taken from the plan. The second chip must confirm the slot size, its TopMetal2 plan and the block's share of the drop before it takes the block. Sign-off compares the committed LEF with the one just built, so a die that moves fails it.
+
+The pins keep the names, sides, layers and order along each side of 4.1, and ``make pin-check`` finds no difference from the 4.1 LEF in ``views/release_4_1/``. The fill port is on the north edge, now the long one, the pixel output on the east edge, the register port and ``field_start`` on the west edge, and ``clk``, ``rst_n`` and the test pins on the south edge. Each side's pins are centred in the window of their interface, and ``views/khanka_dve.lef`` gives each pin's exact place:
+
+====== ================================== ==================== ===================== =============================================
+edge   interface                          window (um)          pins                  placed against
+====== ================================== ==================== ===================== =============================================
+north  fill port                          249.60 to 539.60     84                    west of bank 2
+east   pixel output                       558.36 to 647.46     34                    beside channel A, at 0.512 of the 4.1 pitch
+south  scan, ``test_mode`` and ``rst_n``  586.40 to 966.40     19, ``clk`` at 986.40 west of ``clk``
+west   register port and ``field_start``  159.52 to 638.06     82                    0.2 to 0.8 of the die height
+====== ================================== ==================== ===================== =============================================
+
+``clk`` enters on the south edge at x = 986.40 um. The clock sinks' centroid (x = 769.30 um) lies in the west pair of SRAMs, so the pin stands east of it, clear of that pair and its keep-outs. ``cfg_clk`` enters on the west edge, among the register port's pins. The arrivals to which the chip balances the port partners (section Clocks) are:
+
+=========== ======= ======================================= ====================================
+clock       corner  sign-off, mean arrival, run 36          own check, with 5% derates
+=========== ======= ======================================= ====================================
+``clk``     slow    1.763 ns                                1.620 to 1.947 ns, skew 0.327 ns
+``clk``     typical 1.105 ns
+``clk``     fast    0.744 ns
+``cfg_clk`` slow    0.742 ns                                0.702 to 0.791 ns, skew 0.089 ns
+``cfg_clk`` typical 0.465 ns
+``cfg_clk`` fast    0.315 ns
+=========== ======= ======================================= ====================================
+
+Against 4.0, ``clk`` arrives 0.034 ns earlier and ``cfg_clk`` 0.218 ns later at the slow corner, so a chip that balanced its partners to the 4.0 or 4.1 views must balance them again. Each SRAM's ``A_CLK`` lies within 0.074 ns of its capture registers (limit 0.2 ns). The views give the earliest and latest latency at the slow and fast corners.
+
+The feed points are made again over the 5.0 die on the TopMetal2 plan of the first chip, which is assumed for the second chip: horizontal straps 5.0 um wide at a pitch of 37.8 um per net, the first ``VDD`` strap centred at y = 39.69 um and the first ``VSS`` strap at y = 20.79 um (section Power).
+
+======= ==================== ================= ==================== =====================
+net     TopMetal2 straps     centred at y (um) TopMetal1 straps     crossings
+======= ==================== ================= ==================== =====================
+``VDD`` 20                   39.69 to 757.89   41                   820
+``VSS`` 21                   20.79 to 776.79   42                   882
+======= ==================== ================= ==================== =====================
+
+The 1,702 crossings (1,704 in 4.0 and 4.1) are in ``signoff/khanka_dve.feed_points.toml``, written by ``make feed-points`` and held to the layout by ``make feed-points-check``. Fed there, the block's static drop is 0.051% on ``VDD`` and 0.050% on ``VSS`` (run 36), against its assumed share of 0.10% of the 3% (4.1: 0.040% and 0.037%). On the workload at the typical corner the block draws 27.928 mW and 6,352 nJ (run 36), against goals of 28.70 mW and 6,528 nJ.
+
+``make handoff`` writes the views of section Views into ``build/handoff/``: the GDS, the LEF, the routed netlist, the SPEF, the slow and fast Liberty views, the constraints of function, shift and capture, the slice plan with its table and the spare table. The first line of each names the layout revision, 5.0, 2:1 die for the second chip. The layout carries 990 spares and 284 tie cells in 142 clusters over the whole core less the SRAMs and their keep-outs, and every logic cell lies within 134.7 um of a spare of every kit cell.
+
+Scan has the eight chains of section Test, with the same inputs, outputs, clocks and lengths (490, 490, 491, 490, 491, 490, 491 and 83 flip-flops, chain 7 on ``cfg_clk``). Capture is that of 4.1: ``scan_en`` is the test enable of every clock gate, ``test_mode`` only bypasses the reset synchronizers, each change of ``scan_en`` comes at least 30 ns before the next rising clock edge (the latest ``SCE`` pin settles at 5.506 ns), and a capture cycle pulses one clock. Scan cannot test the points listed for 4.1 in section Test. Patterns of 4.0 or 4.1 do not fit 5.0, so they must be made again from the 5.0 views. ``ID`` reads 0x4B44_5603 in 4.0, 4.1 and 5.0 and no register tells them apart, so the chip must know which block it carries before it picks a pattern set. The project's own fault simulation gives 84.83% of 237,138 faults for 5.0 (4.1: 85.54% of 236,584), and since the fault lists differ between layouts only the coverage compares.
+
+The registers, their values and ``ID`` are those of 4.1, so the same software runs on 5.0 and sees no difference.
 
 Release 4.1 on a 4.0 chip
 -------------------------
 
-Release 4.1 is a change of the routed 4.0 layout in the metal and via masks alone, so a chip that has taped out 4.0 takes it with five new masks and keeps all the others. The list comes from the two GDS files compared layer by layer (``make gate-masks``, run 33):
+Release 4.1 is a change of the routed 4.0 layout in the metal and via masks alone, so a chip that has taped out 4.0 takes it with five new masks and keeps all the others. The list comes from the two GDS files compared layer by layer (``make gate-masks`` of release 4.1's commit ``5f9f038``, run 33):
 
 ======= ==============================================================================
 masks   layers
@@ -307,17 +373,17 @@ No cell is added, removed, moved or resized, and no supply shape changes. The ch
 
 The pins, outline, clocks, supply pins and port budgets are those of 4.0, and so are the block's place in the chip, the TopMetal2 grid over its straps and the balance of the port partners. Every cell stands where 4.0 has it, and the change uses no spare cell, so the spares and their reach are those of 4.0. The scan chains are those of 4.0, but the scan patterns must be made again (section Test).
 
-The 4.1 views are committed in ``views/gate_test_enable/`` (the LEF, both Liberty files and the spare table), and the first line of each names the layout revision, 4.1, clock gate test enable from scan_en. ``make gate-handoff`` writes the whole set into ``build/eco/gate_test_enable/handoff/``, with the GDS, the routed netlist, the slow SPEF and the capture constraints beside those of function and shift. The sign-off of 4.1 compares the committed copies with the ones just built.
+The 4.1 views are committed in ``views/gate_test_enable/`` (the LEF, both Liberty files and the spare table), and the first line of each names the layout revision, 4.1, clock gate test enable from scan_en. ``make gate-handoff`` writes the whole set into ``build/eco/gate_test_enable/handoff/``, with the GDS, the routed netlist, the slow SPEF and the capture constraints beside those of function and shift. The sign-off of 4.1 compares the committed copies with the ones just built. These paths and the ``gate-*`` targets belong to release 4.1's commit ``5f9f038``, which ``make release-4.1`` rebuilds, and this checkout keeps the 4.1 views in ``views/release_4_1/``.
 
 Earlier releases
 ----------------
 
-Releases 1.1 to 1.3 were changes to the routed layout of the release before, and their views and scripts stay at their release commits: 1.1 at ``4304858``, 1.2 at ``2537004`` and 1.3 at ``54b0a23``. Release 2.0 (``abc1d71``) replaced them with a new layout that has the function of 1.3, on a smaller die, and its views and scripts stay at its commit, where ``make release-1.3`` rebuilds the earlier ones. Release 3.0 (``6a69e1f``) keeps the 2.0 die and pins, so a chip designed with 2.0 takes it in the same slot with all masks new, the 3.0 views and ``clk`` at 148.5 MHz. Its views and scripts stay at its commit, where ``make release-2.0`` rebuilds 2.0, and ``make release-3.0`` rebuilds and signs off 3.0 from that commit in a git worktree under ``build/`` (run 30). Release 4.0 keeps the pin order but not the die or the pin positions, so a chip designed with 3.0 or earlier takes it with a new placement of the block, a new TopMetal2 grid over its straps, all masks new, the 4.0 views and ``clk`` at 148.5 MHz.
+Releases 1.1 to 1.3 were changes to the routed layout of the release before, and their views and scripts stay at their release commits: 1.1 at ``4304858``, 1.2 at ``2537004`` and 1.3 at ``54b0a23``. Release 2.0 (``abc1d71``) replaced them with a new layout that has the function of 1.3, on a smaller die, and its views and scripts stay at its commit, where ``make release-1.3`` rebuilds the earlier ones. Release 3.0 (``6a69e1f``) keeps the 2.0 die and pins, so a chip designed with 2.0 takes it in the same slot with all masks new, the 3.0 views and ``clk`` at 148.5 MHz. Its views and scripts stay at its commit, where ``make release-2.0`` rebuilds 2.0, and ``make release-3.0`` rebuilds and signs off 3.0 from that commit in a git worktree under ``build/`` (run 30). Release 4.0 keeps the pin order but not the die or the pin positions, so a chip designed with 3.0 or earlier takes it with a new placement of the block, a new TopMetal2 grid over its straps, all masks new, the 4.0 views and ``clk`` at 148.5 MHz. The views and scripts of 4.0 and 4.1 stay at ``5f9f038``, whose ``make release-3.0`` reaches 3.0 and every release before.
 
 Pins
 ----
 
-The tables below are generated by ``flow/pin_table.py`` from the routed DEF, with the LEF for the outline (``python3 flow/pin_table.py --def build/flow/results/6_final.def --lef build/handoff/khanka_dve.lef``), on the layout of the committed 4.0 views.
+The tables below are generated by ``flow/pin_table.py`` from the routed DEF, with the LEF for the outline (``python3 flow/pin_table.py --def build/flow/results/6_final.def --lef build/handoff/khanka_dve.lef``), on the 4.0 layout at ``5f9f038``. Release 4.1 has the same pins. The 5.0 pins are given by ``views/khanka_dve.lef`` (section Release 5.0 in the 2:1 slot).
 
 .. generated by flow/pin_table.py from the routed DEF and the LEF; do not edit
 

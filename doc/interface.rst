@@ -11,6 +11,8 @@ Release 4.0 puts each tile bank on a single-port SRAM in a smaller die and chang
 
 Release 4.1 changes nothing that software sees. Its ports, registers, values and behaviour at the ports are those of release 4.0 cycle for cycle, ``ID`` included (still 0x4B44_5603), and so are the timing of the register port and every port budget. It changes only which test pin drives the test enable of the clock gates (integration notes, section Test).
 
+This document holds unchanged for release 5.0, whose ports, registers, outcomes and port timing are those of release 4.1.
+
 Ports
 -----
 

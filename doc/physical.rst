@@ -1,41 +1,266 @@
 Khanka-DVE physical design
 ==========================
 
-``khanka_dve`` is laid out flat in IHP SG13G2 with four ``RM_IHPSG13_1P_256x32_c2_bm_bist`` single-port SRAMs in a column near the east edge (two-port ``RM_IHPSG13_2P_256x32_c2_bm_bist`` up to release 3.0). Signals route on Metal2 to Metal5, the supply grid ends on TopMetal1, and TopMetal2 carries nothing. The tools and the make targets of every step are listed in *Tools*, section Steps. Figures below name the run record that measured them.
+``khanka_dve`` is laid out flat in IHP SG13G2 with four ``RM_IHPSG13_1P_256x32_c2_bm_bist`` single-port SRAMs. In release 5.0 they stand as two pairs side by side by the east edge of a 2:1 die, the second chip's slot, and in releases 4.0 and 4.1 they stand in a column by the east edge of a 3:2 die (two-port ``RM_IHPSG13_2P_256x32_c2_bm_bist`` up to release 3.0). Signals route on Metal2 to Metal5, the supply grid ends on TopMetal1, and TopMetal2 carries nothing. The tools and the make targets of every step are listed in *Tools*, section Steps. Figures below name the run record that measured them.
 
 Outline
 -------
 
 The core is sized from the netlist at the floorplan, with every flop counted at the size of its scan twin:
 
-    core area = (cell area + macro area) / 0.53, width : height = 3 : 2
+    core area = (cell area + macro area) / 0.53
 
-Release 2.0 derived it from its own netlist, and 3.0 kept the 2.0 outline. The floorplan's first hook (``flow/outline.tcl``) keeps the outline of the committed LEF of the release before while the netlist fills its core to within 0.5 points of 53% (``OUTLINE_KEEP_WINDOW``), and derives a new one otherwise. In 4.0 the single-port macros take 197,954 um2 instead of 385,067 um2, so the 4.0 netlist would fill the 3.0 core to 41.09%, and the outline is derived again: the die is 22.1% smaller than that of 3.0, against a goal of at most 1,300,000 um2.
+Up to release 4.1 the core itself has width : height = 3 : 2, and the die adds the margin round it. Release 5.0 fills a slot that fixes the die at 2:1, so the die is solved at that aspect and the core taken from it (section Release 5.0).
 
-============================ ========================= ========================= ========================= ==============================
-quantity                     release 4.0               release 2.0 and 3.0       release 1.0 to 1.3        source
-============================ ========================= ========================= ========================= ==============================
-cell area with scan twins    449,211 um2               449,514 um2               474,876 um2               netlist at FOLD_STAGES = 2
-macro area                   197,954 um2               385,067 um2               385,067 um2               4 x 416.64 x 118.78 um in 4.0
-core                         1,351.68 x 903.42 um      1,536.96 x 1,024.38 um    1,560.48 x 1,039.50 um    whole rows and sites
-core margin                  11.34 um                  11.34 um                  11.34 um                  3 rows
-die                          1,374.36 x 926.10 um      1,560.12 x 1,047.06 um    1,583.64 x 1,062.18 um
-die area                     1,272,795 um2             1,633,539 um2             1,682,111 um2             4.0 goal at most 1,300,000 um2
-============================ ========================= ========================= ========================= ==============================
+Release 2.0 derived the outline from its own netlist, and 3.0 kept the 2.0 outline. The floorplan's first hook (``flow/outline.tcl``) keeps the outline of a reference LEF, the committed LEF of the release before, while the netlist fills its core to within 0.5 points of 53% (``OUTLINE_KEEP_WINDOW``), and derives a new one otherwise. From 5.0 it also requires the reference's die to have the configured aspect. In 4.0 the single-port macros take 197,954 um2 instead of 385,067 um2, so the 4.0 netlist would fill the 3.0 core to 41.09%, and the outline is derived again: the die is 22.1% smaller than that of 3.0, against a goal of at most 1,300,000 um2.
+
+============================ ========================= ========================= ========================= ========================= ==============================
+quantity                     release 5.0               release 4.0 and 4.1       release 2.0 and 3.0       release 1.0 to 1.3        source
+============================ ========================= ========================= ========================= ========================= ==============================
+cell area with scan twins    448,594 um2               449,211 um2               449,514 um2               474,876 um2               netlist at FOLD_STAGES = 2
+macro area                   197,954 um2               197,954 um2               385,067 um2               385,067 um2               4 x 416.64 x 118.78 um from 4.0
+core                         1,572.48 x 774.90 um      1,351.68 x 903.42 um      1,536.96 x 1,024.38 um    1,560.48 x 1,039.50 um    whole rows and sites
+core margin                  11.34 um                  11.34 um                  11.34 um                  11.34 um                  3 rows
+die                          1,595.16 x 797.58 um      1,374.36 x 926.10 um      1,560.12 x 1,047.06 um    1,583.64 x 1,062.18 um
+die area                     1,272,268 um2             1,272,795 um2             1,633,539 um2             1,682,111 um2             goal at most 1,300,000 um2 from 4.0
+============================ ========================= ========================= ========================= ========================= ==============================
 
 Scan-enable buffers, the spare cells, the clock tree and timing repair add cells after the floorplan. The utilization check holds the floorplan within 0.5 points of 53% and the placement between the floorplan's figure and 58%, since beyond 5 points of growth the outline no longer follows its derivation and must be set again. The spares of release 2.0 join at placement within that margin.
 
-============================ ========== ========== ========== =====================================
-stage                        4.0        2.0        1.0        run
-============================ ========== ========== ========== =====================================
-floorplan                    52.93%     52.93%     52.9%      4.0: run 31; 2.0: run 20; 1.0: run 11
-placed, with the spares      56.74%     56.29%     55.2%      4.0: run 31; 2.0: run 20; 1.0: run 11
-============================ ========== ========== ========== =====================================
+============================ ========== ========== ========== ========== ===================================================
+stage                        5.0        4.0        2.0        1.0        run
+============================ ========== ========== ========== ========== ===================================================
+floorplan                    53.01%     52.93%     52.93%     52.9%      5.0: run 36; 4.0: run 31; 2.0: run 20; 1.0: run 11
+placed, with the spares      57.05%     56.74%     56.29%     55.2%      5.0: run 36; 4.0: run 31; 2.0: run 20; 1.0: run 11
+============================ ========== ========== ========== ========== ===================================================
+
+Release 5.0
+-----------
+
+Release 5.0 is the 4.1 block laid out again in a 2:1 die (width : height) for the slot of a second chip, with every mask new. Function, registers, ports, clocks, port budgets, the four SRAMs, the test modes and the clock gates' test enable from ``scan_en`` are those of 4.1, whose change is now in the RTL. The fill port (``fs_*``) stays on the north edge, now the long one, the keyer (``px_*``) on the east, the register port (``cfg_*``) and ``field_start`` on the west, and the core reset, the test and scan pins and ``clk`` on the south. Release 4.1 (commit ``5f9f038``) stays the 3:2 product, and the specification's 3:2 outline is met by 4.0 and 4.1, not by 5.0. The figures of this section are those of the 5.0 layout (run 36) where no other run is named, and run 35 records the arrangements that led to it.
+
+Outline
+~~~~~~~
+
+The slot fixes the die, so the die is solved at 2:1 from the netlist at 53% and the core is taken from it. With A = (cell area with scan twins + macro area) / 0.53 and the core margin m = 11.34 um (3 rows), the die height H solves
+
+    (2H - 2m) x (H - 2m) = A
+
+The core height is then rounded to whole rows (3.78 um), the die width is 2 x (core height + 2m), and the core width is rounded to whole sites (0.48 um), so the die keeps 2:1 exactly and the core takes up the rounding. The 5.0 netlist gives a core of 3,276 sites by 205 rows (1,218,515 um2) at 53.06% in the floorplan's first hook, and a die of 1,595.16 x 797.58 um, whose ratio is 2.0000 (section Outline gives the areas beside those of earlier releases).
+
+The hook keeps the outline of the reference LEF (``OUTLINE_REFERENCE_LEF``, now the 4.1 LEF in ``views/release_4_1/``) only if its die has the configured aspect (``DIE_ASPECT``, 2.0) to within one row plus one site and the netlist fills its core to within 0.5 points of 53%. The 5.0 netlist fills the 4.1 core to 52.95%, so the rule of 4.0 would have kept the 3:2 outline. It is now refused for its aspect, as the floorplan log of run 35 shows::
+
+    outline: the released outline 1374.36 x 926.10 um (1.484:1) gives 52.95% against 53.00%
+
+The derivation up to 4.1, a core at the aspect with the margin round it, does not fit a 2:1 slot either. A 2:1 core gives a die of 1,581.72 x 805.14 um (1.9645:1) for the 5.0 netlist and 1,583.16 x 805.14 um for the 4.1 netlist.
+
+The utilization check (``flow/check_utilization.py``, ``make utilization-check``) holds the outline target of the release named by ``OUTLINE_RELEASE`` in ``flow/config.mk``. For 4.1 that is the specification's 3:2 core, and for 5.0 the second chip's 2:1 slot, which fixes the die. ``flow/check_floorplan.py`` holds the same targets. The check fails when the width of the die (5.0) or the core (4.1) differs from the aspect times its height by more than one row plus one site (4.26 um), when the floorplan is off 53% by more than 0.5 points, or when the placement lies outside the floorplan's figure to 58%. ``make utilization-check-fail`` requires it to fail on the die of a 2:1 core (1,581.72 x 805.14 um, 1.9645:1, 28.56 um off) and on ``DIE_ASPECT = 1.2`` against the release's target.
+
+Floorplan
+~~~~~~~~~
+
+Each bank carries the four streams of 4.0 (section Single-port SRAMs and the smaller die). The read runs from ``A_CLK`` into the capture registers in the rows under the bank's pins. The stall runs from the tags in the cache controller to ``A_MEN``, with no delay cell allowed on it. The fill runs from the ``fs_data`` pins on the north edge through the beat registers to ``A_DIN``. The resampler's sums run from the capture registers to the output stage and on to the keyer's pins on the east edge. The capture registers and the horizontal sums of a pair therefore belong in the channel between its two banks. The vertical sum, the output stage and the keyer's pins belong beside the channels and near the east edge, and the fold unit and the address generator, which feed the lookup, take the rest of the core.
+
+The 4.0 column does not fit the 2:1 core. Its four macros take 475.12 um of the 774.90 um core height, and the 299.8 um left give channels of 74.9 um at 1:2:1, where the capture rows and the resampler's sum columns of a channel need about 88 um (run 35, A). Four macros in a row would need 1,667 um of the 1,572.48 um core width. The banks therefore stand as two pairs side by side by the east edge, each pair a column of two banks facing across its own channel as in 4.0. Bank 0 (R0) stands over bank 1 (MX) across channel A by the east gutter, and bank 2 (R0) over bank 3 (MX) across channel B, west of a middle region. Side by side, the two channels lie 417 um apart (1,075 um with the pairs by opposite edges), so the vertical sum, the output stage and the keyer's pins stay beside the channels as in 4.0. The stall reaches the ``A_MEN`` pins of both pairs and still meets hold without a delay cell, and the fill's data cross from the north pins, west of bank 2, with 4.8 ns to spare, so they take no part in the choice (section Timing below).
+
+The pairs stand flush with the core's north edge. This leaves one free band of about 397 um under them across the full width of the core and a region 528 um wide west of the west pair. The fold unit (222,297 um2 of cells and 47% of the power) keeps together in the south-west and in that band. With the pairs at mid-height the free core was two bands of 204 um and that region, and the fold unit, which did not fit west of the west pair, spread along the band under the pairs (run 35, G, and section Power below).
+
+The channels are 130 um (107.1 um in 4.0). Taller channels alone only spread the overflow of the first arrangements, but even with the soft blockages described below, channels of 107.1 um left 3 tracks over at a tightest area of 113% (run 35, F3), so 130 um was kept. The middle region is 160 um, since with 200 um the fold stages' U, which needs about 540 um west of the macro it faces, put 32 of its sites beyond the core's west edge (run 35, B's first try). The east gutter is 40 um as in 4.0, and each macro has a 10 um keep-out. A soft placement blockage covers each channel between the keep-outs of its two banks (``CHANNEL_SOFT_BLOCKAGE``). Global placement therefore leaves the channels to their own slice registers, which stand on their sites before it, and legalization may still use the rows. Without the blockages the placer filled the channels with unrelated logic, whose traffic then overflowed at the channels' mouths. In run 35 E channel A held 2,259 cells, 413 of them of the tap generator and 304 of the address generator, and channel B 3,414, of them 1,973 of the fold unit.
+
+============================ ========== ==============================================================
+setting, ``flow/config.mk``  value      effect
+============================ ========== ==============================================================
+``MACRO_ARRANGEMENT``        adjacent   two pairs side by side by the east edge
+``MACRO_ROW``                north      the upper banks flush with the core's north edge
+``MACRO_CHANNEL``            130        channel between the two banks of a pair, in um
+``MACRO_MIDDLE``             160        middle region between the pairs, in um
+``CHANNEL_SOFT_BLOCKAGE``    1          soft placement blockage over each channel
+``KEYER_WINDOW``             channel    keyer's pins beside channel A
+``CLOCK_PIN``                sinks      clock pin and trunk centre at the clock sinks' centroid
+============================ ========== ==============================================================
+
+The macro is 416.64 x 118.78 um with its pins on its south edge in R0, which MX turns north. The banks stand at (lower-left corner):
+
+========== ============ ============ =========== ======================================
+bank       x (um)       y (um)       orient.     pins
+========== ============ ============ =========== ======================================
+0          1,126.56     667.46       R0          south, into channel A
+1          1,126.56     419.58       MX          north, into channel A
+2          549.60       667.46       R0          south, into channel B
+3          549.60       419.58       MX          north, into channel B
+========== ============ ============ =========== ======================================
+
+Arrangements tried
+~~~~~~~~~~~~~~~~~~
+
+Run 35 took each arrangement through synthesis, floorplan, placement, the clock tree and global routing, and the power tries on through the whole flow and sign-off's power. Global routing is given as the tracks over capacity after the router's last pass and the tightest area. No edge was short of tracks in any run.
+
+============= ================================================ ================================ ==========================================
+run           arrangement                                      result                           left because
+============= ================================================ ================================ ==========================================
+4.0           the column in its 3:2 die (run 37)               36 over on 35 edges, 97%         reference
+A             the 4.0 column in the 2:1 core, channels of      slice placement stopped          the channels' contents need about 88 um
+              74.9 um                                          (FLW-933, sites overlap)
+B, first      pairs side by side, middle region 200 um         32 fold-stage sites beyond the   the middle region must be at most 160 um
+                                                               core's west edge
+B, B2, C, C2  pairs side by side at mid-height, channels       40 to 238 tracks over, 102 to    the placer filled the channels with
+              107.1 or 130 um, middle region 140 or 160 um     107%                             unrelated logic
+D, D2, E, E2  pairs by opposite edges (apart), channels 107.1  124 to 490 tracks over, 99 to    the same
+              to 160 um                                        106%
+F             E2 with soft blockages over the channels         21 over on 14 edges, 108%        F2 routes better, channels 1,075 um apart
+F2            C2 with soft blockages over the channels         1 over on 1 edge, 97%            the trunk's spine crossed bank 3
+F3, F4        F with 107.1 um channels, F2 with the keyer's    3 over at 113%, 7 over at 102%   130 um channels and the keyer beside
+              pins south                                                                        channel A kept
+G             F2 with the clock pin and trunk centre under     6 over on 6 edges, 101%,         over the power goal
+              the middle region                                28.904 mW
+H             the 4.0 keyer window with the pairs side by      pin placement stopped (FLW-915)  the window runs downwards
+              side
+I             G with the clock pin and trunk centre at the     6 over on 5 edges, 99%,          more power
+              sinks' centroid, moved west to x = 529 um        29.165 mW
+J             pairs flush with the north edge, clock pin and   2 over on 2 edges, 100%,         the 5.0 layout (run 36)
+              trunk centre at the sinks' centroid, x = 986 um  27.928 mW
+J2            J with the clock pin and trunk centre under the  1 over on 1 edge, 98%,           more power than J
+              middle region                                    28.438 mW
+============= ================================================ ================================ ==========================================
+
+In B to E2 every overflow lay in a channel, where global placement had taken the channels for floor space and their traffic had to leave through the mouths. Soft blockages over the channels cured it in both arrangements. Side by side (F2) was chosen over apart (F) for its 1 track over against 21, its tightest area of 97% against 108% and its channels 417 um apart instead of 1,075 um. Against 4.0 at global route, 5.0 ends with 2 tracks over against 36 and 2,169,513 um of wire against 2,181,625 um.
+
+Macros turned R90 were not tried. The macro's Metal4 supply stripes would run parallel to the Metal5 straps, its Metal2 pins would stand on a vertical edge under a full Metal3 obstruction, and the slice plan would need a generator for vertical pin edges (design review, row S83).
+
+Pins
+~~~~
+
+The pins keep the names, sides, layers and order of the 4.1 LEF (``views/release_4_1/khanka_dve.lef``). ``flow/io_placement.tcl`` centres each side's pins in its interface's window with the 4.1 spacing, squeezed only where the window is shorter, and the windows follow the macros by query. ``make pin-check`` against the 4.1 LEF passes with 0 differences (84 pins north, 34 east, 20 south, 82 west and 2 supply pins).
+
+======= ================================= ======================== ================================================
+side    interface                         window (um)              placed
+======= ================================= ======================== ================================================
+north   fill port                         249.60 to 539.60         300 um to 10 um west of bank 2
+east    keyer                             558.36 to 647.46         beside channel A, 20 um in from each end
+west    register port, ``field_start``    159.52 to 638.06         0.2 to 0.8 of the die height
+south   core reset, test and scan         586.40 to 966.40         400 um to 20 um west of ``clk``
+======= ================================= ======================== ================================================
+
+The east window is 89.1 um long, so the 34 keyer pins are spaced at 0.512 of their 4.1 pitch. Pin placement stops on a window that cannot hold its side's pins at the pin pitch, a reversed one included (FLW-915). The 4.0 keyer window, from the top of bank 2 to the foot of bank 1, runs downwards with the pairs side by side, and run 35 H stopped on it::
+
+    pins: the right window 603.72 to 195.46 um cannot hold 34 pins
+
+Clock
+~~~~~
+
+The clock pin stands on the south edge under the clock sinks' centroid of the global placement (``CLOCK_PIN = sinks``). ``flow/io_placement.tcl`` takes the centroid of the flip-flops, clock gates and macros and moves it clear of the macro columns with their keep-outs. The centroid lies at x = 769.30 um over 3,578 sinks, inside the west pair's column, and the pin stands at x = 986.40 um, just east of that column's keep-out. ``flow/clock_trunk.tcl`` puts the root buffer at the pin and the trunk's centre buffer ``u_clk_trunk_centre`` over the pin at the sinks' centroid height, so the spine runs straight north. In 4.0 the pin stands at the die's centre and the centre buffer at the core's centre.
+
+With the pairs side by side the core's centre lies in channel B, and in F2 the spine from the south pin crossed bank 3, which put ``A_CLK`` at 2.070 to 2.158 ns after the tree. Under the middle region (G) it arrived at 1.729 to 1.738 ns, but the tree drew too much power (section Power below). In 5.0 ``A_CLK`` arrives at 1.729 to 1.733 ns after the tree at nominal delay (1.700 to 1.741 ns in 4.0, run 37), with 7 buffers before it.
+
+============================================= ===================== ===================== =========
+figure, slow corner, extracted parasitics     5.0 (run 36)          4.0 (run 31)          limit
+============================================= ===================== ===================== =========
+``clk`` insertion delay, derated              1.620 to 1.947 ns     1.640 to 1.995 ns     2.7 ns
+``clk`` skew, derated                         0.327 ns              0.355 ns              0.6 ns
+``cfg_clk`` insertion delay, derated          0.702 to 0.791 ns     0.497 to 0.559 ns     2.7 ns
+``cfg_clk`` skew, derated                     0.089 ns                                    0.6 ns
+SRAM clock pin to capture registers, widest   0.074 ns (bank 3)     0.109 ns (bank 0)     0.2 ns
+buffers before the SRAM clock pin             7                     4
+============================================= ===================== ===================== =========
+
+The figures are from ``make clock-check`` with the slow SPEF. The widest gap from ``A_CLK`` to its 30 capture registers is 0.060 ns at bank 0, 0.038 ns at bank 1, 0.054 ns at bank 2 and 0.074 ns at bank 3. Sign-off's clock arrival of ``clk`` is 1.763 ns at the slow corner (1.105 ns typical, 0.744 ns fast), and that of ``cfg_clk`` 0.742 ns (0.465 ns typical, 0.315 ns fast).
+
+Slices, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/place_slices.tcl`` resolves the slice plan's anchors on the placed macros, and each anchor now follows its own bank. ``bankN`` is the west edge of bank N at its pin edge, ``channel_a`` stands at bank 0's west edge midway between banks 1 and 0, and ``channel_b`` at bank 2's west edge midway between banks 3 and 2. The fold stages face the west edge of the westmost macro, bank 2, at the mid-height of the band under the pairs. The plan's offsets (``flow/slice_plan.tcl``, written by ``flow/slice_plan.py``) are unchanged. Slice placement stops on a site in a hard blockage (FLW-932), on one that starts no row (FLW-931), on one outside its row's x extent (FLW-934, new in 5.0) and on two sites that overlap (FLW-933). B's first try in run 35 put 32 fold-stage registers beyond the core's west edge, which only legalization found (DPL-0033), and FLW-934 now stops such a plan. After routing 492 of 492 slice registers are on their sites (``make slice-check``), with a largest sideways shift of 0.0 um.
+
+The spare plan's base lattice (the 125 um checkerboard of G and R clusters) and its dense points over the configuration registers and the cache controller now cover the whole core less the macros and their keep-outs. Up to 4.1 they lay only west of the westmost macro. The rows along the channels between facing macros stay. The plan has 142 clusters with 990 spares and 284 tie cells, and every logic cell lies within 134.7 um of a spare of every kit cell, inside the reach of 165 um. ``make spare-check`` passes, and ``make spare-check-fail`` fails on every bad copy. The spare table is ``views/khanka_dve_spares.txt``.
+
+The 8 scan chains hold 490, 490, 491, 490, 491, 490, 491 and 83 flops, chain 7 on ``cfg_clk``. The shift simulation through every chain of the routed netlist passes (747 shift cycles). ``scan_en`` feeds a buffer tree, and the floorplan check does not count an antenna diode on the port net as a load of that tree.
+
+Timing
+~~~~~~
+
+========= ================ ================ ================ ================
+mode      setup, 5.0       hold, 5.0        setup, 4.1       hold, 4.1
+========= ================ ================ ================ ================
+func      +0.340 ns        +0.113 ns        +0.397 ns        +0.111 ns
+shift     +0.981 ns                         +0.773 ns
+capture   +0.981 ns        +0.113 ns        +0.773 ns        +0.111 ns
+========= ================ ================ ================ ================
+
+The table gives sign-off's worst slacks of 5.0 (run 36) and 4.1 (run 33), setup at the slow corner and hold at the fast corner. No hold figure of the shift mode is given here. The figures of run 36 are the same as those of the sign-off subset of run 35 J. The post-route ECO ends at setup +0.336 ns and hold +0.127 ns by its own extraction, from +0.272 ns and +0.083 ns before it. It added 591 cells and routed 1,189 nets again, with 1,327 stall nets held (4.0: setup +0.389 ns and hold +0.112 ns after, 619 cells, 1,148 nets and 1,336 stall nets). The stall check finds no delay cell or hold buffer on the 1,327 nets, and from the tree on no endpoint of ``clk`` lies within 0.1 ns (``make path-classes``).
+
+============================================ ===================== ================== ===================== ==================
+path, routed layout                          setup, 5.0            hold, 5.0          setup, 4.0            hold, 4.0
+============================================ ===================== ================== ===================== ==================
+read, ``A_CLK`` to the capture registers     +0.715 ns             n/a                +0.746 ns             n/a
+stall, tags to ``A_MEN``                     +0.638 ns             +0.236 ns          +0.983 ns             +0.179 ns
+read enable's complement, ``A_REN``          +3.928 ns             +0.248 ns          +4.274 ns             +0.249 ns
+write enable, ``A_WEN``                      +3.766 ns             +0.208 ns          +3.496 ns             +0.159 ns
+address, ``A_ADDR``                          +3.290 ns             +0.193 ns          +3.436 ns             +0.183 ns
+fill data, north pins to ``A_DIN``           +4.799 ns             +0.175 ns          +3.923 ns             +0.147 ns
+============================================ ===================== ================== ===================== ==================
+
+The figures are ``make sram-paths`` on the routed parasitics, the worst pin of each class, with setup at the slow corner and hold at the fast corner (4.0: run 31). The stall path keeps its hold without a delay cell.
+
+The layout's bound of 30 ns from ``scan_en`` (section Scan enable in the layout) reaches every clock gate's ``SCE`` and every scan select, and ``make sce-paths`` reports it. The latest ``SCE`` arrival is 5.506 ns, at ``u_cfg_regs.u_cg_step_yx``, with a worst slack of 25.187 ns. Over every endpoint of ``scan_en`` the worst setup slack is 26.138 ns, at a scan select, and the worst hold at the fast corner is +0.200 ns (4.1: latest ``SCE`` 5.984 ns, hold +0.216 ns). ``make sce-paths-fail`` requires the report to fail with a bound of 1 ns.
+
+Power
+~~~~~
+
+The goals of 5.0 are at most 28.70 mW and 6,528 nJ on the workload (227,444.7 ns, 33,310 cycles), at the typical corner. They come from a budget on 4.0's measured table of run 31 with the plan's two increments. The die's half-perimeter is 92.3 um longer than 4.0's, and from 3.0 to 4.0 a half-perimeter 306.72 um shorter had saved 0.158 mW in the tree and 0.25 mW in the top-level cells. At that rate the tree takes +0.048 mW and the top-level cells +0.075 mW, 0.12 mW in all. Re-placing the units takes 0.15 mW, spread over the three that 3.0 to 4.0 had re-placed most (fold unit, resampler and output stage, +0.05 mW each). The budget totals 28.702 mW.
+
+The plan gave the two increments and the goals, and the split of the budget by unit and kind below was written down only after the first 5.0 layout (run 35, G), from the plan's figures alone. That first layout, with the pairs at mid-height and the trunk under the middle region, drew 28.904 mW and missed the goal. Its clock tree drew 0.234 mW more than 4.0, most of it behind the two fold stages' gates. The second stage's flops had spread from x = 79 to 1,325 um along the 204 um band under the pairs, a mean distance of 389 um from their centroid against 229 um in 4.0. Two changes fixed it (run 35, J): the pairs stand flush with the north edge, so that the fold unit keeps together in one band of 397 um, and the clock pin and trunk centre stand at the sinks' centroid. The 5.0 layout draws 27.928 mW and 6,352 nJ, which also meets the goals of 4.0 and 4.1 (28.48 mW and 6,478 nJ, against which 4.0 drew 28.430 mW and 6,466 nJ).
+
+============================= ============ ============ ============
+unit                          4.0 (run 31) budget       5.0 (run 36)
+============================= ============ ============ ============
+``u_fold_unit``               13.064 mW    13.114 mW    13.194 mW
+clock tree                    6.030 mW     6.078 mW     5.744 mW
+``u_out_buf``                 1.958 mW     2.008 mW     1.955 mW
+``u_resampler``               1.836 mW     1.886 mW     1.882 mW
+``u_tile_ram`` with SRAMs     1.607 mW     1.607 mW     1.614 mW
+top-level cells               1.335 mW     1.410 mW     1.023 mW
+``u_addr_gen``                0.737 mW     0.737 mW     0.716 mW
+``u_tap_gen``                 0.730 mW     0.730 mW     0.724 mW
+``u_cache_ctrl``              0.552 mW     0.552 mW     0.513 mW
+``u_cfg_port``                0.400 mW     0.400 mW     0.399 mW
+``u_cfg_regs``                0.162 mW     0.162 mW     0.146 mW
+reset synchronizers           0.018 mW     0.018 mW     0.017 mW
+total                         28.430 mW    28.702 mW    27.928 mW
+============================= ============ ============ ============
+
+============================= ============ ============ ===========
+kind                          4.0 (run 31) 5.0 (run 36) change
+============================= ============ ============ ===========
+flip-flops                    13.705 mW    13.720 mW    +0.015 mW
+clock buffers and inverters   6.030 mW     5.744 mW     -0.286 mW
+SRAMs                         0.965 mW     0.965 mW     0.000 mW
+other logic                   7.546 mW     7.319 mW     -0.227 mW
+clock gates                   0.185 mW     0.181 mW     -0.004 mW
+total                         28.430 mW    27.928 mW    -0.502 mW
+============================= ============ ============ ===========
+
+The fold unit overran its line by 0.080 mW. The clock tree (-0.334 mW) and the top-level cells (-0.387 mW) came in far under their lines, since the fold unit keeps together under the pairs and the trunk stands at the sinks' centroid.
+
+Feed points and drop
+~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the layers, widths and pitches of section Power grid, and TopMetal2 stays free. The chip's feed points are made again over the 5.0 die at the first chip's TopMetal2 strap plan: horizontal straps 5.0 um wide at a pitch of 37.8 um, with the first ``VDD`` strap at y = 39.69 um and the first ``VSS`` strap at y = 20.79 um.
+
+======= ======================= ============================ ==========
+net     TopMetal2 straps        TopMetal1 straps crossed     crossings
+======= ======================= ============================ ==========
+VDD     20, y = 39.69 to 757.89 41                           820
+VSS     21, y = 20.79 to 776.79 42                           882
+total                                                        1,702
+======= ======================= ============================ ==========
+
+The 4.0 and 4.1 die had 1,704. ``make feed-points`` writes the points to ``signoff/khanka_dve.feed_points.toml``, and ``make feed-points-check`` fails when they differ from those the routed layout gives. The static drop fed there is 0.051% on ``VDD`` and 0.050% on ``VSS`` (run 36). The limit is 3%, and 4.1 dropped 0.040% and 0.037% (run 33).
+
+The second chip's TopMetal2 plan is not given. The points assume the first chip's strap plan, and the block's share of the drop (0.10% of the 3%) is the one set with the first chip. Both must be confirmed by the second chip (integration notes, section Power).
 
 Macro column
 ------------
 
-The column's west edge stands at x = 905.76 um in 4.0 (805.44 um in 2.0 and 3.0, 828.96 um in 1.x), which leaves a 40 um gutter to the east core edge. Each macro has a 10 um keep-out on its sides, and the whole gutter is kept free of cells. The height beside the macros is shared as channel A, middle region and channel B in the ratio 1:2:1, each edge on a row. The floorplan script places the column and the banks from the core by query.
+Releases 1.0 to 4.1 stand the four macros in one column by the east edge (``MACRO_ARRANGEMENT = column`` in ``flow/floorplan.tcl``). Release 5.0 stands them as two pairs side by side, described in section Release 5.0. The column's west edge stands at x = 905.76 um in 4.0 (805.44 um in 2.0 and 3.0, 828.96 um in 1.x), which leaves a 40 um gutter to the east core edge. Each macro has a 10 um keep-out on its sides, and the whole gutter is kept free of cells. The height beside the macros is shared as channel A, middle region and channel B in the ratio 1:2:1, each edge on a row. The floorplan script places the column and the banks from the core by query.
 
 ========== ============ ============ =========== ======================================
 bank       y (um), 4.0  y (um), 2.0  orient.     pins
@@ -74,12 +299,12 @@ routed, 37.8 um pitch        0.75%       0.92%       *Whole sign-off with the ch
 2.0, fed at the crossings    0.050%      0.041%      run 21
 ============================ =========== =========== =====================================
 
-From run 13 on, sign-off feeds the grid at the crossings of the chip's proposed TopMetal2 straps with the block's TopMetal1 straps (integration notes, section Power), at the workload's power.
+From run 13 on, sign-off feeds the grid at the crossings of the chip's proposed TopMetal2 straps with the block's TopMetal1 straps (integration notes, section Power), at the workload's power. The grid of 5.0 keeps these widths and pitches, and its feed points and drop are given in section Release 5.0.
 
 Clock tree
 ----------
 
-``clk`` enters at the centre of the south edge. A designed trunk carries it north to the core centre: a root buffer (``u_clk_trunk_root``, ``sg13g2_buf_8``) at the pin and a spine to a buffer at the centre (``u_clk_trunk_centre``, with its lower-left corner at 772.32, 521.64 um in 2.0). Both trunk cells are placed by script and held, and every sink of ``clk`` hangs on the centre buffer. The tree builder repeats the spine with four inverters and builds the balanced tree from the centre, gated branches included, with leaf clusters of at most 8 sinks (IHP's fanout limit) and 60 um across. The trunk and every tree level that reaches no register or macro pin are routed on Metal4 and Metal5.
+Up to release 4.1 ``clk`` enters at the centre of the south edge, and a designed trunk carries it north to the core centre. In 5.0 the pin and the trunk's centre buffer stand at the clock sinks' centroid instead (section Release 5.0, Clock). The trunk is a root buffer (``u_clk_trunk_root``, ``sg13g2_buf_8``) at the pin and a spine to the centre buffer (``u_clk_trunk_centre``, with its lower-left corner at 772.32, 521.64 um in 2.0). Both trunk cells are placed by script and held, and every sink of ``clk`` hangs on the centre buffer. The tree builder repeats the spine with four inverters and builds the balanced tree from the centre, gated branches included, with leaf clusters of at most 8 sinks (IHP's fanout limit) and 60 um across. The trunk and every tree level that reaches no register or macro pin are routed on Metal4 and Metal5.
 
 In 2.0 the centre buffer drives 235 sinks: the 58 clock gates, the four ``B_CLK`` pins (``A_CLK`` in 4.0) and the registers that stay on the free-running clock. Every gated register hangs below its gate, and the builder gives each gate a subtree of its own, so the buffers behind a gate stop with it. The 47 gates of 2.0 that open only on a write, a fill or an entry load head 518 buffers and inverters (1,642 in the tree, against 1,124 in 1.3), which draw leakage alone while their gate is closed.
 
@@ -95,14 +320,14 @@ SRAM clock pin to capture registers, widest   0.109 ns (bank 0)     0.146 ns (ba
 buffers before the SRAM clock pin             4                     4                     6
 ============================================= ===================== ===================== ===================== =========
 
-The figures are from ``make clock-check`` with the slow SPEF of the hand-off views. The insertion delay and skew carry the 5% derates (early and late), and the gaps of ``A_CLK`` (``B_CLK`` up to 3.0) are at nominal delay. An H-tree of sixteen taps above the builder, tried first for 1.0, left the gated branches unbalanced (*Clock trunk*). In 3.0 the builder's nominal skew bound is 0.2 ns (0.3 ns up to 2.0).
+The figures are from ``make clock-check`` with the slow SPEF of the hand-off views. The insertion delay and skew carry the 5% derates (early and late), and the gaps of ``A_CLK`` (``B_CLK`` up to 3.0) are at nominal delay. An H-tree of sixteen taps above the builder, tried first for 1.0, left the gated branches unbalanced (*Clock trunk*). In 3.0 the builder's nominal skew bound is 0.2 ns (0.3 ns up to 2.0). The figures of 5.0 stand beside those of 4.0 in section Release 5.0, Clock.
 
 Repair after the tree
 ---------------------
 
 The constraints are read again once the tree is built, so that the port budgets count from the tree. Setup is repaired first, with the stall path free to be sized and buffered. The nets of the stall path are then held: the fan-in of every SRAM enable pin that the read enable can reach, back to registers, ports and the read addresses, and that of every clock gate whose enable shares a gate-driven net with it. Up to 3.0 that pin was ``B_MEN``. In 4.0 the search starts at every ``A_MEN`` and ``A_REN``, and leaves out each net whose every source is a source of the macro's write enable ``A_WEN``: that is the write branch, from ``beat_valid``, ``beat_window`` and the beat count, which joins the read enable in the gate that drives ``A_MEN`` and is repaired for hold in front of that gate. ``A_REN``, the complement of the write enable, is therefore not on the stall path, and ``A_MEN`` and the read enable's nets are. ``flow/stall_nets.tcl`` finds them by query. It takes in the global enable ``u_cache_ctrl`` ``pipe_en``, its tree and the 11 gates of the pipeline, and leaves out the 47 gates of 2.0, whose enables come from a write, a fill or a pointer. Hold repair then pads ``A_DIN``, ``A_BM`` and the SRAM address pins with a margin of 0.1 ns. The hold on the nets stays for the repair after global routing and for the ECO.
 
-In 2.0 the lookup word ``lk_word`` also reaches ``B_MEN``, through the compare of the held word. A net that drives an SRAM read address is therefore left off the stall path, since those pins need hold padding and the compare starts at a register with most of the period to spare. In 4.0 the read address reaches ``A_ADDR`` through the select between fill and read address, so a net that drives the select's inputs is left off as well, and the repair pads the address at the select's output, the ``A_ADDR`` net. The ECO of 4.0 held 1,336 nets (1,317 in 3.0). Repair after global routing may buffer a stall net anew, and hold repair could then size that buffer into a delay cell of the same footprint, so delay cells are kept out of that repair and wait for the post-route ECO, which holds the stall path's drivers while it repairs hold.
+In 2.0 the lookup word ``lk_word`` also reaches ``B_MEN``, through the compare of the held word. A net that drives an SRAM read address is therefore left off the stall path, since those pins need hold padding and the compare starts at a register with most of the period to spare. In 4.0 the read address reaches ``A_ADDR`` through the select between fill and read address, so a net that drives the select's inputs is left off as well, and the repair pads the address at the select's output, the ``A_ADDR`` net. The ECO of 4.0 held 1,336 nets (1,317 in 3.0, 1,327 in 5.0). Repair after global routing may buffer a stall net anew, and hold repair could then size that buffer into a delay cell of the same footprint, so delay cells are kept out of that repair and wait for the post-route ECO, which holds the stall path's drivers while it repairs hold.
 
 The platform's wire estimates serve both corners, but extraction at the fast corner gives about three quarters of their wire capacitance, so the repair saw the data into the SRAMs later than sign-off does and the margin shrank to 46 ps after routing. The repairs after the tree and after global routing therefore time the fast corner with its estimates scaled to 0.75 (``flow/fast_rc.tcl``). A check after the tree and after routing fails if a delay cell or hold buffer drives any net of the stall path.
 
@@ -122,9 +347,11 @@ ECO's own timing, extracted      setup        hold         SRAM inputs
 3.0, after                       0.475 ns     0.114 ns     0.119 ns
 4.0, before                      0.401 ns     0.070 ns     0.114 ns
 4.0, after                       0.389 ns     0.112 ns     0.147 ns
+5.0, before                      0.272 ns     0.083 ns
+5.0, after                       0.336 ns     0.127 ns
 ================================ ============ ============ ============
 
-In 1.0 the repair sized 44 cells for setup and added 771 hold buffers, most in front of scan inputs (*Slice registers held, fast-corner estimates and the post-route ECO*). In 2.0 it added 767 cells and routed 1,429 nets again (run 21), in 3.0 775 cells and 1,430 nets (run 28), and in 4.0 619 cells and 1,148 nets (run 31). Delay cells are kept out of its slew and setup repair and allowed for hold.
+In 1.0 the repair sized 44 cells for setup and added 771 hold buffers, most in front of scan inputs (*Slice registers held, fast-corner estimates and the post-route ECO*). In 2.0 it added 767 cells and routed 1,429 nets again (run 21), in 3.0 775 cells and 1,430 nets (run 28), in 4.0 619 cells and 1,148 nets (run 31), and in 5.0 591 cells and 1,189 nets (run 36). No figure for the SRAM inputs is given for 5.0. Delay cells are kept out of its slew and setup repair and allowed for hold.
 
 Timing at 148.5 MHz
 -------------------
@@ -190,7 +417,7 @@ fill data, north pins to ``A_DIN``           +3.923 ns             +0.147 ns    
 
 The figures are ``make sram-paths`` on the hand-off parasitics of the layout of run 31, the worst pin of each class. The read enable reaches ``A_MEN`` through one OR gate with the write enable, which comes from registers, and ``A_REN`` is the write enable's complement, so the stall path reaches ``A_MEN`` alone (specification, section Memory).
 
-The pins keep the names, sides, layers and order of the 3.0 LEF (``views/release_3_0/khanka_dve.lef``), and ``flow/io_placement.tcl`` centres each side's pins in that interface's window with the 3.0 spacing, squeezed only where the window is shorter. The east window between banks 2 and 1 is 174 um long, so its 34 keyer pins are spaced at 0.883 of their 3.0 pitch. The clock trunk's centre buffer stands at 685.44, 461.16 um (779.52, 521.64 um in 3.0), and the grid keeps its pitches. The chip's feed points are made again over the 4.0 die at its strap pitch (``make feed-points``): 1,704 crossings against 2,187, since 423 of the 3.0 points lie outside the smaller die (integration notes, section Power).
+The pins keep the names, sides, layers and order of the 3.0 LEF (``views/release_3_0/khanka_dve.lef`` at 4.0's commit), and ``flow/io_placement.tcl`` centres each side's pins in that interface's window with the 3.0 spacing, squeezed only where the window is shorter. The east window between banks 2 and 1 is 174 um long, so its 34 keyer pins are spaced at 0.883 of their 3.0 pitch. The clock trunk's centre buffer stands at 685.44, 461.16 um (779.52, 521.64 um in 3.0), and the grid keeps its pitches. The chip's feed points are made again over the 4.0 die at its strap pitch (``make feed-points``): 1,704 crossings against 2,187, since 423 of the 3.0 points lie outside the smaller die (integration notes, section Power).
 
 Timing
 ~~~~~~
@@ -218,78 +445,23 @@ Sign-off holds ``test_mode`` and ``scan_en`` by case analysis in both of its mod
 Clock gate test enable from scan_en
 -----------------------------------
 
-Release 4.1 is a change of the routed 4.0 layout (commit ``1611c1b``) in the metal and via masks alone. The ``SCE`` pin of every ``clock_gate`` instance, the 58 ``sg13g2_slgcp_1`` cells named ``u_cell`` in their wrappers, leaves the ``test_mode`` tree for the ``scan_en`` tree. ``test_mode`` keeps the bypass selects of the two reset synchronizers (``u_rst_sync.u_bypass/S`` and ``u_cfg_rst_sync.u_bypass/S``). ``make gate-layout`` runs the change on the 4.0 database with ``eco/gate_test_enable/layout.tcl``, which sources the edit in ``change.tcl``. The figures below are those of the 4.1 layout of run 33.
+Release 4.1 is a change of the routed 4.0 layout (commit ``1611c1b``) in the metal and via masks alone. The ``SCE`` pin of every ``clock_gate`` instance, the 58 ``sg13g2_slgcp_1`` cells named ``u_cell`` in their wrappers, leaves the ``test_mode`` tree for the ``scan_en`` tree, so that each gate is held open in shift and follows its own enable in capture. ``test_mode`` keeps the bypass selects of the two reset synchronizers (``u_rst_sync.u_bypass/S`` and ``u_cfg_rst_sync.u_bypass/S``). From 5.0 the change is part of the RTL, and the layout of section Release 5.0 is built from it. The change's scripts, its make targets and its sign-off configuration stay at commit ``5f9f038``. ``make release-4.1`` checks that commit out in a git worktree under ``build/release_4_1`` and runs its ``make signoff``, which rebuilds 4.0 and then makes the 4.1 change on it (run 37). The 4.1 hand-off views stay in ``views/release_4_1/``. The figures below are those of the 4.1 layout of run 33.
 
-Points and parity
-~~~~~~~~~~~~~~~~~
+The change found its points by query on the routed database and walked the ``test_mode`` tree from the root. A tree input whose subtree drives ``SCE`` pins alone moved whole, and a net that also leads to a bypass select was split, so that the path to the select stayed on ``test_mode``. Three nets were split (net1101, net1102 and ``u_cfg_regs._0113_``), and their other pins are the 11 points that reach the 58 ``SCE`` pins. Each point joined the nearest ``scan_en`` net with room below the kit's fanout limit of 8, at most 17.9 um away, through an even number of inversions, since the ``scan_en`` tree holds buffers alone. No spare was taken, and no cell was added, removed, moved or resized.
 
-The change finds everything by query on the routed database: the 58 gates, the ``test_mode`` buffer tree of 28 nets from the port buffer ``input526``, and the ``scan_en`` tree of 587 nets, which holds buffers alone and no inverter. It walks the ``test_mode`` tree from the root down. A tree input whose subtree drives ``SCE`` pins alone moves whole. A net that also leads to a bypass select is split, so that the path to the select stays on ``test_mode`` and every other pin of the net is re-driven. Three nets are split:
+The pruned nets kept their wire less the dead branches, and 3 dead pieces stayed as stubs, where an upper run or a via's minimum metal area needed them. Joins passed over nets with wire above Metal4, so the change stayed on Metal4 and below. The new branches were routed on Metal2 to Metal4 with 1,060 nets near them held, and detailed routing left 0 DRC markers and 0 antenna violations. 12 nets differ from 4.0: the 3 pruned ``test_mode`` nets and the 9 ``scan_en`` nets that gain pins (net1036 and ``scan_en_tree_1_121``, ``_122``, ``_223``, ``_241``, ``_246``, ``_344``, ``_395`` and ``_454``). No special net (supply) differs. The two GDS files compared layer by layer differ in five masks alone:
 
-======================= ================================= ===================================================================
-net                     driver                            stays on ``test_mode``
-======================= ================================= ===================================================================
-net1101                 ``fanout1109``, ``buf_2``         ``u_rst_sync.u_bypass/S``
-net1102                 ``fanout1110``, ``buf_8``         ``u_cfg_regs._0202_/A``, on the path to ``u_cfg_rst_sync.u_bypass/S``
-``u_cfg_regs._0113_``   ``u_cfg_regs._0202_``, ``buf_2``  ``_3867_/A``, on the same path
-======================= ================================= ===================================================================
+========== ============
+mask       area changed
+========== ============
+Metal2     9.747 um2
+Via2       0.866 um2
+Metal3     26.590 um2
+Via3       0.180 um2
+Metal4     4.125 um2
+========== ============
 
-Their other pins are the 11 points that reach the 58 ``SCE`` pins. The core reset's bypass select hangs on net1101 itself, so net1101 is split, while net1095 below ``fanout1103`` moves whole with ``_3868_``, ``_3869_`` and the ``SCE`` pin of ``u_out_buf.gen_entry[7]``. Each of the buffers left on the ``test_mode`` side (``fanout1109``, ``fanout1110`` and ``u_cfg_regs._0202_``) keeps one load, so none is left without a load.
-
-The ``scan_en`` tree has no inverter, so each point must reach its ``SCE`` pins through an even number of inversions, and the script stops otherwise. The seven pins below ``rebuffer4268`` pass the inverter pair of ``rebuffer4268`` (``inv_2``) and ``rebuffer4269`` (``inv_1``), two inversions. Re-driving the second inverter, ``rebuffer4269`` on net4064, in its place would have given the gates of seven output entries an ``SCE`` of the complement of ``scan_en``, open in function and closed in shift.
-
-Joins
-~~~~~
-
-Each point joins the nearest ``scan_en`` net that stays within the kit's fanout limit of 8, by the distance from the point to the nearest shape of the net's wire. A net with wire above the change's top layer, Metal4, is passed over, because the router may drop a via onto its upper run. The joins, in the order in which the script makes them:
-
-=========================================================== ======================= ======================= ============== ==========
-point                                                       on net                  joins                   sinks after    distance
-=========================================================== ======================= ======================= ============== ==========
-``_3870_/A`` (6 ``SCE``)                                    net1101                 ``scan_en_tree_1_454``  8              3.2 um
-``fanout1103/A`` (23 ``SCE``)                               net1101                 ``scan_en_tree_1_344``  8              5.3 um
-``fanout1107/A`` (2 ``SCE``)                                net1101                 ``scan_en_tree_1_395``  8              8.9 um
-``fanout1108/A`` (7 ``SCE``)                                net1102                 ``scan_en_tree_1_241``  7              5.9 um
-``fanout1357/A`` (3 ``SCE``)                                ``u_cfg_regs._0113_``   ``scan_en_tree_1_241``  8              2.6 um
-``rebuffer4268/A`` (7 ``SCE``)                              net1101                 net1036                 3              8.3 um
-``u_cfg_regs._0201_/A`` (6 ``SCE``)                         net1102                 ``scan_en_tree_1_122``  8              3.2 um
-``SCE`` of ``u_cfg_regs.gen_mirror[1].u_cg_mirror_c``       ``u_cfg_regs._0113_``   ``scan_en_tree_1_121``  7              4.0 um
-``SCE`` of ``u_cfg_regs.gen_mirror[2].u_cg_mirror_c``       ``u_cfg_regs._0113_``   ``scan_en_tree_1_121``  8              0.3 um
-``SCE`` of ``u_cfg_regs.u_cg_active``                       net1102                 ``scan_en_tree_1_223``  8              8.2 um
-``SCE`` of ``u_cfg_regs.u_cg_out_size``                     ``u_cfg_regs._0113_``   ``scan_en_tree_1_246``  8              17.9 um
-=========================================================== ======================= ======================= ============== ==========
-
-Every join lies within the spare plan's reach of 165 um, so the change takes no spare cell. The 4.1 spare table marks none as used, and the reach of the spares left is that of 4.0. No cell is added, removed, moved or resized. The script records the master, place and orientation of every cell, fill included, before the change, and stops if any differs after routing.
-
-Wires and the top layer
-~~~~~~~~~~~~~~~~~~~~~~~
-
-A net that loses pins keeps its wire less the dead branches. A segment or via that meets the rest of the wire at one site only and touches no pin is removed, and this repeats until none is left. net1101 loses 18 wire items on Metal1 to Metal3, net1102 17 on Metal1 to Metal4, and ``u_cfg_regs._0113_`` 21 on Metal1 to Metal4. Nothing above Metal4 is removed. The one dead branch that leaves a run on Metal5, from ``u_cfg_regs._0113_`` to ``u_cg_out_size``, keeps its Metal5 piece and its Via4 east of the ``_3867_`` tap as a stub, with the Metal4 piece they stand on. A via that would be left with no wire on an intermediate metal keeps the shortest dead segment it stood on, so that the metal keeps its minimum area. A first 4.1 layout without that rule had one Min_Area marker on Metal3 of net1102 at (556.80, 617.82) in sign-off's routing check. In all, 3 dead pieces stay as stubs.
-
-The top layer of the change is derived from what the edit removes. It is Metal4, the layer on which the branch of net1102 to ``u_cg_active`` leaves its Metal5 run, which stays for the reset bypass. Two earlier tries of the change, whose layouts were not kept, took it otherwise. The first took the top of each changed net's whole wire, Metal5, since net1102, ``u_cfg_regs._0113_`` and two ``scan_en`` nets carry Metal5, and so changed the Metal5 and Via4 masks as well. The second pruned the dead branches but kept no stubs, and still changed Metal5 and Via4, on the branch of ``u_cfg_regs._0113_`` and on ``scan_en_tree_1_480``, whose Metal5 run a new Via4 tapped. The branch of ``u_cfg_regs._0113_`` gave the stub rule above, and the tap on ``scan_en_tree_1_480`` gave the rule that joins pass over nets with wire above Metal4.
-
-Routing
-~~~~~~~
-
-The new branches are routed by incremental global routing (``global_route -start_incremental`` before the edit and ``-end_incremental`` after it), on Metal2 to Metal4 (``set_routing_layers``), and then by ``detailed_route``. The detailed router moves routed neighbours out of a new wire's way, do-not-touch nets included, and may take them to any layer of their guides. Every pruned net, and every net near the changed nets' guides with wire above Metal4, therefore lends its wire to the block during detailed routing and stands as special wiring, which the router never moves, and takes it back afterwards. 1,060 nets were held in this way, and the script stops unless each gets its wire back whole. Detailed routing left 0 router DRC markers and 0 antenna violations.
-
-Result
-~~~~~~
-
-``make gate-layers`` compares the routed DEFs of 4.0 and 4.1 with ``flow/route_diff.py``. 12 nets differ: the 3 pruned ``test_mode`` nets and the 9 ``scan_en`` nets that gain pins (net1036 and ``scan_en_tree_1_121``, ``_122``, ``_223``, ``_241``, ``_246``, ``_344``, ``_395`` and ``_454``). No other net and no special net (supply) differs. The shapes that differ, by mask:
-
-========== ==========
-mask       shapes
-========== ==========
-Metal1     44
-Via1       22
-Metal2     117
-Via2       28
-Metal3     62
-Via3       5
-Metal4     13
-========== ==========
-
-Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are unchanged. The table counts the items of the DEF's wires, which name their net. On Metal1 and Via1 the items that differ only change net, since each new branch reaches its pin through a via where the old branch's stood, and the two GDS files compared layer by layer (``make gate-masks``, ``flow/gds_diff.py``) differ on Metal2 (9.747 um2), Via2 (0.866 um2), Metal3 (26.590 um2), Via3 (0.180 um2) and Metal4 (4.125 um2) alone. 4.1 therefore changes 5 masks: Metal2, Via2, Metal3, Via3 and Metal4. ``make gate-masks-fail`` requires the comparison to fail with a list short of Metal4. The block carries no metal fill of its own, so the chip's fill over the block is made again on the changed metal layers (integration notes, section Release 4.1 on a 4.0 chip).
+Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are unchanged. The block carries no metal fill of its own, so the chip's fill over the block is made again on the changed metal layers (integration notes, section Release 4.1 on a 4.0 chip).
 
 Timing
 ~~~~~~
@@ -311,12 +483,7 @@ layout                                 mode      setup, slow corner    hold, fas
 
 In the 4.0 configuration capture gives the same figures as shift, and in 4.1 the two setup figures agree to the picosecond. No hold figure of the 4.1 shift mode is given here.
 
-Sign-off holds ``scan_en`` by case analysis in every mode, so it times no path from the pin. The layout's bound of 30 ns from ``scan_en`` (the functional constraints with ``FLOW_SCAN_FREE``, section Scan enable in the layout) covers the ``SCE`` pins of the gates in 4.1 as well as the selects of the scan flip-flops, since both hang on the same tree. ``make gate-sce-paths`` reports the latest ``SCE`` arrival and the worst hold, with each layout's extracted parasitics, on 4.0, where ``SCE`` comes from ``test_mode``, and on 4.1, where it comes from ``scan_en``. It fails on a negative slack at any ``SCE`` pin or at any endpoint of ``scan_en``, and ``make gate-sce-paths-fail`` requires it to fail with a bound of 1 ns. On 4.1 the latest ``SCE`` arrival is 5.984 ns, at ``u_tile_ram.u_cg_odd_rows``, 24.690 ns inside the bound at the slow corner, and the worst hold at a gate is +0.503 ns at the fast corner. Over every endpoint of ``scan_en`` the worst setup slack is 26.076 ns and the worst hold +0.216 ns, on both layouts. On 4.0 the gates' ``SCE`` pins have no setup check, since the layout's constraints give ``test_mode`` none, and their worst hold is +0.445 ns.
-
-Sign-off
-~~~~~~~~
-
-Sign-off judges 4.1 with its own configuration, ``signoff/khanka_dve_gate_test_enable.toml``. Its ``[frozen]`` section starts from the routed 4.0 DEF and keeps the ports, pins, pin order, outline, placement, base layers and clock tree, and the layers Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. Its goals allow 0 cells added, removed, moved or resized, and at most 24 nets rerouted, the 12 nets whose pins change with one neighbour each. A sign-off run of the frozen, routing and antenna checks alone (``--only``) passed on the 4.1 layout, with 13 frozen items. The whole sign-off of the 4.1 configuration is run 33.
+The layout's bound of 30 ns from ``scan_en`` (section Scan enable in the layout) covers the ``SCE`` pins of the gates from 4.1 on, as well as the selects of the scan flip-flops, since both hang on the same tree. On 4.1 the latest ``SCE`` arrival is 5.984 ns, at ``u_tile_ram.u_cg_odd_rows``, 24.690 ns inside the bound at the slow corner, and the worst hold at a gate is +0.503 ns at the fast corner. Over every endpoint of ``scan_en`` the worst setup slack is 26.076 ns and the worst hold +0.216 ns, on 4.0 and 4.1 alike. On 4.0 the gates' ``SCE`` pins have no setup check, since the layout's constraints give ``test_mode`` none, and their worst hold is +0.445 ns. Sign-off judged 4.1 with a configuration of its own, whose frozen items kept the 4.0 placement, clock tree and the layers from Via4 up, and the whole sign-off of the 4.1 configuration is run 33.
 
 Power
 -----
@@ -578,21 +745,21 @@ target                      what fails                                          
 ``stall-check``             a delay cell or hold buffer on the stall path                                                       none
 ``slice-check``             a slice register further from its site than the limit, across or up                                 7.56 um
 ``clock-check``             insertion delay or skew of a clock, or an ``A_CLK`` against any of its capture registers            2.7, 0.6, 0.2 ns
-``utilization-check``       the outline's ratio, the floorplan's or the placement's utilization                                 3:2, 53%
+``utilization-check``       the outline's ratio against the release's target, the floorplan's or the placement's utilization    2:1 die, 53%
 ``view-check``              a port's setup, hold or clock-to-output, or a clock's latency, in a Liberty view against the
                             routed timing; the LEF's outline, pins or obstructions against the DEF                              0.5% or 5 ps
 ``spare-check``             a plan other than the layout's, a planned spare or tie missing or over 40 um from its cluster
                             point, an input off its tie net, an output connected, a logic cell beyond reach of a kit cell       40, 165 um
-``pin-check``               a signal pin of the LEF missing or extra against the 3.0 LEF, on another side or layer, or out of
+``pin-check``               a signal pin of the LEF missing or extra against the 4.1 LEF, on another side or layer, or out of
                             order along its side; a supply pin of another name or layer                                         none
 ``feed-points-check``       the committed feed points other than those made from the routed layout at the chip's strap pitch    none
 =========================== =================================================================================================== ==================
 
-``routed-checks-fail`` runs each of the first five on a perturbed copy of the routed design and requires each to fail, ``view-check-fail`` does so for the view check, ``spare-check-fail`` for the spare check, and ``pin-check-fail`` for the pin check, on copies of the 3.0 LEF with two pins swapped, a pin on another side or layer, a pin renamed, a pin off the edge or across a corner, and a line cut short, while a copy shrunk to a smaller outline must pass.
+``routed-checks-fail`` runs each of the first five on a perturbed copy of the routed design and requires each to fail, ``view-check-fail`` does so for the view check, ``spare-check-fail`` for the spare check, and ``pin-check-fail`` for the pin check, on copies of the 4.1 LEF with two pins swapped, a pin on another side or layer, a pin renamed, a pin off the edge or across a corner, and a line cut short, while a copy shrunk to a smaller outline must pass.
 
 Layout
 ------
 
 .. image:: layout.png
 
-The picture shows the routed design of release 4.0 (run 31) without its supply grid, drawn by ``flow/layout_image.tcl`` from the final DEF (``make layout-image``). The four single-port macros stand in the column by the east edge, and the logic west of it leaves the south-west corner and a strip along the north edge to fill cells, since placement keeps it near the fold stages and the SRAM channels. The channels and the middle region carry dense Metal5 towards the east pins, and the tightest spot of the global route lies west of bank 1's pin edge, at the mouth of channel A.
+The picture shows the routed design of release 5.0 (run 36) without its supply grid, drawn by ``flow/layout_image.tcl`` from the final DEF (``make layout-image``). The two pairs of macros stand in the upper half of the die towards the east, bank 2 over bank 3 west of the middle region and bank 0 over bank 1 by the east gutter, and their channels carry dense Metal5 east towards the keyer's pins beside channel A. The fold unit's logic fills the south-west and runs along the band under the pairs. The grey areas are rows left to fill cells: the north-west corner beside the fill pins, the north end of the middle region, the south-east corner under bank 1 and patches along the south edge.

@@ -1,8 +1,175 @@
 Khanka-DVE release notes
 ========================
 
+Release 5.0
+-----------
+
+Release 5.0 is the 4.1 block laid out again for a second chip, whose slot for each DVE channel is 2:1 (width to height) instead of 3:2. Function, registers, ``ID`` 0x4B44_5603, ports, clocks, port budgets, the four ``RM_IHPSG13_1P_256x32_c2_bm_bist``, the test modes and every clock gate's test enable from ``scan_en`` are those of 4.1, so software sees no difference and the interface document holds unchanged. The die is 1,595.16 x 797.58 um (1,272,268 um2), derived at 2:1 from the netlist at 53%, so 5.0 does not have the specification's 3:2 outline, by design; release 4.1 keeps it and stays the block of the 3:2 slot. The pins keep 4.1's names, sides, layers and order along each side, with the fill port on the north edge (now the long one), the keyer on the east and the register port and ``field_start`` on the west. The chip therefore needs all masks new, a new placement of the block, the 5.0 views, whose first line names layout revision 5.0, and 5.0's scan patterns (integration notes, section Release 5.0 in the 2:1 slot).
+
+It contains:
+
+- the RTL with every clock gate's test enable on ``scan_en``, the change that 4.1 made as a patch on a copy, now in ``rtl/``; the routed netlist is proved equal to it at ``test_mode`` 0 and 1, and the 5.0 RTL equal to the 4.1 sources of the release commit at both, with the 4.0 sources told apart at ``test_mode`` 1 at the gates' points alone;
+- the outline derived at 2:1 (the die solved at the aspect, the core from the die), a keep rule that keeps a reference outline only at the configured aspect, and a utilization check that holds each release's outline target (specification, section Floorplan);
+- a new floorplan: the four SRAMs as two pairs side by side by the east edge, flush with the north edge, each facing across a 130 um channel under a soft placement blockage, with a 160 um middle region between them; the clock pin and trunk at the clock sinks' centroid; slice anchors per bank; a spare lattice over the whole core; the chip's feed points made again over the 5.0 die (physical design, section Release 5.0);
+- goals of its own with their reasons: die at most 1,300,000 um2, 28.70 mW and 6,528 nJ from a power budget for the longer die, and the 4.1 workload length and cycles;
+- the hand-off views in ``views/``, and the 4.1 views in ``views/release_4_1/``, whose LEF is the reference of the pin check;
+- ``make release-4.1``, which rebuilds 4.0 and 4.1 from their commit in a worktree.
+
+The whole sign-off of the 5.0 layout gave SIGNOFF PASS with 30 checks passed (run 36 in ``runs/``): die 1,272,268 um2, 27.93 mW and 6,352 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.340 ns, hold +0.113 ns, shift and capture +0.981 ns, 0 DRC markers, LVS clean, drop 0.051%. Every own check passed on that layout: the capture simulation passes 403 loads, the fault simulation finds 84.83% of 237,138 faults, and the routed netlist and the RTL are proved equal at ``test_mode`` 0 and 1.
+
+Release 5.0 leaves open what 4.1 leaves open (below), and also:
+
+- the second chip's slot size, TopMetal2 strap plan and the block's share of the drop are taken from the plan and the first chip; the chip must confirm them (integration notes);
+- the power budget by unit and kind was written down after the first 5.0 layout, from the plan's figures alone, not before layout; the first layout missed the goal (28.904 mW) and the second met it (physical design, section Release 5.0);
+- ``ID`` does not tell 4.0, 4.1 and 5.0 apart, and their scan patterns differ, so the chip must know which block it carries;
+- the fault simulation's coverage of 5.0 (84.83%) and of 4.1 (85.54%) come from different netlists and fault lists, so they stand side by side only as figures;
+- R90 macros and the pairs by opposite edges were judged by reasoning and at global route alone, and no arrangement was taken to detailed routing but the pairs side by side.
+
+Figures of earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of releases 4.0, 3.0 and 2.0 as the README gave them at each release. Those of 4.1 stand in the README beside 5.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - target
+     - limit, as at each release
+     - release 4.0 (run 31)
+     - release 3.0 (run 28)
+     - release 2.0 (run 21)
+   * - core clock, slow 1.08 V 125 C, 5% OCV, 0.21 ns setup uncertainty
+     - 6.734 ns (2.0: 7.1428 ns)
+     - setup slack +0.397 ns
+     - +0.486 ns
+     - +0.416 ns
+   * - hold at the fast corner, 0.05 ns uncertainty
+     - slack >= 0
+     - +0.111 ns
+     - +0.113 ns
+     - +0.114 ns
+   * - scan shift at 25 MHz
+     - slack >= 0
+     - setup +0.773 ns
+     - +1.011 ns
+     - +0.786 ns
+   * - scan capture at 25 MHz, one clock a cycle
+     - slack >= 0
+     - the same timing, gates open
+     - not timed
+     - not timed
+   * - clock insertion delay to every flop and SRAM clock pin (``clock-check``)
+     - 2.7 ns
+     - 1.640 to 1.995 ns
+     - 1.672 to 2.127 ns
+     - 1.578 to 2.126 ns
+   * - clock skew (``clock-check``)
+     - 0.6 ns
+     - 0.355 ns
+     - 0.455 ns
+     - 0.548 ns
+   * - SRAM clock pin to its capture registers (``clock-check``; ``B_CLK`` up to 3.0)
+     - 0.2 ns
+     - ``A_CLK`` 0.109 ns
+     - 0.146 ns
+     - 0.145 ns
+   * - SRAM pins' hold at the fast corner (``make sram-paths``)
+     - slack >= 0, margin 0.1 ns
+     - ``A_MEN`` +0.179 ns (no delay cell), ``A_ADDR`` +0.183 ns, ``A_DIN`` +0.147 ns
+     -  
+     -  
+   * - outline and starting utilization (``utilization-check``)
+     - 3:2, 53%
+     - derived again, 1.4956, 52.93%; placed 56.74% of 58%
+     - the 2.0 outline kept, 1.5004, 53.01%; placed 56.35%
+     - 1.5004, 52.93%; placed 56.29%
+   * - die area
+     - 1,682,200 um2; 4.0 goal 1,300,000 um2
+     - 1,374.36 x 926.10 um, 1,272,795 um2
+     - 1,560.12 x 1,047.06 um, 1,633,539 um2
+     - the same as 3.0
+   * - pins (``pin-check``)
+     - names, sides, layers, order
+     - 220 signal pins against 3.0, places moved
+     - at their 2.0 places
+     - against 1.3
+   * - signal routing Metal1 to Metal5, grid on Metal5 and TopMetal1, TopMetal2 free
+     -  
+     - signals on Metal2 to Metal5; nothing on TopMetal2
+     - the same
+     - the same
+   * - static IR drop per rail, fed at the chip's TopMetal2 crossings
+     - 3%
+     - 0.040% (VDD), 0.037% (VSS) at 1,704 new points
+     - 0.0433%, 0.0323%
+     - 0.0501%
+   * - slice registers from their planned sites after routing (``slice-check``)
+     - 2 row heights, both axes
+     - 0.00
+     - 0.00
+     - 0.00
+   * - hit latency (``make latency``)
+     - 7 cycles
+     - 6 cycles
+     - 6 cycles
+     - 6 cycles
+   * - sustained workload
+     - 0.45 pixels per cycle
+     - 0.4919, 33,310 cycles
+     - 0.4919, 33,310 cycles
+     - 0.4919, 33,310 cycles
+   * - hit rate, program of 2 steps
+     - 1.0 pixel per cycle
+     - 1.0
+     - 1.0
+     - 1.0
+   * - power at the typical corner, workload
+     - 4.0: 28.48 mW (3.0: 28.98 mW)
+     - 28.43 mW
+     - 28.48 mW
+     - 26.97 mW
+   * - workload energy and length
+     - 4.0: 6,478 nJ; 227,445 ns
+     - 6,466 nJ; 227,444.7 ns
+     - 6,478 nJ; 227,444.7 ns
+     - 6,509 nJ; 241,346.5 ns
+   * - DRC and LVS
+     - clean
+     - 0 markers (862 rules), LVS clean
+     - 0 markers (862 rules), LVS clean
+     - 0 markers (862 rules), LVS clean
+   * - scan capture simulation (``make capture-sim``), fault simulation (own)
+     -  
+     - fails behind closed gates; 86.23%, 0 of 116
+     -  
+     -  
+   * - size
+     - about 30,000 cells; at most 60,000
+     - 26,317 cells (27,041 with buffers and ties), 4 SRAMs, 870 spare and 248 tie cells
+     - 26,270 cells (27,002), 4 SRAMs, 936 spare and 268 tie cells
+     - 27,244 cells, 4 SRAMs, 982 spare and 280 tie cells
+   * - coverage
+     - 90% lines and branches
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - 29 of 30, 18 of 20
+   * - spares: largest distance from a logic cell to a spare of each kit cell (``spare-check``)
+     - 165 um
+     - 152.5 um
+     - 140.0 um
+     - 138.1 um
+
+
 Release 4.1
 -----------
+
+The sections of releases 4.1 and earlier describe each as it stands at its release commit, where the files and targets they name are found; ``make release-4.1`` rebuilds 4.0 and 4.1 there.
 
 Release 4.1 is a metal-only change of the routed 4.0 layout, for chips that have taped out 4.0. Every clock gate takes its test enable from ``scan_en`` instead of ``test_mode``, so in scan capture each gated register loads only when its gate's enable is 1, and scan patterns observe the enables of the 58 gates and the logic that forms them, which no scan test of 4.0 can. Function, ports, registers, ``ID`` 0x4B44_5603, power and the twelve bench runs are those of 4.0 cycle for cycle, so software sees no difference, and ``test_mode`` keeps the bypass of the reset synchronizers. A chip takes it with five new masks (Metal2, Via2, Metal3, Via3 and Metal4), the 4.1 views and new scan patterns (integration notes, sections Test and Release 4.1 on a 4.0 chip).
 
@@ -51,8 +218,6 @@ Release 4.0 leaves open what release 3.0 leaves open, apart from the energy goal
 
 Release 3.0
 -----------
-
-The sections of releases 3.0 and 2.0 describe each as it stands at its release commit, where the files and targets they name are found.
 
 Release 3.0 is the block's 148.5 MHz speed grade. It keeps the function, ports, registers and power recovery of release 2.0 cycle for cycle, ``ID`` 0x4B44_5603 included, so software sees no difference, and closes ``clk`` at 6.734 ns instead of 7.1428 ns. At the locked floor of 0.45 pixels per cycle that is 66.8 Mpixel/s. The die, the core and every pin are those of 2.0, so the block drops into the chip's 2.0 slot, with all masks new and the 3.0 views (integration notes).
 
@@ -187,11 +352,19 @@ Known limitations
 -----------------
 
 - DRC density rules are not checked, and the SRAMs are black boxes to DRC and LVS, the single-port SRAMs of 4.0 as the two-port ones before. A release run of sign-off leaves the kit's extra DRC rules out, as it does for every block above 10,000 cells; the whole run 11 ran them and found nothing.
-- Scan capture is neither timed nor simulated. Scan shift is simulated through all eight chains of the routed netlist, and the capture configuration (``test_mode`` at 1) is proved equal to the RTL by the equivalence checker.
+- Up to 4.0 scan capture is neither timed nor simulated. From 4.1 capture is a timed mode and is simulated on the routed netlist (``make capture-sim``); a one-clock capture cannot test the enable at 1 of the two gates in front of the SRAM capture registers, or a fault that keeps either closed, the beat gate's enable is the ``fs_data_valid`` input, the capture simulation's reference is the synthesized netlist, and the reset paths are not tested by scan.
 - The equivalence runs do not look for glitches on clocks and resets, and compare nothing with ``scan_en`` at 1.
 - Power comes from a simulation without cell delays, so glitch power is left out.
 - The checks on the design's own registers (swap edge, first sample after ``rst_n``) run only in the project's builds of the testbench, not in sign-off's.
 - One mutant, ``read_fy`` of the resampler never reset, cannot be seen at any port; sign-off either replaces it as proved equal or lists it as a survivor, depending on whether its proof ends in time.
 - The timing views hold clock-to-output and latency without the block's 5% OCV derates, while setup and hold include them.
-- The clock trunk is a held spine from the south pin to the core centre, below which the tree builder balances every sink. It is not an H-tree.
+- The clock trunk is a held spine from the south pin to a centre buffer, below which the tree builder balances every sink. It is not an H-tree. Up to 4.1 the pin and the buffer stand at the die's and the core's centre, in 5.0 at the clock sinks' centroid.
 - The ECO stage repairs timing only. Releases 1.0 and 1.1 have no spare cells, and a logic change on them takes free sites, as the field-overrun ECO of release 1.1 does; release 1.2 has spares (section Release 1.2), three of which release 1.3 uses, and release 2.0 places the same plan in its own flow.
+- The inside of the SRAMs is not checked, and what the single-port macro does with ``A_DOUT`` on a write rests on the kit's simulation model; the datasheet does not say. ``A_DLY`` is checked by no simulation, since the kit's model ignores it.
+- The locked testbench misses five mutants: ``read_fy`` never reset, which no port shows, and four of the read enables, which only add reads and which the own read checker catches. It also passes the wrapper's ``A_REN`` mutant in two of its twelve runs.
+- Sign-off's power prices the SRAM enables' duties apart, which shows the single-port macros 0.049 mW above the two-port ones although their enables spend the same energy (design review, row S53).
+- Sign-off's own RTL-to-netlist check rests 651 of its compare points on random simulation; the own equivalence runs are whole proofs.
+- ``make power-activity`` stops on registers that the RTL declares in a module and writes from generate blocks, so the registers' activity is not given from 3.0 on.
+- With an empty window, a start event sampled on the edge after the last pixel sets ``OVERRUN`` although no field is late (design review, row S17).
+- The chip's TopMetal2 grid is proposed, not drawn or checked.
+- The fault simulation uses random patterns alone, so the chip's ATPG reach is not shown.

@@ -3,7 +3,7 @@ Khanka-DVE specification
 
 Khanka-DVE is the kaleidoscope fold-and-resample engine of a DVE channel. It walks an output window in raster order, maps each output pixel to a source position with an incremental affine transform, folds that position through a program of up to eight conditional mirror reflections, reads the 2x2 source footprint from a cache of sixteen 8x8 tiles, filters it bilinearly and hands the pixel to the keyer. The block is one flat level, ``khanka_dve``, in IHP SG13G2, with a core clock ``clk`` of 148.5 MHz (6.734 ns) and a configuration clock ``cfg_clk`` of 50 MHz. It holds four ``RM_IHPSG13_1P_256x32_c2_bm_bist`` single-port SRAMs, one for each tile bank (releases 1.0 to 3.0 held the two-port ``RM_IHPSG13_2P_256x32_c2_bm_bist``).
 
-The ports, registers and the outcome of every meeting of requests are given in the interface document. Releases 1.1 to 1.3 change only the register block (``STATUS`` bit 4 ``OVERRUN`` and its rule, and the value of ``ID``). Release 2.0 keeps the function of 1.3 cycle for cycle, release 3.0 that of 2.0 at a faster clock, release 4.0 that of 3.0 with each bank on a single-port SRAM, and release 4.1 that of 4.0 with the clock gates' test enable taken from ``scan_en`` (section Clock gating and power), so every rule of this document holds for all of them. The reference model in ``model/`` implements every rule of this document bit-exactly, and the testbench compares every pixel against it.
+The ports, registers and the outcome of every meeting of requests are given in the interface document. Releases 1.1 to 1.3 change only the register block (``STATUS`` bit 4 ``OVERRUN`` and its rule, and the value of ``ID``). Release 2.0 keeps the function of 1.3 cycle for cycle, release 3.0 that of 2.0 at a faster clock, release 4.0 that of 3.0 with each bank on a single-port SRAM, release 4.1 that of 4.0 with the clock gates' test enable taken from ``scan_en`` (section Clock gating and power), and release 5.0 that of 4.1 in a 2:1 die for the slot of a second chip. Every rule of this document therefore holds for all of them, except the outline and the power limit, which are given for each release (sections Floorplan and Clock gating and power). The reference model in ``model/`` implements every rule of this document bit-exactly, and the testbench compares every pixel against it.
 
 Number formats
 --------------
@@ -141,7 +141,16 @@ On hits, a program of at most S steps gives one pixel per cycle. A longer progra
 Clock gating and power
 ----------------------
 
-The workload draws at most 28.48 mW at the typical corner, counted over the testbench's workload run at 148.5 MHz, and its energy is at most 6,478 nJ. These are the figures of release 3.0 (run 28), so the single-port derivative spends no more than 3.0. The run takes no more cycles (33,310 from the start event to the last pixel) and no more time (227,445 ns) than in release 3.0, so that no saving comes from a longer or slower run. Release 3.0's own goals were 28.98 mW and 6,590 nJ, bounded from the 2.0 RTL laid out at 6.734 ns.
+The workload's power at the typical corner, counted over the testbench's workload run at 148.5 MHz, and its energy are limited for each release:
+
+============ ======== ========= ==================================================
+release      power    energy    source
+============ ======== ========= ==================================================
+4.0 and 4.1  28.48 mW 6,478 nJ  release 3.0's figures (run 28)
+5.0          28.70 mW 6,528 nJ  the 5.0 budget on 4.0's measured power (run 31)
+============ ======== ========= ==================================================
+
+The limit of 4.0 and 4.1 keeps the single-port derivative from spending more than 3.0. The 2:1 die of 5.0 has a half-perimeter 92.3 um longer than that of 4.0, and its units are placed anew, so its budget adds 0.12 mW for the clock tree and the top-level nets and 0.15 mW for the re-placed units to 4.0's figures (physical design document, section Release 5.0). The run takes no more cycles (33,310 from the start event to the last pixel) and no more time (227,445 ns) than in release 3.0, so that no saving comes from a longer or slower run. Release 3.0's own goals were 28.98 mW and 6,590 nJ, bounded from the 2.0 RTL laid out at 6.734 ns.
 
 The SRAMs' energy comes from the kit's typical Liberty view, which gives ``A_CLK`` an energy for each edge by the enables at that edge:
 
@@ -171,15 +180,15 @@ each output FIFO entry                   not full, and the write pointer on the 
 the pipeline stages (as in 1.0)          the global enable                                 11
 ======================================== ================================================= =======
 
-The gates are hand-written instances of the ``clock_gate`` wrapper. Up to release 4.0 ``test_mode`` opens every one of them, so in capture the new gates are open too, and their enables, which were multiplexer selects in 1.3, are not observed by scan. Release 4.1 opens them with ``scan_en`` instead (below). No new enable comes from the stall: each comes from registers, or from ``fs_data_valid``. An SRAM bank is read only when its bilinear weight is not zero and its outputs do not already hold the word asked for. The last word read is kept for each bank until the next fill beat into that bank. The beat register and the read enables are the only points at which 2.0 loads differently from 1.3, and neither shows at a port.
+The gates are hand-written instances of the ``clock_gate`` wrapper. Up to release 4.0 ``test_mode`` opens every one of them, so in capture the new gates are open too, and their enables, which were multiplexer selects in 1.3, are not observed by scan. From release 4.1 on ``scan_en`` opens them instead (below). No new enable comes from the stall: each comes from registers, or from ``fs_data_valid``. An SRAM bank is read only when its bilinear weight is not zero and its outputs do not already hold the word asked for. The last word read is kept for each bank until the next fill beat into that bank. The beat register and the read enables are the only points at which 2.0 loads differently from 1.3, and neither shows at a port.
 
 Clock gates in shift and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the 58 gates is one ``sg13g2_slgcp_1`` cell, the instance ``u_cell`` of its wrapper. The cell's latch is transparent while ``CLK`` is low and holds ``GATE`` OR ``SCE``, and the next high phase of the clock passes only when the latch holds 1. ``GATE`` carries the gate's enable from the table above and ``SCE`` its test enable. Releases 2.0 to 4.0 drive every ``SCE`` from ``test_mode``, and release 4.1 drives every ``SCE`` from ``scan_en``. A register behind a gate therefore behaves as follows:
+Each of the 58 gates is one ``sg13g2_slgcp_1`` cell, the instance ``u_cell`` of its wrapper. The cell's latch is transparent while ``CLK`` is low and holds ``GATE`` OR ``SCE``, and the next high phase of the clock passes only when the latch holds 1. ``GATE`` carries the gate's enable from the table above and ``SCE`` its test enable. Releases 2.0 to 4.0 drive every ``SCE`` from ``test_mode``, and releases 4.1 and 5.0 drive every ``SCE`` from ``scan_en``. A register behind a gate therefore behaves as follows:
 
 ========== ============= =========== ============================================ ============================================
-mode       ``test_mode`` ``scan_en`` release 4.0                                  release 4.1
+mode       ``test_mode`` ``scan_en`` release 4.0                                  releases 4.1 and 5.0
 ========== ============= =========== ============================================ ============================================
 function   0             0           loads on an edge at which its enable is 1    as in 4.0
 shift      1             1           gate open, shifts on every edge              gate open, shifts on every edge
@@ -187,13 +196,13 @@ capture    1             0           gate open, loads its D whatever its enable 
                                                                                   keeps its value otherwise
 ========== ============= =========== ============================================ ============================================
 
-In function ``SCE`` is 0 in both releases, so 4.1 is 4.0 cycle for cycle. In shift every gate is open in both, through ``test_mode`` in 4.0 and through ``scan_en`` in 4.1. In capture the 4.0 gates stand open whatever their enables, so no scan test can observe an enable or the logic that forms it. In 4.1 the unload of the registers behind a gate shows whether its enable was 1 at the capture edge.
+In function ``SCE`` is 0 in both releases, so 4.1 is 4.0 cycle for cycle. In shift every gate is open in both, through ``test_mode`` in 4.0 and through ``scan_en`` in 4.1. In capture the 4.0 gates stand open whatever their enables, so no scan test can observe an enable or the logic that forms it. From 4.1 on the unload of the registers behind a gate shows whether its enable was 1 at the capture edge.
 
-``test_mode`` keeps its other duty in 4.1. It selects the bypass of both reset synchronizers (``u_rst_sync.u_bypass`` and ``u_cfg_rst_sync.u_bypass``), so that in shift and in capture ``rst_n`` and ``cfg_rst_n`` reach the registers of their domains straight from their pins.
+From 4.1 on ``test_mode`` has one duty left. It selects the bypass of both reset synchronizers (``u_rst_sync.u_bypass`` and ``u_cfg_rst_sync.u_bypass``), so that in shift and in capture ``rst_n`` and ``cfg_rst_n`` reach the registers of their domains straight from their pins.
 
 Because the latch follows ``SCE`` while the clock is low, ``scan_en`` must settle at every ``SCE`` pin between its change and the next rising edge of the gate's clock. A late fall would leave a gate open for the capture, and a late rise would leave it closed for the first shift edge. The integration notes give the tester's sequence (section Test).
 
-The 4.1 RTL is the 4.0 RTL with one change. Every unit that holds gates (``addr_gen``, ``cache_ctrl``, ``cfg_regs``, ``fold_stage``, ``fold_unit``, ``out_buf``, ``resampler``, ``tap_gen`` and ``tile_ram``) used ``test_mode`` for its gates alone and takes a ``scan_en`` input in its place, and ``khanka_dve`` passes ``scan_en`` to them. ``reset_sync`` keeps ``test_mode``, and the ``clock_gate`` wrapper is unchanged.
+In the RTL of 5.0 every clock gate's test enable is ``scan_en``. Every unit that holds gates (``addr_gen``, ``cache_ctrl``, ``cfg_regs``, ``fold_stage``, ``fold_unit``, ``out_buf``, ``resampler``, ``tap_gen`` and ``tile_ram``) used ``test_mode`` for its gates alone in 4.0 and takes a ``scan_en`` input in its place, and ``khanka_dve`` passes ``scan_en`` to them. ``reset_sync`` keeps ``test_mode`` as its bypass select, and the ``clock_gate`` wrapper is unchanged. Release 4.1 made the same change as a metal-only change of the 4.0 layout (section RTL freeze).
 
 Sizing
 ------
@@ -227,7 +236,7 @@ shift   scan shift   ``clk`` and ``cfg_clk`` at 40 ns     ``test_mode`` 1, ``sca
 capture scan capture ``clk`` and ``cfg_clk`` at 40 ns     ``test_mode`` 1, ``scan_en`` 0
 ======= ============ ==================================== ===================================
 
-Every flip-flop is a scan flip-flop. There are eight chains; no chain mixes ``clk`` and ``cfg_clk``, and none ends on a synchronizer's first stage. ``test_mode`` bypasses the reset synchronizers. Up to release 4.0 it also forces every clock gate open, and in release 4.1 ``scan_en`` does (section Clock gating and power). A capture cycle pulses one of the two clocks, never both. Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns, with 5% OCV derates on cells and nets.
+Every flip-flop is a scan flip-flop. There are eight chains; no chain mixes ``clk`` and ``cfg_clk``, and none ends on a synchronizer's first stage. ``test_mode`` bypasses the reset synchronizers. Up to release 4.0 it also forces every clock gate open, and from release 4.1 on ``scan_en`` does (section Clock gating and power). A capture cycle pulses one of the two clocks, never both. Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns, with 5% OCV derates on cells and nets.
 
 Timing budgets
 --------------
@@ -249,42 +258,53 @@ The single-port macro has the address and enable setup and hold tables of the tw
 Floorplan
 ---------
 
-The outline is 3:2, width to height, at 53% starting utilization counting cells and macros:
+The outline is sized at 53% starting utilization counting cells and macros:
 
     core area = (cell area + 4 x 49,488 um2) / 0.53
 
-The floorplan keeps the outline of the previous release (the LEF in ``views/release_3_0/``) while the netlist fills it to within 0.5 points of 53%, and then every pin stays at its place. Otherwise it derives the outline from the netlist. The 4.0 netlist would fill the 3.0 outline to 41.09%, so 4.0 derives it again. Its 449,211 um2 of cells, with every flop counted at the size of its scan twin, and 197,954 um2 of SRAM give a core of 1,351.68 x 903.42 um (1,221,135 um2, 53.00%) in whole rows and sites, and with the 11.34 um margin a die of 1,374.36 x 926.10 um (1,272,795 um2). That is 22.1% smaller than the 1,560.12 x 1,047.06 um (1,633,539 um2) of releases 2.0 and 3.0. Releases 1.0 to 1.3 had the outline set at RTL freeze (run 02 in ``runs/``), 1,583.64 x 1,062.18 um (1,682,111 um2). The die area must stay at or below 1,682,200 um2, and the goal of 4.0 is at most 1,300,000 um2.
+Its shape is the outline target of the release. For 4.0 and 4.1 it is this specification's 3:2 core, width to height. For 5.0 it is the slot of a second chip, a 2:1 die. Release 5.0 therefore does not have the 3:2 outline, by design, and release 4.1 (commit ``5f9f038``) has it and stays the 3:2 product.
 
-The pins keep the names, sides, layers and order along each side of release 3.0, which are those of 1.3, but their places move with the outline. Each side's pins keep the 3.0 spacing and are centred in a window of that side, which the floorplan finds from the macro column and the outline by query. The spacing is scaled down only where the window is shorter than the 3.0 span, which happens on the east edge alone:
+The floorplan keeps the outline of a reference LEF, and then every pin stays at its place, only if that die has the release's die aspect, 2:1 in 5.0, to within one row plus one site (its width differs from the aspect times its height by at most 4.26 um) and the netlist fills its core to within 0.5 points of 53%. Otherwise it derives the outline from the netlist. The die area must stay at or below 1,682,200 um2, and the goal of 4.0 and of 5.0 is at most 1,300,000 um2.
 
-====== ==================== ====== ========================================================================
-edge   window (um)          pins   placed against
-====== ==================== ====== ========================================================================
-north  605.76 to 895.76     84     300 to 10 um west of the macro column
-east   376.92 to 550.78     34     20 um above bank 2 to 20 um below bank 1, spacing scaled by 0.883
-south  287.36 to 667.36     19     400 to 20 um west of the edge's centre, with ``clk`` at the centre
-west   185.22 to 740.88     82     0.2 to 0.8 of the die height
-====== ==================== ====== ========================================================================
+Release 4.0 had the 3.0 LEF as reference and the rule without the aspect condition. The 4.0 netlist would fill the 3.0 outline to 41.09%, so 4.0 derives it again. Its 449,211 um2 of cells, with every flop counted at the size of its scan twin, and 197,954 um2 of SRAM give a core of 1,351.68 x 903.42 um (1,221,135 um2, 53.00%) in whole rows and sites, and with the 11.34 um margin a die of 1,374.36 x 926.10 um (1,272,795 um2). That is 22.1% smaller than the 1,560.12 x 1,047.06 um (1,633,539 um2) of releases 2.0 and 3.0. Releases 1.0 to 1.3 had the outline set at RTL freeze (run 02 in ``runs/``), 1,583.64 x 1,062.18 um (1,682,111 um2). Release 4.1 keeps the 4.0 outline and pins.
 
-Each SRAM is 416.64 x 118.78 um (49,488 um2, against 702.83 x 136.97 um for the two-port macro), blocks Metal1 to Metal4, and has all its 189 pins, 186 of them signal pins, on its long south edge. The floorplan script takes pin positions from the LEF. The four macros stand in one column near the east edge, with its west edge at x = 905.76 um and a vertical routing gutter of about 40 um to the core edge. From north to south:
+The reference of 5.0 is the 4.1 LEF (``views/release_4_1/``). The 5.0 netlist would fill its core to 52.95%, but its die is 1.484:1 and is refused for its aspect. The 5.0 die is therefore solved at 2:1 and the core taken from it. With A the core area above and m the 11.34 um margin, the die height H solves (2H - 2m)(H - 2m) = A. The core height is rounded to whole rows (3.78 um), the die height is the core height plus 2m, the die width is twice the die height, and the core width is the die width less 2m in whole sites (0.48 um). The 448,594 um2 of cells with scan twins and 197,954 um2 of SRAM give a core of 1,572.48 x 774.90 um (3,276 sites by 205 rows, 1,218,515 um2, 53.06%) and a die of 1,595.16 x 797.58 um (1,272,268 um2, 2.0000:1). A core derived at 2:1, as up to 4.1, would give the 5.0 netlist a die of 1,581.72 x 805.14 um (1.9645:1), which does not fit a 2:1 slot.
 
-=============== ========== ===========================================================================================
-place           y (um)     contents
-=============== ========== ===========================================================================================
-bank 0          795.98     R0, pins south: even rows, even columns
-channel A                  bank 0 and 1 capture registers and the even-row horizontal pass
-bank 1          570.78     MX, pins north: even rows, odd columns
-middle region              cache tags, compare and stall driver at its west end beside the column, vertical pass, output FIFO, keyer pins on the east edge
-bank 2          238.14     R0, pins south: odd rows, even columns
-channel B                  bank 2 and 3 capture registers and the odd-row horizontal pass
-bank 3          11.34      MX, pins north: odd rows, odd columns
-=============== ========== ===========================================================================================
+The pins keep the names, sides, layers and order along each side of the reference release, which are those of 1.3, but their places move with the outline. Each side's pins keep the reference spacing and are centred in a window of that side, which the floorplan finds from the macros and the outline by query. The spacing is scaled down only where the window is shorter than the reference span, which happens on the east edge alone.
 
-The channels and the middle region share the height beside the macros in the ratio 1:2:1. Each bank has 30 capture registers, which at 17.28 um each with a free site are wider than the macro's 416.64 um pin edge. They therefore stand in two rows under their ``A_DOUT`` pins, the even bits next to the macro and the odd bits one row beyond.
+====== ====== ==================== ==================== ====================================================================
+edge   pins   4.0 and 4.1 (um)     5.0 (um)             placed against
+====== ====== ==================== ==================== ====================================================================
+north  84     605.76 to 895.76     249.60 to 539.60     300 to 10 um west of the macro column (4.0) or of bank 2 (5.0)
+east   34     376.92 to 550.78     558.36 to 647.46     20 um from the banks above and below the middle region (4.0) or channel A (5.0), spacing scaled by 0.883 of the 3.0 pitch (4.0) or 0.512 of the 4.1 pitch (5.0)
+south  19     287.36 to 667.36     586.40 to 966.40     400 to 20 um west of ``clk``, which stands at 687.36 um (4.0) or 986.40 um (5.0)
+west   82     185.22 to 740.88     159.52 to 638.06     0.2 to 0.8 of the die height
+====== ====== ==================== ==================== ====================================================================
 
-The region west of the column holds the register port along the west edge, the address generator, the fold stages and the tap generator. Each fold stage's coordinate registers stand in bit-ordered columns, and the stages are ordered in a U so that the last stage's output ends beside the first stage's input. The resampler's component registers stand in bit-ordered columns in the channels. The slice plan ``flow/slice_plan.tcl`` gives every slice register its site; a script places them before global placement and holds them there to the end of the flow. After routing each must lie within two row heights (7.56 um) of its site, across and up. The fill-port pins sit on the north edge just west of the column, with their registers beside them.
+Each SRAM is 416.64 x 118.78 um (49,488 um2, against 702.83 x 136.97 um for the two-port macro), blocks Metal1 to Metal4, and has all its 189 pins, 186 of them signal pins, on its long south edge. The floorplan script takes pin positions from the LEF. The banks face each other in pairs across a channel, bank 0 (R0) over bank 1 (MX) across channel A and bank 2 (R0) over bank 3 (MX) across channel B, so the MX banks have their pins turned north. Each macro has a 10 um keep-out, and a vertical routing gutter of about 40 um is left to the east core edge.
 
-The clock enters at the centre of the south edge. Insertion delay to every flop and SRAM clock pin is at most 2.7 ns at the slow corner, with skew within 0.6 ns. A designed trunk, a held spine on Metal4 and Metal5 from the pin to a buffer at the core centre, feeds the tree builder, which balances every sink below it, gated or not, in leaf clusters of at most 8.
+In 5.0 the two pairs stand side by side by the east edge, flush with the core's north edge. The channels are 130 um high, and a middle region 160 um wide lies between the pairs. Soft placement blockages over both channels leave them to their own slice registers at global placement, and legalization may still use their rows. The banks stand with their lower-left corners at:
+
+=============== ========== ========== ====== ======================== ============================================================
+place           x (um)     y (um)     orient pins                     contents
+=============== ========== ========== ====== ======================== ============================================================
+bank 0          1,126.56   667.46     R0     south, into channel A    even rows, even columns
+channel A                                                             bank 0 and 1 capture registers and the even-row horizontal pass
+bank 1          1,126.56   419.58     MX     north, into channel A    even rows, odd columns
+bank 2          549.60     667.46     R0     south, into channel B    odd rows, even columns
+channel B                                                             bank 2 and 3 capture registers and the odd-row horizontal pass
+bank 3          549.60     419.58     MX     north, into channel B    odd rows, odd columns
+=============== ========== ========== ====== ======================== ============================================================
+
+The free core of 5.0 is a band of about 397 um under the pairs across the full width and a region 528 um wide west of the west pair.
+
+Releases 4.0 and 4.1 have the four macros in one column near the east edge, with its west edge at x = 905.76 um. From north to south banks 0 to 3 stand at y = 795.98, 570.78, 238.14 and 11.34 um, and channel A, the middle region and channel B share the height beside them in the ratio 1:2:1. The middle region holds the cache tags, the compare and the stall driver at its west end beside the column, the vertical pass and the output FIFO, with the keyer pins on the east edge.
+
+Each bank has 30 capture registers, which at 17.28 um each with a free site are wider than the macro's 416.64 um pin edge. They therefore stand in two rows under their ``A_DOUT`` pins, the even bits next to the macro and the odd bits one row beyond.
+
+In 4.0 and 4.1 the region west of the column holds the register port along the west edge, the address generator, the fold stages and the tap generator. In 5.0 the fold unit sits in the south-west, and its stages face the west edge of bank 2 at the mid-height of the band under the pairs. Each fold stage's coordinate registers stand in bit-ordered columns, and the stages are ordered in a U so that the last stage's output ends beside the first stage's input. The resampler's component registers stand in bit-ordered columns in the channels. The slice plan ``flow/slice_plan.tcl`` gives every slice register its site. A script places them before global placement and holds them there to the end of the flow. After routing each must lie within two row heights (7.56 um) of its site, across and up. The fill-port pins sit on the north edge just west of the macros, with their registers beside them.
+
+Insertion delay to every flop and SRAM clock pin is at most 2.7 ns at the slow corner, with skew within 0.6 ns. A designed trunk, a held spine from the clock pin to a centre buffer, feeds the tree builder, which balances every sink below it, gated or not, in leaf clusters of at most 8. In 4.0 and 4.1 the clock enters at the centre of the south edge, and the spine runs on Metal4 and Metal5 to a buffer at the core's centre. In 5.0 the clock pin stands on the south edge at x = 986.40 um, under the centroid of the clock sinks of the global placement and moved clear of the macros and their keep-outs, and the centre buffer stands over the pin at the centroid's height.
 
 The power grid has Metal1 rails, horizontal Metal5 straps, which also cross the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps, which carry the block's supply pins. TopMetal2 is left to the chip. Signals route on Metal1 to Metal5. The static IR drop is at most 3% on each supply.
 
@@ -295,4 +315,4 @@ The RTL of 1.0 was frozen at commit ``a01a0e7``, after the first whole sign-off 
 
 The change of 4.0 is the SRAM wrapper alone: ``sram_1p_256x32`` replaces the two-port wrapper, and ``tile_ram`` changes only in the wrapper's module name. It serves the smaller die. The equivalence run of the 4.0 RTL against the 3.0 RTL, with every wrapper replaced by one black box on both sides, shows that nothing outside the wrapper changed. It cannot show what the wrapper does, which rests on simulation (verification document, section Release 4.0).
 
-The change of 4.1 is not in ``rtl/``. It is a patch that make applies to a copy of the 4.0 sources, and it changes where the clock gates take their test enable and nothing else (section Clock gating and power). It lets scan capture observe the gates' enables, which no scan test of 4.0 can (verification document, section Release 4.1).
+The change of 4.1 changes where the clock gates take their test enable and nothing else (section Clock gating and power). It lets scan capture observe the gates' enables, which no scan test of 4.0 can (verification document, section Release 4.1). Release 4.1 made it as a metal-only change of the 4.0 layout, from a patch applied to a copy of the 4.0 sources at its commit ``5f9f038``. Release 5.0 carries it in ``rtl/`` (commit ``b063e2d``), where the single-port wrapper's comment was also shortened, and nothing else in the RTL changed. The synthesized 5.0 netlist is proved equal to the 4.1 sources, those of ``5f9f038`` with its patch applied, at ``test_mode`` 0 and at ``test_mode`` 1 with ``scan_en`` 0.

@@ -305,6 +305,8 @@ The own checks run on the 3.0 layout: the hit latency (6 cycles), the four-state
 Release 4.0
 -----------
 
+This section describes 4.0 at its release commit ``1611c1b``, where the files and targets it names are found, among them the equivalence with the 3.0 RTL outside the wrappers. ``make release-4.1`` rebuilds 4.0 from commit ``5f9f038`` of 4.1, whose ``make signoff`` runs these checks before those of 4.1.
+
 Release 4.0 keeps the 3.0 function cycle for cycle and changes only the SRAM wrapper (specification, section Memory), so the locked testbench, the model and the vectors do not change. ``design.json`` names the single-port macro, so the bench that sign-off builds simulates the kit's model of it. The twelve runs pass on the 4.0 RTL in 33,310 cycles, as on 3.0.
 
 Sign-off's function checks on the 4.0 RTL (run 31):
@@ -367,7 +369,9 @@ The own checks of 3.0 run on the 4.0 layout, with the wrapper's directed run and
 Release 4.1
 -----------
 
-Release 4.1 takes the test enable of every clock gate from ``scan_en`` instead of ``test_mode`` (specification, section Clock gating and power) and keeps the 4.0 function cycle for cycle with both test pins at 0. make applies ``eco/gate_test_enable/rtl.patch`` to a copy of the 4.0 sources in ``build/eco/gate_test_enable/src``, and the checks below run on that copy, on its synthesized netlist and on the routed 4.1 netlist. ``make gate-checks`` runs the own checks, and ``make signoff`` runs them after those of 4.0 and before the sign-off of the 4.1 configuration.
+This section describes 4.1 at its release commit ``5f9f038``, where the patch, the copy and the ``gate-*`` targets it names are found. They no longer exist on this checkout, whose RTL carries the change (section Release 5.0). ``make release-4.1`` checks the commit out in a git worktree under ``build/release_4_1`` and runs its ``make signoff``, which rebuilds 4.0 and then 4.1 and runs the checks below. The figures of 4.1 are those of run 33.
+
+Release 4.1 takes the test enable of every clock gate from ``scan_en`` instead of ``test_mode`` (specification, section Clock gating and power) and keeps the 4.0 function cycle for cycle with both test pins at 0. There make applies ``eco/gate_test_enable/rtl.patch`` to a copy of the 4.0 sources in ``build/eco/gate_test_enable/src``, and the checks below run on that copy, on its synthesized netlist and on the routed 4.1 netlist. ``make gate-checks`` runs the own checks, and ``make signoff`` runs them after those of 4.0 and before the sign-off of the 4.1 configuration.
 
 Scan capture simulation
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -378,7 +382,7 @@ The reference is the synthesized 4.1 netlist, without scan and with its gates as
 
 There are 403 loads, all drawn from seed 1: 338 captured on ``clk``, 64 on ``cfg_clk``, and one shifted in and out without a capture pulse. 256 are random, 46 are chosen from a pool of 4,096 random loads, and 100 are searched. For each gate and each value of its enable the loads must include at least one, and should include four, in which the gate is at that value and a register behind it holds a value other than its known D, so that a gate stuck at the other value changes a compared bit. Every gate had at least four loads at each value, except the two SRAM capture gates at 1. A bit is masked only where the reference's value is unknown. These are the 11,640 bits of the SRAM capture registers ``u_tile_ram.capture_bank0`` to ``capture_bank3`` in the loads where their gate is open, so the two gates in front of them (``u_tile_ram.u_cg_even_rows`` and ``u_cg_odd_rows``) are checked by their enable-0 loads alone.
 
-The runs that the test's notes record (section Results) used the routed 4.1 netlist (sha256 ed564601), the routed 4.0 netlist (ed348b12), the synthesized 4.1 netlist (245a91ef) and the synthesized 4.0 netlist (950eae5a), each with the same 403 loads:
+The runs that the test's notes record (section Results) used the routed 4.1 netlist (sha256 ed564601), the routed 4.0 netlist (ed348b12), the synthesized 4.1 netlist (245a91ef) and the synthesized 4.0 netlist (950eae5a), each with the same 403 loads. Run 33 gave the same figures for ``capture-sim`` and ``capture-sim-fail``, and ``capture-sim-stuck`` failed there as required.
 
 ================================ ======================= ============ ========== ========== ========== ==================
 target                           netlist                 reference    compared   masked     wrong      result
@@ -397,6 +401,8 @@ A pass shows that the routed netlist, in one capture of either clock, loads ever
 Equivalence
 ^^^^^^^^^^^
 
+The equivalence runs of 4.1 in run 33:
+
 ============================= ============================ ============================== ============================================
 target                        compared                     pins held                      result
 ============================= ============================ ============================== ============================================
@@ -409,23 +415,147 @@ target                        compared                     pins held            
 - The first run proves that the routed 4.1 layout, with the metal change, implements the 4.1 RTL in function.
 - The second compares the same two at ``test_mode`` 1 and ``scan_en`` 0, where every gate follows its enable and the reset synchronizers are bypassed, so that a pass proves capture of the routed netlist equal to that of the 4.1 RTL.
 - The third proves that the 4.1 RTL keeps the 4.0 function.
-- The fourth ends in a proved difference, as it must. The checker names 16 points, all of them latches of clock gates of ``u_cfg_regs`` (``u_cfg_regs.u_cg_program.u_cell:input`` and 15 more), and one output, ``u_tile_ram.u_bank0.u_macro.A_DIN[31]``, an SRAM input. ``eco/gate_test_enable/gated_points.py`` lists from the synthesized netlist the 58 gate latches and the 3,264 registers behind them, and the target fails unless every named point is on that list. A list without the gate latches must fail, and does. The checker names at most 16 differing registers, so the expected set is checked only at the points it names. The run shows that the differences it names are expected ones, and it does not show that every gate differs or that nothing else does. The registers behind all 58 gates are simulated by the capture simulation, against the synthesized netlist and with the exceptions given there, but not proved.
+- The fourth ends in a proved difference, as it must. The checker names 16 points, all of them latches of clock gates of ``u_cfg_regs`` (``u_cfg_regs.u_cg_program.u_cell:input`` and 15 more), and one output, ``u_tile_ram.u_bank0.u_macro.A_DIN[31]``, an SRAM input. ``eco/gate_test_enable/gated_points.py`` (now ``tests/capture/gated_points.py``) lists from the synthesized netlist the 58 gate latches and the 3,264 registers behind them, and the target fails unless every named point is on that list. A list without the gate latches must fail, and does. The checker names at most 16 differing registers, so the expected set is checked only at the points it names. The run shows that the differences it names are expected ones, and it does not show that every gate differs or that nothing else does. The registers behind all 58 gates are simulated by the capture simulation, against the synthesized netlist and with the exceptions given there, but not proved.
 
 Other checks
 ^^^^^^^^^^^^
 
-Fault simulation. ``make -f tests/fault/fault.mk fault-sim`` grades random scan patterns, each one load, one capture of one clock and one unload, against single stuck-at faults on the routed 4.0 and 4.1 netlists, with the clock gate modelled from the state table of the kit's Liberty file. It is test work on the design for test and not part of sign-off. With 16,384 random patterns from seed 1 over one list of 236,584 uncollapsed faults, 4.0 covers 86.23% and 4.1 85.54%. Of the 116 faults on the gates' ``GATE`` pins none is detected in 4.0 and 97 are in 4.1, and the class of undetected faults in the gates' enables falls from 384 to 88. The total falls because in 4.1 the data inputs of a gated register are seen only in patterns that open its gate, and random loads seldom open the register-write decodes of ``u_cfg_regs`` (13 of its 22 gates were never open): 2,055 faults detected in 4.0 are missed in 4.1. Patterns that set the enables, as an ATPG tool makes them, would see those faults, and this simulation makes none. ``make -f tests/fault/fault.mk fault-sim-check`` requires a known detectable fault of a small netlist of kit cells to be found and two redundant ones not, and four bad inputs to fail. Method, classes and what the simulation leaves out are in its notes (Stuck-at fault simulation, section Results).
+Fault simulation. ``make -f tests/fault/fault.mk fault-sim`` grades random scan patterns, each one load, one capture of one clock and one unload, against single stuck-at faults on the routed 4.0 and 4.1 netlists (run 33), with the clock gate modelled from the state table of the kit's Liberty file. It is test work on the design for test and not part of sign-off. With 16,384 random patterns from seed 1 over one list of 236,584 uncollapsed faults, 4.0 covers 86.23% and 4.1 85.54%. Of the 116 faults on the gates' ``GATE`` pins none is detected in 4.0 and 97 are in 4.1, and the class of undetected faults in the gates' enables falls from 384 to 88. The total falls because in 4.1 the data inputs of a gated register are seen only in patterns that open its gate, and random loads seldom open the register-write decodes of ``u_cfg_regs`` (13 of its 22 gates were never open): 2,055 faults detected in 4.0 are missed in 4.1. Patterns that set the enables, as an ATPG tool makes them, would see those faults, and this simulation makes none. ``make -f tests/fault/fault.mk fault-sim-check`` requires a known detectable fault of a small netlist of kit cells to be found and two redundant ones not, and four bad inputs to fail. Method, classes and what the simulation leaves out are in its notes (Stuck-at fault simulation, section Results).
 
-Scan shift. ``make gate-scan-sim`` traces every chain of the routed 4.1 netlist against the 4.0 chain report, since 4.1 keeps the 4.0 chains, and shifts patterns through every chain. Every chain passed: 8 chains at the 4.0 lengths, 747 shift cycles, every bit arrived intact.
+Scan shift. In run 33 ``make gate-scan-sim`` traced every chain of the routed 4.1 netlist against the 4.0 chain report, since 4.1 keeps the 4.0 chains, and shifted patterns through every chain. Every chain passed: 8 chains at the 4.0 lengths, 747 shift cycles, every bit arrived intact.
 
-Four-state reset run. ``make gate-xcheck`` runs the four-state reset run on the 4.1 RTL copy. It passed, with 1,724 ``clk`` and 580 ``cfg_clk`` samples and no unknown output.
+Four-state reset run. ``make gate-xcheck`` ran the four-state reset run on the 4.1 RTL copy in run 33. It passed, with 1,724 ``clk`` and 580 ``cfg_clk`` samples and no unknown output.
 
-Bench, coverage and mutants. The sign-off of the 4.1 configuration (run 33) runs the locked bench, coverage and mutants on the 4.1 copy, with the limits of 4.0, and CI runs the same function checks of the copy beside those of 4.0 (``make function-ci``). Their results are those of run 33, and this document gives no figure of them.
+Bench, coverage and mutants. The sign-off of the 4.1 configuration (run 33) runs the locked bench, coverage and mutants on the 4.1 copy, with the limits of 4.0, and CI at that commit ran the same function checks of the copy beside those of 4.0 (``make function-ci``). Their results are those of run 33, and this document gives no figure of them.
+
+Release 5.0
+-----------
+
+Release 5.0 is the 4.1 block laid out again in a 2:1 die for a second chip's slot. The change of 4.1, under which the units that hold clock gates take ``scan_en`` for the gates' test enable while ``reset_sync`` keeps ``test_mode`` as its bypass select, is now in ``rtl/`` (commit ``b063e2d``), and the single-port wrapper's comment was shortened to the hazard and the action. Nothing else in the RTL changed. The locked testbench, the model and the vectors are therefore those of 4.1, and the same runs check the function. The checks below ran on the 5.0 layout built from the committed files, in run 36. Apart from ``fault-sim-check``, which CI runs, and ``path-classes``, ``make signoff`` runs them all, as the own checks (``own-checks``), the view check and the equivalence targets, before the sign-off run. The whole sign-off with ``--record`` gave SIGNOFF PASS (30 checks), with 0 DRC markers of 862 rules and LVS clean.
+
+Function
+^^^^^^^^
+
+Sign-off's bench, coverage and mutant checks run the twelve runs of the locked testbench on the 5.0 RTL, as they ran on the 4.1 copy, and they are part of run 36. This document gives no coverage or mutant figure of 5.0. CI runs the same checks (``make signoff-ci``) and no longer runs those of the 4.1 copy.
+
+The own simulation checks passed on the 5.0 RTL in run 36:
+
+====================== ======================================================================================
+target                 result
+====================== ======================================================================================
+``latency``            hit latency 6 cycles, limit 7
+``xcheck``             1,724 ``clk`` and 580 ``cfg_clk`` samples, none unknown
+``xweight``            pass in each of the four banks
+``read-check``         pass, the twelve runs and both directed runs
+``bench-mutants``      all three mutants fail on the output FIFO's assertion
+``wrapper-check``      pass, all four cases
+``wrapper-mutants``    all 27 mutants fail their case with the message given
+====================== ======================================================================================
+
+The wrapper's shorter comment moves its assertion up by five lines, so the expected message of the mutant ``read_meets_last_beat`` in ``tests/cases/wrapper_mutants.txt`` changed from ``assertion sram_1p_256x32.sv:46`` to ``assertion sram_1p_256x32.sv:41``. No other line of the list changed.
+
+Equivalence
+^^^^^^^^^^^
+
+=============================== =============================================== ============================== ===========================================
+target                          compared                                        pins held                      result
+=============================== =============================================== ============================== ===========================================
+``equivalence``                 routed 5.0 netlist, 5.0 RTL                     ``test_mode`` 0, ``scan_en`` 0 equal (exit 0)
+``equivalence-test-mode``       routed 5.0 netlist, 5.0 RTL                     ``test_mode`` 1, ``scan_en`` 0 equal (exit 0)
+``equivalence-release``         synthesized 5.0 netlist, 4.1 sources            ``test_mode`` 0, ``scan_en`` 0 equal (exit 0)
+``equivalence-release``         synthesized 5.0 netlist, 4.1 sources            ``test_mode`` 1, ``scan_en`` 0 equal (exit 0)
+``equivalence-release-fail``    synthesized 5.0 netlist, 4.0 sources            ``test_mode`` 1, ``scan_en`` 0 a proved difference (exit 1), as required
+=============================== =============================================== ============================== ===========================================
+
+``make signoff`` runs the first two on the routed netlist, and CI runs them on the placed one. The 4.1 sources are ``rtl/`` of commit ``5f9f038`` with that commit's ``eco/gate_test_enable/rtl.patch`` applied, and the 4.0 sources are the same files without the patch. Both are taken from git (``git archive``), so a checkout without the commit fails plainly. The release runs thus prove the netlist synthesized from the 5.0 RTL equal to release 4.1's RTL in function and in capture.
+
+The failing case ends in a proved difference at 1 output and 16 registers. Every one of them is on the list that ``tests/capture/gated_points.py`` writes from the synthesized netlist: the latches of the 58 gates, the registers behind them and any output. A list without the latches must fail, and does. As at 4.1, the checker names at most 16 differing registers, so the expected set is checked only at the points that it names.
+
+Scan
+^^^^
+
+The scan shift (``make scan-sim-routed``) traced the eight chains of the routed 5.0 netlist against the layout's own chain report and shifted patterns through them in 747 shift cycles, and every bit arrived intact. The chains hold 490, 490, 491, 490, 491, 490, 491 and 83 flops, chain 7 on ``cfg_clk``.
+
+The capture simulation (``make capture-sim``, test notes *Scan capture*) ran 403 loads on the routed 5.0 netlist against the synthesized 5.0 netlist. Its failing cases are copies of the same netlist.
+
+======================== =========================================== ========== ====================================================
+target                   netlist                                     wrong      result
+======================== =========================================== ========== ====================================================
+``capture-sim``          routed 5.0                                  0          PASS, 1,405,308 bits compared, 11,640 masked
+``capture-sim-fail``     routed 5.0, every ``SCE`` on ``test_mode``  430,126    failed as required, every wrong bit behind a gate
+                         as in 4.0                                              closed in its load
+``capture-sim-stuck``    routed 5.0, every ``GATE`` tied low         105,286    failed as required, every wrong bit behind a gate
+                                                                                open in the reference
+======================== =========================================== ========== ====================================================
+
+In ``capture-sim-stuck`` 56 of 56 gates fail in their enable-1 load. The two SRAM capture gates have no enable-1 load that can fail, as at 4.1.
+
+The fault simulation (``make fault-sim``, test notes *Stuck-at fault simulation*) grades 16,384 random patterns from seed 1 on the routed 5.0 netlist. It detects 84.83% of 237,138 faults, against 85.54% of 236,584 faults for 4.1 (run 33). The two layouts give different fault lists, so only the coverage stands side by side. ``FAULT_RELEASES`` picks the releases, 5.0 alone by default. 4.1 is read from the worktree of ``make release-4.1``, and it was not run again here. ``make fault-sim-check`` passes its small cases.
+
+The fault simulator had to change for 5.0. Chain 7 ends on ``u_cfg_port.cfg_rdata[31]``, which also drives the ``cfg_rdata[31]`` port through repeaters, and the simulator stopped because it required ``scan_out`` to be the only end of a chain's last flop. It now accepts a last flop that also drives a functional output, and requires the chain's ``scan_out`` port to be among the ends that it reaches.
+
+``make sce-paths`` times ``scan_en`` against its 30 ns bound at every clock gate's ``SCE`` and every scan select of the routed layout, on the hand-off parasitics of both corners. The latest ``SCE`` arrival is 5.506 ns (``u_cfg_regs.u_cg_step_yx``), with a worst slack of 25.187 ns. Over every endpoint the worst setup slack is 26.138 ns, at a scan select, and the worst hold at the fast corner is +0.200 ns. For 4.1 (run 33) the latest ``SCE`` arrival was 5.984 ns and the worst hold +0.216 ns. ``make sce-paths-fail`` sets the bound to 1 ns and fails, as required.
+
+Layout
+^^^^^^
+
+The utilization check (``make utilization-check``) holds the outline target of the release that ``OUTLINE_RELEASE`` in ``flow/config.mk`` names. For 4.1 that is the specification's 3:2 core, and for 5.0 the second chip's 2:1 slot, which fixes the die. The check fails if the width of the die (5.0) or of the core (4.1) differs from the aspect times its height by more than one row plus one site (4.26 um), if the floorplan's utilization is off 53% by more than 0.5 points, or if placement lies outside the range from the floorplan's utilization to 58%. Release 5.0 does not have the specification's 3:2 outline, by design, and 4.1 keeps it.
+
+============================ ===================================================================================================
+target                       result (run 36)
+============================ ===================================================================================================
+``utilization-check``        die 1,595.16 x 797.58 um, ratio 2.0000, 53.01% at the floorplan, 57.05% placed
+``utilization-check-fail``   the die of a 2:1 core (1,581.72 x 805.14 um) fails at 1.9645:1, 28.56 um off, and ``DIE_ASPECT``
+                             1.2 fails against the release's target
+``pin-check``                PASS against the 4.1 LEF in ``views/release_4_1``, 0 differences in names, sides, layers and order
+                             (84 pins north, 34 east, 20 south, 82 west and 2 supply)
+``pin-check-fail``           every bad copy fails with its status and kind of line
+``slice-check``              492 of 492 slice registers on their sites, largest sideways shift 0.0 um
+``spare-check``              142 clusters, 990 spares and 284 tie cells, every logic cell within 134.7 um of a spare of every
+                             kit cell (reach 165 um)
+``spare-check-fail``         every bad copy fails
+``feed-points-check``        the committed points equal the layout's, 820 on ``VDD`` and 882 on ``VSS``, 1,702 in all (4.0
+                             and 4.1: 1,704)
+``clock-check``              ``clk`` insertion 1.620 to 1.947 ns, skew 0.327 ns (limits 2.7 and 0.6 ns), ``cfg_clk`` 0.702 to
+                             0.791 ns, skew 0.089 ns, ``A_CLK`` to its capture registers at most 0.074 ns apart (bank 3, limit
+                             0.2 ns)
+``stall-check``              1,327 stall nets, no delay cell
+``sram-paths``               every path met (table below)
+``path-classes``             no ``clk`` setup endpoint below 0.1 ns of slack from the clock tree on
+``view-check``               PASS, slow and fast Liberty views and the LEF
+============================ ===================================================================================================
+
+The clock check runs at the slow corner on the hand-off parasitics, derated. The widest gaps between ``A_CLK`` and its 30 capture registers are 0.060, 0.038, 0.054 and 0.074 ns for banks 0 to 3 (4.0: 0.109 ns, and insertion 1.640 to 1.995 ns with skew 0.355 ns).
+
+``make sram-paths`` times the SRAM paths of the routed layout on the hand-off parasitics:
+
+================================================= ============ ============
+path                                              setup        hold
+================================================= ============ ============
+read, ``A_CLK`` to the capture registers          +0.715 ns
+stall to ``A_MEN``                                +0.638 ns    +0.236 ns
+``A_REN``                                         +3.928 ns    +0.248 ns
+``A_WEN``                                         +3.766 ns    +0.208 ns
+``A_ADDR``                                        +3.290 ns    +0.193 ns
+fill data, north pins to ``A_DIN``                +4.799 ns    +0.175 ns
+================================================= ============ ============
+
+The stall path to ``A_MEN`` has less setup slack than in 4.0 (+0.983 ns) and more hold slack (+0.179 ns), with no delay cell on its 1,327 nets.
+
+The feed points were made again over the 5.0 die at the first chip's TopMetal2 strap plan (pitch 37.8 um, width 5.0 um, first ``VDD`` strap at y = 39.69 um, first ``VSS`` strap at 20.79 um). Sign-off's static drop fed there is 0.051% on ``VDD`` and 0.050% on ``VSS`` against a limit of 3% (4.1: 0.040% and 0.037%, run 33). The second chip's TopMetal2 plan and the block's share of the drop are assumed, not given, and the second chip must confirm them.
+
+Not run
+^^^^^^^
+
+- The checks that belong to 4.0 and 4.1 alone, the ``gate-*`` targets and 4.0's equivalence with the 3.0 RTL, no longer exist on this checkout. ``make release-4.1`` runs them in its worktree, and the 4.1 figures in this document are those of run 33.
+- ``make fault-sim`` with ``FAULT_RELEASES`` naming 4.1 was not run for this document.
+- The following targets are not part of ``make signoff``, and no run of them on 5.0 is given here: ``bench`` and ``bench-verilator`` (the bench with its state checks), ``bench-negative``, ``xcheck-negative``, ``xweight-negative``, ``read-mutants``, ``equivalence-fail``, ``equivalence-test-mode-fail``, ``scan-sim-fail``, ``view-check-fail``, ``checks-fail`` with ``routed-checks-fail``, and ``grid-check``.
+- 4.1's layer and mask comparisons have no counterpart, since every mask of 5.0 is new.
 
 Not checked
 -----------
 
-The project keeps no list of open items, since none is open. The outcome of ``field_start`` rising at the first sampling edge after ``rst_n``, and the swap's edge itself, are checked only on the design's registers, in ``make bench`` and ``make bench-verilator``; sign-off's runs of the bench check what the ports show. A copy of the RTL whose ``field_start`` samples reset to 0, so that a rise at the first sampling edge and a level held through ``rst_n`` are events, passes every check of the reset run but the state check, as it must: no port shows it.
+Sign-off holds no pending row. What the checks leave open is listed below. The outcome of ``field_start`` rising at the first sampling edge after ``rst_n``, and the swap's edge itself, are checked only on the design's registers, in ``make bench`` and ``make bench-verilator``; sign-off's runs of the bench check what the ports show. A copy of the RTL whose ``field_start`` samples reset to 0, so that a rise at the first sampling edge and a level held through ``rst_n`` are events, passes every check of the reset run but the state check, as it must: no port shows it.
 
 Known weaknesses:
 
@@ -434,7 +564,7 @@ Known weaknesses:
 
 - the unknown-output test does not catch an unknown ``px_ready``. The output register loads under an ``if``, which keeps its old value in four-state simulation on an unknown condition, so ``px_valid`` stays known and the run fails only on its pixel count.
 - RTL simulation cannot show the mixed-bit case of a ``cfg_rst_n`` during a write, in which some held bits load and others do not. The cdc run sees each write performed whole or not at all.
-- equivalence checking holds ``scan_en`` at 0, so the shift paths are compared only by the scan shift test, and capture cycles are simulated only by the capture simulation of release 4.1, on the gate-level netlists. Glitches on clocks and resets and the crossings between the two clocks are not judged by the equivalence checker.
+- equivalence checking holds ``scan_en`` at 0, so the shift paths are compared only by the scan shift test, and capture cycles are simulated only by the capture simulation (from release 4.1), on the gate-level netlists. Glitches on clocks and resets and the crossings between the two clocks are not judged by the equivalence checker.
 - the hit latency test reads four signals inside the design (the last fold stage's valid bit, the pipeline enable, the port register's load and the FIFO's empty flag), so it depends on their names.
 - release 4.0: the macro's behaviour on a write, ``A_DOUT`` holding the last word read with ``A_REN`` at 0 and writing through with ``A_REN`` at 1, comes from the kit's model. The datasheet does not say what the silicon does on a write with ``A_REN`` at 1.
 - release 4.0: ``A_DLY`` tied to 0 is seen by no simulation, since the model ignores the pin, so its value is unchecked.
@@ -446,6 +576,13 @@ Known weaknesses:
 - release 4.1: the enable at 1 of ``u_tile_ram.u_cg_even_rows`` and ``u_cg_odd_rows``, and a fault that keeps either gate closed, cannot be seen by a one-clock capture, since the registers behind them take the SRAM outputs. Their enable-0 failure on 4.0 shows only where the SRAM model's word differs from the held bit.
 - release 4.1: the beat gate's enable is the ``fs_data_valid`` input. The capture simulation drives every input, but on the chip the gate is tested only where the patterns control that pin in capture.
 - release 4.1: the proved difference between the 4.1 and 4.0 RTL at ``test_mode`` 1 is checked against the expected set only at the 16 points and the one output that the checker names.
-- release 4.1: the capture simulation runs without delays and never pulses both clocks, so the settling of ``scan_en`` at the ``SCE`` pins rests on ``make gate-sce-paths`` (physical design document, section Clock gate test enable from scan_en) and the tester's sequence.
+- release 4.1: the capture simulation runs without delays and never pulses both clocks, so the settling of ``scan_en`` at the ``SCE`` pins rests on the bound that ``make gate-sce-paths`` checked at 4.1 and ``make sce-paths`` checks from 5.0 (physical design document, section Clock gate test enable from scan_en) and on the tester's sequence.
 - release 4.1: the stuck copy of the capture simulation ties all 58 enables low at once, and a single gate's enable stuck at one value is simulated only by the fault simulation, which is not part of sign-off.
 - release 4.1: ``ID`` is 0x4B44_5603 in 4.0 and 4.1, so no register tells the two revisions apart, while each fails the other's scan patterns.
+- release 4.1: the reset paths are not tested by scan, since both resets are held inactive in capture. This holds for 5.0 as well.
+- release 5.0: ``ID`` is 0x4B44_5603 in 5.0 too, so no register tells 4.0, 4.1 and 5.0 apart. The chip must know which block it carries.
+- release 5.0: the proved difference between the 5.0 netlist and the 4.0 sources at ``test_mode`` 1 is checked against the expected set only at the 16 registers and the one output that the checker names.
+- release 5.0: the fault simulation uses random patterns alone, so the chip's ATPG reach is not shown. Its 5.0 and 4.1 figures come from different netlists and fault lists and stand side by side as coverage alone.
+- release 5.0: no small case of ``fault-sim-check`` holds a chain whose last flop also drives a functional output, so the simulator's change for chain 7 was seen to work on the 5.0 netlist alone.
+- release 5.0: the second chip's slot size, its TopMetal2 strap plan and the block's share of the drop are assumptions taken from the plan and the first chip. The drop of run 36 and the outline checks rest on them.
+- release 5.0: the power budget by unit and kind was written down after the first 5.0 layout (run 35), from the plan's figures alone, not before layout.
