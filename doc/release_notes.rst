@@ -15,7 +15,7 @@ It contains:
 - the hand-off views in ``views/``, and the 4.1 views in ``views/release_4_1/``, whose LEF is the reference of the pin check;
 - ``make release-4.1``, which rebuilds 4.0 and 4.1 from their commit in a worktree.
 
-The whole sign-off of the 5.0 layout gave SIGNOFF PASS with 30 checks passed (run 36 in ``runs/``): die 1,272,268 um2, 27.93 mW and 6,352 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.340 ns, hold +0.113 ns, shift and capture +0.981 ns, 0 DRC markers, LVS clean, drop 0.051%. Every own check passed on that layout: the capture simulation passes 403 loads, the fault simulation finds 84.83% of 237,138 faults, and the routed netlist and the RTL are proved equal at ``test_mode`` 0 and 1.
+The whole sign-off of the 5.0 layout gave SIGNOFF PASS with 30 checks passed (run 36 in ``runs/``): die 1,272,268 um2, 27.93 mW and 6,352 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.340 ns, hold +0.113 ns, shift and capture +0.981 ns, 0 DRC markers, LVS clean, drop 0.051%. Every own check passed on that layout: the capture simulation passes 403 loads, the fault simulation finds 84.83% of 237,138 faults, and the routed netlist and the RTL are proved equal at ``test_mode`` 0 and 1. The release is commit ``2514eff``. On a clean checkout of it, ``make signoff`` gave SIGNOFF PASS with every own check passing and the record check matching run 36, and the release run gave SIGNOFF PASS with nothing open (run 38 in ``runs/``).
 
 Release 5.0 leaves open what 4.1 leaves open (below), and also:
 

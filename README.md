@@ -40,7 +40,7 @@ Release 5.0 does not have the specification's 3:2 outline, by design: it fills t
 
 **Release 5.0** is the 4.1 block laid out again in a 2:1 die for the second chip's slot, with every mask new. Function, registers, ports, `ID` 0x4B44_5603, clocks, port budgets, the SRAMs, the test modes and every clock gate's test enable from `scan_en` are those of 4.1; that change is now in `rtl/`, and the 5.0 RTL is proved equal to the 4.1 sources of commit `5f9f038` at `test_mode` 0 and 1. The die is derived at 2:1 from the netlist at 53%, and the four SRAMs stand as two pairs side by side by the north-east, each facing across its own channel (`doc/physical.rst`, section Release 5.0; `doc/integration.rst`, section Release 5.0 in the 2:1 slot). The review of the plan is in `doc/design_review.rst` (rows S71 to S90).
 
-The figures of the 5.0 column come from run 36 (`runs/36_release_5_0_layout.rst`): every own check and the whole sign-off with `--record` on the layout built from the files of commit `56ffb12`, which gave **SIGNOFF PASS** (30 checks passed). The arrangements and power tries that led to it are run 35. The 4.1 column is run 33's; `make release-4.1` rebuilt 4.0 and 4.1 from `5f9f038` and gave SIGNOFF PASS for both, with the record checks matching run 33 (run 37). The release run of 5.0, `make signoff` on a clean checkout followed by `signoff run signoff/khanka_dve.toml --release`, has not run yet at this commit; this section names the release commit once both pass.
+The figures of the 5.0 column come from run 36 (`runs/36_release_5_0_layout.rst`): every own check and the whole sign-off with `--record` on the layout built from the files of commit `56ffb12`, which gave **SIGNOFF PASS** (30 checks passed). The arrangements and power tries that led to it are run 35. The 4.1 column is run 33's; `make release-4.1` rebuilt 4.0 and 4.1 from `5f9f038` and gave SIGNOFF PASS for both, with the record checks matching run 33 (run 37). **Release 5.0 is commit `2514eff`**; the commits after it are records and documents only. On a fresh clone of it, `make signoff` rebuilt 5.0 in 34.6 minutes and gave **SIGNOFF PASS** with every own check passing, the record check matching run 36 and the final DEF equal to run 36's, and `signoff run signoff/khanka_dve.toml --release` then gave SIGNOFF PASS with nothing open (`runs/38_release_5_0.rst`).
 
 Release 5.0 leaves open what 4.1 left open, and the assumptions of the second chip's slot: its size, its TopMetal2 plan and the block's share of the drop are taken from the plan and the first chip and must be confirmed. The list of open items, each with its reason, is in `doc/release_notes.rst` (sections Release 5.0 and Known limitations). No item is pending, so the project keeps no pending list.
 
@@ -50,9 +50,9 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's tests, the vector check, the fault simulator's small cases, the sign-off command's lock, design, bench, coverage and mutant checks, the read checker with its directed runs, the single-port wrapper's directed run and its mutants, the flow through global placement, the floorplan and utilization checks with the utilization check's failing cases, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1), the equivalence of the RTL with the 4.1 sources of the release commit and its failing case on the 4.0 sources, and the early sign-off run on the placed DEF.
+It runs the model's tests, the vector check, the fault simulator's small cases, the sign-off command's lock, design, bench, coverage and mutant checks, the read checker with its directed runs, the single-port wrapper's directed run and its mutants, the flow through global placement, the floorplan and utilization checks with the utilization check's failing cases, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1), the equivalence of the RTL with the 4.1 sources of the release commit and its failing case on the 4.0 sources, and the early sign-off run on the placed DEF. It took 10.1 minutes on 15 cores in a fresh clone of commit `2514eff`, with an otherwise empty environment.
 
-`make signoff` rebuilds release 5.0 from a clean checkout: the layout to GDS with its post-route timing ECO, the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC for the three modes, the slice plan and the spare table, each naming layout revision 5.0), every own check (`make own-checks`), the view check, the equivalence runs and the whole sign-off run in `build/signoff/khanka_dve`. `make release-4.1` checks out `5f9f038` in a git worktree under `build/release_4_1` and runs its own `make signoff`, which rebuilds 4.0 and 4.1 (72.1 minutes, run 37); that commit's `make release-3.0` reaches 3.0 and every release before. The other targets are listed in `tools/README.rst`.
+`make signoff` rebuilds release 5.0 from a clean checkout: the layout to GDS with its post-route timing ECO, the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC for the three modes, the slice plan and the spare table, each naming layout revision 5.0), every own check (`make own-checks`), the view check, the equivalence runs and the whole sign-off run in `build/signoff/khanka_dve`. It took 34.6 minutes on 15 cores in a fresh clone (run 38), most of it in the DRC. `make release-4.1` checks out `5f9f038` in a git worktree under `build/release_4_1` and runs its own `make signoff`, which rebuilds 4.0 and 4.1 (72.1 minutes, run 37); that commit's `make release-3.0` reaches 3.0 and every release before. The other targets are listed in `tools/README.rst`.
 
 The project needs the installed `signoff` command, which is the project's sign-off (only its SIGNOFF PASS signs the block off); OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 kit in `$PDK_ROOT`; Verilator, Yosys, OpenROAD and KLayout; and the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`, which holds everything tool-specific. `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files, and a layout stage runs again only when the content of its inputs changes.
 
