@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Writes flow/slice_plan.tcl: the site of every fold-stage coordinate register
-and resampler component register, as offsets from the macros, from the netlist
-and the LEFs.
+"""Writes flow/slice_plan.tcl: the site of every fold-stage coordinate register,
+capture register with its held copy and select, and resampler component
+register, as offsets from the macros, from the netlist and the LEFs.
 
 usage: slice_plan.py NETLIST SRAM_LEF CELL_LEF > flow/slice_plan.tcl
 
@@ -36,16 +36,19 @@ def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
     netlist, sram_lef, cell_lef = sys.argv[1:]
-    registers = set(re.findall(r"\\(\S+?\[\d+\])\$\S*\s*\(", open(netlist).read()))
+    text = open(netlist).read()
+    registers = set(re.findall(r"\\(\S+?\[\d+\])\$\S*\s*\(", text))
+    registers |= set(re.findall(r"^\s*sg13g2_\w+\s+\\([^\s$]+)\s+\(", text, re.M))
     lef = open(sram_lef).read()
     macro_width = float(re.search(r"SIZE\s+([\d.]+)\s+BY", lef).group(1))
-    match = re.search(r"MACRO sg13g2_sdfrbpq_1.*?SIZE\s+([\d.]+)", open(cell_lef).read(), re.S)
-    flop_width = float(match.group(1))
+    cells = open(cell_lef).read()
+    flop_width = float(re.search(r"MACRO sg13g2_sdfrbpq_1.*?SIZE\s+([\d.]+)", cells, re.S).group(1))
+    select_width = float(re.search(r"MACRO sg13g2_mux2_1.*?SIZE\s+([\d.]+)", cells, re.S).group(1))
     sites = []
 
     def add(name, anchor, dx, dy):
         if name not in registers:
-            sys.exit(f"{name} is not a register of the netlist")
+            sys.exit(f"{name} is not a register or kit cell of the netlist")
         sites.append((name, anchor, dx, dy))
 
     # fold stages in a U: the top arm runs west, the bottom arm comes back east,
@@ -64,22 +67,28 @@ def main():
             add(f"{word}[{bit}]", "fold", dx, dy)
 
     # channels: capture registers in the rows beside each bank's pins, under
-    # their A_DOUT pins, and the component columns midway between the banks.
+    # their A_DOUT pins, each with its select east of it and its held copy in
+    # the rows beyond, and the component columns midway between the banks.
     # Where the 30 registers are wider than the macro's pin edge, the even bits
     # take the row next to the macro and the odd bits the row beyond it.
-    layers = 1 if 30 * (flop_width + SITE) <= macro_width else 2
+    pitch = flop_width + SITE + select_width + SITE
+    layers = 1 if 30 * pitch <= macro_width else 2
     for bank, below in ((0, True), (1, False), (2, True), (3, False)):
         for layer in range(layers):
             bits = list(range(layer, 30, layers))
             places = [pin_x(lef, f"A_DOUT[{bit}]") - flop_width / 2 for bit in bits]
             for index in range(1, len(bits)):
-                places[index] = max(places[index], places[index - 1] + flop_width + SITE)
-            places[-1] = min(places[-1], macro_width - flop_width - SITE)
+                places[index] = max(places[index], places[index - 1] + pitch)
+            places[-1] = min(places[-1], macro_width - pitch)
             for index in range(len(bits) - 2, -1, -1):
-                places[index] = min(places[index], places[index + 1] - flop_width - SITE)
-            dy = -(HALO + (1.5 + layer) * ROW) if below else HALO + (0.6 + layer) * ROW
-            for index, bit in enumerate(bits):
-                add(f"u_tile_ram.capture_bank{bank}[{bit}]", f"bank{bank}", places[index], dy)
+                places[index] = min(places[index], places[index + 1] - pitch)
+            for row, kind in ((layer, "capture"), (layers + layer, "held")):
+                dy = -(HALO + (1.5 + row) * ROW) if below else HALO + (0.6 + row) * ROW
+                for index, bit in enumerate(bits):
+                    add(f"u_tile_ram.{kind}_bank{bank}[{bit}]", f"bank{bank}", places[index], dy)
+                    if kind == "capture":
+                        add(f"u_tile_ram.gen_select[{bit}].u_select{bank}", f"bank{bank}",
+                            places[index] + flop_width + SITE, dy)
     for anchor, horizontal in (("channel_a", "u_resampler.horizontal_even"), ("channel_b", "u_resampler.horizontal_odd")):
         for component in range(3):
             pins = [pin_x(lef, f"A_DOUT[{bit}]") for bit in range(10 * component, 10 * component + 10)]

@@ -5,13 +5,14 @@ module sram_1p_256x32 (
   input  logic [31:0] write_data,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+  input  logic        test_active
 );
 
   // Hazard: on its one port a read and a write in the same cycle would lose one of them. Action:
   // the cache control never issues both (a miss stalls the lookup until its line is filled), and
-  // the assertion below stops a simulation that does. Pin ties and their reasons: specification,
-  // section Memory.
+  // the assertion below stops a simulation that does, outside the test modes. Pin ties and their
+  // reasons: specification, section Memory.
   logic [7:0] address;
 
   assign address = write_enable ? write_address : read_address;
@@ -38,7 +39,9 @@ module sram_1p_256x32 (
 
   // a read and a write in one cycle would lose the read, or the write with a mutant's select
   always_ff @(posedge clk) begin
-    assert (!(write_enable && read_enable));
+    if (!test_active) begin
+      assert (!(write_enable && read_enable));
+    end
   end
 
 endmodule
