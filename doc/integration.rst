@@ -80,7 +80,7 @@ The chip may place its grid at another offset with the same pitch. The crossings
 Clocks
 ------
 
-In 4.0 and 4.1 ``clk`` enters at the centre of the south edge, and in 5.0 at x = 986.40 um on the south edge (section Release 5.0 in the 2:1 slot). It must be 148.5 MHz (6.734 ns). ``cfg_clk`` enters on the west edge, is 50 MHz (20 ns) and is asynchronous to ``clk``. In scan shift and capture both run at 25 MHz (40 ns), and a capture cycle pulses one of them once (section Test).
+In 4.0 and 4.1 ``clk`` enters at the centre of the south edge, and in 5.0 at x = 986.40 um on the south edge (section Release 5.0 in the 2:1 slot). It must be 148.5 MHz (6.734 ns). ``cfg_clk`` enters on the west edge, is 50 MHz (20 ns) and is asynchronous to ``clk``. The core needs ``cfg_clk`` only for a register transfer, so it may stop while ``cfg_req`` and ``cfg_ack`` are 0, and the engine and field sequencing go on. In scan shift and capture both run at 25 MHz (40 ns), and a capture cycle pulses one of them once (section Test).
 
 The insertion delay from each clock pin to the block's registers and SRAM clock pins is:
 
@@ -135,7 +135,7 @@ Resets and start-up
 ============== =========== ==================================== ==========================================
 reset          domain      minimum length                       first sampling of the domain's inputs
 ============== =========== ==================================== ==========================================
-``rst_n``      ``clk``     4 ``clk`` cycles (28.6 ns)           third rising ``clk`` edge after release
+``rst_n``      ``clk``     4 ``clk`` cycles (26.9 ns)           third rising ``clk`` edge after release
 ``cfg_rst_n``  ``cfg_clk`` 3 ``cfg_clk`` cycles (60 ns)         third rising ``cfg_clk`` edge after release
 ============== =========== ==================================== ==========================================
 

@@ -11,7 +11,7 @@ Release 4.0 puts each tile bank on a single-port SRAM in a smaller die and chang
 
 Release 4.1 changes nothing that software sees. Its ports, registers, values and behaviour at the ports are those of release 4.0 cycle for cycle, ``ID`` included (still 0x4B44_5603), and so are the timing of the register port and every port budget. It changes only which test pin drives the test enable of the clock gates (integration notes, section Test).
 
-This document holds unchanged for release 5.0, whose ports, registers, outcomes and port timing are those of release 4.1.
+Release 5.0 has the ports, registers, outcomes and port timing of release 4.1.
 
 Ports
 -----
@@ -76,7 +76,7 @@ In functional operation ``test_mode`` and ``scan_en`` are 0. The scan chains are
 Frame-store fill port
 ---------------------
 
-A request names one 8x8 source tile. ``fs_req_valid`` rises with ``fs_req_tile_x`` and ``fs_req_tile_y`` and falls on the edge of the transfer. At most one request is outstanding. After the request transfer the frame store returns exactly 32 beats, in order, each taken when ``fs_data_valid`` and ``fs_data_ready`` are both 1. Beat k (0 to 31) carries row k / 4 of the tile, columns 2(k mod 4) in bits 31:0 and 2(k mod 4) + 1 in bits 63:32. Pixel words use bits 29:0; bits 31:30 are stored and never used.
+A request names one 8x8 source tile. ``fs_req_valid`` rises with ``fs_req_tile_x`` and ``fs_req_tile_y`` and falls on the edge of the transfer. At most one request is outstanding. After the request transfer the frame store returns exactly 32 beats, in order, each taken when ``fs_data_valid`` and ``fs_data_ready`` are both 1. Beat k (0 to 31) carries row k / 4 of the tile, columns 2(k mod 4) in bits 31:0 and 2(k mod 4) + 1 in bits 63:32. A pixel word holds its three components in bits 29:20, 19:10 and 9:0, as ``px_data`` does. Bits 31:30 are stored and never used.
 
 ``fs_data_ready`` rises on the first edge after the edge of the request transfer, so the first beat can be taken one edge later, and falls on the edge that takes the 32nd beat. It is 0 at all other times, so a beat offered outside a fill is never taken. Any delay between beats is allowed. The next request is raised no earlier than the edge after the 32nd beat.
 
@@ -92,7 +92,14 @@ Register port
 
 A transfer is four-phase. The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and, for a write, ``cfg_wdata``, and holds them until ``cfg_ack`` rises. ``cfg_rdata`` is valid while ``cfg_ack`` is 1. The host then drops ``cfg_req``, and ``cfg_ack`` falls after it. ``cfg_ack`` never falls while ``cfg_req`` is 1, except on ``cfg_rst_n``. The next request may be raised once ``cfg_ack`` is 0. A request is taken on a ``cfg_clk`` edge at which ``cfg_req`` is 1 and the port is idle; the block copies the address, direction and write data at that edge, so the host may change them once ``cfg_ack`` has risen. Every write is acknowledged, including a refused one.
 
-A transfer takes the request through a two-flop synchronizer into ``clk``, one ``clk`` cycle for the access, and the acknowledge through a two-flop synchronizer back into ``cfg_clk``: about 4 ``clk`` cycles plus 4 ``cfg_clk`` cycles from request to acknowledge.
+A transfer takes the request through a two-flop synchronizer into ``clk``, one ``clk`` cycle for the access, and the acknowledge through a two-flop synchronizer back into ``cfg_clk``. With synchronizers that resolve at once, the timing is as follows:
+
+- the access lands on the third ``clk`` edge after the ``cfg_clk`` edge that takes the request;
+- ``cfg_ack`` rises on the third or fourth ``cfg_clk`` edge after that edge (60 or 80 ns);
+- ``cfg_ack`` falls on the first ``cfg_clk`` edge that samples ``cfg_req`` at 0;
+- the port takes the next request no earlier than the third or fourth ``cfg_clk`` edge after the edge on which ``cfg_ack`` rose.
+
+A synchronizer that resolves late adds one cycle of its receiving clock. If ``clk`` stops during a transfer, the request stays pending in ``cfg_clk``, and the access is performed once, when ``clk`` runs again.
 
 Registers
 ---------
@@ -149,7 +156,7 @@ Software writes the shadow set, then writes 1 to ``CONTROL`` bit 0, which sets `
 
 A commit that is made after a start event and before its swap is not used by that swap; it waits for the next start event. A second start event before the swap merges with the first and records ``COMMIT`` again.
 
-The delays count rising edges of ``clk`` from edge 0, the first edge that samples ``field_start`` at 1 after a 0; the start event is the cycle after edge 0. Edge 1 sets ``START_PENDING`` and records ``COMMIT``. If the previous field has already left (``FIELD_ACTIVE`` is 0), the swap is the cycle between edges 1 and 2, and the active set, ``COMMIT``, ``START_PENDING``, ``FIELD_ACTIVE`` and the tags change on edge 2: the swap lands 2 cycles after the edge that first samples ``field_start`` at 1. The first pixel drawn with the new set is offered at the pixel port on edge 55, 53 cycles after the swap, and can be taken on edge 56, at the earliest. The earliest needs a program of at most ``FOLD_STAGES`` steps, a first footprint within one tile, ``fs_req_ready`` at 1 when the tile request rises on edge 15, and ``fs_data_valid`` at 1 from edge 17, so that the 32 beats are taken on edges 18 to 49. Each further pass of the fold ring adds 4 x ``FOLD_STAGES`` + 1 cycles (9); each cycle that the frame store waits and each further fill of the first footprint add more.
+The delays count rising edges of ``clk`` from edge 0, the first edge that samples ``field_start`` at 1 after a 0; the start event is the cycle after edge 0. Edge 1 sets ``START_PENDING`` and records ``COMMIT``. If the previous field has already left (``FIELD_ACTIVE`` is 0), the swap is the cycle between edges 1 and 2, and the active set, ``COMMIT``, ``START_PENDING``, ``FIELD_ACTIVE`` and the tags change on edge 2: the swap lands 2 cycles after the edge that first samples ``field_start`` at 1. The first pixel drawn with the new set is offered at the pixel port on edge 55, 53 cycles after the swap, and can be taken on edge 56, at the earliest. The earliest needs a program of at most ``FOLD_STAGES`` steps, a first footprint within one tile, ``fs_req_ready`` at 1 when the tile request rises on edge 15, and ``fs_data_valid`` at 1 from edge 17, so that the 32 beats are taken on edges 18 to 49. Each further pass of the fold ring adds 4 x ``FOLD_STAGES`` + 1 cycles (9), to the tile request as well, so with P passes the request rises on edge 15 + 9(P - 1). The first pixel is offered on the sixth edge after the edge that takes the last beat of the last fill that stalls the pipeline before the pixel reaches the output FIFO. That fill may be one for a pixel behind it, since a miss stalls the whole pipeline. Each cycle that the frame store waits therefore adds exactly one cycle.
 
 While a field is active, ``FIELD_ACTIVE`` falls on the edge after the one, t, that takes its last pixel at the pixel port. The swap of a pending start is then the cycle between edges t + 1 and t + 2, and lands on edge t + 2. A start event whose first 1 is sampled on edge t or earlier comes before that swap and merges with the pending start; one sampled on edge t + 1 is in the cycle of the swap; one sampled on edge t + 2 or later comes after it and waits for the new field to leave.
 
@@ -184,9 +191,9 @@ Resets
 ============== ============================== =====================================================================================
 reset          minimum length                 what it does alone
 ============== ============================== =====================================================================================
-``rst_n``      4 ``clk`` cycles               clears every ``clk`` register: shadow and active sets, ``STATUS``, tags, fill, pipeline, output FIFO, the ``clk`` side of the register port. SRAM contents stay but are unused, since every tag is invalid. A register transfer in flight is acknowledged. It takes effect either before the reset, which then clears a write, or after the reset ends, on the reset registers; a read returns the value read at that time. The read-data register has no reset for this reason.
-``cfg_rst_n``  3 ``cfg_clk`` cycles           clears the request, acknowledge and read-data registers of the register port, so ``cfg_ack`` is 0. The held address, data and direction registers have no reset and do not load while the reset is asserted. A write in flight is performed once with its own address and data, or not at all, and is not acknowledged. A request still held by the host after the reset is taken as a new transfer. ``STATUS``, ``OVERRUN`` included, keeps its value.
+``rst_n``      4 ``clk`` cycles               clears every ``clk`` register: shadow and active sets, ``STATUS``, tags, fill, pipeline, output FIFO, the ``clk`` side of the register port. SRAM contents stay but are unused, since every tag is invalid. A register transfer in flight is acknowledged. It takes effect either before the reset, which then clears a write, or after the reset ends, on the reset registers; a read returns the value read at that time. The ``clk``-side read-data register, which the access loads, has no reset for this reason.
+``cfg_rst_n``  3 ``cfg_clk`` cycles           clears the request and acknowledge registers of the register port and the ``cfg_rdata`` register, so ``cfg_ack`` and ``cfg_rdata`` are 0. The held address, data and direction registers have no reset and do not load while the reset is asserted. A write in flight is performed once with its own address and data, or not at all, and is not acknowledged. A request still held by the host after the reset is taken as a new transfer. ``STATUS``, ``OVERRUN`` included, keeps its value.
 both           the longer of the two          as both rows
 ============== ============================== =====================================================================================
 
-The ``cfg_rst_n`` length covers the request's fall through the ``clk`` synchronizer (3 ``clk`` cycles, 21.4 ns) and the acknowledge's fall, so that the port is idle in both domains when the reset ends. No port accepts a transfer while the logic behind it is in reset: ``fs_data_ready``, ``fs_req_valid`` and ``px_valid`` are 0 while ``rst_n`` is low, start events are not registered, ``cfg_ack`` is 0 while ``cfg_rst_n`` is low, and no new transfer is acknowledged while ``rst_n`` is low.
+The ``cfg_rst_n`` length covers the request's fall through the ``clk`` synchronizer (3 ``clk`` cycles, 20.2 ns) and the acknowledge's fall, so that the port is idle in both domains when the reset ends. No port accepts a transfer while the logic behind it is in reset: ``fs_data_ready``, ``fs_req_valid`` and ``px_valid`` are 0 while ``rst_n`` is low, start events are not registered, ``cfg_ack`` is 0 while ``cfg_rst_n`` is low, and no new transfer is acknowledged while ``rst_n`` is low.
