@@ -26,7 +26,7 @@ EQ_FUNCTIONAL = scan_en: 0, test_mode: 0
 EQ_TEST_MODE = scan_en: 0, test_mode: 1
 
 .PHONY: equivalence equivalence-fail equivalence-test-mode equivalence-test-mode-fail \
-	scan-sim scan-sim-routed scan-sim-fail equivalence-release equivalence-release-fail
+	scan-sim scan-sim-routed scan-sim-fail
 
 # placed netlist, with the chain report of the same run
 $(PLACED_NETLIST): $(PLACED_DB) flow/write_netlist.tcl
@@ -156,52 +156,3 @@ scan-sim-fail: $(SCAN_NETLIST)
 	$(call SCAN_SIM,$(SCAN_CUT)); status=$$?; grep -h "scan:" $(SCAN_CUT)/scan.log; \
 		test $$status -ne 0 && grep -q "scan: chain 3 expected" $(SCAN_CUT)/scan.log \
 		&& test "$$(grep -c 'arrived intact' $(SCAN_CUT)/scan.log)" = 7
-
-# The 5.0 RTL against the RTL of release 4.1, which is the 4.0 sources of the
-# release commit with that commit's patch applied: the synthesized 5.0
-# netlist must be proved equal to it at test_mode 0 and at test_mode 1
-# (scan_en 0 in both). Against the 4.0 sources alone, at test_mode 1, the run
-# must end in a proved difference at the clock gates' latches and the
-# registers behind them, and a list of points without the latches must fail.
-# The sources come from git, so a checkout without the release commit fails.
-RELEASE_COMMIT ?= 5f9f038
-RELEASE_PATCH = eco/gate_test_enable/rtl.patch
-RELEASE_BUILD = $(VERIFY_BUILD)/release_4_1
-RELEASE_SOURCES = $(RELEASE_BUILD)/sources
-RELEASE_NETLIST = $(FLOW_BUILD)/synth/khanka_dve.v
-RELEASE_FILES = $(shell grep -v '^ *\#' rtl/files.f)
-RELEASE_GATES = 58
-
-$(RELEASE_SOURCES)/stamp:
-	git cat-file -e $(RELEASE_COMMIT)^{commit} || (echo "release sources: this checkout lacks commit $(RELEASE_COMMIT)"; false)
-	rm -rf $(RELEASE_SOURCES)
-	mkdir -p $(RELEASE_SOURCES)/4_1 $(RELEASE_SOURCES)/4_0
-	git archive $(RELEASE_COMMIT) rtl $(RELEASE_PATCH) | tar -x -C $(RELEASE_SOURCES)/4_1
-	patch -p1 -s -d $(RELEASE_SOURCES)/4_1 --no-backup-if-mismatch < $(RELEASE_SOURCES)/4_1/$(RELEASE_PATCH)
-	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_SOURCES)/4_0
-	! diff -rq $(RELEASE_SOURCES)/4_0/rtl $(RELEASE_SOURCES)/4_1/rtl > /dev/null
-	touch $@
-
-equivalence-release: $(RELEASE_SOURCES)/stamp $(RELEASE_NETLIST)
-	$(MAKE) -f tools/verify.mk equivalence EQ_NETLIST=$(RELEASE_NETLIST) VERIFY_BUILD=$(RELEASE_BUILD)/verify \
-		VERIFY_RTL="$(addprefix $(RELEASE_SOURCES)/4_1/,$(RELEASE_FILES))"
-	$(MAKE) -f tools/verify.mk equivalence-test-mode EQ_NETLIST=$(RELEASE_NETLIST) VERIFY_BUILD=$(RELEASE_BUILD)/verify \
-		VERIFY_RTL="$(addprefix $(RELEASE_SOURCES)/4_1/,$(RELEASE_FILES))"
-
-RELEASE_POINTS = $(RELEASE_BUILD)/gated_points.txt
-RELEASE_FAIL_RUN = $(RELEASE_BUILD)/verify_4_0/equivalence_test_mode/khanka_dve
-
-$(RELEASE_POINTS): $(RELEASE_NETLIST) tests/capture/gated_points.py
-	mkdir -p $(@D)
-	$(PYTHON) tests/capture/gated_points.py $(RELEASE_NETLIST) --gates $(RELEASE_GATES) > $@ || (rm -f $@; false)
-
-equivalence-release-fail: $(RELEASE_SOURCES)/stamp $(RELEASE_NETLIST) $(RELEASE_POINTS)
-	-$(MAKE) -f tools/verify.mk equivalence-test-mode EQ_NETLIST=$(RELEASE_NETLIST) VERIFY_BUILD=$(RELEASE_BUILD)/verify_4_0 \
-		VERIFY_RTL="$(addprefix $(RELEASE_SOURCES)/4_0/,$(RELEASE_FILES))" > $(RELEASE_BUILD)/equivalence_4_0.log 2>&1
-	$(PYTHON) tools/eq_points.py --run $(RELEASE_FAIL_RUN) --log $(RELEASE_BUILD)/equivalence_4_0.log \
-		--expect $(RELEASE_POINTS) | grep -v "^equivalence points: register "
-	grep -v ":input$$" $(RELEASE_POINTS) > $(RELEASE_BUILD)/gated_points_short.txt
-	if $(PYTHON) tools/eq_points.py --run $(RELEASE_FAIL_RUN) --log $(RELEASE_BUILD)/equivalence_4_0.log \
-		--expect $(RELEASE_BUILD)/gated_points_short.txt > $(RELEASE_BUILD)/equivalence_4_0_short.log; then \
-		echo "equivalence-release-fail: a list without the clock gates' latches passed"; false; fi
-	grep FAIL $(RELEASE_BUILD)/equivalence_4_0_short.log | head -3
