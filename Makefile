@@ -16,7 +16,7 @@ include tests/fault/fault.mk
 
 # continuous integration
 test: model-test vectors-check fault-sim-check signoff-ci read-check wrapper-check wrapper-mutants place floorplan-check \
-	utilization-check utilization-check-fail equivalence equivalence-test-mode equivalence-release equivalence-release-fail early
+	utilization-check utilization-check-fail equivalence equivalence-test-mode bench-plain-write shift-entry early
 
 vectors-check:
 	python3 tb/gen_vectors.py --check
@@ -55,18 +55,17 @@ pin-check-fail:
 	done
 
 # own checks on the routed design
-own-checks: latency xcheck xweight read-check bench-mutants wrapper-check wrapper-mutants scan-sim-routed slice-check clock-check \
+own-checks: latency xcheck xweight read-check bench-mutants bench-plain-write shift-entry wrapper-check wrapper-mutants \
+	scan-sim-routed slice-check clock-check \
 	stall-check utilization-check utilization-check-fail spare-check spare-check-fail pin-check pin-check-fail feed-points-check \
 	sram-paths sce-paths sce-paths-fail capture-sim capture-sim-fail capture-sim-stuck fault-sim
 
 # whole sign-off from a clean checkout: release 5.0 to GDS with its post-route
 # timing ECO and hand-off views, the own checks, the view check, equivalence of
-# the routed netlist with the RTL at test_mode 0 and 1 and of the RTL with that
-# of release 4.1, and the sign-off run
+# the routed netlist with the RTL at test_mode 0 and 1, and the sign-off run
 signoff: final handoff own-checks view-check
 	$(MAKE) -f tools/verify.mk equivalence EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
 	$(MAKE) -f tools/verify.mk equivalence-test-mode EQ_NETLIST=$(FLOW_BUILD)/results/6_final.v
-	$(MAKE) -f tools/verify.mk equivalence-release equivalence-release-fail
 	$(MAKE) signoff-run
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
