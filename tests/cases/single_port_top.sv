@@ -330,6 +330,10 @@ module single_port_top;
   longint swap_during_fill = 0;
   longint clear_during_fill = 0;
   int     swap_request_index = -1;
+  longint pin_edges = 0;
+  longint pin_writes [4] = '{default: 0};
+  longint pin_reads [4] = '{default: 0};
+  longint pin_mismatches = 0;
 
   function automatic void clear_counts();
     read_then_miss = '{default: 0};
@@ -341,6 +345,10 @@ module single_port_top;
     start_during_fill = 0;
     swap_during_fill = 0;
     clear_during_fill = 0;
+    pin_edges = 0;
+    pin_writes = '{default: 0};
+    pin_reads = '{default: 0};
+    pin_mismatches = 0;
   endfunction
 
   logic       armed = 1'b0;
@@ -547,6 +555,123 @@ module single_port_top;
       pixels.push_back({px_field_end, px_line_end, px_data});
   end
 
+  // macro pins
+  typedef struct {
+    logic        write_enable;
+    logic        read_enable;
+    logic [7:0]  write_address;
+    logic [7:0]  read_address;
+    logic [31:0] write_data;
+    logic        men;
+    logic        wen;
+    logic        ren;
+    logic [7:0]  addr;
+    logic [31:0] din;
+    logic        dly;
+    logic [31:0] bm;
+    logic        bist_clk;
+    logic        bist_en;
+    logic        bist_men;
+    logic        bist_wen;
+    logic        bist_ren;
+    logic [7:0]  bist_addr;
+    logic [31:0] bist_din;
+    logic [31:0] bist_bm;
+  } bank_pins_t;
+
+`define SAMPLE_BANK(pins, bank) \
+    pins.write_enable = bank.write_enable; \
+    pins.read_enable = bank.read_enable; \
+    pins.write_address = bank.write_address; \
+    pins.read_address = bank.read_address; \
+    pins.write_data = bank.write_data; \
+    pins.men = bank.u_macro.A_MEN; \
+    pins.wen = bank.u_macro.A_WEN; \
+    pins.ren = bank.u_macro.A_REN; \
+    pins.addr = bank.u_macro.A_ADDR; \
+    pins.din = bank.u_macro.A_DIN; \
+    pins.dly = bank.u_macro.A_DLY; \
+    pins.bm = bank.u_macro.A_BM; \
+    pins.bist_clk = bank.u_macro.A_BIST_CLK; \
+    pins.bist_en = bank.u_macro.A_BIST_EN; \
+    pins.bist_men = bank.u_macro.A_BIST_MEN; \
+    pins.bist_wen = bank.u_macro.A_BIST_WEN; \
+    pins.bist_ren = bank.u_macro.A_BIST_REN; \
+    pins.bist_addr = bank.u_macro.A_BIST_ADDR; \
+    pins.bist_din = bank.u_macro.A_BIST_DIN; \
+    pins.bist_bm = bank.u_macro.A_BIST_BM;
+
+  // Only the first wrong pin of a case is reported, and the later ones are counted.
+  function automatic logic pin_differs(int bank, string pin, logic [31:0] value, logic [31:0] want,
+                                       bank_pins_t pins);
+    if (value === want)
+      return 1'b0;
+    if (pin_mismatches == 0)
+      fail($sformatf("bank %0d %s is %0h at a rising clk edge, expected %0h (write enable %b, read enable %b)",
+                     bank, pin, value, want, pins.write_enable, pins.read_enable));
+    return 1'b1;
+  endfunction
+
+  function automatic void check_bank(int bank, bank_pins_t pins);
+    logic wrong;
+    if ($isunknown({pins.write_enable, pins.read_enable})) begin
+      if (pin_mismatches == 0)
+        fail($sformatf("bank %0d has unknown enables at a rising clk edge: write %b, read %b", bank,
+                       pins.write_enable, pins.read_enable));
+      pin_mismatches++;
+      return;
+    end
+    if (pins.write_enable)
+      pin_writes[bank]++;
+    if (pins.read_enable)
+      pin_reads[bank]++;
+
+    wrong = pin_differs(bank, "A_MEN", pins.men, pins.write_enable | pins.read_enable, pins);
+    wrong |= pin_differs(bank, "A_WEN", pins.wen, pins.write_enable, pins);
+    wrong |= pin_differs(bank, "A_REN", pins.ren, !pins.write_enable, pins);
+    wrong |= pin_differs(bank, "A_ADDR", pins.addr, pins.write_enable ? pins.write_address : pins.read_address, pins);
+    wrong |= pin_differs(bank, "A_DIN", pins.din, pins.write_data, pins);
+    wrong |= pin_differs(bank, "A_DLY", pins.dly, 1'b1, pins);
+    wrong |= pin_differs(bank, "A_BM", pins.bm, 32'hFFFF_FFFF, pins);
+    wrong |= pin_differs(bank, "A_BIST_CLK", pins.bist_clk, 1'b0, pins);
+    wrong |= pin_differs(bank, "A_BIST_EN", pins.bist_en, 1'b0, pins);
+    wrong |= pin_differs(bank, "A_BIST_MEN", pins.bist_men, 1'b0, pins);
+    wrong |= pin_differs(bank, "A_BIST_WEN", pins.bist_wen, 1'b0, pins);
+    wrong |= pin_differs(bank, "A_BIST_REN", pins.bist_ren, 1'b0, pins);
+    wrong |= pin_differs(bank, "A_BIST_ADDR", pins.bist_addr, 8'h00, pins);
+    wrong |= pin_differs(bank, "A_BIST_DIN", pins.bist_din, 32'h0, pins);
+    wrong |= pin_differs(bank, "A_BIST_BM", pins.bist_bm, 32'h0, pins);
+    if (wrong)
+      pin_mismatches++;
+  endfunction
+
+  // sampled before the edge's own updates, as the macro takes them
+  always @(posedge clk) begin
+    bank_pins_t pins [4];
+    `SAMPLE_BANK(pins[0], dut.u_tile_ram.u_bank0)
+    `SAMPLE_BANK(pins[1], dut.u_tile_ram.u_bank1)
+    `SAMPLE_BANK(pins[2], dut.u_tile_ram.u_bank2)
+    `SAMPLE_BANK(pins[3], dut.u_tile_ram.u_bank3)
+    pin_edges++;
+    for (int b = 0; b < 4; b++)
+      check_bank(b, pins[b]);
+  end
+
+`undef SAMPLE_BANK
+
+  // a bank without writes or reads would leave the address select and A_REN unchecked
+  function automatic void report_pins();
+    for (int b = 0; b < 4; b++) begin
+      if (pin_writes[b] == 0)
+        fail($sformatf("no write in bank %0d while its macro pins were checked", b));
+      if (pin_reads[b] == 0)
+        fail($sformatf("no read in bank %0d while its macro pins were checked", b));
+    end
+    $display("single_port_top: %s: macro pins checked at %0d clk edges, %0d with a wrong pin; writes in bank 0 to 3: %0d %0d %0d %0d; reads: %0d %0d %0d %0d",
+             case_name, pin_edges, pin_mismatches, pin_writes[0], pin_writes[1], pin_writes[2], pin_writes[3],
+             pin_reads[0], pin_reads[1], pin_reads[2], pin_reads[3]);
+  endfunction
+
   // A centre point (x + 1/2, y + 1/2) weights every bank 64, and an integer point only the bank
   // of its own parity. Tiles (tx, ty) and (tx + 4, ty) share a cache line.
   function automatic int centre(int pixel);
@@ -591,6 +716,7 @@ module single_port_top;
              read_then_miss[0], read_then_miss[1], read_then_miss[2], read_then_miss[3],
              lone_read_then_miss[0], lone_read_then_miss[1], lone_read_then_miss[2], lone_read_then_miss[3],
              lone_miss_after_hit[0], lone_miss_after_hit[1], lone_miss_after_hit[2], lone_miss_after_hit[3]);
+    report_pins();
   endtask
 
   // Tiles (2, 2) and (6, 2) in turn, so every lookup misses. px_ready stays low until the FIFO is
@@ -619,6 +745,7 @@ module single_port_top;
       fail("no lookup held by the full FIFO after a last beat written with the FIFO almost full");
     $display("single_port_top: almost_full: %0d last beats with the FIFO almost full, %0d read in the next cycle, %0d held there",
              last_beat_almost_full, read_after_last_beat, wait_after_last_beat);
+    report_pins();
   endtask
 
   // The first field takes tiles (6, 2), (2, 2), (10, 2) and (6, 2) on one line, so that the next
@@ -673,6 +800,7 @@ module single_port_top;
     if (clear_during_fill != 4)
       fail($sformatf("%0d forced tag clears met a fill, expected 4", clear_during_fill));
     $display("single_port_top: swap: %0d forced tag clears during a fill", clear_during_fill);
+    report_pins();
   endtask
 
   task automatic case_resets();
@@ -758,6 +886,7 @@ module single_port_top;
       fail($sformatf("cfg_rst_n fell during %0d fills, expected 2", cfg_reset_during_fill));
     $display("single_port_top: resets: rst_n during %0d fills, cfg_rst_n during %0d", reset_during_fill,
              cfg_reset_during_fill);
+    report_pins();
   endtask
 
   initial begin
