@@ -15,7 +15,7 @@ CAPTURE_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CAPTURE_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # gates whose registers take the SRAM outputs, unknown in the reference
-CAPTURE_UNKNOWN = u_tile_ram.u_cg_even_rows.u_cell u_tile_ram.u_cg_odd_rows.u_cell
+CAPTURE_UNKNOWN = u_tile_ram.u_cg_held_even_rows.u_cell u_tile_ram.u_cg_held_odd_rows.u_cell
 
 # -B keeps bytecode out of tests/
 CAPTURE_SCRIPT = $(PYTHON) -B tests/capture/capture.py
