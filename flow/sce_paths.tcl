@@ -18,7 +18,7 @@ foreach cell [get_cells -filter {ref_name =~ sg13g2_slgcp_*} *] {
     lappend gates [get_pins -of_objects $cell -filter {lib_pin_name == SCE}]
 }
 puts "sce: [llength $gates] clock gate SCE pins"
-if {[llength $gates] != 58} { error "sce: [llength $gates] clock gate SCE pins, expected 58" }
+if {[llength $gates] != 60} { error "sce: [llength $gates] clock gate SCE pins, expected 60" }
 set failed 0
 foreach corner {slow fast} delay {max min} {
     set latest ""
