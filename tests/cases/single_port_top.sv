@@ -8,13 +8,32 @@ module single_port_top;
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
 
+  // A scan entry holds both clocks low from their next rising edge on, and its case drives them.
+  logic clocks_held = 1'b0;
+  logic clk_stopped = 1'b0;
+  logic cfg_clk_stopped = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       $fatal(1, "single_port_top: no +period_ns");
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clocks_held && !clk)
+        break;
+      clk = ~clk;
+    end
+    clk_stopped = 1'b1;
   end
 
-  initial forever #10 cfg_clk = ~cfg_clk;
+  initial begin
+    forever begin
+      #10;
+      if (clocks_held && !cfg_clk)
+        break;
+      cfg_clk = ~cfg_clk;
+    end
+    cfg_clk_stopped = 1'b1;
+  end
 
   // dut
   logic        rst_n = 1'b1;
@@ -38,6 +57,9 @@ module single_port_top;
   logic [29:0] px_data;
   logic        px_line_end;
   logic        px_field_end;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
   khanka_dve dut (
@@ -64,9 +86,9 @@ module single_port_top;
     .px_data       (px_data),
     .px_line_end   (px_line_end),
     .px_field_end  (px_field_end),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       (8'h00),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
@@ -148,6 +170,7 @@ module single_port_top;
   point_t expected [$];
   int     lookup_image [$];
   logic [31:0] pixels [$];
+  int     read_before_miss [$];
 
   function automatic field_t two_points(int x_a, int y_a, int x_b, int y_b, int lines);
     field_t f;
@@ -190,6 +213,7 @@ module single_port_top;
     expected.delete();
     lookup_image.delete();
     pixels.delete();
+    read_before_miss.delete();
   endfunction
 
   // register port
@@ -319,6 +343,13 @@ module single_port_top;
   int   reset_beat;
   event reset_point;
 
+  // scan entry: a beat from 0 to 31 offered at the port, or -1 for the request held entry_wait cycles
+  int   entry_fill = -1;
+  int   entry_beat;
+  int   entry_wait;
+  event entry_point;
+  logic scan_active = 1'b0;
+
   // counts of the orders made
   longint read_then_miss [4] = '{default: 0};
   longint lone_read_then_miss [4] = '{default: 0};
@@ -382,7 +413,7 @@ module single_port_top;
       clear_forced = 1'b0;
     end
 
-    if (armed && rst_n === 1'b1 && dut.core_rst_n === 1'b1) begin
+    if (armed && !scan_active && rst_n === 1'b1 && dut.core_rst_n === 1'b1) begin
       busy = dut.u_cache_ctrl.fill_requesting === 1'b1 || dut.u_cache_ctrl.fill_receiving === 1'b1;
       lookup = dut.lk_valid === 1'b1 && dut.pipe_en === 1'b1;
       miss = dut.u_cache_ctrl.miss === 1'b1;
@@ -410,6 +441,8 @@ module single_port_top;
           if (bank_miss == 4'(1 << b))
             lone_miss_after_hit[b]++;
         end
+        if (last_reads != 4'b0000)
+          read_before_miss.push_back(lookup_image.size() - 1);
       end
 
       // last beat with the FIFO almost full
@@ -499,7 +532,7 @@ module single_port_top;
       fs_data_valid = 1'b0;
       fs_req_ready = 1'b1;
       request_held = 0;
-    end else begin
+    end else if (!scan_active) begin
       if (store_taken) begin
         store_beat++;
         if (store_beat == 32)
@@ -547,11 +580,20 @@ module single_port_top;
         px_release = cycle + 1 + px_offsets[px_pulses % px_offsets.size()];
         px_pulses++;
       end
+
+      // planned scan entry, the clocks stopping low before the next rising edge
+      if (fill_number == entry_fill &&
+          ((entry_beat == -1 && fs_req_valid === 1'b1 && !fs_req_ready && request_held >= entry_wait) ||
+           (entry_beat >= 0 && store_state == STORE_RETURN && store_beat == entry_beat))) begin
+        entry_fill = -1;
+        clocks_held = 1'b1;
+        -> entry_point;
+      end
     end
 
     // pixel port
     px_ready = px_hold_high || cycle == px_release;
-    if (rst_n === 1'b1 && px_valid === 1'b1 && px_ready)
+    if (!scan_active && rst_n === 1'b1 && px_valid === 1'b1 && px_ready)
       pixels.push_back({px_field_end, px_line_end, px_data});
   end
 
@@ -645,16 +687,18 @@ module single_port_top;
       pin_mismatches++;
   endfunction
 
-  // sampled before the edge's own updates, as the macro takes them
+  // sampled before the edge's own updates, as the macro takes them; not in scan, which owes no function
   always @(posedge clk) begin
     bank_pins_t pins [4];
-    `SAMPLE_BANK(pins[0], dut.u_tile_ram.u_bank0)
-    `SAMPLE_BANK(pins[1], dut.u_tile_ram.u_bank1)
-    `SAMPLE_BANK(pins[2], dut.u_tile_ram.u_bank2)
-    `SAMPLE_BANK(pins[3], dut.u_tile_ram.u_bank3)
-    pin_edges++;
-    for (int b = 0; b < 4; b++)
-      check_bank(b, pins[b]);
+    if (!scan_active) begin
+      `SAMPLE_BANK(pins[0], dut.u_tile_ram.u_bank0)
+      `SAMPLE_BANK(pins[1], dut.u_tile_ram.u_bank1)
+      `SAMPLE_BANK(pins[2], dut.u_tile_ram.u_bank2)
+      `SAMPLE_BANK(pins[3], dut.u_tile_ram.u_bank3)
+      pin_edges++;
+      for (int b = 0; b < 4; b++)
+        check_bank(b, pins[b]);
+    end
   end
 
 `undef SAMPLE_BANK
@@ -889,6 +933,227 @@ module single_port_top;
     report_pins();
   endtask
 
+  // Points of a window programmed in 16.16, each rounded to sixteenths as the address generator
+  // rounds it. Folds and reflected taps are not modelled, so the window must keep clear of both.
+  function automatic int sixteenths(logic [31:0] accumulator);
+    return int'((longint'($signed(accumulator)) + 2048) >>> 12);
+  endfunction
+
+  function automatic void expect_programmed(logic [31:0] registers [4096]);
+    int width, height, last_x, last_y;
+    logic [31:0] row_x, row_y, point_x, point_y;
+    if (registers[ADDR_PROGRAM][3:0] != 4'd0)
+      $fatal(1, "single_port_top: the reference walks windows without folds only");
+    width = int'(registers[ADDR_OUT_SIZE][11:0]);
+    height = int'(registers[ADDR_OUT_SIZE][27:16]);
+    last_x = int'(registers[ADDR_SRC_LAST][10:0]);
+    last_y = int'(registers[ADDR_SRC_LAST][26:16]);
+    row_x = registers[ADDR_START_X];
+    row_y = registers[ADDR_START_Y];
+    for (int j = 0; j < height; j++) begin
+      point_x = row_x;
+      point_y = row_y;
+      for (int i = 0; i < width; i++) begin
+        point_t p;
+        p.x16 = sixteenths(point_x);
+        p.y16 = sixteenths(point_y);
+        if (p.x16 < 16 || p.y16 < 16 || p.x16 >= 16 * (last_x - 1) || p.y16 >= 16 * (last_y - 1))
+          $fatal(1, "single_port_top: point (%0d, %0d)/16 is too near the source's edge", p.x16, p.y16);
+        p.line_end = i == width - 1;
+        p.field_end = p.line_end && j == height - 1;
+        expected.push_back(p);
+        point_x += registers[ADDR_STEP_XX];
+        point_y += registers[ADDR_STEP_YX];
+      end
+      row_x += registers[ADDR_STEP_XY];
+      row_y += registers[ADDR_STEP_YY];
+    end
+  endfunction
+
+  // The window of tests/cases/plainwrite.hex: 16 x 4 on a 64 x 64 source with steps of 0.1, whose
+  // pixel 5 misses in the cycle after pixel 4 is read, so that pixel 4's words wait for the
+  // resampler while the fill writes the banks. Its registers, and the model's pixels and tiles,
+  // come from the case's vectors.
+  localparam string PLAIN_WRITE_VECTORS = "tb/vectors/plainwrite.hex";
+
+  task automatic case_plain_write();
+    logic [31:0] vectors [512];
+    logic [31:0] registers [4096];
+    int writes, count, tiles, first_pixel, first_request;
+    logic ordered;
+    case_name = "plain_write";
+    clear_counts();
+    clear_pixels();
+
+    vectors = '{default: 'x};
+    $readmemh(PLAIN_WRITE_VECTORS, vectors);
+    if ($isunknown(vectors[0:2]))
+      $fatal(1, "single_port_top: no counts in %s", PLAIN_WRITE_VECTORS);
+    writes = int'(vectors[0]);
+    count = int'(vectors[1]);
+    tiles = int'(vectors[2]);
+    first_pixel = 3 + 2 * writes;
+    if (first_pixel + count + tiles > 512 || $isunknown(vectors[first_pixel + count + tiles - 1]))
+      $fatal(1, "single_port_top: %s holds fewer words than its counts give", PLAIN_WRITE_VECTORS);
+
+    registers = '{default: 32'h0};
+    for (int k = 0; k < writes; k++) begin
+      registers[vectors[3 + 2 * k][11:0]] = vectors[4 + 2 * k];
+      reg_write(vectors[3 + 2 * k][11:0], vectors[4 + 2 * k]);
+    end
+    reg_write(ADDR_CONTROL, 32'h1);
+    expect_programmed(registers);
+
+    // the swap takes the image to 0, the model's own source, so the model's pixels hold as well
+    image = -1;
+    first_request = requests.size();
+    fill_number = 0;
+    pulse_field_start();
+    wait_pixels("plain write", count);
+
+    for (int k = 0; k < pixels.size() && k < count; k++)
+      if (pixels[k] !== vectors[first_pixel + k])
+        fail($sformatf("plain write: pixel %0d is %h, the model gives %h", k, pixels[k], vectors[first_pixel + k]));
+    if (requests.size() - first_request != tiles)
+      fail($sformatf("plain write: %0d tile requests, the model gives %0d", requests.size() - first_request, tiles));
+    for (int k = 0; k < tiles && first_request + k < requests.size(); k++)
+      if (requests[first_request + k] !== vectors[first_pixel + count + k][15:0])
+        fail($sformatf("plain write: tile request %0d is (%0d, %0d), the model gives (%0d, %0d)", k,
+                       requests[first_request + k][15:8], requests[first_request + k][7:0],
+                       vectors[first_pixel + count + k][15:8], vectors[first_pixel + count + k][7:0]));
+
+    ordered = 1'b0;
+    foreach (read_before_miss[k])
+      if (read_before_miss[k] == 4)
+        ordered = 1'b1;
+    if (!ordered)
+      fail("plain write: pixel 5 did not miss in the cycle after pixel 4 was read");
+    $display("single_port_top: plain_write: %0d pixels, %0d tile requests, %0d misses in the cycle after a read (of pixel %0d first)",
+             pixels.size(), requests.size() - first_request, read_before_miss.size(),
+             read_before_miss.size() > 0 ? read_before_miss[0] : -1);
+    report_pins();
+  endtask
+
+  // xorshift, so that a seed gives the same run in any simulator
+  logic [31:0] random_state = 32'h1;
+
+  function automatic int random_range(int low, int high);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return low + int'(random_state % 32'(high - low + 1));
+  endfunction
+
+  // Both clocks in phase at 40 ns, low half first, so that each edge ends on the fall.
+  localparam real SCAN_PERIOD = 40.0;
+
+  int shift_edges = 0;
+  int captures [2] = '{0, 0};
+
+  task automatic scan_shift_edge();
+    #(SCAN_PERIOD / 2.0);
+    clk = 1'b1;
+    cfg_clk = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+    clk = 1'b0;
+    cfg_clk = 1'b0;
+    scan_in = 8'(random_range(0, 255));
+    shift_edges++;
+  endtask
+
+  // A capture from the last shift edge's fall, with the tester's timing: scan_en falls 10 ns later,
+  // one clock pulses high for 20 ns from 40 ns after that, and scan_en rises 40 ns after the pulse.
+  task automatic scan_capture(int clock);
+    #10.0;
+    scan_en = 1'b0;
+    #40.0;
+    if (clock == 0)
+      clk = 1'b1;
+    else
+      cfg_clk = 1'b1;
+    #20.0;
+    clk = 1'b0;
+    cfg_clk = 1'b0;
+    captures[clock]++;
+    #40.0;
+    scan_en = 1'b1;
+    #(SCAN_PERIOD / 2.0);
+  endtask
+
+  // Scan shift entered during a fill. Both clocks stop low after the falling edge that offers the
+  // chosen beat (+beat, or one drawn from +seed), or with +outstanding while the fill's request is
+  // held, then test_mode and scan_en rise and both clocks shift with a capture every 200 to 400
+  // edges, both resets at 1. Scan owes no function, so the run's own checks are off there and only
+  // the design's assertions can fail it.
+  task automatic case_shift_entry();
+    field_t f;
+    int seed;
+    int beat;
+    int fill;
+    int fills [4];
+    int next_capture;
+    logic outstanding;
+    case_name = "shift_entry";
+    clear_counts();
+    clear_pixels();
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = (32'(seed) * 32'h9E3779B1) ^ 32'h27D4EB2F;
+    beat = random_range(0, 31);
+    void'($value$plusargs("beat=%d", beat));
+    outstanding = $test$plusargs("outstanding");
+    if (beat < 0 || beat > 31)
+      $fatal(1, "single_port_top: +beat=%0d is outside 0 to 31", beat);
+
+    // Each line ends on a pixel whose second column needs a new tile. The line after fill 5, 6, 9 or
+    // 10 starts in a cached tile with the key of the one being filled, which every tag register takes
+    // at the first shift edge with its gate open, so the lookup behind the missing one hits in the fill.
+    f = '{x: 16 * 16, y: centre(17), step_xx: 16, step_yx: 0, step_xy: 8 * 16, step_yy: 0, width: 24, height: 8};
+    fills = '{5, 6, 9, 10};
+    fill = fills[random_range(0, 3)];
+
+    entry_fill = fill;
+    entry_beat = outstanding ? -1 : beat;
+    entry_wait = random_range(1, 20);
+    if (outstanding)
+      request_hold_plan[fill] = 1 << 30;
+    run_field(f);
+    @(entry_point);
+    scan_active = 1'b1;
+    if (outstanding)
+      $display("single_port_top: shift_entry: seed %0d, request for tile (%0d, %0d) of fill %0d held %0d cycles at the entry, %0d pixels out",
+               seed, fs_req_tile_x, fs_req_tile_y, fill, request_held, pixels.size());
+    else
+      $display("single_port_top: shift_entry: seed %0d, beat %0d of fill %0d, tile (%0d, %0d), offered at the entry, %0d pixels out",
+               seed, store_beat, fill, store_tile_x, store_tile_y, pixels.size());
+    if (outstanding ? dut.u_cache_ctrl.fill_requesting !== 1'b1 || fs_req_valid !== 1'b1 || fs_req_ready !== 1'b0 :
+                      dut.u_cache_ctrl.fill_receiving !== 1'b1 || fs_data_valid !== 1'b1)
+      fail("no fill open at the scan entry");
+    report_pins();
+
+    wait (clk_stopped && cfg_clk_stopped);
+    #(real'(random_range(1, 20)));
+    test_mode = 1'b1;
+    #(real'(random_range(1, 20)));
+    scan_en = 1'b1;
+    #(SCAN_PERIOD / 2.0 + real'(random_range(0, 20)));
+
+    next_capture = random_range(200, 400);
+    while (shift_edges < 2400) begin
+      scan_shift_edge();
+      if (shift_edges == next_capture) begin
+        scan_capture((captures[0] + captures[1]) % 2);
+        next_capture += random_range(200, 400);
+      end
+    end
+    if (captures[0] == 0 || captures[1] == 0)
+      fail($sformatf("captures of clk and cfg_clk: %0d and %0d, expected some of each", captures[0], captures[1]));
+    request_hold_plan.delete();
+    $display("single_port_top: shift_entry: %0d shift edges, %0d captures of clk and %0d of cfg_clk, rst_n %b, cfg_rst_n %b",
+             shift_edges, captures[0], captures[1], rst_n, cfg_rst_n);
+  endtask
+
   initial begin
     string which;
     #1;
@@ -904,7 +1169,12 @@ module single_port_top;
       case_swap();
     if (which == "resets" || which == "all")
       case_resets();
-    if (which != "hit_miss" && which != "almost_full" && which != "swap" && which != "resets" && which != "all")
+    if (which == "plain_write")
+      case_plain_write();
+    if (which == "shift_entry")
+      case_shift_entry();
+    if (which != "hit_miss" && which != "almost_full" && which != "swap" && which != "resets" && which != "all" &&
+        which != "plain_write" && which != "shift_entry")
       fail($sformatf("no case %s", which));
 
     if (errors == 0) begin
