@@ -398,3 +398,82 @@ wrapper-mutants: $(WRAPPER_BUILD)/single_port_top.f
 	done < $(WRAPPER_MUTANTS); \
 	test $$count -gt 0 || failed=1; \
 	exit $$failed
+
+# One line per run, with the first error of a failed one. Poppy reports a failed assertion, immediate
+# or concurrent, as ProcAssertFail and runs on to the pass line with exit 1, so a run passes only with
+# exit 0, its own pass line last, and neither that report nor its own failure line in the log.
+SIM_VERDICT = verdict() { \
+	name=$$1; log=$$2; status=$$3; pass=$$4; failure=$$5; seconds=$$6; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "$$pass" ] && ! grep -q "$$failure\|ProcAssertFail" $$log; then \
+		printf '%-40s pass %6.2f s\n' $$name $$seconds; \
+	else \
+		printf '%-40s FAIL %6.2f s  exit %d  %s\n' $$name $$seconds $$status \
+			"$$(grep -m1 "$$failure\|ProcAssertFail\|rror" $$log | cut -c1-160)"; \
+		failed=1; \
+	fi; \
+}
+
+# The bench's runs and the wrapper's cases on tests/cases/sram_plain_write.v, a model of the SRAM that
+# shows the written word on A_DOUT after a plain write, where the datasheet gives no value, in place of
+# the kit's two model files.
+PLAIN_WRITE_MODEL := tests/cases/sram_plain_write.v
+PLAIN_WRITE_BUILD ?= $(TB_BUILD)/plain_write
+PLAIN_WRITE_RUNS ?= test=workload test=hit test=fillready,seed=3 test=fillready,seed=4,ready_high test=program8 test=edges
+PLAIN_WRITE_CASES ?= plain_write $(WRAPPER_CASES)
+
+.PHONY: bench-plain-write shift-entry
+
+$(PLAIN_WRITE_BUILD)/bench.f: rtl/files.f tb/bench.mk tools/sim.mk $(PLAIN_WRITE_MODEL)
+	mkdir -p $(PLAIN_WRITE_BUILD)/logs
+	for word in $(TB_DEFINES) $(PLAIN_WRITE_MODEL) $(TB_SOURCES); do echo $$word; done > $@
+
+$(PLAIN_WRITE_BUILD)/single_port_top.f: tests/cases/single_port_top.sv rtl/files.f tb/bench.mk tools/sim.mk $(PLAIN_WRITE_MODEL)
+	mkdir -p $(PLAIN_WRITE_BUILD)/logs
+	for word in $(TB_DEFINES) $(PLAIN_WRITE_MODEL) $(filter-out tb/khanka_dve_tb.sv,$(TB_SOURCES)) $<; do \
+		echo $$word; done > $@
+
+bench-plain-write: $(PLAIN_WRITE_BUILD)/bench.f $(PLAIN_WRITE_BUILD)/single_port_top.f
+	@failed=0; $(SIM_VERDICT); \
+	for list in $^; do \
+		if grep -q 'RM_IHPSG13_1P_core_behavioral' $$list || ! grep -qx '$(PLAIN_WRITE_MODEL)' $$list; then \
+			echo "$$list: the kit's SRAM model is not replaced"; exit 1; fi; \
+	done; \
+	for run in $(PLAIN_WRITE_RUNS); do \
+		log=$(PLAIN_WRITE_BUILD)/logs/$$run.log; \
+		begin=$$(date +%s.%N); \
+		$(POPPY_BENCH) -f $(PLAIN_WRITE_BUILD)/bench.f $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		verdict $$run $$log $$status "BENCH PASS" "BENCH FAIL" $$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	done; \
+	for case in $(PLAIN_WRITE_CASES); do \
+		log=$(PLAIN_WRITE_BUILD)/logs/$$case.log; \
+		begin=$$(date +%s.%N); \
+		$(WRAPPER_SIM) -f $(PLAIN_WRITE_BUILD)/single_port_top.f +case=$$case +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		verdict single_port_top,case=$$case $$log $$status "single_port_top: PASS" "single_port_top: FAIL" \
+			$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	done; \
+	exit $$failed
+
+# the wrapper's shift_entry case on the kit's model: beats 0, 15 and 31, the seed's beat, and the
+# request not yet taken
+SHIFT_ENTRY_RUNS ?= seed=11,beat=0 seed=12,beat=15 seed=13,beat=31 seed=14 seed=15,outstanding
+
+shift-entry: $(WRAPPER_BUILD)/single_port_top.f
+	@failed=0; $(SIM_VERDICT); \
+	for run in $(SHIFT_ENTRY_RUNS); do \
+		log=$(WRAPPER_BUILD)/logs/shift_entry,$$run.log; \
+		begin=$$(date +%s.%N); \
+		$(WRAPPER_SIM) -f $< +case=shift_entry $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
+		verdict shift_entry,$$run $$log $$status "single_port_top: PASS" "single_port_top: FAIL" \
+			$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	done; \
+	exit $$failed
+
+# mutants of the read copy (tests/cases/plain_write_mutants.txt): the wrapper's mutant run on the
+# plain-write model, since the kit's model keeps A_DOUT across a write and cannot show them
+.PHONY: plain-write-mutants
+plain-write-mutants:
+	$(MAKE) wrapper-mutants WRAPPER_BUILD=$(PLAIN_WRITE_BUILD)/mutants TB_SRAM_MODELS=$(PLAIN_WRITE_MODEL) \
+		WRAPPER_MUTANTS=tests/cases/plain_write_mutants.txt
