@@ -16,7 +16,8 @@ include tests/fault/fault.mk
 
 # continuous integration
 test: model-test vectors-check fault-sim-check signoff-ci read-check wrapper-check wrapper-mutants place floorplan-check \
-	utilization-check utilization-check-fail equivalence equivalence-test-mode bench-plain-write shift-entry early
+	utilization-check utilization-check-fail equivalence equivalence-test-mode bench-plain-write plain-write-mutants \
+	shift-entry early
 
 vectors-check:
 	python3 tb/gen_vectors.py --check
@@ -55,8 +56,8 @@ pin-check-fail:
 	done
 
 # own checks on the routed design
-own-checks: latency xcheck xweight read-check bench-mutants bench-plain-write shift-entry wrapper-check wrapper-mutants \
-	scan-sim-routed slice-check clock-check \
+own-checks: latency xcheck xweight read-check bench-mutants bench-plain-write plain-write-mutants shift-entry wrapper-check \
+	wrapper-mutants scan-sim-routed slice-check clock-check \
 	stall-check utilization-check utilization-check-fail spare-check spare-check-fail pin-check pin-check-fail feed-points-check \
 	sram-paths sce-paths sce-paths-fail capture-sim capture-sim-fail capture-sim-stuck fault-sim
 
