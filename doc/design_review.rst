@@ -46,6 +46,9 @@ A plan is reviewed before the design work on it starts, and so is each later pla
    * - 5.0
      - The plan came with ten faults already found against the requirements (S71 to S80). One reviewer who had no part in it was then given the requirements, the specification and the plan, and read the floorplan scripts, the kit's views and the 4.0 and 4.1 records. The cases were the macro arrangement against channel and routing capacity (the 4.0 column, pairs side by side and macros turned R90), the read, stall and fill paths, the keyer's pins on the shorter east edge, the clock trunk across the wider die, the ``scan_en`` tree, the feed points and the drop, the slice plan, the spares' reach, the power goals and the keep rule with the 4.1 LEF. No flow was run. The outline arithmetic, the read and fill paths, the ``scan_en`` tree, the drop at the same pitches and the edge pin density held. The faults and risks found are S81 to S90.
      - S71 to S80, S81 to S90
+   * - 5.0
+     - Two defects of the 5.0 RTL were found after its first layout (S91, S92), and the drop limit was found to be the whole 3% instead of the block's share (S93). The layout of the mend met two faults of its own (S94, S95), and the mend left a wrapper mutant unseen (S96). One reviewer who had no part in the mend was then given the specification and the RTL change, and worked through it a stall after a read as a miss, as the FIFO's almost-full flag and for one cycle, two stalls one moving edge apart, a stall on a bubble, ``rst_n`` and a swap during a stall, the held-word skip and a bank of weight 0 across a fill, the first pixels after reset, scan capture with the new gates, the SRAM pins and the stall path, and the assertions' guard in function. The reviewer simulated the bench's runs on a model that puts a random word on ``A_DOUT`` after every plain write and idle edge, and on one that puts X there, with a monitor of every capture register, and saw 0 errors in 94,441 captures on the mended RTL and failures on the RTL before it. Every case held. The faults found are S97 and S98.
+     - S91 to S93, S94 to S96, S97 and S98
 
 Plan
 ----
@@ -582,3 +585,43 @@ Specification
      - moderate
      - the points keep the first chip's grid; the integration notes state the assumption and ask the second chip to confirm it before tape-out
      - integration notes, section Power; sign-off ``ir`` (run 36)
+   * - S91
+     - release 5.0: a pixel read in the cycle before a miss waits on ``A_DOUT`` through the fill's plain writes, for which the macro's datasheet gives no value; with a model that shows the written word there, the 16 x 4 window of ``tests/cases/plainwrite.hex`` is wrong at pixel 4 and the workload at pixel 6
+     - serious
+     - the words of each read are taken on the edge after it, into a held register per pixel bit when the pipeline stands, and the capture registers take the copy when it moves again (specification, section Memory)
+     - ``make bench-plain-write`` and ``make plain-write-mutants`` (run 39)
+   * - S92
+     - release 5.0: shift entered during a fill stops an RTL simulation within three shift edges on the cache controller's assertion that no lookup proceeds during a fill, and then on the wrapper's
+     - moderate
+     - every assertion of the RTL is off while ``test_mode`` or ``scan_en`` is 1
+     - ``make shift-entry`` (run 39)
+   * - S93
+     - release 5.0: sign-off judged the block's static drop against the whole 3% per rail, so a drop of 1% would pass although the block's and the chip's drops then add to more than 3%
+     - moderate
+     - the locked limit is the block's share, 0.10%
+     - sign-off ``ir`` (run 39: 0.050% and 0.060%)
+   * - S94
+     - release 5.0: left to the placer, the held registers and the synthesized selects are pushed out of the channels by their soft blockages, 130 to 150 um from their pins, and the read falls to +0.113 ns
+     - moderate
+     - the selects are kit cells in the RTL, and the slice plan places each select and held register beside its capture register
+     - ``make sram-paths`` and ``make slice-check`` (run 39: +0.487 ns, 732 of 732 on site)
+   * - S95
+     - release 5.0: one gate for the held registers of both channels makes the clock tree two levels deeper, and the workload draws 29.102 mW against the goal of 28.70 mW
+     - moderate
+     - a gate per channel, as for the capture registers
+     - sign-off ``power`` (run 39: 28.546 mW)
+   * - S96
+     - release 5.0: with the read copy a fill that writes through changes no pixel, so the mutants that tie ``A_REN`` to 1 pass every case of the wrapper's run
+     - minor
+     - the wrapper's run checks every macro pin against the specification's pin table at every edge
+     - ``make wrapper-mutants`` (run 39: 31 of 31)
+   * - S97
+     - release 5.0: the held registers take nothing but ``A_DOUT``, unknown in scan capture, so no one-clock capture tests their gates' enable at 1, and a fault that keeps them closed, which makes the capture registers take a stale word after every stall, is not seen
+     - minor
+     - none: the same holds for the capture gates up to 4.1, and an observe point would add test logic that the plan does not have; listed in the verification document
+     - ``make capture-sim-stuck`` (58 of 58 gates seen, the two held gates without an enable-1 load)
+   * - S98
+     - release 5.0: the specification at the RTL change still said that no gate enable comes from the stall, that there are 58 gates and that the word read before a miss waits on ``A_DOUT`` until the fill ends
+     - minor
+     - the specification was brought to the RTL (sections Memory, Flow control, Clock gating and power)
+     - documents

@@ -80,7 +80,7 @@ The chip may place its grid at another offset with the same pitch. The crossings
 Clocks
 ------
 
-In 4.0 and 4.1 ``clk`` enters at the centre of the south edge, and in 5.0 at x = 986.40 um on the south edge (section Release 5.0 in the 2:1 slot). It must be 148.5 MHz (6.734 ns). ``cfg_clk`` enters on the west edge, is 50 MHz (20 ns) and is asynchronous to ``clk``. The core needs ``cfg_clk`` only for a register transfer, so it may stop while ``cfg_req`` and ``cfg_ack`` are 0, and the engine and field sequencing go on. In scan shift and capture both run at 25 MHz (40 ns), and a capture cycle pulses one of them once (section Test).
+In 4.0 and 4.1 ``clk`` enters at the centre of the south edge, and in 5.0 at x = 1,001.28 um on the south edge (section Release 5.0 in the 2:1 slot). It must be 148.5 MHz (6.734 ns). ``cfg_clk`` enters on the west edge, is 50 MHz (20 ns) and is asynchronous to ``clk``. The core needs ``cfg_clk`` only for a register transfer, so it may stop while ``cfg_req`` and ``cfg_ack`` are 0, and the engine and field sequencing go on. In scan shift and capture both run at 25 MHz (40 ns), and a capture cycle pulses one of them once (section Test).
 
 The insertion delay from each clock pin to the block's registers and SRAM clock pins is:
 
@@ -297,15 +297,15 @@ The LEF, the two Liberty files and the spare table are also committed in ``views
 Release 5.0 in the 2:1 slot
 ---------------------------
 
-Release 5.0 is the 4.1 block laid out again for the slot of a second chip, a 2:1 die, with all masks new. The chip places it with the 5.0 views, a TopMetal2 grid over its straps and the port partners balanced to the 5.0 arrivals. The figures of this section come from the 5.0 layout, its committed views and the own checks on it, and from run 36, its whole sign-off (SIGNOFF PASS, 30 checks, 0 DRC markers of 862 rules, LVS clean).
+Release 5.0 is the 4.1 block laid out again for the slot of a second chip, a 2:1 die, with all masks new, and with the words of each SRAM read taken on the edge after the read (specification, section Memory). The chip places it with the 5.0 views, a TopMetal2 grid over its straps and the port partners balanced to the 5.0 arrivals. The figures of this section come from the 5.0 layout, its committed views and the own checks on it, and from run 39, its whole sign-off (SIGNOFF PASS, 30 checks, 0 DRC markers of 862 rules, LVS clean). The first 5.0 layout, at commit ``2514eff``, is replaced: its die was 1,595.16 x 797.58 um and its clock pin stood at x = 986.40 um, so a chip that planned for it must take the die, the pins, the arrivals and the feed points below.
 
 ============================ ====================================================================
 item                         value
 ============================ ====================================================================
-die                          1,595.16 x 797.58 um (1,272,268 um2, 2:1), origin at the south-west corner
-core (cell rows)             1,572.48 x 774.90 um, from (11.34, 11.34) to (1,583.82, 786.24) um
+die                          1,610.04 x 805.14 um (1,296,308 um2, 2:1 within one site), origin at the south-west corner
+core (cell rows)             1,586.88 x 782.46 um, from (11.34, 11.34) to (1,598.22, 793.80) um
 signal pins                  220 on the die edge: 84 north and 20 south on Metal2, 34 east and 82 west on Metal3
-supply pins                  41 ``VDD`` and 42 ``VSS`` vertical straps on TopMetal1, 2.2 um wide at 37.8 um per net
+supply pins                  42 ``VDD`` and 42 ``VSS`` vertical straps on TopMetal1, 2.2 um wide at 37.8 um per net
 obstructed layers            Metal1 to TopMetal1
 free for the chip            TopMetal2
 ============================ ====================================================================
@@ -317,41 +317,42 @@ The pins keep the names, sides, layers and order along each side of 4.1, and ``m
 ====== ================================== ==================== ===================== =============================================
 edge   interface                          window (um)          pins                  placed against
 ====== ================================== ==================== ===================== =============================================
-north  fill port                          249.60 to 539.60     84                    west of bank 2
-east   pixel output                       558.36 to 647.46     34                    beside channel A, at 0.512 of the 4.1 pitch
-south  scan, ``test_mode`` and ``rst_n``  586.40 to 966.40     19, ``clk`` at 986.40 west of ``clk``
-west   register port and ``field_start``  159.52 to 638.06     82                    0.2 to 0.8 of the die height
+north  fill port                          264.48 to 554.48     84                    west of bank 2
+east   pixel output                       565.92 to 655.02     34                    beside channel A, at 0.512 of the 4.1 pitch
+south  scan, ``test_mode`` and ``rst_n``  601.28 to 981.28     19, ``clk`` at        west of ``clk``
+                                                               1,001.28
+west   register port and ``field_start``  161.03 to 644.11     82                    0.2 to 0.8 of the die height
 ====== ================================== ==================== ===================== =============================================
 
-``clk`` enters on the south edge at x = 986.40 um. The clock sinks' centroid (x = 769.30 um) lies in the west pair of SRAMs, so the pin stands east of it, clear of that pair and its keep-outs. ``cfg_clk`` enters on the west edge, among the register port's pins. The arrivals to which the chip balances the port partners (section Clocks) are:
+``clk`` enters on the south edge at x = 1,001.28 um. The clock sinks' centroid (x = 787.30 um) lies in the west pair of SRAMs, so the pin stands east of it, clear of that pair and its keep-outs. ``cfg_clk`` enters on the west edge, among the register port's pins. The arrivals to which the chip balances the port partners (section Clocks) are:
 
 =========== ======= ======================================= ====================================
-clock       corner  sign-off, mean arrival, run 36          own check, with 5% derates
+clock       corner  sign-off, mean arrival, run 39          own check, with 5% derates
 =========== ======= ======================================= ====================================
-``clk``     slow    1.763 ns                                1.620 to 1.947 ns, skew 0.327 ns
-``clk``     typical 1.105 ns
-``clk``     fast    0.744 ns
-``cfg_clk`` slow    0.742 ns                                0.702 to 0.791 ns, skew 0.089 ns
-``cfg_clk`` typical 0.465 ns
-``cfg_clk`` fast    0.315 ns
+``clk``     slow    2.029 ns                                1.824 to 2.245 ns, skew 0.421 ns
+``clk``     typical 1.259 ns
+``clk``     fast    0.838 ns
+``cfg_clk`` slow    0.709 ns                                0.674 to 0.753 ns, skew 0.079 ns
+``cfg_clk`` typical 0.445 ns
+``cfg_clk`` fast    0.304 ns
 =========== ======= ======================================= ====================================
 
-Against 4.0, ``clk`` arrives 0.034 ns earlier and ``cfg_clk`` 0.218 ns later at the slow corner, so a chip that balanced its partners to the 4.0 or 4.1 views must balance them again. Each SRAM's ``A_CLK`` lies within 0.074 ns of its capture registers (limit 0.2 ns). The views give the earliest and latest latency at the slow and fast corners.
+Against 4.0, ``clk`` arrives 0.232 ns later and ``cfg_clk`` 0.185 ns later at the slow corner, and against the first 5.0 layout ``clk`` arrives 0.266 ns later and ``cfg_clk`` 0.033 ns earlier, so a chip that balanced its partners to earlier views must balance them again. Each SRAM's ``A_CLK`` lies within 0.104 ns of its capture registers (limit 0.2 ns). The views give the earliest and latest latency at the slow and fast corners.
 
 The feed points are made again over the 5.0 die on the TopMetal2 plan of the first chip, which is assumed for the second chip: horizontal straps 5.0 um wide at a pitch of 37.8 um per net, the first ``VDD`` strap centred at y = 39.69 um and the first ``VSS`` strap at y = 20.79 um (section Power).
 
 ======= ==================== ================= ==================== =====================
 net     TopMetal2 straps     centred at y (um) TopMetal1 straps     crossings
 ======= ==================== ================= ==================== =====================
-``VDD`` 20                   39.69 to 757.89   41                   820
+``VDD`` 20                   39.69 to 757.89   42                   840
 ``VSS`` 21                   20.79 to 776.79   42                   882
 ======= ==================== ================= ==================== =====================
 
-The 1,702 crossings (1,704 in 4.0 and 4.1) are in ``signoff/khanka_dve.feed_points.toml``, written by ``make feed-points`` and held to the layout by ``make feed-points-check``. Fed there, the block's static drop is 0.051% on ``VDD`` and 0.050% on ``VSS`` (run 36), against its assumed share of 0.10% of the 3% (4.1: 0.040% and 0.037%). On the workload at the typical corner the block draws 27.928 mW and 6,352 nJ (run 36), against goals of 28.70 mW and 6,528 nJ.
+The 1,722 crossings (1,704 in 4.0 and 4.1) are in ``signoff/khanka_dve.feed_points.toml``, written by ``make feed-points`` and held to the layout by ``make feed-points-check``. Fed there, the block's static drop is 0.050% on ``VDD`` and 0.060% on ``VSS`` (run 39), within its share of 0.10% of the 3%, which sign-off holds (4.1: 0.040% and 0.037%). On the workload at the typical corner the block draws 28.546 mW and 6,493 nJ (run 39), against goals of 28.70 mW and 6,528 nJ.
 
-``make handoff`` writes the views of section Views into ``build/handoff/``: the GDS, the LEF, the routed netlist, the SPEF, the slow and fast Liberty views, the constraints of function, shift and capture, the slice plan with its table and the spare table. The first line of each names the layout revision, 5.0, 2:1 die for the second chip. The layout carries 990 spares and 284 tie cells in 142 clusters over the whole core less the SRAMs and their keep-outs, and every logic cell lies within 134.7 um of a spare of every kit cell.
+``make handoff`` writes the views of section Views into ``build/handoff/``: the GDS, the LEF, the routed netlist, the SPEF, the slow and fast Liberty views, the constraints of function, shift and capture, the slice plan with its table and the spare table. The first line of each names the layout revision, 5.0, 2:1 die for the second chip. The layout carries 922 spares and 264 tie cells in 132 clusters over the whole core less the SRAMs and their keep-outs, and every logic cell lies within 149.0 um of a spare of every kit cell.
 
-Scan has the eight chains of section Test, with the same inputs, outputs, clocks and lengths (490, 490, 491, 490, 491, 490, 491 and 83 flip-flops, chain 7 on ``cfg_clk``). Capture is that of 4.1: ``scan_en`` is the test enable of every clock gate, ``test_mode`` only bypasses the reset synchronizers, each change of ``scan_en`` comes at least 30 ns before the next rising clock edge (the latest ``SCE`` pin settles at 5.506 ns), and a capture cycle pulses one clock. Scan cannot test the points listed for 4.1 in section Test. Patterns of 4.0 or 4.1 do not fit 5.0, so they must be made again from the 5.0 views. ``ID`` reads 0x4B44_5603 in 4.0, 4.1 and 5.0 and no register tells them apart, so the chip must know which block it carries before it picks a pattern set. The project's own fault simulation gives 84.83% of 237,138 faults for 5.0 (4.1: 85.54% of 236,584), and since the fault lists differ between layouts only the coverage compares.
+Scan has the eight chains of section Test, with the same inputs, outputs and clocks and the lengths 507, 508, 508, 507, 508, 508, 508 and 83 flip-flops (chain 7 on ``cfg_clk``). Capture is that of 4.1: ``scan_en`` is the test enable of every clock gate, ``test_mode`` only bypasses the reset synchronizers, each change of ``scan_en`` comes at least 30 ns before the next rising clock edge (the latest of the 60 ``SCE`` pins settles at 5.192 ns), and a capture cycle pulses one clock. Scan cannot test the points listed for 4.1 in section Test. Patterns of 4.0 or 4.1 do not fit 5.0, so they must be made again from the 5.0 views. ``ID`` reads 0x4B44_5603 in 4.0, 4.1 and 5.0 and no register tells them apart, so the chip must know which block it carries before it picks a pattern set. The project's own fault simulation gives 84.83% of 237,138 faults for 5.0 (4.1: 85.54% of 236,584), and since the fault lists differ between layouts only the coverage compares.
 
 The registers, their values and ``ID`` are those of 4.1, so the same software runs on 5.0 and sees no difference.
 

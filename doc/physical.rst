@@ -17,12 +17,12 @@ Release 2.0 derived the outline from its own netlist, and 3.0 kept the 2.0 outli
 ============================ ========================= ========================= ========================= ========================= ==============================
 quantity                     release 5.0               release 4.0 and 4.1       release 2.0 and 3.0       release 1.0 to 1.3        source
 ============================ ========================= ========================= ========================= ========================= ==============================
-cell area with scan twins    448,594 um2               449,211 um2               449,514 um2               474,876 um2               netlist at FOLD_STAGES = 2
+cell area with scan twins    460,386 um2               449,211 um2               449,514 um2               474,876 um2               netlist at FOLD_STAGES = 2
 macro area                   197,954 um2               197,954 um2               385,067 um2               385,067 um2               4 x 416.64 x 118.78 um from 4.0
-core                         1,572.48 x 774.90 um      1,351.68 x 903.42 um      1,536.96 x 1,024.38 um    1,560.48 x 1,039.50 um    whole rows and sites
+core                         1,587.36 x 782.46 um      1,351.68 x 903.42 um      1,536.96 x 1,024.38 um    1,560.48 x 1,039.50 um    whole rows and sites
 core margin                  11.34 um                  11.34 um                  11.34 um                  11.34 um                  3 rows
-die                          1,595.16 x 797.58 um      1,374.36 x 926.10 um      1,560.12 x 1,047.06 um    1,583.64 x 1,062.18 um
-die area                     1,272,268 um2             1,272,795 um2             1,633,539 um2             1,682,111 um2             goal at most 1,300,000 um2 from 4.0
+die                          1,610.04 x 805.14 um      1,374.36 x 926.10 um      1,560.12 x 1,047.06 um    1,583.64 x 1,062.18 um
+die area                     1,296,308 um2             1,272,795 um2             1,633,539 um2             1,682,111 um2             goal at most 1,300,000 um2 from 4.0
 ============================ ========================= ========================= ========================= ========================= ==============================
 
 Scan-enable buffers, the spare cells, the clock tree and timing repair add cells after the floorplan. The utilization check holds the floorplan within 0.5 points of 53% and the placement between the floorplan's figure and 58%, since beyond 5 points of growth the outline no longer follows its derivation and must be set again. The spares of release 2.0 join at placement within that margin.
@@ -30,14 +30,14 @@ Scan-enable buffers, the spare cells, the clock tree and timing repair add cells
 ============================ ========== ========== ========== ========== ===================================================
 stage                        5.0        4.0        2.0        1.0        run
 ============================ ========== ========== ========== ========== ===================================================
-floorplan                    53.01%     52.93%     52.93%     52.9%      5.0: run 36; 4.0: run 31; 2.0: run 20; 1.0: run 11
-placed, with the spares      57.05%     56.74%     56.29%     55.2%      5.0: run 36; 4.0: run 31; 2.0: run 20; 1.0: run 11
+floorplan                    52.94%     52.93%     52.93%     52.9%      5.0: run 39; 4.0: run 31; 2.0: run 20; 1.0: run 11
+placed, with the spares      56.84%     56.74%     56.29%     55.2%      5.0: run 39; 4.0: run 31; 2.0: run 20; 1.0: run 11
 ============================ ========== ========== ========== ========== ===================================================
 
 Release 5.0
 -----------
 
-Release 5.0 is the 4.1 block laid out again in a 2:1 die (width : height) for the slot of a second chip, with every mask new. Function, registers, ports, clocks, port budgets, the four SRAMs, the test modes and the clock gates' test enable from ``scan_en`` are those of 4.1, whose change is now in the RTL. The fill port (``fs_*``) stays on the north edge, now the long one, the keyer (``px_*``) on the east, the register port (``cfg_*``) and ``field_start`` on the west, and the core reset, the test and scan pins and ``clk`` on the south. Release 4.1 (commit ``5f9f038``) stays the 3:2 product, and the specification's 3:2 outline is met by 4.0 and 4.1, not by 5.0. The figures of this section are those of the 5.0 layout (run 36) where no other run is named, and run 35 records the arrangements that led to it.
+Release 5.0 is the 4.1 block laid out again in a 2:1 die (width : height) for the slot of a second chip, with every mask new. Registers, ports, clocks, port budgets, the four SRAMs, the test modes and the clock gates' test enable from ``scan_en`` are those of 4.1, whose change is now in the RTL. The RTL also takes the words of each read on the edge after the read, with a held register and a select per pixel bit of each bank (section Read copy below). The fill port (``fs_*``) stays on the north edge, now the long one, the keyer (``px_*``) on the east, the register port (``cfg_*``) and ``field_start`` on the west, and the core reset, the test and scan pins and ``clk`` on the south. Release 4.1 (commit ``5f9f038``) stays the 3:2 product, and the specification's 3:2 outline is met by 4.0 and 4.1, not by 5.0. The figures of this section are those of the 5.0 layout (run 39) where no other run is named. Run 35 records the arrangements that led to it, and run 36 the first 5.0 layout, built from the 4.1 RTL, which run 39 replaces.
 
 Outline
 ~~~~~~~
@@ -46,13 +46,13 @@ The slot fixes the die, so the die is solved at 2:1 from the netlist at 53% and 
 
     (2H - 2m) x (H - 2m) = A
 
-The core height is then rounded to whole rows (3.78 um), the die width is 2 x (core height + 2m), and the core width is rounded to whole sites (0.48 um), so the die keeps 2:1 exactly and the core takes up the rounding. The 5.0 netlist gives a core of 3,276 sites by 205 rows (1,218,515 um2) at 53.06% in the floorplan's first hook, and a die of 1,595.16 x 797.58 um, whose ratio is 2.0000 (section Outline gives the areas beside those of earlier releases).
+The core height is then rounded to whole rows (3.78 um), the core width is 2 x (core height + 2m) - 2m rounded to whole sites (0.48 um), and the die is the core with the margin, so its width lies within one site of twice its height. The 5.0 netlist gives a core of 3,307 sites by 207 rows (1,242,046 um2) at 53.00% in the floorplan's first hook, and a die of 1,610.04 x 805.14 um, whose ratio is 1.9997 (section Outline gives the areas beside those of earlier releases). The first 5.0 layout, without the read copy, had a die of 1,595.16 x 797.58 um.
 
-The hook keeps the outline of the reference LEF (``OUTLINE_REFERENCE_LEF``, now the 4.1 LEF in ``views/release_4_1/``) only if its die has the configured aspect (``DIE_ASPECT``, 2.0) to within one row plus one site and the netlist fills its core to within 0.5 points of 53%. The 5.0 netlist fills the 4.1 core to 52.95%, so the rule of 4.0 would have kept the 3:2 outline. It is now refused for its aspect, as the floorplan log of run 35 shows::
+The hook keeps the outline of the reference LEF (``OUTLINE_REFERENCE_LEF``, now the 4.1 LEF in ``views/release_4_1/``) only if its die has the configured aspect (``DIE_ASPECT``, 2.0) to within one row plus one site and the netlist fills its core to within 0.5 points of 53%. The 5.0 netlist fills the 4.1 core to 53.91%, and the 4.1 die is refused for its aspect as well as its fill::
 
-    outline: the released outline 1374.36 x 926.10 um (1.484:1) gives 52.95% against 53.00%
+    outline: the released outline 1374.36 x 926.10 um (1.484:1) gives 53.91% against 53.00%
 
-The derivation up to 4.1, a core at the aspect with the margin round it, does not fit a 2:1 slot either. A 2:1 core gives a die of 1,581.72 x 805.14 um (1.9645:1) for the 5.0 netlist and 1,583.16 x 805.14 um for the 4.1 netlist.
+The derivation up to 4.1, a core at the aspect with the margin round it, does not fit a 2:1 slot either. A 2:1 core gives a die of 1,602.36 x 808.92 um (1.9809:1) for the 5.0 netlist and 1,583.16 x 805.14 um for the 4.1 netlist.
 
 The utilization check (``flow/check_utilization.py``, ``make utilization-check``) holds the outline target of the release named by ``OUTLINE_RELEASE`` in ``flow/config.mk``. For 4.1 that is the specification's 3:2 core, and for 5.0 the second chip's 2:1 slot, which fixes the die. ``flow/check_floorplan.py`` holds the same targets. The check fails when the width of the die (5.0) or the core (4.1) differs from the aspect times its height by more than one row plus one site (4.26 um), when the floorplan is off 53% by more than 0.5 points, or when the placement lies outside the floorplan's figure to 58%. ``make utilization-check-fail`` requires it to fail on the die of a 2:1 core (1,581.72 x 805.14 um, 1.9645:1, 28.56 um off) and on ``DIE_ASPECT = 1.2`` against the release's target.
 
@@ -63,7 +63,7 @@ Each bank carries the four streams of 4.0 (section Single-port SRAMs and the sma
 
 The 4.0 column does not fit the 2:1 core. Its four macros take 475.12 um of the 774.90 um core height, and the 299.8 um left give channels of 74.9 um at 1:2:1, where the capture rows and the resampler's sum columns of a channel need about 88 um (run 35, A). Four macros in a row would need 1,667 um of the 1,572.48 um core width. The banks therefore stand as two pairs side by side by the east edge, each pair a column of two banks facing across its own channel as in 4.0. Bank 0 (R0) stands over bank 1 (MX) across channel A by the east gutter, and bank 2 (R0) over bank 3 (MX) across channel B, west of a middle region. Side by side, the two channels lie 417 um apart (1,075 um with the pairs by opposite edges), so the vertical sum, the output stage and the keyer's pins stay beside the channels as in 4.0. The stall reaches the ``A_MEN`` pins of both pairs and still meets hold without a delay cell, and the fill's data cross from the north pins, west of bank 2, with 4.8 ns to spare, so they take no part in the choice (section Timing below).
 
-The pairs stand flush with the core's north edge. This leaves one free band of about 397 um under them across the full width of the core and a region 528 um wide west of the west pair. The fold unit (222,297 um2 of cells and 47% of the power) keeps together in the south-west and in that band. With the pairs at mid-height the free core was two bands of 204 um and that region, and the fold unit, which did not fit west of the west pair, spread along the band under the pairs (run 35, G, and section Power below).
+The pairs stand flush with the core's north edge. This leaves one free band of about 406 um under them across the full width of the core and a region 543 um wide west of the west pair. The fold unit (222,297 um2 of cells in run 36, and 46% of the power) keeps together in the south-west and in that band. With the pairs at mid-height the free core was two bands of 204 um and that region, and the fold unit, which did not fit west of the west pair, spread along the band under the pairs (run 35, G, and section Power below).
 
 The channels are 130 um (107.1 um in 4.0). Taller channels alone only spread the overflow of the first arrangements, but even with the soft blockages described below, channels of 107.1 um left 3 tracks over at a tightest area of 113% (run 35, F3), so 130 um was kept. The middle region is 160 um, since with 200 um the fold stages' U, which needs about 540 um west of the macro it faces, put 32 of its sites beyond the core's west edge (run 35, B's first try). The east gutter is 40 um as in 4.0, and each macro has a 10 um keep-out. A soft placement blockage covers each channel between the keep-outs of its two banks (``CHANNEL_SOFT_BLOCKAGE``). Global placement therefore leaves the channels to their own slice registers, which stand on their sites before it, and legalization may still use the rows. Without the blockages the placer filled the channels with unrelated logic, whose traffic then overflowed at the channels' mouths. In run 35 E channel A held 2,259 cells, 413 of them of the tap generator and 304 of the address generator, and channel B 3,414, of them 1,973 of the fold unit.
 
@@ -84,10 +84,10 @@ The macro is 416.64 x 118.78 um with its pins on its south edge in R0, which MX 
 ========== ============ ============ =========== ======================================
 bank       x (um)       y (um)       orient.     pins
 ========== ============ ============ =========== ======================================
-0          1,126.56     667.46       R0          south, into channel A
-1          1,126.56     419.58       MX          north, into channel A
-2          549.60       667.46       R0          south, into channel B
-3          549.60       419.58       MX          north, into channel B
+0          1,141.44     675.02       R0          south, into channel A
+1          1,141.44     427.14       MX          north, into channel A
+2          564.48       675.02       R0          south, into channel B
+3          564.48       427.14       MX          north, into channel B
 ========== ============ ============ =========== ======================================
 
 Arrangements tried
@@ -135,10 +135,10 @@ The pins keep the names, sides, layers and order of the 4.1 LEF (``views/release
 ======= ================================= ======================== ================================================
 side    interface                         window (um)              placed
 ======= ================================= ======================== ================================================
-north   fill port                         249.60 to 539.60         300 um to 10 um west of bank 2
-east    keyer                             558.36 to 647.46         beside channel A, 20 um in from each end
-west    register port, ``field_start``    159.52 to 638.06         0.2 to 0.8 of the die height
-south   core reset, test and scan         586.40 to 966.40         400 um to 20 um west of ``clk``
+north   fill port                         264.48 to 554.48         300 um to 10 um west of bank 2
+east    keyer                             565.92 to 655.02         beside channel A, 20 um in from each end
+west    register port, ``field_start``    161.03 to 644.11         0.2 to 0.8 of the die height
+south   core reset, test and scan         601.28 to 981.28         400 um to 20 um west of ``clk``
 ======= ================================= ======================== ================================================
 
 The east window is 89.1 um long, so the 34 keyer pins are spaced at 0.512 of their 4.1 pitch. Pin placement stops on a window that cannot hold its side's pins at the pin pitch, a reversed one included (FLW-915). The 4.0 keyer window, from the top of bank 2 to the foot of bank 1, runs downwards with the pairs side by side, and run 35 H stopped on it::
@@ -148,31 +148,38 @@ The east window is 89.1 um long, so the 34 keyer pins are spaced at 0.512 of the
 Clock
 ~~~~~
 
-The clock pin stands on the south edge under the clock sinks' centroid of the global placement (``CLOCK_PIN = sinks``). ``flow/io_placement.tcl`` takes the centroid of the flip-flops, clock gates and macros and moves it clear of the macro columns with their keep-outs. The centroid lies at x = 769.30 um over 3,578 sinks, inside the west pair's column, and the pin stands at x = 986.40 um, just east of that column's keep-out. ``flow/clock_trunk.tcl`` puts the root buffer at the pin and the trunk's centre buffer ``u_clk_trunk_centre`` over the pin at the sinks' centroid height, so the spine runs straight north. In 4.0 the pin stands at the die's centre and the centre buffer at the core's centre.
+The clock pin stands on the south edge under the clock sinks' centroid of the global placement (``CLOCK_PIN = sinks``). ``flow/io_placement.tcl`` takes the centroid of the flip-flops, clock gates and macros and moves it clear of the macro columns with their keep-outs. The centroid lies at x = 787.30 um over 3,701 sinks, inside the west pair's column, and the pin stands at x = 1,001.28 um, just east of that column's keep-out (at 986.40 um in the first 5.0 layout). ``flow/clock_trunk.tcl`` puts the root buffer at the pin and the trunk's centre buffer ``u_clk_trunk_centre`` over the pin at the sinks' centroid height, so the spine runs straight north. In 4.0 the pin stands at the die's centre and the centre buffer at the core's centre.
 
-With the pairs side by side the core's centre lies in channel B, and in F2 the spine from the south pin crossed bank 3, which put ``A_CLK`` at 2.070 to 2.158 ns after the tree. Under the middle region (G) it arrived at 1.729 to 1.738 ns, but the tree drew too much power (section Power below). In 5.0 ``A_CLK`` arrives at 1.729 to 1.733 ns after the tree at nominal delay (1.700 to 1.741 ns in 4.0, run 37), with 7 buffers before it.
+With the pairs side by side the core's centre lies in channel B, and in F2 the spine from the south pin crossed bank 3, which put ``A_CLK`` at 2.070 to 2.158 ns after the tree. Under the middle region (G) it arrived at 1.729 to 1.738 ns, but the tree drew too much power (section Power below). In 5.0 ``A_CLK`` arrives at 1.917 to 1.937 ns after the tree at nominal delay (1.700 to 1.741 ns in 4.0, run 37), with 4 buffers before it. The tree is deeper than in the first 5.0 layout (section Read copy below).
 
 ============================================= ===================== ===================== =========
-figure, slow corner, extracted parasitics     5.0 (run 36)          4.0 (run 31)          limit
+figure, slow corner, extracted parasitics     5.0 (run 39)          4.0 (run 31)          limit
 ============================================= ===================== ===================== =========
-``clk`` insertion delay, derated              1.620 to 1.947 ns     1.640 to 1.995 ns     2.7 ns
-``clk`` skew, derated                         0.327 ns              0.355 ns              0.6 ns
-``cfg_clk`` insertion delay, derated          0.702 to 0.791 ns     0.497 to 0.559 ns     2.7 ns
-``cfg_clk`` skew, derated                     0.089 ns                                    0.6 ns
-SRAM clock pin to capture registers, widest   0.074 ns (bank 3)     0.109 ns (bank 0)     0.2 ns
-buffers before the SRAM clock pin             7                     4
+``clk`` insertion delay, derated              1.824 to 2.245 ns     1.640 to 1.995 ns     2.7 ns
+``clk`` skew, derated                         0.421 ns              0.355 ns              0.6 ns
+``cfg_clk`` insertion delay, derated          0.674 to 0.753 ns     0.497 to 0.559 ns     2.7 ns
+``cfg_clk`` skew, derated                     0.079 ns                                    0.6 ns
+SRAM clock pin to capture registers, widest   0.104 ns (bank 0)     0.109 ns (bank 0)     0.2 ns
+buffers before the SRAM clock pin             4                     4
 ============================================= ===================== ===================== =========
 
-The figures are from ``make clock-check`` with the slow SPEF. The widest gap from ``A_CLK`` to its 30 capture registers is 0.060 ns at bank 0, 0.038 ns at bank 1, 0.054 ns at bank 2 and 0.074 ns at bank 3. Sign-off's clock arrival of ``clk`` is 1.763 ns at the slow corner (1.105 ns typical, 0.744 ns fast), and that of ``cfg_clk`` 0.742 ns (0.465 ns typical, 0.315 ns fast).
+The figures are from ``make clock-check`` with the slow SPEF. The widest gap from ``A_CLK`` to its 30 capture registers is 0.104 ns at bank 0, 0.103 ns at bank 1, 0.100 ns at bank 2 and 0.103 ns at bank 3. Sign-off's clock arrival of ``clk`` is 2.029 ns at the slow corner (1.259 ns typical, 0.838 ns fast), and that of ``cfg_clk`` 0.709 ns (0.445 ns typical, 0.304 ns fast).
 
 Slices, spares and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/place_slices.tcl`` resolves the slice plan's anchors on the placed macros, and each anchor now follows its own bank. ``bankN`` is the west edge of bank N at its pin edge, ``channel_a`` stands at bank 0's west edge midway between banks 1 and 0, and ``channel_b`` at bank 2's west edge midway between banks 3 and 2. The fold stages face the west edge of the westmost macro, bank 2, at the mid-height of the band under the pairs. The plan's offsets (``flow/slice_plan.tcl``, written by ``flow/slice_plan.py``) are unchanged. Slice placement stops on a site in a hard blockage (FLW-932), on one that starts no row (FLW-931), on one outside its row's x extent (FLW-934, new in 5.0) and on two sites that overlap (FLW-933). B's first try in run 35 put 32 fold-stage registers beyond the core's west edge, which only legalization found (DPL-0033), and FLW-934 now stops such a plan. After routing 492 of 492 slice registers are on their sites (``make slice-check``), with a largest sideways shift of 0.0 um.
+``flow/place_slices.tcl`` resolves the slice plan's anchors on the placed macros, and each anchor now follows its own bank. ``bankN`` is the west edge of bank N at its pin edge, ``channel_a`` stands at bank 0's west edge midway between banks 1 and 0, and ``channel_b`` at bank 2's west edge midway between banks 3 and 2. The fold stages face the west edge of the westmost macro, bank 2, at the mid-height of the band under the pairs. The plan's offsets (``flow/slice_plan.tcl``, written by ``flow/slice_plan.py``) are those of 4.0, with the selects and held registers of the read copy added. Slice placement stops on a site in a hard blockage (FLW-932), on one that starts no row (FLW-931), on one outside its row's x extent (FLW-934, new in 5.0) and on two sites that overlap (FLW-933). B's first try in run 35 put 32 fold-stage registers beyond the core's west edge, which only legalization found (DPL-0033), and FLW-934 now stops such a plan. After routing 732 of 732 slice registers and cells are on their sites (``make slice-check``), with a largest sideways shift of 0.0 um.
 
-The spare plan's base lattice (the 125 um checkerboard of G and R clusters) and its dense points over the configuration registers and the cache controller now cover the whole core less the macros and their keep-outs. Up to 4.1 they lay only west of the westmost macro. The rows along the channels between facing macros stay. The plan has 142 clusters with 990 spares and 284 tie cells, and every logic cell lies within 134.7 um of a spare of every kit cell, inside the reach of 165 um. ``make spare-check`` passes, and ``make spare-check-fail`` fails on every bad copy. The spare table is ``views/khanka_dve_spares.txt``.
+The spare plan's base lattice (the 125 um checkerboard of G and R clusters) and its dense points over the configuration registers and the cache controller now cover the whole core less the macros and their keep-outs. Up to 4.1 they lay only west of the westmost macro. The rows along the channels between facing macros stay. The plan has 132 clusters with 922 spares and 264 tie cells, and every logic cell lies within 149.0 um of a spare of every kit cell, inside the reach of 165 um (run 36: 142 clusters, 134.7 um). ``make spare-check`` passes, and ``make spare-check-fail`` fails on every bad copy. The spare table is ``views/khanka_dve_spares.txt``.
 
-The 8 scan chains hold 490, 490, 491, 490, 491, 490, 491 and 83 flops, chain 7 on ``cfg_clk``. The shift simulation through every chain of the routed netlist passes (747 shift cycles). ``scan_en`` feeds a buffer tree, and the floorplan check does not count an antenna diode on the port net as a load of that tree.
+The 8 scan chains hold 507, 508, 508, 507, 508, 508, 508 and 83 flops, chain 7 on ``cfg_clk``. The shift simulation through every chain of the routed netlist passes (764 shift cycles). ``scan_en`` feeds a buffer tree, and the floorplan check does not count an antenna diode on the port net as a load of that tree.
+
+Read copy
+~~~~~~~~~
+
+The capture registers take the select between ``A_DOUT`` and its held copy (specification, section Memory), so the read runs from ``A_CLK`` through one ``sg13g2_mux2_1`` per bit into the capture register, and ``A_DOUT`` also feeds the held register. Left to the placer, the 120 held registers and the synthesized selects were pushed out of the channels by their soft blockages: the held registers of bank 1 stood south of bank 1, 130 to 150 um from their pins, each read crossed the macro twice through two pairs of inverters, and the read fell to +0.113 ns (run 39, first layout). The selects are therefore kit cells in the RTL, and the slice plan places each a free site east of its capture register, with the held register two rows further from the macro, at its capture register's x. The capture rows keep their places under the ``A_DOUT`` pins, since the even bits of a bank are 26 um apart and a capture register, a free site, a select and a free site take 22.56 um. Each select and each capture register can still be sized up in place by one site. The read is then +0.487 ns.
+
+One gate for the held registers of both channels made the tree under the trunk's centre buffer two levels deeper (268 buffers against 189, the sinks at depth 16 against 14) and put every insertion delay about 0.2 ns later, and the clock drew 1.0 mW more than on the layout of run 36 (29.102 mW in all). A gate per channel, like the capture registers', gives 28.546 mW. The tree is still deeper than in run 36, so insertion and skew grow (1.824 to 2.245 ns and 0.421 ns, against 1.620 to 1.947 ns and 0.327 ns), and most of the 0.618 mW added is in the clock buffers.
 
 Timing
 ~~~~~~
@@ -180,65 +187,65 @@ Timing
 ========= ================ ================ ================ ================
 mode      setup, 5.0       hold, 5.0        setup, 4.1       hold, 4.1
 ========= ================ ================ ================ ================
-func      +0.340 ns        +0.113 ns        +0.397 ns        +0.111 ns
-shift     +0.981 ns                         +0.773 ns
-capture   +0.981 ns        +0.113 ns        +0.773 ns        +0.111 ns
+func      +0.404 ns        +0.075 ns        +0.397 ns        +0.111 ns
+shift     +1.304 ns                         +0.773 ns
+capture   +1.304 ns        +0.075 ns        +0.773 ns        +0.111 ns
 ========= ================ ================ ================ ================
 
-The table gives sign-off's worst slacks of 5.0 (run 36) and 4.1 (run 33), setup at the slow corner and hold at the fast corner. No hold figure of the shift mode is given here. The figures of run 36 are the same as those of the sign-off subset of run 35 J. The post-route ECO ends at setup +0.336 ns and hold +0.127 ns by its own extraction, from +0.272 ns and +0.083 ns before it. It added 591 cells and routed 1,189 nets again, with 1,327 stall nets held (4.0: setup +0.389 ns and hold +0.112 ns after, 619 cells, 1,148 nets and 1,336 stall nets). The stall check finds no delay cell or hold buffer on the 1,327 nets, and from the tree on no endpoint of ``clk`` lies within 0.1 ns (``make path-classes``).
+The table gives sign-off's worst slacks of 5.0 (run 39) and 4.1 (run 33), setup at the slow corner and hold at the fast corner. No hold figure of the shift mode is given here. The post-route ECO ends at setup +0.400 ns and hold +0.076 ns by its own extraction, from +0.329 ns and +0.070 ns before it. It added 604 cells and routed 1,199 nets again, with 1,341 stall nets held (4.0: setup +0.389 ns and hold +0.112 ns after, 619 cells, 1,148 nets and 1,336 stall nets). The stall check finds no delay cell or hold buffer on the 1,341 nets. The worst hold, +0.075 ns at the fast corner, is below the first 5.0 layout's +0.113 ns.
 
 ============================================ ===================== ================== ===================== ==================
 path, routed layout                          setup, 5.0            hold, 5.0          setup, 4.0            hold, 4.0
 ============================================ ===================== ================== ===================== ==================
-read, ``A_CLK`` to the capture registers     +0.715 ns             n/a                +0.746 ns             n/a
-stall, tags to ``A_MEN``                     +0.638 ns             +0.236 ns          +0.983 ns             +0.179 ns
-read enable's complement, ``A_REN``          +3.928 ns             +0.248 ns          +4.274 ns             +0.249 ns
-write enable, ``A_WEN``                      +3.766 ns             +0.208 ns          +3.496 ns             +0.159 ns
-address, ``A_ADDR``                          +3.290 ns             +0.193 ns          +3.436 ns             +0.183 ns
-fill data, north pins to ``A_DIN``           +4.799 ns             +0.175 ns          +3.923 ns             +0.147 ns
+read, ``A_CLK`` to the capture registers     +0.487 ns             n/a                +0.746 ns             n/a
+stall, tags to ``A_MEN``                     +1.062 ns             +0.217 ns          +0.983 ns             +0.179 ns
+read enable's complement, ``A_REN``          +3.882 ns             +0.367 ns          +4.274 ns             +0.249 ns
+write enable, ``A_WEN``                      +3.488 ns             +0.297 ns          +3.496 ns             +0.159 ns
+address, ``A_ADDR``                          +3.342 ns             +0.172 ns          +3.436 ns             +0.183 ns
+fill data, north pins to ``A_DIN``           +4.650 ns             +0.174 ns          +3.923 ns             +0.147 ns
 ============================================ ===================== ================== ===================== ==================
 
-The figures are ``make sram-paths`` on the routed parasitics, the worst pin of each class, with setup at the slow corner and hold at the fast corner (4.0: run 31). The stall path keeps its hold without a delay cell.
+The figures are ``make sram-paths`` on the routed parasitics, the worst pin of each class, with setup at the slow corner and hold at the fast corner (4.0: run 31). The read now passes the select, about 0.19 ns, and the first 5.0 layout read +0.715 ns without it. The stall path keeps its hold without a delay cell.
 
-The layout's bound of 30 ns from ``scan_en`` (section Scan enable in the layout) reaches every clock gate's ``SCE`` and every scan select, and ``make sce-paths`` reports it. The latest ``SCE`` arrival is 5.506 ns, at ``u_cfg_regs.u_cg_step_yx``, with a worst slack of 25.187 ns. Over every endpoint of ``scan_en`` the worst setup slack is 26.138 ns, at a scan select, and the worst hold at the fast corner is +0.200 ns (4.1: latest ``SCE`` 5.984 ns, hold +0.216 ns). ``make sce-paths-fail`` requires the report to fail with a bound of 1 ns.
+The layout's bound of 30 ns from ``scan_en`` (section Scan enable in the layout) reaches every clock gate's ``SCE`` and every scan select, and ``make sce-paths`` reports it. The latest ``SCE`` arrival of the 60 gates is 5.192 ns, at ``u_cache_ctrl.u_cg_beat``, with a worst slack of 25.463 ns. Over every endpoint of ``scan_en`` the worst setup slack is 25.963 ns, at a scan select, and the worst hold at the fast corner is +0.354 ns (4.1: latest ``SCE`` 5.984 ns, hold +0.216 ns). ``make sce-paths-fail`` requires the report to fail with a bound of 1 ns.
 
 Power
 ~~~~~
 
 The goals of 5.0 are at most 28.70 mW and 6,528 nJ on the workload (227,444.7 ns, 33,310 cycles), at the typical corner. They come from a budget on 4.0's measured table of run 31 with the plan's two increments. The die's half-perimeter is 92.3 um longer than 4.0's, and from 3.0 to 4.0 a half-perimeter 306.72 um shorter had saved 0.158 mW in the tree and 0.25 mW in the top-level cells. At that rate the tree takes +0.048 mW and the top-level cells +0.075 mW, 0.12 mW in all. Re-placing the units takes 0.15 mW, spread over the three that 3.0 to 4.0 had re-placed most (fold unit, resampler and output stage, +0.05 mW each). The budget totals 28.702 mW.
 
-The plan gave the two increments and the goals, and the split of the budget by unit and kind below was written down only after the first 5.0 layout (run 35, G), from the plan's figures alone. That first layout, with the pairs at mid-height and the trunk under the middle region, drew 28.904 mW and missed the goal. Its clock tree drew 0.234 mW more than 4.0, most of it behind the two fold stages' gates. The second stage's flops had spread from x = 79 to 1,325 um along the 204 um band under the pairs, a mean distance of 389 um from their centroid against 229 um in 4.0. Two changes fixed it (run 35, J): the pairs stand flush with the north edge, so that the fold unit keeps together in one band of 397 um, and the clock pin and trunk centre stand at the sinks' centroid. The 5.0 layout draws 27.928 mW and 6,352 nJ, which also meets the goals of 4.0 and 4.1 (28.48 mW and 6,478 nJ, against which 4.0 drew 28.430 mW and 6,466 nJ).
+The plan gave the two increments and the goals, and the split of the budget by unit and kind below was written down only after the first 5.0 layout (run 35, G), from the plan's figures alone. That first layout, with the pairs at mid-height and the trunk under the middle region, drew 28.904 mW and missed the goal. Its clock tree drew 0.234 mW more than 4.0, most of it behind the two fold stages' gates. The second stage's flops had spread from x = 79 to 1,325 um along the 204 um band under the pairs, a mean distance of 389 um from their centroid against 229 um in 4.0. Two changes fixed it (run 35, J): the pairs stand flush with the north edge, so that the fold unit keeps together in one band of 397 um, and the clock pin and trunk centre stand at the sinks' centroid. That layout (run 36) drew 27.928 mW and 6,352 nJ. With the read copy the 5.0 layout draws 28.546 mW and 6,493 nJ (run 39), within the goals and 0.154 mW under the power goal. It no longer meets the 4.1 limits of 28.48 mW and 6,478 nJ, which are not 5.0's.
 
-============================= ============ ============ ============
-unit                          4.0 (run 31) budget       5.0 (run 36)
-============================= ============ ============ ============
-``u_fold_unit``               13.064 mW    13.114 mW    13.194 mW
-clock tree                    6.030 mW     6.078 mW     5.744 mW
-``u_out_buf``                 1.958 mW     2.008 mW     1.955 mW
-``u_resampler``               1.836 mW     1.886 mW     1.882 mW
-``u_tile_ram`` with SRAMs     1.607 mW     1.607 mW     1.614 mW
-top-level cells               1.335 mW     1.410 mW     1.023 mW
-``u_addr_gen``                0.737 mW     0.737 mW     0.716 mW
-``u_tap_gen``                 0.730 mW     0.730 mW     0.724 mW
-``u_cache_ctrl``              0.552 mW     0.552 mW     0.513 mW
-``u_cfg_port``                0.400 mW     0.400 mW     0.399 mW
-``u_cfg_regs``                0.162 mW     0.162 mW     0.146 mW
-reset synchronizers           0.018 mW     0.018 mW     0.017 mW
-total                         28.430 mW    28.702 mW    27.928 mW
-============================= ============ ============ ============
+============================= ============ ============ ============ ============
+unit                          4.0 (run 31) budget       5.0 (run 36) 5.0 (run 39)
+============================= ============ ============ ============ ============
+``u_fold_unit``               13.064 mW    13.114 mW    13.194 mW    13.016 mW
+clock tree                    6.030 mW     6.078 mW     5.744 mW     6.290 mW
+``u_out_buf``                 1.958 mW     2.008 mW     1.955 mW     1.991 mW
+``u_resampler``               1.836 mW     1.886 mW     1.882 mW     1.815 mW
+``u_tile_ram`` with SRAMs     1.607 mW     1.607 mW     1.614 mW     1.647 mW
+top-level cells               1.335 mW     1.410 mW     1.023 mW     1.239 mW
+``u_addr_gen``                0.737 mW     0.737 mW     0.716 mW     0.719 mW
+``u_tap_gen``                 0.730 mW     0.730 mW     0.724 mW     0.724 mW
+``u_cache_ctrl``              0.552 mW     0.552 mW     0.513 mW     0.517 mW
+``u_cfg_port``                0.400 mW     0.400 mW     0.399 mW     0.400 mW
+``u_cfg_regs``                0.162 mW     0.162 mW     0.146 mW     0.169 mW
+reset synchronizers           0.018 mW     0.018 mW     0.017 mW     0.017 mW
+total                         28.430 mW    28.702 mW    27.928 mW    28.546 mW
+============================= ============ ============ ============ ============
 
-============================= ============ ============ ===========
-kind                          4.0 (run 31) 5.0 (run 36) change
-============================= ============ ============ ===========
-flip-flops                    13.705 mW    13.720 mW    +0.015 mW
-clock buffers and inverters   6.030 mW     5.744 mW     -0.286 mW
-SRAMs                         0.965 mW     0.965 mW     0.000 mW
-other logic                   7.546 mW     7.319 mW     -0.227 mW
-clock gates                   0.185 mW     0.181 mW     -0.004 mW
-total                         28.430 mW    27.928 mW    -0.502 mW
-============================= ============ ============ ===========
+============================= ============ ============ ============ ===========
+kind                          4.0 (run 31) 5.0 (run 36) 5.0 (run 39) change
+============================= ============ ============ ============ ===========
+flip-flops                    13.705 mW    13.720 mW    13.647 mW    -0.073 mW
+clock buffers and inverters   6.030 mW     5.744 mW     6.290 mW     +0.546 mW
+SRAMs                         0.965 mW     0.965 mW     0.967 mW     +0.002 mW
+other logic                   7.546 mW     7.319 mW     7.451 mW     +0.132 mW
+clock gates                   0.185 mW     0.181 mW     0.191 mW     +0.010 mW
+total                         28.430 mW    27.928 mW    28.546 mW    +0.618 mW
+============================= ============ ============ ============ ===========
 
-The fold unit overran its line by 0.080 mW. The clock tree (-0.334 mW) and the top-level cells (-0.387 mW) came in far under their lines, since the fold unit keeps together under the pairs and the trunk stands at the sinks' centroid.
+The change is from run 36 to run 39. In run 36 the fold unit overran its line by 0.080 mW, and the clock tree (-0.334 mW) and the top-level cells (-0.387 mW) came in far under theirs, since the fold unit keeps together under the pairs and the trunk stands at the sinks' centroid. In run 39 the clock tree overruns its line by 0.212 mW, and the other lines stay under theirs. The budget was written for the 4.1 RTL and has no line for the read copy, whose 240 cells and two gates draw little themselves (the held registers 0.021 mW, the selects 0.006 mW); most of the 0.618 mW is the deeper tree (section Read copy).
 
 Feed points and drop
 ~~~~~~~~~~~~~~~~~~~~
@@ -248,12 +255,12 @@ The grid keeps the layers, widths and pitches of section Power grid, and TopMeta
 ======= ======================= ============================ ==========
 net     TopMetal2 straps        TopMetal1 straps crossed     crossings
 ======= ======================= ============================ ==========
-VDD     20, y = 39.69 to 757.89 41                           820
+VDD     20, y = 39.69 to 757.89 42                           840
 VSS     21, y = 20.79 to 776.79 42                           882
-total                                                        1,702
+total                                                        1,722
 ======= ======================= ============================ ==========
 
-The 4.0 and 4.1 die had 1,704. ``make feed-points`` writes the points to ``signoff/khanka_dve.feed_points.toml``, and ``make feed-points-check`` fails when they differ from those the routed layout gives. The static drop fed there is 0.051% on ``VDD`` and 0.050% on ``VSS`` (run 36). The limit is 3%, and 4.1 dropped 0.040% and 0.037% (run 33).
+The 4.0 and 4.1 die had 1,704, and the first 5.0 layout 1,702. ``make feed-points`` writes the points to ``signoff/khanka_dve.feed_points.toml``, and ``make feed-points-check`` fails when they differ from those the routed layout gives. The static drop fed there is 0.050% on ``VDD`` and 0.060% on ``VSS`` (run 39). The limit is the block's share, 0.10% of the 3% per rail, and 4.1 dropped 0.040% and 0.037% (run 33).
 
 The second chip's TopMetal2 plan is not given. The points assume the first chip's strap plan, and the block's share of the drop (0.10% of the 3%) is the one set with the first chip. Both must be confirmed by the second chip (integration notes, section Power).
 
@@ -762,4 +769,4 @@ Layout
 
 .. image:: layout.png
 
-The picture shows the routed design of release 5.0 (run 36) without its supply grid, drawn by ``flow/layout_image.tcl`` from the final DEF (``make layout-image``). The two pairs of macros stand in the upper half of the die towards the east, bank 2 over bank 3 west of the middle region and bank 0 over bank 1 by the east gutter, and their channels carry dense Metal5 east towards the keyer's pins beside channel A. The fold unit's logic fills the south-west and runs along the band under the pairs. The grey areas are rows left to fill cells: the north-west corner beside the fill pins, the north end of the middle region, the south-east corner under bank 1 and patches along the south edge.
+The picture shows the routed design of release 5.0 (run 39) without its supply grid, drawn by ``flow/layout_image.tcl`` from the final DEF (``make layout-image``). The two pairs of macros stand in the upper half of the die towards the east, bank 2 over bank 3 west of the middle region and bank 0 over bank 1 by the east gutter, and their channels carry dense Metal5 east towards the keyer's pins beside channel A. The fold unit's logic fills the south-west and runs along the band under the pairs. The grey areas are rows left to fill cells: the north-west corner beside the fill pins, the north end of the middle region, the south-east corner under bank 1 and patches along the south edge.

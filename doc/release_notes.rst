@@ -4,26 +4,29 @@ Khanka-DVE release notes
 Release 5.0
 -----------
 
-Release 5.0 is the 4.1 block laid out again for a second chip, whose slot for each DVE channel is 2:1 (width to height) instead of 3:2. Function, registers, ``ID`` 0x4B44_5603, ports, clocks, port budgets, the four ``RM_IHPSG13_1P_256x32_c2_bm_bist``, the test modes and every clock gate's test enable from ``scan_en`` are those of 4.1, so software sees no difference and the interface document holds unchanged. The die is 1,595.16 x 797.58 um (1,272,268 um2), derived at 2:1 from the netlist at 53%, so 5.0 does not have the specification's 3:2 outline, by design; release 4.1 keeps it and stays the block of the 3:2 slot. The pins keep 4.1's names, sides, layers and order along each side, with the fill port on the north edge (now the long one), the keyer on the east and the register port and ``field_start`` on the west. The chip therefore needs all masks new, a new placement of the block, the 5.0 views, whose first line names layout revision 5.0, and 5.0's scan patterns (integration notes, section Release 5.0 in the 2:1 slot).
+Release 5.0 is the 4.1 block laid out again for a second chip, whose slot for each DVE channel is 2:1 (width to height) instead of 3:2. Registers, ``ID`` 0x4B44_5603, ports, clocks, port budgets, the four ``RM_IHPSG13_1P_256x32_c2_bm_bist``, the test modes and every clock gate's test enable from ``scan_en`` are those of 4.1, so software sees no difference. The pixels and their cycles at the ports are those of 4.1 wherever an SRAM keeps its output word across a write, as the kit's model does. 5.0 takes the words of each read on the edge after the read, so its pixels do not depend on ``A_DOUT`` after a fill's plain write, for which the macro's datasheet gives no value; 4.1 and 4.0 do depend on it. The die is 1,610.04 x 805.14 um (1,296,308 um2), derived at 2:1 from the netlist at 53%, so 5.0 does not have the specification's 3:2 outline, by design; release 4.1 keeps it and stays the block of the 3:2 slot. The pins keep 4.1's names, sides, layers and order along each side, with the fill port on the north edge (now the long one), the keyer on the east and the register port and ``field_start`` on the west. The chip therefore needs all masks new, a new placement of the block, the 5.0 views, whose first line names layout revision 5.0, and 5.0's scan patterns (integration notes, section Release 5.0 in the 2:1 slot). The first 5.0 layout, at commit ``2514eff``, has the 4.1 RTL in a die of 1,595.16 x 797.58 um and is replaced by this one.
 
 It contains:
 
-- the RTL with every clock gate's test enable on ``scan_en``, the change that 4.1 made as a patch on a copy, now in ``rtl/``; the routed netlist is proved equal to it at ``test_mode`` 0 and 1, and the 5.0 RTL equal to the 4.1 sources of the release commit at both, with the 4.0 sources told apart at ``test_mode`` 1 at the gates' points alone;
+- the RTL with every clock gate's test enable on ``scan_en``, the change that 4.1 made as a patch on a copy; a held register and a select cell per pixel bit of each bank, with a clock gate per channel, that keep the words of a read across a stall, so that the capture registers never wait on ``A_DOUT`` through a write; every assertion off while ``test_mode`` or ``scan_en`` is 1 (specification, sections Memory and RTL freeze); the routed netlist is proved equal to the RTL at ``test_mode`` 0 and 1;
 - the outline derived at 2:1 (the die solved at the aspect, the core from the die), a keep rule that keeps a reference outline only at the configured aspect, and a utilization check that holds each release's outline target (specification, section Floorplan);
-- a new floorplan: the four SRAMs as two pairs side by side by the east edge, flush with the north edge, each facing across a 130 um channel under a soft placement blockage, with a 160 um middle region between them; the clock pin and trunk at the clock sinks' centroid; slice anchors per bank; a spare lattice over the whole core; the chip's feed points made again over the 5.0 die (physical design, section Release 5.0);
-- goals of its own with their reasons: die at most 1,300,000 um2, 28.70 mW and 6,528 nJ from a power budget for the longer die, and the 4.1 workload length and cycles;
+- a new floorplan: the four SRAMs as two pairs side by side by the east edge, flush with the north edge, each facing across a 130 um channel under a soft placement blockage, with a 160 um middle region between them; each capture register with its select and held register on planned sites in the channel; the clock pin and trunk at the clock sinks' centroid; slice anchors per bank; a spare lattice over the whole core; the chip's feed points made over the 5.0 die (physical design, section Release 5.0);
+- goals of its own with their reasons: die at most 1,300,000 um2, 28.70 mW and 6,528 nJ from a power budget for the longer die, and the 4.1 workload length and cycles; the static drop judged against the block's 0.10% share of 3% per rail;
 - the hand-off views in ``views/``, and the 4.1 views in ``views/release_4_1/``, whose LEF is the reference of the pin check;
+- own tests that fail on the RTL of ``2514eff`` and pass on 5.0: the bench and the wrapper's cases on an SRAM model that shows the written word after a plain write (``make bench-plain-write``), scan shift entered during a fill with the assertions live (``make shift-entry``), and the wrapper run's check of every macro pin against the specification's pin table;
 - ``make release-4.1``, which rebuilds 4.0 and 4.1 from their commit in a worktree.
 
-The whole sign-off of the 5.0 layout gave SIGNOFF PASS with 30 checks passed (run 36 in ``runs/``): die 1,272,268 um2, 27.93 mW and 6,352 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.340 ns, hold +0.113 ns, shift and capture +0.981 ns, 0 DRC markers, LVS clean, drop 0.051%. Every own check passed on that layout: the capture simulation passes 403 loads, the fault simulation finds 84.83% of 237,138 faults, and the routed netlist and the RTL are proved equal at ``test_mode`` 0 and 1. The release is commit ``2514eff``. On a clean checkout of it, ``make signoff`` gave SIGNOFF PASS with every own check passing and the record check matching run 36, and the release run gave SIGNOFF PASS with nothing open (run 38 in ``runs/``).
+The whole sign-off of the 5.0 layout gave SIGNOFF PASS with 30 checks passed (run 39 in ``runs/``): die 1,296,308 um2, 28.546 mW and 6,493 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.404 ns, hold +0.075 ns, shift and capture +1.304 ns, 0 DRC markers, LVS clean, drop 0.060% against the block's share of 0.10%. Every own check passed on that layout: the capture simulation passes 403 loads, the fault simulation finds 84.93% of 241,594 faults, and 732 slice registers and cells stand on their sites.
 
 Release 5.0 leaves open what 4.1 leaves open (below), and also:
 
-- the second chip's slot size, TopMetal2 strap plan and the block's share of the drop are taken from the plan and the first chip; the chip must confirm them (integration notes);
-- the power budget by unit and kind was written down after the first 5.0 layout, from the plan's figures alone, not before layout; the first layout missed the goal (28.904 mW) and the second met it (physical design, section Release 5.0);
-- ``ID`` does not tell 4.0, 4.1 and 5.0 apart, and their scan patterns differ, so the chip must know which block it carries;
-- the fault simulation's coverage of 5.0 (84.83%) and of 4.1 (85.54%) come from different netlists and fault lists, so they stand side by side only as figures;
-- R90 macros and the pairs by opposite edges were judged by reasoning and at global route alone, and no arrangement was taken to detailed routing but the pairs side by side.
+- the second chip's slot size, TopMetal2 strap plan and the block's share of the drop are taken from the plan and the first chip; the chip must confirm them, and the die grew by 14.88 x 7.56 um over the first 5.0 layout (integration notes);
+- the power budget by unit and kind was written down after the first 5.0 layout, from the plan's figures alone, not before layout; the first arrangement missed the goal (28.904 mW), and the layout with the read copy draws 0.618 mW more than the first 5.0 layout, 0.556 mW of it in the clock, which leaves 0.154 mW of the goal (physical design, section Release 5.0);
+- ``ID`` does not tell 4.0, 4.1 and 5.0 apart, nor the two 5.0 layouts, and their scan patterns differ, so the chip must know which block it carries;
+- the fault simulation's coverage of 5.0 (84.93%) and of 4.1 (85.54%) come from different netlists and fault lists, so they stand side by side only as figures;
+- R90 macros and the pairs by opposite edges were judged by reasoning and at global route alone, and no arrangement was taken to detailed routing but the pairs side by side;
+- the RTL of 5.0 is no longer equal to the 4.1 sources, so no proof ties the two; the bench's twelve runs give the same figures on both, cycle for cycle, with the kit's model;
+- the locked testbench misses the mutant that holds the held registers' select at ``A_DOUT`` (``u_tile_ram.moved`` stuck at 1), since the kit's model keeps the word read across a write; the plain-write runs catch it (verification, section Release 5.0).
 
 Figures of earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,7 +188,7 @@ The whole sign-off of the 4.1 layout gave SIGNOFF PASS with 31 checks passed (ru
 
 Release 4.1 leaves open what release 4.0 leaves open, save scan capture, which is now timed and simulated, and the enables of the gates, which scan now observes. It also leaves:
 
-- a one-clock capture cannot test the enable at 1 of ``u_tile_ram.u_cg_even_rows`` and ``u_cg_odd_rows``, or a fault that keeps either closed, since their registers take the SRAM outputs; their enable at 0 fails on a bad gate only where the SRAM's word differs from the held bit (design review, row S65);
+- a one-clock capture cannot test the enable at 1 of ``u_tile_ram.u_cg_even_rows`` and ``u_cg_odd_rows``, or a fault that keeps either closed, since their registers take the SRAM outputs; their enable at 0 fails on a bad gate only where the SRAM's word differs from the held bit (design review, row S65). In 5.0 the capture registers take a select between the SRAM output and its held copy and are tested at both values, and the same holds instead for the two held-register gates;
 - the beat gate's enable is the ``fs_data_valid`` input and is tested only where the chip's patterns drive that pin in capture;
 - the capture simulation's reference is the synthesized 4.1 netlist, so the RTL's own behaviour in capture rests on the equivalence runs, and the difference of the 4.1 RTL from 4.0 at ``test_mode`` 1 is checked only at the 16 points that the checker names;
 - the fault simulation uses random patterns alone, and its 4.1 coverage (85.54%) lies below that of 4.0 (86.23%), because random loads seldom open the register-write decodes; the chip's ATPG reach is not shown;
@@ -352,7 +355,7 @@ Known limitations
 -----------------
 
 - DRC density rules are not checked, and the SRAMs are black boxes to DRC and LVS, the single-port SRAMs of 4.0 as the two-port ones before. A release run of sign-off leaves the kit's extra DRC rules out, as it does for every block above 10,000 cells; the whole run 11 ran them and found nothing.
-- Up to 4.0 scan capture is neither timed nor simulated. From 4.1 capture is a timed mode and is simulated on the routed netlist (``make capture-sim``); a one-clock capture cannot test the enable at 1 of the two gates in front of the SRAM capture registers, or a fault that keeps either closed, the beat gate's enable is the ``fs_data_valid`` input, the capture simulation's reference is the synthesized netlist, and the reset paths are not tested by scan.
+- Up to 4.0 scan capture is neither timed nor simulated. From 4.1 capture is a timed mode and is simulated on the routed netlist (``make capture-sim``); a one-clock capture cannot test the enable at 1 of the two gates in front of the SRAM capture registers (the held registers in 5.0), or a fault that keeps either closed, the beat gate's enable is the ``fs_data_valid`` input, the capture simulation's reference is the synthesized netlist, and the reset paths are not tested by scan.
 - The equivalence runs do not look for glitches on clocks and resets, and compare nothing with ``scan_en`` at 1.
 - Power comes from a simulation without cell delays, so glitch power is left out.
 - The checks on the design's own registers (swap edge, first sample after ``rst_n``) run only in the project's builds of the testbench, not in sign-off's.
@@ -360,8 +363,8 @@ Known limitations
 - The timing views hold clock-to-output and latency without the block's 5% OCV derates, while setup and hold include them.
 - The clock trunk is a held spine from the south pin to a centre buffer, below which the tree builder balances every sink. It is not an H-tree. Up to 4.1 the pin and the buffer stand at the die's and the core's centre, in 5.0 at the clock sinks' centroid.
 - The ECO stage repairs timing only. Releases 1.0 and 1.1 have no spare cells, and a logic change on them takes free sites, as the field-overrun ECO of release 1.1 does; release 1.2 has spares (section Release 1.2), three of which release 1.3 uses, and release 2.0 places the same plan in its own flow.
-- The inside of the SRAMs is not checked, and what the single-port macro does with ``A_DOUT`` on a write rests on the kit's simulation model; the datasheet does not say. ``A_DLY`` is checked by no simulation, since the kit's model ignores it.
-- The locked testbench misses five mutants: ``read_fy`` never reset, which no port shows, and four of the read enables, which only add reads and which the own read checker catches. It also passes the wrapper's ``A_REN`` mutant in two of its twelve runs.
+- The inside of the SRAMs is not checked. The pixels of 4.0 and 4.1 rest on ``A_DOUT`` keeping the last word read across a plain write, which the kit's simulation model does and the datasheet does not give; those of 5.0 do not. From 5.0 the wrapper run checks ``A_DLY`` and every other macro pin against the pin table; up to 4.1 ``A_DLY`` was checked by no simulation, since the kit's model ignores it.
+- The locked testbench misses five mutants up to 4.1 and six in 5.0: ``read_fy`` never reset, which no port shows, four of the read enables, which only add reads and which the own read checker catches, and in 5.0 the held registers' select stuck at ``A_DOUT``, which the plain-write runs catch. Up to 4.1 it also passes the wrapper's ``A_REN`` mutant in two of its twelve runs; in 5.0 a fill that writes through no longer changes a pixel, and the wrapper run's pin check catches it.
 - Sign-off's power prices the SRAM enables' duties apart, which shows the single-port macros 0.049 mW above the two-port ones although their enables spend the same energy (design review, row S53).
 - Sign-off's own RTL-to-netlist check rests 651 of its compare points on random simulation; the own equivalence runs are whole proofs.
 - ``make power-activity`` stops on registers that the RTL declares in a module and writes from generate blocks, so the registers' activity is not given from 3.0 on.

@@ -338,7 +338,7 @@ case            what the run makes                                              
 
 A swap cannot meet a fill from the ports. A swap needs ``FIELD_ACTIVE`` at 0, which falls only after the field's last pixel has left, and that pixel's lookup waits for every fill it needs. A start event during a fill, which the ports can make, therefore waits for the field to end. The ``swap`` case reaches the swap's effect on a fill only by forcing ``u_cache_ctrl`` ``tag_clear`` during fills, and checks that the cleared fill's tile is asked for again. It shows what the design does in a state that no port can make, and sign-off's runs, which cannot force, never make it.
 
-``make wrapper-mutants`` runs the 27 mutants of ``tests/cases/wrapper_mutants.txt`` in the simulator with assertions. Each must fail its case with the message given there, and all 27 do:
+``make wrapper-mutants`` runs the mutants of ``tests/cases/wrapper_mutants.txt`` in the simulator with assertions, 27 in 4.0 and 31 from 5.0. Each must fail its case with the message given there, and in 4.0 all 27 did:
 
 ================= ====== ===================================================== ===========================================================================================================================================================================================================================================================
 group             number caught by                                             mutants
@@ -351,7 +351,7 @@ the run itself    9      the run's checks that its orders took place           c
 
 On the locked bench the ``A_REN`` mutant fails ten of the twelve runs and passes ``test=hit`` and ``test=cdc``. The address-select and write-branch mutants fail it too. The bench therefore catches all three wrapper mutants, but its hit and cdc runs alone would not see a wrapper that writes through on fills.
 
-A copy with ``A_DLY`` tied to 0 passes every simulation, because the kit's model ignores ``A_DLY``, so it is not in the mutant list. The equivalence of the routed netlist with the RTL compares the macros at their pins, so the netlist keeps the RTL's tie to 1, but no run checks that value.
+In 4.0 a copy with ``A_DLY`` tied to 0 passed every simulation, because the kit's model ignores ``A_DLY``, so it was not in the mutant list. From 5.0 the harness checks every macro pin against the pin table and that copy fails (section Release 5.0).
 
 The read checker (``make read-check``) now reads the single-port pins: a read is an edge with ``A_MEN`` and ``A_REN`` at 1 and ``A_WEN`` at 0. Its rule is unchanged, and it passes the twelve runs and its directed test on the 4.0 RTL.
 
@@ -431,14 +431,29 @@ Bench, coverage and mutants. The sign-off of the 4.1 configuration (run 33) runs
 Release 5.0
 -----------
 
-Release 5.0 is the 4.1 block laid out again in a 2:1 die for a second chip's slot. The change of 4.1, under which the units that hold clock gates take ``scan_en`` for the gates' test enable while ``reset_sync`` keeps ``test_mode`` as its bypass select, is now in ``rtl/`` (commit ``b063e2d``), and the single-port wrapper's comment was shortened to the hazard and the action. Nothing else in the RTL changed. The locked testbench, the model and the vectors are therefore those of 4.1, and the same runs check the function. The checks below ran on the 5.0 layout built from the committed files, in run 36. Apart from ``fault-sim-check``, which CI runs, and ``path-classes``, ``make signoff`` runs them all, as the own checks (``own-checks``), the view check and the equivalence targets, before the sign-off run. The whole sign-off with ``--record`` gave SIGNOFF PASS (30 checks), with 0 DRC markers of 862 rules and LVS clean.
+Release 5.0 is the 4.1 block laid out again in a 2:1 die for a second chip's slot. The change of 4.1, under which the units that hold clock gates take ``scan_en`` for the gates' test enable while ``reset_sync`` keeps ``test_mode`` as its bypass select, is in ``rtl/``. The RTL of 5.0 also takes the words of each read on the edge after the read, into a held register per pixel bit when the pipeline stands, through a kit select per bit (specification, section Memory), and turns every assertion off while ``test_mode`` or ``scan_en`` is 1. The locked testbench, the model and the vectors are those of 4.1, and the twelve runs give the same figures, cycle for cycle, on the kit's SRAM model, which keeps the word read across a write. The checks below ran on the 5.0 layout built from the committed files, in run 39. Apart from ``fault-sim-check``, which CI runs, and ``path-classes``, ``make signoff`` runs them all, as the own checks (``own-checks``), the view check and the equivalence targets, before the sign-off run. The whole sign-off with ``--record`` gave SIGNOFF PASS (30 checks), with 0 DRC markers of 862 rules and LVS clean.
 
 Function
 ^^^^^^^^
 
-Sign-off's bench, coverage and mutant checks run the twelve runs of the locked testbench on the 5.0 RTL, as they ran on the 4.1 copy, and they are part of run 36. This document gives no coverage or mutant figure of 5.0. CI runs the same checks (``make signoff-ci``) and no longer runs those of the 4.1 copy.
+Sign-off's bench, coverage and mutant checks run the twelve runs of the locked testbench on the 5.0 RTL. Lines are covered to 100% and branches to 98.3%: the branches left out are the assertions' guards for the test modes, which the bench never enters. 28 of 30 mutants and 16 of 20 in control logic are caught. The survivors are those of 4.1 and one new one, ``u_tile_ram.moved`` stuck at 1, which takes every word from ``A_DOUT`` as 4.1 did and which the kit's model cannot show; ``make plain-write-mutants`` catches it. CI runs the same checks (``make signoff-ci``).
 
-The own simulation checks passed on the 5.0 RTL in run 36:
+The pixels must not depend on what ``A_DOUT`` shows after a plain write. ``tests/cases/sram_plain_write.v`` is a model of the macro that follows the datasheet's operation table in every case the datasheet defines and shows the written word after a plain write, where the datasheet gives no value. ``make bench-plain-write`` runs six of the bench's runs and five cases of the wrapper's harness on it, among them ``plain_write``, the 16 x 4 window of ``tests/cases/plainwrite.hex`` whose pixel 4 is read in the cycle before pixel 5 misses. The case also checks that this miss takes place. ``make shift-entry`` runs the harness's ``shift_entry`` case, which stops both clocks low during a fill (at beat 0, 15 or 31, at a seed's beat, or with the request not yet taken), raises ``test_mode`` and ``scan_en``, and shifts 2,400 edges at 40 ns with random ``scan_in`` and a capture every 200 to 400 edges. Both were run on the RTL before the change (commit ``2514eff``'s, proved equal to the 4.1 sources) and fail there.
+
+========================= ======================================================= =====================================================
+target                    5.0 RTL (run 39)                                         RTL of ``2514eff``
+========================= ======================================================= =====================================================
+``bench-plain-write``     11 of 11 runs pass                                      10 of 11 fail: the workload at pixel 6, ``fillready``
+                                                                                  at pixel 3, ``plain_write`` at pixel 4 (0d680580,
+                                                                                  expected 220c4ad4); ``hit`` passes
+``plain-write-mutants``   all 3 fail with their message                           no run
+``shift-entry``           5 of 5 pass, 2,400 edges and 8 or 9 captures each       5 of 5 stop on the cache controller's assertion, at
+                                                                                  the second shift edge in the runs traced
+========================= ======================================================= =====================================================
+
+A passing ``shift_entry`` shows only that no assertion fires, since every assertion is off while ``test_mode`` or ``scan_en`` is 1; no function is owed in shift. On the earlier RTL the assertions fire only where the lookup behind the missing one hits a tile whose key the first shift edge loads into every tag, so the case uses a field whose fills 5, 6, 9 and 10 have that property, and other fills of it pass on that RTL.
+
+The own simulation checks passed on the 5.0 RTL in run 39:
 
 ====================== ======================================================================================
 target                 result
@@ -447,12 +462,13 @@ target                 result
 ``xcheck``             1,724 ``clk`` and 580 ``cfg_clk`` samples, none unknown
 ``xweight``            pass in each of the four banks
 ``read-check``         pass, the twelve runs and both directed runs
-``bench-mutants``      all three mutants fail on the output FIFO's assertion
-``wrapper-check``      pass, all four cases
-``wrapper-mutants``    all 27 mutants fail their case with the message given
+``bench-mutants``      all three mutants fail on the output FIFO's assertion, now at line 97
+``wrapper-check``      pass, all four cases; every macro pin agrees with the specification's pin table at every
+                       edge (5,253 edges in ``hit_miss``), and every bank is written and read
+``wrapper-mutants``    all 31 mutants fail their case with the message given
 ====================== ======================================================================================
 
-The wrapper's shorter comment moves its assertion up by five lines, so the expected message of the mutant ``read_meets_last_beat`` in ``tests/cases/wrapper_mutants.txt`` changed from ``assertion sram_1p_256x32.sv:46`` to ``assertion sram_1p_256x32.sv:41``. No other line of the list changed.
+With the read copy a fill that writes through to ``A_DOUT`` changes no pixel, so the four mutants that tie ``A_REN`` to 1 passed every case of the harness. The harness now compares every macro pin with the pin table at every rising edge, and those mutants fail on it, as do three new ones that no earlier run saw (``A_DLY`` low, ``A_BM`` bit 31 low, ``A_BIST_WEN`` high), since the kit's model ignores those pins. The wrapper's assertion moved to line 43.
 
 Equivalence
 ^^^^^^^^^^^
@@ -462,39 +478,34 @@ target                          compared                                        
 =============================== =============================================== ============================== ===========================================
 ``equivalence``                 routed 5.0 netlist, 5.0 RTL                     ``test_mode`` 0, ``scan_en`` 0 equal (exit 0)
 ``equivalence-test-mode``       routed 5.0 netlist, 5.0 RTL                     ``test_mode`` 1, ``scan_en`` 0 equal (exit 0)
-``equivalence-release``         synthesized 5.0 netlist, 4.1 sources            ``test_mode`` 0, ``scan_en`` 0 equal (exit 0)
-``equivalence-release``         synthesized 5.0 netlist, 4.1 sources            ``test_mode`` 1, ``scan_en`` 0 equal (exit 0)
-``equivalence-release-fail``    synthesized 5.0 netlist, 4.0 sources            ``test_mode`` 1, ``scan_en`` 0 a proved difference (exit 1), as required
 =============================== =============================================== ============================== ===========================================
 
-``make signoff`` runs the first two on the routed netlist, and CI runs them on the placed one. The 4.1 sources are ``rtl/`` of commit ``5f9f038`` with that commit's ``eco/gate_test_enable/rtl.patch`` applied, and the 4.0 sources are the same files without the patch. Both are taken from git (``git archive``), so a checkout without the commit fails plainly. The release runs thus prove the netlist synthesized from the 5.0 RTL equal to release 4.1's RTL in function and in capture.
-
-The failing case ends in a proved difference at 1 output and 16 registers. Every one of them is on the list that ``tests/capture/gated_points.py`` writes from the synthesized netlist: the latches of the 58 gates, the registers behind them and any output. A list without the latches must fail, and does. As at 4.1, the checker names at most 16 differing registers, so the expected set is checked only at the points that it names.
+``make signoff`` runs both on the routed netlist, and CI runs them on the placed one. The 5.0 RTL is no longer compared with the 4.1 sources, since it differs from them in the tile memory. The twelve bench runs give the same figures on both, which ties them only as far as those runs reach.
 
 Scan
 ^^^^
 
-The scan shift (``make scan-sim-routed``) traced the eight chains of the routed 5.0 netlist against the layout's own chain report and shifted patterns through them in 747 shift cycles, and every bit arrived intact. The chains hold 490, 490, 491, 490, 491, 490, 491 and 83 flops, chain 7 on ``cfg_clk``.
+The scan shift (``make scan-sim-routed``) traced the eight chains of the routed 5.0 netlist against the layout's own chain report and shifted patterns through them in 764 shift cycles, and every bit arrived intact. The chains hold 507, 508, 508, 507, 508, 508, 508 and 83 flops, chain 7 on ``cfg_clk``.
 
 The capture simulation (``make capture-sim``, test notes *Scan capture*) ran 403 loads on the routed 5.0 netlist against the synthesized 5.0 netlist. Its failing cases are copies of the same netlist.
 
 ======================== =========================================== ========== ====================================================
 target                   netlist                                     wrong      result
 ======================== =========================================== ========== ====================================================
-``capture-sim``          routed 5.0                                  0          PASS, 1,405,308 bits compared, 11,640 masked
-``capture-sim-fail``     routed 5.0, every ``SCE`` on ``test_mode``  430,126    failed as required, every wrong bit behind a gate
+``capture-sim``          routed 5.0                                  0          PASS, 1,447,711 bits compared, 18,000 masked
+``capture-sim-fail``     routed 5.0, every ``SCE`` on ``test_mode``  438,168    failed as required, every wrong bit behind a gate
                          as in 4.0                                              closed in its load
-``capture-sim-stuck``    routed 5.0, every ``GATE`` tied low         105,286    failed as required, every wrong bit behind a gate
+``capture-sim-stuck``    routed 5.0, every ``GATE`` tied low         114,584    failed as required, every wrong bit behind a gate
                                                                                 open in the reference
 ======================== =========================================== ========== ====================================================
 
-In ``capture-sim-stuck`` 56 of 56 gates fail in their enable-1 load. The two SRAM capture gates have no enable-1 load that can fail, as at 4.1.
+In ``capture-sim-stuck`` 58 of 58 gates fail in their enable-1 load. The capture registers now take a select between ``A_DOUT`` and the held copy, so their gates load known values and fail like the others. The two gates of the held registers, whose registers take nothing but ``A_DOUT``, have no enable-1 load that can fail, as the two capture gates had up to 4.1.
 
-The fault simulation (``make fault-sim``, test notes *Stuck-at fault simulation*) grades 16,384 random patterns from seed 1 on the routed 5.0 netlist. It detects 84.83% of 237,138 faults, against 85.54% of 236,584 faults for 4.1 (run 33). The two layouts give different fault lists, so only the coverage stands side by side. ``FAULT_RELEASES`` picks the releases, 5.0 alone by default. 4.1 is read from the worktree of ``make release-4.1``, and it was not run again here. ``make fault-sim-check`` passes its small cases.
+The fault simulation (``make fault-sim``, test notes *Stuck-at fault simulation*) grades 16,384 random patterns from seed 1 on the routed 5.0 netlist. It detects 84.93% of 241,594 faults, against 85.54% of 236,584 faults for 4.1 (run 33). The two layouts give different fault lists, so only the coverage stands side by side. ``FAULT_RELEASES`` picks the releases, 5.0 alone by default. 4.1 is read from the worktree of ``make release-4.1``, and it was not run again here. ``make fault-sim-check`` passes its small cases.
 
-The fault simulator had to change for 5.0. Chain 7 ends on ``u_cfg_port.cfg_rdata[31]``, which also drives the ``cfg_rdata[31]`` port through repeaters, and the simulator stopped because it required ``scan_out`` to be the only end of a chain's last flop. It now accepts a last flop that also drives a functional output, and requires the chain's ``scan_out`` port to be among the ends that it reaches.
+The fault simulator accepts a chain whose last flop also drives a functional output. Chain 7 ends on ``u_cfg_port.cfg_rdata[31]``, which also drives the ``cfg_rdata[31]`` port through repeaters, and the simulator requires the chain's ``scan_out`` port to be among the ends that it reaches.
 
-``make sce-paths`` times ``scan_en`` against its 30 ns bound at every clock gate's ``SCE`` and every scan select of the routed layout, on the hand-off parasitics of both corners. The latest ``SCE`` arrival is 5.506 ns (``u_cfg_regs.u_cg_step_yx``), with a worst slack of 25.187 ns. Over every endpoint the worst setup slack is 26.138 ns, at a scan select, and the worst hold at the fast corner is +0.200 ns. For 4.1 (run 33) the latest ``SCE`` arrival was 5.984 ns and the worst hold +0.216 ns. ``make sce-paths-fail`` sets the bound to 1 ns and fails, as required.
+``make sce-paths`` times ``scan_en`` against its 30 ns bound at the ``SCE`` pins of the 60 clock gates and every scan select of the routed layout, on the hand-off parasitics of both corners. The latest ``SCE`` arrival is 5.192 ns (``u_cache_ctrl.u_cg_beat``), with a worst slack of 25.463 ns. Over every endpoint the worst setup slack is 25.963 ns, at a scan select, and the worst hold at the fast corner is +0.354 ns. For 4.1 (run 33) the latest ``SCE`` arrival was 5.984 ns and the worst hold +0.216 ns. ``make sce-paths-fail`` sets the bound to 1 ns and fails, as required.
 
 Layout
 ^^^^^^
@@ -502,53 +513,54 @@ Layout
 The utilization check (``make utilization-check``) holds the outline target of the release that ``OUTLINE_RELEASE`` in ``flow/config.mk`` names. For 4.1 that is the specification's 3:2 core, and for 5.0 the second chip's 2:1 slot, which fixes the die. The check fails if the width of the die (5.0) or of the core (4.1) differs from the aspect times its height by more than one row plus one site (4.26 um), if the floorplan's utilization is off 53% by more than 0.5 points, or if placement lies outside the range from the floorplan's utilization to 58%. Release 5.0 does not have the specification's 3:2 outline, by design, and 4.1 keeps it.
 
 ============================ ===================================================================================================
-target                       result (run 36)
+target                       result (run 39)
 ============================ ===================================================================================================
-``utilization-check``        die 1,595.16 x 797.58 um, ratio 2.0000, 53.01% at the floorplan, 57.05% placed
-``utilization-check-fail``   the die of a 2:1 core (1,581.72 x 805.14 um) fails at 1.9645:1, 28.56 um off, and ``DIE_ASPECT``
+``utilization-check``        die 1,610.04 x 805.14 um, ratio 1.9997, 52.94% at the floorplan, 56.84% placed
+``utilization-check-fail``   the die of a 2:1 core (1,602.36 x 808.92 um) fails at 1.9809:1, 15.48 um off, and ``DIE_ASPECT``
                              1.2 fails against the release's target
 ``pin-check``                PASS against the 4.1 LEF in ``views/release_4_1``, 0 differences in names, sides, layers and order
                              (84 pins north, 34 east, 20 south, 82 west and 2 supply)
 ``pin-check-fail``           every bad copy fails with its status and kind of line
-``slice-check``              492 of 492 slice registers on their sites, largest sideways shift 0.0 um
-``spare-check``              142 clusters, 990 spares and 284 tie cells, every logic cell within 134.7 um of a spare of every
+``slice-check``              732 of 732 slice registers and cells on their sites, largest sideways shift 0.0 um
+``spare-check``              132 clusters, 922 spares and 264 tie cells, every logic cell within 149.0 um of a spare of every
                              kit cell (reach 165 um)
 ``spare-check-fail``         every bad copy fails
-``feed-points-check``        the committed points equal the layout's, 820 on ``VDD`` and 882 on ``VSS``, 1,702 in all (4.0
+``feed-points-check``        the committed points equal the layout's, 840 on ``VDD`` and 882 on ``VSS``, 1,722 in all (4.0
                              and 4.1: 1,704)
-``clock-check``              ``clk`` insertion 1.620 to 1.947 ns, skew 0.327 ns (limits 2.7 and 0.6 ns), ``cfg_clk`` 0.702 to
-                             0.791 ns, skew 0.089 ns, ``A_CLK`` to its capture registers at most 0.074 ns apart (bank 3, limit
+``clock-check``              ``clk`` insertion 1.824 to 2.245 ns, skew 0.421 ns (limits 2.7 and 0.6 ns), ``cfg_clk`` 0.674 to
+                             0.753 ns, skew 0.079 ns, ``A_CLK`` to its capture registers at most 0.104 ns apart (bank 0, limit
                              0.2 ns)
-``stall-check``              1,327 stall nets, no delay cell
+``stall-check``              1,341 stall nets, no delay cell
 ``sram-paths``               every path met (table below)
-``path-classes``             no ``clk`` setup endpoint below 0.1 ns of slack from the clock tree on
 ``view-check``               PASS, slow and fast Liberty views and the LEF
 ============================ ===================================================================================================
 
-The clock check runs at the slow corner on the hand-off parasitics, derated. The widest gaps between ``A_CLK`` and its 30 capture registers are 0.060, 0.038, 0.054 and 0.074 ns for banks 0 to 3 (4.0: 0.109 ns, and insertion 1.640 to 1.995 ns with skew 0.355 ns).
+The clock check runs at the slow corner on the hand-off parasitics, derated. The widest gaps between ``A_CLK`` and its 30 capture registers are 0.104, 0.103, 0.100 and 0.103 ns for banks 0 to 3 (4.0: 0.109 ns, and insertion 1.640 to 1.995 ns with skew 0.355 ns).
 
 ``make sram-paths`` times the SRAM paths of the routed layout on the hand-off parasitics:
 
 ================================================= ============ ============
 path                                              setup        hold
 ================================================= ============ ============
-read, ``A_CLK`` to the capture registers          +0.715 ns
-stall to ``A_MEN``                                +0.638 ns    +0.236 ns
-``A_REN``                                         +3.928 ns    +0.248 ns
-``A_WEN``                                         +3.766 ns    +0.208 ns
-``A_ADDR``                                        +3.290 ns    +0.193 ns
-fill data, north pins to ``A_DIN``                +4.799 ns    +0.175 ns
+read, ``A_CLK`` through the select to the capture +0.487 ns
+registers
+stall to ``A_MEN``                                +1.062 ns    +0.217 ns
+``A_REN``                                         +3.882 ns    +0.367 ns
+``A_WEN``                                         +3.488 ns    +0.297 ns
+``A_ADDR``                                        +3.342 ns    +0.172 ns
+fill data, north pins to ``A_DIN``                +4.650 ns    +0.174 ns
 ================================================= ============ ============
 
-The stall path to ``A_MEN`` has less setup slack than in 4.0 (+0.983 ns) and more hold slack (+0.179 ns), with no delay cell on its 1,327 nets.
+The read passes one select more than in the first 5.0 layout (+0.715 ns there). The stall path to ``A_MEN`` keeps its hold without a delay cell on its 1,341 nets.
 
-The feed points were made again over the 5.0 die at the first chip's TopMetal2 strap plan (pitch 37.8 um, width 5.0 um, first ``VDD`` strap at y = 39.69 um, first ``VSS`` strap at 20.79 um). Sign-off's static drop fed there is 0.051% on ``VDD`` and 0.050% on ``VSS`` against a limit of 3% (4.1: 0.040% and 0.037%, run 33). The second chip's TopMetal2 plan and the block's share of the drop are assumed, not given, and the second chip must confirm them.
+The feed points were made over the 5.0 die at the first chip's TopMetal2 strap plan (pitch 37.8 um, width 5.0 um, first ``VDD`` strap at y = 39.69 um, first ``VSS`` strap at 20.79 um). Sign-off's static drop fed there is 0.050% on ``VDD`` and 0.060% on ``VSS``, against the block's share of 0.10% per rail (4.1: 0.040% and 0.037%, run 33). The second chip's TopMetal2 plan and the block's share of the drop are assumed, not given, and the second chip must confirm them.
 
 Not run
 ^^^^^^^
 
 - The checks that belong to 4.0 and 4.1 alone, the ``gate-*`` targets and 4.0's equivalence with the 3.0 RTL, no longer exist on this checkout. ``make release-4.1`` runs them in its worktree, and the 4.1 figures in this document are those of run 33.
 - ``make fault-sim`` with ``FAULT_RELEASES`` naming 4.1 was not run for this document.
+- ``make path-classes`` was not run on the run 39 layout.
 - The following targets are not part of ``make signoff``, and no run of them on 5.0 is given here: ``bench`` and ``bench-verilator`` (the bench with its state checks), ``bench-negative``, ``xcheck-negative``, ``xweight-negative``, ``read-mutants``, ``equivalence-fail``, ``equivalence-test-mode-fail``, ``scan-sim-fail``, ``view-check-fail``, ``checks-fail`` with ``routed-checks-fail``, and ``grid-check``.
 - 4.1's layer and mask comparisons have no counterpart, since every mask of 5.0 is new.
 
@@ -566,8 +578,8 @@ Known weaknesses:
 - RTL simulation cannot show the mixed-bit case of a ``cfg_rst_n`` during a write, in which some held bits load and others do not. The cdc run sees each write performed whole or not at all.
 - equivalence checking holds ``scan_en`` at 0, so the shift paths are compared only by the scan shift test, and capture cycles are simulated only by the capture simulation (from release 4.1), on the gate-level netlists. Glitches on clocks and resets and the crossings between the two clocks are not judged by the equivalence checker.
 - the hit latency test reads four signals inside the design (the last fold stage's valid bit, the pipeline enable, the port register's load and the FIFO's empty flag), so it depends on their names.
-- release 4.0: the macro's behaviour on a write, ``A_DOUT`` holding the last word read with ``A_REN`` at 0 and writing through with ``A_REN`` at 1, comes from the kit's model. The datasheet does not say what the silicon does on a write with ``A_REN`` at 1.
-- release 4.0: ``A_DLY`` tied to 0 is seen by no simulation, since the model ignores the pin, so its value is unchecked.
+- releases 4.0 and 4.1: the pixels rest on ``A_DOUT`` keeping the last word read across a plain write, which the kit's model does and the datasheet does not give, and ``make bench-plain-write`` fails on their RTL. The pixels of 5.0 do not rest on it.
+- releases 4.0 and 4.1: ``A_DLY`` tied to 0 is seen by no simulation, since the model ignores the pin. From 5.0 the wrapper run's pin check sees it.
 - release 4.0: a swap during a fill cannot be made from the ports, and the directed run reaches it only by forcing the tag clear.
 - release 4.0: the equivalence with the 3.0 RTL leaves the wrappers out, so it shows nothing about them.
 - release 4.0: sign-off's own comparison of the RTL with the synthesized netlist rests 651 of its 11,248 compare points on 20,000 random cycles rather than a proof (653 of 11,864 in 3.0, run 30). The own equivalence runs of the routed netlist against the RTL are whole proofs.
@@ -581,7 +593,9 @@ Known weaknesses:
 - release 4.1: ``ID`` is 0x4B44_5603 in 4.0 and 4.1, so no register tells the two revisions apart, while each fails the other's scan patterns.
 - release 4.1: the reset paths are not tested by scan, since both resets are held inactive in capture. This holds for 5.0 as well.
 - release 5.0: ``ID`` is 0x4B44_5603 in 5.0 too, so no register tells 4.0, 4.1 and 5.0 apart. The chip must know which block it carries.
-- release 5.0: the proved difference between the 5.0 netlist and the 4.0 sources at ``test_mode`` 1 is checked against the expected set only at the 16 registers and the one output that the checker names.
+- release 5.0: a one-clock capture cannot test the enable at 1 of the two held-register gates, or a fault that keeps either closed, since their registers take nothing but ``A_DOUT``, which is unknown in capture. In function such a fault makes the capture registers take a stale word after every stall. No observe point was added.
+- release 5.0: ``shift_entry`` shows that no assertion fires in shift and capture, not any function there, and on the earlier RTL it fails only for fills whose next lookup hits the tile that the first shift edge writes into every tag.
+- release 5.0: the RTL is no longer proved equal to the 4.1 sources; the twelve bench runs give the same figures on both.
 - release 5.0: the fault simulation uses random patterns alone, so the chip's ATPG reach is not shown. Its 5.0 and 4.1 figures come from different netlists and fault lists and stand side by side as coverage alone.
 - release 5.0: no small case of ``fault-sim-check`` holds a chain whose last flop also drives a functional output, so the simulator's change for chain 7 was seen to work on the 5.0 netlist alone.
 - release 5.0: the second chip's slot size, its TopMetal2 strap plan and the block's share of the drop are assumptions taken from the plan and the first chip. The drop of run 36 and the outline checks rest on them.
