@@ -2,19 +2,19 @@ name,figure,value
 khanka_dve,bench_cycles,33310
 khanka_dve,bench_hit_pixels_per_cycle,1
 khanka_dve,bench_pixels_per_cycle,0.4919
-khanka_dve,cell_area_um2,522141
-khanka_dve,core_area_um2,1.21814e+06
-khanka_dve,die_area_um2,1.27227e+06
-khanka_dve,excepted_endpoints,17576
+khanka_dve,cell_area_um2,534996
+khanka_dve,core_area_um2,1.24167e+06
+khanka_dve,die_area_um2,1.29631e+06
+khanka_dve,excepted_endpoints,18060
 khanka_dve,exceptions,26
-khanka_dve,hold_slack_ns,0.11342
+khanka_dve,hold_slack_ns,0.074936
 khanka_dve,max_delays_ns,36.734
 khanka_dve,period_ns,6.734
-khanka_dve,power_mw,27.9279
-khanka_dve,setup_slack_ns,0.339982
-khanka_dve,synth_cells,26847
-khanka_dve,timed_endpoints,32375
-khanka_dve,wire_length_um,1.61261e+06
+khanka_dve,power_mw,28.5461
+khanka_dve,setup_slack_ns,0.404469
+khanka_dve,synth_cells,27220
+khanka_dve,timed_endpoints,33470
+khanka_dve,wire_length_um,1.64153e+06
 khanka_dve_field_overrun,bench_cycles,33310
 khanka_dve_field_overrun,bench_hit_pixels_per_cycle,1
 khanka_dve_field_overrun,bench_pixels_per_cycle,0.4919
