@@ -16,7 +16,7 @@ It contains:
 - own tests that fail on the RTL of ``2514eff`` and pass on 5.0: the bench and the wrapper's cases on an SRAM model that shows the written word after a plain write (``make bench-plain-write``), scan shift entered during a fill with the assertions live (``make shift-entry``), and the wrapper run's check of every macro pin against the specification's pin table;
 - ``make release-4.1``, which rebuilds 4.0 and 4.1 from their commit in a worktree.
 
-The whole sign-off of the 5.0 layout gave SIGNOFF PASS with 30 checks passed (run 39 in ``runs/``): die 1,296,308 um2, 28.546 mW and 6,493 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.404 ns, hold +0.075 ns, shift and capture +1.304 ns, 0 DRC markers, LVS clean, drop 0.060% against the block's share of 0.10%. Every own check passed on that layout: the capture simulation passes 403 loads, the fault simulation finds 84.93% of 241,594 faults, and 732 slice registers and cells stand on their sites.
+The whole sign-off of the 5.0 layout gave SIGNOFF PASS with 30 checks passed (run 39 in ``runs/``): die 1,296,308 um2, 28.546 mW and 6,493 nJ on the workload in 33,310 cycles and 227,444.7 ns, setup +0.404 ns, hold +0.075 ns, shift and capture +1.304 ns, 0 DRC markers, LVS clean, drop 0.060% against the block's share of 0.10%. Every own check passed on that layout: the capture simulation passes 403 loads, the fault simulation finds 84.93% of 241,594 faults, and 732 slice registers and cells stand on their sites. Release 5.0 is commit ``cabf625``: a fresh clone of it rebuilt the layout with the same final DEF and gave SIGNOFF PASS, and the release run of sign-off passed with nothing open (run 40).
 
 Release 5.0 leaves open what 4.1 leaves open (below), and also:
 

@@ -51,6 +51,7 @@ run                                 stage       WNS       TNS       hold      ov
 38 Release 5.0, clean checkout      final       0.340     0         0.113     0          0     522,141
 39 Release 5.0 read copy, subset    final       0.387     0         0.117     0          n/a   n/a
 39 Release 5.0 read copy, whole run final       0.404     0         0.075     0          0     534,996
+40 Release 5.0, clean checkout      final       0.404     0         0.075     0          0     534,996
 =================================== =========== ========= ========= ========= ========== ===== =========
 
-Runs 02 and 03 are at the slow corner with ideal clocks; 02's area is the netlist's with scan flops, 03's the placed cells'. The tree figures are the repair's own after the tree, with estimated wires, at the slow and fast corners together. The final rows are the sign-off tool's, with extracted parasitics. Run 10's routed rows are the ECO stage's own timing, with both corners extracted from the routed database. Run 13 ran only the power and drop checks. Run 14 is the release 1.1 ECO on run 12's layout, judged by its own configuration, run 16 the release 1.2 spare-cell ECO on run 14's layout, and run 18 the release 1.3 metal-only change on run 16's layout. Run 20's row is the post-route ECO's own timing of the first 2.0 layout, and run 21 is the 2.0 layout, derived anew from its netlist. Run 22's row is the 1.3 configuration of its rebuild. From run 24 on the period is 6.734 ns. Runs 24 and 25 give the post-route ECO's own timing of the 2.0 RTL at the new period and of the last 3.0 layout; run 26 passed every check before the DRC and was stopped there, and its slacks were not kept. Run 31 is the first layout on the single-port SRAMs, in a die of 1,272,795 um2. Run 33 is the release 4.1 metal-only change on run 31's layout, judged by its own configuration, with the capture mode timed in both. Run 35's rows are sign-off's slack, electrical, clocks and power checks alone on tries G and J; tries I and J2 were judged the same way, and the other tries stopped at global routing. Run 36 is the 5.0 layout in the 2:1 die, and run 37 rebuilt 4.0 and 4.1 from their commit (the row is 4.1's). Run 38 is release 5.0 from a clean checkout. Run 39 is the 5.0 layout with the read copy, which replaces run 36's: its subset row is the layout with one gate for the held registers, judged by sign-off's slack, electrical, clocks and power checks, and the whole run is the layout with a gate per channel.
+Runs 02 and 03 are at the slow corner with ideal clocks; 02's area is the netlist's with scan flops, 03's the placed cells'. The tree figures are the repair's own after the tree, with estimated wires, at the slow and fast corners together. The final rows are the sign-off tool's, with extracted parasitics. Run 10's routed rows are the ECO stage's own timing, with both corners extracted from the routed database. Run 13 ran only the power and drop checks. Run 14 is the release 1.1 ECO on run 12's layout, judged by its own configuration, run 16 the release 1.2 spare-cell ECO on run 14's layout, and run 18 the release 1.3 metal-only change on run 16's layout. Run 20's row is the post-route ECO's own timing of the first 2.0 layout, and run 21 is the 2.0 layout, derived anew from its netlist. Run 22's row is the 1.3 configuration of its rebuild. From run 24 on the period is 6.734 ns. Runs 24 and 25 give the post-route ECO's own timing of the 2.0 RTL at the new period and of the last 3.0 layout; run 26 passed every check before the DRC and was stopped there, and its slacks were not kept. Run 31 is the first layout on the single-port SRAMs, in a die of 1,272,795 um2. Run 33 is the release 4.1 metal-only change on run 31's layout, judged by its own configuration, with the capture mode timed in both. Run 35's rows are sign-off's slack, electrical, clocks and power checks alone on tries G and J; tries I and J2 were judged the same way, and the other tries stopped at global routing. Run 36 is the 5.0 layout in the 2:1 die, and run 37 rebuilt 4.0 and 4.1 from their commit (the row is 4.1's). Run 38 is release 5.0 from a clean checkout. Run 39 is the 5.0 layout with the read copy, which replaces run 36's: its subset row is the layout with one gate for the held registers, judged by sign-off's slack, electrical, clocks and power checks, and the whole run is the layout with a gate per channel. Run 40 is that release from a clean checkout.

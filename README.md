@@ -42,7 +42,7 @@ Release 5.0 does not have the specification's 3:2 outline, by design: it fills t
 
 **Release 5.0** is the 4.1 block laid out again in a 2:1 die for the second chip's slot, with every mask new. Registers, ports, `ID` 0x4B44_5603, clocks, port budgets, the SRAMs and the test modes are those of 4.1, and so are the pixels and their cycles wherever an SRAM keeps its output word across a write, as the kit's model does. Unlike 4.1, 5.0 takes the words of each read on the edge after the read, into held registers when the pipeline stands, so its pixels do not depend on the SRAM output after a fill's plain write, for which the macro's datasheet gives no value; and the RTL's assertions are off in the test modes (`doc/specification.rst`, section Memory). The die is derived at 2:1 from the netlist at 53%, and the four SRAMs stand as two pairs side by side by the north-east, each facing across its own channel (`doc/physical.rst`, section Release 5.0; `doc/integration.rst`, section Release 5.0 in the 2:1 slot). The review of the plan is in `doc/design_review.rst` (rows S71 to S90 for the plan, S91 to S98 for the read copy).
 
-The figures of the 5.0 column come from run 39 (`runs/39_release_5_0_read_copy.rst`): every own check and the whole sign-off with `--record` on the layout built from the files of commit `d4b5c9f`, which gave **SIGNOFF PASS** (30 checks passed). The 4.1 column is run 33's; `make release-4.1` rebuilt 4.0 and 4.1 from `5f9f038` and gave SIGNOFF PASS for both (run 37). **Release 5.0 is the commit that adds run 39's record**; its clean-checkout run is run 40. The first 5.0 layout, commit `2514eff` (runs 36 and 38), has the 4.1 RTL and its reliance on the SRAM output across a write, and is replaced.
+The figures of the 5.0 column come from run 39 (`runs/39_release_5_0_read_copy.rst`): every own check and the whole sign-off with `--record` on the layout built from the files of commit `d4b5c9f`, which gave **SIGNOFF PASS** (30 checks passed). The 4.1 column is run 33's; `make release-4.1` rebuilt 4.0 and 4.1 from `5f9f038` and gave SIGNOFF PASS for both (run 37). **Release 5.0 is commit `cabf625`**; the commits after it are records and documents only. On a fresh clone of it, `make signoff` rebuilt 5.0 in 36.0 minutes and gave **SIGNOFF PASS** with every own check passing, the record check matching run 39 and the final DEF equal to run 39's, and `signoff run signoff/khanka_dve.toml --release` then gave SIGNOFF PASS with nothing open (`runs/40_release_5_0.rst`). The first 5.0 layout, commit `2514eff` (runs 36 and 38), has the 4.1 RTL and its reliance on the SRAM output across a write, and is replaced.
 
 Release 5.0 leaves open what 4.1 left open, and the assumptions of the second chip's slot: its size, its TopMetal2 plan and the block's share of the drop are taken from the plan and the first chip and must be confirmed. The list of open items, each with its reason, is in `doc/release_notes.rst` (sections Release 5.0 and Known limitations). No item is pending, so the project keeps no pending list.
 
@@ -52,9 +52,9 @@ The test command, which CI runs, is
 
     make test
 
-It runs the model's tests, the vector check, the fault simulator's small cases, the sign-off command's lock, design, bench, coverage and mutant checks, the read checker with its directed runs, the single-port wrapper's directed run with its pin check and its mutants, the flow through global placement, the floorplan and utilization checks with the utilization check's failing cases, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1), the bench and the wrapper's cases on an SRAM model that shows the written word after a plain write (`make bench-plain-write`), scan shift entered during a fill with the assertions live (`make shift-entry`), and the early sign-off run on the placed DEF. Its time on a fresh clone is given with run 40.
+It runs the model's tests, the vector check, the fault simulator's small cases, the sign-off command's lock, design, bench, coverage and mutant checks, the read checker with its directed runs, the single-port wrapper's directed run with its pin check and its mutants, the flow through global placement, the floorplan and utilization checks with the utilization check's failing cases, the equivalence proofs of the placed netlist against the RTL (with `test_mode` at 0 and at 1), the bench and the wrapper's cases on an SRAM model that shows the written word after a plain write (`make bench-plain-write`), scan shift entered during a fill with the assertions live (`make shift-entry`), and the early sign-off run on the placed DEF. It took 9.8 minutes on 15 cores in a fresh clone of commit `cabf625`, with an otherwise empty environment.
 
-`make signoff` rebuilds release 5.0 from a clean checkout: the layout to GDS with its post-route timing ECO, the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC for the three modes, the slice plan and the spare table, each naming layout revision 5.0), every own check (`make own-checks`), the view check, the equivalence runs and the whole sign-off run in `build/signoff/khanka_dve`. It took 33.7 minutes on 15 cores (run 39, in the working tree with every stage already built; run 38 took 34.6 minutes from a fresh clone), most of it in the DRC. `make release-4.1` checks out `5f9f038` in a git worktree under `build/release_4_1` and runs its own `make signoff`, which rebuilds 4.0 and 4.1 (72.1 minutes, run 37); that commit's `make release-3.0` reaches 3.0 and every release before. The other targets are listed in `tools/README.rst`.
+`make signoff` rebuilds release 5.0 from a clean checkout: the layout to GDS with its post-route timing ECO, the hand-off views (`make handoff`: GDS, LEF, netlist, SPEF, Liberty at the slow and fast corners, SDC for the three modes, the slice plan and the spare table, each naming layout revision 5.0), every own check (`make own-checks`), the view check, the equivalence runs and the whole sign-off run in `build/signoff/khanka_dve`. It took 36.0 minutes on 15 cores in a fresh clone (run 40), most of it in the DRC. `make release-4.1` checks out `5f9f038` in a git worktree under `build/release_4_1` and runs its own `make signoff`, which rebuilds 4.0 and 4.1 (72.1 minutes, run 37); that commit's `make release-3.0` reaches 3.0 and every release before. The other targets are listed in `tools/README.rst`.
 
 The project needs the installed `signoff` command, which is the project's sign-off (only its SIGNOFF PASS signs the block off); OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 kit in `$PDK_ROOT`; Verilator, Yosys, OpenROAD and KLayout; and the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`, which holds everything tool-specific. `build/` may be a link to a folder elsewhere; every result is rebuilt from committed files, and a layout stage runs again only when the content of its inputs changes.
 
