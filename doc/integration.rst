@@ -352,7 +352,7 @@ The 1,722 crossings (1,704 in 4.0 and 4.1) are in ``signoff/khanka_dve.feed_poin
 
 ``make handoff`` writes the views of section Views into ``build/handoff/``: the GDS, the LEF, the routed netlist, the SPEF, the slow and fast Liberty views, the constraints of function, shift and capture, the slice plan with its table and the spare table. The first line of each names the layout revision, 5.0, 2:1 die for the second chip. The layout carries 922 spares and 264 tie cells in 132 clusters over the whole core less the SRAMs and their keep-outs, and every logic cell lies within 149.0 um of a spare of every kit cell.
 
-Scan has the eight chains of section Test, with the same inputs, outputs and clocks and the lengths 507, 508, 508, 507, 508, 508, 508 and 83 flip-flops (chain 7 on ``cfg_clk``). Capture is that of 4.1: ``scan_en`` is the test enable of every clock gate, ``test_mode`` only bypasses the reset synchronizers, each change of ``scan_en`` comes at least 30 ns before the next rising clock edge (the latest of the 60 ``SCE`` pins settles at 5.192 ns), and a capture cycle pulses one clock. Scan cannot test the points listed for 4.1 in section Test. Patterns of 4.0 or 4.1 do not fit 5.0, so they must be made again from the 5.0 views. ``ID`` reads 0x4B44_5603 in 4.0, 4.1 and 5.0 and no register tells them apart, so the chip must know which block it carries before it picks a pattern set. The project's own fault simulation gives 84.83% of 237,138 faults for 5.0 (4.1: 85.54% of 236,584), and since the fault lists differ between layouts only the coverage compares.
+Scan has the eight chains of section Test, with the same inputs, outputs and clocks and the lengths 507, 508, 508, 507, 508, 508, 508 and 83 flip-flops (chain 7 on ``cfg_clk``). Capture is that of 4.1: ``scan_en`` is the test enable of every clock gate, ``test_mode`` only bypasses the reset synchronizers, each change of ``scan_en`` comes at least 30 ns before the next rising clock edge (the latest of the 60 ``SCE`` pins settles at 5.192 ns), and a capture cycle pulses one clock. Scan cannot test the points listed for 4.1 in section Test. Patterns of 4.0 or 4.1 do not fit 5.0, so they must be made again from the 5.0 views. ``ID`` reads 0x4B44_5603 in 4.0, 4.1 and 5.0 and no register tells them apart, so the chip must know which block it carries before it picks a pattern set. The project's own fault simulation gives 84.93% of 241,594 faults for 5.0 (4.1: 85.54% of 236,584), and since the fault lists differ between layouts only the coverage compares.
 
 The registers, their values and ``ID`` are those of 4.1, so the same software runs on 5.0 and sees no difference.
 

@@ -345,4 +345,4 @@ The RTL of 1.0 was frozen at commit ``a01a0e7``, after the first whole sign-off 
 
 The change of 4.0 is the SRAM wrapper alone: ``sram_1p_256x32`` replaces the two-port wrapper, and ``tile_ram`` changes only in the wrapper's module name. It serves the smaller die. The equivalence run of the 4.0 RTL against the 3.0 RTL, with every wrapper replaced by one black box on both sides, shows that nothing outside the wrapper changed. It cannot show what the wrapper does, which rests on simulation (verification document, section Release 4.0).
 
-The change of 4.1 changes where the clock gates take their test enable and nothing else (section Clock gating and power). It lets scan capture observe the gates' enables, which no scan test of 4.0 can (verification document, section Release 4.1). Release 4.1 made it as a metal-only change of the 4.0 layout, from a patch applied to a copy of the 4.0 sources at its commit ``5f9f038``. Release 5.0 carries it in ``rtl/``. Release 5.0 also takes the words of each read on the edge after the read (section Memory), which adds to each bank a held register and a select cell per pixel bit and to the tile memory one clock gate and one register, and it turns every assertion of the RTL off while ``test_mode`` or ``scan_en`` is 1, where every gate is open and no function is owed. Wherever ``A_DOUT`` keeps the last word read across a write, as in the kit's model, the 5.0 RTL gives the pixels of 4.1 on the same cycles, and the bench's runs give the same figures. Where a write changes ``A_DOUT``, 4.1 gives wrong pixels and 5.0 does not (verification document, section Release 5.0).
+The change of 4.1 changes where the clock gates take their test enable and nothing else (section Clock gating and power). It lets scan capture observe the gates' enables, which no scan test of 4.0 can (verification document, section Release 4.1). Release 4.1 made it as a metal-only change of the 4.0 layout, from a patch applied to a copy of the 4.0 sources at its commit ``5f9f038``. Release 5.0 carries it in ``rtl/``. Release 5.0 also takes the words of each read on the edge after the read (section Memory), which adds to each bank a held register and a select cell per pixel bit and to the tile memory two clock gates, one per channel, and one register, and it turns every assertion of the RTL off while ``test_mode`` or ``scan_en`` is 1, where every gate is open and no function is owed. Wherever ``A_DOUT`` keeps the last word read across a write, as in the kit's model, the 5.0 RTL gives the pixels of 4.1 on the same cycles, and the bench's runs give the same figures. Where a write changes ``A_DOUT``, 4.1 gives wrong pixels and 5.0 does not (verification document, section Release 5.0).
